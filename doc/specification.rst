@@ -1,0 +1,501 @@
+Fuyuel-MLSD specification
+=========================
+
+Fuyuel-MLSD is the demodulator of a Bluetooth BR/EDR capture receiver. It takes
+the 80 channel slots of the channelizer on one AXI4-Stream input, runs a
+coherent maximum-likelihood sequence detector for each of the 79 RF channels in
+a fixed time-shared schedule, and sends the decided bits to the packet assembler
+on a second AXI4-Stream output. The block is one flat level named ``mlsd`` in
+IHP SG13G2, with the kit's standard cells and ten
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` two-port SRAM macros.
+
+This document is the specification that the reference model, the RTL and the
+testbench are written from. The ports and fields seen by users are tabled in
+the interface description (``doc/interface.rst``). Where this document gives a
+formula, the model and the RTL compute exactly that formula, bit for bit.
+
+Notation
+--------
+
+- ``a >>> n`` is an arithmetic right shift (floor division by 2^n).
+- ``wrap10(x)`` is ``x mod 1024`` read as a 10-bit two's-complement number
+  (-512 to 511).
+- ``clamp(x, lo, hi)`` limits ``x`` to the closed range.
+- Phases are 10-bit unsigned numbers, 1024 to the full circle, taken mod 1024.
+- A block is 16 symbols of one channel. Block ``k`` of channel ``s`` is the
+  block whose samples arrive in input frame ``k``.
+
+Clocks and modes
+----------------
+
+=========== ============ ============== =====================================================
+clock       period       source         relation
+=========== ============ ============== =====================================================
+clk_core    8.333 ns     chip clock     engine, context and the write side of the output FIFO
+clk_adc     25.000 ns    chip clock     synchronous to clk_core at 1:3, rising edges aligned
+clk_pkt     20.000 ns    host side      asynchronous to both, read side of the output FIFO
+clk_scan    40.000 ns    test pins      scan shift only
+=========== ============ ============== =====================================================
+
+Each functional clock passes a clock mux at its root. ``test_mode`` high
+selects ``clk_scan`` into all three trees. The modes are ``func``
+(``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (both high).
+
+Paths between clk_adc and clk_core are ordinary synchronous paths. Data cross
+between clk_core and clk_pkt only through the output FIFO, whose Gray-coded
+pointers pass two-flop synchronizers.
+
+Frame and schedule
+------------------
+
+A frame is 1,920 clk_core cycles, 640 clk_adc cycles or 16 us. It has 80 slots
+of 24 core cycles (8 input beats). Slots 0 to 78 carry RF channels 0 to 78 and
+slot 79 is the control slot.
+
+Input frame
+~~~~~~~~~~~
+
+The channelizer sends each slot's 8 beats back to back in slot order, so beat
+``8s + j`` of the frame (``j`` = 0 to 7) carries slot ``s``. Beat 0 of the frame
+has ``s_axis_tuser[0]`` set. ``s_axis_tlast`` is set on beat 7 of every slot.
+Each beat of an RF slot holds four samples (8-bit I and 8-bit Q each), so the
+8 beats of a slot carry the 32 samples, or 16 symbols, of one block. Beat ``j``
+of block ``k`` holds symbols ``16k + 2j`` (``tdata[31:0]``) and
+``16k + 2j + 1`` (``tdata[63:32]``). A symbol word holds the sample at the
+symbol's even half-symbol instant in bits [15:0] and the odd one in bits
+[31:16], with I in the low byte and Q in the high byte of each sample. Sample
+``2n`` of a channel is the first sample of symbol ``n``.
+
+Input lock
+~~~~~~~~~~
+
+The input logic is either unlocked or locked.
+
+- Unlocked, every beat is accepted and discarded. A beat with
+  ``s_axis_tuser[0]`` = 1 and ``s_axis_tdest`` = 0 locks the input and is
+  taken as beat 0 of a frame.
+- Locked, the input expects beat ``b`` (0 to 639) on every clk_adc cycle. A
+  frame error is any of: ``s_axis_tvalid`` low, ``s_axis_tdest`` not equal to
+  ``b / 8``, ``s_axis_tlast`` not equal to ``(b mod 8 = 7)``, or
+  ``s_axis_tuser[0]`` not equal to ``(b = 0)``. On a frame error the input
+  unlocks and the beat is discarded, except that a beat that is itself a frame
+  start (``tuser[0]`` = 1, ``tdest`` = 0) relocks at once and is taken as beat 0.
+- A block is complete when all 8 beats of its slot were accepted while locked
+  in one frame. The engine reads every sample word of an incomplete block as
+  zero, so the state of a channel never depends on stale or power-up contents of
+  the sample buffer. Every output block whose decisions used an incomplete block
+  is flagged (see *Output*).
+
+``s_axis_tready`` is high whenever neither the input logic nor the core is in
+reset or clearing its context. After that every beat is accepted; the input
+never stalls the channelizer.
+
+Engine frame
+~~~~~~~~~~~~
+
+The engine frame starts ``ENGINE_OFFSET`` core cycles after the core edge on
+which the input frame start is accepted, and then runs free. Both clocks come
+from one source, so the two frames never drift. At every lock, the core
+compares the accepted frame start with the engine frame. If the engine is not
+running, or the frame start is not where the engine frame expects it, the
+engine finishes its current slot, stops, and restarts its frame at
+``ENGINE_OFFSET`` after the new frame start. Every block sent in the first two
+engine frames after a restart is flagged. A relock at the expected position
+changes nothing in the engine.
+
+The engine keeps a 2-bit restart count that grows by one at every restart, and
+each channel stores it with its context. A channel whose stored count differs
+from the engine's takes the stored completeness of its earlier blocks as
+incomplete. The channels whose slots did not run in the interrupted frame keep
+their context as it was.
+
+In engine slot ``s`` (s = 0 to 78) of engine frame ``k + 1`` the engine runs
+the 16 trellis steps of block ``k`` of channel ``s``, and spends the other 8
+cycles of the slot on the context swap. Engine slot ``s`` runs while input slot
+``s + 1`` arrives, so the writer is always one channel ahead of the reader.
+During engine slot 79 no channel is live and configuration is written.
+
+Ring position
+~~~~~~~~~~~~~
+
+Each channel slot ``s`` owns a ring of 19 double words (38 symbols) in the
+sample buffer. Symbol ``n`` of channel ``s`` lies at double-word address
+``A = 19s + ((n >>> 1) mod 19)``, in the even macro of pair ``A >> 9`` when
+``n`` is even and in the odd macro otherwise, at macro address ``A mod 512``.
+The ring position of the frame (block count mod 19) is kept by one counter in
+the scheduler. The writer takes it over the 1:3 crossing and never derives it
+from the block index.
+
+The engine reads one word per cycle on port B. For block ``k`` it reads the 18
+words of symbols ``16k - 1`` to ``16k + 16``: two priming reads in the swap gap
+and one read per step. The writer writes block ``k + 1`` of channel ``s + 1``
+meanwhile, and the ring holds the 17 double words in use with two to spare, so
+the two ports of a macro never meet on one address. The testbench asserts this
+at every clock edge.
+
+Block index
+~~~~~~~~~~~
+
+The block index is a 16-bit count of input frames, kept with the ring
+position in the scheduler. After a core reset it is 16'hFFF0, the value taken by
+the first input frame that the engine runs on, and it grows by one at every
+later input frame start that the engine accepts, on time or with a restart. It
+wraps from 16'hFFFF to 0, so that every short test crosses the wrap. The ring
+position is 0 after a core reset and moves with the index, mod 19. Block ``k``
+of every channel carries the index of input frame ``k``.
+
+Completeness
+~~~~~~~~~~~~
+
+When block ``k`` of channel ``s`` is processed, in engine frame ``k + 1``, the
+input side gives the completeness of block ``k + 1`` (its slot has just ended),
+and the channel's context holds that of blocks ``k - 1`` and ``k``. Word
+``16k - 1`` reads as zero when block ``k - 1`` is incomplete, words ``16k`` to
+``16k + 15`` when block ``k`` is, and word ``16k + 16`` when block ``k + 1`` is.
+The completeness of blocks ``k`` and ``k + 1`` is then stored back.
+
+Detection
+---------
+
+Each channel is processed once per frame, 16 steps per block, one trellis step
+per core cycle. The steps of one block, in pipeline order, are the sample read,
+interpolation, phase extraction, branch metrics, add-compare-select (ACS),
+register exchange, and the tracker and timing updates. ``m`` is the step's index
+within the block (0 to 15) and ``t = 16k + m``.
+
+Channel parameters
+~~~~~~~~~~~~~~~~~~
+
+========== ====== =========== =============================================================
+field      bits   reset value meaning
+========== ====== =========== =============================================================
+hphase     8      164         pi times the GFSK modulation index, in 1/1024 of a circle (h = 0.32)
+isi        2      0           second channel tap relative to the first, rho = isi / 8
+rate       2      0           payload: 0 basic rate (GFSK), 1 pi/4-DQPSK, 2 8DPSK, 3 as 0
+kp         3      2           phase loop gain, a right shift
+ki         3      6           frequency loop gain, a right shift
+kt         3      4           timing loop gain, a right shift
+hlen       12     126         header length in symbols before the payload trellis
+========== ====== =========== =============================================================
+
+Step type
+~~~~~~~~~
+
+Every step is either a GFSK step or a DPSK step. The packet state of a channel
+holds ``inpkt`` (a packet has started), ``cnt`` (13-bit signed symbol count from
+the packet start) and the channel's parameters. Step ``m`` of a block is a DPSK
+step when ``inpkt`` = 1, ``cnt + m >= hlen`` and ``rate`` is 1 or 2, and a
+GFSK step otherwise. After the block, ``cnt`` grows by 16 and saturates at 4095.
+Within one block the GFSK steps therefore come first; ``g`` (0 to 16) counts
+them.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The channel timing ``tau`` is a 12-bit unsigned number. Its bit 11 is the
+integer sample offset ``d`` and bits 10:5 are the fraction ``M`` (0 to 63).
+Symbol ``t`` is interpolated between samples ``q = 2t + d`` and ``q + 1`` from
+the four samples ``xm1 = x[q-1]``, ``x0 = x[q]``, ``x1 = x[q+1]``,
+``x2 = x[q+2]``, the I and Q parts alike with the cubic (Keys, a = -0.5) Farrow
+structure::
+
+    V1 = x1 - xm1
+    V2 = 2*xm1 - 5*x0 + 4*x1 - x2
+    V3 = -xm1 + 3*x0 - 3*x1 + x2
+    t1 = (V3*M) >>> 6
+    t2 = ((t1 + V2)*M) >>> 6
+    t3 = ((t2 + V1)*M) >>> 6
+    Y  = clamp(t3 + 2*x0, -512, 511)          interpolant, twice scaled
+    d1 = (3*V3*M) >>> 6
+    d2 = ((d1 + 2*V2)*M) >>> 6
+    D  = clamp(d2 + V1, -1024, 1023)          derivative, twice scaled
+
+Phase extraction
+~~~~~~~~~~~~~~~~
+
+The phase ``phi`` of ``(YI, YQ)`` comes from an 8-iteration vectoring CORDIC in
+units of 1/4096 of a circle::
+
+    if YI < 0:  x = -4*YI; y = -4*YQ; z = 2048
+    else:       x =  4*YI; y =  4*YQ; z = 0
+    for i in 0..7, with A = [512, 302, 160, 81, 41, 20, 10, 5]:
+        if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    phi = (((z mod 4096) + 2) mod 4096) >> 2   (10 bits)
+
+The updates of one iteration all use the values from before it.
+
+Timing loop
+~~~~~~~~~~~
+
+The timing error of step ``t`` needs no decision::
+
+    e      = YI*DI + YQ*DQ
+    dtau_t = clamp(e >>> (8 + kt), -64, 63)
+
+The loop closes in three cycles: step ``m`` of a block is interpolated with
+``tau_m = tau_start`` plus ``dtau`` of steps 0 to ``m - 3`` of the same block,
+added in order, each sum clamped to 0 to 4095. After the block all 16 updates
+have been added, and the result is stored as the channel's ``tau``.
+
+Trellis states
+~~~~~~~~~~~~~~
+
+The trellis has 8 states at every step.
+
+- GFSK steps: state ``i`` holds the last three bits, ``i[0]`` the newest. State
+  ``i`` can follow ``p`` when ``i >> 1 = p & 3``. The bit of the branch is
+  ``i[0]``; its sign is ``a = 2*i[0] - 1``.
+- DPSK steps: state ``i`` is the absolute phase ``i * pi/4`` of the symbol.
+  With ``dd = (i - p) mod 8``, pi/4-DQPSK allows odd ``dd`` only and 8DPSK
+  allows all eight. The symbol value is, for DQPSK, ``dd`` = 1, 3, 5, 7 gives
+  bits 00, 01, 11, 10, and for 8DPSK ``dd`` = 0 to 7 gives 000, 001, 011, 010,
+  110, 111, 101, 100 (the first transmitted bit on the left).
+
+One symbol of ISI enters DPSK branches as the phase offset ``delta[isi][dd]``
+of the received symbol ``s_i (1 + rho e^(-j pi dd/4))``:
+
+=== ==================================================
+isi delta[isi][dd] for dd = 0 to 7
+=== ==================================================
+0   0, 0, 0, 0, 0, 0, 0, 0
+1   0, 1011, 1004, 1008, 0, 16, 20, 13
+2   0, 1000, 984, 990, 0, 34, 40, 24
+3   0, 990, 966, 968, 0, 56, 58, 34
+=== ==================================================
+
+Trackers
+~~~~~~~~
+
+``TRACKERS`` (``T``, 4 to 8, a constant of the package) per-survivor trackers
+each hold a phase ``theta`` (10 bits) and a frequency ``omega`` (10-bit signed,
+phase per symbol). With ``T`` = 8 tracker ``j`` follows state ``j``. With fewer,
+states 0 to ``T - 2`` have their own trackers and the other states share tracker
+``T - 1``, which takes the winner's update (below). ``trk(s)`` is the tracker of
+state ``s``: ``s`` if ``s < T - 1`` or ``T`` = 8, else ``T - 1``.
+
+Trackers are labelled by the step that they have taken in. Per-survivor
+estimates reach the branch metrics late: step ``m`` of a block uses the
+trackers of step ``t - L`` with ``L = min(m + 1, 3)``, so the branch metrics
+form a hypothesis over the ``L`` newest bits or phases that the trackers have
+not seen yet.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+For each tracker ``j`` and each hypothesis, the metric is a phase distance::
+
+    psi_j = (theta_j + L*omega_j) mod 1024
+    GFSK step:  c(i, dd) = alpha_L(i) = hphase * (sum over n < L of (2*i[n] - 1)) mod 1024
+    DPSK step:  c(i, dd) = (128*i + delta[isi][dd]) mod 1024
+    err = wrap10(phi - psi_j - c(i, dd))
+    BM[j][i][dd] = (err >= 0 ? err : -1 - err) >> 4          (5 bits, 0 to 31)
+
+On GFSK steps the metric does not depend on ``dd``. With ``T`` = 8 this is 64
+distinct metrics per step on GFSK steps (tracker by hypothesis) and 512 on DPSK
+steps.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Path metrics ``PM[0..7]`` are 10-bit modulo numbers. ``a`` beats ``b`` when
+``(a - b) mod 1024 >= 512``, or when they are equal and ``a`` has the lower
+candidate index. For every state ``i`` and every allowed predecessor ``p``::
+
+    sel_p = p                 if L = 1
+            anc1[p]           if L = 2
+            anc2[p]           if L = 3
+    cand_p = (PM[p] + BM[trk(sel_p)][i][(i - p) mod 8]) mod 1024
+
+The allowed candidate that beats every other allowed candidate wins; with 8
+candidates all 28 pairwise comparisons are made in parallel. Then::
+
+    PM'[i]   = cand_win
+    dec[i]   = win
+    anc1'[i] = win
+    anc2'[i] = anc1[win]
+
+``anc1[i]`` and ``anc2[i]`` are the states one and two steps back on the
+survivor into ``i``. The select ``sel_p`` is a registered state label, so the
+ACS loop is one select, one adder, one comparator and one AND-OR select.
+
+The winner ``w_t`` of step ``t`` is the state whose ``PM`` beats all others
+after step ``t`` (the lowest index on a tie).
+
+Survivors and decisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each state keeps a register of 16 three-bit symbol values (register exchange).
+At step ``t``, ``R'[i] = {R[dec[i]][14:0], S(dec[i], i)}`` where ``S`` is the
+branch's symbol value (``{2'b00, i[0]}`` on GFSK steps, the DQPSK or 8DPSK
+symbol value on DPSK steps). Position 0 is the newest.
+
+The decision for symbol ``t - 16`` is made at step ``t``: it is
+``R[w_(t-1)][15]``, read from the registers and winner as they stand after step
+``t - 1``. The decisions of block ``k`` are thus made during the 16 steps of
+block ``k + 1``. At the first step of a block, the registers and the winner come
+from the channel's context, which is why the last winner is stored there.
+
+Tracker update
+~~~~~~~~~~~~~~
+
+After step ``u``, every state ``s`` has an update from its predecessor
+``p = dec[s]`` through the tracker ``j = trk(p)`` of step ``u - 1``::
+
+    beta  = GFSK step ? hphase*(2*s[0] - 1) : 0
+    gamma = GFSK step ? 0 : 128*s + delta[isi][(s - p) mod 8]
+    base  = theta_j + omega_j + beta
+    eps   = wrap10(phi_u - base - gamma)
+    theta'(s) = (base + (eps >>> kp)) mod 1024
+    omega'(s) = clamp(omega_j + (eps >>> ki), -512, 511)
+
+Tracker ``j < T - 1`` (every tracker when ``T`` = 8) takes the update of state
+``j``. With ``T < 8`` tracker ``T - 1`` takes the update of the winner ``w_u``.
+On GFSK steps ``theta`` therefore carries the modulation-index phase memory of
+its survivor. On DPSK steps it carries the carrier phase alone.
+
+Packet-start markers
+~~~~~~~~~~~~~~~~~~~~
+
+A marker on a beat of slot ``s`` (``s_axis_tuser[1]``) in input frame ``k``
+starts a packet in block ``k`` of channel ``s``. The marker's sample position
+(``tuser[3:2]``) and the beat ``j`` give the symbol offset
+``o = (4j + pos) >> 1``. The marker is merged into the channel's context when the
+context is stored back after block ``k - 1``, so it takes effect from step 0 of
+block ``k``:
+
+- every tracker: ``theta = 0``, ``omega = fest >>> 2`` (``fest``, the 12-bit
+  signed frequency estimate in ``tuser[23:12]``, in 1/4096 of a circle per
+  symbol);
+- ``tau = test << 4`` (``test``, the 8-bit timing estimate in ``tuser[11:4]``);
+- every ``PM = 0``, ``inpkt = 1``, ``cnt = -o``, and the last winner is 0.
+
+The survivor registers are kept, since they still hold the undecided symbols of
+block ``k - 1``. A second marker for the same block replaces the first.
+
+Configuration
+~~~~~~~~~~~~~
+
+Beats of slot 79 are configuration beats. A beat with ``tdata[63]`` = 1 and
+``tdata[62:56]`` = channel ``c`` (0 to 78) sets the parameters of channel ``c``
+from ``tdata[32:0]``; other beats of slot 79 are ignored. A configuration beat
+of input frame ``k`` applies to block ``k`` of the channel and after it. It is
+written into the parameter macro during engine slot 79. A beat for channel 0
+meets channel 0's parameter prefetch in that slot; it is forwarded into the
+prefetch register, so the rule holds for channel 0 as for every other. The core
+commits a configuration beat only when the whole beat has crossed and the input
+side is out of reset. A core reset returns every channel to the reset values.
+
+Context
+-------
+
+Each channel's state between its slots lives in four macros of 6 words per
+channel (address ``6s + w``). Port B reads the next channel's words and port A
+writes the last channel's words in the swap gap, one word per macro and cycle.
+The prefetch register holds the parameters and ``tau`` that the front of the
+pipeline needs first.
+
+================ ===============================================================
+macro            content per channel (192 bits)
+================ ===============================================================
+survivor         survivor registers of states 0 to 3 (4 x 48)
+metric           path metrics (8 x 10), survivor registers of states 4 and 5, last winner (3)
+tracker          ``T`` trackers (theta 10, omega 10), ``tau`` (12)
+parameter        parameters (33), packet state (``inpkt``, ``cnt``, ``g`` and rate of the
+                 last block, completeness of the last two blocks, restart flag),
+                 survivor registers of states 6 and 7
+================ ===============================================================
+
+After ``rst_core_n`` the context unit writes all 480 words of each macro to
+their reset values (480 cycles), so no channel starts from power-up contents.
+The reset value of every path metric, tracker, ``tau``, survivor and packet
+field is zero, and the parameters take the reset values above.
+
+Output
+------
+
+A block's decisions are sent as three 16-bit beats. The block's bits are packed
+in decision order from bit 0: a GFSK symbol gives ``S[0]``, a DQPSK symbol
+``S[1]`` then ``S[0]``, an 8DPSK symbol ``S[2]``, ``S[1]``, ``S[0]``. Beat 0
+carries bits 15:0, beat 1 bits 31:16 and beat 2 bits 47:32. Unused bits are
+zero. ``m_axis_tlast`` marks beat 2. ``m_axis_tdest`` is the channel, and
+``m_axis_tuser`` carries the block index, the count of valid bits, and two
+flags:
+
+- flag (``tuser[22]``): any of blocks ``k``, ``k + 1`` and ``k + 2`` of the
+  channel was incomplete (block ``k + 2`` gives the look-ahead word), or the
+  block was sent in the first two engine frames after an engine restart;
+- drop (``tuser[23]``): a block of the same channel or of another channel was
+  dropped since the last block sent.
+
+The core side writes the three beats of a block into a beat-wide FIFO of 16
+beats at fixed offsets 0, 3 and 6 core cycles after the block's last decision.
+Beats are then 25 ns apart, longer than the 20 ns clk_pkt period, so no backlog
+builds while ``m_axis_tready`` stays high, and every beat leaves within three
+clk_pkt cycles of its write. A block that finds fewer than three free entries is
+dropped whole and the next block sent carries the drop flag. The assembler must
+keep ``m_axis_tready`` high for the latency to stay constant.
+
+Latency
+-------
+
+The latency of block ``k`` is counted in core cycles from the clk_adc edge that
+accepts its last beat to the core edge that writes its beat 0 into the output
+FIFO. It is ``LATENCY_CYCLES`` for every channel, rate and packet, since every
+event on the path sits at a fixed offset of the frame. The output crossing adds
+at most three clk_pkt cycles.
+
+================== ===========================================================
+constant           value
+================== ===========================================================
+ENGINE_OFFSET      set by the RTL, see the schedule table
+LATENCY_CYCLES     set by the RTL, see the schedule table
+================== ===========================================================
+
+Resets
+------
+
+``rst_adc_n``, ``rst_core_n`` and ``rst_pkt_n`` are active low. Each is taken by
+two synchronizers in its own domain: one asserts asynchronously and releases on
+a clock edge, for the port handshake flops and synchronizers; the other asserts
+and releases on clock edges, for every other flop, so that a reset near an edge
+reaches all flops of a word on the same edge. Flops that drive macro pins or
+feed another domain are reset synchronously. ``test_mode`` bypasses the
+synchronizers.
+
+The minimum length of each reset is 100 ns (4 clk_adc, 12 clk_core and 5 clk_pkt
+cycles). That covers both synchronizers and the crossing of each reset into the
+other domains.
+
+================ ===================================================================
+reset alone      effect
+================ ===================================================================
+rst_adc_n        The input logic clears and unlocks, ``s_axis_tready`` is low, and
+                 the completeness of the blocks in progress is lost. The core
+                 ignores data from the input side while the synchronized input
+                 reset flag is set. The engine and the output keep running, and the
+                 blocks that used lost input are flagged. After release the input
+                 relocks at the next frame start.
+rst_core_n       Taken first on clk_adc: ``s_axis_tready`` falls on the clk_adc edge
+                 on which the core's internal reset starts, so no beat is accepted
+                 for a core in reset. The engine stops, the context is cleared (480
+                 cycles) and the input unlocks. ``s_axis_tready`` stays low until
+                 the clear ends; the next frame start then restarts the engine. The
+                 output FIFO is emptied on both sides. The clk_pkt side sees the
+                 core reset through a synchronizer, keeps the beat that it offers
+                 until it is accepted, and then, if a block was partly sent, closes
+                 it with one beat of zeros with ``tlast`` and the flag set and a
+                 valid-bit count of zero.
+rst_pkt_n        The clk_pkt side of the FIFO and ``m_axis_tvalid`` clear. The core
+                 side sees the reset through a synchronizer, empties the FIFO and
+                 drops blocks until both sides are out of reset; the next block
+                 sent carries the drop flag.
+================ ===================================================================
+
+Test
+----
+
+Every flop but the synchronizer first stages is a scan flop on one of 16 chains
+(``scan_in[i]`` to ``scan_out[i]``) whose lengths are within 5% of each other.
+``scan_en`` selects shift. The RTL ties ``scan_out`` low; the chains are
+stitched after placement. The macros' BIST ports are tied off.

@@ -1,0 +1,35 @@
+// Shared constants of the demodulator.
+package mlsd_pkg;
+
+  // SIZE
+  localparam int TRACKERS = 8;         // per-survivor trackers, 4 to 8
+
+  // FRAME AND SCHEDULE
+  localparam int SLOTS          = 80;  // 79 RF channels and the control slot
+  localparam int CHANNELS       = 79;
+  localparam int CONTROL_SLOT   = 79;
+  localparam int SLOT_CYCLES    = 24;  // core cycles per slot
+  localparam int FRAME_CYCLES   = 1920;
+  localparam int SLOT_BEATS     = 8;   // input beats per slot
+  localparam int FRAME_BEATS    = 640;
+  localparam int BLOCK_SYMBOLS  = 16;
+  localparam int RING_DWORDS    = 19;  // double words of ring per channel
+
+  // CONTEXT
+  localparam int CONTEXT_WORDS  = 6;   // words per channel in each context macro
+
+  // TRELLIS
+  localparam int STATES         = 8;
+  localparam int PM_BITS        = 10;
+  localparam int BM_BITS        = 5;
+  localparam int PHASE_BITS     = 10;
+  localparam int FREQ_BITS      = 10;
+  localparam int TIMING_BITS    = 12;
+  localparam int SURVIVOR_DEPTH = 16;
+
+  // RATES
+  localparam logic [1:0] RATE_BASIC = 2'd0;  // GFSK payload
+  localparam logic [1:0] RATE_DQPSK = 2'd1;  // pi/4-DQPSK payload
+  localparam logic [1:0] RATE_8DPSK = 2'd2;  // 8DPSK payload
+
+endpackage
