@@ -1,0 +1,251 @@
+Design review
+=============
+
+The plan was reviewed before design work, with only the requirements and the
+plan to hand. Each finding is a concrete case, worked through the plan, that
+breaks it. Rows O1 to O6 cover ordinary operation, E1 to E8 limits, errors and
+mode changes, and B1 to B6 budgets. Rows R1 to R5 come from a second review, of
+the specification's reset, relock and timing-loop rules.
+
+No test or run has been made yet. Every fix below is written into the plan or
+the specification and waits for the test or run named beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 14 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - O1
+     - ``rst_adc_n`` is released while the channelizer holds beat 200. With
+       ``s_axis_tready`` low until a frame start, the held beat blocks the
+       stream and the frame start never comes.
+     - serious
+     - ``s_axis_tready`` rises when the reset synchronizer releases. Beats
+       before the first frame start are accepted and discarded.
+     - release, reset_adc
+     - fixed in the specification, test planned
+   * - O2
+     - Whole blocks in the FIFO and a serializer on the clk_pkt side let beat
+       2 leave up to five clk_pkt cycles after its write.
+     - serious
+     - A beat-wide FIFO, written at 0, 3 and 6 core cycles after the block is
+       complete (25 ns apart).
+     - workload (crossing figure, clk_pkt phase sweeping)
+     - fixed in the specification, test planned
+   * - O3
+     - With a two-step tracker lag, the tracker of state (1,0,0) follows a
+       path whose bit ``t - 3`` differs from the survivor's, a phase error of
+       2 pi h (115 degrees at h = 0.32).
+     - serious
+     - Trackers are labelled by the state two steps back. The metrics are
+       formed for every tracker and open-bit hypothesis and selected by the
+       decision that the ACS registered a step earlier.
+     - workload (header packets bit-exact against the model), ACS loop timing
+       in the first placement
+     - fixed in the specification, test planned, modulation indices 0.28 and
+       0.35 not yet in a case
+   * - O4
+     - The cubic interpolator needs 17 or 18 words for 16 steps, and the plan
+       read 16.
+     - moderate
+     - Two priming reads in the swap gap, with the timing prefetched together
+       with the parameters.
+     - workload (timing offsets near 0 and 2 samples)
+     - fixed in the specification, test planned
+   * - O5
+     - A decision-directed timing detector lags five steps, so the timing
+       loop cannot close in three cycles.
+     - moderate
+     - A detector that needs no decision (the Farrow derivative), closed at
+       the interpolator. See R5.
+     - workload, bit-exact against the model, which closes the loop in three
+       cycles
+     - fixed in the specification, test planned
+   * - O6
+     - For the first steps of a slot the lagging winner search returns the
+       previous channel's winner.
+     - moderate
+     - The last winner (3 bits) is kept in the channel's context.
+     - workload (first symbols of every block)
+     - fixed in the specification, test planned
+   * - E1
+     - A tvalid gap of ``m`` cycles, or ``rst_adc_n`` alone, moves the input
+       frame by ``3m`` core cycles while the engine runs free. The latency
+       moves with it, and from 11 cycles on both macro ports reach one word.
+     - serious
+     - The frames are compared at every lock. On a mismatch the engine
+       restarts at the fixed offset and the blocks in flight are flagged.
+     - gaps, reset_adc, sample-buffer port assertion in the RTL
+     - fixed in the specification, test and assertion planned
+   * - E2
+     - ``rst_core_n`` alone with both FIFO pointers at 5 makes the clk_pkt
+       side resend three stale entries. ``rst_pkt_n`` alone with a block half
+       sent resends it while the core overwrites entries being read.
+     - serious
+     - Either reset empties both sides of the FIFO. The output waits until
+       both sides are out of reset, and lost blocks are reported by the drop
+       flag.
+     - fifo_reset, reset_core, reset_pkt
+     - fixed in the specification, test planned
+   * - E3
+     - ``rst_core_n`` falling 1 ns before a store-back edge moves WEN and ADDR
+       inside the macro's setup and hold window and writes a torn word.
+       ``rst_adc_n`` between the core edges of a configuration crossing
+       commits half of it.
+     - serious
+     - Flops that drive macro pins or feed another domain are reset
+       synchronously. The core ignores the input side while its reset flag is
+       set and commits a configuration beat only whole.
+     - reset_min (resets at every core phase of a transfer)
+     - fixed in the specification, test planned
+   * - E4
+     - With the ring position kept in two domains, ``rst_core_n`` alone at
+       ``k`` = 7 mod 19 leaves the reader seven blocks behind the writer. A
+       position derived from the 16-bit index jumps at the wrap, since 2^16
+       mod 19 is 5.
+     - serious
+     - One mod-19 counter in ``u_sched``, passed to the writer over the 1:3
+       crossing.
+     - reset_adc, reset_core (bit-exact blocks after), wrap (index from
+       16'hFFF0)
+     - fixed in the specification, test planned
+   * - E5
+     - The output crossing exceeds three clk_pkt cycles, as in O2, found from
+       the reset side.
+     - moderate
+     - As O2.
+     - as O2
+     - fixed in the specification, test planned
+   * - E6
+     - A configuration beat for channel 0 in the last beat of slot 79 meets
+       channel 0's parameter prefetch. The macro access is undefined, or the
+       channel runs with mixed parameters.
+     - moderate
+     - A beat for the channel being prefetched is forwarded into the prefetch
+       register.
+     - cfg0
+     - fixed in the specification, test planned
+   * - E7
+     - In shift mode the clk_pkt tree (about 1.0 ns) and the clk_core tree
+       (about 2.8 ns) both carry clk_scan, 1.8 ns apart against a 0.6 ns
+       limit.
+     - moderate
+     - Every tree is built to one latency target, with the root muxes at the
+       tree centres and clk_scan routed short to them.
+     - skew and insertion script in both modes at every corner, scan shift
+       simulation
+     - in the plan, runs planned
+   * - E8
+     - Power-up contents of the context macros give path metrics with no
+       winner and unknown rate fields, so the four-state run fails.
+     - moderate
+     - After ``rst_core_n`` the context unit writes all 480 words of each
+       context macro.
+     - four-state reset simulation from unknown memories
+     - fixed in the specification, run planned
+   * - B1
+     - A 60 um channel with 20 um halos on both faces leaves 5 rows
+       (13,000 um2) for about 10,600 um2 of flops and delay cells. Flops
+       pushed 350 um away load ``B_DOUT`` to its 0.064 pF limit.
+     - serious
+     - A 5 um halo on the pin side gives 13 rows, a third full. The channels
+       carry no blockage, and capture flops sit within 50 um of their pins.
+     - first placement, floorplan check
+     - in the plan, runs planned
+   * - B2
+     - One delay cell per ``DIN`` pin gives (0.35 + 0.60) x 0.95 = 0.90 ns of
+       hold against 1.06 ns required at the slow corner, and -0.05 ns of slack
+       at the fast corner.
+     - serious
+     - Macro clock pins tapped about 0.3 ns early, else two cells per data
+       pin. Budget 9,000 to 15,000 um2.
+     - first routed pass (hold at every corner), hold-fix report
+     - in the plan, runs planned
+   * - B3
+     - clk_adc and clk_core rooted apart on the west edge reach about 1.3 mm
+       and 3.4 mm, 0.6 to 1.2 ns apart plus 0.24 ns of OCV. Shift-mode
+       insertion is 2.4 to 3.6 ns.
+     - serious
+     - Clock pins side by side at the middle of the north edge, one latency
+       target, clk_adc padded at its root, clk_scan short to the roots.
+     - skew and insertion script after the first clock tree, both modes,
+       every corner
+     - in the plan, runs planned
+   * - B4
+     - Recomputed from Liberty cells the hold fixes come to about
+       57,000 um2 (scan shift 38,700 um2) against 56,000 um2.
+     - moderate
+     - Early macro clocks, chains stitched within one tree and the smallest
+       delay cell that meets bring the estimate to 40,000 to 48,000 um2. No
+       budget line was added for input-port hold, because port delays count
+       from the mean clock arrival at the registers.
+     - hold-fix report on the first routed pass
+     - in the plan, run planned
+   * - B5
+     - Below 0.567 mm2 of cells the 52% outline is shorter than the 1,579 um
+       that the sample-buffer column and its halos need.
+     - moderate
+     - Fallback of 44 um channels and 10 um back-to-back gaps.
+     - floorplan check at the first synthesis and again at RTL freeze
+     - in the plan, runs planned
+   * - B6
+     - The ACS has about 6.9 ns of logic, not 7.5 ns, once clock-to-Q and
+       setup are counted. The macro read leaves 0.84 ns, not 1 ns, before
+       skew.
+     - moderate
+     - Budget table corrected, early macro clocks, local skew between a macro
+       and its capture flops held to about 0.2 ns.
+     - first placement (slow-corner timing within 5% of the period)
+     - in the plan, run planned
+   * - R1
+     - ``rst_core_n`` alone left ``s_axis_tready`` high, so beats were taken
+       for a core in reset, and the engine came out of reset unaligned with
+       the input frame.
+     - serious
+     - ``s_axis_tready`` is low from the clk_adc edge on which the core reset
+       starts until the context clear ends. The input unlocks, so the next
+       frame start restarts the engine.
+     - reset_core
+     - fixed in the specification, test planned
+   * - R2
+     - ``rst_core_n`` alone withdrew ``m_axis_tvalid`` asynchronously, which
+       AXI4-Stream forbids.
+     - serious
+     - The core reset is synchronized into clk_pkt, and the offered beat is
+       held until taken. A partly sent block is closed by one zero beat with
+       ``tlast``, the flag and a count of 0.
+     - close_beat, reset_core
+     - fixed in the specification, test planned
+   * - R3
+     - After a relock at the same alignment, blocks with missing samples were
+       sent unflagged.
+     - serious
+     - Completeness is kept per block and carried to the engine, which reads
+       an incomplete block as zero and flags every block whose decisions used
+       it.
+     - gaps
+     - fixed in the specification, test planned
+   * - R4
+     - Synchronously reset flops still saw the asynchronous edge of the
+       reset, so a word crossing between domains could tear.
+     - serious
+     - ``reset_sync`` has a second two-flop synchronizer with no clear for the
+       synchronous resets. The 100 ns minimum reset length covers both
+       synchronizers.
+     - reset_min
+     - fixed in the specification and in ``reset_sync``, test planned
+   * - R5
+     - The decision-free detector ``Re(y* y')`` is the slope of ``|y|^2``,
+       which is zero for constant-envelope GFSK, so it gives no timing error
+       on GFSK steps.
+     - moderate
+     - None yet. The specification keeps the derivative detector on every
+       step, so header and basic-rate timing rest on the marker's estimate.
+     - none. Bit-exact runs show that the RTL matches the model, not that the
+       loop tracks.
+     - open, a known weakness
