@@ -1,0 +1,223 @@
+Floorplan and clocking
+======================
+
+The data flow runs west to east. Samples enter on the west edge, pass the
+sample-buffer macros, cross the engine and leave through the context macros
+and the output FIFO on the east edge. We lay the block out in that order, as a
+1.6:1 rectangle with the long side west to east, so that no wide bus has to
+double back.
+
+Figures that rest on the estimated cell area, or on Liberty values before
+real loads are known, are marked as estimates. Nothing has been measured on a
+layout yet.
+
+Outline
+-------
+
+Starting utilization is 52%, counted as standard-cell area after scan
+replacement plus macro area, over the core area.
+
+- Macros: 10 x 685.49 x 219.77 um = 1.507 mm2.
+- Standard cells: about 0.70 mm2 for about 32,000 instances (estimate).
+- Core area: (0.70 + 1.507) / 0.52 = 4.24 mm2 (estimate).
+- Core height: sqrt(4.24 / 1.6) = 1,628 um. Core width: 1.6 x 1,628 = 2,605 um
+  (estimate).
+
+The floorplan script repeats this sum with the cell area of the synthesized
+netlist after scan replacement, and rounds the sides to whole rows and sites.
+At RTL freeze the outline is fixed from that netlist and added to the limits.
+
+Sample-buffer column
+--------------------
+
+The six sample-buffer macros form a column of three face-to-face pairs at the
+west end, beside a 60 um strip for the input logic along the west edge. Every
+macro pin is on its bottom edge in Metal2, so the lower macro of a pair is
+placed ``MX`` and the upper one ``R0``. Both pin edges then face a 60 um channel
+that holds the capture flops, the write registers and their hold delay cells.
+Pairs stand back to back, 20 um apart.
+
+- Halo 5 um on the pin side and 20 um on the other sides.
+- Column: 3 x (2 x 219.77 + 60) + 2 x 20 = 1,539 um, or 1,579 um with the end
+  halos, which leaves 49 um of the 1,628 um core height (estimate).
+- Channel rows: (60 - 2 x 5) / 3.78 gives 13 rows, or 13 x 3.78 x 685.49 =
+  33,700 um2 per channel.
+- Channel contents per pair: about 140 flops (64 capture, about 76 write data,
+  address and control) at 63.5 um2 and 110 to 200 delay cells, about
+  11,000 um2 (estimate). A channel is then about a third full.
+- The channels carry no placement blockage. Each capture flop is placed within
+  50 um of its ``B_DOUT`` pin, to keep the pin load under its 0.064 pF limit.
+
+The column stops fitting when the core is shorter than 1,579 um, which is a
+core area of 1.6 x 1,579^2 = 3.99 mm2 and a cell area of 0.52 x 3.99 - 1.507 =
+0.57 mm2, 19% below the estimate. In that case we shrink the channels to
+44 um (8 rows, about 20,700 um2 and half full) and the back-to-back gaps to
+10 um. The column is then 1,471 um, 1,511 um with its halos, and fits down to
+about 0.39 mm2 of cells.
+
+Each channel opens west onto the input strip and east onto the engine band, so
+write data enter and read data leave along the channel without crossing a
+macro.
+
+Context column and engine band
+------------------------------
+
+The four context macros form a column of two pairs in the east, built like
+the sample-buffer pairs: 2 x (2 x 219.77 + 60) + 20 = 1,019 um tall, centred in
+the core height with about 285 um free above and below (estimate). A 60 um strip along
+the east edge holds the output logic and the clk_pkt domain.
+
+The engine fills the band between the columns, 2,605 - 2 x (60 + 20 + 685.49 +
+20) = 1,035 um wide (estimate). Its units are placed in data-flow order from west to east:
+
+#. interpolator (``u_interp``)
+#. trackers and branch metrics (``u_track``, ``u_bmu``)
+#. ACS and survivors (``u_acs``, ``u_surv``)
+#. context swap (``u_ctx``)
+
+Outside the macros and their halos the core has about 2.5 mm2 for cells,
+channels included, so the average density there is near 28% (estimate). The
+output beats reach the east strip through the context channels or around the
+ends of the column.
+
+- Macros are placed as ``R0`` or ``MX`` only, never rotated.
+- Signals cross a macro on Metal5 only, because the macro obstructions cover
+  Metal1 to Metal4.
+
+Pins and layers
+---------------
+
+====== ==========================================================================
+edge   pins
+====== ==========================================================================
+west   ``s_axis_*``, ``rst_adc_n``, ``rst_core_n``
+east   ``m_axis_*``, ``clk_pkt``, ``rst_pkt_n``
+north  ``clk_adc`` and ``clk_core``, side by side near the middle
+south  ``clk_scan`` (below the clk_core root), ``test_mode``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+====== ==========================================================================
+
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power only, and
+the signal pins stay on the signal layers.
+
+Power grid
+----------
+
+- Metal1 follow-pin rails on every row.
+- TopMetal1 vertical straps and TopMetal2 horizontal straps over the core.
+- A core ring on TopMetal1 and TopMetal2, with the supply pins on TopMetal2.
+- Over each macro a grid of horizontal Metal5 straps crosses the macro's
+  vertical Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and is joined to
+  TopMetal1.
+
+TopMetal2 lines that are wider than 5 um and run side by side for more than
+50 um must be 5 um apart (TM2.bR). Straps and ring lines run the whole core, so
+every TopMetal2 line is either 5 um wide at most or kept 5 um from its
+neighbours. The static IR drop must stay within 3% of the supply on each rail,
+which is 36 mV at 1.20 V and 32 mV at the slow corner's 1.08 V. There is no IR
+figure yet.
+
+Clock trees
+-----------
+
+Each functional clock is driven from its root mux (``u_clk_adc_mux``,
+``u_clk_core_mux``, ``u_clk_pkt_mux``), and each mux is placed at the centre of
+its tree. clk_adc and clk_core enter side by side near the middle of the north
+edge, so their trees start close together. clk_scan enters on the south edge
+below the clk_core root and reaches all three muxes over a short route, so the
+shift mode adds little insertion.
+
+- The trees share no cells, so OCV takes no common-path credit between them.
+- All three trees are built to one latency target. clk_adc is padded at its
+  root up to the clk_core insertion at the flops that exchange data, and
+  clk_pkt is padded to the same target so that the trees agree in shift mode.
+- Insertion is at most 3.0 ns for every clock, in both modes and at every
+  corner.
+- Skew is at most 0.6 ns within each tree and between clk_adc and clk_core at
+  the exchange flops. With 5% OCV on each side, 3.0 ns of insertion costs
+  0.1 x 3.0 = 0.30 ns, so the built skew between the two trees there must stay
+  under 0.30 ns.
+- Macro clock pins are tapped about 0.3 ns ahead of the register leaves of
+  their domain. That gives the read path 0.3 ns and takes 0.3 ns off every
+  macro input hold requirement (0.85 ns on ``ADDR`` and 1.03 ns on ``DIN`` at
+  the slow corner). Local skew between a macro's clock pin and its capture
+  flops is held to about 0.2 ns around that offset.
+
+Scan
+----
+
+Every flop except the synchronizer first stages is replaced by a scan flop.
+The 16 chains are stitched by location after global placement.
+
+- Lengths within 5% of each other. With about 8,000 flops (estimate), that is
+  about 500 per chain and at most 25 between the longest and the shortest.
+- Each chain stays within one clock tree as far as the lengths allow. The
+  clk_adc and clk_pkt domains hold a few hundred flops each (estimate), so
+  only a few links change tree.
+- Where a chain changes tree it gets a lockup latch (``sg13g2_dllrq_1``,
+  clocked by the launching tree, ``RESET_B`` tied high), because in shift mode
+  the three trees carry clk_scan from separate roots.
+- No chain ends on a synchronizer first stage.
+
+Budgets
+-------
+
+Setup figures are for the slow corner (1.08 V, 125 C) with 5% OCV. The
+clock-to-Q, setup and macro figures come from the kit's slow-corner Liberty at
+typical loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 18 12
+
+   * - item
+     - derivation
+     - budget
+     - basis
+   * - ACS loop logic
+     - (8.333 - 0.25 uncertainty - 0.36 setup) / 1.05 - 0.49 clock-to-Q
+     - about 6.9 ns
+     - estimate
+   * - macro read margin
+     - 8.333 - (6.60 x 1.05 + 0.31 setup + 0.25 uncertainty) = 0.84 ns, plus
+       0.3 ns from the early macro clock
+     - 1.14 ns for wire and skew
+     - estimate
+   * - channel fill
+     - 11,000 / 33,700 um2
+     - about 33%
+     - estimate
+   * - macro hold delays
+     - about 550 driven pins, one ``dlygate4sd3_1`` (16.3 um2) each, and a
+       second cell on the 320 ``DIN`` pins if needed
+     - 9,000 to 15,000 um2
+     - estimate
+   * - scan shift hold delays
+     - a quarter of 8,000 links, one ``dlygate4sd1_1`` (14.5 um2) each
+     - 29,000 um2
+     - estimate
+   * - cross-domain hold delays
+     - about 100 clk_adc/clk_core bits, one or two cells each
+     - 1,600 to 3,300 um2
+     - estimate
+   * - hold-fix total
+     - sum of the three classes, against 8% of 0.70 mm2 = 56,000 um2
+     - 40,000 to 48,000 um2
+     - estimate
+   * - clock insertion
+     - every clock, mode and corner
+     - 3.0 ns max
+     - requirement
+   * - clock skew
+     - within a tree, and clk_adc to clk_core at the exchange flops
+     - 0.6 ns max
+     - requirement
+   * - instances
+     - planned 32,000, our count at ``TRACKERS`` = 8 about 41,000
+     - ``TRACKERS`` set by trial synthesis
+     - estimate
+
+The ACS loop is one select of a registered state label, one adder, one of the
+28 parallel comparators and one AND-OR select. The path metrics are modulo
+numbers, so the loop has no normalization subtract. The hold-fix total leaves
+8,000 to 16,000 um2 of the 8% budget.
