@@ -87,7 +87,7 @@ Each reset is active low and can be asserted at any time. 100 ns is 4 clk_adc,
 12 clk_core and 5 clk_pkt cycles, long enough for both synchronizers of the
 reset and its crossing into the other domains. The handshake flops behind
 ``s_axis_tready`` and ``m_axis_tvalid`` clear as soon as their own reset pin
-falls. Every other flop is reset on clock edges.
+falls. Apart from the synchronizers, every other flop is reset on clock edges.
 
 Input stream
 ------------
