@@ -137,11 +137,14 @@ Block index
 ~~~~~~~~~~~
 
 The block index is a 16-bit count of input frames, kept with the ring
-position in the scheduler. After a core reset it is 16'hFFF0, the value taken by
-the first input frame that the engine runs on, and it grows by one at every
-later input frame start that the engine accepts, on time or with a restart. It
-wraps from 16'hFFFF to 0, so that every short test crosses the wrap. The ring
-position is 0 after a core reset and moves with the index, mod 19. Block ``k``
+position in the scheduler. The input frame of the first lock after a core
+reset has index ``INDEX_START`` (16'hFFFC in the package), so that every test of
+more than four frames crosses the wrap from 16'hFFFF to 0. The first engine
+frame processes the block before it. Once the engine runs, the index grows by
+one every 1,920 core cycles on the grid of input frame starts that the last
+lock set, whether a frame start came or not. A lock at another position moves
+the grid, and the new frame takes the next index. The ring position is 0 for
+the input frame of the first lock and moves with the index, mod 19. Block ``k``
 of every channel carries the index of input frame ``k``.
 
 Completeness
@@ -320,7 +323,11 @@ survivor into ``i``. The select ``sel_p`` is a registered state label, so the
 ACS loop is one select, one adder, one comparator and one AND-OR select.
 
 The winner ``w_t`` of step ``t`` is the state whose ``PM`` beats all others
-after step ``t`` (the lowest index on a tie).
+after step ``t`` (the lowest index on a tie). On DQPSK steps only the four
+states whose parity differs from ``w_(t-1)`` take part. Every DQPSK branch
+changes the parity of the state, so the trellis splits into two halves that
+never exchange paths, and the metrics of the losing half drift out of the
+modulo range of the comparison.
 
 Survivors and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,8 +353,12 @@ After step ``u``, every state ``s`` has an update from its predecessor
     gamma = GFSK step ? 0 : 128*s + delta[isi][(s - p) mod 8]
     base  = theta_j + omega_j + beta
     eps   = wrap10(phi_u - base - gamma)
-    theta'(s) = (base + (eps >>> kp)) mod 1024
-    omega'(s) = clamp(omega_j + (eps >>> ki), -512, 511)
+    theta'(s) = (base + rnd(eps, kp)) mod 1024
+    omega'(s) = clamp(omega_j + rnd(eps, ki), -512, 511)
+
+``rnd(x, n)`` is ``(x + 2^(n-1)) >>> n`` for ``n > 0`` and ``x`` for ``n = 0``.
+A plain shift would floor every small negative error to -1 and none of the
+positive ones, and the frequency would drift until the phase slips.
 
 Tracker ``j < T - 1`` (every tracker when ``T`` = 8) takes the update of state
 ``j``. With ``T < 8`` tracker ``T - 1`` takes the update of the winner ``w_u``.

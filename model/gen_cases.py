@@ -482,7 +482,7 @@ def error_rates(case, blocks, skip=8):
     for block in blocks:
         if block.flag:
             continue
-        number = ((block.index - model.FIRST_INDEX + 0x8000) & 0xFFFF) - 0x8000
+        number = ((block.index - model.package_constant("INDEX_START", model.DEFAULT_INDEX_START) + 0x8000) & 0xFFFF) - 0x8000
         truth = case.channels[block.channel]
         for m, (kind, value) in enumerate(zip(block.kinds, block.symbols)):
             n = 16 * number + m

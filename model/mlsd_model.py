@@ -17,7 +17,7 @@ FRAME_CYCLES = 1920
 RING_DWORDS = 19
 BLOCK_SYMBOLS = 16
 BLOCK_WORDS = 18              # symbols 16k-1 to 16k+16
-FIRST_INDEX = 0xFFF0          # index of the first input frame after a core reset
+DEFAULT_INDEX_START = 0xFFFC  # index of the input frame of the first lock after a core reset
 NO_BEAT = 0xFFFFF             # stimulus cycle of a block whose last beat was never accepted
 
 # TRELLIS
@@ -50,6 +50,12 @@ SIGN_SUM = {L: STATE_SIGN[:, :L].sum(axis=1) for L in (1, 2, 3)}
 BIT_INDEX = np.arange(STATES)
 
 
+def rnd(value, shift):
+    """Arithmetic right shift that rounds half up; no rounding for a zero shift."""
+    half = np.where(shift > 0, 1 << np.maximum(shift - 1, 0), 0)
+    return (value + half) >> shift
+
+
 class SpecError(Exception):
     """The stimulus reaches a case that the specification leaves open."""
 
@@ -59,8 +65,12 @@ def package_constant(name, default):
         text = PACKAGE.read_text()
     except OSError:
         return default
-    match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
-    return int(match.group(1)) if match else default
+    match = re.search(r"localparam\s+[^=;]*?\b%s\s*=\s*(?:\d+'h([0-9a-fA-F_]+)|(\d+))\s*;" % name, text)
+    if not match:
+        return default
+    if match.group(1):
+        return int(match.group(1).replace("_", ""), 16)
+    return int(match.group(2))
 
 
 def wrap10(x):
@@ -336,6 +346,7 @@ class Model:
             raise SystemExit("TRACKERS must be 4 to 8")
         self.offset = engine_offset if engine_offset is not None else \
             package_constant("ENGINE_OFFSET", DEFAULT_ENGINE_OFFSET)
+        self.index_start = package_constant("INDEX_START", DEFAULT_INDEX_START)
         self.trk = np.minimum(STATE, self.trackers - 1)
         self.memory = np.zeros((CHANNELS, RING_DWORDS, 2), dtype=np.int64) if memory is None \
             else np.array(memory, dtype=np.int64)
@@ -463,7 +474,11 @@ class Model:
 
             # decision from the registers and winner after step t - 1
             decisions[:, step] = survivor[lane, winner, DEPTH - 1]
-            winner = self.select(pm, np.ones((lanes, STATES), dtype=bool), "winner at step %d" % step)
+            # on DQPSK steps only the half of the trellis that follows the last winner
+            dqpsk_step = ~is_gfsk & (p["rate"] == 1)
+            other_half = (STATE[None, :] & 1) != (winner[:, None] & 1)
+            winner_allowed = np.where(dqpsk_step[:, None], other_half, True)
+            winner = self.select(pm, winner_allowed, "winner at step %d" % step)
 
             # register exchange
             branch = (STATE[None, :] - dec) % 8
@@ -483,8 +498,8 @@ class Model:
                              128 * STATE[None, :] + np.take_along_axis(delta, branch, axis=1))
             base = theta_j + omega_j + beta
             eps = wrap10(phi[:, None] - base - gamma)
-            theta_state = (base + (eps >> p["kp"][:, None])) % 1024
-            omega_state = np.clip(omega_j + (eps >> p["ki"][:, None]), -512, 511)
+            theta_state = (base + rnd(eps, p["kp"][:, None])) % 1024
+            omega_state = np.clip(omega_j + rnd(eps, p["ki"][:, None]), -512, 511)
             theta_new = theta_state[:, :T].copy()
             omega_new = omega_state[:, :T].copy()
             if T < STATES:
@@ -498,7 +513,7 @@ class Model:
                 self.out.write(
                     "step index=%04x m=%d type=%s L=%d tau=%d M=%d d=%d YI=%d YQ=%d DI=%d DQ=%d "
                     "phi=%d e=%d dtau=%d psi=%s PM=%s dec=%s winner=%d decision=%d theta=%s omega=%s\n"
-                    % ((FIRST_INDEX + block) & 0xFFFF, step, "G" if is_gfsk[k] else "D", L,
+                    % ((self.index_start + block) & 0xFFFF, step, "G" if is_gfsk[k] else "D", L,
                        tau_m[k], M[k], d[k], yi[k], yq[k], di[k], dq[k], phi[k], e[k], dtau[k, step],
                        ",".join(map(str, psi[k])), ",".join(map(str, pm[k])),
                        ",".join(map(str, dec[k])), winner[k], decisions[k, step],
@@ -545,7 +560,7 @@ class Model:
             self.out.write(
                 "block channel=%d index=%04x sent=%04x hphase=%d isi=%d rate=%d kp=%d ki=%d kt=%d "
                 "hlen=%d inpkt=%d cnt=%d tau=%d complete=%d%d%d restarts=%d fresh=%d\n"
-                % (s, (FIRST_INDEX + block) & 0xFFFF, (FIRST_INDEX + block - 1) & 0xFFFF,
+                % (s, (self.index_start + block) & 0xFFFF, (self.index_start + block - 1) & 0xFFFF,
                    *(int(ctx.parameters[name][s]) for name in RESET_PARAMETERS),
                    ctx.inpkt[s], ctx.cnt[s], ctx.tau[s], prev[s], cur[s], nxt[s],
                    engine.restarts, engine.fresh))
@@ -558,7 +573,7 @@ class Model:
             bits, count, kinds = pack(result["decisions"][lane], ctx.g_last[s], ctx.rate_last[s])
             flag = int(engine.fresh or not (prev[lane] and cur[lane] and nxt[lane]))
             cycle = earlier.cycles.get(SLOT_BEATS * s + 7, NO_BEAT) if earlier else NO_BEAT
-            sent.append(Block(s, (FIRST_INDEX + block - 1) & 0xFFFF, count, flag, bits, cycle,
+            sent.append(Block(s, (self.index_start + block - 1) & 0xFFFF, count, flag, bits, cycle,
                               result["decisions"][lane].tolist(), kinds))
 
         ctx.tau[ch] = result["tau"]
