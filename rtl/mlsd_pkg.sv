@@ -32,4 +32,9 @@ package mlsd_pkg;
   localparam logic [1:0] RATE_DQPSK = 2'd1;  // pi/4-DQPSK payload
   localparam logic [1:0] RATE_8DPSK = 2'd2;  // 8DPSK payload
 
+  // INPUT AND OUTPUT
+  localparam int ENGINE_OFFSET  = 27;  // core cycles from frame start acceptance to engine-frame cycle 0
+  localparam logic [15:0] INDEX_RESET = 16'hFFF0;  // block index after a core reset
+  localparam int FIFO_BEATS     = 16;  // output FIFO depth
+
 endpackage
