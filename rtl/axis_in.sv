@@ -17,7 +17,6 @@ module axis_in
   input  logic [23:0] s_axis_tuser,
 
   input  logic [4:0]  sched_in_ring,
-  input  logic [4:0]  sched_next_ring,
   input  logic        sched_write_hold,
 
   output logic        wr_en,
@@ -156,7 +155,7 @@ module axis_in
   assign wr_en   = take & (take_slot != LAST_SLOT) & ~write_hold;
   assign wr_slot = take_slot;
   assign wr_beat = take_beat;
-  assign wr_ring = frame_start ? sched_next_ring : sched_in_ring;
+  assign wr_ring = sched_in_ring;
   assign wr_data = beat_data;
 
   // EVENT FIELDS
@@ -184,9 +183,11 @@ module axis_in
 
   // CORE PULSES
   // The core reset is released on a clk_adc edge, so the phase counter is 0
-  // in the core cycle that follows every clk_adc edge. The pulses are taken
-  // on the core edge that is also a clk_adc edge, the edge on which the
-  // event fields above are loaded.
+  // in the core cycle that follows every clk_adc edge. Configuration and
+  // marker pulses are taken on the core edge that is also a clk_adc edge,
+  // the edge on which their fields above are loaded. The frame start goes to
+  // the scheduler in phase 0, the first core cycle after its acceptance, so
+  // that a restart finishes the engine slot in which the beat was accepted.
   logic [1:0] core_phase;
 
   always_ff @(posedge clk_core) begin
@@ -199,15 +200,15 @@ module axis_in
     end
   end
 
+  assign in_frame_start = (core_phase == 2'd0) & frame_start;
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_sync_n) begin
-      in_frame_start <= 1'b0;
-      cfg_valid      <= 1'b0;
-      mk_valid       <= 1'b0;
+      cfg_valid <= 1'b0;
+      mk_valid  <= 1'b0;
     end else begin
-      in_frame_start <= (core_phase == 2'd2) & frame_start;
-      cfg_valid      <= (core_phase == 2'd2) & cfg_beat;
-      mk_valid       <= (core_phase == 2'd2) & mk_beat;
+      cfg_valid <= (core_phase == 2'd2) & cfg_beat;
+      mk_valid  <= (core_phase == 2'd2) & mk_beat;
     end
   end
 

@@ -34,7 +34,7 @@ package mlsd_pkg;
 
   // INPUT AND OUTPUT
   localparam int ENGINE_OFFSET  = 27;  // core cycles from frame start acceptance to engine-frame cycle 0
-  localparam logic [15:0] INDEX_RESET = 16'hFFF0;  // block index after a core reset
+  localparam logic [15:0] INDEX_START = 16'hFFFC;  // index of the first locked frame after a core reset
   localparam int FIFO_BEATS     = 16;  // output FIFO depth
 
 endpackage

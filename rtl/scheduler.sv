@@ -5,10 +5,9 @@ module scheduler
   input  logic        clk_core,
   input  logic        core_rst_sync_n,
   input  logic        ctx_busy,
-  input  logic        in_frame_start,
+  input  logic        in_frame_start,    // the core cycle after the frame start's acceptance
 
   output logic [4:0]  sched_in_ring,
-  output logic [4:0]  sched_next_ring,
   output logic        sched_write_hold,
 
   output logic        eng_run,
@@ -24,38 +23,18 @@ module scheduler
   localparam logic [4:0] LAST_CYCLE = 5'(SLOT_CYCLES - 1);
   localparam logic [4:0] LAST_RING  = 5'(RING_DWORDS - 1);
 
-  // in_frame_start is high in the cycle that starts 3 core edges after the
-  // edge that accepted the frame start beat. An aligned engine frame is then
-  // at cycle FRAME_CYCLES - ENGINE_OFFSET + 3, and a restart counts down
-  // from START_COUNT so that cycle 0 falls ENGINE_OFFSET edges after the
-  // acceptance.
-  localparam int PULSE_DELAY = 3;
-  localparam int ALIGNED = FRAME_CYCLES - ENGINE_OFFSET + PULSE_DELAY;
+  // An engine frame aligned to a frame start accepted on core edge 0 is at
+  // cycle FRAME_CYCLES - ENGINE_OFFSET during in_frame_start. A restart
+  // loads the timer on edge 1, and the engine frame starts on the edge after
+  // the timer reads 0, which is edge ENGINE_OFFSET.
+  localparam int ALIGNED = FRAME_CYCLES - ENGINE_OFFSET;
   localparam logic [6:0] ALIGNED_SLOT  = 7'(ALIGNED / SLOT_CYCLES);
   localparam logic [4:0] ALIGNED_CYCLE = 5'(ALIGNED % SLOT_CYCLES);
-  localparam logic [4:0] START_COUNT   = 5'(ENGINE_OFFSET - PULSE_DELAY - 2);
-
-  // INPUT FRAME COUNT
-  logic [15:0] in_index;
-  logic [4:0]  in_ring;
-
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) begin
-      in_index <= INDEX_RESET;
-      in_ring  <= 5'd0;
-    end else if (in_frame_start) begin
-      in_index <= in_index + 16'd1;
-      in_ring  <= sched_next_ring;
-    end
-  end
-
-  assign sched_in_ring   = in_ring;
-  assign sched_next_ring = (in_ring == LAST_RING) ? 5'd0 : in_ring + 5'd1;
+  localparam logic [4:0] START_COUNT   = 5'(ENGINE_OFFSET - 2);
 
   // RESTART CONTROL
   logic       pending;       // a restart waits for its start edge
   logic [4:0] start_timer;
-  logic       seen_start;    // a frame start came since the last engine frame start
 
   logic slot_end;
   logic frame_end;
@@ -89,15 +68,24 @@ module scheduler
     end
   end
 
+  // INPUT FRAME COUNT
+  // The count moves on every frame start and at every point of the grid of
+  // the last lock, so a frame that lost its start still takes an index.
+  // The first lock after a core reset gives INDEX_START and ring position 0.
+  logic [15:0] in_index;
+  logic [4:0]  in_ring;
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_sync_n) begin
-      seen_start <= 1'b0;
-    end else if (in_frame_start) begin
-      seen_start <= 1'b1;
-    end else if (start || (frame_end && !stop)) begin
-      seen_start <= 1'b0;
+      in_index <= INDEX_START - 16'd1;
+      in_ring  <= LAST_RING;
+    end else if (in_frame_start || (aligned && !pending)) begin
+      in_index <= in_index + 16'd1;
+      in_ring  <= (in_ring == LAST_RING) ? 5'd0 : in_ring + 5'd1;
     end
   end
+
+  assign sched_in_ring = in_ring;
 
   // ENGINE FRAME
   always_ff @(posedge clk_core) begin
@@ -120,16 +108,11 @@ module scheduler
   end
 
   // An engine frame runs on the block of the input frame before the one
-  // that it is aligned to. Without a new frame start it runs on the latest.
+  // that it is aligned to
   always_ff @(posedge clk_core) begin
     if (start || (frame_end && !stop)) begin
-      if (seen_start) begin
-        eng_index <= in_index - 16'd1;
-        eng_ring  <= (in_ring == 5'd0) ? LAST_RING : in_ring - 5'd1;
-      end else begin
-        eng_index <= in_index;
-        eng_ring  <= in_ring;
-      end
+      eng_index <= in_index - 16'd1;
+      eng_ring  <= (in_ring == 5'd0) ? LAST_RING : in_ring - 5'd1;
     end
   end
 
@@ -151,9 +134,11 @@ module scheduler
   assign eng_fresh = fresh_frames != 2'd0;
 
   // WRITE HOLD
-  // High while the engine reads channel 0, or may start to within the next
-  // two cycles, so the writer keeps off that ring. The aligned frame never
-  // meets it, because input slot 0 is written during engine slot 79.
-  assign sched_write_hold = eng_run & ((eng_slot == 7'd0) | ((eng_slot == LAST_SLOT) & (eng_cycle >= LAST_CYCLE - 5'd1)));
+  // A frame start during engine slot 0 lets the slot finish while the writer
+  // fills channel 0 of the new frame, whose ring words the slot still reads.
+  // The writer skips those beats, so the block reads as incomplete. The
+  // aligned frame never meets this, because input slot 0 arrives during
+  // engine slots 78 and 79.
+  assign sched_write_hold = eng_run & (eng_slot == 7'd0);
 
 endmodule
