@@ -1,0 +1,109 @@
+include flow/settings.mk
+
+SHELL  := /bin/bash
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+
+# FLOW FOLDERS
+BUILD     ?= build/flow
+SYNTH_DIR := $(BUILD)/synth
+STAMPS    := $(BUILD)/stamps
+LOGS      := $(BUILD)/logs
+REPORTS   := $(BUILD)/reports
+OPENROAD  := openroad -no_init -exit -threads $(THREADS)
+
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || \
+               echo rtl/mlsd_pkg.sv $(filter-out rtl/mlsd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+export RTL_FILES
+export SDC_FUNC  := constraints/func.sdc
+export SDC_SHIFT := constraints/shift.sdc
+export STAGE_DIR := $(BUILD)
+
+.PHONY: FORCE synth floorplan pdn place check-floorplan clean-flow
+
+# STAMPS
+# A stage is redone when the hash of its input files and settings changes.
+# The stamp is rewritten only then, so make sees the change and nothing else.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(foreach name,$(1),$(name)=$($(name)))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_SETTINGS := DESIGN STD_LIB_SLOW MACRO_LIB_SLOW DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF ABC_PERIOD_PS \
+                  TIEHI_CELL_PORT TIELO_CELL_PORT MIN_BUF_CELL_PORTS RTL_FILES
+export SYNTH_DIR
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
+
+$(STAMPS)/synth: $(RTL_FILES) flow/synth.tcl FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(LOGS) $(SYNTH_DIR)
+	yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+
+$(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) scripts/cell_report.py
+	$(PYTHON) scripts/cell_report.py $(SYNTH_DIR)/stat.json --liberty $(STD_LIB_SLOW) $(MACRO_LIB_SLOW) \
+	  --macro $(MACRO) --scan-map $(SCAN_MAP) --json $(SYNTH_DIR)/cells.json | tee $@
+
+# FLOORPLAN
+FLOORPLAN_SETTINGS := UTILIZATION ASPECT CORE_MARGIN STRIP CHANNEL BACK_GAP CHANNEL_SMALL BACK_GAP_SMALL \
+                      HALO_PIN HALO_OTHER MACROS_WEST MACROS_EAST PINS_WEST PINS_EAST PINS_SOUTH CLOCK_PIN_GAP \
+                      SCAN_MAP NOSCAN TECH_LEF STD_LEF MACRO_LEF
+
+floorplan: $(BUILD)/1_floorplan.odb
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) flow/floorplan.tcl flow/load.tcl FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	@cat $(REPORTS)/floorplan.txt
+
+# POWER GRID
+PDN_SETTINGS := RAIL_PITCH
+
+pdn: $(BUILD)/2_pdn.odb
+
+$(STAMPS)/pdn: $(BUILD)/1_floorplan.odb flow/pdn.tcl flow/load.tcl FORCE
+	$(call stamp,$(PDN_SETTINGS))
+
+$(BUILD)/2_pdn.odb: $(STAMPS)/pdn
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || { tail -20 $(LOGS)/pdn.log; exit 1; }
+
+# PLACEMENT
+PLACE_SETTINGS := PLACE_DENSITY SIGNAL_LAYERS RC_TCL
+SCAN_SETTINGS  := SCAN_CHAINS LOCKUP_CELL SCAN_OUT_BUF NOSCAN
+
+place: $(BUILD)/3_3_place.odb
+
+$(STAMPS)/global_place: $(BUILD)/2_pdn.odb flow/global_place.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(BUILD)/3_1_global.odb: $(STAMPS)/global_place
+	$(OPENROAD) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || { tail -20 $(LOGS)/global_place.log; exit 1; }
+
+$(STAMPS)/scan: $(BUILD)/3_1_global.odb flow/scan.tcl flow/load.tcl FORCE
+	$(call stamp,$(SCAN_SETTINGS))
+
+$(BUILD)/3_2_scan.odb: $(STAMPS)/scan
+	$(OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || { tail -20 $(LOGS)/scan.log; exit 1; }
+
+$(STAMPS)/detail_place: $(BUILD)/3_2_scan.odb flow/detail_place.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(BUILD)/3_3_place.odb: $(STAMPS)/detail_place
+	$(OPENROAD) flow/detail_place.tcl > $(LOGS)/detail_place.log 2>&1 || { tail -20 $(LOGS)/detail_place.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_3_place.def $(REPORTS)/placement.png --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEF)
+	@cat $(REPORTS)/place_timing.txt
+
+# CHECKS
+check-floorplan: $(BUILD)/3_3_place.odb
+	openroad -python scripts/check_floorplan.py $(BUILD)/1_floorplan.odb $(BUILD)/3_3_place.odb
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,46 @@
+set stage_input $::env(STAGE_DIR)/3_2_scan.odb
+source [file join [file dirname [info script]] load.tcl]
+set reports $::env(STAGE_DIR)/reports
+
+set ::flow_free_test_pins 1
+read_sdc $::env(SDC_FUNC)
+source $::env(RC_TCL)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+estimate_parasitics -placement
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# ELECTRICAL REPAIR
+# A second round after legalization catches the long nets whose new buffers
+# the first round placed where legalization could not keep them.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# PLACED TIMING
+# Reported in functional mode, as sign-off times it.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set handle [open $reports/place_timing.txt w]
+puts $handle "corner slow, placement parasitics, scan stitched, after repair_design"
+puts $handle "wns_ns [format %.3f [sta::worst_slack -max -corner slow]]"
+puts $handle "tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
+puts $handle "hold_wns_ns [format %.3f [sta::worst_slack -min -corner fast]]"
+close $handle
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+
+write_db $::env(STAGE_DIR)/3_3_place.odb
+write_def $::env(STAGE_DIR)/3_3_place.def

@@ -1,0 +1,66 @@
+# GENERAL
+export DESIGN       := mlsd
+export THREADS      := 8
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export MACRO        := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# VIEWS
+export TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STD_LEF        := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEF      := $(SRAM_DIR)/lef/$(MACRO).lef
+export STD_LIB_SLOW   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export STD_LIB_FAST   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export STD_LIB_TYP    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export MACRO_LIB_SLOW := $(SRAM_DIR)/lib/$(MACRO)_slow_1p08V_125C.lib
+export MACRO_LIB_FAST := $(SRAM_DIR)/lib/$(MACRO)_fast_1p32V_m55C.lib
+export MACRO_LIB_TYP  := $(SRAM_DIR)/lib/$(MACRO)_typ_1p20V_25C.lib
+export RC_TCL         := $(PLATFORM_DIR)/setRC.tcl
+
+# SYNTHESIS
+export DONT_USE_CELLS     := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export ABC_DRIVER_CELL    := sg13g2_buf_4
+export ABC_LOAD_FF        := 6.0
+export ABC_PERIOD_PS      := 8333
+export TIEHI_CELL_PORT    := sg13g2_tiehi L_HI
+export TIELO_CELL_PORT    := sg13g2_tielo L_LO
+export MIN_BUF_CELL_PORTS := sg13g2_buf_1 A X
+
+# FLOORPLAN
+export UTILIZATION    := 0.52
+export ASPECT         := 1.6
+export CORE_MARGIN    := 17.5
+export STRIP          := 60
+export CHANNEL        := 60
+export BACK_GAP       := 20
+export CHANNEL_SMALL  := 44
+export BACK_GAP_SMALL := 10
+export HALO_PIN       := 5
+export HALO_OTHER     := 20
+# Macro columns, bottom to top; even or first macro of a pair is mirrored
+export MACROS_WEST    := u_sbuf.u_ram_0_even u_sbuf.u_ram_0_odd u_sbuf.u_ram_1_even u_sbuf.u_ram_1_odd u_sbuf.u_ram_2_even u_sbuf.u_ram_2_odd
+export MACROS_EAST    := u_ctx.u_ram_survivor u_ctx.u_ram_metric u_ctx.u_ram_tracker u_ctx.u_ram_param
+export PINS_WEST      := s_axis_* rst_adc_n rst_core_n
+export PINS_EAST      := m_axis_* clk_pkt rst_pkt_n
+export PINS_SOUTH     := test_mode scan_en scan_in* scan_out*
+export CLOCK_PIN_GAP  := 20
+
+# SCAN
+# Synchronizer stages stay plain flops and out of every chain.
+export SCAN_MAP      := sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+export NOSCAN        := *.stage1_reg *.async_stage*_reg *.sync_stage*_reg
+export SCAN_CHAINS   := 16
+export LOCKUP_CELL   := sg13g2_dllrq_1
+export SCAN_OUT_BUF  := sg13g2_buf_2
+export SCAN_TIE      := sg13g2_tiehi
+export SCAN_BAND     := 40
+# Chains run through the domains from west to east
+export CLOCK_ROOTS   := clk_adc=u_clk_adc_mux.u_mux clk_core=u_clk_core_mux.u_mux clk_pkt=u_clk_pkt_mux.u_mux
+export CHAIN_END_DOMAIN := clk_core
+
+# POWER GRID
+export RAIL_PITCH     := 7.56
+
+# PLACEMENT
+export PLACE_DENSITY  := 0.60
+export SIGNAL_LAYERS  := Metal2-Metal5

@@ -1,0 +1,65 @@
+yosys -import
+
+set out $::env(SYNTH_DIR)
+set top $::env(DESIGN)
+set std_lib $::env(STD_LIB_SLOW)
+file mkdir $out
+
+# LIBRARIES
+# The macros and the cells that the RTL instantiates stay black boxes.
+read_liberty -lib $std_lib
+read_liberty -lib $::env(MACRO_LIB_SLOW)
+
+# ELABORATION
+read_slang --top $top {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Assertions serve the testbench only
+chformal -remove
+delete {t:$print} {t:$check}
+synth -top $top -flatten -run :fine
+opt -purge
+
+# FINE MAPPING
+synth -top $top -run fine:check
+opt -purge
+
+# REGISTER NAMES
+# Each flop is named after the bit it drives, so equivalence and the scan
+# scripts find registers by their RTL names.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+opt_clean -purge
+techmap
+opt -fast -purge
+
+set dont_use {}
+foreach cell $::env(DONT_USE_CELLS) { lappend dont_use -dont_use $cell }
+dfflibmap -liberty $std_lib {*}$dont_use
+opt
+
+# LOGIC MAPPING
+# The area script maps for delay on this kit, see the flow notes.
+set abc_script $out/abc.script
+set handle [open $abc_script w]
+puts $handle "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
+close $handle
+set abc_constr $out/abc.constr
+set handle [open $abc_constr w]
+puts $handle "set_driving_cell $::env(ABC_DRIVER_CELL)\nset_load $::env(ABC_LOAD_FF)"
+close $handle
+abc -script $abc_script -liberty $std_lib -constr $abc_constr -D $::env(ABC_PERIOD_PS) {*}$dont_use
+
+# CLEAN-UP
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_PORT) -locell {*}$::env(TIELO_CELL_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_PORTS)
+opt_clean -purge
+check -assert -mapped
+
+# OUTPUTS
+write_verilog -noattr -noexpr -nohex -nodec $out/$top.v
+tee -q -o $out/stat.json stat -json -liberty $std_lib -liberty $::env(MACRO_LIB_SLOW)
+tee -q -o $out/stat.txt stat -liberty $std_lib -liberty $::env(MACRO_LIB_SLOW)

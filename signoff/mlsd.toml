@@ -1,0 +1,55 @@
+include = "signoff/mlsd.limits.toml"
+design = "design.json"
+related_clocks = [["clk_adc", "clk_core"]]
+
+[files]
+synth = "build/flow/synth/mlsd.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "other"
+from = ["rst_adc_n", "rst_core_n", "rst_pkt_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers and the reset pins are timed against clk_scan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n", "rst_core_n", "rst_pkt_n"]
+modes = ["func"]
+reason = "outside reset pins, each released through a two-stage reset synchronizer in every domain it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out.write_gray", "u_out.read_gray"]
+reason = "Gray-coded pointers of the output FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out.fifo"]
+reason = "output FIFO words, read only once the synchronized write pointer shows them written"
