@@ -1,0 +1,545 @@
+// Sample reads, cubic Farrow interpolation, symbol timing loop and CORDIC phase extraction.
+module interpolator (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+
+  // JOB CONTROL
+  input  logic        read_start,      // slot cycle 0 of a live channel slot
+  input  logic [6:0]  read_slot,
+  input  logic [4:0]  read_ring,
+  input  logic        step_start,      // first interpolation step of the job
+  input  logic        complete_prev,   // block k-1, sampled with step_start
+  input  logic        complete_cur,    // block k
+  input  logic        complete_next,   // block k+1
+  input  logic [11:0] tau_start,       // sampled with step_start
+  input  logic [2:0]  kt,              // sampled with the first timing error
+
+  // SAMPLE BUFFER
+  output logic        sb_rd_en,
+  output logic [6:0]  sb_rd_slot,
+  output logic [5:0]  sb_rd_symbol,
+  input  logic [31:0] sb_rd_data,
+
+  // PHASE
+  input  logic [2:0]  phi_index,
+  output logic [9:0]  phi,
+
+  // TIMING OF THE LAST BLOCK
+  output logic [11:0] tau_final
+);
+
+  // READ PATTERN
+  // Bit c set: a read is requested in job cycle c + 1. The 18 reads follow the
+  // two-steps-in-three-cycles pace of the interpolator, so that the window of
+  // four words always holds the three words of the next step.
+  localparam logic [31:0] READ_PATTERN = 32'b0000_0000_1111_0110_1101_1011_0110_1111;
+
+  logic       read_busy;
+  logic [4:0] read_count;
+  logic [4:0] read_count_now;
+  logic       read_active;
+  logic [5:0] symbol_first;
+  logic [5:0] symbol_next;
+  logic [5:0] symbol_now;
+  logic       read_issue;
+
+  assign read_active    = read_start | read_busy;
+  assign read_count_now = read_start ? 5'd0 : read_count;
+  assign read_issue     = read_active & READ_PATTERN[read_count_now];
+  assign symbol_now     = read_start ? symbol_first : symbol_next;
+
+  // First word of block k is symbol 16k - 1, at 2 * (8r mod 19) - 1 in the ring
+  always_comb begin
+    case (read_ring)
+      5'd0:    symbol_first = 6'd37;
+      5'd1:    symbol_first = 6'd15;
+      5'd2:    symbol_first = 6'd31;
+      5'd3:    symbol_first = 6'd9;
+      5'd4:    symbol_first = 6'd25;
+      5'd5:    symbol_first = 6'd3;
+      5'd6:    symbol_first = 6'd19;
+      5'd7:    symbol_first = 6'd35;
+      5'd8:    symbol_first = 6'd13;
+      5'd9:    symbol_first = 6'd29;
+      5'd10:   symbol_first = 6'd7;
+      5'd11:   symbol_first = 6'd23;
+      5'd12:   symbol_first = 6'd1;
+      5'd13:   symbol_first = 6'd17;
+      5'd14:   symbol_first = 6'd33;
+      5'd15:   symbol_first = 6'd11;
+      5'd16:   symbol_first = 6'd27;
+      5'd17:   symbol_first = 6'd5;
+      default: symbol_first = 6'd21;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_busy    <= 1'b0;
+      read_count   <= 5'd0;
+      symbol_next  <= 6'd0;
+      sb_rd_en     <= 1'b0;
+      sb_rd_slot   <= 7'd0;
+      sb_rd_symbol <= 6'd0;
+    end else begin
+      read_busy  <= read_active & (read_count_now != 5'd23);
+      read_count <= read_count_now + 5'd1;
+      sb_rd_en   <= read_issue;
+      if (read_start) begin
+        sb_rd_slot <= read_slot;
+      end
+      if (read_issue) begin
+        sb_rd_symbol <= symbol_now;
+        symbol_next  <= (symbol_now == 6'd37) ? 6'd0 : symbol_now + 6'd1;
+      end
+    end
+  end
+
+  // SAMPLE WINDOW
+  logic [2:0]       read_valid;      // read data valid three cycles after the request
+  logic [3:0][31:0] window;          // window[0] is the newest word
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_valid <= 3'd0;
+    end else begin
+      read_valid <= {read_valid[1:0], sb_rd_en};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid[2]) begin
+      window <= {window[2:0], sb_rd_data};
+    end
+  end
+
+  // STEP ISSUE
+  // Two steps in every three cycles, 16 steps in 23 cycles.
+  logic       step_busy;
+  logic [1:0] step_phase;
+  logic [3:0] step_count;
+  logic       step_active;
+  logic [1:0] step_phase_now;
+  logic [3:0] step_m;
+  logic       step_issue;
+  logic       complete_prev_q;
+  logic       complete_cur_q;
+  logic       complete_next_q;
+  logic       complete_prev_now;
+  logic       complete_cur_now;
+  logic       complete_next_now;
+
+  assign step_active    = step_start | step_busy;
+  assign step_phase_now = step_start ? 2'd0 : step_phase;
+  assign step_m         = step_start ? 4'd0 : step_count;
+  assign step_issue     = step_active & (step_phase_now != 2'd2);
+
+  assign complete_prev_now = step_start ? complete_prev : complete_prev_q;
+  assign complete_cur_now  = step_start ? complete_cur : complete_cur_q;
+  assign complete_next_now = step_start ? complete_next : complete_next_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      step_busy       <= 1'b0;
+      step_phase      <= 2'd0;
+      step_count      <= 4'd0;
+      complete_prev_q <= 1'b0;
+      complete_cur_q  <= 1'b0;
+      complete_next_q <= 1'b0;
+    end else begin
+      step_busy  <= step_active & ~(step_issue & (step_m == 4'd15));
+      step_phase <= (step_phase_now == 2'd2) ? 2'd0 : step_phase_now + 2'd1;
+      if (step_issue) begin
+        step_count <= step_m + 4'd1;
+      end
+      if (step_start) begin
+        complete_prev_q <= complete_prev;
+        complete_cur_q  <= complete_cur;
+        complete_next_q <= complete_next;
+      end
+    end
+  end
+
+  // WORD SELECT AND ZERO RULE
+  // Step 14 finds word 17 in the window, and step 15 also finds the first word
+  // of the next slot when that slot started right after this one.
+  logic [4:0]  read_start_delay;
+  logic        lead;
+  logic        zero_a;
+  logic        zero_b;
+  logic        zero_c;
+  logic [31:0] word_a;               // symbol t - 1
+  logic [31:0] word_b;               // symbol t
+  logic [31:0] word_c;               // symbol t + 1
+
+  assign lead   = (step_m == 4'd14) | ((step_m == 4'd15) & read_start_delay[4]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_start_delay <= 5'd0;
+    end else begin
+      read_start_delay <= {read_start_delay[3:0], read_start};
+    end
+  end
+  assign zero_a = (step_m == 4'd0) ? ~complete_prev_now : ~complete_cur_now;
+  assign zero_b = ~complete_cur_now;
+  assign zero_c = (step_m == 4'd15) ? ~complete_next_now : ~complete_cur_now;
+  assign word_a = zero_a ? 32'd0 : (lead ? window[3] : window[2]);
+  assign word_b = zero_b ? 32'd0 : (lead ? window[2] : window[1]);
+  assign word_c = zero_c ? 32'd0 : (lead ? window[1] : window[0]);
+
+  // PIPELINE CONTROL
+  // p0 forms the Farrow terms, s1 to s3 evaluate the filter, s4 the timing error
+  // and the first CORDIC stage, c1 to c4 the rest of the CORDIC.
+  logic       s1_valid;
+  logic [3:0] s1_m;
+  logic       s2_valid;
+  logic       s3_valid;
+  logic       s4_valid;
+  logic [3:0] s4_m;
+  logic       c1_valid;
+  logic       c2_valid;
+  logic       c3_valid;
+  logic       c4_valid;
+  logic       tail_valid;
+  logic [3:0] tail_m;
+  logic [3:0] s2_m;
+  logic [3:0] s3_m;
+  logic [3:0] c1_m;
+  logic [3:0] c2_m;
+  logic [3:0] c3_m;
+  logic [3:0] c4_m;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      s1_valid   <= 1'b0;
+      s2_valid   <= 1'b0;
+      s3_valid   <= 1'b0;
+      s4_valid   <= 1'b0;
+      c1_valid   <= 1'b0;
+      c2_valid   <= 1'b0;
+      c3_valid   <= 1'b0;
+      c4_valid   <= 1'b0;
+      tail_valid <= 1'b0;
+      s1_m       <= 4'd0;
+      s2_m       <= 4'd0;
+      s3_m       <= 4'd0;
+      s4_m       <= 4'd0;
+      c1_m       <= 4'd0;
+      c2_m       <= 4'd0;
+      c3_m       <= 4'd0;
+      c4_m       <= 4'd0;
+      tail_m     <= 4'd0;
+    end else begin
+      s1_valid   <= step_issue;
+      s2_valid   <= s1_valid;
+      s3_valid   <= s2_valid;
+      s4_valid   <= s3_valid;
+      c1_valid   <= s4_valid;
+      c2_valid   <= c1_valid;
+      c3_valid   <= c2_valid;
+      c4_valid   <= c3_valid;
+      tail_valid <= s4_valid & (s4_m >= 4'd13);
+      s1_m       <= step_m;
+      s2_m       <= s1_m;
+      s3_m       <= s2_m;
+      s4_m       <= s3_m;
+      c1_m       <= s4_m;
+      c2_m       <= c1_m;
+      c3_m       <= c2_m;
+      c4_m       <= c3_m;
+      tail_m     <= s4_m;
+    end
+  end
+
+  // TIMING ACCUMULATOR
+  // Step m uses tau_start plus the updates of steps 0 to m - 3. The update of
+  // step m - 3 leaves s4 exactly when step m enters s1.
+  logic        [11:0] tau_acc;
+  logic signed [6:0]  dtau;
+  logic        [11:0] tau_step;
+  logic        [11:0] tau_sum;
+  logic        [11:0] tail_base;
+  logic        [11:0] tail_sum;
+  logic        [11:0] tau_start_q;
+
+  function automatic logic [11:0] tau_add(input logic [11:0] base, input logic signed [6:0] delta);
+    logic signed [13:0] sum;
+    sum = $signed({2'b00, base}) + 14'(delta);
+    if (sum < 0) begin
+      return 12'd0;
+    end else if (sum > 14'sd4095) begin
+      return 12'd4095;
+    end
+    return sum[11:0];
+  endfunction
+
+  assign tau_sum   = tau_add(tau_acc, dtau);
+  assign tau_step  = (s1_m == 4'd0) ? tau_start_q : ((s1_m < 4'd3) ? tau_acc : tau_sum);
+  assign tail_base = (tail_m == 4'd13) ? tau_acc : tau_final;
+  assign tail_sum  = tau_add(tail_base, dtau);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      tau_start_q <= 12'd0;
+      tau_acc     <= 12'd0;
+      tau_final   <= 12'd0;
+    end else begin
+      if (step_start) begin
+        tau_start_q <= tau_start;
+      end
+      if (s1_valid) begin
+        tau_acc <= tau_step;
+      end
+      if (tail_valid) begin
+        tau_final <= tail_sum;
+      end
+    end
+  end
+
+  logic       s1_d;
+  logic [5:0] s1_mu;
+  logic [5:0] s2_mu;
+  logic [5:0] s3_mu;
+
+  assign s1_d  = tau_step[11];
+  assign s1_mu = tau_step[10:5];
+
+  always_ff @(posedge clk) begin
+    s2_mu <= s1_mu;
+    s3_mu <= s2_mu;
+  end
+
+  // FARROW FILTER, I AND Q
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    // p0: both sample offsets, since d is known only in s1
+    logic signed [7:0] a_odd;
+    logic signed [7:0] b_even;
+    logic signed [7:0] b_odd;
+    logic signed [7:0] c_even;
+    logic signed [7:0] c_odd;
+
+    assign a_odd  = word_a[16 + 8 * part +: 8];
+    assign b_even = word_b[8 * part +: 8];
+    assign b_odd  = word_b[16 + 8 * part +: 8];
+    assign c_even = word_c[8 * part +: 8];
+    assign c_odd  = word_c[16 + 8 * part +: 8];
+
+    for (genvar offset = 0; offset < 2; offset++) begin : g_offset
+      logic signed [11:0] xm1;
+      logic signed [11:0] x0;
+      logic signed [11:0] x1;
+      logic signed [11:0] x2;
+      logic signed [11:0] v1;
+      logic signed [11:0] v2;
+      logic signed [11:0] v3;
+      logic signed [8:0]  v1_q;
+      logic signed [11:0] v2_q;
+      logic signed [10:0] v3_q;
+      logic signed [12:0] v3x3_q;
+      logic signed [7:0]  x0_q;
+
+      if (offset == 0) begin : g_even
+        assign xm1 = 12'(a_odd);
+        assign x0  = 12'(b_even);
+        assign x1  = 12'(b_odd);
+        assign x2  = 12'(c_even);
+      end else begin : g_odd
+        assign xm1 = 12'(b_even);
+        assign x0  = 12'(b_odd);
+        assign x1  = 12'(c_even);
+        assign x2  = 12'(c_odd);
+      end
+
+      assign v1 = x1 - xm1;
+      assign v2 = (xm1 <<< 1) - (x0 <<< 2) - x0 + (x1 <<< 2) - x2;
+      assign v3 = x0 - xm1 + (x0 <<< 1) - x1 - (x1 <<< 1) + x2;
+
+      always_ff @(posedge clk) begin
+        if (step_issue) begin
+          v1_q   <= v1[8:0];
+          v2_q   <= v2;
+          v3_q   <= v3[10:0];
+          v3x3_q <= 13'(v3) + 13'(v3 <<< 1);
+          x0_q   <= x0[7:0];
+        end
+      end
+    end
+
+    // s1: t1 + V2 and d1 + 2 V2
+    logic signed [10:0] v3_sel;
+    logic signed [12:0] v3x3_sel;
+    logic signed [11:0] v2_sel;
+    logic signed [19:0] s1_u_sum;
+    logic signed [19:0] s1_e_sum;
+    logic signed [12:0] s2_u;
+    logic signed [13:0] s2_e;
+    logic signed [8:0]  s2_v1;
+    logic signed [7:0]  s2_x0;
+
+    assign v3_sel   = s1_d ? g_offset[1].v3_q : g_offset[0].v3_q;
+    assign v3x3_sel = s1_d ? g_offset[1].v3x3_q : g_offset[0].v3x3_q;
+    assign v2_sel   = s1_d ? g_offset[1].v2_q : g_offset[0].v2_q;
+    assign s1_u_sum = 20'(v3_sel) * 20'($signed({1'b0, s1_mu})) + (20'(v2_sel) <<< 6);
+    assign s1_e_sum = 20'(v3x3_sel) * 20'($signed({1'b0, s1_mu})) + (20'(v2_sel) <<< 7);
+
+    always_ff @(posedge clk) begin
+      s2_u  <= s1_u_sum[18:6];
+      s2_e  <= s1_e_sum[19:6];
+      s2_v1 <= s1_d ? g_offset[1].v1_q : g_offset[0].v1_q;
+      s2_x0 <= s1_d ? g_offset[1].x0_q : g_offset[0].x0_q;
+    end
+
+    // s2: t2 + V1 and the derivative
+    logic signed [19:0] s2_w_sum;
+    logic signed [20:0] s2_d_sum;
+    logic signed [14:0] s2_d_full;
+    logic signed [12:0] s3_w;
+    logic signed [7:0]  s3_x0;
+    logic signed [10:0] s3_d;
+
+    assign s2_w_sum  = 20'(s2_u) * 20'($signed({1'b0, s2_mu})) + (20'(s2_v1) <<< 6);
+    assign s2_d_sum  = 21'(s2_e) * 21'($signed({1'b0, s2_mu})) + (21'(s2_v1) <<< 6);
+    assign s2_d_full = s2_d_sum[20:6];
+
+    always_ff @(posedge clk) begin
+      s3_w  <= s2_w_sum[18:6];
+      s3_x0 <= s2_x0;
+      if (s2_d_full < -15'sd1024) begin
+        s3_d <= -11'sd1024;
+      end else if (s2_d_full > 15'sd1023) begin
+        s3_d <= 11'sd1023;
+      end else begin
+        s3_d <= s2_d_full[10:0];
+      end
+    end
+
+    // s3: t3 + 2 x0, the interpolant
+    logic signed [19:0] s3_y_sum;
+    logic signed [13:0] s3_y_full;
+    logic signed [9:0]  s4_y;
+    logic signed [10:0] s4_d;
+
+    assign s3_y_sum  = 20'(s3_w) * 20'($signed({1'b0, s3_mu})) + (20'(s3_x0) <<< 7);
+    assign s3_y_full = s3_y_sum[19:6];
+
+    always_ff @(posedge clk) begin
+      if (s3_y_full < -14'sd512) begin
+        s4_y <= -10'sd512;
+      end else if (s3_y_full > 14'sd511) begin
+        s4_y <= 10'sd511;
+      end else begin
+        s4_y <= s3_y_full[9:0];
+      end
+      s4_d <= s3_d;
+    end
+  end
+
+  // TIMING ERROR
+  logic        [2:0]  kt_q;
+  logic signed [9:0]  y_i;
+  logic signed [9:0]  y_q;
+  logic signed [10:0] d_i;
+  logic signed [10:0] d_q;
+  logic signed [21:0] error;
+  logic signed [21:0] error_shifted;
+  logic        [2:0]  kt_now;
+
+  assign y_i           = g_part[0].s4_y;
+  assign y_q           = g_part[1].s4_y;
+  assign d_i           = g_part[0].s4_d;
+  assign d_q           = g_part[1].s4_d;
+  assign error         = 22'(y_i) * 22'(d_i) + 22'(y_q) * 22'(d_q);
+  assign error_shifted = error >>> (5'd8 + {2'b00, kt_now});
+
+  assign kt_now = (s4_valid & (s4_m == 4'd0)) ? kt : kt_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      kt_q <= 3'd0;
+      dtau <= 7'sd0;
+    end else begin
+      if (s4_valid & (s4_m == 4'd0)) begin
+        kt_q <= kt;
+      end
+      if (s4_valid) begin
+        if (error_shifted < -22'sd64) begin
+          dtau <= -7'sd64;
+        end else if (error_shifted > 22'sd63) begin
+          dtau <= 7'sd63;
+        end else begin
+          dtau <= error_shifted[6:0];
+        end
+      end
+    end
+  end
+
+  // CORDIC
+  // State vectors are {z[11:0], y[13:0], x[13:0]}. Eight vectoring iterations,
+  // two per stage after the pre-rotation.
+  localparam logic [7:0][11:0] ANGLE = {12'd5, 12'd10, 12'd20, 12'd41, 12'd81, 12'd160, 12'd302, 12'd512};
+
+  function automatic logic [39:0] cordic_iteration(input logic [39:0] state, input int shift);
+    logic signed [13:0] x;
+    logic signed [13:0] y;
+    logic signed [13:0] x_shifted;
+    logic signed [13:0] y_shifted;
+    logic        [11:0] z;
+    x         = state[13:0];
+    y         = state[27:14];
+    z         = state[39:28];
+    x_shifted = x >>> shift;
+    y_shifted = y >>> shift;
+    if (y[13]) begin
+      return {z - ANGLE[shift], y + x_shifted, x - y_shifted};
+    end
+    return {z + ANGLE[shift], y - x_shifted, x + y_shifted};
+  endfunction
+
+  logic signed [13:0] pre_x;
+  logic signed [13:0] pre_y;
+  logic        [11:0] pre_z;
+  logic        [39:0] c0_state;
+  logic        [39:0] c1_state;
+  logic        [39:0] c2_state;
+  logic        [39:0] c3_state;
+  logic        [39:0] c4_state;
+  logic        [39:0] c1_next;
+  logic        [39:0] c2_next;
+  logic        [39:0] c3_next;
+  logic        [39:0] c4_next;
+  logic        [11:0] z_final;
+  logic        [11:0] z_rounded;
+
+  assign pre_x    = y_i[9] ? -(14'(y_i) <<< 2) : (14'(y_i) <<< 2);
+  assign pre_y    = y_i[9] ? -(14'(y_q) <<< 2) : (14'(y_q) <<< 2);
+  assign pre_z    = y_i[9] ? 12'd2048 : 12'd0;
+  assign c0_state = cordic_iteration({pre_z, pre_y, pre_x}, 0);
+  assign c1_next  = cordic_iteration(cordic_iteration(c1_state, 1), 2);
+  assign c2_next  = cordic_iteration(cordic_iteration(c2_state, 3), 4);
+  assign c3_next  = cordic_iteration(cordic_iteration(c3_state, 5), 6);
+  assign c4_next  = cordic_iteration(c4_state, 7);
+  assign z_final  = c4_next[39:28];
+  assign z_rounded = z_final + 12'd2;
+
+  always_ff @(posedge clk) begin
+    c1_state <= c0_state;
+    c2_state <= c1_next;
+    c3_state <= c2_next;
+    c4_state <= c3_next;
+  end
+
+  // PHASE BUFFER
+  // Steps leave the CORDIC at two in three cycles and enter the branch metrics
+  // at one per cycle, so eight entries by step index cover the difference.
+  logic [7:0][9:0] phi_buffer;
+
+  always_ff @(posedge clk) begin
+    if (c4_valid) begin
+      phi_buffer[c4_m[2:0]] <= z_rounded[11:2];
+    end
+  end
+
+  assign phi = phi_buffer[phi_index];
+
+endmodule

@@ -1,0 +1,167 @@
+// Per-survivor phase and frequency trackers, updated one cycle after the ACS.
+module tracker_bank
+  import mlsd_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_sync_n,
+
+  // STEP CONTROL
+  input  logic                      acs_valid,
+  input  logic                      acs_dpsk,
+  input  logic                      upd_valid,
+  input  logic                      upd_dpsk,
+  input  logic [7:0]                hphase,
+  input  logic [1:0]                isi,
+  input  logic [2:0]                kp,
+  input  logic [2:0]                ki,
+
+  // STEP INPUTS
+  input  logic [9:0]                phi_acs,      // phase of the step in the ACS stage
+  input  logic [7:0][7:0]           dec,          // one-hot predecessors of the step in the update stage
+  input  logic [7:0]                winner_now,   // one-hot winner of the same step
+
+  // CONTEXT
+  input  logic [159:0]              load_mask,
+  input  logic [159:0]              load_data,
+
+  // TRACKERS
+  output logic [TRACKERS-1:0][9:0]  theta,
+  output logic [TRACKERS-1:0][9:0]  omega
+);
+
+  // DPSK PHASE OFFSETS
+  function automatic logic [9:0] delta_value(input logic [1:0] isi_value, input logic [2:0] dd);
+    logic [7:0][9:0] row;
+    case (isi_value)
+      2'd1:    row = {10'd13, 10'd20, 10'd16, 10'd0, 10'd1008, 10'd1004, 10'd1011, 10'd0};
+      2'd2:    row = {10'd24, 10'd40, 10'd34, 10'd0, 10'd990, 10'd984, 10'd1000, 10'd0};
+      2'd3:    row = {10'd34, 10'd58, 10'd56, 10'd0, 10'd968, 10'd966, 10'd990, 10'd0};
+      default: row = '0;
+    endcase
+    return row[dd];
+  endfunction
+
+  // STATE UPDATES
+  // eps = phi - gamma - base with base = theta + omega + beta. The part of
+  // phi - gamma - beta that does not depend on the predecessor is formed in the
+  // ACS stage.
+  logic [7:0][9:0] theta_state;
+  logic [7:0][9:0] omega_state;
+
+  for (genvar s = 0; s < 8; s++) begin : g_state
+    localparam logic [2:0] STATE = 3'(s);
+
+    logic [9:0] beta_acs;
+    logic [9:0] phase_acs;
+    logic [9:0] phase;
+
+    assign beta_acs  = acs_dpsk ? 10'd0 : (STATE[0] ? 10'(hphase) : 10'd0 - 10'(hphase));
+    assign phase_acs = phi_acs - beta_acs - (acs_dpsk ? {STATE, 7'd0} : 10'd0);
+
+    always_ff @(posedge clk) begin
+      if (acs_valid) begin
+        phase <= phase_acs;
+      end
+    end
+
+    logic [TRACKERS-1:0] source;
+    logic [9:0]          theta_source;
+    logic [9:0]          omega_source;
+    logic [9:0]          delta_branch;
+    logic [9:0]          beta;
+    logic [9:0]          base;
+    logic [9:0]          epsilon;
+    logic [9:0]          theta_step;
+    logic [9:0]          omega_step;
+    logic [10:0]         omega_sum;
+
+    if (TRACKERS == 8) begin : g_all
+      assign source = dec[s];
+    end else begin : g_shared
+      assign source = {|dec[s][7:TRACKERS-1], dec[s][TRACKERS-2:0]};
+    end
+
+    always_comb begin
+      theta_source = 10'd0;
+      omega_source = 10'd0;
+      delta_branch = 10'd0;
+      for (int j = 0; j < TRACKERS; j++) begin
+        if (source[j]) begin
+          theta_source = theta_source | theta[j];
+          omega_source = omega_source | omega[j];
+        end
+      end
+      for (int p = 0; p < 8; p++) begin
+        if (dec[s][p]) begin
+          delta_branch = delta_branch | delta_value(isi, STATE - 3'(p));
+        end
+      end
+      if (!upd_dpsk) begin
+        delta_branch = 10'd0;
+      end
+    end
+
+    // rnd(eps, n) = (eps + 2^(n-1)) >>> n is (eps >>> n) plus bit n - 1 of eps,
+    // so the rounding enters the adders as a carry.
+    logic round_kp;
+    logic round_ki;
+
+    assign round_kp   = (kp == 3'd0) ? 1'b0 : epsilon[4'(kp) - 4'd1];
+    assign round_ki   = (ki == 3'd0) ? 1'b0 : epsilon[4'(ki) - 4'd1];
+    assign beta       = upd_dpsk ? 10'd0 : (STATE[0] ? 10'(hphase) : 10'd0 - 10'(hphase));
+    assign base       = theta_source + omega_source + beta;
+    assign epsilon    = phase - delta_branch - theta_source - omega_source;
+    assign theta_step = base + 10'($signed(epsilon) >>> kp) + 10'(round_kp);
+    assign omega_sum  = 11'($signed(omega_source)) + 11'($signed(epsilon) >>> ki) + 11'(round_ki);
+
+    always_comb begin
+      if (omega_sum[10] != omega_sum[9]) begin
+        omega_step = {omega_sum[10], {9{~omega_sum[10]}}};
+      end else begin
+        omega_step = omega_sum[9:0];
+      end
+    end
+
+    assign theta_state[s] = theta_step;
+    assign omega_state[s] = omega_step;
+  end
+
+  // TRACKER REGISTERS
+  // Tracker j follows state j. With fewer than eight trackers the last one
+  // takes the update of the winner.
+  logic [TRACKERS-1:0][9:0] theta_next;
+  logic [TRACKERS-1:0][9:0] omega_next;
+
+  always_comb begin
+    for (int j = 0; j < TRACKERS; j++) begin
+      theta_next[j] = theta_state[j];
+      omega_next[j] = omega_state[j];
+    end
+    if (TRACKERS < 8) begin
+      theta_next[TRACKERS-1] = 10'd0;
+      omega_next[TRACKERS-1] = 10'd0;
+      for (int s = 0; s < 8; s++) begin
+        if (winner_now[s]) begin
+          theta_next[TRACKERS-1] = theta_next[TRACKERS-1] | theta_state[s];
+          omega_next[TRACKERS-1] = omega_next[TRACKERS-1] | omega_state[s];
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < TRACKERS; j++) begin : g_tracker
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        theta[j] <= 10'd0;
+        omega[j] <= 10'd0;
+      end else if (upd_valid) begin
+        theta[j] <= theta_next[j];
+        omega[j] <= omega_next[j];
+      end else begin
+        theta[j] <= (theta[j] & ~load_mask[20*j +: 10]) | (load_data[20*j +: 10] & load_mask[20*j +: 10]);
+        omega[j] <= (omega[j] & ~load_mask[20*j+10 +: 10]) | (load_data[20*j+10 +: 10] & load_mask[20*j+10 +: 10]);
+      end
+    end
+  end
+
+endmodule
