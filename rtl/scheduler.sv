@@ -117,14 +117,23 @@ module scheduler
   end
 
   // RESTART COUNT AND FRESH FRAMES
+  // The count moves with the restart decision, one core edge after the
+  // frame start's acceptance, so that it changes before any marker of the
+  // new frame is passed on.
   logic [1:0] fresh_frames;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_sync_n) begin
       eng_restarts <= 2'd0;
+    end else if (restart) begin
+      eng_restarts <= eng_restarts + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n) begin
       fresh_frames <= 2'd0;
     end else if (start) begin
-      eng_restarts <= eng_restarts + 2'd1;
       fresh_frames <= 2'd2;
     end else if (frame_end && !stop && fresh_frames != 2'd0) begin
       fresh_frames <= fresh_frames - 2'd1;
@@ -136,9 +145,20 @@ module scheduler
   // WRITE HOLD
   // A frame start during engine slot 0 lets the slot finish while the writer
   // fills channel 0 of the new frame, whose ring words the slot still reads.
-  // The writer skips those beats, so the block reads as incomplete. The
-  // aligned frame never meets this, because input slot 0 arrives during
-  // engine slots 78 and 79.
-  assign sched_write_hold = eng_run & (eng_slot == 7'd0);
+  // The writer skips those beats, so the block reads as incomplete. The hold
+  // lasts one cycle past the slot for its last read, made in the next slot's
+  // cycle 0. The aligned frame never meets it, because input slot 0 arrives
+  // during engine slots 78 and 79.
+  logic hold_tail;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n) begin
+      hold_tail <= 1'b0;
+    end else begin
+      hold_tail <= slot_end & (eng_slot == 7'd0);
+    end
+  end
+
+  assign sched_write_hold = (eng_run & (eng_slot == 7'd0)) | hold_tail;
 
 endmodule
