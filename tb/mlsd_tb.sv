@@ -905,8 +905,8 @@ module mlsd_tb;
 
   // LATENCY
   // The FIFO write is not seen at the ports. For each candidate latency N
-  // the write of beat b lies at t_in + (N + 3b) core cycles, and the beat
-  // must first be valid after a fixed count k of clk_pkt edges past its
+  // the write of beat b lies at t_in + (N + 3b) core cycles, and every beat
+  // must first be valid after the same count k of clk_pkt edges past its
   // write. The sweeping clk_pkt phase leaves one pair (N, k) that fits every
   // block.
   int  latency_cycles;
@@ -927,8 +927,42 @@ module mlsd_tb;
     for (int sample = 0; sample < sample_count; sample++) begin
       count = edges_after((sample_cycle[sample] + cycles) * core_ps, sample_edge0[sample], tie);
       if (count != edges && !(tie && count + 1 == edges)) return 0;
+      count = edges_after((sample_cycle[sample] + cycles + 3) * core_ps, sample_edge1[sample], tie);
+      if (count != edges && !(tie && count + 1 == edges)) return 0;
+      count = edges_after((sample_cycle[sample] + cycles + 6) * core_ps, sample_edge2[sample], tie);
+      if (count != edges && !(tie && count + 1 == edges)) return 0;
     end
     return 1;
+  endfunction
+
+  // With the edge count k fixed, each block puts its write in one clk_pkt
+  // cycle. The count with the narrowest miss gives the spread.
+  function automatic void refine_spread(output int crossing_cycles);
+    longint input_ps;
+    longint valid_ps;
+    longint low;
+    longint high;
+    longint worst;
+    longint best_spread = 64'sd1_000_000_000;
+    for (int edges = 1; edges <= 4; edges++) begin
+      low = -64'sd1_000_000_000;
+      high = 64'sd1_000_000_000;
+      worst = -64'sd1_000_000_000;
+      for (int sample = 0; sample < sample_count; sample++) begin
+        input_ps = sample_cycle[sample] * core_ps;
+        valid_ps = pkt_time(sample_edge0[sample]);
+        low = ceil_div(valid_ps - edges * pkt_ps - input_ps, core_ps) > low ? ceil_div(valid_ps - edges * pkt_ps - input_ps, core_ps) : low;
+        high = floor_div(valid_ps - (edges - 1) * pkt_ps - 1 - input_ps, core_ps) < high ? floor_div(valid_ps - (edges - 1) * pkt_ps - 1 - input_ps, core_ps) : high;
+        worst = floor_div(valid_ps - (edges - 1) * pkt_ps - 1 - input_ps, core_ps) > worst ? floor_div(valid_ps - (edges - 1) * pkt_ps - 1 - input_ps, core_ps) : worst;
+      end
+      if (low - high < best_spread) begin
+        best_spread = low - high;
+        latency_cycles = int'(worst);
+        latency_edges = edges;
+        crossing_cycles = int'(high < low ? high : low);
+      end
+    end
+    latency_spread = best_spread > 1 ? int'(best_spread) : 1;
   endfunction
 
   function automatic void analyse_latency();
@@ -981,9 +1015,8 @@ module mlsd_tb;
         if (fitted_low != fitted_high)
           $display("latency: %0d to %0d core cycles fit, the clk_pkt phase did not sweep far enough", fitted_low, fitted_high);
       end else begin
-        latency_cycles = int'(high);
-        crossing_cycles = int'(low);
-        $display("latency: no fixed count of clk_pkt edges fits, %0d to %0d core cycles fit the window", low, high);
+        refine_spread(crossing_cycles);
+        $display("latency: no fixed count of clk_pkt edges fits, %0d to %0d core cycles fit the wide window", low, high);
       end
     end
 

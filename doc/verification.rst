@@ -1,0 +1,181 @@
+Verification
+============
+
+The testbench ``tb/mlsd_tb.sv`` (top ``mlsd_tb``) drives the whole block
+through its ports and judges it from the specification and the reference
+model. It does not look inside the design. The sample-buffer port assertion is
+part of the RTL, and a run fails when it fires.
+
+Testbench
+---------
+
+The bench acts as the channelizer and the packet assembler.
+
+- ``s_axis`` plays one line of a case's ``.in.hex`` file per clk_adc cycle.
+  A valid beat is held while ``s_axis_tready`` is low, as AXI4-Stream
+  requires. Runs on the ``steady`` case loop over its whole frames, so the
+  frame order never breaks.
+- ``m_axis_tready`` is high unless a run stalls the output.
+- A lock mirror follows the specification's input lock, block completeness
+  and index grid from the beats that the block accepts. It tells which blocks
+  must be flagged and which clk_adc edge took the last beat of every block.
+- The monitor takes every beat on ``m_axis``, rebuilds blocks and records the
+  clk_pkt edge after which each beat was first valid.
+
+Clocks
+~~~~~~
+
+``+period_ns`` sets clk_core. clk_adc comes from the same process at three
+times the period, with rising edges on every third clk_core edge, so the two
+never drift. clk_pkt runs at 19.9 ns. Against a block period of 24 core
+cycles its phase moves by about 1 ns a block, so a few dozen blocks see every
+phase of clk_pkt against clk_core.
+
+All resets fall at time 0 and are released after 200 ns (100 ns in
+``reset_min``). The stream starts on release and waits on ``s_axis_tready``.
+
+Checks on every run
+~~~~~~~~~~~~~~~~~~~
+
+- ``m_axis_tvalid`` is never withdrawn before its handshake, and the beat
+  stays steady while it waits, except under ``rst_pkt_n``.
+- A block is three beats with one ``m_axis_tdest`` and ``m_axis_tuser``, and
+  ``m_axis_tlast`` on beat 2 only. A close beat (zero data, ``tlast``, flag,
+  count 0, the destination, index and drop bit of its block) may end a block
+  only after ``rst_core_n``. A block cut short by ``rst_pkt_n`` is dropped by
+  the monitor. Anything else is a torn block.
+- The valid-bit count is at most 48 and the bits above it are zero.
+- ``s_axis_tready`` is low at every clk_adc edge while ``rst_adc_n`` is low
+  and high again within 4 clk_adc edges of its release. After ``rst_core_n``
+  falls it is low within 4 edges, stays low for at least 480 core cycles and
+  rises within 540 core cycles of the release. It is never low outside a
+  reset.
+- A watchdog ends a run that overruns its time or sees no beat for three
+  frames while ``m_axis_tready`` is high.
+
+The last line is ``BENCH PASS`` only when nothing failed. Otherwise it is
+``BENCH FAIL`` with the count and the first error, and the first twelve
+errors are printed above it.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. ``reset_min`` also starts every
+register at a random value.
+
+============ ========= ==============================================================
+run          case      what it does and checks
+============ ========= ==============================================================
+workload     workload  Every block compared in order with the model (channel, index,
+                       count, flag, drop, bits). Prints the four figures below.
+gaps         gaps      Every block compared in order, across the tvalid gaps, the
+                       wrong tag and both relocks. Unflagged blocks keep one latency.
+cfg0         cfg0      Every block compared in order, with configuration of channel 0
+                       in the last beat of slot 79 and of every channel.
+reset_adc    steady    ``rst_adc_n`` alone in mid-traffic, then with a frame start
+                       waiting so that the first beat after release locks, then at
+                       the minimum length at each core phase of a clk_adc cycle.
+release      steady    ``rst_adc_n`` released while each of the 8 beat positions of a
+                       slot waits on the port. The waiting beat must be taken within
+                       4 clk_adc cycles of release, in the first cycle that
+                       ``s_axis_tready`` is high.
+reset_core   steady    ``rst_core_n`` alone in mid-traffic, then timed so that a frame
+                       start waits through the context clear and must lock the input
+                       in the first cycle after it.
+reset_pkt    steady    ``rst_pkt_n`` alone with a block half sent, between blocks,
+                       for 2 us and at random points. Every block sent matches the
+                       model's block of its channel and index.
+reset_min    steady    All resets at 100 ns: ``rst_adc_n`` and ``rst_pkt_n`` at each
+                       core phase of a clk_adc cycle, ``rst_core_n`` at six successive
+                       core-cycle offsets in mid-frame, and all three together.
+fifo_reset   steady    ``m_axis_tready`` held low to fill the output FIFO to each level
+                       from 0 to 15 beats, then ``rst_pkt_n`` alone, then ``rst_core_n``
+                       alone at each level.
+close_beat   steady    ``rst_core_n`` while beat 1, beat 2 or beat 0 of a block waits
+                       on the port with ``m_axis_tready`` low.
+stalls       steady    ``m_axis_tready`` low for 1 to 160 clk_pkt cycles and at random
+                       for 5 us. Blocks are dropped whole.
+============ ========= ==============================================================
+
+Rules after resets and stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model does not reset or stall, so these runs are judged by the
+specification's rules.
+
+- Blocks sent before the first reset of the engine match the model's block of
+  the same channel and index. In ``reset_pkt`` and ``stalls`` the engine is
+  never disturbed, so every block must match, in the model's order, with gaps
+  only where blocks were dropped.
+- Drop flag: a block that follows missing blocks carries it, the first block
+  after ``rst_pkt_n`` carries it, and it never appears without a drop, reset or
+  stall behind it.
+- Within one core epoch the indices of a channel grow by one. A larger step
+  is allowed on a flagged block (a restart) or after a drop. A repeated or
+  falling index fails. ``reset_pkt`` and ``stalls`` must see every channel
+  cross from 16'hFFFF to 0.
+- A block whose own, next or look-ahead block was lost at the input (from
+  the lock mirror) must be flagged.
+- No block may start between ``rst_core_n`` and the end of its context clear,
+  and a block in progress at ``rst_core_n`` continues only with the beat that
+  waited on the port, followed by one close beat if the block was partly
+  sent.
+- ``close_beat`` and ``fifo_reset`` count the close beats: one when a beat
+  waited on the port at the reset, none when nothing had crossed.
+- At the end every channel sends unflagged blocks again, has sent a block in
+  the last frame and has had at most one run of flagged blocks for each reset
+  of the engine.
+- Every unflagged block sent away from a reset or stall of the output keeps
+  the run's one latency, measured as below from the edge that took its last
+  beat.
+
+Latency and crossing
+--------------------
+
+The specification counts the latency from the clk_adc edge that accepts a
+block's last beat (``t_in``) to the core edge that writes its beat 0 into the
+output FIFO. The write is not seen at the ports, so we recover it.
+
+- For each block we take ``t_in`` and, for each beat ``b``, the clk_pkt edge
+  ``t_v`` after which the beat was first valid. Only beats that did not wait
+  on ``m_axis_tready`` are used.
+- A candidate latency ``N`` puts the write of beat ``b`` at
+  ``t_in + (N + 3b)`` core cycles. The brief window
+  ``t_v - 4 T_pkt <= write < t_v`` of every beat 0 bounds ``N``.
+- The crossing is a synchronizer, so each beat must first be valid after the
+  same number ``k`` of clk_pkt edges past its write. We try every ``N`` in the
+  bound and ``k`` from 1 to 4. Because the clk_pkt phase sweeps, exactly one
+  pair fits every beat of every block when the latency is constant.
+- If no pair fits, we fix ``k`` at the count with the narrowest miss, take
+  each block's window of one clk_pkt cycle, and report by how many core cycles
+  the windows fail to meet as the spread. The worst block's window gives the
+  latency then.
+
+========================== ============================================================
+figure                     meaning
+========================== ============================================================
+latency_cycles_max         ``N``, core cycles
+latency_cycles_spread      0 when one ``N`` fits every block, else the width of the miss
+crossing_pkt_cycles_max    largest ``(t_v - write) / T_pkt`` over all beats
+symbols_per_frame_min      decided symbols (16 a block) of each channel in windows of
+                           1,920 core cycles centred on its blocks, least over channels
+                           and windows
+========================== ============================================================
+
+The workload run prints these as ``FIGURE`` lines. Every run with latency
+samples fails when the spread is not 0 or a beat crosses in more than three
+clk_pkt cycles, and the workload also fails under 16 symbols a frame.
+
+Not checked
+-----------
+
+- Block data after a reset of the engine. The model does not reset, so those
+  blocks are judged by the rules above, not bit for bit.
+- Whether a configuration beat cut by ``rst_adc_n`` is applied whole or
+  dropped whole. Either is allowed, and the steady case has no configuration.
+- Context contents after a reset during a store-back, other than through the
+  flags, indices and latency of the blocks that follow.
+- The fill level in ``fifo_reset`` is counted on the core side from the
+  predicted writes. A beat written in the few core cycles that the reset
+  takes to cross may fall either side.
+- Scan shift and ``test_mode``. Both are held at 0.
