@@ -11,12 +11,9 @@ read_liberty -lib $std_lib
 read_liberty -lib $::env(MACRO_LIB_SLOW)
 
 # ELABORATION
-read_slang --top $top {*}$::env(RTL_FILES)
-hierarchy -check -top $top
-
 # Assertions serve the testbench only
-chformal -remove
-delete {t:$print} {t:$check}
+read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $top
 synth -top $top -flatten -run :fine
 opt -purge
 
