@@ -277,13 +277,9 @@ module mlsd_tb;
   // EVENTS
   int     event_count;
   int     event_kind [EVENTS];
-  longint event_start_ps [EVENTS];
-  longint event_end_ps [EVENTS];
   longint event_end_cycle [EVENTS];
   int     engine_events;        // resets of the input side or of the core after the start
-  longint last_engine_event_ps;
   longint last_core_start_ps;
-  longint last_core_end_ps;
   longint last_core_end_cycle;
   longint last_output_event_ps; // end of the last reset or stall seen by the output
   int     core_epoch;           // core resets so far
@@ -297,18 +293,14 @@ module mlsd_tb;
       return 0;
     end
     event_kind[number] = kind;
-    event_start_ps[number] = now_ps();
-    event_end_ps[number] = now_ps();
     event_end_cycle[number] = core_cycle;
     event_count += 1;
     if (kind & (ADC_RESET | CORE_RESET)) begin
       if (number > 0) engine_events += 1;
-      last_engine_event_ps = now_ps();
     end
     if (kind & CORE_RESET) begin
       last_core_start_ps = now_ps();
-      last_core_end_ps = 64'h7FFF_FFFF_FFFF_FFFF;
-      last_core_end_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      last_core_end_cycle = 64'h3FFF_FFFF_FFFF_FFFF;  // far ahead while the reset is held
       core_epoch += 1;
       core_reset_since_block = 1;
     end
@@ -318,10 +310,8 @@ module mlsd_tb;
   endfunction
 
   function automatic void close_event(int number);
-    event_end_ps[number] = now_ps();
     event_end_cycle[number] = core_cycle;
     if (event_kind[number] & CORE_RESET) begin
-      last_core_end_ps = now_ps();
       last_core_end_cycle = core_cycle;
     end
     if (event_kind[number] & (PKT_RESET | CORE_RESET | STALL)) last_output_event_ps = now_ps();
@@ -1155,9 +1145,7 @@ module mlsd_tb;
     finished = 0;
     event_count = 0;
     engine_events = 0;
-    last_engine_event_ps = 0;
     last_core_start_ps = 0;
-    last_core_end_ps = 0;
     last_core_end_cycle = 0;
     last_output_event_ps = 0;
     core_epoch = 0;
