@@ -2,7 +2,7 @@
 package mlsd_pkg;
 
   // SIZE
-  localparam int TRACKERS = 8;         // per-survivor trackers, 4 to 8
+  localparam int TRACKERS = 4;         // per-survivor trackers, 4 to 8
 
   // FRAME AND SCHEDULE
   localparam int SLOTS          = 80;  // 79 RF channels and the control slot
