@@ -81,7 +81,9 @@ release      steady    ``rst_adc_n`` released while each of the 8 beat positions
                        ``s_axis_tready`` is high.
 reset_core   steady    ``rst_core_n`` alone in mid-traffic, then timed so that a frame
                        start waits through the context clear and must lock the input
-                       in the first cycle after it.
+                       in the first cycle after it. That frame start is where the
+                       looped case begins again, so the engine starts afresh on the
+                       model's stream and every block after it must match the model.
 reset_pkt    steady    ``rst_pkt_n`` alone with a block half sent, between blocks,
                        for 2 us and at random points. Every block sent matches the
                        model's block of its channel and index.
@@ -104,9 +106,11 @@ The model does not reset or stall, so these runs are judged by the
 specification's rules.
 
 - Blocks sent before the first reset of the engine match the model's block of
-  the same channel and index. In ``reset_pkt`` and ``stalls`` the engine is
-  never disturbed, so every block must match, in the model's order, with gaps
-  only where blocks were dropped.
+  the same channel and index, in the model's order, with gaps only where
+  blocks were dropped. In ``reset_pkt`` and ``stalls`` the engine is never
+  disturbed, so this holds for every block. In ``reset_core`` it holds again
+  for every block after the second core reset, and the run fails if fewer
+  than 316 blocks were compared there.
 - Drop flag: a block that follows missing blocks carries it, the first block
   after ``rst_pkt_n`` carries it, and it never appears without a drop, reset or
   stall behind it.
@@ -169,8 +173,9 @@ clk_pkt cycles, and the workload also fails under 16 symbols a frame.
 Not checked
 -----------
 
-- Block data after a reset of the engine. The model does not reset, so those
-  blocks are judged by the rules above, not bit for bit.
+- Block data after ``rst_adc_n``, and after the core resets of ``reset_min``,
+  ``fifo_reset`` and ``close_beat``. The model does not reset, so those blocks
+  are judged by the rules above, not bit for bit.
 - Whether a configuration beat cut by ``rst_adc_n`` is applied whole or
   dropped whole. Either is allowed, and the steady case has no configuration.
 - Context contents after a reset during a store-back, other than through the

@@ -718,6 +718,10 @@ module mlsd_tb;
   int     next_expected;
   bit     expected_done;
   int     last_position;        // place in send order of the last block matched by key
+  int     position_epoch;       // core epoch of last_position
+  int     exact_epoch;          // core epoch whose blocks the model predicts
+  int     exact_engine_events;  // engine resets up to the start of that epoch
+  int     exact_blocks;         // blocks of that epoch matched by key
   bit     drop_seen;
   int     wraps_seen;
   bit     channel_seen [CHANNELS];
@@ -823,7 +827,11 @@ module mlsd_tb;
       fail($sformatf("block sent during the core reset or its context clear: %s",
                      block_text(channel, block.index, block.count, block.flag, block.drop, block.bits)));
 
-    predictable = engine_events == 0 && block.epoch <= 1;
+    predictable = block.epoch == exact_epoch && engine_events == exact_engine_events;
+    if (predictable && position_epoch != block.epoch) begin
+      last_position = NONE;
+      position_epoch = block.epoch;
+    end
     if (predictable && expected_position.exists(key)) begin
       position = expected_position[key];
       word = expected[position];
@@ -840,6 +848,7 @@ module mlsd_tb;
       if (block.drop && !skipped && !pkt_reset_since_block && !core_reset_since_block)
         fail($sformatf("drop flag with no block missing: %s", block_text(channel, block.index, block.count, block.flag, block.drop, block.bits)));
       last_position = position;
+      exact_blocks += 1;
     end else if (predictable && index_offset(expected_last_index, block.index) <= 0) begin
       fail($sformatf("block not in the expected file: %s", block_text(channel, block.index, block.count, block.flag, block.drop, block.bits)));
     end else begin
@@ -1215,6 +1224,10 @@ module mlsd_tb;
     next_expected = 0;
     expected_done = 0;
     last_position = NONE;
+    position_epoch = 1;
+    exact_epoch = 1;
+    exact_engine_events = 0;
+    exact_blocks = 0;
     drop_seen = 0;
     wraps_seen = 0;
     sample_count = 0;
@@ -1303,8 +1316,8 @@ module mlsd_tb;
     check_recovery();
     check_latency();
     for (int channel = 0; channel < CHANNELS; channel++) if (channel_wrapped[channel]) wraps_seen += 1;
-    $display("%0d blocks, %0d close beats, %0d resets of the engine, index wrap seen on %0d channels",
-             block_count, closes_seen, engine_events, wraps_seen);
+    $display("%0d blocks, %0d matched with the model since the last exact start, %0d close beats, %0d resets of the engine, index wrap seen on %0d channels",
+             block_count, exact_blocks, closes_seen, engine_events, wraps_seen);
     if (expect_wrap && wraps_seen != CHANNELS) fail($sformatf("index wrap from 16'hFFFF to 0 seen on %0d channels of 79", wraps_seen));
   endtask
 
@@ -1362,7 +1375,7 @@ module mlsd_tb;
 
   task automatic run_reset_core();
     int line;
-    begin_rule_run(13.0);
+    begin_rule_run(14.0);
     start_up(200.0);
 
     // mid-traffic
@@ -1374,11 +1387,17 @@ module mlsd_tb;
     // tready falls core_fall_edges clk_adc edges after the reset, so the reset
     // starts that many lines ahead to leave a frame start waiting
     if (core_fall_edges < 1 || core_fall_edges > 4) fail($sformatf("s_axis_tready fell %0d edges after rst_core_n", core_fall_edges));
-    line = frame_line_after(next_line + FRAME_BEATS / 2);
+    // The waiting frame start is where the looped case begins again, so the
+    // engine starts afresh on the same stream as the model and every block
+    // after this reset must match the expected file bit for bit.
+    line = first_frame_line + loop_length * int'(ceil_div(next_line + FRAME_BEATS / 2 - first_frame_line, loop_length));
     wait_line_taken(line - core_fall_edges);
     #(0.4 * core_ns());
     first_ready_line = NONE;
     pulse_reset(CORE_RESET, 150.0);
+    exact_epoch = core_epoch;
+    exact_engine_events = engine_events;
+    exact_blocks = 0;
     wait (first_ready_line != NONE || !core_window);
     @(posedge clk_adc);
     #(0.2);
@@ -1387,6 +1406,7 @@ module mlsd_tb;
       fail("the frame start taken in the first cycle after the core reset did not lock the input");
     wait_frames(4.5);
     end_rule_run(0);
+    if (exact_blocks < 4 * CHANNELS) fail($sformatf("only %0d blocks after the core reset were compared with the model", exact_blocks));
   endtask
 
   task automatic run_reset_pkt();
