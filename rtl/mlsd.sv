@@ -186,6 +186,226 @@ module mlsd
   );
 
   // ENGINE
+  logic                          read_start;
+  logic [6:0]                    read_slot;
+  logic [4:0]                    read_ring;
+  logic                          step_start;
+  logic                          complete_prev;
+  logic                          complete_cur;
+  logic                          complete_next;
+  logic [11:0]                   tau_start;
+  logic [2:0]                    kt;
+  logic [11:0]                   tau_final;
+  logic [9:0]                    phi;
+  logic [9:0]                    phi_acs;
+
+  logic                          bm_valid;
+  logic [3:0]                    bm_m;
+  logic [1:0]                    bm_l;
+  logic                          bm_dpsk;
+  logic                          acs_valid;
+  logic [1:0]                    acs_l;
+  logic                          acs_dpsk;
+  logic                          upd_valid;
+  logic [3:0]                    upd_m;
+  logic                          upd_dpsk;
+
+  logic [7:0]                    hphase;
+  logic [5:0][9:0]               hphase_times;
+  logic [1:0]                    isi;
+  logic                          dqpsk;
+  logic [2:0]                    kp;
+  logic [2:0]                    ki;
+  logic [4:0]                    decided_g;
+  logic [1:0]                    decided_rate;
+  logic [6:0]                    block_channel;
+  logic [15:0]                   block_index;
+  logic                          block_flag;
+
+  logic [TRACKERS-1:0][9:0]      theta;
+  logic [TRACKERS-1:0][9:0]      omega;
+  logic [TRACKERS-1:0][7:0][5:0] metric;
+  logic [7:0][9:0]               pm;
+  logic [2:0]                    winner;
+  logic [7:0]                    winner_now;
+  logic [7:0][7:0]               dec;
+  logic [7:0][47:0]              registers;
+
+  logic [79:0]                   pm_load_mask;
+  logic [79:0]                   pm_load_data;
+  logic                          winner_load;
+  logic [2:0]                    winner_load_data;
+  logic [159:0]                  track_load_mask;
+  logic [159:0]                  track_load_data;
+  logic [383:0]                  surv_load_mask;
+  logic [383:0]                  surv_load_data;
+
+  interpolator u_interp (
+    .clk           (clk_core_root),
+    .rst_sync_n    (core_rst_sync_n),
+    .read_start    (read_start),
+    .read_slot     (read_slot),
+    .read_ring     (read_ring),
+    .step_start    (step_start),
+    .complete_prev (complete_prev),
+    .complete_cur  (complete_cur),
+    .complete_next (complete_next),
+    .tau_start     (tau_start),
+    .kt            (kt),
+    .sb_rd_en      (sb_rd_en),
+    .sb_rd_slot    (sb_rd_slot),
+    .sb_rd_symbol  (sb_rd_symbol),
+    .sb_rd_data    (sb_rd_data),
+    .phi_index     (bm_m[2:0]),
+    .phi           (phi),
+    .tau_final     (tau_final)
+  );
+
+  tracker_bank u_track (
+    .clk        (clk_core_root),
+    .rst_sync_n (core_rst_sync_n),
+    .acs_valid  (acs_valid),
+    .acs_dpsk   (acs_dpsk),
+    .upd_valid  (upd_valid),
+    .upd_dpsk   (upd_dpsk),
+    .hphase     (hphase),
+    .isi        (isi),
+    .kp         (kp),
+    .ki         (ki),
+    .phi_acs    (phi_acs),
+    .dec        (dec),
+    .winner_now (winner_now),
+    .load_mask  (track_load_mask),
+    .load_data  (track_load_data),
+    .theta      (theta),
+    .omega      (omega)
+  );
+
+  branch_metrics u_bmu (
+    .clk          (clk_core_root),
+    .rst_sync_n   (core_rst_sync_n),
+    .bm_valid     (bm_valid),
+    .bm_l         (bm_l),
+    .bm_dpsk      (bm_dpsk),
+    .isi          (isi),
+    .hphase_times (hphase_times),
+    .theta        (theta),
+    .omega        (omega),
+    .phi          (phi),
+    .metric       (metric),
+    .phi_acs      (phi_acs)
+  );
+
+  acs u_acs (
+    .clk              (clk_core_root),
+    .rst_sync_n       (core_rst_sync_n),
+    .acs_valid        (acs_valid),
+    .acs_l            (acs_l),
+    .acs_dpsk         (acs_dpsk),
+    .dqpsk            (dqpsk),
+    .upd_valid        (upd_valid),
+    .upd_dpsk         (upd_dpsk),
+    .metric           (metric),
+    .pm_load_mask     (pm_load_mask),
+    .pm_load_data     (pm_load_data),
+    .winner_load      (winner_load),
+    .winner_load_data (winner_load_data),
+    .pm               (pm),
+    .winner           (winner),
+    .dec              (dec),
+    .winner_now       (winner_now)
+  );
+
+  survivor u_surv (
+    .clk           (clk_core_root),
+    .rst_sync_n    (core_rst_sync_n),
+    .upd_valid     (upd_valid),
+    .upd_m         (upd_m),
+    .upd_dpsk      (upd_dpsk),
+    .dqpsk         (dqpsk),
+    .dec           (dec),
+    .winner        (winner),
+    .load_mask     (surv_load_mask),
+    .load_data     (surv_load_data),
+    .registers     (registers),
+    .decided_g     (decided_g),
+    .decided_rate  (decided_rate),
+    .block_channel (block_channel),
+    .block_index   (block_index),
+    .block_flag    (block_flag),
+    .blk_valid     (blk_valid),
+    .blk_channel   (blk_channel),
+    .blk_index     (blk_index),
+    .blk_count     (blk_count),
+    .blk_flag      (blk_flag),
+    .blk_bits      (blk_bits)
+  );
+
+  channel_context u_ctx (
+    .clk              (clk_core_root),
+    .rst_sync_n       (core_rst_sync_n),
+    .eng_run          (eng_run),
+    .eng_slot         (eng_slot),
+    .eng_cycle        (eng_cycle),
+    .eng_ring         (eng_ring),
+    .eng_index        (eng_index),
+    .eng_restarts     (eng_restarts),
+    .eng_fresh        (eng_fresh),
+    .in_complete      (in_complete),
+    .cfg_valid        (cfg_valid),
+    .cfg_channel      (cfg_channel),
+    .cfg_data         (cfg_data),
+    .mk_valid         (mk_valid),
+    .mk_channel       (mk_channel),
+    .mk_offset        (mk_offset),
+    .mk_timing        (mk_timing),
+    .mk_freq          (mk_freq),
+    .ctx_busy         (ctx_busy),
+    .read_start       (read_start),
+    .read_slot        (read_slot),
+    .read_ring        (read_ring),
+    .step_start       (step_start),
+    .complete_prev    (complete_prev),
+    .complete_cur     (complete_cur),
+    .complete_next    (complete_next),
+    .tau_start        (tau_start),
+    .kt               (kt),
+    .tau_final        (tau_final),
+    .bm_valid         (bm_valid),
+    .bm_m             (bm_m),
+    .bm_l             (bm_l),
+    .bm_dpsk          (bm_dpsk),
+    .acs_valid        (acs_valid),
+    .acs_l            (acs_l),
+    .acs_dpsk         (acs_dpsk),
+    .upd_valid        (upd_valid),
+    .upd_m            (upd_m),
+    .upd_dpsk         (upd_dpsk),
+    .hphase           (hphase),
+    .hphase_times     (hphase_times),
+    .isi              (isi),
+    .dqpsk            (dqpsk),
+    .kp               (kp),
+    .ki               (ki),
+    .decided_g        (decided_g),
+    .decided_rate     (decided_rate),
+    .block_channel    (block_channel),
+    .block_index      (block_index),
+    .block_flag       (block_flag),
+    .pm               (pm),
+    .winner           (winner),
+    .pm_load_mask     (pm_load_mask),
+    .pm_load_data     (pm_load_data),
+    .winner_load      (winner_load),
+    .winner_load_data (winner_load_data),
+    .theta            (theta),
+    .omega            (omega),
+    .track_load_mask  (track_load_mask),
+    .track_load_data  (track_load_data),
+    .registers        (registers),
+    .surv_load_mask   (surv_load_mask),
+    .surv_load_data   (surv_load_data)
+  );
 
   // OUTPUT
   axis_out u_out (
