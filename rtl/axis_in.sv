@@ -17,6 +17,7 @@ module axis_in
   input  logic [23:0] s_axis_tuser,
 
   input  logic [4:0]  sched_in_ring,
+  input  logic [4:0]  sched_next_ring,
   input  logic        sched_write_hold,
 
   output logic        wr_en,
@@ -152,10 +153,21 @@ module axis_in
   end
 
   // SAMPLE WRITE
+  // The ring position is taken on every clk_adc edge. A frame start beat
+  // uses the next position, which the scheduler takes one core cycle after
+  // the beat's acceptance.
+  logic [4:0] ring;
+  logic [4:0] ring_next;
+
+  always_ff @(posedge clk_adc) begin
+    ring      <= sched_in_ring;
+    ring_next <= sched_next_ring;
+  end
+
   assign wr_en   = take & (take_slot != LAST_SLOT) & ~write_hold;
   assign wr_slot = take_slot;
   assign wr_beat = take_beat;
-  assign wr_ring = sched_in_ring;
+  assign wr_ring = frame_start ? ring_next : ring;
   assign wr_data = beat_data;
 
   // EVENT FIELDS

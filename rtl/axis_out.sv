@@ -43,14 +43,15 @@ module axis_out
 
   // RESET CROSSINGS
   // Each side sees the other side's reset through its own synchronizer, so
-  // either reset empties both pointer sets. Both sides use the synchronous
-  // outputs: a side stops reading or writing on the same edge on which its
-  // pointer synchronizers clear, and the other side's pointer only moves
-  // after that, because its own synchronous reset comes at least one
-  // clk_pkt cycle later than the reader's.
+  // either reset empties both pointer sets. The sides stop reading and
+  // writing on the synchronous outputs. A core reset moves the write pointer
+  // only after the clk_pkt side has stopped reading, because the clk_adc
+  // synchronizer of the core reset and the pointer synchronizer together
+  // take longer than the clk_pkt reset synchronizer.
   logic pkt_rst_async_n;
   logic pkt_rst_sync_n;
   logic core_rst_pkt_sync_n;
+  logic pkt_rst_core_async_n;
   logic pkt_rst_core_sync_n;
   logic core_open;
   logic pkt_open;
@@ -75,7 +76,7 @@ module axis_out
     .clk         (clk_core),
     .rst_in_n    (rst_pkt_n),
     .test_mode   (test_mode),
-    .rst_async_n (),
+    .rst_async_n (pkt_rst_core_async_n),
     .rst_sync_n  (pkt_rst_core_sync_n)
   );
 
@@ -83,6 +84,11 @@ module axis_out
   assign pkt_open  = pkt_rst_sync_n & core_rst_pkt_sync_n;
 
   // POINTER SYNCHRONIZERS
+  // Both synchronizers clear with the clk_pkt reset only. After any reset
+  // the other side's pointer is 0 before this side is released, so the
+  // synchronizers settle to it. The core side may write with a wrong fill
+  // level while its clear is asserted and its synchronous reset is not yet,
+  // but the clk_pkt side is then in reset and never offers those entries.
   logic [POINTER_BITS-1:0] write_gray;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] write_gray_pkt;
@@ -91,14 +97,14 @@ module axis_out
   for (genvar bit_index = 0; bit_index < POINTER_BITS; bit_index++) begin : gen_sync
     sync_bit u_sync_write (
       .clk   (clk_pkt),
-      .rst_n (pkt_open),
+      .rst_n (pkt_rst_async_n),
       .d     (write_gray[bit_index]),
       .q     (write_gray_pkt[bit_index])
     );
 
     sync_bit u_sync_read (
       .clk   (clk_core),
-      .rst_n (core_open),
+      .rst_n (pkt_rst_core_async_n),
       .d     (read_gray[bit_index]),
       .q     (read_gray_core[bit_index])
     );

@@ -93,6 +93,7 @@ module mlsd
   logic [11:0] mk_freq;
 
   logic [4:0]  sched_in_ring;
+  logic [4:0]  sched_next_ring;
   logic        sched_write_hold;
   logic        eng_run;
   logic [6:0]  eng_slot;
@@ -134,6 +135,7 @@ module mlsd
     .s_axis_tdest     (s_axis_tdest),
     .s_axis_tuser     (s_axis_tuser),
     .sched_in_ring    (sched_in_ring),
+    .sched_next_ring  (sched_next_ring),
     .sched_write_hold (sched_write_hold),
     .wr_en            (wr_en),
     .wr_slot          (wr_slot),
@@ -175,6 +177,7 @@ module mlsd
     .ctx_busy         (ctx_busy),
     .in_frame_start   (in_frame_start),
     .sched_in_ring    (sched_in_ring),
+    .sched_next_ring  (sched_next_ring),
     .sched_write_hold (sched_write_hold),
     .eng_run          (eng_run),
     .eng_slot         (eng_slot),

@@ -8,6 +8,7 @@ module scheduler
   input  logic        in_frame_start,    // the core cycle after the frame start's acceptance
 
   output logic [4:0]  sched_in_ring,
+  output logic [4:0]  sched_next_ring,
   output logic        sched_write_hold,
 
   output logic        eng_run,
@@ -81,11 +82,12 @@ module scheduler
       in_ring  <= LAST_RING;
     end else if (in_frame_start || (aligned && !pending)) begin
       in_index <= in_index + 16'd1;
-      in_ring  <= (in_ring == LAST_RING) ? 5'd0 : in_ring + 5'd1;
+      in_ring  <= sched_next_ring;
     end
   end
 
-  assign sched_in_ring = in_ring;
+  assign sched_in_ring   = in_ring;
+  assign sched_next_ring = (in_ring == LAST_RING) ? 5'd0 : in_ring + 5'd1;
 
   // ENGINE FRAME
   always_ff @(posedge clk_core) begin
