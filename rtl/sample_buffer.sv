@@ -242,7 +242,7 @@ module sample_buffer
   always @(posedge clk_core) begin
     if (adc_rst_sync_n && core_rst_sync_n) begin
       for (int macro = 0; macro < MACROS; macro++) begin
-        ports_apart : assert (!(write_enable[macro / 2] && read_enable[macro] && write_address[macro / 2] == read_address[macro / 2]));
+        assert (!(write_enable[macro / 2] && read_enable[macro] && write_address[macro / 2] == read_address[macro / 2]));
       end
     end
   end
