@@ -133,7 +133,7 @@ def parse_block_line(value):
 
 class InputFrame:
     def __init__(self, number, start, relock):
-        self.number = number          # accepted frame starts since the first lock
+        self.number = number          # place on the frame grid since the first lock
         self.start = start            # stimulus cycle of the frame start
         self.relock = relock          # the frame start was a lock, not an on-time start
         self.cycles = {}              # beat -> stimulus cycle of acceptance
@@ -156,7 +156,10 @@ class InputFrame:
 
 
 def input_side(beats):
-    frames = []
+    """Frames by their index on the grid of frame starts that the last lock set."""
+    frames = {}
+    current = None
+    origin = None                     # (stimulus cycle, number) of the last lock
     locked = False
     expect = 0
     for cycle, (valid, last, dest, user, data) in enumerate(beats):
@@ -166,15 +169,23 @@ def input_side(beats):
                 and (user & 1) == (expect == 0))
         if good:
             if expect == 0:
-                frames.append(InputFrame(len(frames), cycle, False))
+                current = InputFrame(current.number + 1, cycle, False)
+                frames[current.number] = current
         elif frame_start:
+            if origin is None:
+                number = 0
+            else:
+                passed, phase = divmod(cycle - origin[0], FRAME_BEATS)
+                number = origin[1] + passed + (1 if phase else 0)
+            origin = (cycle, number)
             locked = True
             expect = 0
-            frames.append(InputFrame(len(frames), cycle, True))
+            current = InputFrame(number, cycle, True)
+            frames[number] = current
         else:
             locked = False
             continue
-        frames[-1].accept(expect, cycle, user, data)
+        current.accept(expect, cycle, user, data)
         expect = (expect + 1) % FRAME_BEATS
     return frames
 
@@ -194,7 +205,7 @@ def engine_schedule(frames, offset):
     engine = []
     restarts = 0
     fresh_left = 0
-    for frame in frames:
+    for frame in frames.values():
         now = 3 * frame.start
         previous = engine[-1] if engine else None
         if not frame.relock:
@@ -568,7 +579,7 @@ class Model:
         result = self.run_block(channels, block, xi, xq)
 
         sent = []
-        earlier = frames[block - 1] if block >= 1 else None
+        earlier = frames.get(block - 1)
         for lane, s in enumerate(channels):
             bits, count, kinds = pack(result["decisions"][lane], ctx.g_last[s], ctx.rate_last[s])
             flag = int(engine.fresh or not (prev[lane] and cur[lane] and nxt[lane]))
