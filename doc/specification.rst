@@ -510,3 +510,111 @@ Every flop but the synchronizer first stages is a scan flop on one of 16 chains
 (``scan_in[i]`` to ``scan_out[i]``) whose lengths are within 5% of each other.
 ``scan_en`` selects shift. The RTL ties ``scan_out`` low; the chains are
 stitched after placement. The macros' BIST ports are tied off.
+
+Schedule
+--------
+
+Every engine slot ``s`` from 0 to 78 starts one job, which processes block
+``k`` of channel ``s``. Its events sit at fixed job cycles, counted from slot
+cycle 0 of slot ``s``, so job cycle ``c`` of 24 or more falls into a later slot
+and up to three jobs are in flight at once. A job that has started runs to its
+end on its own timeline, also when the engine stops behind it.
+
+The front of the pipeline runs two steps in every three cycles, so that its
+16 steps and 18 sample reads fill the 24 cycles of a slot. Step ``m`` enters
+interpolation in job cycle ``8 + e(m)`` with ``e(m) = 3 (m >> 1) + (m mod 2)``.
+The timing update of step ``m`` is ready four or five cycles later, in time for
+step ``m + 3``, so the timing loop lags three steps exactly as above while the
+hardware loop spans four cycles. The back end then takes one step per cycle.
+
+========================= =====================================================
+job cycle                 event
+========================= =====================================================
+0                         job taken from the scheduler: slot, ring position,
+                          block index, restart count, fresh flag, completeness
+                          of block ``k + 1`` and the pending marker of the slot;
+                          packet word and ``tau`` read
+1, 2                      parameter words read
+1-4, 6, 7, 9, 10, 12, 13, sample words of symbols ``16k - 1`` to ``16k + 16``
+15, 16, 18, 19, 21-24     requested, in this order
+3                         packet word and ``tau`` in the prefetch register, the
+                          restart rule applied to the stored completeness
+4, 5                      parameters in the prefetch register
+7 + e(m)                  Farrow terms of step ``m`` for both sample offsets
+8 + e(m) to 10 + e(m)     ``tau_m``, then the filter (``Y``, ``D``)
+11 + e(m)                 timing error and ``dtau_m``, CORDIC stage 1
+15 + e(m)                 ``phi_m``
+14-19                     words of the trackers, path metrics, survivors and
+                          last winner read
+17-22                     those words loaded into the live registers
+22                        back end takes over the job
+23 + m                    branch metrics of step ``m``
+24 + m                    ACS of step ``m``
+25 + m                    trackers, register exchange and winner after step
+                          ``m``, decision of symbol ``m`` of block ``k - 1``
+31, 33, 34                updates of steps 13 to 15 added, final ``tau``
+41                        ``blk_valid`` for block ``k - 1``
+41-46                     context of block ``k`` stored, the marker merged
+========================= =====================================================
+
+``blk_valid`` is therefore high in cycle 17 of slot ``s + 1`` (engine-frame
+cycle ``24s + 41``), and beat 0 of the block is written at the end of that
+cycle. With beat 7 of slot ``s`` accepted 21 core cycles after slot ``s`` of the
+input frame begins, ``LATENCY_CYCLES = ENGINE_OFFSET + 3861``.
+
+Context layout
+~~~~~~~~~~~~~~
+
+Channel ``s`` has words ``6s`` to ``6s + 5`` in each macro. Word ``w`` holds
+bits ``32w + 31`` to ``32w`` of the 192-bit vector below. ``R[i]`` is the
+survivor register of state ``i`` (position 0 in bits 2:0), and tracker ``j``
+is ``{omega, theta}`` in bits ``20j + 19`` to ``20j``.
+
+========== ================================================================
+macro      192-bit vector, most significant part first
+========== ================================================================
+survivor   ``R[3], R[2], R[1], R[0]``
+metric     13 zero bits, last winner (3), ``R[5], R[4]``, ``PM[7]`` to ``PM[0]``
+tracker    ``T`` trackers (bits ``20T - 1`` to 32, zero above), 20 zero bits, ``tau``
+parameter  ``R[7], R[6]``, packet word, 31 zero bits, ``hlen[11]``, the other
+           32 parameter bits as in the configuration beat
+========== ================================================================
+
+========= ============================================================
+bits      packet word
+========= ============================================================
+0         ``inpkt``
+13:1      ``cnt``
+18:14     ``g`` of the last block
+20:19     rate of the last block
+21        completeness of the older of the last two blocks
+22        completeness of the newer
+24:23     restart count when the context was stored
+========= ============================================================
+
+The loads of job ``s`` use port B in job cycles 0 to 2 and 14 to 19, and the
+stores use port A in job cycles 41 to 46, one word per macro and cycle. A word
+is loaded in the same cycle as, or after, the previous job stores it. The
+parameter words 0 and 1 are never stored by a job, only written by the clear
+and by configuration.
+
+Configuration and markers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration beats wait in a queue of eight and are written into words 0 and
+1 of the parameter macro during engine slot 79, in the cycles that the stores
+of channel 78 leave free (those are slot 79 cycles 17 to 20), or at once while
+the engine is stopped. Channel 0 reads its parameters in cycles 1 and 2 of
+slot 0, after slot 79 has ended, so its prefetch never meets a configuration
+write and nothing needs to be forwarded.
+
+Up to two markers wait for their slot, tagged with the restart count at their
+arrival. Job ``s`` takes the one of slot ``s`` in job cycle 0 and merges it into
+the stores of cycles 41 to 46, so it takes effect from step 0 of block ``k + 1``.
+A marker whose tag differs from the current restart count is dropped. Markers
+and configuration beats of input slot ``s`` must therefore arrive before engine
+slot ``s`` begins, which ``ENGINE_OFFSET`` covers.
+
+After a core reset the context unit writes all 480 words of every macro in 480
+cycles, the parameter words with the reset values of the parameter table and
+every other word with zero.

@@ -29,8 +29,39 @@ module acs
   output logic [7:0]                    winner_now    // one-hot, from the path metrics of the step in the update stage
 );
 
-  logic [7:0][7:0] anc1;             // one-hot state one step back on the survivor
-  logic [7:0][7:0] anc2;             // one-hot state two steps back
+  // TRACKER OF EVERY PREDECESSOR
+  // select[p] is the one-hot tracker of the path through p at step t - L,
+  // registered by the previous step so that the loop starts from a flop:
+  // p itself for the first step of a block, then anc1[p], then anc2[p].
+  logic [7:0][TRACKERS-1:0] pred_tracker;
+
+  function automatic logic [TRACKERS-1:0] tracker_of(input logic [7:0] state);
+    if (TRACKERS == 8) begin
+      return state[TRACKERS-1:0];
+    end
+    return {|(state >> (TRACKERS - 1)), state[TRACKERS-2:0]};
+  endfunction
+
+  // BRANCH TERMS BY HYPOTHESIS
+  // column[x][j] is the term of tracker j for hypothesis x.
+  logic [7:0][TRACKERS-1:0][5:0] column;
+
+  for (genvar x = 0; x < 8; x++) begin : g_column
+    for (genvar j = 0; j < TRACKERS; j++) begin : g_tracker
+      assign column[x][j] = metric[j][x];
+    end
+  end
+
+  function automatic logic [5:0] pick(input logic [TRACKERS-1:0] one_hot, input logic [TRACKERS-1:0][5:0] values);
+    logic [5:0] term;
+    term = 6'd0;
+    for (int j = 0; j < TRACKERS; j++) begin
+      if (one_hot[j]) begin
+        term = term | values[j];
+      end
+    end
+    return term;
+  endfunction
 
   // CANDIDATES
   logic [7:0][7:0][9:0] candidate;   // [i][p]
@@ -44,40 +75,35 @@ module acs
       localparam logic [2:0] DD       = STATE - PRED;
       localparam logic       GFSK_OK  = (STATE[2:1] == PRED[1:0]);
 
-      logic [7:0]          select;
       logic [TRACKERS-1:0] tracker;
-      logic [5:0]          term;
+      logic [5:0]          term_dpsk;
       logic [2:0]          error_high;
+      logic [4:0]          branch_dpsk;
       logic [4:0]          branch;
 
-      // Tracker of the registered state label
-      always_comb begin
-        case (acs_l)
-          2'd1:    select = 8'(1) << p;
-          2'd2:    select = anc1[p];
-          default: select = anc2[p];
-        endcase
+      assign tracker = pred_tracker[p];
+
+      assign term_dpsk = pick(tracker, column[DD]);
+
+      assign error_high  = term_dpsk[5:3] - STATE;
+      assign branch_dpsk = {error_high[1:0], term_dpsk[2:0]} ^ {5{error_high[2]}};
+
+      // The step type selects only at the branches that GFSK steps allow,
+      // so that it stays off the wide selects of the loop.
+      if (GFSK_OK) begin : g_gfsk
+        logic [5:0] term_gfsk;
+        logic [4:0] branch_gfsk;
+
+        assign term_gfsk = pick(tracker, column[i]);
+
+        assign branch_gfsk = term_gfsk[4:0] ^ {5{term_gfsk[5]}};
+        assign branch      = acs_dpsk ? branch_dpsk : branch_gfsk;
+      end else begin : g_dpsk
+        assign branch = branch_dpsk;
       end
 
-      if (TRACKERS == 8) begin : g_all
-        assign tracker = select;
-      end else begin : g_shared
-        assign tracker = {|select[7:TRACKERS-1], select[TRACKERS-2:0]};
-      end
-
-      always_comb begin
-        term = 6'd0;
-        for (int j = 0; j < TRACKERS; j++) begin
-          if (tracker[j]) begin
-            term = term | (acs_dpsk ? metric[j][DD] : metric[j][i]);
-          end
-        end
-      end
-
-      assign error_high        = acs_dpsk ? term[5:3] - STATE : term[5:3];
-      assign branch            = {error_high[1:0], term[2:0]} ^ {5{error_high[2]}};
-      assign candidate[i][p]   = pm[p] + 10'(branch);
-      assign allowed[i][p]     = acs_dpsk ? (~dqpsk | DD[0]) : GFSK_OK;
+      assign candidate[i][p] = pm[p] + 10'(branch);
+      assign allowed[i][p]   = acs_dpsk ? (~dqpsk | DD[0]) : GFSK_OK;
     end
 
     // COMPARE
@@ -98,6 +124,7 @@ module acs
     end
 
     // SELECT
+    // dec[i] is also anc1[i], the state one step back on the survivor into i.
     logic [9:0] pm_next;
     logic [7:0] anc2_next;
 
@@ -107,7 +134,7 @@ module acs
       for (int p = 0; p < 8; p++) begin
         if (win[p]) begin
           pm_next   = pm_next | candidate[i][p];
-          anc2_next = anc2_next | anc1[p];
+          anc2_next = anc2_next | dec[p];
         end
       end
     end
@@ -124,9 +151,19 @@ module acs
 
     always_ff @(posedge clk) begin
       if (acs_valid) begin
-        dec[i]  <= win;
-        anc1[i] <= win;
-        anc2[i] <= anc2_next;
+        dec[i] <= win;
+      end
+    end
+
+    // State i is a predecessor of the next step, with L = 2 after the first
+    // step of a block and L = 3 after every other.
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        pred_tracker[i] <= tracker_of(8'(1) << i);
+      end else if (acs_valid) begin
+        pred_tracker[i] <= tracker_of((acs_l == 2'd1) ? win : anc2_next);
+      end else begin
+        pred_tracker[i] <= tracker_of(8'(1) << i);
       end
     end
   end

@@ -346,39 +346,39 @@ module channel_context
 
   // STEP SEQUENCE
   // Branch metrics of step m in cycle 23 + m, ACS in 24 + m, trackers,
-  // survivors and decision in 25 + m.
-  logic       step_busy;
-  logic [3:0] step_count;
-  logic       step_active;
+  // survivors and decision in 25 + m. The step controls leave flops.
+  logic       step_next_valid;
+  logic [3:0] step_next;
   logic [3:0] acs_m;
 
-  assign step_active = job_tap[23] | step_busy;
-  assign bm_valid    = step_active;
-  assign bm_m        = job_tap[23] ? 4'd0 : step_count;
-  assign bm_l        = (bm_m == 4'd0) ? 2'd1 : ((bm_m == 4'd1) ? 2'd2 : 2'd3);
-  assign bm_dpsk     = ({1'b0, bm_m} >= job_g);
+  assign step_next_valid = job_tap[22] | (bm_valid & (bm_m != 4'd15));
+  assign step_next       = job_tap[22] ? 4'd0 : bm_m + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      step_busy  <= 1'b0;
-      step_count <= 4'd0;
-      acs_valid  <= 1'b0;
-      acs_l      <= 2'd1;
-      acs_dpsk   <= 1'b0;
-      acs_m      <= 4'd0;
-      upd_valid  <= 1'b0;
-      upd_m      <= 4'd0;
-      upd_dpsk   <= 1'b0;
+      bm_valid  <= 1'b0;
+      bm_m      <= 4'd0;
+      bm_l      <= 2'd1;
+      bm_dpsk   <= 1'b0;
+      acs_valid <= 1'b0;
+      acs_l     <= 2'd1;
+      acs_dpsk  <= 1'b0;
+      acs_m     <= 4'd0;
+      upd_valid <= 1'b0;
+      upd_m     <= 4'd0;
+      upd_dpsk  <= 1'b0;
     end else begin
-      step_busy  <= step_active & (bm_m != 4'd15);
-      step_count <= bm_m + 4'd1;
-      acs_valid  <= bm_valid;
-      acs_l      <= bm_l;
-      acs_dpsk   <= bm_dpsk;
-      upd_valid  <= acs_valid;
-      acs_m      <= bm_m;
-      upd_m      <= acs_m;
-      upd_dpsk   <= acs_dpsk;
+      bm_valid  <= step_next_valid;
+      bm_m      <= step_next;
+      bm_l      <= (step_next == 4'd0) ? 2'd1 : ((step_next == 4'd1) ? 2'd2 : 2'd3);
+      bm_dpsk   <= ({1'b0, step_next} >= (job_tap[22] ? gfsk_steps : job_g));
+      acs_valid <= bm_valid;
+      acs_l     <= bm_l;
+      acs_dpsk  <= bm_dpsk;
+      acs_m     <= bm_m;
+      upd_valid <= acs_valid;
+      upd_m     <= acs_m;
+      upd_dpsk  <= acs_dpsk;
     end
   end
 
@@ -553,8 +553,8 @@ module channel_context
   assign store_word[2] = {store_cycle[4:0], store_cycle[5]};
   assign store_word[3] = {store_cycle[2:0], store_cycle[3], 2'b00};
 
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
+  for (genvar r = 0; r < 4; r++) begin : g_store
+    always_comb begin
       store_data[r] = 32'd0;
       for (int w = 0; w < 6; w++) begin
         if (store_word[r][w]) begin

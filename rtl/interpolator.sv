@@ -274,7 +274,52 @@ module interpolator (
     return sum[11:0];
   endfunction
 
-  assign tau_sum   = tau_add(tau_acc, dtau);
+  // Step update in carry-select form: the low five bits and the update give
+  // the carry into the sample offset and fraction (-2 to 2), which picks one
+  // of five clamped upper parts formed in parallel.
+  logic signed [7:0] low_sum;
+  logic        [6:0] high_next;
+  logic              high_under;
+  logic              high_over;
+
+  assign low_sum = $signed({3'b000, tau_acc[4:0]}) + 8'(dtau);
+
+  always_comb begin
+    high_under = 1'b0;
+    high_over  = 1'b0;
+    case (low_sum[7:5])
+      3'b110: begin
+        high_next  = tau_acc[11:5] - 7'd2;
+        high_under = (tau_acc[11:6] == 6'd0);
+      end
+      3'b111: begin
+        high_next  = tau_acc[11:5] - 7'd1;
+        high_under = (tau_acc[11:5] == 7'd0);
+      end
+      3'b001: begin
+        high_next = tau_acc[11:5] + 7'd1;
+        high_over = (tau_acc[11:5] == 7'd127);
+      end
+      3'b010: begin
+        high_next = tau_acc[11:5] + 7'd2;
+        high_over = (tau_acc[11:6] == 6'd63);
+      end
+      default: begin
+        high_next = tau_acc[11:5];
+      end
+    endcase
+  end
+
+  always_comb begin
+    if (high_under) begin
+      tau_sum = 12'd0;
+    end else if (high_over) begin
+      tau_sum = 12'd4095;
+    end else begin
+      tau_sum = {high_next, low_sum[4:0]};
+    end
+  end
+
   assign tau_step  = (s1_m == 4'd0) ? tau_start_q : ((s1_m < 4'd3) ? tau_acc : tau_sum);
   assign tail_base = (tail_m == 4'd13) ? tau_acc : tau_final;
   assign tail_sum  = tau_add(tail_base, dtau);
@@ -477,7 +522,18 @@ module interpolator (
   // CORDIC
   // State vectors are {z[11:0], y[13:0], x[13:0]}. Eight vectoring iterations,
   // two per stage after the pre-rotation.
-  localparam logic [7:0][11:0] ANGLE = {12'd5, 12'd10, 12'd20, 12'd41, 12'd81, 12'd160, 12'd302, 12'd512};
+  function automatic logic [11:0] angle(input int shift);
+    case (shift)
+      0:       return 12'd512;
+      1:       return 12'd302;
+      2:       return 12'd160;
+      3:       return 12'd81;
+      4:       return 12'd41;
+      5:       return 12'd20;
+      6:       return 12'd10;
+      default: return 12'd5;
+    endcase
+  endfunction
 
   function automatic logic [39:0] cordic_iteration(input logic [39:0] state, input int shift);
     logic signed [13:0] x;
@@ -491,9 +547,9 @@ module interpolator (
     x_shifted = x >>> shift;
     y_shifted = y >>> shift;
     if (y[13]) begin
-      return {z - ANGLE[shift], y + x_shifted, x - y_shifted};
+      return {z - angle(shift), y + x_shifted, x - y_shifted};
     end
-    return {z + ANGLE[shift], y - x_shifted, x + y_shifted};
+    return {z + angle(shift), y - x_shifted, x + y_shifted};
   endfunction
 
   logic signed [13:0] pre_x;

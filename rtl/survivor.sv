@@ -39,14 +39,14 @@ module survivor (
     localparam logic [2:0] STATE = 3'(i);
 
     logic [2:0]  symbol;
-    logic [44:0] history;
+    logic [47:0] history;
 
     always_comb begin
       symbol  = 3'd0;
-      history = 45'd0;
+      history = 48'd0;
       for (int p = 0; p < 8; p++) begin
         if (dec[i][p]) begin
-          history = history | registers[p][44:0];
+          history = history | registers[p];
           symbol  = symbol | (dqpsk ? dqpsk_symbol(STATE - 3'(p)) : gray(STATE - 3'(p)));
         end
       end
@@ -59,7 +59,7 @@ module survivor (
       if (!rst_sync_n) begin
         registers[i] <= 48'd0;
       end else if (upd_valid) begin
-        registers[i] <= {history, symbol};
+        registers[i] <= {history[44:0], symbol};
       end else begin
         registers[i] <= (registers[i] & ~load_mask[48*i +: 48]) | (load_data[48*i +: 48] & load_mask[48*i +: 48]);
       end
@@ -76,9 +76,11 @@ module survivor (
 
   // DECISION
   // Symbol t - 16 from the registers and the winner after step t - 1.
-  logic [2:0] decision;
+  logic [47:0] winner_register;
+  logic [2:0]  decision;
 
-  assign decision = registers[winner][47:45];
+  assign winner_register = registers[winner];
+  assign decision        = winner_register[47:45];
 
   // PACKING
   // GFSK symbols give S[0], DQPSK symbols S[1] then S[0], 8DPSK symbols
