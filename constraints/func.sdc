@@ -55,21 +55,14 @@ set_input_delay {*}$pkt -max 9.0 [get_ports m_axis_tready]
 set_input_delay {*}$pkt -min 0.0 [get_ports m_axis_tready]
 
 # RESETS
-# Each reset is asynchronous to every clock and enters through its own
-# synchronizer: its delay is bounded, and hold is not checked.
-set core [at_mean_arrival clk_core]
-set_input_delay {*}$adc -max 6.25 [get_ports rst_adc_n]
-set_input_delay {*}$adc -min 0.0 [get_ports rst_adc_n]
-set_input_delay {*}$core -max 2.083 [get_ports rst_core_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
-set_input_delay {*}$pkt -max 5.0 [get_ports rst_pkt_n]
-set_input_delay {*}$pkt -min 0.0 [get_ports rst_pkt_n]
-# The reset pins are asynchronous: bound their paths into the synchronizers.
+# The reset pins are asynchronous and carry no input delay: their paths into
+# the synchronizers are bounded instead.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_adc_n rst_core_n rst_pkt_n}]
 # Hold on an asynchronous reset pin has no meaning against any one clock.
 set_false_path -hold -from [get_ports {rst_adc_n rst_core_n rst_pkt_n}]
 
 # TEST PINS
+set core [at_mean_arrival clk_core]
 set test_inputs [get_ports {test_mode scan_en scan_in[*] clk_scan}]
 set_input_delay {*}$core -max 2.083 $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs

@@ -19,6 +19,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Only the worst path of each endpoint group is worked on by default, which
+# gives the placed worst slack in a bounded time; the clock tree stage
+# repairs the rest.
+repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS)
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
@@ -37,6 +43,21 @@ puts $handle "corner slow, placement parasitics, scan stitched, after repair_des
 puts $handle "wns_ns [format %.3f [sta::worst_slack -max -corner slow]]"
 puts $handle "tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
 puts $handle "hold_wns_ns [format %.3f [sta::worst_slack -min -corner fast]]"
+set std_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set std_area [expr {$std_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts $handle "std_area_um2 [format %.0f $std_area]"
+puts $handle "utilization [format %.4f [expr {($std_area + $macro_area) / $core_area}]]"
 close $handle
 report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/place_paths.txt

@@ -39,7 +39,7 @@ export HALO_PIN       := 5
 export HALO_OTHER     := 20
 # Macro columns, bottom to top; even or first macro of a pair is mirrored
 export MACROS_WEST    := u_sbuf.u_ram_0_even u_sbuf.u_ram_0_odd u_sbuf.u_ram_1_even u_sbuf.u_ram_1_odd u_sbuf.u_ram_2_even u_sbuf.u_ram_2_odd
-export MACROS_EAST    := u_ctx.u_ram_survivor u_ctx.u_ram_metric u_ctx.u_ram_tracker u_ctx.u_ram_param
+export MACROS_EAST    := u_ctx.u_ram_survivor u_ctx.u_ram_metric u_ctx.u_ram_tracker u_ctx.u_ram_parameter
 export PINS_WEST      := s_axis_* rst_adc_n rst_core_n
 export PINS_EAST      := m_axis_* clk_pkt rst_pkt_n
 export PINS_SOUTH     := test_mode scan_en scan_in* scan_out*
@@ -63,4 +63,5 @@ export RAIL_PITCH     := 7.56
 
 # PLACEMENT
 export PLACE_DENSITY  := 0.60
+export PLACE_REPAIR_TNS := 0
 export SIGNAL_LAYERS  := Metal2-Metal5
