@@ -239,8 +239,20 @@ module sample_buffer
   // PORT COLLISION CHECK
   // Port A holds its address for a whole clk_adc cycle, so it is compared
   // with the port B access at each of the three core edges of that cycle.
+  // The check starts once a core reset has been seen, since registers hold
+  // arbitrary values before that.
+  logic reset_seen;  // simulation only, read by the assertion alone
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk_core) begin
-    if (adc_rst_sync_n && core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (reset_seen && adc_rst_sync_n && core_rst_sync_n) begin
       for (int macro = 0; macro < MACROS; macro++) begin
         assert (!(write_enable[macro / 2] && read_enable[macro] && write_address[macro / 2] == read_address[macro / 2]));
       end

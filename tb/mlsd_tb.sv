@@ -520,7 +520,7 @@ module mlsd_tb;
       next_line += 1;
     end
     offered = stream_on && next_line < LINES && (stream_loop || next_line < stimulus_length);
-    if (offered) offered_word = stimulus[file_line(next_line)];
+    if (offered) offered_word = stimulus[stream_loop ? file_line(next_line) : next_line];
     word = offered ? offered_word : '0;
 
     #(1.0);
