@@ -1,0 +1,21 @@
+# LANDING CHECKS
+# Included by the Makefile; `make ci` is the test command that .ci/run calls.
+
+SIGNOFF_CONFIG := signoff/mlsd.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: ci function early fourstate
+
+ci: function place check-floorplan early fourstate
+
+# Bench, design rules, lock and mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints of both modes on the placed database
+early: $(BUILD)/3_3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.odb --out $(SIGNOFF_OUT)/early
+
+# No control output unknown after reset, from unknown flops and memories
+fourstate:
+	bash scripts/fourstate.sh build/fourstate
