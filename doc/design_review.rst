@@ -111,8 +111,8 @@ the specification and waits for the test or run named beside it.
      - serious
      - One mod-19 counter in ``u_sched``, passed to the writer over the 1:3
        crossing.
-     - reset_adc, reset_core (bit-exact blocks after), wrap (index from
-       16'hFFF0)
+     - reset_core (bit-exact blocks after), reset_pkt and stalls (every
+       channel crosses the index wrap from 16'hFFFF to 0)
      - fixed in the specification, test planned
    * - E5
      - The output crossing exceeds three clk_pkt cycles, as in O2, found from

@@ -216,8 +216,10 @@ tuser bits   field      meaning
 ============ ========== ===============================================================
 
 Block ``k`` of every channel carries the index of input frame ``k``. After a
-core reset the first input frame that the engine runs on has index 16'hFFF0,
-and every later frame start that the engine accepts adds one. Block ``k`` is
+core reset the input frame of the first lock has index 16'hFFFC, so the first
+block sent carries 16'hFFFA. The index then grows by one every 1,920 core
+cycles on the grid of frame starts that the last lock set, whether a frame
+start came or not, and a lock at another position takes the next index. Block ``k`` is
 flagged when any of blocks ``k``, ``k + 1`` and ``k + 2`` of the channel is
 incomplete, or when it is sent in the first two engine frames after an engine
 restart.
@@ -257,7 +259,7 @@ reset alone      seen at the ports
 ``rst_core_n``   ``s_axis_tready`` falls on the clk_adc edge on which the core's
                  reset starts and stays low until the 480-cycle context clear has
                  ended. The input unlocks, and the next frame start restarts the
-                 engine with block index 16'hFFF0 and reset parameters. Its
+                 engine with block index 16'hFFFC and reset parameters. Its
                  first blocks are flagged. A beat offered on ``m_axis`` is held
                  until it is taken, and the beats behind it in the FIFO are lost.
                  If a block was partly sent, one close beat follows (below).
