@@ -36,18 +36,16 @@ SYNTH_SETTINGS := DESIGN STD_LIB_SLOW MACRO_LIB_SLOW DONT_USE_CELLS ABC_DRIVER_C
 export SYNTH_DIR
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
+synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth: $(RTL_FILES) flow/synth.tcl FORCE
+$(STAMPS)/synth: $(RTL_FILES) flow/synth.tcl scripts/cell_report.py FORCE
 	$(call stamp,$(SYNTH_SETTINGS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS) $(SYNTH_DIR)
 	yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
-
-$(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) scripts/cell_report.py
 	$(PYTHON) scripts/cell_report.py $(SYNTH_DIR)/stat.json --liberty $(STD_LIB_SLOW) $(MACRO_LIB_SLOW) \
-	  --macro $(MACRO) --scan-map $(SCAN_MAP) --json $(SYNTH_DIR)/cells.json | tee $@
+	  --macro $(MACRO) --scan-map $(SCAN_MAP) --json $(SYNTH_DIR)/cells.json | tee $(SYNTH_DIR)/cells.txt
 
 # FLOORPLAN
 FLOORPLAN_SETTINGS := UTILIZATION ASPECT CORE_MARGIN STRIP CHANNEL BACK_GAP CHANNEL_SMALL BACK_GAP_SMALL \
@@ -76,7 +74,7 @@ $(BUILD)/2_pdn.odb: $(STAMPS)/pdn
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || { tail -20 $(LOGS)/pdn.log; exit 1; }
 
 # PLACEMENT
-PLACE_SETTINGS := PLACE_DENSITY SIGNAL_LAYERS RC_TCL
+PLACE_SETTINGS := PLACE_DENSITY PLACE_REPAIR_TNS SIGNAL_LAYERS RC_TCL
 SCAN_SETTINGS  := SCAN_CHAINS LOCKUP_CELL SCAN_OUT_BUF NOSCAN
 
 place: $(BUILD)/3_3_place.odb

@@ -1,0 +1,6 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilization,note
+place-1,detailed placement,-13.792,-14861.2,-0.270,,,,,first RTL with every unit; repair_design only
+place-1,detailed placement,-3.922,-3376.9,,,,,,same database; repair_timing on the worst endpoints as a trial
+place-2,detailed placement,-15.010,-12871.8,-0.266,,,,0.5329,RTL update; repair_design only
+place-3,detailed placement,-8.313,-2719.0,-0.267,,,850524,0.5325,repair_timing in the placement stage
+place-4,detailed placement,-8.746,-3606.9,-0.269,,,850836,0.5326,RTL of 07c84e5 with edits in progress; 54196 instances
