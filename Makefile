@@ -105,3 +105,5 @@ check-floorplan: $(BUILD)/3_3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include ci.mk

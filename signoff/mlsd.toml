@@ -53,3 +53,17 @@ reason = "Gray-coded pointers of the output FIFO"
 scheme = "qualified"
 from = ["u_out.fifo"]
 reason = "output FIFO words, read only once the synchronized write pointer shows them written"
+
+# UNREAD INPUTS
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser[2]", "s_axis_tuser[12]", "s_axis_tuser[13]"]
+reason = "the specification takes the marker position to whole symbols, (4*beat + pos) >> 1, and the frequency estimate to ten bits, fest >>> 2"
+
+# OWN CHECKS
+
+[[fault]]
+patch = "tests/faults/unreset_tready.patch"
+command = "bash scripts/fourstate.sh build/fourstate-fault"
+says = "FOURSTATE FAIL"
