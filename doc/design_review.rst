@@ -7,8 +7,16 @@ breaks it. Rows O1 to O6 cover ordinary operation, E1 to E8 limits, errors and
 mode changes, and B1 to B6 budgets. Rows R1 to R5 come from a second review, of
 the specification's reset, relock and timing-loop rules.
 
-No test or run has been made yet. Every fix below is written into the plan or
-the specification and waits for the test or run named beside it.
+Rows M1 to M3 were found later, in the reference model and the RTL, and are
+kept here in the same form.
+
+The status column gives what has been run. All eleven bench runs (see
+Verification, section Runs) pass on the RTL in the sign-off bench check, with
+16 symbols per frame at least, a latency of 3,888 core cycles with a spread of
+0, and a crossing of at most three clk_pkt cycles. The sample-buffer port
+assertion is part of the RTL and runs in every bench run. The four-state run
+passes. The flow has been run through detailed placement. Clock tree, routing,
+hold repair and IR analysis have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +36,7 @@ the specification and waits for the test or run named beside it.
      - ``s_axis_tready`` rises when the reset synchronizer releases. Beats
        before the first frame start are accepted and discarded.
      - release, reset_adc
-     - fixed in the specification, test planned
+     - fixed, release and reset_adc pass
    * - O2
      - Whole blocks in the FIFO and a serializer on the clk_pkt side let beat
        2 leave up to five clk_pkt cycles after its write.
@@ -36,19 +44,20 @@ the specification and waits for the test or run named beside it.
      - A beat-wide FIFO, written at 0, 3 and 6 core cycles after the block is
        complete (25 ns apart).
      - workload (crossing figure, clk_pkt phase sweeping)
-     - fixed in the specification, test planned
+     - fixed, workload passes (crossing at most 3 clk_pkt cycles)
    * - O3
      - With a two-step tracker lag, the tracker of state (1,0,0) follows a
        path whose bit ``t - 3`` differs from the survivor's, a phase error of
        2 pi h (115 degrees at h = 0.32).
      - serious
-     - Trackers are labelled by the state two steps back. The metrics are
-       formed for every tracker and open-bit hypothesis and selected by the
-       decision that the ACS registered a step earlier.
-     - workload (header packets bit-exact against the model), ACS loop timing
-       in the first placement
-     - fixed in the specification, test planned, modulation indices 0.28 and
-       0.35 not yet in a case
+     - Each candidate selects its tracker by the registered state label one
+       or two steps back on its path. The metrics are formed for every
+       tracker and open-bit hypothesis. With ``TRACKERS`` = 4, states 3 to
+       7 share the tracker that follows the winner.
+     - workload (GFSK packets at h = 0.28, 0.32 and 0.35, bit-exact against
+       the model), ACS loop timing at placement
+     - fixed, workload passes. Each packet has one random carrier offset
+       (up to 0.06 cycle per symbol, given by its marker), with no sweep
    * - O4
      - The cubic interpolator needs 17 or 18 words for 16 steps, and the plan
        read 16.
@@ -56,7 +65,7 @@ the specification and waits for the test or run named beside it.
      - Two priming reads in the swap gap, with the timing prefetched together
        with the parameters.
      - workload (timing offsets near 0 and 2 samples)
-     - fixed in the specification, test planned
+     - fixed, workload passes
    * - O5
      - A decision-directed timing detector lags five steps, so the timing
        loop cannot close in three cycles.
@@ -65,14 +74,14 @@ the specification and waits for the test or run named beside it.
        the interpolator. See R5.
      - workload, bit-exact against the model, which closes the loop in three
        cycles
-     - fixed in the specification, test planned
+     - fixed, workload passes (see R5)
    * - O6
      - For the first steps of a slot the lagging winner search returns the
        previous channel's winner.
      - moderate
      - The last winner (3 bits) is kept in the channel's context.
      - workload (first symbols of every block)
-     - fixed in the specification, test planned
+     - fixed, workload passes
    * - E1
      - A tvalid gap of ``m`` cycles, or ``rst_adc_n`` alone, moves the input
        frame by ``3m`` core cycles while the engine runs free. The latency
@@ -80,8 +89,8 @@ the specification and waits for the test or run named beside it.
      - serious
      - The frames are compared at every lock. On a mismatch the engine
        restarts at the fixed offset and the blocks in flight are flagged.
-     - gaps, reset_adc, sample-buffer port assertion in the RTL
-     - fixed in the specification, test and assertion planned
+     - gaps, reset_adc, sample-buffer port assertion in the RTL (every run)
+     - fixed, gaps and reset_adc pass, assertion never fired
    * - E2
      - ``rst_core_n`` alone with both FIFO pointers at 5 makes the clk_pkt
        side resend three stale entries. ``rst_pkt_n`` alone with a block half
@@ -91,7 +100,7 @@ the specification and waits for the test or run named beside it.
        both sides are out of reset, and lost blocks are reported by the drop
        flag.
      - fifo_reset, reset_core, reset_pkt
-     - fixed in the specification, test planned
+     - fixed, fifo_reset, reset_core and reset_pkt pass
    * - E3
      - ``rst_core_n`` falling 1 ns before a store-back edge moves WEN and ADDR
        inside the macro's setup and hold window and writes a torn word.
@@ -102,7 +111,7 @@ the specification and waits for the test or run named beside it.
        synchronously. The core ignores the input side while its reset flag is
        set and commits a configuration beat only whole.
      - reset_min (resets at every core phase of a transfer)
-     - fixed in the specification, test planned
+     - fixed, reset_min passes
    * - E4
      - With the ring position kept in two domains, ``rst_core_n`` alone at
        ``k`` = 7 mod 19 leaves the reader seven blocks behind the writer. A
@@ -113,23 +122,23 @@ the specification and waits for the test or run named beside it.
        crossing.
      - reset_core (bit-exact blocks after), reset_pkt and stalls (every
        channel crosses the index wrap from 16'hFFFF to 0)
-     - fixed in the specification, test planned
+     - fixed, reset_core, reset_pkt and stalls pass
    * - E5
      - The output crossing exceeds three clk_pkt cycles, as in O2, found from
        the reset side.
      - moderate
      - As O2.
      - as O2
-     - fixed in the specification, test planned
+     - fixed, as O2
    * - E6
      - A configuration beat for channel 0 in the last beat of slot 79 meets
        channel 0's parameter prefetch. The macro access is undefined, or the
        channel runs with mixed parameters.
      - moderate
-     - A beat for the channel being prefetched is forwarded into the prefetch
-       register.
-     - cfg0
-     - fixed in the specification, test planned
+     - Configuration is written in engine slot 79, and channel 0 reads its
+       parameters in slot 0 after slot 79 has ended, so the two never meet.
+     - cfg0, workload (channel 0 in the last beat of slot 79)
+     - fixed, cfg0 and workload pass
    * - E7
      - In shift mode the clk_pkt tree (about 1.0 ns) and the clk_core tree
        (about 2.8 ns) both carry clk_scan, 1.8 ns apart against a 0.6 ns
@@ -139,15 +148,17 @@ the specification and waits for the test or run named beside it.
        tree centres and clk_scan routed short to them.
      - skew and insertion script in both modes at every corner, scan shift
        simulation
-     - in the plan, runs planned
+     - in the plan, run not yet made
    * - E8
      - Power-up contents of the context macros give path metrics with no
        winner and unknown rate fields, so the four-state run fails.
      - moderate
      - After ``rst_core_n`` the context unit writes all 480 words of each
        context macro.
-     - four-state reset simulation from unknown memories
-     - fixed in the specification, run planned
+     - four-state run (Icarus, 6,000 core cycles from unknown flops and
+       memories, control outputs and beat user fields, not the data bits)
+     - fixed, four-state run passes, and fails with ``s_axis_tready`` left
+       unreset
    * - B1
      - A 60 um channel with 20 um halos on both faces leaves 5 rows
        (13,000 um2) for about 10,600 um2 of flops and delay cells. Flops
@@ -156,7 +167,7 @@ the specification and waits for the test or run named beside it.
      - A 5 um halo on the pin side gives 13 rows, a third full. The channels
        carry no blockage, and capture flops sit within 50 um of their pins.
      - first placement, floorplan check
-     - in the plan, runs planned
+     - fixed, floorplan check passes at the last placement
    * - B2
      - One delay cell per ``DIN`` pin gives (0.35 + 0.60) x 0.95 = 0.90 ns of
        hold against 1.06 ns required at the slow corner, and -0.05 ns of slack
@@ -165,7 +176,7 @@ the specification and waits for the test or run named beside it.
      - Macro clock pins tapped about 0.3 ns early, else two cells per data
        pin. Budget 9,000 to 15,000 um2.
      - first routed pass (hold at every corner), hold-fix report
-     - in the plan, runs planned
+     - in the plan, run not yet made
    * - B3
      - clk_adc and clk_core rooted apart on the west edge reach about 1.3 mm
        and 3.4 mm, 0.6 to 1.2 ns apart plus 0.24 ns of OCV. Shift-mode
@@ -175,7 +186,7 @@ the specification and waits for the test or run named beside it.
        target, clk_adc padded at its root, clk_scan short to the roots.
      - skew and insertion script after the first clock tree, both modes,
        every corner
-     - in the plan, runs planned
+     - in the plan, run not yet made
    * - B4
      - Recomputed from Liberty cells the hold fixes come to about
        57,000 um2 (scan shift 38,700 um2) against 56,000 um2.
@@ -185,14 +196,15 @@ the specification and waits for the test or run named beside it.
        budget line was added for input-port hold, because port delays count
        from the mean clock arrival at the registers.
      - hold-fix report on the first routed pass
-     - in the plan, run planned
+     - in the plan, run not yet made
    * - B5
      - Below 0.567 mm2 of cells the 52% outline is shorter than the 1,579 um
        that the sample-buffer column and its halos need.
      - moderate
      - Fallback of 44 um channels and 10 um back-to-back gaps.
      - floorplan check at the first synthesis and again at RTL freeze
-     - in the plan, runs planned
+     - not needed so far, the placed core is 1,663 um tall. Check at RTL
+       freeze not yet made
    * - B6
      - The ACS has about 6.9 ns of logic, not 7.5 ns, once clock-to-Q and
        setup are counted. The macro read leaves 0.84 ns, not 1 ns, before
@@ -201,7 +213,9 @@ the specification and waits for the test or run named beside it.
      - Budget table corrected, early macro clocks, local skew between a macro
        and its capture flops held to about 0.2 ns.
      - first placement (slow-corner timing within 5% of the period)
-     - in the plan, run planned
+     - open, slow-corner setup WNS -8.75 ns at the last placement, against
+       -0.42 ns. Worst paths are the tracker and ACS loops and the core reset
+       fan-out
    * - R1
      - ``rst_core_n`` alone left ``s_axis_tready`` high, so beats were taken
        for a core in reset, and the engine came out of reset unaligned with
@@ -211,7 +225,7 @@ the specification and waits for the test or run named beside it.
        starts until the context clear ends. The input unlocks, so the next
        frame start restarts the engine.
      - reset_core
-     - fixed in the specification, test planned
+     - fixed, reset_core passes
    * - R2
      - ``rst_core_n`` alone withdrew ``m_axis_tvalid`` asynchronously, which
        AXI4-Stream forbids.
@@ -220,7 +234,7 @@ the specification and waits for the test or run named beside it.
        held until taken. A partly sent block is closed by one zero beat with
        ``tlast``, the flag and a count of 0.
      - close_beat, reset_core
-     - fixed in the specification, test planned
+     - fixed, close_beat and reset_core pass
    * - R3
      - After a relock at the same alignment, blocks with missing samples were
        sent unflagged.
@@ -229,7 +243,7 @@ the specification and waits for the test or run named beside it.
        an incomplete block as zero and flags every block whose decisions used
        it.
      - gaps
-     - fixed in the specification, test planned
+     - fixed, gaps passes
    * - R4
      - Synchronously reset flops still saw the asynchronous edge of the
        reset, so a word crossing between domains could tear.
@@ -238,7 +252,7 @@ the specification and waits for the test or run named beside it.
        synchronous resets. The 100 ns minimum reset length covers both
        synchronizers.
      - reset_min
-     - fixed in the specification and in ``reset_sync``, test planned
+     - fixed in ``reset_sync``, reset_min passes
    * - R5
      - The decision-free detector ``Re(y* y')`` is the slope of ``|y|^2``,
        which is zero for constant-envelope GFSK, so it gives no timing error
@@ -249,3 +263,33 @@ the specification and waits for the test or run named beside it.
      - none. Bit-exact runs show that the RTL matches the model, not that the
        loop tracks.
      - open, a known weakness
+   * - M1
+     - The frequency loop shifted with a floor, which turns every small
+       negative error into -1 and every small positive one into 0. The
+       frequency drifted and the phase slipped with no noise at all, and the
+       model error rates for GFSK and 8DPSK stopped falling with SNR.
+     - serious
+     - The loop shifts round to nearest (specification, Tracker update).
+     - model error rates against SNR, workload
+     - fixed in the specification, model and RTL, workload passes
+   * - M2
+     - Every DQPSK branch changes the parity of the phase state, so the
+       trellis splits into two halves that never exchange paths. The metrics
+       of the losing half drift out of the modulo range of the comparison and
+       can win the winner search.
+     - serious
+     - On DQPSK steps the winner is searched only among the four states of
+       the live half.
+     - workload (DQPSK payloads of at most 36 symbols, so the drift itself is
+       not reached)
+     - fixed in the specification, model and RTL, workload passes
+   * - M3
+     - A relock at a shifted alignment that lands while engine slot 0 reads
+       channel 0 brings beat 0 of the writer onto the ring address of the
+       look-ahead read.
+     - moderate
+     - The RTL holds the slot-0 writes through the last read of the slot.
+       Channel 0's block of the new frame then reads as incomplete, and the
+       blocks that use it are flagged.
+     - none. The model rejects such a stream, so no bench case has it
+     - fixed in the RTL, open for test

@@ -50,9 +50,10 @@ Latency
 -------
 
 Every block leaves a fixed number of core cycles after its last sample enters:
-``LATENCY_CYCLES``, a constant set by the RTL and measured by the workload
-run. It is the same for every channel, rate and packet, and the specification
-limits it to 6,000 cycles. The output crossing adds up to three
+``LATENCY_CYCLES``, a constant set by the RTL. It is 3,888 cycles (32.4 us),
+as the workload run measures, with no spread between blocks. It is the same for
+every channel, rate and packet, and the specification limits it to 6,000
+cycles. The output crossing adds up to three
 clk_pkt cycles (60 ns).
 
 To remove the latency, the assembler subtracts ``LATENCY_CYCLES`` x 8.333 ns
@@ -76,8 +77,8 @@ shift        1         1           clk_scan into all three trees
 ============ ========= =========== ===========================================
 
 - There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, whose lengths are
-  within 5% of each other. Chain order and lengths are taken from the stitched
-  netlist.
+  within 5% of each other. At the last placement they held 269 or 270 flops
+  each. Chain order and lengths are taken from the stitched netlist.
 - ``test_mode`` also bypasses the reset synchronizers, so the reset pins reach
   the flops directly. They must be held high during shift.
 - Only shift is a constrained test mode. Capture with ``test_mode`` high and
@@ -102,7 +103,7 @@ pins adds to it.
 Hand-off
 --------
 
-The Makefile builds the hand-off views from the final routed database:
+The hand-off views are built from the final routed database:
 
 ============ =====================================================================
 view         content
@@ -115,9 +116,10 @@ SPEF         extracted parasitics of the routed block
 SDC          constraints for the func and shift modes
 ============ =====================================================================
 
-Timing reports at the three corners come with them.
+Timing reports at the three corners come with them. The flow ends at detailed
+placement so far, so none of these views has been built yet.
 
 The block is signed off only when one full sign-off run passes at every corner
-in both modes, together with the project's own checks. Until the README says
-that it is signed off, any hand-off is from the best routed database, and the
-open items stand in the sign-off pending list with their figures.
+in both modes, together with the project's own checks. Until then any hand-off
+is from the best routed database, and the open items stand in the sign-off
+pending list with their figures.

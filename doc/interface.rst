@@ -41,8 +41,9 @@ m_axis_tdest      out 7     clk_pkt      east  RF channel, 0 to 78
 m_axis_tuser      out 24    clk_pkt      east  block index, valid-bit count, flag and drop
 ================= === ===== ============ ===== ===================================================
 
-Until the scan chains are stitched in the layout, ``scan_out`` is tied low
-and ``scan_en`` and ``scan_in`` are not read.
+In the RTL ``scan_out`` is tied low and ``scan_en`` and ``scan_in`` are not
+read. They reach the flops once the chains are stitched after global
+placement.
 
 Port timing budgets
 ~~~~~~~~~~~~~~~~~~~
@@ -219,10 +220,10 @@ Block ``k`` of every channel carries the index of input frame ``k``. After a
 core reset the input frame of the first lock has index 16'hFFFC, so the first
 block sent carries 16'hFFFA. The index then grows by one every 1,920 core
 cycles on the grid of frame starts that the last lock set, whether a frame
-start came or not, and a lock at another position takes the next index. Block ``k`` is
-flagged when any of blocks ``k``, ``k + 1`` and ``k + 2`` of the channel is
-incomplete, or when it is sent in the first two engine frames after an engine
-restart.
+start came or not, and a lock at another position takes the next index.
+Block ``k`` is flagged when any of blocks ``k``, ``k + 1`` and ``k + 2`` of the
+channel is incomplete, or when it is sent in the first two engine frames after
+an engine restart.
 
 Handshake and latency
 ---------------------
@@ -242,8 +243,8 @@ for every channel, rate and packet. Beats 1 and 2 are written 3 and 6 core
 cycles after beat 0, and each beat appears on ``m_axis`` within three clk_pkt
 cycles of its write while ``m_axis_tready`` is high. The decisions of block
 ``k`` are made while block ``k + 1`` is processed, so the latency is two frames
-(3,840 cycles) plus ``ENGINE_OFFSET`` and the pipeline, about 3,900 cycles
-(estimate) against the specification's limit of 6,000.
+(3,840 cycles) plus ``ENGINE_OFFSET`` and the pipeline. With ``ENGINE_OFFSET``
+set to 27 it is 3,888 cycles, against the specification's limit of 6,000.
 
 Resets at the ports
 -------------------
@@ -291,10 +292,11 @@ sample-buffer write and read    The writer fills slot ``s + 1`` while the engine
                                 of a macro never access one address in the same
                                 cycle. The RTL asserts this at every core edge.
 configuration and context swap  Configuration is written during engine slot 79,
-                                when no channel is live. A beat for channel 0 meets
-                                channel 0's parameter prefetch there and is
-                                forwarded into the prefetch register, so it applies
-                                from block ``k`` like a beat for any other channel.
+                                when no channel is live. Channel 0 reads its
+                                parameters in slot 0, after slot 79 has ended, so a
+                                beat for channel 0 in the last beat of slot 79
+                                applies from block ``k`` like a beat for any other
+                                channel.
 repeated configuration          Of two beats for one channel in one frame, the
                                 later one wins.
 configuration and input reset   A configuration beat accepted just before
@@ -320,4 +322,9 @@ relock at another alignment     The engine finishes its current slot, stops and
                                 frame start. Blocks sent in the first two engine
                                 frames after the restart are flagged, and the
                                 latency is ``LATENCY_CYCLES`` again after it.
+relock in engine slot 0         A relock at another alignment while engine slot 0
+                                runs makes the writer skip the beats of input slot
+                                0 until the slot's last read. Channel 0's block of
+                                the new frame then reads as incomplete, and every
+                                block whose decisions use it is flagged.
 =============================== ===================================================

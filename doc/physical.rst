@@ -7,9 +7,10 @@ and the output FIFO on the east edge. We lay the block out in that order, as a
 1.6:1 rectangle with the long side west to east, so that no wide bus has to
 double back.
 
-Figures that rest on the estimated cell area, or on Liberty values before
-real loads are known, are marked as estimates. Nothing has been measured on a
-layout yet.
+Figures that rest on Liberty values before real loads are known are marked as
+estimates. The outline, utilization and scan chains below were measured on the
+last placed database. Clock trees, routing, hold repair and IR analysis have
+not been run, so the figures for them are still estimates.
 
 Outline
 -------
@@ -18,14 +19,17 @@ Starting utilization is 52%, counted as standard-cell area after scan
 replacement plus macro area, over the core area.
 
 - Macros: 10 x 685.49 x 219.77 um = 1.507 mm2.
-- Standard cells: about 0.70 mm2 for about 32,000 instances (estimate).
-- Core area: (0.70 + 1.507) / 0.52 = 4.24 mm2 (estimate).
-- Core height: sqrt(4.24 / 1.6) = 1,628 um. Core width: 1.6 x 1,628 = 2,605 um
-  (estimate).
+- Standard cells: 0.795 mm2 after scan replacement for 54,196 instances
+  at ``TRACKERS`` = 4 (last synthesis). The plan assumed 0.70 mm2 for about
+  32,000 instances.
+- Core area: (0.795 + 1.507) / 0.52 = 4.43 mm2.
+- Core height: sqrt(4.43 / 1.6) = 1,663 um. Core width: 1.6 x 1,663 = 2,661 um.
 
-The floorplan script repeats this sum with the cell area of the synthesized
+The floorplan script makes this sum with the cell area of the synthesized
 netlist after scan replacement, and rounds the sides to whole rows and sites.
-At RTL freeze the outline is fixed from that netlist and added to the limits.
+The last run gave a core of 2,661.1 x 1,663.2 um. Placement with setup repair
+raised the cell area to 0.851 mm2 and the utilization to 0.533. At RTL freeze
+the outline is fixed from the frozen netlist and added to the limits.
 
 Sample-buffer column
 --------------------
@@ -39,7 +43,7 @@ Pairs stand back to back, 20 um apart.
 
 - Halo 5 um on the pin side and 20 um on the other sides.
 - Column: 3 x (2 x 219.77 + 60) + 2 x 20 = 1,539 um, or 1,579 um with the end
-  halos, which leaves 49 um of the 1,628 um core height (estimate).
+  halos, which leaves 84 um of the 1,663 um core height.
 - Channel rows: (60 - 2 x 5) / 3.78 gives 13 rows, or 13 x 3.78 x 685.49 =
   33,700 um2 per channel.
 - Channel contents per pair: about 140 flops (64 capture, about 76 write data,
@@ -50,9 +54,9 @@ Pairs stand back to back, 20 um apart.
 
 The column stops fitting when the core is shorter than 1,579 um, which is a
 core area of 1.6 x 1,579^2 = 3.99 mm2 and a cell area of 0.52 x 3.99 - 1.507 =
-0.57 mm2, 19% below the estimate. In that case we shrink the channels to
-44 um (8 rows, about 20,700 um2 and half full) and the back-to-back gaps to
-10 um. The column is then 1,471 um, 1,511 um with its halos, and fits down to
+0.57 mm2, well below the 0.795 mm2 of the last synthesis. In that case we
+shrink the channels to 44 um (8 rows, about 20,700 um2 and half full) and the
+back-to-back gaps to 10 um. The column is then 1,471 um, 1,511 um with its halos, and fits down to
 about 0.39 mm2 of cells.
 
 Each channel opens west onto the input strip and east onto the engine band, so
@@ -64,21 +68,22 @@ Context column and engine band
 
 The four context macros form a column of two pairs in the east, built like
 the sample-buffer pairs: 2 x (2 x 219.77 + 60) + 20 = 1,019 um tall, centred in
-the core height with about 285 um free above and below (estimate). A 60 um strip along
+the core height with about 322 um free above and below. A 60 um strip along
 the east edge holds the output logic and the clk_pkt domain.
 
-The engine fills the band between the columns, 2,605 - 2 x (60 + 20 + 685.49 +
-20) = 1,035 um wide (estimate). Its units are placed in data-flow order from west to east:
+The engine fills the band between the columns, 2,661 - 2 x (60 + 20 + 685.49 +
+20) = 1,090 um wide. Its units are placed in data-flow order from west to east:
 
 #. interpolator (``u_interp``)
 #. trackers and branch metrics (``u_track``, ``u_bmu``)
 #. ACS and survivors (``u_acs``, ``u_surv``)
-#. context swap (``u_ctx``)
+#. context swap (``u_ctx``, module ``channel_context``, because ``context`` is
+   a SystemVerilog keyword)
 
-Outside the macros and their halos the core has about 2.5 mm2 for cells,
-channels included, so the average density there is near 28% (estimate). The
-output beats reach the east strip through the context channels or around the
-ends of the column.
+Outside the macros and their halos the core has about 2.65 mm2 for cells,
+channels included, so the average density there is about 32% at the last
+placement. The output beats reach the east strip through the context channels
+or around the ends of the column.
 
 - Macros are placed as ``R0`` or ``MX`` only, never rotated.
 - Signals cross a macro on Metal5 only, because the macro obstructions cover
@@ -149,8 +154,8 @@ Scan
 Every flop except the synchronizer first stages is replaced by a scan flop.
 The 16 chains are stitched by location after global placement.
 
-- Lengths within 5% of each other. With about 8,000 flops (estimate), that is
-  about 500 per chain and at most 25 between the longest and the shortest.
+- Lengths within 5% of each other. The last placement has 4,306 scan flops in
+  16 chains of 269 or 270, with 2 lockup latches.
 - Each chain stays within one clock tree as far as the lengths allow. The
   clk_adc and clk_pkt domains hold a few hundred flops each (estimate), so
   only a few links change tree.
@@ -193,16 +198,16 @@ typical loads.
      - 9,000 to 15,000 um2
      - estimate
    * - scan shift hold delays
-     - a quarter of 8,000 links, one ``dlygate4sd1_1`` (14.5 um2) each
-     - 29,000 um2
+     - a quarter of 4,306 links, one ``dlygate4sd1_1`` (14.5 um2) each
+     - 15,600 um2
      - estimate
    * - cross-domain hold delays
      - about 100 clk_adc/clk_core bits, one or two cells each
      - 1,600 to 3,300 um2
      - estimate
    * - hold-fix total
-     - sum of the three classes, against 8% of 0.70 mm2 = 56,000 um2
-     - 40,000 to 48,000 um2
+     - sum of the three classes, against 8% of 0.851 mm2 = 68,000 um2
+     - 26,000 to 34,000 um2
      - estimate
    * - clock insertion
      - every clock, mode and corner
@@ -213,11 +218,17 @@ typical loads.
      - 0.6 ns max
      - requirement
    * - instances
-     - planned 32,000, our count at ``TRACKERS`` = 8 about 41,000
-     - ``TRACKERS`` set by trial synthesis
-     - estimate
+     - planned 32,000, trial synthesis 62,359 at ``TRACKERS`` = 8 and 55,496
+       at 4
+     - ``TRACKERS`` = 4
+     - synthesis
 
 The ACS loop is one select of a registered state label, one adder, one of the
 28 parallel comparators and one AND-OR select. The path metrics are modulo
 numbers, so the loop has no normalization subtract. The hold-fix total leaves
-8,000 to 16,000 um2 of the 8% budget.
+34,000 to 42,000 um2 of the 8% budget.
+
+At the last placement the slow-corner setup WNS was -8.75 ns against the
+target of -0.42 ns (5% of the period). The worst paths run from the survivor
+decisions to the tracker phase and frequency, through the ACS state and path
+metrics, and from the core reset taken on clk_adc to the output FIFO words.
