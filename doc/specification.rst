@@ -391,9 +391,10 @@ Beats of slot 79 are configuration beats. A beat with ``tdata[63]`` = 1 and
 ``tdata[62:56]`` = channel ``c`` (0 to 78) sets the parameters of channel ``c``
 from ``tdata[32:0]``; other beats of slot 79 are ignored. A configuration beat
 of input frame ``k`` applies to block ``k`` of the channel and after it. It is
-written into the parameter macro during engine slot 79. A beat for channel 0
-meets channel 0's parameter prefetch in that slot; it is forwarded into the
-prefetch register, so the rule holds for channel 0 as for every other. The core
+written into the parameter macro during engine slot 79. Channel 0 reads its
+parameters after engine slot 79 has ended (see *Schedule*), so a beat for
+channel 0 in the last beat of slot 79 takes effect as for every other channel
+and nothing needs to be forwarded. The core
 commits a configuration beat only when the whole beat has crossed and the input
 side is out of reset. A core reset returns every channel to the reset values.
 
