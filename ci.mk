@@ -4,9 +4,9 @@
 SIGNOFF_CONFIG := signoff/mlsd.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci function early fourstate
+.PHONY: ci function early fourstate scan-shift
 
-ci: function place check-floorplan early fourstate
+ci: function place check-floorplan early fourstate scan-shift
 
 # Bench, design rules, lock and mutants on the RTL
 function:
@@ -19,3 +19,7 @@ early: $(BUILD)/3_3_place.odb
 # No control output unknown after reset, from unknown flops and memories
 fourstate:
 	bash scripts/fourstate.sh build/fourstate
+
+# Shift through every chain of the placed netlist
+scan-shift: $(BUILD)/3_3_place.odb
+	bash scripts/scan_shift.sh build/scan
