@@ -80,7 +80,8 @@
       "+test=reset_min",
       "+test=fifo_reset",
       "+test=close_beat",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=restarts"
     ]
   },
   "spec": "doc/specification.rst",

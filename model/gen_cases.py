@@ -397,7 +397,82 @@ def workload():
     return case, case.lines()
 
 
-CASE_BUILDERS = {"workload": workload, "gaps": gaps, "cfg0": cfg0, "steady": steady}
+def restarts():
+    frames = 22
+    case = Case(frames, 15)
+    rng = case.rng
+    channels = [int(c) for c in rng.permutation(np.arange(model.CHANNELS))]
+    fast_timing = channels[:10]
+    wild_dpsk = channels[10:26]
+    quiet_dpsk = channels[26:42]
+    carriers = channels[42:64]
+    late = channels[64:72]
+
+    # a carrier on most channels, so that a parameter applied a block early or late shows
+    for channel in fast_timing + carriers + late:
+        case.channels[channel].carrier(rng, float(rng.choice([0.28, 0.32, 0.35])))
+
+    # timing loop gains of 0 and 1 drive the timing update to its clamps
+    words = {}
+    for channel in fast_timing:
+        words[channel] = config_word(channel, int(rng.integers(140, 190)), kt=int(rng.integers(0, 2)))
+
+    # DPSK from the first step after a marker, with loop gains that let one
+    # wrong phase bit change the decisions, and noise alone on the quiet channels
+    for number, channel in enumerate(wild_dpsk + quiet_dpsk):
+        rate = 1 + number % 2
+        isi = 1 + number % 3
+        if channel in wild_dpsk:
+            start = 16 * (1 + number % 3) + int(rng.integers(0, 16))
+            packet = Packet(rng, start, 4, rate, 16 * frames - start, 0.32, rng.uniform(0, 2), 0.0,
+                            rng.uniform(-0.03, 0.03), isi)
+            case.packet(channel, packet)
+            words[channel] = config_word(channel, 164, isi, rate, int(rng.integers(0, 2)),
+                                         int(rng.integers(0, 3)), 4, 4)
+        else:
+            case.markers[(1 + number % 3, channel, 0)] = 1 << 1 | int(rng.integers(0, 256)) << 4
+            words[channel] = config_word(channel, 164, isi if number % 4 else 0, rate, 2, 6, 4, 0)
+
+    # every early word is in the first three frames, eight to a frame
+    early = list(words.items())
+    for number, (channel, word) in enumerate(early[:24]):
+        case.control[divmod(number, 8)] = word
+    for number, (channel, word) in enumerate(early[24:]):
+        case.control[(13 + number // 8, number % 8)] = word
+
+    # frame 3 loses its tag at beat 163, so the configuration beats of its
+    # slot 79 arrive while the input is unlocked and must be ignored
+    for beat in range(8):
+        case.control[(3, beat)] = config_word(carriers[beat], 40 + beat, 0, 0, 0, 0, 0, 1)
+
+    # frame 6 ends with a frame start on beat 3 of slot 79: the beats before it
+    # are queued while the engine stops for the restart
+    for beat in range(3):
+        case.control[(6, beat)] = config_word(carriers[8 + beat], 100 + 20 * beat, 0, 0, 3, 7, 5, 126)
+
+    # frames 17 and 18 fill the queue and change channels that are carrying
+    for beat in range(8):
+        case.control[(17, beat)] = config_word(late[beat], 150 + beat, 0, 0, 1 + beat % 3, 5 + beat % 3, 3, 126)
+        case.control[(18, beat)] = config_word(carriers[12 + beat], 170 - beat, 0, 0, 1, 7, 5, 126)
+
+    # packets in the late frames only, since restarts skip blocks before them
+    for number, channel in enumerate(late):
+        start = 16 * (14 + number % 4) + int(rng.integers(0, 16))
+        case.packet(channel, Packet(rng, start, 1, 0, 16 * frames - start, 0.32, rng.uniform(0, 2), 0.0,
+                                    rng.uniform(-0.05, 0.05)))
+
+    case.finish()
+    events = {
+        3: wrong_tag(8 * 20 + 3),
+        6: cut(8 * 79 + 3),
+        10: cut(8 * 40),
+        11: cut(2),
+    }
+    return case, case.lines(events)
+
+
+CASE_BUILDERS = {"workload": workload, "gaps": gaps, "cfg0": cfg0, "steady": steady,
+                 "restarts": restarts}
 
 
 # CHECKS AND FILES

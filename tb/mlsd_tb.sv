@@ -41,6 +41,7 @@ module mlsd_tb;
   logic        clk_adc;
   logic        clk_pkt;
   logic        clk_scan;
+  logic        test_mode;
   logic        rst_adc_n;
   logic        rst_core_n;
   logic        rst_pkt_n;
@@ -66,7 +67,7 @@ module mlsd_tb;
     .rst_adc_n     (rst_adc_n),
     .rst_core_n    (rst_core_n),
     .rst_pkt_n     (rst_pkt_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (16'd0),
     .s_axis_tdata  (s_axis_tdata),
@@ -524,11 +525,13 @@ module mlsd_tb;
     word = offered ? offered_word : '0;
 
     #(1.0);
-    s_axis_tvalid = word[96];
-    s_axis_tlast  = word[95];
-    s_axis_tdest  = word[94:88];
-    s_axis_tuser  = word[87:64];
-    s_axis_tdata  = word[63:0];
+    if (!test_mode) begin
+      s_axis_tvalid = word[96];
+      s_axis_tlast  = word[95];
+      s_axis_tdest  = word[94:88];
+      s_axis_tuser  = word[87:64];
+      s_axis_tdata  = word[63:0];
+    end
   end
 
   task automatic wait_line_taken(int line);
@@ -565,8 +568,15 @@ module mlsd_tb;
   longint      beat_edge;         // edge after which the beat on the port became valid
   int          beats_taken;
   int          closes_seen;
+  longint      pkt_release_edge;  // clk_pkt edges before rst_pkt_n rose, until the next beat
+  int          release_valid_min; // fewest clk_pkt edges from that release to a valid beat
 
-  always @(negedge rst_pkt_n) pkt_reset_fell = 1;
+  always @(negedge rst_pkt_n) begin
+    pkt_reset_fell = 1;
+    pkt_release_edge = NONE;
+  end
+
+  always @(posedge rst_pkt_n) pkt_release_edge = pkt_edge;
 
   always @(posedge clk_pkt) begin
     bit next_ready;
@@ -601,6 +611,15 @@ module mlsd_tb;
                        last_data, last_last, last_dest, last_user, m_axis_tdata, m_axis_tlast, m_axis_tdest, m_axis_tuser));
     end
     if (valid && (!last_valid || last_handshake)) beat_edge = pkt_edge - 1;
+
+    // The first beat after rst_pkt_n waits for the reset synchronizer (two
+    // edges), the write-pointer synchronizer (two edges) and the beat register.
+    if (valid && pkt_release_edge != NONE) begin
+      if (pkt_edge - pkt_release_edge < release_valid_min) release_valid_min = int'(pkt_edge - pkt_release_edge);
+      if (pkt_edge - pkt_release_edge < 6)
+        fail($sformatf("m_axis_tvalid seen on clk_pkt edge %0d after rst_pkt_n rose, before edge 6", pkt_edge - pkt_release_edge));
+      pkt_release_edge = NONE;
+    end
 
     handshake = valid && m_axis_tready;
     if (handshake) begin
@@ -1137,6 +1156,7 @@ module mlsd_tb;
     clk_adc = 0;
     clk_pkt = 0;
     clk_scan = 0;
+    test_mode = 0;
     rst_adc_n = 1;
     rst_core_n = 1;
     rst_pkt_n = 1;
@@ -1212,6 +1232,8 @@ module mlsd_tb;
     beat_edge = 0;
     beats_taken = 0;
     closes_seen = 0;
+    pkt_release_edge = NONE;
+    release_valid_min = 1 << 30;
     part_beats = 0;
     part_channel = 0;
     part_user = '0;
@@ -1277,7 +1299,7 @@ module mlsd_tb;
   // RUNS
   task automatic run_in_order();
     check_mode = IN_ORDER;
-    limit_us = frames_to_us(real'(stimulus_length) / FRAME_BEATS + 4.0) + 20.0;
+    limit_us = $realtime / 1000.0 + frames_to_us(real'(stimulus_length) / FRAME_BEATS + 4.0) + 20.0;
     start_up(200.0);
     wait (expected_done);
     if (next_line < stimulus_length) fail($sformatf("stimulus taken only to line %0d of %0d", next_line, stimulus_length));
@@ -1318,6 +1340,7 @@ module mlsd_tb;
     for (int channel = 0; channel < CHANNELS; channel++) if (channel_wrapped[channel]) wraps_seen += 1;
     $display("%0d blocks, %0d matched with the model since the last exact start, %0d close beats, %0d resets of the engine, index wrap seen on %0d channels",
              block_count, exact_blocks, closes_seen, engine_events, wraps_seen);
+    if (release_valid_min < (1 << 30)) $display("first beat after rst_pkt_n valid %0d clk_pkt edges after its release at the earliest", release_valid_min);
     if (expect_wrap && wraps_seen != CHANNELS) fail($sformatf("index wrap from 16'hFFFF to 0 seen on %0d channels of 79", wraps_seen));
   endtask
 
@@ -1582,6 +1605,21 @@ module mlsd_tb;
                      level, held_before ? "a" : "no", closes));
   endtask
 
+  // Release rst_pkt_n `offset` core cycles before the write of a block's
+  // beat 0, so that some releases let the core side write while the clk_pkt
+  // side is still held by its reset synchronizer.
+  task automatic release_near_write(int offset);
+    longint write = beat_write_cycle(core_cycle + 60, 0);
+    if (write == NONE) begin
+      fail("no coming block to time the rst_pkt_n release on");
+      return;
+    end
+    wait_cycle(write - offset - 12);
+    #(0.4 * core_ns());
+    pulse_reset(PKT_RESET, 100.0);
+    #(2000.0);
+  endtask
+
   task automatic run_fifo_reset();
     begin_rule_run(31.0);
     start_up(200.0);
@@ -1589,6 +1627,7 @@ module mlsd_tb;
     analyse_latency();
     if (!latency_found) fail("latency not found before the FIFO resets");
     for (int level = 0; level < 16; level++) fill_and_reset(level, PKT_RESET);
+    for (int offset = -2; offset < 10; offset++) release_near_write(offset);
     for (int level = 0; level < 16; level += 1) begin
       fill_and_reset(level, CORE_RESET);
       wait (grid_valid);
@@ -1629,6 +1668,107 @@ module mlsd_tb;
     end_rule_run(0);
   endtask
 
+  // TEST MODE
+  // test_mode puts clk_scan on all three clock trees and takes the resets
+  // straight from the pins. The bench then drives and samples every port on
+  // clk_scan and checks that the core clears its context, locks on a frame
+  // start and sends whole, flagged blocks in channel order. The functional
+  // clocks keep running, and the stream driver stands aside.
+  localparam real SCAN_NS = 40.0;
+
+  task automatic scan_clock();
+    forever begin
+      #(SCAN_NS / 2);
+      clk_scan = 1'b1;
+      #(SCAN_NS / 2);
+      clk_scan = 1'b0;
+    end
+  endtask
+
+  task automatic scan_beat(bit valid, bit frame_start);
+    @(negedge clk_scan);
+    s_axis_tvalid = valid;
+    s_axis_tlast  = 1'b0;
+    s_axis_tdest  = 7'd0;
+    s_axis_tuser  = {23'd0, frame_start};
+    s_axis_tdata  = '0;
+  endtask
+
+  task automatic run_test_mode();
+    int ready_cycle = NONE;
+    int beats = 0;
+    int blocks_seen = 0;
+    int channel = NONE;
+    int first_channel = NONE;
+    logic [23:0] user;
+
+    limit_us = 80.0;
+    test_mode = 1'b1;
+    stream_on = 0;
+    rst_adc_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_pkt_n = 1'b0;
+    fork
+      scan_clock();
+    join_none
+
+    // resets reach the flops without a clock edge
+    #(5.0);
+    if (s_axis_tready !== 1'b0) fail("s_axis_tready not low under reset in test mode");
+    if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not low under reset in test mode");
+    repeat (4) @(negedge clk_scan);
+    rst_adc_n = 1'b1;
+    rst_core_n = 1'b1;
+    rst_pkt_n = 1'b1;
+
+    // context clear, counted in clk_scan cycles
+    for (int cycle = 1; cycle <= CLEAR_CYCLES + 60; cycle++) begin
+      @(posedge clk_scan);
+      #(1.0);
+      if (s_axis_tready === 1'b1) begin
+        ready_cycle = cycle;
+        break;
+      end
+    end
+    if (ready_cycle == NONE || ready_cycle < CLEAR_CYCLES)
+      fail($sformatf("s_axis_tready rose after %0d clk_scan cycles in test mode, not after the 480-cycle clear", ready_cycle));
+
+    // Three frame starts in a row: one of them meets core phase 0 and
+    // starts the engine, which then runs free on empty input.
+    repeat (3) scan_beat(1'b1, 1'b1);
+    scan_beat(1'b0, 1'b0);
+    m_axis_tready = 1'b1;
+    for (int cycle = 0; cycle < 800 && blocks_seen < 12; cycle++) begin
+      @(posedge clk_scan);
+      if (m_axis_tvalid === 1'b1) begin
+        if (beats % 3 == 0) begin
+          channel = int'(m_axis_tdest);
+          user = m_axis_tuser;
+          if (first_channel == NONE) first_channel = channel;
+          else if (channel != (first_channel + blocks_seen) % CHANNELS)
+            fail($sformatf("test mode: block of channel %0d after %0d blocks from channel %0d", channel, blocks_seen, first_channel));
+          if (!m_axis_tuser[22]) fail($sformatf("test mode: block of channel %0d on empty input is not flagged", channel));
+        end else if (m_axis_tdest != channel || m_axis_tuser != user) begin
+          fail($sformatf("test mode: torn block on channel %0d", channel));
+        end
+        if (m_axis_tlast !== (beats % 3 == 2)) fail($sformatf("test mode: m_axis_tlast %0d on beat %0d of a block", m_axis_tlast, beats % 3));
+        if (m_axis_tdata !== 16'd0 && m_axis_tuser[21:16] == 6'd0) fail("test mode: data bits above a count of 0");
+        beats += 1;
+        if (beats % 3 == 0) blocks_seen += 1;
+      end
+    end
+    $display("test mode: s_axis_tready rose after %0d clk_scan cycles, %0d blocks sent from channel %0d", ready_cycle, blocks_seen, first_channel);
+    if (blocks_seen < 12) fail($sformatf("test mode: %0d blocks sent in 800 clk_scan cycles, expected 12", blocks_seen));
+
+    // back to the functional mode under reset
+    rst_adc_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_pkt_n = 1'b0;
+    scan_beat(1'b0, 1'b0);
+    test_mode = 1'b0;
+    #(100.0);
+  endtask
+
   // MAIN
   initial begin
     clear_state();
@@ -1641,13 +1781,17 @@ module mlsd_tb;
     join_none
 
     case (test_name)
-      "workload", "gaps", "cfg0": case_name = test_name;
+      "workload", "gaps", "cfg0", "restarts": case_name = test_name;
       default: case_name = "steady";
     endcase
     load_case(case_name);
 
     case (test_name)
       "workload", "gaps", "cfg0": run_in_order();
+      "restarts": begin
+        run_test_mode();
+        run_in_order();
+      end
       "reset_adc": run_reset_adc();
       "release": run_release();
       "reset_core": run_reset_core();
