@@ -278,37 +278,31 @@ module interpolator (
   // the carry into the sample offset and fraction (-2 to 2), which picks one
   // of five clamped upper parts formed in parallel.
   logic signed [7:0] low_sum;
+  logic        [4:0] carry;           // one-hot -2 to 2
+  logic        [6:0] high_minus2;
+  logic        [6:0] high_minus1;
+  logic        [6:0] high_plus1;
+  logic        [6:0] high_plus2;
   logic        [6:0] high_next;
   logic              high_under;
   logic              high_over;
 
-  assign low_sum = $signed({3'b000, tau_acc[4:0]}) + 8'(dtau);
+  assign low_sum     = $signed({3'b000, tau_acc[4:0]}) + 8'(dtau);
+  assign carry[0]    = (low_sum[7:5] == 3'b110);
+  assign carry[1]    = (low_sum[7:5] == 3'b111);
+  assign carry[2]    = (low_sum[7:5] == 3'b000);
+  assign carry[3]    = (low_sum[7:5] == 3'b001);
+  assign carry[4]    = (low_sum[7:5] == 3'b010);
+  assign high_minus2 = tau_acc[11:5] - 7'd2;
+  assign high_minus1 = tau_acc[11:5] - 7'd1;
+  assign high_plus1  = tau_acc[11:5] + 7'd1;
+  assign high_plus2  = tau_acc[11:5] + 7'd2;
 
-  always_comb begin
-    high_under = 1'b0;
-    high_over  = 1'b0;
-    case (low_sum[7:5])
-      3'b110: begin
-        high_next  = tau_acc[11:5] - 7'd2;
-        high_under = (tau_acc[11:6] == 6'd0);
-      end
-      3'b111: begin
-        high_next  = tau_acc[11:5] - 7'd1;
-        high_under = (tau_acc[11:5] == 7'd0);
-      end
-      3'b001: begin
-        high_next = tau_acc[11:5] + 7'd1;
-        high_over = (tau_acc[11:5] == 7'd127);
-      end
-      3'b010: begin
-        high_next = tau_acc[11:5] + 7'd2;
-        high_over = (tau_acc[11:6] == 6'd63);
-      end
-      default: begin
-        high_next = tau_acc[11:5];
-      end
-    endcase
-  end
+  // AND-OR picks keep the candidate adders apart in synthesis
+  assign high_next  = (high_minus2 & {7{carry[0]}}) | (high_minus1 & {7{carry[1]}}) | (tau_acc[11:5] & {7{carry[2]}})
+                    | (high_plus1 & {7{carry[3]}}) | (high_plus2 & {7{carry[4]}});
+  assign high_under = (carry[0] & (tau_acc[11:6] == 6'd0)) | (carry[1] & (tau_acc[11:5] == 7'd0));
+  assign high_over  = (carry[3] & (tau_acc[11:5] == 7'd127)) | (carry[4] & (tau_acc[11:6] == 6'd63));
 
   always_comb begin
     if (high_under) begin
@@ -354,6 +348,33 @@ module interpolator (
     s2_mu <= s1_mu;
     s3_mu <= s2_mu;
   end
+
+  // Multiples 0 to 7 of a term
+  function automatic logic [7:0][16:0] odd_multiples(input logic signed [16:0] x);
+    logic signed [16:0] x3;
+    logic signed [16:0] x5;
+    logic signed [16:0] x7;
+    x3 = x + (x <<< 1);
+    x5 = x + (x <<< 2);
+    x7 = (x <<< 3) - x;
+    return {x7, x3 <<< 1, x5, x <<< 2, x3, x <<< 1, x, 17'd0};
+  endfunction
+
+  // AND-OR pick of one multiple, so that synthesis keeps the adders apart
+  function automatic logic [16:0] pick_multiple(input logic [15:0][16:0] multiples, input logic [15:0] one_hot);
+    logic [16:0] value;
+    value = 17'd0;
+    for (int n = 0; n < 16; n++) begin
+      value = value | (multiples[n] & {17{one_hot[n]}});
+    end
+    return value;
+  endfunction
+
+  logic [15:0] select_low;           // one-hot {d, M[2:0]}
+  logic [15:0] select_high;          // one-hot {d, M[5:3]}
+
+  assign select_low  = 16'(1) << {s1_d, s1_mu[2:0]};
+  assign select_high = 16'(1) << {s1_d, s1_mu[5:3]};
 
   // FARROW FILTER, I AND Q
   for (genvar part = 0; part < 2; part++) begin : g_part
@@ -412,8 +433,27 @@ module interpolator (
     end
 
     // s1: t1 + V2 and d1 + 2 V2
-    logic signed [10:0] v3_sel;
-    logic signed [12:0] v3x3_sel;
+    // The fraction arrives late, so both products are built from multiples of
+    // V3 and 3 V3 formed meanwhile for both sample offsets, picked by the two
+    // halves of M: x * M = x * M[2:0] + 8 * x * M[5:3].
+    logic [15:0][16:0] u_multiple;   // {offset, factor}: V3 times 0 to 7
+    logic [15:0][16:0] e_multiple;   // 3 V3 times 0 to 7
+
+    for (genvar offset = 0; offset < 2; offset++) begin : g_multiple
+      logic signed [16:0] v3;
+      logic signed [16:0] v3x3;
+
+      assign v3   = 17'(g_offset[offset].v3_q);
+      assign v3x3 = 17'(g_offset[offset].v3x3_q);
+
+      assign u_multiple[8*offset +: 8] = odd_multiples(v3);
+      assign e_multiple[8*offset +: 8] = odd_multiples(v3x3);
+    end
+
+    logic signed [16:0] u_low;
+    logic signed [16:0] u_high;
+    logic signed [16:0] e_low;
+    logic signed [16:0] e_high;
     logic signed [11:0] v2_sel;
     logic signed [19:0] s1_u_sum;
     logic signed [19:0] s1_e_sum;
@@ -422,11 +462,13 @@ module interpolator (
     logic signed [8:0]  s2_v1;
     logic signed [7:0]  s2_x0;
 
-    assign v3_sel   = s1_d ? g_offset[1].v3_q : g_offset[0].v3_q;
-    assign v3x3_sel = s1_d ? g_offset[1].v3x3_q : g_offset[0].v3x3_q;
+    assign u_low    = pick_multiple(u_multiple, select_low);
+    assign u_high   = pick_multiple(u_multiple, select_high);
+    assign e_low    = pick_multiple(e_multiple, select_low);
+    assign e_high   = pick_multiple(e_multiple, select_high);
     assign v2_sel   = s1_d ? g_offset[1].v2_q : g_offset[0].v2_q;
-    assign s1_u_sum = 20'(v3_sel) * 20'($signed({1'b0, s1_mu})) + (20'(v2_sel) <<< 6);
-    assign s1_e_sum = 20'(v3x3_sel) * 20'($signed({1'b0, s1_mu})) + (20'(v2_sel) <<< 7);
+    assign s1_u_sum = 20'(u_low) + (20'(u_high) <<< 3) + (20'(v2_sel) <<< 6);
+    assign s1_e_sum = 20'(e_low) + (20'(e_high) <<< 3) + (20'(v2_sel) <<< 7);
 
     always_ff @(posedge clk) begin
       s2_u  <= s1_u_sum[18:6];

@@ -41,12 +41,29 @@ module tracker_bank
     return row[dd];
   endfunction
 
+  // Phase offsets of the channel by dd, held in flops so that the branch
+  // select of the update picks registered values
+  logic [7:0][9:0] delta_table;
+
+  for (genvar dd = 0; dd < 8; dd++) begin : g_delta
+    always_ff @(posedge clk) begin
+      if (acs_valid) begin
+        delta_table[dd] <= acs_dpsk ? delta_value(isi, 3'(dd)) : 10'd0;
+      end
+    end
+  end
+
+  // theta + omega of every tracker, kept in its own flops so that the loop
+  // does not start with an adder
+  logic [TRACKERS-1:0][9:0] advance;
+
   // STATE UPDATES
   // eps = phi - gamma - base with base = theta + omega + beta. The part of
   // phi - gamma - beta that does not depend on the predecessor is formed in the
   // ACS stage.
   logic [7:0][9:0] theta_state;
   logic [7:0][9:0] omega_state;
+  logic [7:0][9:0] advance_state;
 
   for (genvar s = 0; s < 8; s++) begin : g_state
     localparam logic [2:0] STATE = 3'(s);
@@ -65,7 +82,7 @@ module tracker_bank
     end
 
     logic [TRACKERS-1:0] source;
-    logic [9:0]          theta_source;
+    logic [9:0]          advance_source;
     logic [9:0]          omega_source;
     logic [9:0]          delta_branch;
     logic [9:0]          beta;
@@ -74,6 +91,10 @@ module tracker_bank
     logic [9:0]          theta_step;
     logic [9:0]          omega_step;
     logic [10:0]         omega_sum;
+    logic [9:0]          both_sum;
+    logic [9:0]          advance_free;
+    logic [9:0]          advance_high;
+    logic [9:0]          advance_low;
 
     if (TRACKERS == 8) begin : g_all
       assign source = dec[s];
@@ -82,22 +103,19 @@ module tracker_bank
     end
 
     always_comb begin
-      theta_source = 10'd0;
-      omega_source = 10'd0;
-      delta_branch = 10'd0;
+      advance_source = 10'd0;
+      omega_source   = 10'd0;
+      delta_branch   = 10'd0;
       for (int j = 0; j < TRACKERS; j++) begin
         if (source[j]) begin
-          theta_source = theta_source | theta[j];
-          omega_source = omega_source | omega[j];
+          advance_source = advance_source | advance[j];
+          omega_source   = omega_source | omega[j];
         end
       end
       for (int p = 0; p < 8; p++) begin
         if (dec[s][p]) begin
-          delta_branch = delta_branch | delta_value(isi, STATE - 3'(p));
+          delta_branch = delta_branch | delta_table[STATE - 3'(p)];
         end
-      end
-      if (!upd_dpsk) begin
-        delta_branch = 10'd0;
       end
     end
 
@@ -109,10 +127,16 @@ module tracker_bank
     assign round_kp   = (kp == 3'd0) ? 1'b0 : epsilon[4'(kp) - 4'd1];
     assign round_ki   = (ki == 3'd0) ? 1'b0 : epsilon[4'(ki) - 4'd1];
     assign beta       = upd_dpsk ? 10'd0 : (STATE[0] ? 10'(hphase) : 10'd0 - 10'(hphase));
-    assign base       = theta_source + omega_source + beta;
-    assign epsilon    = phase - delta_branch - theta_source - omega_source;
+    assign base       = advance_source + beta;
+    assign epsilon    = phase - delta_branch - advance_source;
     assign theta_step = base + 10'($signed(epsilon) >>> kp) + 10'(round_kp);
     assign omega_sum  = 11'($signed(omega_source)) + 11'($signed(epsilon) >>> ki) + 11'(round_ki);
+
+    // The new theta + omega for the three outcomes of the frequency clamp
+    assign both_sum     = base + omega_source;
+    assign advance_free = both_sum + 10'($signed(epsilon) >>> kp) + 10'(round_kp) + 10'($signed(epsilon) >>> ki) + 10'(round_ki);
+    assign advance_high = base + 10'd511 + 10'($signed(epsilon) >>> kp) + 10'(round_kp);
+    assign advance_low  = base + 10'd512 + 10'($signed(epsilon) >>> kp) + 10'(round_kp);
 
     always_comb begin
       if (omega_sum[10] != omega_sum[9]) begin
@@ -122,8 +146,18 @@ module tracker_bank
       end
     end
 
-    assign theta_state[s] = theta_step;
-    assign omega_state[s] = omega_step;
+    assign theta_state[s]   = theta_step;
+    assign omega_state[s]   = omega_step;
+
+    // An AND-OR pick keeps the three adders apart in synthesis
+    logic clamp_high;
+    logic clamp_low;
+    logic clamp_none;
+
+    assign clamp_high       = ~omega_sum[10] & omega_sum[9];
+    assign clamp_low        = omega_sum[10] & ~omega_sum[9];
+    assign clamp_none       = ~(clamp_high | clamp_low);
+    assign advance_state[s] = (advance_free & {10{clamp_none}}) | (advance_high & {10{clamp_high}}) | (advance_low & {10{clamp_low}});
   end
 
   // TRACKER REGISTERS
@@ -131,20 +165,24 @@ module tracker_bank
   // takes the update of the winner.
   logic [TRACKERS-1:0][9:0] theta_next;
   logic [TRACKERS-1:0][9:0] omega_next;
+  logic [TRACKERS-1:0][9:0] advance_next;
 
   always_comb begin
     for (int j = 0; j < TRACKERS; j++) begin
-      theta_next[j] = theta_state[j];
-      omega_next[j] = omega_state[j];
+      theta_next[j]   = theta_state[j];
+      omega_next[j]   = omega_state[j];
+      advance_next[j] = advance_state[j];
     end
     if (TRACKERS < 8) begin
-      theta_next[TRACKERS-1] = 10'd0;
-      omega_next[TRACKERS-1] = 10'd0;
+      theta_next[TRACKERS-1]   = 10'd0;
+      omega_next[TRACKERS-1]   = 10'd0;
+      advance_next[TRACKERS-1] = 10'd0;
+      // AND-OR, so that synthesis keeps the state updates apart and the
+      // winner, which is known early, picks only at the end
       for (int s = 0; s < 8; s++) begin
-        if (winner_now[s]) begin
-          theta_next[TRACKERS-1] = theta_next[TRACKERS-1] | theta_state[s];
-          omega_next[TRACKERS-1] = omega_next[TRACKERS-1] | omega_state[s];
-        end
+        theta_next[TRACKERS-1]   = theta_next[TRACKERS-1] | (theta_state[s] & {10{winner_now[s]}});
+        omega_next[TRACKERS-1]   = omega_next[TRACKERS-1] | (omega_state[s] & {10{winner_now[s]}});
+        advance_next[TRACKERS-1] = advance_next[TRACKERS-1] | (advance_state[s] & {10{winner_now[s]}});
       end
     end
   end
@@ -160,6 +198,17 @@ module tracker_bank
       end else begin
         theta[j] <= (theta[j] & ~load_mask[20*j +: 10]) | (load_data[20*j +: 10] & load_mask[20*j +: 10]);
         omega[j] <= (omega[j] & ~load_mask[20*j+10 +: 10]) | (load_data[20*j+10 +: 10] & load_mask[20*j+10 +: 10]);
+      end
+    end
+
+    // Between blocks the sum follows the loaded trackers
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        advance[j] <= 10'd0;
+      end else if (upd_valid) begin
+        advance[j] <= advance_next[j];
+      end else begin
+        advance[j] <= theta[j] + omega[j];
       end
     end
   end
