@@ -45,6 +45,10 @@ Checks on every run
   only after ``rst_core_n``. A block cut short by ``rst_pkt_n`` is dropped by
   the monitor. Anything else is a torn block.
 - The valid-bit count is at most 48 and the bits above it are zero.
+- The first beat after ``rst_pkt_n`` rises is not valid before the sixth
+  clk_pkt edge. The reset synchronizer and the write-pointer synchronizer take
+  two edges each and the beat register one more, even when the core side
+  wrote the beat while the clk_pkt side was still held.
 - ``s_axis_tready`` is low at every clk_adc edge while ``rst_adc_n`` is low
   and high again within 4 clk_adc edges of its release. After ``rst_core_n``
   falls it is low within 4 edges, stays low for at least 480 core cycles and
@@ -92,12 +96,37 @@ reset_min    steady    All resets at 100 ns: ``rst_adc_n`` and ``rst_pkt_n`` at 
                        core-cycle offsets in mid-frame, and all three together.
 fifo_reset   steady    ``m_axis_tready`` held low to fill the output FIFO to each level
                        from 0 to 15 beats, then ``rst_pkt_n`` alone, then ``rst_core_n``
-                       alone at each level.
+                       alone at each level. Between the two, ``rst_pkt_n`` is released
+                       at 12 offsets from -2 to 9 core cycles before the write of a
+                       block's beat 0.
 close_beat   steady    ``rst_core_n`` while beat 1, beat 2 or beat 0 of a block waits
                        on the port with ``m_axis_tready`` low.
 stalls       steady    ``m_axis_tready`` low for 1 to 160 clk_pkt cycles and at random
                        for 5 us. Blocks are dropped whole.
+restarts     restarts  First 33 us in test mode (below), then every block compared in
+                       order: configuration ignored while unlocked, configuration
+                       queued while the engine stops for a restart, two restarts 6
+                       core cycles apart, timing updates at their clamps and DPSK
+                       steps at loop gains of 0.
 ============ ========= ==============================================================
+
+Test mode
+~~~~~~~~~
+
+The ``restarts`` run starts with ``test_mode`` high and ``clk_scan`` at 40 ns,
+while ``scan_en`` stays low. The functional clocks keep running, so only the
+clock muxes decide which clock the block sees. The bench drives and samples
+the ports on ``clk_scan`` and checks the following.
+
+- Both handshake outputs are low while the reset pins are low, before any
+  clock edge, because ``test_mode`` bypasses the reset synchronizers.
+- ``s_axis_tready`` rises 480 to 540 ``clk_scan`` cycles after release.
+- Three frame starts in a row start the engine (one of them meets the core
+  phase of a clk_adc edge), and within 800 cycles the output sends 12 whole
+  blocks in channel order, each flagged, with ``m_axis_tlast`` on beat 2.
+
+All three resets are then asserted, ``test_mode`` falls and the run goes on
+as an ordinary ``start_up``.
 
 Rules after resets and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,4 +212,47 @@ Not checked
 - The fill level in ``fifo_reset`` is counted on the core side from the
   predicted writes. A beat written in the few core cycles that the reset
   takes to cross may fall either side.
-- Scan shift and ``test_mode``. Both are held at 0.
+- Scan shift. ``scan_en`` is held at 0, and ``scan_out`` is tied low until
+  the chains are stitched.
+- Block contents in test mode, where all three domains share one clock and
+  the input frame no longer spans one engine frame.
+
+Mutants and coverage
+--------------------
+
+The sign-off draws 30 mutants over all modules and 20 in control logic and
+runs the twelve runs on each. With the ``restarts`` run and the first-beat
+check after ``rst_pkt_n``, 26 of 30 are caught (2 more proved equivalent) and
+20 of 20 in control logic. Before them the figures were 20 of 30 and 19 of
+20. All runs together reach 97.9% of the RTL lines (953 of 973) and 97.7% of
+its branches (459 of 470).
+
+The four survivors change no output after a reset, and no port-level test
+can show them:
+
+================================== ==========================================================
+survivor                           why no run can catch it
+================================== ==========================================================
+``tracker_bank``, bit 2 of the     The bit is cleared only when two predecessors of state 0
+running OR of ``delta_branch``     are selected at once. ``dec`` is one-hot or zero, because
+stuck at 0                         a candidate that beats every other is unique, so the OR
+                                   never holds a value from an earlier predecessor.
+``axis_in``, ``position_valid``    ``expect_beat`` stays 0 until the first frame start, which
+stuck at 1 in ``slot_end``         also sets ``position_valid``. ``expect_beat`` = 7 therefore
+                                   implies ``position_valid``.
+``branch_metrics``, offset 5, the  Hypothesis 5 gives ``ones`` = 2 only with ``bm_l`` = 3, or
+match of ``{3, 2}`` stuck at 1     with ``bm_l`` = 0, which exists only before the first reset.
+                                   The other codes match earlier case items.
+``channel_context``, bit 3 of      Entry 1 of the marker queue is never written. With
+``marker_channel`` of entry 1      ``ENGINE_OFFSET`` = 27 a marker of slot ``s + 1`` arrives no
+stuck at 0                         earlier than the cycle in which job ``s`` takes the marker of
+                                   slot ``s``, and entry 0 is then free.
+================================== ==========================================================
+
+The same reasoning covers four of the eleven branches that are not reached:
+the ``marker_same[1]`` and final ``else`` arms of the marker write and the
+entry 1 arm of ``marker_taken``. The others are the ``cnt`` saturation at
+4095, which needs a packet of 256 frames, the high clamp of the timing sum,
+the clamps of the derivative and the interpolant, which the cubic does not
+reach from 8-bit samples, and the clamps of the timing error, which the
+present cases do not reach.
