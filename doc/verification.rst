@@ -252,7 +252,6 @@ stuck at 0                         earlier than the cycle in which job ``s`` tak
 The same reasoning covers four of the eleven branches that are not reached:
 the ``marker_same[1]`` and final ``else`` arms of the marker write and the
 entry 1 arm of ``marker_taken``. The others are the ``cnt`` saturation at
-4095, which needs a packet of 256 frames, the high clamp of the timing sum,
-the clamps of the derivative and the interpolant, which the cubic does not
-reach from 8-bit samples, and the clamps of the timing error, which the
-present cases do not reach.
+4095, which needs a packet of 256 frames, and the high clamp of the timing
+sum and the clamps of the derivative, the interpolant and the timing error,
+which no present case reaches.
