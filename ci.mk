@@ -8,9 +8,9 @@ SIGNOFF_OUT    := build/signoff
 
 ci: function place check-floorplan early fourstate scan-shift
 
-# Bench, design rules, lock and mutants on the RTL
+# Bench, design rules, lock, mutants and coverage on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Constraints of both modes on the placed database
 early: $(BUILD)/3_3_place.odb
