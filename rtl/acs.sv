@@ -26,6 +26,7 @@ module acs
 
   // DECISIONS
   output logic [7:0][7:0]               dec,          // one-hot predecessor of every state
+  output logic [7:0][TRACKERS-1:0]      source,       // one-hot tracker of the predecessor
   output logic [7:0]                    winner_now    // one-hot, from the path metrics of the step in the update stage
 );
 
@@ -149,9 +150,12 @@ module acs
       end
     end
 
+    // The trackers take their own copy of the decision, so that the wide
+    // survivor selects do not load their loop
     always_ff @(posedge clk) begin
       if (acs_valid) begin
-        dec[i] <= win;
+        dec[i]    <= win;
+        source[i] <= tracker_of(win);
       end
     end
 

@@ -181,6 +181,7 @@ module interpolator (
       read_start_delay <= {read_start_delay[3:0], read_start};
     end
   end
+
   assign zero_a = (step_m == 4'd0) ? ~complete_prev_now : ~complete_cur_now;
   assign zero_b = ~complete_cur_now;
   assign zero_c = (step_m == 4'd15) ? ~complete_next_now : ~complete_cur_now;
@@ -254,7 +255,8 @@ module interpolator (
 
   // TIMING ACCUMULATOR
   // Step m uses tau_start plus the updates of steps 0 to m - 3. The update of
-  // step m - 3 leaves s4 exactly when step m enters s1.
+  // step m - 3 leaves s4 one or two cycles before step m enters s1, and the
+  // single dtau register still holds it then.
   logic        [11:0] tau_acc;
   logic signed [6:0]  dtau;
   logic        [11:0] tau_step;

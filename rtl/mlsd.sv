@@ -232,6 +232,7 @@ module mlsd
   logic [2:0]                    winner;
   logic [7:0]                    winner_now;
   logic [7:0][7:0]               dec;
+  logic [7:0][TRACKERS-1:0]      source;
   logic [7:0][47:0]              registers;
 
   logic [79:0]                   pm_load_mask;
@@ -277,6 +278,7 @@ module mlsd
     .ki         (ki),
     .phi_acs    (phi_acs),
     .dec        (dec),
+    .source     (source),
     .winner_now (winner_now),
     .load_mask  (track_load_mask),
     .load_data  (track_load_data),
@@ -316,6 +318,7 @@ module mlsd
     .pm               (pm),
     .winner           (winner),
     .dec              (dec),
+    .source           (source),
     .winner_now       (winner_now)
   );
 

@@ -18,6 +18,7 @@ module tracker_bank
   // STEP INPUTS
   input  logic [9:0]                phi_acs,      // phase of the step in the ACS stage
   input  logic [7:0][7:0]           dec,          // one-hot predecessors of the step in the update stage
+  input  logic [7:0][TRACKERS-1:0]  source,       // one-hot trackers of those predecessors
   input  logic [7:0]                winner_now,   // one-hot winner of the same step
 
   // CONTEXT
@@ -81,7 +82,6 @@ module tracker_bank
       end
     end
 
-    logic [TRACKERS-1:0] source;
     logic [9:0]          advance_source;
     logic [9:0]          omega_source;
     logic [9:0]          delta_branch;
@@ -96,18 +96,12 @@ module tracker_bank
     logic [9:0]          advance_high;
     logic [9:0]          advance_low;
 
-    if (TRACKERS == 8) begin : g_all
-      assign source = dec[s];
-    end else begin : g_shared
-      assign source = {|dec[s][7:TRACKERS-1], dec[s][TRACKERS-2:0]};
-    end
-
     always_comb begin
       advance_source = 10'd0;
       omega_source   = 10'd0;
       delta_branch   = 10'd0;
       for (int j = 0; j < TRACKERS; j++) begin
-        if (source[j]) begin
+        if (source[s][j]) begin
           advance_source = advance_source | advance[j];
           omega_source   = omega_source | omega[j];
         end
