@@ -423,12 +423,17 @@ module interpolator (
       assign v2 = (xm1 <<< 1) - (x0 <<< 2) - x0 + (x1 <<< 2) - x2;
       assign v3 = x0 - xm1 + (x0 <<< 1) - x1 - (x1 <<< 1) + x2;
 
+      // 3 V3 as one sum of the samples rather than after V3
+      logic signed [13:0] v3x3;
+
+      assign v3x3 = 14'(x0) + (14'(x0) <<< 3) - 14'(x1) - (14'(x1) <<< 3) + 14'(x2) + (14'(x2) <<< 1) - 14'(xm1) - (14'(xm1) <<< 1);
+
       always_ff @(posedge clk) begin
         if (step_issue) begin
           v1_q   <= v1[8:0];
           v2_q   <= v2;
           v3_q   <= v3[10:0];
-          v3x3_q <= 13'(v3) + 13'(v3 <<< 1);
+          v3x3_q <= v3x3[12:0];
           x0_q   <= x0[7:0];
         end
       end
