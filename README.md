@@ -10,30 +10,36 @@ and 8DPSK payloads through an eight-state absolute-phase trellis with one symbol
 of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 `RM_IHPSG13_2P_512x32_c2_bm_bist` SRAM macros.
 
-**The design is not signed off.** It has been synthesized and placed; clock
-tree, routing, GDS and the full sign-off run have not been made. The open items
-are listed below and in `signoff/pending`.
+**The design is not signed off, and the RTL is not frozen.** It has been
+synthesized and placed, and placed setup timing misses the 120 MHz target by
+6.65 ns; clock tree, routing, GDS and the full sign-off run have not been made.
+The open items are listed below and in `signoff/pending`. The project's own
+checks of skew, insertion delay, hold-fix cells by class, clock slew and
+TopMetal2 spacing need a clock tree or a routed layout and do not exist yet.
 
-![Placed layout](runs/place-4/placement.png)
+![Placed layout](runs/place-5/placement.png)
 
-The picture is the placed design of run place-4 (sample buffer column in the
+The picture is the placed design of run place-5 (sample buffer column in the
 west, context column in the east, engine between them).
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`). RTL figures
-are from `signoff run signoff/mlsd.toml --only lock,design,bench`.
+Figures come from the runs named beside them (records in `runs/`), all on
+commit bd4193c. RTL figures are from `signoff run signoff/mlsd.toml --only
+lock,design,bench`, which passes all twelve bench runs; the bench catches 26 of
+30 drawn mutants and 20 of 20 in control logic, and covers 97.9% of lines and
+97.7% of branches.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | WNS -8.7 ns after placement (not met) | place-4 |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | WNS -6.65 ns after placement (not met) | place-5 |
 | clk_adc, clk_pkt, clk_scan | 25, 20, 40 ns | constrained in both modes; not timed after a tree | constraints/ |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
 | latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0 | bench, workload run |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
-| scan | 16 chains within 5% | 16 chains of 269 to 270 flops, 2 lockup latches | place-4 |
-| outline | 1.6:1, 52% starting utilization | 2,696.6 x 1,701.0 um die, 0.520 | place-4 |
-| instances | about 32,000 (estimate) | 55,496 without ABC buffers at TRACKERS = 4 | runs/trackers.rst |
+| scan | 16 chains within 5% | 16 chains, spread under 0.4%, 2 lockup latches; every chain shifts | place-5, scan shift run |
+| outline | 1.6:1, 52% starting utilization | 2,720.6 x 1,716.1 um die, 0.520 | place-5 |
+| instances | about 32,000 (estimate) | 58,446 without ABC buffers at TRACKERS = 4 | place-5 |
 | hold at slow, typical and fast corners | no violation | not run (no clock tree) | |
 | skew and insertion delay | 0.6 ns, 3.0 ns | not run | |
 | hold-fix cells | under 8% of cell area | not run | |
