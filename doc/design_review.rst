@@ -213,9 +213,9 @@ hold repair and IR analysis have not been run.
      - Budget table corrected, early macro clocks, local skew between a macro
        and its capture flops held to about 0.2 ns.
      - first placement (slow-corner timing within 5% of the period)
-     - open, slow-corner setup WNS -8.75 ns at the last placement, against
-       -0.42 ns. Worst paths are the tracker and ACS loops and the core reset
-       fan-out
+     - open, slow-corner setup WNS -6.65 ns at the last placement (place-5),
+       against -0.42 ns. Worst paths are the ACS loop, the tracker update, the
+       timing loop and the context store
    * - R1
      - ``rst_core_n`` alone left ``s_axis_tready`` high, so beats were taken
        for a core in reset, and the engine came out of reset unaligned with

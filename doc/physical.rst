@@ -19,16 +19,16 @@ Starting utilization is 52%, counted as standard-cell area after scan
 replacement plus macro area, over the core area.
 
 - Macros: 10 x 685.49 x 219.77 um = 1.507 mm2.
-- Standard cells: 0.795 mm2 after scan replacement for 54,196 instances
-  at ``TRACKERS`` = 4 (last synthesis). The plan assumed 0.70 mm2 for about
-  32,000 instances.
-- Core area: (0.795 + 1.507) / 0.52 = 4.43 mm2.
-- Core height: sqrt(4.43 / 1.6) = 1,663 um. Core width: 1.6 x 1,663 = 2,661 um.
+- Standard cells: 0.838 mm2 after scan replacement, tie cells included, for
+  58,446 instances at ``TRACKERS`` = 4 (synthesis of place-5). The plan
+  assumed 0.70 mm2 for about 32,000 instances.
+- Core area: (0.838 + 1.507) / 0.52 = 4.51 mm2.
+- Core height: sqrt(4.51 / 1.6) = 1,678 um. Core width: 1.6 x 1,678 = 2,685 um.
 
 The floorplan script makes this sum with the cell area of the synthesized
 netlist after scan replacement, and rounds the sides to whole rows and sites.
-The last run gave a core of 2,661.1 x 1,663.2 um. Placement with setup repair
-raised the cell area to 0.851 mm2 and the utilization to 0.533. At RTL freeze
+The last run (place-5) gave a core of 2,685.1 x 1,678.3 um. Placement with
+setup repair raised the cell area to 0.899 mm2 and the utilization to 0.534. At RTL freeze
 the outline is fixed from the frozen netlist and added to the limits.
 
 Sample-buffer column
@@ -43,7 +43,7 @@ Pairs stand back to back, 20 um apart.
 
 - Halo 5 um on the pin side and 20 um on the other sides.
 - Column: 3 x (2 x 219.77 + 60) + 2 x 20 = 1,539 um, or 1,579 um with the end
-  halos, which leaves 84 um of the 1,663 um core height.
+  halos, which leaves 99 um of the 1,678 um core height.
 - Channel rows: (60 - 2 x 5) / 3.78 gives 13 rows, or 13 x 3.78 x 685.49 =
   33,700 um2 per channel.
 - Channel contents per pair: about 140 flops (64 capture, about 76 write data,
@@ -71,8 +71,8 @@ the sample-buffer pairs: 2 x (2 x 219.77 + 60) + 20 = 1,019 um tall, centred in
 the core height with about 322 um free above and below. A 60 um strip along
 the east edge holds the output logic and the clk_pkt domain.
 
-The engine fills the band between the columns, 2,661 - 2 x (60 + 20 + 685.49 +
-20) = 1,090 um wide. Its units are placed in data-flow order from west to east:
+The engine fills the band between the columns, 2,685 - 2 x (60 + 20 + 685.49 +
+20) = 1,114 um wide. Its units are placed in data-flow order from west to east:
 
 #. interpolator (``u_interp``)
 #. trackers and branch metrics (``u_track``, ``u_bmu``)
@@ -228,7 +228,8 @@ The ACS loop is one select of a registered state label, one adder, one of the
 numbers, so the loop has no normalization subtract. The hold-fix total leaves
 34,000 to 42,000 um2 of the 8% budget.
 
-At the last placement the slow-corner setup WNS was -8.75 ns against the
-target of -0.42 ns (5% of the period). The worst paths run from the survivor
-decisions to the tracker phase and frequency, through the ACS state and path
-metrics, and from the core reset taken on clk_adc to the output FIFO words.
+At the last placement (place-5) the slow-corner setup WNS was -6.65 ns
+against the target of -0.42 ns (5% of the period). The worst paths run through
+the ACS state and path metrics, from the decisions to the tracker update, around
+the timing loop of the interpolator, and from the slot counter to the context
+store data.
