@@ -236,7 +236,7 @@ The timing error of step ``t`` needs no decision::
     e      = YI*DI + YQ*DQ
     dtau_t = clamp(e >>> (8 + kt), -64, 63)
 
-The loop closes in three cycles: step ``m`` of a block is interpolated with
+The loop closes in three steps: step ``m`` of a block is interpolated with
 ``tau_m = tau_start`` plus ``dtau`` of steps 0 to ``m - 3`` of the same block,
 added in order, each sum clamped to 0 to 4095. After the block all 16 updates
 have been added, and the result is stored as the channel's ``tau``.
@@ -302,8 +302,8 @@ Add-compare-select
 ~~~~~~~~~~~~~~~~~~
 
 Path metrics ``PM[0..7]`` are 10-bit modulo numbers. ``a`` beats ``b`` when
-``(a - b) mod 1024 >= 512``, or when they are equal and ``a`` has the lower
-candidate index. For every state ``i`` and every allowed predecessor ``p``::
+``(a - b) mod 1024 > 512``, or when ``(a - b) mod 1024`` is 0 or 512 and ``a``
+has the lower candidate index. For every state ``i`` and every allowed predecessor ``p``::
 
     sel_p = p                 if L = 1
             anc1[p]           if L = 2

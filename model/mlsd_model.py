@@ -263,7 +263,7 @@ def best(values, allowed):
     """Index of the value that beats every other allowed value, along the last axis."""
     diff = (values[..., :, None] - values[..., None, :]) % 1024
     lower = BIT_INDEX[:, None] < BIT_INDEX[None, :]
-    beats = (diff >= 512) | ((diff == 0) & lower)
+    beats = (diff > 512) | (((diff == 0) | (diff == 512)) & lower)
     beats |= ~allowed[..., None, :]
     beats |= np.eye(STATES, dtype=bool)
     winners = beats.all(axis=-1) & allowed
