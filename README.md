@@ -73,10 +73,11 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
 
 ## Commands
 
-- `make ci` is the test command. It runs the lock, design, bench and mutant
-  checks, synthesis through detailed placement with the floorplan check, the
-  early constraint check of both modes on the placed database, and the
-  four-state run. `.ci/run` calls it.
+- `make ci` is the test command, and `.ci/run` calls it. It runs the lock,
+  design, bench, mutant and coverage checks of `signoff`, synthesis through
+  detailed placement with the floorplan check, the early constraint check of
+  both modes on the placed database, the four-state run and the scan shift
+  simulation.
 - `make place` runs the flow through placement; each stage saves a database,
   and a stage is redone only when the content of its inputs changes.
 - `python3 model/gen_cases.py` remakes the test cases.
