@@ -82,6 +82,59 @@ module channel_context
   localparam logic [32:0] RESET_PARAMETERS = {12'd126, 3'd4, 3'd6, 3'd2, 2'd0, 2'd0, 8'd164};
   localparam int          LAST_TAP         = 46;
 
+  // LOCAL SLOT
+  // The slot and its decodes are formed here a cycle ahead from the
+  // scheduler's outputs, so that eng_slot drives only this logic and the
+  // slot-dependent paths start at local flops. A running engine advances the
+  // slot after cycle 23, and a stopped one restarts at slot 0, so slot equals
+  // eng_slot whenever eng_run is high.
+  logic [6:0] slot_ahead;
+  logic [6:0] slot;
+  logic       slot_last;             // slot 79
+  logic [8:0] slot_base;             // first context word of the slot
+  logic [9:0] slot_group;            // one-hot slot / 8, selects in_complete
+  logic [7:0] slot_member;           // one-hot slot mod 8
+
+  always_comb begin
+    if (!eng_run) begin
+      slot_ahead = 7'd0;
+    end else if (eng_cycle != 5'(SLOT_CYCLES - 1)) begin
+      slot_ahead = eng_slot;
+    end else if (eng_slot == 7'(SLOTS - 1)) begin
+      slot_ahead = 7'd0;
+    end else begin
+      slot_ahead = eng_slot + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      slot      <= 7'd0;
+      slot_last <= 1'b0;
+      slot_base <= 9'd0;
+    end else begin
+      slot      <= slot_ahead;
+      slot_last <= (slot_ahead == 7'(SLOTS - 1));
+      slot_base <= 9'(slot_ahead) * 9'd6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      slot_group  <= 10'd1;
+      slot_member <= 8'd1;
+    end else begin
+      slot_group  <= 10'd1 << slot_ahead[6:3];
+      slot_member <= 8'd1 << slot_ahead[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && eng_run) begin
+      assert (slot == eng_slot);
+    end
+  end
+
   // JOB TIMELINE
   // A job is one channel slot. job_tap[n] is high n cycles after the job
   // started, for every job in flight, so the tail of a slot finishes on its own
@@ -89,7 +142,7 @@ module channel_context
   logic [LAST_TAP:0] job_tap;
   logic [LAST_TAP:1] job_line;
 
-  assign job_tap = {job_line, eng_run & (eng_cycle == 5'd0) & (eng_slot != 7'd79)};
+  assign job_tap = {job_line, eng_run & (eng_cycle == 5'd0) & ~slot_last};
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -185,6 +238,7 @@ module channel_context
   // Filled from the first slot cycles: the packet word and tau arrive in cycle
   // 3, the parameter words in cycles 4 and 5.
   logic [6:0]  prefetch_slot;
+  logic [8:0]  prefetch_base;
   logic [15:0] prefetch_index;
   logic [1:0]  prefetch_restarts;
   logic        prefetch_fresh;
@@ -200,7 +254,16 @@ module channel_context
   logic        prefetch_marker;
   logic [23:0] prefetch_marker_data;  // {freq, timing, offset}
 
+  logic        complete_slot;
   logic        same_restarts;
+
+  always_comb begin
+    complete_slot = 1'b0;
+    for (int n = 0; n < SLOTS; n++) begin
+      complete_slot = complete_slot | (in_complete[n] & slot_group[n / 8] & slot_member[n % 8]);
+    end
+  end
+
   logic        marker_take;
   logic [23:0] marker_taken;
 
@@ -209,6 +272,7 @@ module channel_context
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       prefetch_slot        <= 7'd0;
+      prefetch_base        <= 9'd0;
       prefetch_index       <= 16'd0;
       prefetch_restarts    <= 2'd0;
       prefetch_fresh       <= 1'b0;
@@ -225,11 +289,12 @@ module channel_context
       prefetch_marker_data <= 24'd0;
     end else begin
       if (job_tap[0]) begin
-        prefetch_slot        <= eng_slot;
+        prefetch_slot        <= slot;
+        prefetch_base        <= slot_base;
         prefetch_index       <= eng_index;
         prefetch_restarts    <= eng_restarts;
         prefetch_fresh       <= eng_fresh;
-        prefetch_next        <= in_complete[eng_slot];
+        prefetch_next        <= complete_slot;
         prefetch_marker      <= marker_take;
         prefetch_marker_data <= marker_taken;
       end
@@ -252,7 +317,7 @@ module channel_context
   end
 
   assign read_start    = job_tap[0];
-  assign read_slot     = eng_slot;
+  assign read_slot     = slot;
   assign read_ring     = eng_ring;
   assign step_start    = job_tap[7];
   assign complete_prev = prefetch_prev;
@@ -287,6 +352,7 @@ module channel_context
   end
 
   logic [6:0]  job_slot;
+  logic [8:0]  job_base;
   logic [15:0] job_index;
   logic [1:0]  job_restarts;
   logic        job_flag;
@@ -302,6 +368,7 @@ module channel_context
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       job_slot        <= 7'd0;
+      job_base        <= 9'd0;
       job_index       <= 16'd0;
       job_restarts    <= 2'd0;
       job_flag        <= 1'b0;
@@ -318,6 +385,7 @@ module channel_context
       hphase_times    <= '0;
     end else if (job_tap[22]) begin
       job_slot        <= prefetch_slot;
+      job_base        <= prefetch_base;
       job_index       <= prefetch_index - 16'd1;
       job_restarts    <= prefetch_restarts;
       job_flag        <= prefetch_fresh | ~(prefetch_prev & prefetch_cur & prefetch_next);
@@ -398,7 +466,7 @@ module channel_context
   for (genvar e = 0; e < 2; e++) begin : g_marker
     assign marker_live[e] = marker_valid[e] & (marker_tag[e] == eng_restarts);
     assign marker_same[e] = marker_live[e] & (marker_channel[e] == mk_channel);
-    assign marker_hit[e]  = job_tap[0] & marker_live[e] & (marker_channel[e] == eng_slot);
+    assign marker_hit[e]  = job_tap[0] & marker_live[e] & (marker_channel[e] == slot);
   end
 
   always_comb begin
@@ -440,23 +508,33 @@ module channel_context
   // CONFIGURATION
   // Beats wait in a queue and are written into words 0 and 1 of the parameter
   // macro during engine slot 79, or whenever the engine is stopped, in the
-  // cycles that the stores leave free.
-  logic [7:0][39:0] config_queue;    // {channel, data}
-  logic [2:0]       config_head;
+  // cycles that the stores leave free. Each entry holds the channel's first
+  // context word rather than the channel, and the head is one-hot, so that the
+  // write takes no multiplier and no wide binary select.
+  logic [7:0][40:0] config_queue;    // {first word / 2, data}
+  logic [7:0]       config_head;     // one-hot
   logic [2:0]       config_tail;
   logic [3:0]       config_count;
   logic             config_word;
   logic             config_window;
   logic             config_write;
-  logic [39:0]      config_entry;
+  logic [40:0]      config_entry;
+  logic [8:0]       config_base;
 
-  assign config_entry  = config_queue[config_head];
-  assign config_window = eng_run ? (eng_slot == 7'd79) : 1'b1;
+  always_comb begin
+    config_entry = 41'd0;
+    for (int n = 0; n < 8; n++) begin
+      config_entry = config_entry | (config_queue[n] & {41{config_head[n]}});
+    end
+  end
+
+  assign config_window = ~eng_run | slot_last;
   assign config_write  = ~ctx_busy & config_window & (config_count != 4'd0) & ~(|job_tap[44:41]);
+  assign config_base   = 9'(cfg_channel) * 9'd6;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      config_head  <= 3'd0;
+      config_head  <= 8'd1;
       config_tail  <= 3'd0;
       config_count <= 4'd0;
       config_word  <= 1'b0;
@@ -467,7 +545,7 @@ module channel_context
       if (config_write) begin
         config_word <= ~config_word;
         if (config_word) begin
-          config_head <= config_head + 3'd1;
+          config_head <= {config_head[6:0], config_head[7]};
         end
       end
       config_count <= config_count + 4'(cfg_valid & (config_count != 4'd8)) - 4'(config_write & config_word);
@@ -476,7 +554,7 @@ module channel_context
 
   always_ff @(posedge clk) begin
     if (cfg_valid & (config_count != 4'd8)) begin
-      config_queue[config_tail] <= {cfg_channel, cfg_data};
+      config_queue[config_tail] <= {config_base[8:1], cfg_data};
     end
   end
 
@@ -543,15 +621,34 @@ module channel_context
   assign store_vector[3] = {registers[7:6], packet_store, 64'd0};
 
   // Word order of the stores
+  // Each macro has its own copy of the store cycles, to split the fanout of the
+  // job timeline over the four write ports. The copies differ in polarity and
+  // reset, so that synthesis does not merge them with job_line or each other.
   logic [5:0]       store_cycle;     // one-hot, cycles 41 to 46
+  logic [5:0]       store_cycle_n1;  // macro 1, inverted
+  logic [5:0]       store_cycle_2;   // macro 2, no reset
+  logic [5:0]       store_cycle_n3;  // macro 3, inverted, no reset
   logic [3:0][5:0]  store_word;      // one-hot word per macro
   logic [3:0][31:0] store_data;
 
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      store_cycle_n1 <= 6'b111111;
+    end else begin
+      store_cycle_n1 <= ~job_tap[45:40];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_cycle_2  <= job_tap[45:40];
+    store_cycle_n3 <= ~job_tap[45:40];
+  end
+
   assign store_cycle   = job_tap[46:41];
   assign store_word[0] = store_cycle;
-  assign store_word[1] = store_cycle;
-  assign store_word[2] = {store_cycle[4:0], store_cycle[5]};
-  assign store_word[3] = {store_cycle[2:0], store_cycle[3], 2'b00};
+  assign store_word[1] = ~store_cycle_n1;
+  assign store_word[2] = {store_cycle_2[4:0], store_cycle_2[5]};
+  assign store_word[3] = {~store_cycle_n3[2:0], ~store_cycle_n3[3], 2'b00};
 
   for (genvar r = 0; r < 4; r++) begin : g_store
     always_comb begin
@@ -573,10 +670,6 @@ module channel_context
       end
     end
     return index;
-  endfunction
-
-  function automatic logic [8:0] word_address(input logic [6:0] slot, input logic [2:0] word);
-    return 9'(slot) * 9'd6 + 9'(word);
   endfunction
 
   // PORT A: CLEAR, STORES, CONFIGURATION
@@ -605,12 +698,12 @@ module channel_context
     end else begin
       for (int r = 0; r < 4; r++) begin
         a_men[r]  <= |store_word[r];
-        a_addr[r] <= word_address(job_slot, encode6(store_word[r]));
+        a_addr[r] <= job_base + 9'(encode6(store_word[r]));
         a_din[r]  <= store_data[r];
       end
       if (config_write) begin
         a_men[3]  <= 1'b1;
-        a_addr[3] <= word_address(config_entry[39:33], {2'b00, config_word});
+        a_addr[3] <= {config_entry[40:33], config_word};
         a_din[3]  <= config_word ? {31'd0, config_entry[32]} : config_entry[31:0];
       end
     end
@@ -633,17 +726,17 @@ module channel_context
     end else begin
       for (int r = 0; r < 4; r++) begin
         b_men[r]  <= |load_word[r];
-        b_addr[r] <= word_address(prefetch_slot, encode6(load_word[r]));
+        b_addr[r] <= prefetch_base + 9'(encode6(load_word[r]));
       end
       if (job_tap[0]) begin
         b_men[2]  <= 1'b1;
-        b_addr[2] <= word_address(eng_slot, 3'd0);
+        b_addr[2] <= slot_base;
         b_men[3]  <= 1'b1;
-        b_addr[3] <= word_address(eng_slot, 3'd2);
+        b_addr[3] <= slot_base + 9'd2;
       end
       if (job_tap[1] | job_tap[2]) begin
         b_men[3]  <= 1'b1;
-        b_addr[3] <= word_address(prefetch_slot, {2'b00, job_tap[2]});
+        b_addr[3] <= prefetch_base + 9'(job_tap[2]);
       end
     end
   end
