@@ -2,10 +2,13 @@ include = "signoff/mlsd.limits.toml"
 design = "design.json"
 related_clocks = [["clk_adc", "clk_core"]]
 
+[vars]
+build = "build/flow"                # a trial layout elsewhere: -D build=FOLDER
+
 [files]
-synth = "build/flow/synth/mlsd.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/synth/mlsd.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 
