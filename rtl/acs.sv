@@ -30,12 +30,6 @@ module acs
   output logic [7:0]                    winner_now    // one-hot, from the path metrics of the step in the update stage
 );
 
-  // TRACKER OF EVERY PREDECESSOR
-  // select[p] is the one-hot tracker of the path through p at step t - L,
-  // registered by the previous step so that the loop starts from a flop:
-  // p itself for the first step of a block, then anc1[p], then anc2[p].
-  logic [7:0][TRACKERS-1:0] pred_tracker;
-
   function automatic logic [TRACKERS-1:0] tracker_of(input logic [7:0] state);
     if (TRACKERS == 8) begin
       return state[TRACKERS-1:0];
@@ -43,131 +37,203 @@ module acs
     return {|(state >> (TRACKERS - 1)), state[TRACKERS-2:0]};
   endfunction
 
-  // BRANCH TERMS BY HYPOTHESIS
-  // column[x][j] is the term of tracker j for hypothesis x.
-  logic [7:0][TRACKERS-1:0][5:0] column;
+  // LOOP REGISTERS
+  // The loop keeps inverted copies of pm, source and the tracker select, each
+  // for its own group of loads. Synthesis merges equal flops with equal
+  // inputs, so every copy holds the complement to stay a flop of its own.
+  logic [7:0][9:0]          pm_n;                // ~pm, for the differences
+  logic [7:0][TRACKERS-1:0] ancestor_tracker_n;  // ~source, for the tracker of anc2
 
-  for (genvar x = 0; x < 8; x++) begin : g_column
-    for (genvar j = 0; j < TRACKERS; j++) begin : g_tracker
-      assign column[x][j] = metric[j][x];
+  // pred_tracker[p] is the one-hot tracker of the path through p at step t - L,
+  // registered by the previous step so that the loop starts from a flop:
+  // p itself for the first step of a block, then anc1[p], then anc2[p].
+  // States 0 to 3 read pred_tracker and states 4 to 7 the inverted copy.
+  logic [7:0][TRACKERS-1:0] pred_tracker;
+  logic [7:0][TRACKERS-1:0] pred_tracker_n;
+
+  // PATH METRIC DIFFERENCES
+  // pm[p] - pm[q] for p < q serves the compare of the next step and the winner
+  // search. The top four bits are resolved ahead for a carry of -1, 0 or +1
+  // out of the low six bits, which is where the branch terms enter.
+  logic [7:0][7:0][9:0] pm_difference;  // [p][q]
+  logic [7:0][7:0][2:0] upper_sign;     // bit 9 for a carry of +1, 0, -1
+  logic [7:0][7:0][2:0] upper_zero;     // bits 9:6 zero for a carry of +1, 0, -1
+
+  for (genvar p = 0; p < 8; p++) begin : g_difference
+    for (genvar q = p + 1; q < 8; q++) begin : g_pair
+      logic [3:0] upper;
+      logic [3:0] upper_up;
+      logic [3:0] upper_down;
+
+      assign pm_difference[p][q] = pm_n[q] - pm_n[p];
+
+      assign upper      = pm_difference[p][q][9:6];
+      assign upper_up   = upper + 4'd1;
+      assign upper_down = upper - 4'd1;
+
+      assign upper_sign[p][q] = {upper_up[3], upper[3], upper_down[3]};
+      assign upper_zero[p][q] = {upper_up == 4'd0, upper == 4'd0, upper_down == 4'd0};
     end
   end
 
-  function automatic logic [5:0] pick(input logic [TRACKERS-1:0] one_hot, input logic [TRACKERS-1:0][5:0] values);
-    logic [5:0] term;
-    term = 6'd0;
-    for (int j = 0; j < TRACKERS; j++) begin
-      if (one_hot[j]) begin
-        term = term | values[j];
+  // BRANCH TERMS BY TRACKER
+  // branch_by_tracker[i][p][j] is the branch from p into i through tracker j.
+  // It depends on the registered metrics alone, so the loop only picks it.
+  logic [7:0][7:0][TRACKERS-1:0][4:0] branch_by_tracker;
+
+  for (genvar i = 0; i < 8; i++) begin : g_branch_state
+    localparam logic [2:0] STATE = 3'(i);
+
+    for (genvar p = 0; p < 8; p++) begin : g_branch_pred
+      localparam logic [2:0] PRED    = 3'(p);
+      localparam logic [2:0] DD      = STATE - PRED;
+      localparam logic       GFSK_OK = (STATE[2:1] == PRED[1:0]);
+
+      for (genvar j = 0; j < TRACKERS; j++) begin : g_branch_tracker
+        logic [5:0] term_dpsk;
+        logic [2:0] error_high;
+        logic [4:0] branch_dpsk;
+
+        assign term_dpsk   = metric[j][DD];
+        assign error_high  = term_dpsk[5:3] - STATE;
+        assign branch_dpsk = {error_high[1:0], term_dpsk[2:0]} ^ {5{error_high[2]}};
+
+        if (GFSK_OK) begin : g_gfsk
+          logic [5:0] term_gfsk;
+          logic [4:0] branch_gfsk;
+
+          assign term_gfsk   = metric[j][i];
+          assign branch_gfsk = term_gfsk[4:0] ^ {5{term_gfsk[5]}};
+
+          assign branch_by_tracker[i][p][j] = acs_dpsk ? branch_dpsk : branch_gfsk;
+        end else begin : g_dpsk
+          assign branch_by_tracker[i][p][j] = branch_dpsk;
+        end
       end
     end
-    return term;
-  endfunction
+  end
 
-  // CANDIDATES
-  logic [7:0][7:0][9:0] candidate;   // [i][p]
-  logic [7:0][7:0]      allowed;     // [i][p]
-
+  // ADD-COMPARE-SELECT
   for (genvar i = 0; i < 8; i++) begin : g_state
     localparam logic [2:0] STATE = 3'(i);
 
+    logic [7:0][4:0] branch;
+    logic [7:0][9:0] candidate;
+    logic [7:0]      allowed;
+
     for (genvar p = 0; p < 8; p++) begin : g_pred
-      localparam logic [2:0] PRED     = 3'(p);
-      localparam logic [2:0] DD       = STATE - PRED;
-      localparam logic       GFSK_OK  = (STATE[2:1] == PRED[1:0]);
+      localparam logic [2:0] PRED    = 3'(p);
+      localparam logic [2:0] DD      = STATE - PRED;
+      localparam logic       GFSK_OK = (STATE[2:1] == PRED[1:0]);
 
       logic [TRACKERS-1:0] tracker;
-      logic [5:0]          term_dpsk;
-      logic [2:0]          error_high;
-      logic [4:0]          branch_dpsk;
-      logic [4:0]          branch;
 
-      assign tracker = pred_tracker[p];
+      assign tracker = (i < 4) ? pred_tracker[p] : ~pred_tracker_n[p];
 
-      assign term_dpsk = pick(tracker, column[DD]);
-
-      assign error_high  = term_dpsk[5:3] - STATE;
-      assign branch_dpsk = {error_high[1:0], term_dpsk[2:0]} ^ {5{error_high[2]}};
-
-      // The step type selects only at the branches that GFSK steps allow,
-      // so that it stays off the wide selects of the loop.
-      if (GFSK_OK) begin : g_gfsk
-        logic [5:0] term_gfsk;
-        logic [4:0] branch_gfsk;
-
-        assign term_gfsk = pick(tracker, column[i]);
-
-        assign branch_gfsk = term_gfsk[4:0] ^ {5{term_gfsk[5]}};
-        assign branch      = acs_dpsk ? branch_dpsk : branch_gfsk;
-      end else begin : g_dpsk
-        assign branch = branch_dpsk;
+      always_comb begin
+        branch[p] = 5'd0;
+        for (int j = 0; j < TRACKERS; j++) begin
+          if (tracker[j]) begin
+            branch[p] = branch[p] | branch_by_tracker[i][p][j];
+          end
+        end
       end
 
-      assign candidate[i][p] = pm[p] + 10'(branch);
-      assign allowed[i][p]   = acs_dpsk ? (~dqpsk | DD[0]) : GFSK_OK;
+      assign candidate[p] = pm[p] + 10'(branch[p]);
+      assign allowed[p]   = acs_dpsk ? (~dqpsk | DD[0]) : GFSK_OK;
     end
 
     // COMPARE
     // Candidate p beats q when (cand_p - cand_q) mod 1024 >= 512, or on a tie
-    // when p < q. All 28 pairs in parallel.
-    logic [7:0][7:0] beats;          // [p][q]
+    // when p < q. The difference is pm[p] - pm[q] + branch[p] - branch[q].
+    // Its low six bits come from one short sum, whose top two bits give the
+    // carry that picks the top bits resolved ahead.
+    logic [7:0][7:0] beats;  // [p][q]
     logic [7:0]      win;
 
     for (genvar p = 0; p < 8; p++) begin : g_row
       for (genvar q = p + 1; q < 8; q++) begin : g_pair
-        logic [9:0] difference;
-        assign difference  = candidate[i][p] - candidate[i][q];
-        assign beats[p][q] = difference[9] | (difference == 10'd0);
+        logic [7:0] low_sum;
+        logic       low_zero;
+        logic [1:0] carry;   // +1, 0 or -1 as 01, 00 or 11
+
+        assign low_sum  = {2'b00, pm_difference[p][q][5:0]} + {3'b000, branch[p]} - {3'b000, branch[q]};
+        assign low_zero = (low_sum[5:0] == 6'd0);
+        assign carry    = low_sum[7:6];
+
+        always_comb begin
+          case (carry)
+            2'b01:   beats[p][q] = upper_sign[p][q][2] | (upper_zero[p][q][2] & low_zero);
+            2'b11:   beats[p][q] = upper_sign[p][q][0] | (upper_zero[p][q][0] & low_zero);
+            default: beats[p][q] = upper_sign[p][q][1] | (upper_zero[p][q][1] & low_zero);
+          endcase
+        end
+
         assign beats[q][p] = ~beats[p][q];
       end
       assign beats[p][p] = 1'b1;
-      assign win[p]      = allowed[i][p] & (&(beats[p] | ~allowed[i]));
+      assign win[p]      = allowed[p] & (&(beats[p] | ~allowed));
     end
 
     // SELECT
-    // dec[i] is also anc1[i], the state one step back on the survivor into i.
-    logic [9:0] pm_next;
-    logic [7:0] anc2_next;
+    // dec[i] is also anc1[i], the state one step back on the survivor into i,
+    // so the tracker of anc2 is the stored tracker of the winner's anc1.
+    logic [9:0]          pm_next;
+    logic [TRACKERS-1:0] anc2_tracker;
 
     always_comb begin
-      pm_next   = 10'd0;
-      anc2_next = 8'd0;
+      pm_next      = 10'd0;
+      anc2_tracker = '0;
       for (int p = 0; p < 8; p++) begin
         if (win[p]) begin
-          pm_next   = pm_next | candidate[i][p];
-          anc2_next = anc2_next | dec[p];
+          pm_next      = pm_next | candidate[p];
+          anc2_tracker = anc2_tracker | ~ancestor_tracker_n[p];
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
-        pm[i] <= 10'd0;
+        pm[i]   <= 10'd0;
+        pm_n[i] <= 10'h3FF;
       end else if (acs_valid) begin
-        pm[i] <= pm_next;
+        pm[i]   <= pm_next;
+        pm_n[i] <= ~pm_next;
       end else begin
-        pm[i] <= (pm[i] & ~pm_load_mask[10*i +: 10]) | (pm_load_data[10*i +: 10] & pm_load_mask[10*i +: 10]);
+        pm[i]   <= (pm[i] & ~pm_load_mask[10*i +: 10]) | (pm_load_data[10*i +: 10] & pm_load_mask[10*i +: 10]);
+        pm_n[i] <= (pm_n[i] & ~pm_load_mask[10*i +: 10]) | (~pm_load_data[10*i +: 10] & pm_load_mask[10*i +: 10]);
       end
     end
 
-    // The trackers take their own copy of the decision, so that the wide
-    // survivor selects do not load their loop
+    // The trackers and the survivors take the decision from dec and source,
+    // so that their wide selects do not load the loop
     always_ff @(posedge clk) begin
       if (acs_valid) begin
-        dec[i]    <= win;
-        source[i] <= tracker_of(win);
+        dec[i]                <= win;
+        source[i]             <= tracker_of(win);
+        ancestor_tracker_n[i] <= ~tracker_of(win);
       end
     end
 
     // State i is a predecessor of the next step, with L = 2 after the first
     // step of a block and L = 3 after every other.
+    logic [TRACKERS-1:0] pred_tracker_next;
+
+    always_comb begin
+      if (acs_valid) begin
+        pred_tracker_next = (acs_l == 2'd1) ? tracker_of(win) : anc2_tracker;
+      end else begin
+        pred_tracker_next = tracker_of(8'(1) << i);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
-        pred_tracker[i] <= tracker_of(8'(1) << i);
-      end else if (acs_valid) begin
-        pred_tracker[i] <= tracker_of((acs_l == 2'd1) ? win : anc2_next);
+        pred_tracker[i]   <= tracker_of(8'(1) << i);
+        pred_tracker_n[i] <= ~tracker_of(8'(1) << i);
       end else begin
-        pred_tracker[i] <= tracker_of(8'(1) << i);
+        pred_tracker[i]   <= pred_tracker_next;
+        pred_tracker_n[i] <= ~pred_tracker_next;
       end
     end
   end
@@ -187,9 +253,7 @@ module acs
 
   for (genvar p = 0; p < 8; p++) begin : g_winner_row
     for (genvar q = p + 1; q < 8; q++) begin : g_pair
-      logic [9:0] difference;
-      assign difference     = pm[p] - pm[q];
-      assign pm_beats[p][q] = difference[9] | (difference == 10'd0);
+      assign pm_beats[p][q] = pm_difference[p][q][9] | (pm_difference[p][q] == 10'd0);
       assign pm_beats[q][p] = ~pm_beats[p][q];
     end
     assign pm_beats[p][p] = 1'b1;
