@@ -55,16 +55,27 @@ module tracker_bank
   end
 
   // theta + omega of every tracker, kept in its own flops so that the loop
-  // does not start with an adder
+  // does not start with an adder. The errors by predecessor read an inverted
+  // copy, which synthesis cannot merge with advance and which takes their
+  // loads off the picks.
   logic [TRACKERS-1:0][9:0] advance;
+  logic [TRACKERS-1:0][9:0] advance_n;
 
   // STATE UPDATES
   // eps = phi - gamma - base with base = theta + omega + beta. The part of
   // phi - gamma - beta that does not depend on the predecessor is formed in the
-  // ACS stage.
+  // ACS stage. The error of every state is formed for all eight predecessors
+  // ahead of the decision, which then only picks it.
   logic [7:0][9:0] theta_state;
   logic [7:0][9:0] omega_state;
   logic [7:0][9:0] advance_state;
+
+  // theta + 2 omega of every tracker for the unclamped outcome
+  logic [TRACKERS-1:0][9:0] advance_omega;
+
+  for (genvar j = 0; j < TRACKERS; j++) begin : g_advance_omega
+    assign advance_omega[j] = advance[j] + omega[j];
+  end
 
   for (genvar s = 0; s < 8; s++) begin : g_state
     localparam logic [2:0] STATE = 3'(s);
@@ -82,55 +93,66 @@ module tracker_bank
       end
     end
 
-    logic [9:0]          advance_source;
-    logic [9:0]          omega_source;
-    logic [9:0]          delta_branch;
-    logic [9:0]          beta;
-    logic [9:0]          base;
-    logic [9:0]          epsilon;
-    logic [9:0]          theta_step;
-    logic [9:0]          omega_step;
-    logic [10:0]         omega_sum;
-    logic [9:0]          both_sum;
-    logic [9:0]          advance_free;
-    logic [9:0]          advance_high;
-    logic [9:0]          advance_low;
+    // ERROR BY PREDECESSOR
+    logic [7:0][9:0] epsilon_by_pred;
+
+    for (genvar p = 0; p < 8; p++) begin : g_pred
+      localparam int TRACKER = (TRACKERS == 8 || p < TRACKERS - 1) ? p : TRACKERS - 1;
+
+      assign epsilon_by_pred[p] = phase - delta_table[STATE - 3'(p)] + advance_n[TRACKER] + 10'd1;
+    end
+
+    // PICK
+    logic [9:0] advance_source;
+    logic [9:0] omega_source;
+    logic [9:0] advance_omega_source;
+    logic [9:0] epsilon;
 
     always_comb begin
-      advance_source = 10'd0;
-      omega_source   = 10'd0;
-      delta_branch   = 10'd0;
+      advance_source       = 10'd0;
+      omega_source         = 10'd0;
+      advance_omega_source = 10'd0;
+      epsilon              = 10'd0;
       for (int j = 0; j < TRACKERS; j++) begin
         if (source[s][j]) begin
-          advance_source = advance_source | advance[j];
-          omega_source   = omega_source | omega[j];
+          advance_source       = advance_source | advance[j];
+          omega_source         = omega_source | omega[j];
+          advance_omega_source = advance_omega_source | advance_omega[j];
         end
       end
       for (int p = 0; p < 8; p++) begin
         if (dec[s][p]) begin
-          delta_branch = delta_branch | delta_table[STATE - 3'(p)];
+          epsilon = epsilon | epsilon_by_pred[p];
         end
       end
     end
 
     // rnd(eps, n) = (eps + 2^(n-1)) >>> n is (eps >>> n) plus bit n - 1 of eps,
     // so the rounding enters the adders as a carry.
-    logic round_kp;
-    logic round_ki;
+    logic        round_kp;
+    logic        round_ki;
+    logic [9:0]  step_kp;
+    logic [9:0]  step_ki;
+    logic [9:0]  beta;
+    logic [9:0]  theta_step;
+    logic [9:0]  omega_step;
+    logic [10:0] omega_sum;
+    logic [9:0]  advance_free;
+    logic [9:0]  advance_high;
+    logic [9:0]  advance_low;
 
     assign round_kp   = (kp == 3'd0) ? 1'b0 : epsilon[4'(kp) - 4'd1];
     assign round_ki   = (ki == 3'd0) ? 1'b0 : epsilon[4'(ki) - 4'd1];
+    assign step_kp    = 10'($signed(epsilon) >>> kp);
+    assign step_ki    = 10'($signed(epsilon) >>> ki);
     assign beta       = upd_dpsk ? 10'd0 : (STATE[0] ? 10'(hphase) : 10'd0 - 10'(hphase));
-    assign base       = advance_source + beta;
-    assign epsilon    = phase - delta_branch - advance_source;
-    assign theta_step = base + 10'($signed(epsilon) >>> kp) + 10'(round_kp);
-    assign omega_sum  = 11'($signed(omega_source)) + 11'($signed(epsilon) >>> ki) + 11'(round_ki);
+    assign theta_step = advance_source + beta + step_kp + 10'(round_kp);
+    assign omega_sum  = 11'($signed(omega_source)) + 11'($signed(step_ki)) + 11'(round_ki);
 
     // The new theta + omega for the three outcomes of the frequency clamp
-    assign both_sum     = base + omega_source;
-    assign advance_free = both_sum + 10'($signed(epsilon) >>> kp) + 10'(round_kp) + 10'($signed(epsilon) >>> ki) + 10'(round_ki);
-    assign advance_high = base + 10'd511 + 10'($signed(epsilon) >>> kp) + 10'(round_kp);
-    assign advance_low  = base + 10'd512 + 10'($signed(epsilon) >>> kp) + 10'(round_kp);
+    assign advance_free = advance_omega_source + beta + step_kp + 10'(round_kp) + step_ki + 10'(round_ki);
+    assign advance_high = advance_source + beta + 10'd511 + step_kp + 10'(round_kp);
+    assign advance_low  = advance_source + beta + 10'd512 + step_kp + 10'(round_kp);
 
     always_comb begin
       if (omega_sum[10] != omega_sum[9]) begin
@@ -140,8 +162,8 @@ module tracker_bank
       end
     end
 
-    assign theta_state[s]   = theta_step;
-    assign omega_state[s]   = omega_step;
+    assign theta_state[s] = theta_step;
+    assign omega_state[s] = omega_step;
 
     // An AND-OR pick keeps the three adders apart in synthesis
     logic clamp_high;
@@ -196,13 +218,17 @@ module tracker_bank
     end
 
     // Between blocks the sum follows the loaded trackers
+    logic [9:0] advance_load;
+
+    assign advance_load = upd_valid ? advance_next[j] : theta[j] + omega[j];
+
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
-        advance[j] <= 10'd0;
-      end else if (upd_valid) begin
-        advance[j] <= advance_next[j];
+        advance[j]   <= 10'd0;
+        advance_n[j] <= 10'h3FF;
       end else begin
-        advance[j] <= theta[j] + omega[j];
+        advance[j]   <= advance_load;
+        advance_n[j] <= ~advance_load;
       end
     end
   end
