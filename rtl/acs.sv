@@ -130,8 +130,16 @@ module acs
 
       assign tracker = (i < 4) ? pred_tracker[p] : ~pred_tracker_n[p];
 
+      // A step in which no candidate wins leaves no tracker selected. The
+      // branch then takes the value of a zero term, as in the plain ACS form.
+      logic [2:0] error_none;
+      logic [4:0] branch_none;
+
+      assign error_none  = 3'd0 - STATE;
+      assign branch_none = (acs_dpsk | ~GFSK_OK) ? {error_none[1:0], 3'b000} ^ {5{error_none[2]}} : 5'd0;
+
       always_comb begin
-        branch[p] = 5'd0;
+        branch[p] = (tracker == '0) ? branch_none : 5'd0;
         for (int j = 0; j < TRACKERS; j++) begin
           if (tracker[j]) begin
             branch[p] = branch[p] | branch_by_tracker[i][p][j];

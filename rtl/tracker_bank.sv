@@ -120,10 +120,14 @@ module tracker_bank
           advance_omega_source = advance_omega_source | advance_omega[j];
         end
       end
+      // No decision at all, after a step without a winner, leaves phase
       for (int p = 0; p < 8; p++) begin
         if (dec[s][p]) begin
           epsilon = epsilon | epsilon_by_pred[p];
         end
+      end
+      if (dec[s] == 8'd0) begin
+        epsilon = phase;
       end
     end
 
