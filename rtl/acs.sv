@@ -38,10 +38,11 @@ module acs
   endfunction
 
   // LOOP REGISTERS
-  // The loop keeps inverted copies of pm, source and the tracker select, each
-  // for its own group of loads. Synthesis merges equal flops with equal
-  // inputs, so every copy holds the complement to stay a flop of its own.
+  // The loop keeps its own copies of pm, the decision and the tracker select,
+  // each for one group of loads. Synthesis merges equal flops with equal
+  // inputs, so every copy differs in form from its original.
   logic [7:0][9:0]          pm_n;                // ~pm, for the differences
+  logic [7:0][TRACKERS-1:0] source_n;            // ~source, apart from dec
   logic [7:0][TRACKERS-1:0] ancestor_tracker_n;  // ~source, for the tracker of anc2
 
   // pred_tracker[p] is the one-hot tracker of the path through p at step t - L,
@@ -218,10 +219,18 @@ module acs
     always_ff @(posedge clk) begin
       if (acs_valid) begin
         dec[i]                <= win;
-        source[i]             <= tracker_of(win);
         ancestor_tracker_n[i] <= ~tracker_of(win);
       end
     end
+
+    // The trackers read source only in the cycle after a step, so it is
+    // loaded in every cycle. The missing enable also keeps it apart from
+    // ancestor_tracker_n.
+    always_ff @(posedge clk) begin
+      source_n[i] <= ~tracker_of(win);
+    end
+
+    assign source[i] = ~source_n[i];
 
     // State i is a predecessor of the next step, with L = 2 after the first
     // step of a block and L = 3 after every other.
