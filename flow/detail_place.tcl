@@ -20,10 +20,12 @@ estimate_parasitics -placement
 repair_design
 
 # SETUP REPAIR
-# Only the worst path of each endpoint group is worked on by default, which
-# gives the placed worst slack in a bounded time; the clock tree stage
-# repairs the rest.
-repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS)
+# Setup is repaired in functional mode. With the test pins free the worst
+# paths run from test_mode through the reset bypass to s_axis_tready, which
+# exist only in shift mode, and repair stalls on them.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -max_passes $::env(PLACE_REPAIR_PASSES)
 
 # LEGALIZATION
 detailed_placement

@@ -66,9 +66,10 @@ foreach macro [$block getInsts] {
 puts "capture flops fixed beside their pins: [llength $captured]"
 
 # GLOBAL PLACEMENT
-# Timing-driven placement is left off: on this kit it reweights nets from
-# a netlist that repair has not touched yet, and slows the run.
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Timing-driven placement keeps the buffers and sizes of its own
+# repair_design rounds and weights the critical nets, which holds the
+# engine loops together. Cell padding is left off for the same reason.
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 foreach flop $captured { $flop setPlacementStatus PLACED }
 

@@ -62,6 +62,7 @@ export CHAIN_END_DOMAIN := clk_core
 export RAIL_PITCH     := 7.56
 
 # PLACEMENT
-export PLACE_DENSITY  := 0.60
-export PLACE_REPAIR_TNS := 0
+export PLACE_DENSITY  := 0.65
+export PLACE_REPAIR_TNS := 100
+export PLACE_REPAIR_PASSES := 100
 export SIGNAL_LAYERS  := Metal2-Metal5
