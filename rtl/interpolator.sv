@@ -43,10 +43,16 @@ module interpolator (
   logic [5:0] symbol_now;
   logic       read_issue;
 
-  assign read_active    = read_start | read_busy;
-  assign read_count_now = read_start ? 5'd0 : read_count;
-  assign read_issue     = read_active & READ_PATTERN[read_count_now];
-  assign symbol_now     = read_start ? symbol_first : symbol_next;
+  logic [5:0] symbol_after_first;
+  logic [5:0] symbol_after_next;
+
+  // The first read of a job is always issued, so read_start only picks
+  assign read_active        = read_start | read_busy;
+  assign read_count_now     = read_start ? 5'd0 : read_count;
+  assign read_issue         = read_start | (read_busy & READ_PATTERN[read_count]);
+  assign symbol_now         = read_start ? symbol_first : symbol_next;
+  assign symbol_after_first = (symbol_first == 6'd37) ? 6'd0 : symbol_first + 6'd1;
+  assign symbol_after_next  = (symbol_next == 6'd37) ? 6'd0 : symbol_next + 6'd1;
 
   // First word of block k is symbol 16k - 1, at 2 * (8r mod 19) - 1 in the ring
   always_comb begin
@@ -90,7 +96,7 @@ module interpolator (
       end
       if (read_issue) begin
         sb_rd_symbol <= symbol_now;
-        symbol_next  <= (symbol_now == 6'd37) ? 6'd0 : symbol_now + 6'd1;
+        symbol_next  <= read_start ? symbol_after_first : symbol_after_next;
       end
     end
   end
@@ -163,8 +169,8 @@ module interpolator (
   // WORD SELECT AND ZERO RULE
   // Step 14 finds word 17 in the window, and step 15 also finds the first word
   // of the next slot when that slot started right after this one.
-  logic [4:0]  read_start_delay;
-  logic        lead;
+  logic [5:0]  read_start_delay;
+  logic        lead;                 // lead and the zero flags serve the assertion below
   logic        zero_a;
   logic        zero_b;
   logic        zero_c;
@@ -173,21 +179,75 @@ module interpolator (
   logic [31:0] word_c;               // symbol t + 1
 
   assign lead   = (step_m == 4'd14) | ((step_m == 4'd15) & read_start_delay[4]);
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      read_start_delay <= 5'd0;
-    end else begin
-      read_start_delay <= {read_start_delay[3:0], read_start};
-    end
-  end
-
   assign zero_a = (step_m == 4'd0) ? ~complete_prev_now : ~complete_cur_now;
   assign zero_b = ~complete_cur_now;
   assign zero_c = (step_m == 4'd15) ? ~complete_next_now : ~complete_cur_now;
-  assign word_a = zero_a ? 32'd0 : (lead ? window[3] : window[2]);
-  assign word_b = zero_b ? 32'd0 : (lead ? window[2] : window[1]);
-  assign word_c = zero_c ? 32'd0 : (lead ? window[1] : window[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_start_delay <= 6'd0;
+    end else begin
+      read_start_delay <= {read_start_delay[4:0], read_start};
+    end
+  end
+
+  // The selects and the issue of the Farrow terms are registered a cycle
+  // ahead, so that the sample path starts at local flops. step_start follows
+  // read_start by exactly seven cycles, and the completeness inputs hold from
+  // job cycle 4 to 27, so those of the first step are taken a cycle early.
+  logic       ahead_start;
+  logic       ahead_active;
+  logic [1:0] ahead_phase;
+  logic [3:0] ahead_m;
+  logic       ahead_prev;
+  logic       ahead_cur;
+  logic       ahead_next;
+  logic       start_q;               // read by the assertion alone
+  logic       issue_q;
+  logic       lead_q;
+  logic       zero_a_q;
+  logic       zero_b_q;
+  logic       zero_c_q;
+
+  assign ahead_start  = read_start_delay[5];
+  assign ahead_active = ahead_start | (step_active & ~(step_issue & (step_m == 4'd15)));
+  assign ahead_phase  = ahead_start ? 2'd0 : ((step_phase_now == 2'd2) ? 2'd0 : step_phase_now + 2'd1);
+  assign ahead_m      = ahead_start ? 4'd0 : (step_issue ? step_m + 4'd1 : step_count);
+  assign ahead_prev   = ahead_start ? complete_prev : complete_prev_now;
+  assign ahead_cur    = ahead_start ? complete_cur : complete_cur_now;
+  assign ahead_next   = ahead_start ? complete_next : complete_next_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      start_q  <= 1'b0;
+      issue_q  <= 1'b0;
+      lead_q   <= 1'b0;
+      zero_a_q <= 1'b0;
+      zero_b_q <= 1'b0;
+      zero_c_q <= 1'b0;
+    end else begin
+      start_q  <= ahead_start;
+      issue_q  <= ahead_active & (ahead_phase != 2'd2);
+      lead_q   <= (ahead_m == 4'd14) | ((ahead_m == 4'd15) & read_start_delay[3]);
+      zero_a_q <= (ahead_m == 4'd0) ? ~ahead_prev : ~ahead_cur;
+      zero_b_q <= ~ahead_cur;
+      zero_c_q <= (ahead_m == 4'd15) ? ~ahead_next : ~ahead_cur;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      assert (start_q == step_start);
+      assert (issue_q == step_issue);
+      if (step_issue) begin
+        assert (lead_q == lead && zero_a_q == zero_a && zero_b_q == zero_b && zero_c_q == zero_c);
+      end
+    end
+  end
+
+  assign word_a = zero_a_q ? 32'd0 : (lead_q ? window[3] : window[2]);
+  assign word_b = zero_b_q ? 32'd0 : (lead_q ? window[2] : window[1]);
+  assign word_c = zero_c_q ? 32'd0 : (lead_q ? window[1] : window[0]);
 
   // PIPELINE CONTROL
   // p0 forms the Farrow terms, s1 to s3 evaluate the filter, s4 the timing error
@@ -260,7 +320,6 @@ module interpolator (
   logic        [11:0] tau_acc;
   logic signed [6:0]  dtau;
   logic        [11:0] tau_step;
-  logic        [11:0] tau_sum;
   logic        [11:0] tail_base;
   logic        [11:0] tail_sum;
   logic        [11:0] tau_start_q;
@@ -277,46 +336,89 @@ module interpolator (
   endfunction
 
   // Step update in carry-select form: the low five bits and the update give
-  // the carry into the sample offset and fraction (-2 to 2), which picks one
-  // of five clamped upper parts formed in parallel.
+  // the carry into the sample offset and fraction (-2 to 2). The carry picks
+  // one of seven upper parts (five sums and the two clamps), and with it the
+  // filter selects of that part, which are all formed from tau_acc before
+  // dtau arrives.
+  logic              tau_fixed;       // steps 0 to 2 take no update
+  logic        [6:0] tau_high;
+  logic        [6:0] base_high;
   logic signed [7:0] low_sum;
   logic        [4:0] carry;           // one-hot -2 to 2
-  logic        [6:0] high_minus2;
-  logic        [6:0] high_minus1;
-  logic        [6:0] high_plus1;
-  logic        [6:0] high_plus2;
+  logic              high_zero2;
+  logic              high_zero1;
+  logic              high_max1;
+  logic              high_max2;
+  logic        [6:0] choice;          // one-hot: carry -2 to 2, clamp low, clamp high
+  logic [6:0][6:0]   high_option;
+  logic [6:0][15:0]  low_option;      // select_low of each upper part
+  logic [6:0][15:0]  high_select;     // select_high of each upper part
   logic        [6:0] high_next;
-  logic              high_under;
-  logic              high_over;
+  logic        [4:0] low_next;
+  logic       [15:0] select_low;      // one-hot {d, M[2:0]}
+  logic       [15:0] select_high;     // one-hot {d, M[5:3]}
 
-  assign low_sum     = $signed({3'b000, tau_acc[4:0]}) + 8'(dtau);
-  assign carry[0]    = (low_sum[7:5] == 3'b110);
-  assign carry[1]    = (low_sum[7:5] == 3'b111);
-  assign carry[2]    = (low_sum[7:5] == 3'b000);
-  assign carry[3]    = (low_sum[7:5] == 3'b001);
-  assign carry[4]    = (low_sum[7:5] == 3'b010);
-  assign high_minus2 = tau_acc[11:5] - 7'd2;
-  assign high_minus1 = tau_acc[11:5] - 7'd1;
-  assign high_plus1  = tau_acc[11:5] + 7'd1;
-  assign high_plus2  = tau_acc[11:5] + 7'd2;
+  assign tau_fixed  = (s1_m < 4'd3);
+  assign tau_high   = tau_acc[11:5];
+  assign base_high  = (s1_m == 4'd0) ? tau_start_q[11:5] : tau_high;
+  assign high_zero2 = (tau_acc[11:6] == 6'd0);
+  assign high_zero1 = (tau_high == 7'd0);
+  assign high_max1  = (tau_high == 7'd127);
+  assign high_max2  = (tau_acc[11:6] == 6'd63);
 
-  // AND-OR picks keep the candidate adders apart in synthesis
-  assign high_next  = (high_minus2 & {7{carry[0]}}) | (high_minus1 & {7{carry[1]}}) | (tau_acc[11:5] & {7{carry[2]}})
-                    | (high_plus1 & {7{carry[3]}}) | (high_plus2 & {7{carry[4]}});
-  assign high_under = (carry[0] & (tau_acc[11:6] == 6'd0)) | (carry[1] & (tau_acc[11:5] == 7'd0));
-  assign high_over  = (carry[3] & (tau_acc[11:5] == 7'd127)) | (carry[4] & (tau_acc[11:6] == 6'd63));
+  assign high_option[0] = tau_high - 7'd2;
+  assign high_option[1] = tau_high - 7'd1;
+  assign high_option[2] = base_high;
+  assign high_option[3] = tau_high + 7'd1;
+  assign high_option[4] = tau_high + 7'd2;
+  assign high_option[5] = 7'd0;
+  assign high_option[6] = 7'd127;
 
+  for (genvar k = 0; k < 7; k++) begin : g_option
+    assign low_option[k]  = 16'(1) << {high_option[k][6], high_option[k][2:0]};
+    assign high_select[k] = 16'(1) << {high_option[k][6], high_option[k][5:3]};
+  end
+
+  assign low_sum  = $signed({3'b000, tau_acc[4:0]}) + 8'(dtau);
+  assign carry[0] = (low_sum[7:5] == 3'b110);
+  assign carry[1] = (low_sum[7:5] == 3'b111);
+  assign carry[2] = (low_sum[7:5] == 3'b000);
+  assign carry[3] = (low_sum[7:5] == 3'b001);
+  assign carry[4] = (low_sum[7:5] == 3'b010);
+
+  assign choice[0] = ~tau_fixed & carry[0] & ~high_zero2;
+  assign choice[1] = ~tau_fixed & carry[1] & ~high_zero1;
+  assign choice[2] = tau_fixed | carry[2];
+  assign choice[3] = ~tau_fixed & carry[3] & ~high_max1;
+  assign choice[4] = ~tau_fixed & carry[4] & ~high_max2;
+  assign choice[5] = ~tau_fixed & ((carry[0] & high_zero2) | (carry[1] & high_zero1));
+  assign choice[6] = ~tau_fixed & ((carry[3] & high_max1) | (carry[4] & high_max2));
+
+  // AND-OR picks keep the candidates apart in synthesis
   always_comb begin
-    if (high_under) begin
-      tau_sum = 12'd0;
-    end else if (high_over) begin
-      tau_sum = 12'd4095;
-    end else begin
-      tau_sum = {high_next, low_sum[4:0]};
+    high_next   = 7'd0;
+    select_low  = 16'd0;
+    select_high = 16'd0;
+    for (int k = 0; k < 7; k++) begin
+      high_next   = high_next | (high_option[k] & {7{choice[k]}});
+      select_low  = select_low | (low_option[k] & {16{choice[k]}});
+      select_high = select_high | (high_select[k] & {16{choice[k]}});
     end
   end
 
-  assign tau_step  = (s1_m == 4'd0) ? tau_start_q : ((s1_m < 4'd3) ? tau_acc : tau_sum);
+  always_comb begin
+    if (tau_fixed) begin
+      low_next = (s1_m == 4'd0) ? tau_start_q[4:0] : tau_acc[4:0];
+    end else if (choice[5]) begin
+      low_next = 5'd0;
+    end else if (choice[6]) begin
+      low_next = 5'd31;
+    end else begin
+      low_next = low_sum[4:0];
+    end
+  end
+
+  assign tau_step  = {high_next, low_next};
   assign tail_base = (tail_m == 4'd13) ? tau_acc : tau_final;
   assign tail_sum  = tau_add(tail_base, dtau);
 
@@ -372,12 +474,6 @@ module interpolator (
     return value;
   endfunction
 
-  logic [15:0] select_low;           // one-hot {d, M[2:0]}
-  logic [15:0] select_high;          // one-hot {d, M[5:3]}
-
-  assign select_low  = 16'(1) << {s1_d, s1_mu[2:0]};
-  assign select_high = 16'(1) << {s1_d, s1_mu[5:3]};
-
   // FARROW FILTER, I AND Q
   for (genvar part = 0; part < 2; part++) begin : g_part
     // p0: both sample offsets, since d is known only in s1
@@ -429,7 +525,7 @@ module interpolator (
       assign v3x3 = 14'(x0) + (14'(x0) <<< 3) - 14'(x1) - (14'(x1) <<< 3) + 14'(x2) + (14'(x2) <<< 1) - 14'(xm1) - (14'(xm1) <<< 1);
 
       always_ff @(posedge clk) begin
-        if (step_issue) begin
+        if (issue_q) begin
           v1_q   <= v1[8:0];
           v2_q   <= v2;
           v3_q   <= v3[10:0];
@@ -462,7 +558,7 @@ module interpolator (
     logic signed [16:0] e_low;
     logic signed [16:0] e_high;
     logic signed [11:0] v2_sel;
-    logic signed [19:0] s1_u_sum;
+    logic signed [18:0] s1_u_sum;
     logic signed [19:0] s1_e_sum;
     logic signed [12:0] s2_u;
     logic signed [13:0] s2_e;
@@ -474,8 +570,16 @@ module interpolator (
     assign e_low    = pick_multiple(e_multiple, select_low);
     assign e_high   = pick_multiple(e_multiple, select_high);
     assign v2_sel   = s1_d ? g_offset[1].v2_q : g_offset[0].v2_q;
-    assign s1_u_sum = 20'(u_low) + (20'(u_high) <<< 3) + (20'(v2_sel) <<< 6);
-    assign s1_e_sum = 20'(e_low) + (20'(e_high) <<< 3) + (20'(v2_sel) <<< 7);
+
+    carry_save_sum #(.ROWS(3), .WIDTH(19)) u_s1_u (
+      .rows ({19'(u_low), 19'(u_high) << 3, 19'(v2_sel) << 6}),
+      .sum  (s1_u_sum)
+    );
+
+    carry_save_sum #(.ROWS(3), .WIDTH(20)) u_s1_e (
+      .rows ({20'(e_low), 20'(e_high) << 3, 20'(v2_sel) << 7}),
+      .sum  (s1_e_sum)
+    );
 
     always_ff @(posedge clk) begin
       s2_u  <= s1_u_sum[18:6];
@@ -485,15 +589,35 @@ module interpolator (
     end
 
     // s2: t2 + V1 and the derivative
-    logic signed [19:0] s2_w_sum;
+    logic signed [18:0] s2_w_sum;
     logic signed [20:0] s2_d_sum;
     logic signed [14:0] s2_d_full;
     logic signed [12:0] s3_w;
     logic signed [7:0]  s3_x0;
     logic signed [10:0] s3_d;
 
-    assign s2_w_sum  = 20'(s2_u) * 20'($signed({1'b0, s2_mu})) + (20'(s2_v1) <<< 6);
-    assign s2_d_sum  = 21'(s2_e) * 21'($signed({1'b0, s2_mu})) + (21'(s2_v1) <<< 6);
+    // Products as rows of a carry-save sum, one row per bit of the fraction
+    logic [6:0][18:0] s2_w_rows;
+    logic [6:0][20:0] s2_d_rows;
+
+    for (genvar j = 0; j < 6; j++) begin : g_s2_row
+      assign s2_w_rows[j] = s2_mu[j] ? 19'(s2_u) << j : 19'd0;
+      assign s2_d_rows[j] = s2_mu[j] ? 21'(s2_e) << j : 21'd0;
+    end
+
+    assign s2_w_rows[6] = 19'(s2_v1) << 6;
+    assign s2_d_rows[6] = 21'(s2_v1) << 6;
+
+    carry_save_sum #(.ROWS(7), .WIDTH(19)) u_s2_w (
+      .rows (s2_w_rows),
+      .sum  (s2_w_sum)
+    );
+
+    carry_save_sum #(.ROWS(7), .WIDTH(21)) u_s2_d (
+      .rows (s2_d_rows),
+      .sum  (s2_d_sum)
+    );
+
     assign s2_d_full = s2_d_sum[20:6];
 
     always_ff @(posedge clk) begin
@@ -514,7 +638,19 @@ module interpolator (
     logic signed [9:0]  s4_y;
     logic signed [10:0] s4_d;
 
-    assign s3_y_sum  = 20'(s3_w) * 20'($signed({1'b0, s3_mu})) + (20'(s3_x0) <<< 7);
+    logic [6:0][19:0] s3_y_rows;
+
+    for (genvar j = 0; j < 6; j++) begin : g_s3_row
+      assign s3_y_rows[j] = s3_mu[j] ? 20'(s3_w) << j : 20'd0;
+    end
+
+    assign s3_y_rows[6] = 20'(s3_x0) << 7;
+
+    carry_save_sum #(.ROWS(7), .WIDTH(20)) u_s3_y (
+      .rows (s3_y_rows),
+      .sum  (s3_y_sum)
+    );
+
     assign s3_y_full = s3_y_sum[19:6];
 
     always_ff @(posedge clk) begin
@@ -543,7 +679,24 @@ module interpolator (
   assign y_q           = g_part[1].s4_y;
   assign d_i           = g_part[0].s4_d;
   assign d_q           = g_part[1].s4_d;
-  assign error         = 22'(y_i) * 22'(d_i) + 22'(y_q) * 22'(d_q);
+  // Both products as rows of one carry-save sum. The rows of the sign bits of
+  // d are inverted, and their two ones of the negation form the last row.
+  logic [22:0][21:0] error_rows;
+
+  for (genvar j = 0; j < 10; j++) begin : g_error_row
+    assign error_rows[j]      = d_i[j] ? 22'(y_i) << j : 22'd0;
+    assign error_rows[11 + j] = d_q[j] ? 22'(y_q) << j : 22'd0;
+  end
+
+  assign error_rows[10] = d_i[10] ? ~(22'(y_i) << 10) : 22'd0;
+  assign error_rows[21] = d_q[10] ? ~(22'(y_q) << 10) : 22'd0;
+  assign error_rows[22] = 22'({d_i[10] & d_q[10], d_i[10] ^ d_q[10]});
+
+  carry_save_sum #(.ROWS(23), .WIDTH(22)) u_error (
+    .rows (error_rows),
+    .sum  (error)
+  );
+
   assign error_shifted = error >>> (5'd8 + {2'b00, kt_now});
 
   assign kt_now = (s4_valid & (s4_m == 4'd0)) ? kt : kt_q;
@@ -590,15 +743,17 @@ module interpolator (
     logic signed [13:0] x_shifted;
     logic signed [13:0] y_shifted;
     logic        [11:0] z;
+    logic        [39:0] down;
+    logic        [39:0] up;
     x         = state[13:0];
     y         = state[27:14];
     z         = state[39:28];
     x_shifted = x >>> shift;
     y_shifted = y >>> shift;
-    if (y[13]) begin
-      return {z - angle(shift), y + x_shifted, x - y_shifted};
-    end
-    return {z + angle(shift), y - x_shifted, x + y_shifted};
+    down      = {z - angle(shift), y + x_shifted, x - y_shifted};
+    up        = {z + angle(shift), y - x_shifted, x + y_shifted};
+    // AND-OR pick, so that both directions are formed before the sign is known
+    return (down & {40{y[13]}}) | (up & {40{~y[13]}});
   endfunction
 
   logic signed [13:0] pre_x;
@@ -646,5 +801,103 @@ module interpolator (
   end
 
   assign phi = phi_buffer[phi_index];
+
+endmodule
+
+// Sum of rows through a carry-save tree and a carry-select adder.
+module carry_save_sum #(
+  parameter int ROWS  = 3,
+  parameter int WIDTH = 16,
+  parameter int BLOCK = 6
+) (
+  input  logic [ROWS-1:0][WIDTH-1:0] rows,
+  output logic [WIDTH-1:0]           sum
+);
+
+  function automatic int count_at(input int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = (count / 3) * 2 + (count % 3);
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int level;
+    level = 0;
+    while (count_at(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int LEVELS = level_count();
+  localparam int BLOCKS = (WIDTH + BLOCK - 1) / BLOCK;
+
+  // CARRY-SAVE TREE
+  for (genvar l = 0; l <= LEVELS; l++) begin : g_level
+    localparam int COUNT = count_at(l);
+
+    logic [COUNT-1:0][WIDTH-1:0] row;
+
+    if (l == 0) begin : g_input
+      assign row = rows;
+    end else begin : g_reduce
+      localparam int PREVIOUS = count_at(l - 1);
+      localparam int GROUPS   = PREVIOUS / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        logic [WIDTH-1:0] a;
+        logic [WIDTH-1:0] b;
+        logic [WIDTH-1:0] c;
+
+        assign a              = g_level[l-1].row[3*g];
+        assign b              = g_level[l-1].row[3*g+1];
+        assign c              = g_level[l-1].row[3*g+2];
+        assign row[2*g]       = a ^ b ^ c;
+        assign row[2*g+1]     = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+
+      for (genvar r = 0; r < PREVIOUS % 3; r++) begin : g_pass
+        assign row[2*GROUPS+r] = g_level[l-1].row[3*GROUPS+r];
+      end
+    end
+  end
+
+  // CARRY-SELECT ADDER
+  // AND-OR selects keep the two sums of a block apart in synthesis
+  logic [WIDTH-1:0] left;
+  logic [WIDTH-1:0] right;
+  logic [BLOCKS:0]  carry;
+
+  if (count_at(LEVELS) == 1) begin : g_single
+    assign left  = g_level[LEVELS].row[0];
+    assign right = '0;
+  end else begin : g_pair
+    assign left  = g_level[LEVELS].row[0];
+    assign right = g_level[LEVELS].row[1];
+  end
+
+  assign carry[0] = 1'b0;
+
+  for (genvar k = 0; k < BLOCKS; k++) begin : g_block
+    localparam int LOW  = k * BLOCK;
+    localparam int SIZE = (WIDTH - LOW < BLOCK) ? WIDTH - LOW : BLOCK;
+
+    logic [SIZE:0] sum_0;
+    logic [SIZE:0] sum_1;
+
+    assign sum_0 = {1'b0, left[LOW +: SIZE]} + {1'b0, right[LOW +: SIZE]};
+    assign sum_1 = {1'b0, left[LOW +: SIZE]} + {1'b0, right[LOW +: SIZE]} + (SIZE + 1)'(1);
+
+    if (k == 0) begin : g_first
+      assign sum[LOW +: SIZE] = sum_0[SIZE-1:0];
+      assign carry[k+1]       = sum_0[SIZE];
+    end else begin : g_next
+      assign sum[LOW +: SIZE] = (sum_0[SIZE-1:0] & {SIZE{~carry[k]}}) | (sum_1[SIZE-1:0] & {SIZE{carry[k]}});
+      assign carry[k+1]       = (sum_0[SIZE] & ~carry[k]) | (sum_1[SIZE] & carry[k]);
+    end
+  end
 
 endmodule
