@@ -126,9 +126,7 @@ module tracker_bank
           epsilon = epsilon | epsilon_by_pred[p];
         end
       end
-      if (dec[s] == 8'd0) begin
-        epsilon = phase;
-      end
+      epsilon = epsilon | (phase & {10{dec[s] == 8'd0}});
     end
 
     // rnd(eps, n) = (eps + 2^(n-1)) >>> n is (eps >>> n) plus bit n - 1 of eps,
