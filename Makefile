@@ -107,3 +107,4 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include ci.mk
+include scripts/checks.mk
