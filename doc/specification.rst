@@ -319,8 +319,17 @@ candidates all 28 pairwise comparisons are made in parallel. Then::
     anc2'[i] = anc1[win]
 
 ``anc1[i]`` and ``anc2[i]`` are the states one and two steps back on the
-survivor into ``i``. The select ``sel_p`` is a registered state label, so the
-ACS loop is one select, one adder, one comparator and one AND-OR select.
+survivor into ``i``. The select ``sel_p`` is a registered state label. The
+branch terms of every tracker are formed ahead of the loop, and the compare
+works on the path-metric differences ``PM[p] - PM[q]``, which the winner
+search shares, so the loop holds one one-hot pick, a short sum and the
+AND-OR select.
+
+The modulo comparison is not transitive once the metrics spread by more than
+512, for example after DQPSK steps are followed by 8DPSK steps with no
+restart between them. If no allowed candidate then beats every other, the
+result is not specified. The RTL gives ``PM'[i] = 0`` and an empty decision,
+and the model stops in its strict mode.
 
 The winner ``w_t`` of step ``t`` is the state whose ``PM`` beats all others
 after step ``t`` (the lowest index on a tie). On DQPSK steps only the four
