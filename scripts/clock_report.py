@@ -235,9 +235,10 @@ def main():
                        f"{figures[f'macro_pins_{clock}']} macro clock pins ahead of the mean leaf, not in the skew")
             keep("insertion", insertion, f"{tag} {clock}")
             keep("skew", skew, f"{tag} {clock}")
-            if insertion > args.insertion_limit:
+            # The slew check holds only the slew, the clock check the rest.
+            if insertion > args.insertion_limit and not args.slew:
                 fail(f"{tag}: {clock} insertion {insertion:.3f} ns over {args.insertion_limit}")
-            if skew > args.skew_limit:
+            if skew > args.skew_limit and not args.slew:
                 fail(f"{tag}: {clock} skew {skew:.3f} ns over {args.skew_limit}")
             slew = float(figures[f"clock_slew_max_{clock}"])
             keep("slew", slew, f"{tag} {clock} {figures[f'clock_slew_pin_{clock}']}")
@@ -249,9 +250,9 @@ def main():
             figure(f"exchange_skew_{tag}_ns", figures["exchange_skew"],
                    f"{figures.get('exchange_flops', '?')} flops exchanging clk_adc and clk_core data")
             keep("exchange", skew, tag)
-            if skew > args.skew_limit:
+            if skew > args.skew_limit and not args.slew:
                 fail(f"{tag}: clk_adc to clk_core skew at the exchange flops {skew:.3f} ns over {args.skew_limit}")
-        elif "clk_adc" in figures["clocks"] or mode != modes[0][0]:
+        elif not args.slew and ("clk_adc" in figures["clocks"] or mode != modes[0][0]):
             fail(f"{tag}: no exchange skew")
 
     figure("clock_insertion_max_ns", f"{worst['insertion'][0]:.3f}", worst["insertion"][1])

@@ -26,6 +26,7 @@ proc spread {values} {
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
+fconfigure stdout -buffering line
 set out [open $::env(CHECK_OUT) w]
 
 # DESIGN
@@ -191,16 +192,17 @@ if {$::env(CHECK_EXCHANGE_IN) ne ""} {
   }
   close $handle
 } elseif {"clk_adc" in $clocks && "clk_core" in $clocks} {
+  # Searching from the clock is quick where a list of start pins is not.
+  # Paths from ports and macros are dropped, so several per endpoint are read.
   foreach {from to} {clk_adc clk_core clk_core clk_adc} {
-    set starts {}
-    foreach pin [all_registers -clock [get_clocks $from] -clock_pins] {
-      if {![dict exists $macros [instance_of $pin]]} { lappend starts $pin }
-    }
-    set paths [find_timing_paths -from $starts -to [get_clocks $to] -path_delay max \
-      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 4]
     # Arrivals come from the leaves above: reading one here would search
     # again for every path end, and can free the path ends.
     foreach path $paths {
+      set start [get_property $path startpoint]
+      if {[sta::Pin_is_top_level_port $start] || [dict exists $macros [instance_of $start]]} continue
+      if {![dict exists $leaf_late [instance_of $start]]} continue
       set end [get_property $path endpoint]
       set inst [instance_of $end]
       if {[dict exists $macros $inst] || [get_name $end] in {RESET_B SET_B}} continue

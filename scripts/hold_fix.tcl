@@ -13,6 +13,7 @@ proc matches {name patterns} {
   return 0
 }
 
+fconfigure stdout -buffering line
 set out [open $::env(CHECK_OUT) w]
 
 # DESIGN
@@ -104,8 +105,10 @@ foreach name [dict keys $candidates] {
 puts $out "clock_tree_delay_cells\t$tree_cells"
 
 # HOLD PATHS
-# One search through every candidate, then one each for those that no
-# reported path passes. A cell takes the worst hold path through it.
+# Paths are read to the endpoints that the candidates fan out to, since a
+# search through or from a long list of pins takes far longer here. A
+# candidate that none of those paths passes gets a search of its own. A
+# cell takes the worst hold path through it.
 set scan_ports $::env(CHECK_SCAN_PORTS)
 proc classify {start end start_clock end_clock} {
   global macros scan_ports
@@ -142,8 +145,13 @@ proc take {paths} {
 }
 
 set classes [dict create]
-if {[llength $outputs]} {
-  take [find_timing_paths -path_delay min -through $outputs -group_path_count 1000000 -endpoint_path_count 8]
+set ends [dict create]
+foreach pin $outputs {
+  foreach end [get_fanout -from $pin -endpoints_only -flat] { dict set ends [get_full_name $end] $end }
+}
+puts "[dict size $ends] endpoints"
+if {[dict size $ends]} {
+  take [find_timing_paths -path_delay min -to [dict values $ends] -group_path_count 1000000 -endpoint_path_count 8]
 }
 set left 0
 foreach pin $outputs {
