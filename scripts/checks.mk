@@ -11,7 +11,7 @@ SPEF_DIR   ?= $(SIGNOFF_OUT)/mlsd/parasitics
 TM2_LAYOUT ?= $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(BUILD)/2_pdn.odb)
 OWN_CHECKS := check-holdfix check-clocks check-clock-slew check-utilization check-tm2 fourstate scan-shift
 
-.PHONY: own-checks $(filter check-%,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-faults $(filter check-%,$(OWN_CHECKS))
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -31,3 +31,27 @@ check-utilization:
 
 check-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(TM2_LAYOUT) --report $(CHECKS)/tm2.txt
+
+# BAD INPUTS
+# Each check runs on its bad input from tests/cases/checks and must fail
+# there with its own message; a pass or any other failure fails the target.
+FAULTS := $(CHECKS)/faults
+CASE   := tests/cases/checks
+
+own-checks-faults:
+	@mkdir -p $(FAULTS)
+	$(PYTHON) $(CASE)/skewed_case.py $(FAULTS)/skewed.v
+	$(PYTHON_EXE) $(CASE)/tm2_close.py $(FAULTS)/tm2_close.gds
+	@status=0; \
+	for entry in \
+	  "hold-fix cells take|$(PYTHON) scripts/hold_fix.py $(FAULTS)/skewed.v --top skewed --func $(CASE)/skewed.sdc --shift none --work $(FAULTS)/holdfix --report $(FAULTS)/holdfix.txt" \
+	  "skew at the exchange flops|$(PYTHON) scripts/clock_report.py $(FAULTS)/skewed.v --top skewed --mode func=$(CASE)/skewed.sdc --work $(FAULTS)/clocks --report $(FAULTS)/clocks.txt" \
+	  "clk_core slew|$(PYTHON) scripts/clock_report.py $(FAULTS)/skewed.v --top skewed --slew --mode func=$(CASE)/skewed.sdc --work $(FAULTS)/slew --report $(FAULTS)/slew.txt" \
+	  "outside 52.0 +- 0.5%|openroad -python -no_init -exit scripts/utilization.py $(BUILD)/3_3_place.odb --final none --report $(FAULTS)/utilization.txt" \
+	  "TM2.bR 3.000 um|$(PYTHON_EXE) scripts/tm2_spacing.py $(FAULTS)/tm2_close.gds --report $(FAULTS)/tm2.txt" \
+	  "TM2.bR 3.000 um|$(PYTHON_EXE) scripts/tm2_spacing.py $(CASE)/tm2_close.rects --report $(FAULTS)/tm2_rects.txt"; do \
+	  says=$${entry%%|*}; command=$${entry#*|}; \
+	  if $$command > $(FAULTS)/last.log 2>&1; then echo "PASSED on a bad input: $$command"; status=1; \
+	  elif grep -qF "$$says" $(FAULTS)/last.log; then echo "fails as it should: $$(grep -F "$$says" $(FAULTS)/last.log | head -1)"; \
+	  else echo "failed without '$$says': $$command"; tail -3 $(FAULTS)/last.log; status=1; fi; \
+	done; exit $$status
