@@ -106,5 +106,6 @@ check-floorplan: $(BUILD)/3_3_place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
+include flow/backend.mk
 include ci.mk
 include scripts/checks.mk

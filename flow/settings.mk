@@ -66,3 +66,35 @@ export PLACE_DENSITY  := 0.65
 export PLACE_REPAIR_TNS := 100
 export PLACE_REPAIR_PASSES := 100
 export SIGNAL_LAYERS  := Metal2-Metal5
+
+# CLOCK TREE
+export CTS_ROOT_BUF         := sg13g2_buf_16
+export CTS_BUF_LIST         := sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE     := 8
+export CTS_CLUSTER_DIAMETER := 60
+export CTS_BUF_DISTANCE     := 300
+# SRAM clock pins run this far ahead of their domain's registers (ns)
+export CTS_MACRO_LEAD       := 0.3
+export CTS_MACRO_BUF        := sg13g2_buf_4
+# Leaf clusters more than this ahead of their domain's latest register are padded (ns)
+export CTS_SKEW_TARGET      := 0.4
+# Root padding cells, each with its rough slow-corner delay in ns
+export CTS_PAD_CELLS        := sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_4 0.15
+export CTS_REPAIR_TNS       := 0
+export CTS_REPAIR_PASSES    := 10
+export HOLD_MARGIN          := 0.03
+
+# ROUTING
+export GRT_ADJUSTMENTS      := Metal2=0.65 Metal3=0.5 Metal4=0.15 Metal5=0.15
+export ANTENNA_CELL         := sg13g2_antennanp
+export ANTENNA_ITERATIONS   := 5
+export GRT_REPAIR_TIMING    := 0
+export FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DRT_END_ITERATION    := 64
+
+# FINISH
+export KLAYOUT_TECH   := $(PLATFORM_DIR)/sg13g2.lyt
+export GDS_LAYER_MAP  := $(PLATFORM_DIR)/sg13g2.map
+export GDS_FILES      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(MACRO).gds
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+export RCX_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules

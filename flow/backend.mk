@@ -1,0 +1,73 @@
+# CLOCK TREE
+CTS_SETTINGS := CLOCK_ROOTS CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+                CTS_MACRO_LEAD CTS_MACRO_BUF CTS_SKEW_TARGET CTS_PAD_CELLS CTS_REPAIR_TNS CTS_REPAIR_PASSES HOLD_MARGIN \
+                HALO_PIN DONT_USE_CELLS SIGNAL_LAYERS RC_TCL
+
+.PHONY: cts route final layout views
+
+cts: $(BUILD)/4_cts.odb
+
+$(STAMPS)/cts: $(BUILD)/3_3_place.odb flow/cts.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@cat $(REPORTS)/cts_timing.txt
+
+# ROUTING
+GRT_SETTINGS := GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS GRT_REPAIR_TIMING SIGNAL_LAYERS RC_TCL
+DRT_SETTINGS := FILL_CELLS DRT_END_ITERATION THREADS
+
+route: $(BUILD)/5_2_route.odb
+
+$(STAMPS)/global_route: $(BUILD)/4_cts.odb flow/global_route.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call stamp,$(GRT_SETTINGS))
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || { tail -20 $(LOGS)/global_route.log; exit 1; }
+	@cat $(REPORTS)/grt_summary.txt
+
+$(STAMPS)/detail_route: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl FORCE
+	$(call stamp,$(DRT_SETTINGS))
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || { tail -20 $(LOGS)/detail_route.log; exit 1; }
+	@cat $(REPORTS)/drt_summary.txt
+
+# FINISH
+FINISH_SETTINGS := RC_TCL
+GDS_SETTINGS    := KLAYOUT_TECH GDS_LAYER_MAP GDS_FILES GDS_ALLOW_EMPTY TECH_LEF STD_LEF MACRO_LEF
+
+final: $(BUILD)/6_final.gds
+
+$(STAMPS)/finish: $(BUILD)/5_2_route.odb flow/finish.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call stamp,$(FINISH_SETTINGS))
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
+	@cat $(REPORTS)/final_summary.txt
+
+$(STAMPS)/gds: $(BUILD)/6_final.odb scripts/def_to_gds.py FORCE
+	$(call stamp,$(GDS_SETTINGS))
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	$(PYTHON_EXE) scripts/def_to_gds.py $(BUILD)/6_final.def $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_final.def $(REPORTS)/layout.png --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEF)
+	@tail -3 $(LOGS)/gds.log
+
+layout: $(BUILD)/6_final.gds
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF come from a session of their own, since a
+# second corner in the same session leaks into the first one's arcs.
+VIEWS := $(BUILD)/views
+
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc: $(BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER= $(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -20 $(LOGS)/views.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
