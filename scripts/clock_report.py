@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion, skew and clock-tree slew in every mode at every corner.
-
-    python3 scripts/clock_report.py [DATABASE] [--slew]
-
-Each corner and mode is timed in its own OpenROAD session
-(scripts/clock_report.tcl). Without --slew the insertion and skew limits are
-held; with --slew the SDC is read for a clock-path slew limit, and the
-clock-tree slew is held to it when there is one.
-"""
+"""Usage: python3 scripts/clock_report.py [DATABASE] [--slew]"""
 import argparse
 import os
 import re

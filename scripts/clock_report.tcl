@@ -1,6 +1,3 @@
-# Run by scripts/clock_report.py, one corner and one mode per session.
-# Writes one "KEY value" line per figure to $::env(CHECK_OUT), ending with "complete 1".
-
 proc figure {key value} {
   puts $::out "$key $value"
   puts [format "%-34s %s" $key $value]
@@ -74,13 +71,19 @@ set clocks {}
 foreach clock [all_clocks] { lappend clocks [get_name $clock] }
 figure clocks [join $clocks ,]
 set leaf_late [dict create]
+set sink_count [dict create]
 foreach clock $clocks {
   set leaves {}
   set late {}
   set early {}
   set macro_late {}
   set macro_early {}
+  # all_registers gives every clock pin of a register that this clock
+  # reaches, so a macro's port on the other clock is dropped here.
+  set sinks 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {$clock ni [lmap object [get_property $pin clocks] { get_name $object }]} continue
+    incr sinks
     if {[dict exists $macros [instance_of $pin]]} {
       lappend macro_late [arrival $pin arrival_max_rise]
       lappend macro_early [arrival $pin arrival_min_rise]
@@ -96,6 +99,7 @@ foreach clock $clocks {
   lassign [spread $late] late_min late_max
   lassign [spread $early] early_min early_max
   figure registers_$clock [llength $leaves]
+  dict set sink_count $clock $sinks
   figure insertion_min_$clock [ns $early_min]
   figure insertion_max_$clock [ns $late_max]
   figure skew_$clock [ns [expr {$late_max - $late_min}]]
@@ -144,6 +148,7 @@ foreach clock $clocks {
   set worst -1.0
   set worst_pin ""
   set tree_pins 0
+  set reached 0
   set seen [dict create]
   set queue [get_property [get_clocks $clock] sources]
   while {[llength $queue]} {
@@ -162,7 +167,10 @@ foreach clock $clocks {
       if {[dict exists $seen $name]} continue
       dict set seen $name 1
       note_slew $load
-      if {[get_property $load is_register_clock]} continue
+      if {[get_property $load is_register_clock]} {
+        incr reached
+        continue
+      }
       foreach output [get_pins -quiet -of_objects [sta::Pin_instance $load] -filter "direction == output"] {
         set name [get_full_name $output]
         if {![sta::is_clock $output] || [dict exists $seen $name]} continue
@@ -172,7 +180,10 @@ foreach clock $clocks {
       }
     }
   }
-  if {!$tree_pins} { error "no clock-tree pin found for $clock" }
+  # The walk must reach every register and macro clock pin of the clock.
+  if {$reached < [dict get $sink_count $clock]} {
+    error "clock tree walk of $clock reached $reached of [dict get $sink_count $clock] register clock pins"
+  }
   figure clock_tree_pins_$clock $tree_pins
   figure clock_slew_max_$clock [ns $worst]
   figure clock_slew_pin_$clock $worst_pin
@@ -237,5 +248,6 @@ if {[dict size $exchange]} {
   }
 }
 
+# A figure file without this line is taken as a failed session.
 figure complete 1
 close $out

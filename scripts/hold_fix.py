@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Hold-fix cells of a database by class, against the share of standard-cell area.
-
-    python3 scripts/hold_fix.py [DATABASE]
-
-A hold-fix cell is named as the resizer names its hold buffers, or is a
-delay cell. Each is classed by the worst hold path through it
-(scripts/hold_fix.tcl): macro, scan shift, cross-domain or other. The
-functional mode is timed with the test pins free, as the flow repairs hold;
-a cell that no functional hold path passes is looked for in the shift mode.
-"""
+"""Usage: python3 scripts/hold_fix.py [DATABASE]"""
 import argparse
 import os
 import shlex
@@ -132,6 +123,8 @@ def main():
         print(f"{key:28s} {value:>12}  {text}")
 
     print(f"database {args.database}, {args.corner} corner")
+    parasitics = "spef" if spef else ("placement" if args.database.endswith(".odb") else "none")
+    figure("holdfix_parasitics", parasitics, f"{args.corner} corner")
     total_count = len(cells) + len(unclassified)
     total_area = sum(float(entry[1]) for entry in cells.values()) + sum(float(e[1]) for e in unclassified.values())
     by_cell = sum(1 for entry in list(cells.values()) + list(unclassified.values()) if entry[2] == "cell")

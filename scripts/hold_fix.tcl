@@ -1,7 +1,3 @@
-# Run by scripts/hold_fix.py, one mode per session.
-# Writes a tab-separated line for every hold-fix candidate, classed or not,
-# and the standard-cell area, ending with "complete 1".
-
 proc instance_of {name} {
   return [string range $name 0 [expr {[string last / $name] - 1}]]
 }
@@ -171,5 +167,6 @@ foreach {name entry} $candidates {
     puts $out [join [list unclassified $name $master $area $found] \t]
   }
 }
+# A result file without this line is taken as a failed session.
 puts $out "complete\t1"
 close $out

@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
-"""Spacing of wide TopMetal2 lines (the kit's recommended rule TM2.bR).
+"""Usage: $PYTHON_EXE scripts/tm2_spacing.py GDS|ODB|RECTS [--report FILE]
 
-    $PYTHON_EXE scripts/tm2_spacing.py LAYOUT [--report FILE]
-
-LAYOUT is a GDS or OASIS file (TopMetal2 drawing, GDS 134/0), an OpenROAD
-database (its supply wires and pins on TopMetal2), or a text file of
-rectangles, one "x1 y1 x2 y2" line in um each.
+A .rects file holds one "x1 y1 x2 y2" rectangle in um a line.
 """
 import argparse
 import os

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Starting utilization and outline of the floorplan, and the final utilization.
-
-Run inside OpenROAD's Python:
-    openroad -python scripts/utilization.py [FLOORPLAN.odb] [--final FINAL.odb]
-"""
+"""Usage: openroad -python scripts/utilization.py [FLOORPLAN.odb] [--final FINAL.odb]"""
 import argparse
 import fnmatch
 import os
