@@ -61,7 +61,11 @@ set spef $::env(CHECK_SPEF)
 proc parasitics {} {
   global spef database
   if {$spef ne ""} {
+    # Net names follow the SPEF's own divider while it is read.
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    if {$divider ne ""} { sta::set_path_divider $divider }
     read_spef $spef
+    sta::set_path_divider /
   } elseif {[file extension $database] eq ".odb"} {
     estimate_parasitics -placement
   }
