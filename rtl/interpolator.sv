@@ -515,14 +515,26 @@ module interpolator (
         assign x2  = 12'(c_odd);
       end
 
+      // Differences as rows of carry-save sums, a subtrahend as its inverse
+      // plus one in the constant row
+      logic signed [13:0] v3x3;      // 3 V3 as one sum of the samples rather than after V3
+
       assign v1 = x1 - xm1;
-      assign v2 = (xm1 <<< 1) - (x0 <<< 2) - x0 + (x1 <<< 2) - x2;
-      assign v3 = x0 - xm1 + (x0 <<< 1) - x1 - (x1 <<< 1) + x2;
 
-      // 3 V3 as one sum of the samples rather than after V3
-      logic signed [13:0] v3x3;
+      carry_save_sum #(.ROWS(6), .WIDTH(12)) u_v2 (
+        .rows ({xm1 << 1, ~(x0 << 2), ~x0, x1 << 2, ~x2, 12'd3}),
+        .sum  (v2)
+      );
 
-      assign v3x3 = 14'(x0) + (14'(x0) <<< 3) - 14'(x1) - (14'(x1) <<< 3) + 14'(x2) + (14'(x2) <<< 1) - 14'(xm1) - (14'(xm1) <<< 1);
+      carry_save_sum #(.ROWS(7), .WIDTH(12)) u_v3 (
+        .rows ({x0, ~xm1, x0 << 1, ~x1, ~(x1 << 1), x2, 12'd3}),
+        .sum  (v3)
+      );
+
+      carry_save_sum #(.ROWS(9), .WIDTH(14)) u_v3x3 (
+        .rows ({14'(x0), 14'(x0) << 3, ~14'(x1), ~(14'(x1) << 3), 14'(x2), 14'(x2) << 1, ~14'(xm1), ~(14'(xm1) << 1), 14'd4}),
+        .sum  (v3x3)
+      );
 
       always_ff @(posedge clk) begin
         if (issue_q) begin
@@ -623,9 +635,9 @@ module interpolator (
     always_ff @(posedge clk) begin
       s3_w  <= s2_w_sum[18:6];
       s3_x0 <= s2_x0;
-      if (s2_d_full < -15'sd1024) begin
+      if (s2_d_full[14] & ~(&s2_d_full[13:10])) begin
         s3_d <= -11'sd1024;
-      end else if (s2_d_full > 15'sd1023) begin
+      end else if (~s2_d_full[14] & (|s2_d_full[13:10])) begin
         s3_d <= 11'sd1023;
       end else begin
         s3_d <= s2_d_full[10:0];
@@ -654,9 +666,9 @@ module interpolator (
     assign s3_y_full = s3_y_sum[19:6];
 
     always_ff @(posedge clk) begin
-      if (s3_y_full < -14'sd512) begin
+      if (s3_y_full[13] & ~(&s3_y_full[12:9])) begin
         s4_y <= -10'sd512;
-      end else if (s3_y_full > 14'sd511) begin
+      end else if (~s3_y_full[13] & (|s3_y_full[12:9])) begin
         s4_y <= 10'sd511;
       end else begin
         s4_y <= s3_y_full[9:0];
@@ -710,9 +722,9 @@ module interpolator (
         kt_q <= kt;
       end
       if (s4_valid) begin
-        if (error_shifted < -22'sd64) begin
+        if (error_shifted[21] & ~(&error_shifted[20:6])) begin
           dtau <= -7'sd64;
-        end else if (error_shifted > 22'sd63) begin
+        end else if (~error_shifted[21] & (|error_shifted[20:6])) begin
           dtau <= 7'sd63;
         end else begin
           dtau <= error_shifted[6:0];
@@ -808,7 +820,7 @@ endmodule
 module carry_save_sum #(
   parameter int ROWS  = 3,
   parameter int WIDTH = 16,
-  parameter int BLOCK = 6
+  parameter int BLOCK = 4
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
   output logic [WIDTH-1:0]           sum
