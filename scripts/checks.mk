@@ -7,6 +7,8 @@ FINAL_ODB  ?= $(BUILD)/6_final.odb
 FINAL_GDS  ?= $(BUILD)/6_final.gds
 CLOCK_ODB  ?= $(FINAL_ODB)
 SPEF_DIR   ?= $(SIGNOFF_OUT)/mlsd/parasitics
+# Set when sign-off ran on another build folder (-D build=...)
+SIGNOFF_ODB ?=
 # TopMetal2 is measured on the GDS once there is one, before that on the grid
 TM2_LAYOUT ?= $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(BUILD)/2_pdn.odb)
 OWN_CHECKS := check-holdfix check-clocks check-clock-slew check-utilization check-tm2 fourstate scan-shift
@@ -18,13 +20,13 @@ own-checks:
 	@status=0; for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 check-holdfix:
-	$(PYTHON) scripts/hold_fix.py $(FINAL_ODB) --spef-dir $(SPEF_DIR) --work $(CHECKS)/holdfix --report $(CHECKS)/holdfix.txt
+	$(PYTHON) scripts/hold_fix.py $(FINAL_ODB) --spef-dir $(SPEF_DIR) $(if $(SIGNOFF_ODB),--signoff-odb $(SIGNOFF_ODB)) --work $(CHECKS)/holdfix --report $(CHECKS)/holdfix.txt
 
 check-clocks:
-	$(PYTHON) scripts/clock_report.py $(CLOCK_ODB) --spef-dir $(SPEF_DIR) --work $(CHECKS)/clocks --report $(CHECKS)/clocks.txt
+	$(PYTHON) scripts/clock_report.py $(CLOCK_ODB) --spef-dir $(SPEF_DIR) $(if $(SIGNOFF_ODB),--signoff-odb $(SIGNOFF_ODB)) --work $(CHECKS)/clocks --report $(CHECKS)/clocks.txt
 
 check-clock-slew:
-	$(PYTHON) scripts/clock_report.py $(CLOCK_ODB) --slew --spef-dir $(SPEF_DIR) --work $(CHECKS)/clock_slew --report $(CHECKS)/clock_slew.txt
+	$(PYTHON) scripts/clock_report.py $(CLOCK_ODB) --slew --spef-dir $(SPEF_DIR) $(if $(SIGNOFF_ODB),--signoff-odb $(SIGNOFF_ODB)) --work $(CHECKS)/clock_slew --report $(CHECKS)/clock_slew.txt
 
 check-utilization:
 	openroad -python -no_init -exit scripts/utilization.py $(BUILD)/1_floorplan.odb --final $(FINAL_ODB) --report $(CHECKS)/utilization.txt

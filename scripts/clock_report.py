@@ -6,13 +6,14 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 INSERTION_LIMIT = 3.0
 SKEW_LIMIT = 0.6
 MACRO = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SESSION_TIMEOUT = 1200
-SIGNOFF_ODB = "build/flow/6_final.odb"
+SIGNOFF_CONFIG = "signoff/mlsd.toml"
 
 
 def views():
@@ -109,8 +110,18 @@ def parasitics_for(args, corner_name):
     if not args.spef_dir or args.spef_dir == "none":
         return "", "no SPEF folder given"
     # Sign-off extracts the database that its configuration names, and no other.
-    if os.path.realpath(args.database) != os.path.realpath(SIGNOFF_ODB):
-        return "", f"sign-off's SPEF belongs to {SIGNOFF_ODB}"
+    signoff_odb = getattr(args, "signoff_odb", None)
+    if not signoff_odb:
+        try:
+            with open(SIGNOFF_CONFIG, "rb") as handle:
+                config = tomllib.load(handle)
+            signoff_odb = config["files"]["odb"]
+            for name, value in config.get("vars", {}).items():
+                signoff_odb = signoff_odb.replace(f"${name}", value)
+        except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+            return "", f"no database named in {SIGNOFF_CONFIG} ({error})"
+    if os.path.realpath(args.database) != os.path.realpath(signoff_odb):
+        return "", f"sign-off's SPEF belongs to {signoff_odb}"
     spef = os.path.join(args.spef_dir, f"{corner_name}.spef")
     if not os.path.exists(spef):
         return "", f"no {spef}"
@@ -126,6 +137,7 @@ def main():
                         help="default func=constraints/func.sdc and shift=constraints/shift.sdc")
     parser.add_argument("--corners", default="slow,typ,fast")
     parser.add_argument("--spef-dir", default="build/signoff/mlsd/parasitics")
+    parser.add_argument("--signoff-odb", help="database that sign-off extracted, when run with -D build=...")
     parser.add_argument("--insertion-limit", type=float, default=INSERTION_LIMIT)
     parser.add_argument("--skew-limit", type=float, default=SKEW_LIMIT)
     parser.add_argument("--slew", action="store_true", help="hold the clock-tree slew to the SDC's limit")

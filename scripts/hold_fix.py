@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--shift", default="constraints/shift.sdc", help="'none' leaves the shift mode out")
     parser.add_argument("--corner", default="fast")
     parser.add_argument("--spef-dir", default="build/signoff/mlsd/parasitics")
+    parser.add_argument("--signoff-odb", help="database that sign-off extracted, when run with -D build=...")
     parser.add_argument("--pattern", default=SETTINGS["CHECK_PATTERN"], help="regular expression of hold-fix names")
     parser.add_argument("--budget", type=float, default=BUDGET_PCT, help="percent of standard-cell area")
     parser.add_argument("--top", default="mlsd", help="top module of a Verilog netlist")
