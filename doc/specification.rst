@@ -612,9 +612,9 @@ Configuration and markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Configuration beats wait in a queue of eight and are written into words 0 and
-1 of the parameter macro during engine slot 79, in the cycles that the stores
-of channel 78 leave free (those are slot 79 cycles 17 to 20), or at once while
-the engine is stopped. Channel 0 reads its parameters in cycles 1 and 2 of
+1 of the parameter macro during engine slot 79, in any cycle but 17 to 20,
+in which the stores of channel 78 use that macro, or at once while the engine
+is stopped. Channel 0 reads its parameters in cycles 1 and 2 of
 slot 0, after slot 79 has ended, so its prefetch never meets a configuration
 write and nothing needs to be forwarded.
 
