@@ -6,3 +6,4 @@ place-3,detailed placement,-8.313,-2719.0,-0.267,,,850524,0.5325,repair_timing i
 place-4,detailed placement,-8.746,-3606.9,-0.269,,,850836,0.5326,RTL of 07c84e5 with edits in progress; 54196 instances
 place-5,detailed placement,-6.650,-2547.9,-0.267,,,899286,0.5338,RTL of bd4193c: registered tracker selects and shorter timing loop; synthesis 17 min
 place-6,detailed placement,-0.973,-91.4,-0.270,,,1032446,0.5634,netlist of bd4193c; timing-driven placement at density 0.65 without padding; setup repair in func mode on every endpoint
+place-7,detailed placement,-1.133,-141.9,-0.270,,,1152634,0.5644,RTL of 799bea7: shortened ACS and tracker selects; tracker update loop now worst
