@@ -32,6 +32,7 @@ export ASPECT         := 1.6
 export CORE_MARGIN    := 17.5
 export STRIP          := 60
 export CHANNEL        := 60
+export CHANNEL_MOUTH  := 40
 export BACK_GAP       := 20
 export CHANNEL_SMALL  := 44
 export BACK_GAP_SMALL := 10
@@ -86,11 +87,13 @@ export HOLD_MARGIN          := 0.03
 
 # ROUTING
 export GRT_ADJUSTMENTS      := Metal2=0.65 Metal3=0.5 Metal4=0.15 Metal5=0.15
+export GRT_CONGESTION_ITERATIONS := 10
 export ANTENNA_CELL         := sg13g2_antennanp
-export ANTENNA_ITERATIONS   := 5
+export ANTENNA_ITERATIONS   := 0
 export GRT_REPAIR_TIMING    := 0
 export FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION    := 64
+export DRT_ANTENNA_ROUND    := 0
 
 # FINISH
 export KLAYOUT_TECH   := $(PLATFORM_DIR)/sg13g2.lyt

@@ -1,0 +1,124 @@
+set stage_input $::env(STAGE_DIR)/4_cts.odb
+source [file join [file dirname [info script]] load.tcl]
+set reports $::env(STAGE_DIR)/reports
+
+set ::flow_free_test_pins 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# MACRO PIN DIODES
+# The SRAM abstract has no antenna values, so check_antennas cannot see the
+# gates behind its pins: each net into a macro input, and each gate that a
+# macro output drives, gets a diode of its own beside the pin. Inputs held
+# by a tie cell are left out, since those nets end at a tie cell placed at
+# the pin and their diodes would only crowd the channel rows.
+set diode [$db findMaster $::env(ANTENNA_CELL)]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round($::env(HALO_PIN) * $dbu)}]
+set diodes 0
+proc add_diode {net x y name} {
+  set inst [odb::dbInst_create $::block $::diode $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ::diodes
+}
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { return 1 }
+  }
+  return 0
+}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set pins_up [expr {[$macro getOrient] eq "MX"}]
+  set y [expr {$pins_up ? [$box yMax] + $halo : [$box yMin] - $halo - $row_height}]
+  set prefix "antenna_[string map {. _} [$macro getName]]"
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    if {[$iterm isInputSignal]} {
+      if {[tied $net]} continue
+      add_diode $net $pin_x $y "${prefix}_[regsub -all {[][]} $pin _]"
+    } elseif {[$iterm isOutputSignal]} {
+      set index 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x_load y_load
+        add_diode $net $x_load $y_load "${prefix}_[regsub -all {[][]} $pin _]_$index"
+        incr index
+      }
+    }
+  }
+}
+puts "macro pin diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTING
+# Metal2 and Metal3 keep a large share of their tracks free, which the
+# detailed router needs around the dense rows.
+foreach pair $::env(GRT_ADJUSTMENTS) {
+  lassign [split $pair =] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+# A little overflow is left to the detailed router, and counted below. The
+# extra congestion passes are bounded, since 50 of them took 9 minutes and
+# left 38 of 50 overflows.
+global_route -guide_file $::env(STAGE_DIR)/route.guide -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
+set overflow 0
+set hotspots 0
+if {[file exists $reports/grt_congestion.rpt]} {
+  set handle [open $reports/grt_congestion.rpt]
+  foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $value
+    incr hotspots
+  }
+  close $handle
+}
+
+# ANTENNAS
+# Each repair round reroutes the changed nets through the congested channel
+# mouths, and one such reroute of 686 nets ran past eight minutes. With no
+# rounds set, the violations are only counted here.
+if {$::env(ANTENNA_ITERATIONS) > 0} {
+  repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+  check_placement -verbose
+  global_connect
+}
+check_antennas -report_file $reports/grt_antennas.txt
+
+# ROUTED TIMING
+estimate_parasitics -global_routing
+if {$::env(GRT_REPAIR_TIMING)} {
+  repair_timing -setup -repair_tns 0 -max_passes 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide
+  estimate_parasitics -global_routing
+}
+
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set handle [open $reports/grt_summary.txt w]
+puts $handle "functional mode, propagated clocks, global-route parasitics"
+puts $handle "wns_ns [format %.3f [sta::worst_slack -max -corner slow]]"
+puts $handle "tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
+puts $handle "hold_wns_ns [format %.3f [sta::worst_slack -min -corner fast]]"
+puts $handle "overflow $overflow"
+puts $handle "congested_gcells $hotspots"
+puts $handle "macro_pin_diodes $diodes"
+puts $handle "antenna_violations [ant::antenna_violation_count]"
+close $handle
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/grt_paths.txt
+
+write_db $::env(STAGE_DIR)/5_1_grt.odb
