@@ -32,7 +32,6 @@ export ASPECT         := 1.6
 export CORE_MARGIN    := 17.5
 export STRIP          := 60
 export CHANNEL        := 60
-export CHANNEL_MOUTH  := 40
 export BACK_GAP       := 20
 export CHANNEL_SMALL  := 44
 export BACK_GAP_SMALL := 10
