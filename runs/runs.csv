@@ -7,3 +7,7 @@ place-4,detailed placement,-8.746,-3606.9,-0.269,,,850836,0.5326,RTL of 07c84e5 
 place-5,detailed placement,-6.650,-2547.9,-0.267,,,899286,0.5338,RTL of bd4193c: registered tracker selects and shorter timing loop; synthesis 17 min
 place-6,detailed placement,-0.973,-91.4,-0.270,,,1032446,0.5634,netlist of bd4193c; timing-driven placement at density 0.65 without padding; setup repair in func mode on every endpoint
 place-7,detailed placement,-1.133,-141.9,-0.270,,,1152634,0.5644,RTL of 799bea7: shortened ACS and tracker selects; tracker update loop now worst
+route-1,clock tree,-6.355,-2703.9,-0.061,,,,,three trees from the root muxes; 474 leaf and 7 root delay cells; 230 hold buffers; placement RC
+route-1,global route,-6.479,-2862.5,-0.214,192,,,,10 congestion passes; 880 SRAM pin diodes; antenna repair off (299 nets); global-route RC
+route-1,detailed route,,,,,0,,,0 router markers after 19 stubborn-tile passes in 24 min; 286 antenna nets open
+route-1,final,-8.446,-3213.6,-0.109,,0,961558,0.5477,OpenRCX on the routed database; 357 max-slew pins, as nothing repairs after global route
