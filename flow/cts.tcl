@@ -89,6 +89,39 @@ clock_tree_synthesis -clk_nets $root_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -apply_ndr none -repair_clock_nets
 
+# FANOUT SPLIT
+# A small tree can come back with a root buffer on more than 8 branches
+# (clkbuf_0_clk_pkt_root drove 16). Its loads are split by position behind
+# new buffers, so every branch gains the same one level.
+estimate_parasitics -placement
+set split_buffer [get_name [lindex [get_lib_cells */[lindex $::env(CTS_BUF_LIST) end]] 0]]
+set splits 0
+foreach clock [dict keys $root_muxes] {
+  lassign [tree [root $clock]] nets sinks
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 1 $loads]
+    for {set start 0} {$start < [llength $loads]} {incr start $size} {
+      set group [lrange $loads $start [expr {$start + $size - 1}]]
+      set x [expr {round([mean [lmap load $group { lindex $load 1 }]])}]
+      set y [expr {round([mean [lmap load $group { lindex $load 2 }]])}]
+      insert_buffer -net [$net getName] -load_pins [lmap load $group { lindex $load 0 }] -buffer_cell $split_buffer \
+        -location [list [microns $x] [microns $y]] -buffer_name clksplit_$splits -net_name clksplit_${splits}_net
+      incr splits
+    }
+  }
+}
+puts "clock nets split: $splits buffers"
+
 # Arrivals are read in functional mode: with test_mode free, its input
 # delay reaches every clock pin through the root muxes as data.
 set_propagated_clock [all_clocks]
