@@ -53,7 +53,16 @@ clk_adc pins of ``u_ram_1_odd`` (0.10 ns) and of ``u_ram_2_*`` (0.02 ns),
 where the branch offered no level in between. ``report_clock_latency`` counts
 those early pins too, so it reads 0.69, 0.88 and 0.39 ns of skew. After
 extraction it reads 1.41 to 2.18 ns for clk_core and 1.49 to 2.19 ns for
-clk_adc. Shift mode was not timed.
+clk_adc.
+
+In shift mode (``constraints/shift.sdc`` on the extracted final database, in
+a session of its own) clk_scan reaches the clock pins in 2.02 to 3.21 ns at
+the slow corner, over the 3.0 ns limit. The latest pins are the clk_pkt
+registers, since the scan clock runs about 1,300 um further to the clk_pkt
+mux in the east and then meets the root padding meant for functional mode.
+Hold in shift mode is -0.25 ns at the fast corner. The hold repair reads the
+functional SDC with the test pins free, which has no clk_scan, so the paths
+that cross trees in shift mode are not repaired.
 
 Global route
 ------------
@@ -88,7 +97,11 @@ Failed or unchecked
   worst path drives 0.27 pF from a ``nor2_1`` (2.9 ns), and 357 pins break the
   slew limit, because nothing repairs the design after global route yet.
 - ``clkbuf_0_clk_pkt_root`` drives 16 loads, past the kit's fanout limit of
-  8. The clock-tree report shows it, and the stage does not stop on it.
+  8. The clock-tree report showed it. The tree step now splits such nets
+  (two buffers of 8 in a trial of that step, register spread 0.04 ns), but
+  this run predates the change.
+- Shift mode misses the insertion limit (3.21 ns) and hold (-0.25 ns), as
+  described above.
 - Two SRAM-driven flops have a fanout of 9, their diode included.
 - Hold at the fast corner is -0.109 ns after extraction. It was repaired only
   on placement RC.
