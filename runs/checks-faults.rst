@@ -102,7 +102,10 @@ database, and a session that read an arrival between path ends crashed
 On the design
 -------------
 
-Figures of the clean runs, for comparison with the bad inputs.
+Figures of the clean runs, for comparison with the bad inputs. The final
+database is the trial layout in ``build/be`` (``make ... BUILD=build/be``).
+Sign-off had not extracted it, so every timing figure below uses the
+placement estimate of the parasitics, not the routed wires.
 
 .. list-table::
    :header-rows: 1
@@ -113,40 +116,44 @@ Figures of the clean runs, for comparison with the bad inputs.
      - result
    * - utilization
      - ``build/flow/1_floorplan.odb``
-     - 52.03% starting utilization, core 2,685.12 x 1,678.32 um (1.5999)
+     - 52.03% starting utilization, core 2,685.12 x 1,678.32 um (1.5999).
+       Final 54.77% (``build/be/6_final.odb``, 167,372 fillers left out)
      - pass
    * - TopMetal2 spacing
-     - ``build/flow/2_pdn.odb``, 98 supply shapes
-     - widest line 4.80 um, no line wider than 5 um
+     - ``build/be/6_final.gds``, 1,936 shapes on 134/0
+     - widest line 4.80 um, no line wider than 5 um. The grid of
+       ``2_pdn.odb`` (98 supply shapes) gave the same
      - pass
    * - hold-fix cells
-     - ``build/be/4_cts.odb``, placement parasitics, fast corner
-     - 230 cells, 3,756 um2, 0.39% of 956,768 um2
+     - ``build/be/6_final.odb``, fast corner
+     - 230 cells, 3,756 um2, 0.39% of 961,558 um2: 154 macro (2,515 um2),
+       22 scan shift (359 um2), 5 cross-domain (82 um2), 49 other (800 um2,
+       mostly at the m_axis outputs), none unclassified. 8 delay cells in the
+       clock tree are not counted
      - pass
    * - clocks, functional mode
-     - ``build/be/4_cts.odb``, placement parasitics, three corners
-     - clk_core at slow: insertion 1.890 to 2.589 ns, skew 0.482 ns. Exchange
-       skew 0.473 ns over 2,692 flops. Macro pins 0.23 to 0.31 ns ahead of the
+     - ``build/be/6_final.odb``, three corners
+     - clk_core at slow: insertion 1.867 to 2.578 ns, skew 0.498 ns. Exchange
+       skew 0.486 ns over 2,692 flops. Macro pins 0.23 to 0.31 ns ahead of the
        clk_core leaves
      - pass
    * - clocks, shift mode
      - same
-     - clk_scan at slow: insertion 3.856 ns, skew 1.165 ns, exchange skew
-       0.633 ns. Skew 0.948 ns at typical and 0.808 ns at fast
+     - clk_scan at slow: insertion 3.881 ns, skew 1.175 ns, exchange skew
+       0.646 ns. Skew 0.963 ns at typical and 0.819 ns at fast
      - fail
    * - clock-tree slew
      - SDC of both modes
      - no ``set_max_transition`` on clock paths, so no limit to hold. The
-       largest clock-tree slew measured was 1.097 ns at
+       largest clock-tree slew measured was 1.096 ns at
        ``u_clk_pkt_mux.u_mux/A1`` (shift, slow)
      - pass
 
-The shift-mode misses are the tree as built, with placement parasitics. In
-that mode clk_scan reaches all three trees through their root muxes, and the
-route to the clk_pkt mux is slow. The clock database has no routing, so the
-figures will move once the final database and its extracted parasitics
-exist.
+The clock-tree database (``4_cts.odb``) gave nearly the same figures: hold
+fixes 0.39%, clk_core skew 0.482 ns, clk_scan insertion 3.856 ns and skew
+1.165 ns at slow. In shift mode clk_scan reaches all three trees through their
+root muxes, and its route to the clk_pkt mux is slow and unbalanced.
 
-Not run yet: any check on ``6_final.odb``, ``6_final.gds`` or sign-off's
-extracted parasitics, which did not exist at the time. The final utilization
-was read from ``4_cts.odb`` in their place (54.66%, for information).
+Not run: the timing checks on sign-off's extracted parasitics, which did not
+exist for this database, and ``make own-checks`` as a whole, whose scan shift
+run would first rebuild placement in ``build/flow``.
