@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/mlsd.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci function early fourstate scan-shift
+.PHONY: ci function early fourstate scan-shift signoff
 
 ci: function place check-floorplan early fourstate scan-shift
 
@@ -23,3 +23,13 @@ fourstate:
 # Shift through every chain of the placed netlist
 scan-shift: $(BUILD)/3_3_place.odb
 	bash scripts/scan_shift.sh build/scan
+
+# FULL SIGN-OFF
+# Every stage from the sources, the whole sign-off run, then the own checks,
+# which read the parasitics that sign-off extracted. All of them run before
+# the target fails.
+signoff: layout views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT)/mlsd || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
