@@ -11,3 +11,5 @@ route-1,clock tree,-6.355,-2703.9,-0.061,,,,,three trees from the root muxes; 47
 route-1,global route,-6.479,-2862.5,-0.214,192,,,,10 congestion passes; 880 SRAM pin diodes; antenna repair off (299 nets); global-route RC
 route-1,detailed route,,,,,0,,,0 router markers after 19 stubborn-tile passes in 24 min; 286 antenna nets open
 route-1,final,-8.446,-3213.6,-0.109,,0,961558,0.5477,OpenRCX on the routed database; 357 max-slew pins, as nothing repairs after global route
+place-8a,detailed placement,,,,,,,,soft blockages over the channel mouths; repair_timing stalled in its first iteration; stopped
+place-8b,detailed placement,,,,,,,,as place-8a with 60 um back gaps; stalled the same way; stopped
