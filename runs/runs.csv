@@ -13,3 +13,4 @@ route-1,detailed route,,,,,0,,,0 router markers after 19 stubborn-tile passes in
 route-1,final,-8.446,-3213.6,-0.109,,0,961558,0.5477,OpenRCX on the routed database; 357 max-slew pins, as nothing repairs after global route
 place-8a,detailed placement,,,,,,,,soft blockages over the channel mouths; repair_timing stalled in its first iteration; stopped
 place-8b,detailed placement,,,,,,,,as place-8a with 60 um back gaps; stalled the same way; stopped
+place-9,detailed placement,-0.966,-164.7,-0.270,,,1155112,0.5649,RTL of b1dd9ab (freeze candidate): interpolator clamps and carry-select blocks added to place-7
