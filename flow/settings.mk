@@ -93,6 +93,9 @@ export GRT_REPAIR_TIMING    := 0
 export FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION    := 64
 export DRT_ANTENNA_ROUND    := 0
+# Per-layer R (kohm/um) and C (pF/um) for global-route estimates, fitted to
+# OpenRCX on the 400 longest nets of route-1
+export ROUTE_LAYER_RC       := Metal2 0.508e-3 1.694e-4 Metal3 0.450e-3 1.581e-4 Metal4 0.458e-3 1.573e-4 Metal5 0.442e-3 1.942e-4
 
 # FINISH
 export KLAYOUT_TECH   := $(PLATFORM_DIR)/sg13g2.lyt
