@@ -3,7 +3,7 @@ CTS_SETTINGS := CLOCK_ROOTS CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUST
                 CTS_MACRO_LEAD CTS_MACRO_BUF CTS_SKEW_TARGET CTS_PAD_CELLS CTS_REPAIR_TNS CTS_REPAIR_PASSES HOLD_MARGIN \
                 HALO_PIN DONT_USE_CELLS SIGNAL_LAYERS RC_TCL
 
-.PHONY: cts route final layout views
+.PHONY: cts route eco final layout views
 
 cts: $(BUILD)/4_cts.odb
 
@@ -35,13 +35,27 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || { tail -20 $(LOGS)/detail_route.log; exit 1; }
 	@cat $(REPORTS)/drt_summary.txt
 
+# ECO
+ECO_SETTINGS := ROUTE_LAYER_RC ECO_REPAIR_TNS ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN \
+                HOLD_MARGIN ANTENNA_CELL FILL_CELLS DRT_END_ITERATION GRT_ADJUSTMENTS SIGNAL_LAYERS RC_TCL \
+                DONT_USE_CELLS THREADS
+
+eco: $(BUILD)/5_3_eco.odb
+
+$(STAMPS)/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@cat $(REPORTS)/eco_summary.txt
+
 # FINISH
-FINISH_SETTINGS := RC_TCL
+FINISH_SETTINGS := RC_TCL RCX_RULES
 GDS_SETTINGS    := KLAYOUT_TECH GDS_LAYER_MAP GDS_FILES GDS_ALLOW_EMPTY TECH_LEF STD_LEF MACRO_LEF
 
 final: $(BUILD)/6_final.gds
 
-$(STAMPS)/finish: $(BUILD)/5_2_route.odb flow/finish.tcl flow/load.tcl $(SDC_FUNC) FORCE
+$(STAMPS)/finish: $(BUILD)/5_3_eco.odb flow/finish.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call stamp,$(FINISH_SETTINGS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish

@@ -1,4 +1,4 @@
-set stage_input $::env(STAGE_DIR)/5_2_route.odb
+set stage_input $::env(STAGE_DIR)/5_3_eco.odb
 source [file join [file dirname [info script]] load.tcl]
 set reports $::env(STAGE_DIR)/reports
 
@@ -55,3 +55,18 @@ report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_clock_latency -scenes slow -digits 3 > $reports/final_clocks.txt
 report_clock_latency -scenes fast -digits 3 >> $reports/final_clocks.txt
+
+set handle [open $reports/final_electrical.txt]
+set counts [dict create slew 0 capacitance 0 fanout 0]
+set kind ""
+while {[gets $handle line] >= 0} {
+  if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+  if {[string match *VIOLATED* $line]} {
+    if {$kind eq ""} { error "electrical report line outside a section: $line" }
+    dict incr counts $kind
+  }
+}
+close $handle
+set summary [open $reports/final_summary.txt a]
+dict for {kind count} $counts { puts $summary "max_${kind}_violations $count" }
+close $summary

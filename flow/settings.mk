@@ -97,6 +97,13 @@ export DRT_ANTENNA_ROUND    := 0
 # OpenRCX on the 400 longest nets of route-1
 export ROUTE_LAYER_RC       := Metal2 0.508e-3 1.694e-4 Metal3 0.450e-3 1.581e-4 Metal4 0.458e-3 1.573e-4 Metal5 0.442e-3 1.942e-4
 
+# ECO
+export ECO_REPAIR_TNS       := 10
+export ECO_SETUP_PASSES     := 10
+export ECO_HOLD_PASSES      := 10
+export ECO_ANTENNA_ROUNDS   := 1
+export ECO_ANTENNA_MARGIN   := 10
+
 # FINISH
 export KLAYOUT_TECH   := $(PLATFORM_DIR)/sg13g2.lyt
 export GDS_LAYER_MAP  := $(PLATFORM_DIR)/sg13g2.map

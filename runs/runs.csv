@@ -14,3 +14,5 @@ route-1,final,-8.446,-3213.6,-0.109,,0,961558,0.5477,OpenRCX on the routed datab
 place-8a,detailed placement,,,,,,,,soft blockages over the channel mouths; repair_timing stalled in its first iteration; stopped
 place-8b,detailed placement,,,,,,,,as place-8a with 60 um back gaps; stalled the same way; stopped
 place-9,detailed placement,-0.966,-164.7,-0.270,,,1155112,0.5649,RTL of b1dd9ab (freeze candidate): interpolator clamps and carry-select blocks added to place-7
+eco-1,routed (global-route RC),-8.542,-3803.7,-0.078,,,,,route-1's routed database; fitted layer RC reads within 0.1 ns of extraction (-8.446); 343 slew pins
+eco-1,eco repair (global-route RC),-7.230,-3126.5,0.032,,,,,repair_design 115 buffers; one setup pass 93 buffers; 16 hold buffers; 0 slew and cap violations; 286 antenna nets given diodes; detailed route not finished
