@@ -10,41 +10,44 @@ and 8DPSK payloads through an eight-state absolute-phase trellis with one symbol
 of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 `RM_IHPSG13_2P_512x32_c2_bm_bist` SRAM macros.
 
-**The design is not signed off, and the RTL is not frozen.** It has been
-synthesized and placed, and placed setup timing misses the 120 MHz target by
-6.65 ns; clock tree, routing, GDS and the full sign-off run have not been made.
-The open items are listed below and in `signoff/pending`. The project's own
-checks of skew, insertion delay, hold-fix cells by class, clock slew and
-TopMetal2 spacing need a clock tree or a routed layout and do not exist yet.
+**The design is not signed off.** The RTL is frozen at commit 82feaf2. It
+has been synthesized, placed, given clock trees, routed and streamed to GDS,
+and `signoff run` has run in full on a routed layout. Setup timing still
+misses the 120 MHz target, and the open items are listed below and in
+`signoff/pending`.
 
-![Placed layout](runs/place-5/placement.png)
+![Routed layout](runs/route-1/layout.png)
 
-The picture is the placed design of run place-5 (sample buffer column in the
+The picture is the routed design of run route-1 (sample-buffer column in the
 west, context column in the east, engine between them).
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`), all on
-commit bd4193c. RTL figures are from `signoff run signoff/mlsd.toml --only
-lock,design,bench`, which passes all twelve bench runs; the bench catches 26 of
-30 drawn mutants and 20 of 20 in control logic, and covers 97.9% of lines and
-97.7% of branches.
+RTL figures are from `signoff run signoff/mlsd.toml --only
+lock,design,bench,mutants,coverage` on commit b1dd9ab (the RTL at freeze),
+which passes all twelve bench runs, the mutant bars and coverage. Layout
+figures name their run; the records are in `runs/`. Run place-9 is the RTL at
+freeze through detailed placement. Run route-1 is the first routed layout,
+made from the older netlist of commit bd4193c, and the only one on which the
+whole sign-off run was made.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | WNS -6.65 ns after placement (not met) | place-5 |
-| clk_adc, clk_pkt, clk_scan | 25, 20, 40 ns | constrained in both modes; not timed after a tree | constraints/ |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -0.97 ns placed (place-9); -9.63 ns routed and extracted on the older netlist (route-1) | place-9, route-1 |
+| hold, every mode and corner | no violation | -0.11 ns in func, -0.28 ns in shift (route-1) | route-1 |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
 | latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0 | bench, workload run |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
-| scan | 16 chains within 5% | 16 chains, spread under 0.4%, 2 lockup latches; every chain shifts | place-5, scan shift run |
-| outline | 1.6:1, 52% starting utilization | 2,720.6 x 1,716.1 um die, 0.520 | place-5 |
-| instances | about 32,000 (estimate) | 58,446 without ABC buffers at TRACKERS = 4 | place-5 |
-| hold at slow, typical and fast corners | no violation | not run (no clock tree) | |
-| skew and insertion delay | 0.6 ns, 3.0 ns | not run | |
-| hold-fix cells | under 8% of cell area | not run | |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| scan | 16 chains within 5% | 16 chains, spread 0.34%; every chain shifts | place-9, scan shift run |
+| outline | 1.6:1, 52% starting utilization | 2,781.1 x 1,753.9 um die, 0.5205 | place-9 |
+| instances | about 32,000 (estimate) | 68,476 without ABC buffers at TRACKERS = 4 | place-9 |
+| skew and insertion delay | 0.6 ns, 3.0 ns | func: within both at every corner; shift: clk_scan 3.88 ns and 1.18 ns (not met) | route-1, own clock check |
+| clock slew at register pins | 150 ps at typical | 277 ps at 5 of 4,383 pins (not met) | route-1 |
+| hold-fix cells | under 8% of cell area | 0.39% (230 cells) | route-1, own hold-fix check |
+| TopMetal2 spacing | TM2.bR | no violation | route-1, own check |
+| static IR drop | 3% per rail | passes | route-1 |
+| DRC, LVS | clean | both pass | route-1 |
+| antennas | none | 286 nets over the ratio (not met) | route-1 |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
@@ -67,8 +70,10 @@ The design is one flat level, so its flat timing is the level's own timing.
 ## Tools
 
 The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog,
-Python 3 with NumPy, the IHP SG13G2 kit under `$PDK_ROOT`, and the `signoff`
-command, which is the project's sign-off. The platform files of the OpenROAD
+Python 3 with NumPy, KLayout's Python module (`$PYTHON_EXE`) for the GDS and
+the own checks, the IHP SG13G2 kit under `$PDK_ROOT`, and the `signoff`
+command, which is the project's sign-off: only its SIGNOFF PASS signs the
+design off. The platform files of the OpenROAD
 flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
 
 ## Commands
@@ -78,8 +83,20 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   detailed placement with the floorplan check, the early constraint check of
   both modes on the placed database, the four-state run and the scan shift
   simulation.
-- `make place` runs the flow through placement; each stage saves a database,
-  and a stage is redone only when the content of its inputs changes.
+- `make place`, `make cts`, `make route`, `make eco` and `make layout` run the
+  flow through placement, the clock trees, routing, the repairs after routing
+  and the finish with the GDS. Each stage saves a database, and a stage is
+  redone only when the content of its inputs changes. `make views` writes the
+  hand-off LEF, Liberty, SPEF and SDC from the final database.
+- `make signoff` builds every stage, runs `signoff run signoff/mlsd.toml` in
+  full and then the project's own checks (`make own-checks`): hold-fix cells
+  by class, clock insertion and skew in both modes at every corner, clock
+  slew (the SDC sets no clock slew limit, and the check says so), starting
+  utilization, TopMetal2 spacing, the four-state run and the scan shift
+  simulation. `make own-checks-faults` runs each own check on the bad input
+  that must make it fail.
+- `signoff run signoff/mlsd.toml -D build=FOLDER` judges a layout built in
+  another folder.
 - `python3 model/gen_cases.py` remakes the test cases.
 
 Build results go to `build/`, which is not kept in the repository.
