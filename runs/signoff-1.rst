@@ -2,7 +2,7 @@ First full sign-off run
 =======================
 
 ``signoff run signoff/mlsd.toml -D build=build/be`` on the route-1 layout
-(netlist of bd4193c, RTL and bench of commit 84948f7), both modes, slow,
+(netlist of bd4193c, RTL and bench at freeze, 82feaf2), both modes, slow,
 typical and fast corners. The run took 59 minutes, nearly all of it in the DRC
 deck (3,523 s, single-threaded flat runs). Verdict::
 
