@@ -16,3 +16,7 @@ place-8b,detailed placement,,,,,,,,as place-8a with 60 um back gaps; stalled the
 place-9,detailed placement,-0.966,-164.7,-0.270,,,1155112,0.5649,RTL of b1dd9ab (freeze candidate): interpolator clamps and carry-select blocks added to place-7
 eco-1,routed (global-route RC),-8.542,-3803.7,-0.078,,,,,route-1's routed database; fitted layer RC reads within 0.1 ns of extraction (-8.446); 343 slew pins
 eco-1,eco repair (global-route RC),-7.230,-3126.5,0.032,,,,,repair_design 115 buffers; one setup pass 93 buffers; 16 hold buffers; 0 slew and cap violations; 286 antenna nets given diodes; detailed route not finished
+route-2,clock tree,-1.113,-220.8,-0.036,,,,,place-9 database; cts.tcl of 7f1ca9d; placement RC
+route-2,global route,-1.725,-422.4,-0.449,2279,,,,overflow mostly at the middle channel of the sample-buffer column; platform layer RC
+route-2,detailed route,,,,,1383,,,stopped at iteration 5 (DRT_END_ITERATION=5, 12 threads); 1160 shorts, 223 spacing; 153 antenna nets
+route-2,final,-1.751,-357.3,-0.120,,1383,1210755,0.5767,OpenRCX; no ECO stage
