@@ -12,42 +12,48 @@ of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 
 **The design is not signed off.** The RTL is frozen at commit 82feaf2. It
 has been synthesized, placed, given clock trees, routed and streamed to GDS,
-and `signoff run` has run in full on a routed layout. Setup timing still
-misses the 120 MHz target, and the open items are listed below and in
-`signoff/pending`.
+and `signoff run` has run on the routed layout in both modes at the slow,
+typical and fast corners (run route-2; its DRC deck had not ended at the
+last commit, and route-1 passed it). Setup timing misses the 120 MHz target
+by 2.24 ns, and routing left shorts in the sample-buffer column. The open
+items are listed below and in `signoff/pending`.
 
-![Routed layout](runs/route-1/layout.png)
+![Routed layout](runs/route-2/layout.png)
 
-The picture is the routed design of run route-1 (sample-buffer column in the
+The picture is the routed design of run route-2 (sample-buffer column in the
 west, context column in the east, engine between them).
 
 ## Targets and results
 
-RTL figures are from `signoff run signoff/mlsd.toml --only
-lock,design,bench,mutants,coverage` on commit b1dd9ab (the RTL at freeze),
+RTL figures are from `signoff run signoff/mlsd.toml` on the RTL at freeze,
 which passes all twelve bench runs, the mutant bars and coverage. Layout
-figures name their run; the records are in `runs/`. Run place-9 is the RTL at
-freeze through detailed placement. Run route-1 is the first routed layout,
-made from the older netlist of commit bd4193c, and the only one on which the
-whole sign-off run was made.
+figures name their run; the records are in `runs/` and the sign-off figures
+of route-2 in `runs/signoff.csv`. Run place-9 is the RTL at freeze through
+detailed placement (commit b1dd9ab), and route-2 the same database through
+clock trees, routing and GDS with the back-end scripts named in
+`runs/route-2.rst`. It has no repair after routing: the ECO stage
+(`flow/eco.tcl`) came later and has run only on route-1, the first routed
+layout, made from the older netlist of commit bd4193c.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -0.97 ns placed (place-9); -9.63 ns routed and extracted on the older netlist (route-1) | place-9, route-1 |
-| hold, every mode and corner | no violation | -0.11 ns in func, -0.28 ns in shift (route-1) | route-1 |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -0.97 ns placed; -2.24 ns routed and extracted (not met) | place-9, route-2 |
+| hold, every mode and corner | no violation | -0.10 ns func, -0.15 ns at m_axis outputs, -0.22 ns shift (not met) | route-2 |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
 | latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0 | bench, workload run |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
 | scan | 16 chains within 5% | 16 chains, spread 0.34%; every chain shifts | place-9, scan shift run |
 | outline | 1.6:1, 52% starting utilization | 2,781.1 x 1,753.9 um die, 0.5205 | place-9 |
 | instances | about 32,000 (estimate) | 68,476 without ABC buffers at TRACKERS = 4 | place-9 |
-| skew and insertion delay | 0.6 ns, 3.0 ns | func: within both at every corner; shift: clk_scan 3.88 ns and 1.18 ns (not met) | route-1, own clock check |
-| clock slew at register pins | 150 ps at typical | 277 ps at 5 of 4,383 pins (not met) | route-1 |
-| hold-fix cells | under 8% of cell area | 0.39% (230 cells) | route-1, own hold-fix check |
-| TopMetal2 spacing | TM2.bR | no violation | route-1, own check |
-| static IR drop | 3% per rail | passes | route-1 |
-| DRC, LVS | clean | both pass | route-1 |
-| antennas | none | 286 nets over the ratio (not met) | route-1 |
+| insertion delay | at most 3.0 ns | 2.38 ns func, 2.95 ns shift at the slow corner | route-2, own clock check |
+| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.73 ns, exchange 0.73 ns func; clk_scan 1.05 ns shift (not met) | route-2, own clock check |
+| clock slew at register pins | 150 ps at typical | 287 ps at 32 of 4,687 pins (not met) | route-2 |
+| hold-fix cells | under 8% of cell area | 0.39% (287 cells: 204 macro, 35 scan shift, 0 cross-domain, 48 other) | route-2, own hold-fix check |
+| TopMetal2 spacing | TM2.bR | no violation | route-2, own check |
+| static IR drop, power | 3% per rail | passes; 90.3 mW on the workload | route-2 |
+| routing, LVS | clean | 1,383 router markers and one supply short (not met) | route-2 |
+| DRC | clean | passes on route-1; not finished on route-2 | route-1 |
+| antennas | none | 153 nets over the ratio (not met) | route-2 |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
