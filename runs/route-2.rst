@@ -47,3 +47,30 @@ fitted layer RC and the ECO stage of 996ceac, and a shift-mode clock and
 hold repair.
 
 .. image:: route-2/layout.png
+
+Sign-off
+--------
+
+``signoff run signoff/mlsd.toml -D build=<route-2 folder> --record`` with
+every check but the DRC deck, which ran as a second ``--only drc`` run beside
+it and had not ended at the last commit. Verdict, before the pending rows
+were brought to this layout::
+
+    SIGNOFF FAIL mlsd (not signed off): 22 passed; failed: rtl, routing,
+    lvs, record; open: antenna, slack, clocks, electrical; not applicable:
+    frozen, rebuilt, levels; not run: drc
+
+rtl and record failed only on their old pending rows, so the final netlist
+matches the RTL at freeze and the figures are in ``runs/signoff.csv``.
+Routing and LVS fail on the shorts that the stopped detailed route left, and
+slack, antennas, electrical limits and clock slew are open (see
+``signoff/pending``). Placement, macros, grid, IR drop, power, corners,
+parasitics, structure, crossings, equivalence, gate-level simulation,
+constraints, exceptions and the SDC check pass.
+
+The own checks on sign-off's extracted SPEF: hold-fix cells 287, 0.39% of
+the cell area (204 macro, 35 scan shift, 0 cross-domain, 48 other); TM2.bR
+clean; starting utilization 52.05%; clock insertion within 3.0 ns in both
+modes (2.95 ns for clk_scan at the slow corner), but skew over 0.6 ns for
+clk_core (0.73 ns) and at the exchange flops in func mode at the slow
+corner, and for clk_scan in shift mode (1.05 ns slow, 0.77 ns typical).
