@@ -103,3 +103,8 @@ max = 0
 [[goal]]
 figure = "bench_crossing_pkt_cycles_max" # output crossing, clk_pkt cycles
 max = 3
+
+[[goal]]
+figure = "die_area_um2"                  # outline at RTL freeze: 1.6:1, 52% starting utilization
+min = 4870000                            # 2,793.6 x 1,761.5 um = 4.92 mm2, within 1%
+max = 4970000
