@@ -30,6 +30,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Layer RC of every stage from placement on
+RC_SETTINGS := RC_TCL ROUTE_LAYER_RC PLACE_SIGNAL_RC_LAYERS PLACE_CLOCK_RC_LAYERS
+
 # SYNTHESIS
 SYNTH_SETTINGS := DESIGN STD_LIB_SLOW MACRO_LIB_SLOW DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF ABC_PERIOD_PS \
                   TIEHI_CELL_PORT TIELO_CELL_PORT MIN_BUF_CELL_PORTS RTL_FILES
@@ -49,7 +52,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 
 # FLOORPLAN
 FLOORPLAN_SETTINGS := UTILIZATION ASPECT CORE_MARGIN STRIP CHANNEL BACK_GAP CHANNEL_SMALL BACK_GAP_SMALL \
-                      HALO_PIN HALO_OTHER MACROS_WEST MACROS_EAST PINS_WEST PINS_EAST PINS_SOUTH CLOCK_PIN_GAP \
+                      HALO_PIN HALO_OTHER MACROS_WEST MACROS_NORTH MACROS_SOUTH PINS_WEST PINS_EAST PINS_SOUTH CLOCK_PIN_GAP CLOCK_PIN_INSET \
                       SCAN_MAP NOSCAN TECH_LEF STD_LEF MACRO_LEF
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -75,13 +78,13 @@ $(BUILD)/2_pdn.odb: $(STAMPS)/pdn
 
 # PLACEMENT
 GLOBAL_PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_ARGS PLACE_FENCES PLACE_FENCE_DENSITY PLACE_FENCE_FANOUT HALO_OTHER \
-                         SIGNAL_LAYERS RC_TCL
-DETAIL_PLACE_SETTINGS := PLACE_REPAIR_TNS PLACE_REPAIR_PASSES PLACE_CHAIN_ROUNDS SIGNAL_LAYERS RC_TCL
+                         SIGNAL_LAYERS $(RC_SETTINGS)
+DETAIL_PLACE_SETTINGS := PLACE_REPAIR_TNS PLACE_REPAIR_PASSES PLACE_CHAIN_ROUNDS SIGNAL_LAYERS $(RC_SETTINGS)
 SCAN_SETTINGS  := SCAN_CHAINS LOCKUP_CELL SCAN_OUT_BUF NOSCAN
 
 place: $(BUILD)/3_3_place.odb
 
-$(STAMPS)/global_place: $(BUILD)/2_pdn.odb flow/global_place.tcl flow/load.tcl $(SDC_FUNC) FORCE
+$(STAMPS)/global_place: $(BUILD)/2_pdn.odb flow/global_place.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
 	$(call stamp,$(GLOBAL_PLACE_SETTINGS))
 
 $(BUILD)/3_1_global.odb: $(STAMPS)/global_place
@@ -93,7 +96,7 @@ $(STAMPS)/scan: $(BUILD)/3_1_global.odb flow/scan.tcl flow/load.tcl FORCE
 $(BUILD)/3_2_scan.odb: $(STAMPS)/scan
 	$(OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || { tail -20 $(LOGS)/scan.log; exit 1; }
 
-$(STAMPS)/detail_place: $(BUILD)/3_2_scan.odb flow/detail_place.tcl flow/load.tcl $(SDC_FUNC) FORCE
+$(STAMPS)/detail_place: $(BUILD)/3_2_scan.odb flow/detail_place.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
 	$(call stamp,$(DETAIL_PLACE_SETTINGS))
 
 $(BUILD)/3_3_place.odb: $(STAMPS)/detail_place
@@ -102,8 +105,10 @@ $(BUILD)/3_3_place.odb: $(STAMPS)/detail_place
 	@cat $(REPORTS)/place_timing.txt
 
 # CHECKS
-check-floorplan: $(BUILD)/3_3_place.odb
-	openroad -python scripts/check_floorplan.py $(BUILD)/1_floorplan.odb $(BUILD)/3_3_place.odb
+PLACED_ODB ?= $(BUILD)/3_3_place.odb
+
+check-floorplan: $(PLACED_ODB)
+	openroad -python scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) $(BUILD)/1_floorplan.odb $(PLACED_ODB)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -4,25 +4,35 @@
 SIGNOFF_CONFIG := signoff/mlsd.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci function early fourstate scan-shift signoff
+.PHONY: ci ci-layout function early fourstate scan-shift signoff
 
-ci: function place check-floorplan early fourstate scan-shift
+# The flow runs through global placement and scan stitching, and the checks
+# of the layout run on that database. The bench and mutants, the flow and the
+# four-state run go side by side.
+CI_ODB := $(BUILD)/3_2_scan.odb
+
+ci:
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target function ci-layout fourstate
+
+ci-layout: $(CI_ODB)
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target check-floorplan early scan-shift PLACED_ODB=$(CI_ODB) \
+	  FLOORPLAN_CHECK_ARGS=--global-placement
 
 # Bench, design rules, lock, mutants and coverage on the RTL
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Constraints of both modes on the placed database
-early: $(BUILD)/3_3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.odb --out $(SIGNOFF_OUT)/early
+early: $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
 # No control output unknown after reset, from unknown flops and memories
 fourstate:
 	bash scripts/fourstate.sh build/fourstate
 
 # Shift through every chain of the placed netlist
-scan-shift: $(BUILD)/3_3_place.odb
-	bash scripts/scan_shift.sh build/scan
+scan-shift: $(PLACED_ODB)
+	SCAN_DATABASE=$(PLACED_ODB) bash scripts/scan_shift.sh build/scan
 
 # FULL SIGN-OFF
 # Every stage from the sources, the whole sign-off run, then the own checks,

@@ -1,13 +1,13 @@
 # CLOCK TREE
 CTS_SETTINGS := CLOCK_ROOTS CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
                 CTS_MACRO_LEAD CTS_MACRO_BUF CTS_SKEW_TARGET CTS_PAD_CELLS CTS_REPAIR_TNS CTS_REPAIR_PASSES HOLD_MARGIN \
-                HALO_PIN DONT_USE_CELLS SIGNAL_LAYERS RC_TCL
+                HALO_PIN DONT_USE_CELLS SIGNAL_LAYERS $(RC_SETTINGS)
 
 .PHONY: cts route eco final layout views
 
 cts: $(BUILD)/4_cts.odb
 
-$(STAMPS)/cts: $(BUILD)/3_3_place.odb flow/cts.tcl flow/load.tcl $(SDC_FUNC) FORCE
+$(STAMPS)/cts: $(BUILD)/3_3_place.odb flow/cts.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
@@ -15,13 +15,13 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	@cat $(REPORTS)/cts_timing.txt
 
 # ROUTING
-GRT_SETTINGS := GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS GRT_REPAIR_TIMING SIGNAL_LAYERS RC_TCL \
+GRT_SETTINGS := GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS GRT_REPAIR_TIMING SIGNAL_LAYERS $(RC_SETTINGS) \
                 ROUTE_LAYER_RC
 DRT_SETTINGS := FILL_CELLS DRT_END_ITERATION DRT_ANTENNA_ROUND ANTENNA_CELL THREADS
 
 route: $(BUILD)/5_2_route.odb
 
-$(STAMPS)/global_route: $(BUILD)/4_cts.odb flow/global_route.tcl flow/load.tcl $(SDC_FUNC) FORCE
+$(STAMPS)/global_route: $(BUILD)/4_cts.odb flow/global_route.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
 	$(call stamp,$(GRT_SETTINGS))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route
@@ -37,12 +37,12 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
 
 # ECO
 ECO_SETTINGS := ROUTE_LAYER_RC ECO_REPAIR_TNS ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN \
-                HOLD_MARGIN ANTENNA_CELL FILL_CELLS DRT_END_ITERATION GRT_ADJUSTMENTS SIGNAL_LAYERS RC_TCL \
+                HOLD_MARGIN ANTENNA_CELL FILL_CELLS DRT_END_ITERATION GRT_ADJUSTMENTS SIGNAL_LAYERS $(RC_SETTINGS) \
                 DONT_USE_CELLS THREADS
 
 eco: $(BUILD)/5_3_eco.odb
 
-$(STAMPS)/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(STAMPS)/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
@@ -50,12 +50,12 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	@cat $(REPORTS)/eco_summary.txt
 
 # FINISH
-FINISH_SETTINGS := RC_TCL RCX_RULES
+FINISH_SETTINGS := $(RC_SETTINGS) RCX_RULES
 GDS_SETTINGS    := KLAYOUT_TECH GDS_LAYER_MAP GDS_FILES GDS_ALLOW_EMPTY TECH_LEF STD_LEF MACRO_LEF
 
 final: $(BUILD)/6_final.gds
 
-$(STAMPS)/finish: $(BUILD)/5_3_eco.odb flow/finish.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(STAMPS)/finish: $(BUILD)/5_3_eco.odb flow/finish.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call stamp,$(FINISH_SETTINGS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish

@@ -4,7 +4,7 @@ set reports $::env(STAGE_DIR)/reports
 
 set ::flow_free_test_pins 1
 read_sdc $::env(SDC_FUNC)
-source $::env(RC_TCL)
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 estimate_parasitics -placement
 

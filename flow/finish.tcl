@@ -4,7 +4,7 @@ set reports $::env(STAGE_DIR)/reports
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $::env(RC_TCL)
+source [file join [file dirname [info script]] rc.tcl]
 global_connect
 
 # FINAL VIEWS

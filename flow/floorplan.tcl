@@ -152,10 +152,31 @@ proc place_column {prefixes x} {
   return $placed
 }
 set west_x [snap [expr {$core_lx + $::env(STRIP)}] $site_width ceil]
-set east_x [snap [expr {$core_ux - $::env(STRIP) - $macro_width}] $site_width floor]
-set placed [concat [place_column $::env(MACROS_WEST) $west_x] [place_column $::env(MACROS_EAST) $east_x]]
-if {[llength $placed] != [llength $macros]} {
-  error "[llength $macros] macros in the netlist, [llength $placed] in the columns"
+set column_macros [place_column $::env(MACROS_WEST) $west_x]
+
+# CONTEXT ROWS
+# The context macros stand in two rows at the east end, flush with the north
+# and south core edges, with their pin edges facing the engine between them.
+# The middle of the east edge stays open for the output logic, clk_pkt and
+# the output pins.
+set core_uy [expr {$margin_y + $core_height}]
+proc place_row {prefixes y orientation} {
+  global macro_width core_ux site_width
+  set x [snap [expr {$core_ux - $macro_width}] $site_width floor]
+  set placed {}
+  foreach prefix [lreverse $prefixes] {
+    set inst [find_macro $prefix]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    lappend placed $inst
+    set x [snap [expr {$x - $macro_width - 2 * $::env(HALO_OTHER)}] $site_width floor]
+  }
+  return $placed
+}
+set north_y [snap [expr {$core_uy - $macro_height}] 0.42 floor]
+set north [place_row $::env(MACROS_NORTH) $north_y R0]
+set south [place_row $::env(MACROS_SOUTH) $core_ly MX]
+if {[llength [concat $column_macros $north $south]] != [llength $macros]} {
+  error "[llength $macros] macros in the netlist, [llength [concat $column_macros $north $south]] placed"
 }
 
 # HALOS
@@ -170,13 +191,24 @@ foreach inst $macros {
 cut_rows -halo_width_x $::env(HALO_OTHER) -halo_width_y $::env(HALO_PIN)
 
 # PINS
-# The two synchronous clocks enter side by side at the middle of the north
-# edge, and the scan clock right below the core clock's root on the south.
-set middle [snap [expr {$die_width / 2}] 0.48]
+# The open span between the west column and the context rows is the only
+# place where nets reach the north and south edges without crossing a macro.
+# The clocks enter there side by side at its east end, nearest the engine,
+# and the test pins along the south edge below them.
+proc edge {insts side} {
+  set values [lmap inst $insts { microns [[$inst getBBox] $side] }]
+  if {[string match *Min $side]} { return [tcl::mathfunc::min {*}$values] }
+  return [tcl::mathfunc::max {*}$values]
+}
+set span_lx [expr {[edge $column_macros xMax] + $::env(HALO_OTHER)}]
+set span_ux [expr {[edge [concat $north $south] xMin] - $::env(HALO_OTHER)}]
+set rows_ly [expr {[edge $south yMax] + $::env(HALO_PIN)}]
+set rows_uy [expr {[edge $north yMin] - $::env(HALO_PIN)}]
+set clock_x [snap [expr {$span_ux - $::env(CLOCK_PIN_INSET)}] 0.48]
 set clock_gap $::env(CLOCK_PIN_GAP)
-place_pin -pin_name clk_core -layer Metal2 -location [list $middle $die_height] -pin_size {0.2 0.8} -force_to_die_boundary
-place_pin -pin_name clk_adc -layer Metal2 -location [list [expr {$middle - $clock_gap}] $die_height] -pin_size {0.2 0.8} -force_to_die_boundary
-place_pin -pin_name clk_scan -layer Metal2 -location [list $middle 0] -pin_size {0.2 0.8} -force_to_die_boundary
+place_pin -pin_name clk_core -layer Metal2 -location [list $clock_x $die_height] -pin_size {0.2 0.8} -force_to_die_boundary
+place_pin -pin_name clk_adc -layer Metal2 -location [list [expr {$clock_x - $clock_gap}] $die_height] -pin_size {0.2 0.8} -force_to_die_boundary
+place_pin -pin_name clk_scan -layer Metal2 -location [list $clock_x 0] -pin_size {0.2 0.8} -force_to_die_boundary
 
 proc pins {patterns} {
   set names {}
@@ -199,8 +231,8 @@ foreach name $west_pins {
   place_pin -pin_name $name -layer Metal3 -location [list 0 $y] -pin_size {0.8 0.2} -force_to_die_boundary
   incr index
 }
-set_io_pin_constraint -pin_names [pins $::env(PINS_EAST)] -region right:*
-set_io_pin_constraint -pin_names [pins $::env(PINS_SOUTH)] -region bottom:*
+set_io_pin_constraint -pin_names [pins $::env(PINS_EAST)] -region right:[format %.2f $rows_ly]-[format %.2f $rows_uy]
+set_io_pin_constraint -pin_names [pins $::env(PINS_SOUTH)] -region bottom:[format %.2f $span_lx]-[format %.2f [expr {$clock_x - $clock_gap}]]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
 
 # REPORT
@@ -214,6 +246,8 @@ puts $handle "column_um         [format %.2f $column]"
 puts $handle "channel_um        $channel"
 puts $handle "back_gap_um       $back_gap"
 puts $handle "fallback          $fallback"
+puts $handle "open_span_um      [format %.2f $span_lx] to [format %.2f $span_ux]"
+puts $handle "east_pins_um      [format %.2f $rows_ly] to [format %.2f $rows_uy]"
 puts $handle "scan_flops        [llength $swaps]"
 puts $handle "plain_flops       [llength $kept]"
 foreach inst $macros {

@@ -4,7 +4,7 @@ set reports $::env(STAGE_DIR)/reports
 
 set ::flow_free_test_pins 1
 read_sdc $::env(SDC_FUNC)
-source $::env(RC_TCL)
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # CAPTURE FLOPS
@@ -115,18 +115,24 @@ proc fanin_cone {pattern assigned_name} {
 }
 
 if {[llength $::env(PLACE_FENCES)] > 0} {
-  # The fences stay in the engine band between the macro columns
+  # The fences stay in the engine band, east of the sample-buffer column and
+  # between the context rows.
   set core [$block getCoreArea]
   set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
   set band_lx [$core xMin]
   set band_ux [$core xMax]
+  set band_ly [$core yMin]
+  set band_uy [$core yMax]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     if {[$box xMax] < $center_x} {
       set band_lx [expr {max($band_lx, [$box xMax] + round($::env(HALO_OTHER) * $dbu))}]
+    } elseif {[$box yMin] > $center_y} {
+      set band_uy [expr {min($band_uy, [$box yMin] - round($::env(HALO_PIN) * $dbu))}]
     } else {
-      set band_ux [expr {min($band_ux, [$box xMin] - round($::env(HALO_OTHER) * $dbu))}]
+      set band_ly [expr {max($band_ly, [$box yMax] + round($::env(HALO_PIN) * $dbu))}]
     }
   }
   set assigned [dict create]
@@ -148,15 +154,15 @@ if {[llength $::env(PLACE_FENCES)] > 0} {
     set x0 [expr {round($sum_x / [llength $members]) - $side / 2}]
     set y0 [expr {round($sum_y / [llength $members]) - $side / 2}]
     set x0 [expr {max($band_lx, min($x0, $band_ux - $side))}]
-    set y0 [expr {max([$core yMin], min($y0, [$core yMax] - $side))}]
+    set y0 [expr {max($band_ly, min($y0, $band_uy - $side))}]
     lappend boxes [list $name $x0 $y0 $side $members $area]
   }
 
   # Two boxes that overlap are pulled apart along the shorter overlap: the
   # one with room moves the whole way, so each stays near its centroid.
   proc fits {x0 y0 side} {
-    upvar band_lx band_lx band_ux band_ux core core
-    return [expr {$x0 >= $band_lx && $x0 + $side <= $band_ux && $y0 >= [$core yMin] && $y0 + $side <= [$core yMax]}]
+    upvar band_lx band_lx band_ux band_ux band_ly band_ly band_uy band_uy
+    return [expr {$x0 >= $band_lx && $x0 + $side <= $band_ux && $y0 >= $band_ly && $y0 + $side <= $band_uy}]
   }
   for {set i 0} {$i < [llength $boxes]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {

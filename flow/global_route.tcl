@@ -5,13 +5,7 @@ set reports $::env(STAGE_DIR)/reports
 set ::flow_free_test_pins 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $::env(RC_TCL)
-# The platform's layer values read Metal5 at 0.086 fF/um and Metal2 at 2.5
-# ohm/um. OpenRCX gives about 0.19 fF/um and 0.5 ohm/um on the routed
-# database, so global-route estimates take the extracted values instead.
-foreach {layer resistance capacitance} $::env(ROUTE_LAYER_RC) {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
+source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # MACRO PIN DIODES

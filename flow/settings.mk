@@ -16,6 +16,11 @@ export MACRO_LIB_SLOW := $(SRAM_DIR)/lib/$(MACRO)_slow_1p08V_125C.lib
 export MACRO_LIB_FAST := $(SRAM_DIR)/lib/$(MACRO)_fast_1p32V_m55C.lib
 export MACRO_LIB_TYP  := $(SRAM_DIR)/lib/$(MACRO)_typ_1p20V_25C.lib
 export RC_TCL         := $(PLATFORM_DIR)/setRC.tcl
+# Per-layer R (kohm/um) and C (pF/um), fitted to OpenRCX on the 400 longest
+# nets of route-1, for every estimate from placement on
+export ROUTE_LAYER_RC := Metal2 0.508e-3 1.694e-4 Metal3 0.450e-3 1.581e-4 Metal4 0.458e-3 1.573e-4 Metal5 0.442e-3 1.942e-4
+export PLACE_SIGNAL_RC_LAYERS := Metal3 Metal4 Metal5
+export PLACE_CLOCK_RC_LAYERS  := Metal4 Metal5
 
 # SYNTHESIS
 export DONT_USE_CELLS     := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -37,13 +42,17 @@ export CHANNEL_SMALL  := 44
 export BACK_GAP_SMALL := 10
 export HALO_PIN       := 5
 export HALO_OTHER     := 20
-# Macro columns, bottom to top; even or first macro of a pair is mirrored
+# Sample-buffer column, bottom to top; the first macro of a pair is mirrored
 export MACROS_WEST    := u_sbuf.u_ram_0_even u_sbuf.u_ram_0_odd u_sbuf.u_ram_1_even u_sbuf.u_ram_1_odd u_sbuf.u_ram_2_even u_sbuf.u_ram_2_odd
-export MACROS_EAST    := u_ctx.u_ram_survivor u_ctx.u_ram_metric u_ctx.u_ram_tracker u_ctx.u_ram_parameter
+# Context rows at the east end, west to east
+export MACROS_NORTH   := u_ctx.u_ram_tracker u_ctx.u_ram_parameter
+export MACROS_SOUTH   := u_ctx.u_ram_metric u_ctx.u_ram_survivor
 export PINS_WEST      := s_axis_* rst_adc_n rst_core_n
 export PINS_EAST      := m_axis_* clk_pkt rst_pkt_n
 export PINS_SOUTH     := test_mode scan_en scan_in* scan_out*
 export CLOCK_PIN_GAP  := 20
+# Clock pins this far west of the context rows' halo
+export CLOCK_PIN_INSET := 40
 
 # SCAN
 # Synchronizer stages stay plain flops and out of every chain.
@@ -101,9 +110,6 @@ export GRT_REPAIR_TIMING    := 0
 export FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION    := 64
 export DRT_ANTENNA_ROUND    := 0
-# Per-layer R (kohm/um) and C (pF/um) for global-route estimates, fitted to
-# OpenRCX on the 400 longest nets of route-1
-export ROUTE_LAYER_RC       := Metal2 0.508e-3 1.694e-4 Metal3 0.450e-3 1.581e-4 Metal4 0.458e-3 1.573e-4 Metal5 0.442e-3 1.942e-4
 
 # ECO
 export ECO_REPAIR_TNS       := 10

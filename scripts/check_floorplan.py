@@ -35,8 +35,10 @@ SIDES = {
     "north": ["clk_adc", "clk_core"],
     "south": ["clk_scan", "test_mode", "scan_en", "scan_in*", "scan_out*"],
 }
-CLOCK_PIN_SPAN = 0.1      # north clocks within this share of the width from the middle
 CLOCK_PIN_PAIR = 50.0     # clk_adc and clk_core side by side
+COLUMN_MACROS = 6         # sample buffer, west column
+ROW_MACROS = 2            # context, in each of the north and south rows
+OPEN_SPAN_SIDES = ("north", "south")
 SYNCHRONIZER_FIRST = ["*.stage1_reg", "*.async_stage1_reg", "*.sync_stage1_reg"]
 
 
@@ -151,21 +153,38 @@ def check_macros(report, block):
     unfixed = [clean(m.getName()) for m in macros if m.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
     report.check(not unfixed, "macros fixed", ", ".join(unfixed))
 
-    # Each MX macro faces an R0 macro above it across one channel.
+    # The west column holds face-to-face pairs: each MX macro faces an R0
+    # macro above it across one channel.
+    core = rect(block, block.getCoreArea())
+    middle = (core[0] + core[2]) / 2
+    column = [m for m in macros if rect(block, m.getBBox())[2] < middle]
+    rows = [m for m in macros if m not in column]
     faults = []
-    for lower in (m for m in macros if m.getOrient() == "MX"):
+    for lower in (m for m in column if m.getOrient() == "MX"):
         low = rect(block, lower.getBBox())
         partners = []
-        for upper in (m for m in macros if m.getOrient() == "R0"):
+        for upper in (m for m in column if m.getOrient() == "R0"):
             up = rect(block, upper.getBBox())
             gap = up[1] - low[3]
             if abs(up[0] - low[0]) < 0.01 and any(abs(gap - c) < 1.0 for c in CHANNELS):
                 partners.append(upper)
         if len(partners) != 1:
             faults.append(clean(lower.getName()))
-    faced = sum(1 for m in macros if m.getOrient() == "R0")
-    report.check(not faults and faced == len(macros) // 2, "macro pairs face a channel",
-                 ", ".join(faults) or f"{faced} pairs")
+    faced = sum(1 for m in column if m.getOrient() == "R0")
+    report.check(len(column) == COLUMN_MACROS and not faults and faced == COLUMN_MACROS // 2,
+                 "west column of pairs facing a channel", ", ".join(faults) or f"{faced} pairs")
+
+    # The context rows stand flush with the north and south core edges at the
+    # east end, pin edges facing the engine: R0 in the north row, MX in the south.
+    north = [m for m in rows if abs(rect(block, m.getBBox())[3] - core[3]) < 1.0 and m.getOrient() == "R0"]
+    south = [m for m in rows if abs(rect(block, m.getBBox())[1] - core[1]) < 1.0 and m.getOrient() == "MX"]
+    stray = [clean(m.getName()) + " " + m.getOrient() for m in rows if m not in north and m not in south]
+    report.check(len(north) == ROW_MACROS and len(south) == ROW_MACROS and not stray,
+                 "context rows on the north and south edges, pins facing the engine",
+                 ", ".join(stray) or f"{len(north)} north, {len(south)} south")
+    east = [clean(r[-1].getName()) for r in (north, south)
+            if r and abs(max(rect(block, m.getBBox())[2] for m in r) - core[2]) > 1.0]
+    report.check(not east and north and south, "context rows end at the east core edge", ", ".join(east))
 
     # Stored halos
     wrong = []
@@ -180,10 +199,15 @@ def check_macros(report, block):
         if any(abs(a - b) > 0.001 for a, b in zip(stored, expected)):
             wrong.append(f"{clean(inst.getName())} {stored}")
     report.check(not wrong, "macro halos 5 um on the pin side, 20 um elsewhere", ", ".join(wrong))
-    return macros
+    return macros, column, north, south
 
 
-def check_keepouts(report, block, macros):
+def check_keepouts(report, block, macros, legal):
+    # Global placement leaves cells over the macros and in their halos until
+    # legalization, so keep-outs are held on the legalized database only.
+    if not legal:
+        print("SKIP  no cell inside a macro keep-out: not legalized, held by make check-floorplan after detailed placement")
+        return
     zones = [(clean(m.getName()), halo_rect(block, m)) for m in macros]
     intruders = []
     for inst in block.getInsts():
@@ -204,9 +228,8 @@ def check_placed(report, block):
 
 
 # PINS
-def check_pins(report, block):
+def check_pins(report, block, column, north, south):
     die = rect(block, block.getDieArea())
-    middle = (die[0] + die[2]) / 2
     found = {}
     wrong_side, wrong_layer, unplaced = [], [], []
     for bterm in block.getBTerms():
@@ -231,14 +254,30 @@ def check_pins(report, block):
     report.check(not wrong_side, "pins on their edges", ", ".join(wrong_side[:8]))
     report.check(not wrong_layer, "pins on Metal2 to Metal5", ", ".join(wrong_layer[:8]))
 
+    # North and south pins stand in the open span between the column and the
+    # rows, and the east pins between the rows.
+    if not (column and north and south):
+        report.check(False, "pins against the macro column and rows", "no column or rows to measure from")
+        return
+    span = (max(rect(block, m.getBBox())[2] for m in column) + HALO_OTHER,
+            min(rect(block, m.getBBox())[0] for m in north + south) - HALO_OTHER)
+    between = (max(rect(block, m.getBBox())[3] for m in south) + HALO_PIN,
+               min(rect(block, m.getBBox())[1] for m in north) - HALO_PIN)
+    outside = []
+    for name, box in found.items():
+        side = [s for s, patterns in SIDES.items() if matches(name, patterns)]
+        if side and side[0] in OPEN_SPAN_SIDES and not (span[0] <= box[0] and box[2] <= span[1]):
+            outside.append(f"{name} x {box[0]:.1f}")
+        if side == ["east"] and not (between[0] <= box[1] and box[3] <= between[1]):
+            outside.append(f"{name} y {box[1]:.1f}")
+    report.check(not outside, "north and south pins in the open span, east pins between the rows",
+                 ", ".join(outside[:8]) or f"span x {span[0]:.1f} to {span[1]:.1f}, rows apart y {between[0]:.1f} to {between[1]:.1f}")
+
     clocks = {}
     for name in ("clk_adc", "clk_core", "clk_scan"):
         if name in found:
             clocks[name] = (found[name][0] + found[name][2]) / 2
     if report.check(len(clocks) == 3, "clock pins present"):
-        span = CLOCK_PIN_SPAN * (die[2] - die[0])
-        report.check(all(abs(clocks[n] - middle) <= span for n in clocks), "clock pins near the middle",
-                     ", ".join(f"{n} {x:.1f}" for n, x in clocks.items()) + f", middle {middle:.1f}")
         report.check(abs(clocks["clk_adc"] - clocks["clk_core"]) <= CLOCK_PIN_PAIR, "clk_adc beside clk_core",
                      f"{abs(clocks['clk_adc'] - clocks['clk_core']):.1f} um apart")
 
@@ -397,6 +436,8 @@ def main():
     parser.add_argument("floorplan", help="database after floorplan and scan replacement")
     parser.add_argument("placed", help="database after placement and scan stitching")
     parser.add_argument("--settings", default="flow/settings.mk")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the placed database is not legalized yet")
     args = parser.parse_args()
 
     report = Report()
@@ -410,9 +451,9 @@ def main():
     core = check_outline(report, placed, "placed")
     print(f"INFO  placed utilization {utilization(placed, core):.4f}")
     check_placed(report, placed)
-    macros = check_macros(report, placed)
-    check_keepouts(report, placed, macros)
-    check_pins(report, placed)
+    macros, column, north, south = check_macros(report, placed)
+    check_keepouts(report, placed, macros, not args.global_placement)
+    check_pins(report, placed, column, north, south)
     check_wires(report, placed)
     check_capture(report, placed, macros)
     check_scan(report, placed)

@@ -11,7 +11,7 @@ SPEF_DIR   ?= $(SIGNOFF_OUT)/mlsd/parasitics
 SIGNOFF_ODB ?=
 # TopMetal2 is measured on the GDS once there is one, before that on the grid
 TM2_LAYOUT ?= $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(BUILD)/2_pdn.odb)
-OWN_CHECKS := check-holdfix check-clocks check-clock-slew check-utilization check-tm2 fourstate scan-shift
+OWN_CHECKS := check-floorplan check-holdfix check-clocks check-clock-slew check-utilization check-tm2 fourstate scan-shift
 
 .PHONY: own-checks own-checks-faults $(filter check-%,$(OWN_CHECKS))
 

@@ -8,7 +8,7 @@ netlist=${2:-}
 flow=${BUILD:-build/flow}
 report=$flow/reports/scan_chains.txt
 order=$flow/scan_chains.txt
-database=$flow/3_3_place.odb
+database=${SCAN_DATABASE:-$flow/3_3_place.odb}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 rm -f "$out/response.txt" "$out/report.txt"
