@@ -65,15 +65,19 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME``. ``reset_min`` also starts every
-register at a random value.
+register at a random value. The sign-off allows twelve runs and all twelve are
+taken, so the ``gaps`` run goes on with a second case, ``straddle``, from all
+three resets.
 
 ============ ========= ==============================================================
 run          case      what it does and checks
 ============ ========= ==============================================================
 workload     workload  Every block compared in order with the model (channel, index,
                        count, flag, drop, bits). Prints the four figures below.
-gaps         gaps      Every block compared in order, across the tvalid gaps, the
-                       wrong tag and both relocks. Unflagged blocks keep one latency.
+gaps         gaps,     Every block compared in order, across the tvalid gaps, the
+             then      wrong tag and both relocks. Unflagged blocks keep one latency.
+             straddle  Then all three resets, and every block of ``straddle``
+                       compared in order (below).
 cfg0         cfg0      Every block compared in order, with configuration of channel 0
                        in the last beat of slot 79 and of every channel.
 reset_adc    steady    ``rst_adc_n`` alone in mid-traffic, then with a frame start
@@ -127,6 +131,30 @@ the ports on ``clk_scan`` and checks the following.
 
 All three resets are then asserted, ``test_mode`` falls and the run goes on
 as an ordinary ``start_up``.
+
+Metric straddle
+~~~~~~~~~~~~~~~
+
+The ACS compares two candidates from the low six bits of their path-metric
+difference plus the branch terms, with the top four bits resolved ahead for
+each carry out of that short sum (the specification, section
+*Add-compare-select*). For predecessors 0 and 3 of state 5, a carry of +1
+with candidate 3 winning needs ``PM[0]`` below a multiple of 64, ``PM[3]`` at
+or above it, and a branch metric of candidate 0 larger than that of candidate
+3 by more than ``PM[3] - PM[0]``. Both candidates are allowed on 8DPSK steps
+only. None of the other cases has such a step.
+
+The ``straddle`` case has six, one on each of its channels. Each of the six
+channels carries an 8DPSK phase walk with Gaussian phase noise from block 0,
+at a phase loop gain of 0, so that each survivor's tracker takes the whole
+phase error and the metrics of neighbouring states part by up to a branch
+metric. A walk has one sample a symbol. The odd samples are zero, so the
+derivative and the timing error are zero and ``tau`` stays at 0. The walks'
+seeds were picked with the model, and in two of the six steps state 5 lies on
+the survivor from which the symbol is decided. The generator stops when no
+such step on the decided path is left, for example after a change of
+``TRACKERS``. Its check was seen to fail on the ``cfg0`` stream, which has
+none.
 
 Rules after resets and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,31 +244,48 @@ Not checked
   the chains are stitched.
 - Block contents in test mode, where all three domains share one clock and
   the input frame no longer spans one engine frame.
+- Steps without a winner, other than through the blocks that are compared
+  with the model (see *Steps without a winner*).
 
 Mutants and coverage
 --------------------
 
 The sign-off draws 30 mutants over all modules and 20 in control logic and
-runs the twelve runs on each. On the RTL of this revision (the tracker error
-formed from registered ``phase - delta + 1`` by predecessor, and the ACS
-compare from the low six bits of the metric difference), 28 of 30 are caught
-with 2 proved equivalent, and 18 of 20 in control logic with 1 proved
-equivalent; both bars are met. All runs together reach 98.2% of the RTL
-lines and 97.9% of its branches.
+runs the twelve runs on each. The figures below are from ``signoff run
+signoff/mlsd.toml --only bench,mutants,coverage`` on the RTL of this revision
+(the tracker error formed from registered ``phase - delta + 1`` by predecessor,
+and the ACS compare from the low six bits of the metric difference), with the
+``straddle`` case in the ``gaps`` run.
 
-Four mutants survive. Three change no output that a run can show, for the
-reasons below. The fourth is a miss of the bench that no better test
-answers yet:
+============================ ============================= =======
+figure                       result                        bar
+============================ ============================= =======
+mutants over all modules     29 of 30 caught, 2 proved     85%
+                             equivalent (96.7%)
+mutants in control logic     18 of 20 caught, 1 proved     70%
+                             equivalent (90.0%)
+RTL lines                    1,076 of 1,096 (98.2%)        90%
+RTL branches                 523 of 534 (97.9%)            90%
+simulation of the 12 runs    5.6 s                         40 s
+============================ ============================= =======
+
+Mutant 18 inverts the tie term of the state-5 compare for a carry of +1 in
+``acs``, so candidate 0 beats candidate 3 whenever their low sum carries +1
+and they do not tie. The ``gaps`` run catches it in its ``straddle`` part. In
+all six steps of that case the model shows candidate 0 losing to a third
+candidate as well, so the mutant leaves state 5 with no winner. The RTL then
+gives state 5 a path metric of 0 and an empty decision (the specification,
+section *Add-compare-select*), which clears its survivor register. State 5
+takes over the best path and the cleared register reaches the output. The
+first block to differ is channel 5, index 16'hFFFD, sent with bits
+``00000000002b`` where ``18679a4dbb2b`` is expected. With no mutant on, the
+same build passes the ``gaps`` run.
+
+Three mutants survive, for the reasons below.
 
 ================================== ==========================================================
 survivor                           why no run catches it
 ================================== ==========================================================
-``acs``, state 5, the tie term of  Not answered. The mutant lets candidate ``p`` beat ``q``
-the compare for a carry of +1      whenever the low sum carries +1 and the candidates do not
-inverted (survivor 18)             tie, which needs their metrics to straddle a multiple of
-                                   64. The runs' traffic has not shown a wrong decision of
-                                   state 5 at the output; a case that holds state 5 on the
-                                   best path with such metrics is still to be written.
 ``axis_in``, ``position_valid``    ``expect_beat`` stays 0 until the first frame start, which
 stuck at 1 in ``slot_end``         also sets ``position_valid``. ``expect_beat`` = 7 therefore
 (survivor 26)                      implies ``position_valid``.
@@ -251,7 +296,8 @@ stuck at 1 as the load enable of   issue, and holds the value loaded at the issu
 ``tracker_bank``, state 5,         The plain phase register is read only after a step in
 ``acs_valid`` stuck at 0 as the    which no candidate won. The specification leaves that
 load enable of ``phase``           case open and the model stops on it, so no run can compare
-(survivor 109)                     its outcome.
+(survivor 109)                     its outcome. No run is known to reach such a step (see
+                                   *Steps without a winner*).
 ================================== ==========================================================
 
 Three of the eleven branches that are not reached belong to entry 1 of the
@@ -263,3 +309,44 @@ marker of slot ``s``, and entry 0 is then free. They are the
 4095, which needs a packet of 256 frames, and the high clamp of the timing
 sum and the clamps of the derivative, the interpolant and the timing error,
 which no present case reaches.
+
+Steps without a winner
+~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 109 matters only after a step in which no allowed candidate beats
+every other, in some state or in the winner search. The specification allows
+such a step once the metrics spread by more than 512 (for example DQPSK steps
+followed by 8DPSK steps with no restart between them), so it cannot be ruled
+out for every input, only for the runs.
+
+What the runs show is indirect. The generator runs the model in its strict
+mode, which stops at such a step, on every case at every tracker count from
+4 to 8, and every block of ``workload``, ``gaps``, ``straddle``, ``cfg0`` and
+``restarts`` is compared with the model. A step without a winner gives the
+state a path metric of 0, which is then likely to take over the best path and
+show in the blocks, as it does for mutant 18. The rule runs loop the ``steady`` case past
+what the model predicts and are not covered this way.
+
+No check in the repository looks at the steps themselves. The bench may not
+look inside the design, and sign-off's design check failed a trial of the
+bench with a checker bound into ``acs`` ("1 places where the bench reaches
+inside the design"). In that trial every step of the twelve runs had a winner,
+from 8,850 steps in ``stalls`` to 26,100 in ``restarts``. The check belongs
+in the RTL as an assertion, next to those of ``context`` and
+``interpolator``, and it would run in the bench and coverage runs only, since
+netlists and mutants keep no assertions. Adding it changes the frozen RTL, so
+it is not part of this revision. The form below was tried on a copy of the
+RTL outside the repository with the sign-off's bench build: all twelve runs
+passed with it, and on a second copy in which state 5 never wins, every run
+stopped at the assertion (5.666 us into ``workload``).
+
+.. code-block:: systemverilog
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && upd_valid) begin
+      for (int s = 0; s < 8; s++) begin
+        assert (dec[s] != 8'd0);
+      end
+      assert (winner_now != 8'd0);
+    end
+  end

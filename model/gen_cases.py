@@ -18,6 +18,8 @@ AMPLITUDE = 90
 BT = 0.5
 ROLLOFF = 0.4
 PRE_BEATS = 37                 # beats of a partial frame before the first frame start
+WALK_SYMBOLS = 98              # drawn for every walk, so a seed gives the same phases only at this length
+WALK_AMPLITUDE = 100
 DQPSK_BRANCH = {0: 1, 1: 3, 3: 5, 2: 7}
 EDPSK_BRANCH = {int(s): dd for dd, s in enumerate(model.EDPSK_SYMBOL)}
 
@@ -471,8 +473,99 @@ def restarts():
     return case, case.lines(events)
 
 
+def phase_walk(seed):
+    """8DPSK phases in 1/1024 of a circle with Gaussian phase noise of a drawn
+    deviation, and the ISI setting and frequency gain drawn with them."""
+    rng = np.random.default_rng(seed)
+    isi = int(rng.integers(0, 4))
+    ki = int(rng.integers(0, 8))
+    sigma = rng.uniform(5, 90)
+    steps = rng.integers(0, 8, WALK_SYMBOLS)
+    noise = rng.normal(0, sigma, WALK_SYMBOLS)
+    return isi, ki, (np.cumsum(128 * steps) + noise).astype(np.int64) % 1024
+
+
+def straddle():
+    frames = 6
+    case = Case(frames, 16)
+    case.finish()
+
+    # One walk per channel from block 0, at a phase loop gain of 0, so that
+    # each survivor's tracker takes the whole phase error. Each seed gives a
+    # step in which state 5 takes predecessor 3 while PM[0] and PM[3] lie
+    # either side of a multiple of 64. In the first two, state 5 is then on
+    # the decided path, and check_straddle requires at least one such step.
+    walks = {5: 2315, 17: 1041353, 29: 1230, 41: 1302, 53: 1437, 65: 1590}
+    for beat, (slot, seed) in enumerate(walks.items()):
+        isi, ki, phase = phase_walk(seed)
+        channel = case.channels[slot]
+
+        # The odd samples stay zero, so the derivative, the timing error and
+        # tau stay 0 and each symbol is read from its even sample alone.
+        index = 2 * np.arange(len(phase)) - channel.first
+        fits = index < len(channel.i)
+        angle = 2 * math.pi * phase[fits] / 1024
+        channel.i[:] = 0
+        channel.q[:] = 0
+        channel.i[index[fits]] = np.round(WALK_AMPLITUDE * np.cos(angle)).astype(np.int64)
+        channel.q[index[fits]] = np.round(WALK_AMPLITUDE * np.sin(angle)).astype(np.int64)
+        case.markers[(0, slot, 0)] = 1 << 1
+        case.control[(0, beat)] = config_word(slot, 164, isi, 2, 0, ki, 7, 0)
+    return case, case.lines()
+
+
 CASE_BUILDERS = {"workload": workload, "gaps": gaps, "cfg0": cfg0, "steady": steady,
-                 "restarts": restarts}
+                 "restarts": restarts, "straddle": straddle}
+
+
+# TARGET STEPS
+
+class CarryWatch:
+    """8DPSK steps in which state 5 takes predecessor 3 while the low six bits
+    of PM[0] - PM[3] and the branch difference add up to 64 or more, so that
+    the ACS decides the pair on a carry of +1 out of its low sum."""
+
+    def __init__(self):
+        self.trellis = {}             # (channel, t) -> (predecessors, winner)
+        self.steps = []               # (channel, t, PM[0], PM[3]) before the step
+
+    def __call__(self, channels, block, step, pm, cand, allowed, dec, winner):
+        for lane, channel in enumerate(channels):
+            t = model.BLOCK_SYMBOLS * block + step
+            self.trellis[(channel, t)] = (dec[lane].copy(), int(winner[lane]))
+            if not (allowed[lane, 5, 0] and allowed[lane, 5, 3]) or dec[lane, 5] != 3:
+                continue
+            branch0 = (cand[lane, 5, 0] - pm[lane, 0]) % 1024
+            branch3 = (cand[lane, 5, 3] - pm[lane, 3]) % 1024
+            if (pm[lane, 0] & 63) - (pm[lane, 3] & 63) + branch0 - branch3 >= 64:
+                self.steps.append((channel, t, int(pm[lane, 0]), int(pm[lane, 3])))
+
+    def decided_state(self, channel, t):
+        """State at step t on the survivor from which symbol t is decided, at step t + 16."""
+        if (channel, t + model.DEPTH) not in self.trellis:
+            return None
+        state = self.trellis[(channel, t + model.DEPTH - 1)][1]
+        for u in range(t + model.DEPTH - 1, t, -1):
+            state = int(self.trellis[(channel, u)][0][state])
+        return state
+
+
+def check_straddle(lines, trackers, offset):
+    watch = CarryWatch()
+    run_model(lines, trackers=trackers, engine_offset=offset, observer=watch)
+    start = model.package_constant("INDEX_START", model.DEFAULT_INDEX_START)
+    decided = [step for step in watch.steps if watch.decided_state(step[0], step[1]) == 5]
+    if not decided:
+        raise SystemExit("no step takes predecessor 3 into state 5 on a carry of +1 with state 5 on the "
+                         "decided path (%d such steps elsewhere)" % len(watch.steps))
+    channel, t, pm0, pm3 = decided[0]
+    return ("%d steps take predecessor 3 into state 5 on a carry of +1, %d on the decided path, "
+            "first channel %d block %04x step %d with PM[0] %d and PM[3] %d"
+            % (len(watch.steps), len(decided), channel, (start + t // model.BLOCK_SYMBOLS) & 0xFFFF,
+               t % model.BLOCK_SYMBOLS, pm0, pm3))
+
+
+CASE_TARGETS = {"straddle": check_straddle}
 
 
 # CHECKS AND FILES
@@ -535,11 +628,16 @@ def make(names):
         for count in range(4, 9):
             run_model(lines, trackers=count, engine_offset=offset)
 
+        # a directed case must still reach its target
+        target = CASE_TARGETS[name](lines, trackers, offset) if name in CASE_TARGETS else None
+
         valid = offset_range(lines, offset)
         write_case(name, lines, blocks, trackers, offset, valid)
         flagged = sum(b.flag for b in blocks)
         print("%-8s %5d lines %4d blocks (%d flagged), ENGINE_OFFSET %d to %d give the same blocks"
               % (name, len(lines), len(blocks), flagged, valid[0], valid[1]))
+        if target:
+            print("         %s" % target)
 
 
 # ERROR RATES

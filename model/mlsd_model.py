@@ -351,7 +351,7 @@ def pack(symbols, g, rate):
 
 class Model:
     def __init__(self, trackers=None, engine_offset=None, memory=None, trace=None,
-                 strict=True, out=sys.stdout):
+                 strict=True, out=sys.stdout, observer=None):
         self.trackers = trackers or package_constant("TRACKERS", DEFAULT_TRACKERS)
         if not 4 <= self.trackers <= 8:
             raise SystemExit("TRACKERS must be 4 to 8")
@@ -362,6 +362,7 @@ class Model:
         self.memory = np.zeros((CHANNELS, RING_DWORDS, 2), dtype=np.int64) if memory is None \
             else np.array(memory, dtype=np.int64)
         self.trace = trace
+        self.observer = observer      # called after every step with the trellis of all lanes
         self.strict = strict
         self.undecided = 0
         self.out = out
@@ -480,6 +481,7 @@ class Model:
                                         STATE[None, :, None], DD[None, :, :]]) % 1024
             allowed = np.where(is_gfsk[:, None, None], GFSK_ALLOWED, dpsk_allowed)
             dec = self.select(cand, allowed, "state at step %d" % step)
+            pm_before = pm
             pm = np.take_along_axis(cand, dec[:, :, None], axis=2)[:, :, 0]
             anc1, anc2 = dec, np.take_along_axis(anc1, dec, axis=1)
 
@@ -490,6 +492,8 @@ class Model:
             other_half = (STATE[None, :] & 1) != (winner[:, None] & 1)
             winner_allowed = np.where(dqpsk_step[:, None], other_half, True)
             winner = self.select(pm, winner_allowed, "winner at step %d" % step)
+            if self.observer:
+                self.observer(channels, block, step, pm_before, cand, allowed, dec, winner)
 
             # register exchange
             branch = (STATE[None, :] - dec) % 8

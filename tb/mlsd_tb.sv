@@ -1172,6 +1172,12 @@ module mlsd_tb;
     error_count = 0;
     first_error = "";
     finished = 0;
+    clear_case_state();
+  endfunction
+
+  // Everything that one case sets up, cleared again before a second case
+  // in the same run
+  function automatic void clear_case_state();
     event_count = 0;
     engine_events = 0;
     last_core_start_ps = 0;
@@ -1258,6 +1264,9 @@ module mlsd_tb;
     latency_edges = 0;
     crossing_max = 0.0;
     latency_found = 0;
+    expected_position.delete();
+    block_complete.delete();
+    last_beat_cycle.delete();
   endfunction
 
   // All resets fall at time 0 and are held for reset_ns with the clocks
@@ -1312,6 +1321,16 @@ module mlsd_tb;
       $display("FIGURE crossing_pkt_cycles_max %0.3f", crossing_max);
       if (symbols_per_frame_min() < 16) fail($sformatf("a channel decided %0d symbols in a frame, under 16", symbols_per_frame_min()));
     end
+  endtask
+
+  // A second case in the same run, from all three resets. The monitor stops
+  // at once, so blocks that the engine sends after the first case are not
+  // judged.
+  task automatic run_next_case(string name);
+    clear_case_state();
+    case_name = name;
+    load_case(name);
+    run_in_order();
   endtask
 
   task automatic begin_rule_run(real frames);
@@ -1787,7 +1806,11 @@ module mlsd_tb;
     load_case(case_name);
 
     case (test_name)
-      "workload", "gaps", "cfg0": run_in_order();
+      "workload", "cfg0": run_in_order();
+      "gaps": begin
+        run_in_order();
+        run_next_case("straddle");
+      end
       "restarts": begin
         run_test_mode();
         run_in_order();
