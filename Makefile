@@ -31,7 +31,7 @@ define stamp
 endef
 
 # Layer RC of every stage from placement on
-RC_SETTINGS := RC_TCL ROUTE_LAYER_RC PLACE_SIGNAL_RC_LAYERS PLACE_CLOCK_RC_LAYERS
+RC_SETTINGS := RC_TCL ROUTE_LAYER_RC PLACE_ROUTE_FACTOR PLACE_SIGNAL_RC_LAYERS PLACE_CLOCK_RC_LAYERS
 
 # SYNTHESIS
 SYNTH_SETTINGS := DESIGN STD_LIB_SLOW MACRO_LIB_SLOW DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF ABC_PERIOD_PS \
@@ -116,3 +116,4 @@ clean-flow:
 include flow/backend.mk
 include ci.mk
 include scripts/checks.mk
+include flow/handoff.mk

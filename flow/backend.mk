@@ -1,7 +1,8 @@
 # CLOCK TREE
 CTS_SETTINGS := CLOCK_ROOTS CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
-                CTS_MACRO_LEAD CTS_MACRO_BUF CTS_SKEW_TARGET CTS_PAD_CELLS CTS_REPAIR_TNS CTS_REPAIR_PASSES HOLD_MARGIN \
-                HALO_PIN DONT_USE_CELLS SIGNAL_LAYERS $(RC_SETTINGS)
+                CTS_FEED_BUF CTS_FEED_DISTANCE CTS_MACRO_LEAD CTS_MACRO_BUF CTS_MACRO_SLEW CTS_SKEW_TARGET \
+                CTS_PAD_CELLS CTS_LEAF_PAD CTS_REPAIR_TNS CTS_REPAIR_PASSES CTS_SHIFT_SETUP_GUARD HOLD_MARGIN \
+                HALO_PIN HALO_OTHER DONT_USE_CELLS SIGNAL_LAYERS $(RC_SETTINGS)
 
 .PHONY: cts route eco final layout views
 
@@ -15,7 +16,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	@cat $(REPORTS)/cts_timing.txt
 
 # ROUTING
-GRT_SETTINGS := GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS GRT_REPAIR_TIMING SIGNAL_LAYERS $(RC_SETTINGS) \
+GRT_SETTINGS := GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS GRT_REPAIR_PASSES GRT_REPAIR_TNS SIGNAL_LAYERS $(RC_SETTINGS) \
                 ROUTE_LAYER_RC
 DRT_SETTINGS := FILL_CELLS DRT_END_ITERATION DRT_ANTENNA_ROUND ANTENNA_CELL THREADS
 
@@ -71,18 +72,3 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 	@tail -3 $(LOGS)/gds.log
 
 layout: $(BUILD)/6_final.gds
-
-# HAND-OFF VIEWS
-# Each corner's Liberty and SPEF come from a session of their own, since a
-# second corner in the same session leaks into the first one's arcs.
-VIEWS := $(BUILD)/views
-
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
-
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc: $(BUILD)/6_final.odb flow/views.tcl
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER= $(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -20 $(LOGS)/views.log; exit 1; }
-
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }

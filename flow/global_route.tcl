@@ -97,18 +97,34 @@ if {$::env(ANTENNA_ITERATIONS) > 0} {
 check_antennas -report_file $reports/grt_antennas.txt
 
 # ROUTED TIMING
+# Setup is repaired once more on the global routes, in functional mode, and
+# the changed nets are routed again incrementally.
 estimate_parasitics -global_routing
-if {$::env(GRT_REPAIR_TIMING)} {
-  repair_timing -setup -repair_tns 0 -max_passes 10
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set handle [open $reports/grt_summary.txt w]
+puts $handle "before repair: wns_ns [format %.3f [sta::worst_slack -max -corner slow]] tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
+close $handle
+if {$::env(GRT_REPAIR_PASSES) > 0} {
   global_route -start_incremental
+  repair_design
+  # Buffer removal merges nets, which the incremental router cannot follow.
+  repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $::env(GRT_REPAIR_PASSES) -skip_last_gasp \
+    -skip_buffer_removal
   detailed_placement
-  global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide
+  check_placement -verbose
+  global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide -congestion_report_file $reports/grt_congestion_repair.rpt
   estimate_parasitics -global_routing
+  if {[file exists $reports/grt_congestion_repair.rpt]} {
+    set handle [open $reports/grt_congestion_repair.rpt]
+    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $handle]] { incr overflow $value }
+    close $handle
+  }
 }
 
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set handle [open $reports/grt_summary.txt w]
+set handle [open $reports/grt_summary.txt a]
 puts $handle "functional mode, propagated clocks, global-route parasitics"
 puts $handle "wns_ns [format %.3f [sta::worst_slack -max -corner slow]]"
 puts $handle "tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"

@@ -4,12 +4,27 @@
 # database, so every stage from placement on estimates with the extracted
 # values. The platform file still gives Metal1 and the vias.
 source $::env(RC_TCL)
+set layer_rc [dict create]
 foreach {layer resistance capacitance} $::env(ROUTE_LAYER_RC) {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  dict set layer_rc $layer [list $resistance $capacitance]
 }
 
 # PLACEMENT ESTIMATES
-# Long data nets run on Metal3 to Metal5, and clock trunks on Metal4 and
-# Metal5.
-set_wire_rc -signal -layers $::env(PLACE_SIGNAL_RC_LAYERS)
-set_wire_rc -clock -layers $::env(PLACE_CLOCK_RC_LAYERS)
+# Placement sees Steiner trees, and the routes come out longer than those by
+# a measured factor, so the per-micron values are the layer average times
+# that factor. Long data nets run on Metal3 to Metal5, clock trunks on Metal4
+# and Metal5.
+proc placement_rc {layers} {
+  set resistance 0.0
+  set capacitance 0.0
+  foreach layer $layers {
+    lassign [dict get $::layer_rc $layer] r c
+    set resistance [expr {$resistance + $r / [llength $layers]}]
+    set capacitance [expr {$capacitance + $c / [llength $layers]}]
+  }
+  set factor $::env(PLACE_ROUTE_FACTOR)
+  return [list -resistance [expr {$resistance * $factor}] -capacitance [expr {$capacitance * $factor}]]
+}
+set_wire_rc -signal {*}[placement_rc $::env(PLACE_SIGNAL_RC_LAYERS)]
+set_wire_rc -clock {*}[placement_rc $::env(PLACE_CLOCK_RC_LAYERS)]

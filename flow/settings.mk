@@ -19,6 +19,8 @@ export RC_TCL         := $(PLATFORM_DIR)/setRC.tcl
 # Per-layer R (kohm/um) and C (pF/um), fitted to OpenRCX on the 400 longest
 # nets of route-1, for every estimate from placement on
 export ROUTE_LAYER_RC := Metal2 0.508e-3 1.694e-4 Metal3 0.450e-3 1.581e-4 Metal4 0.458e-3 1.573e-4 Metal5 0.442e-3 1.942e-4
+# Global-route over Steiner capacitance on 2,465 sampled nets of route-4
+export PLACE_ROUTE_FACTOR := 1.25
 export PLACE_SIGNAL_RC_LAYERS := Metal3 Metal4 Metal5
 export PLACE_CLOCK_RC_LAYERS  := Metal4 Metal5
 
@@ -90,23 +92,34 @@ export CTS_BUF_LIST         := sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE     := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUF_DISTANCE     := 300
+# Port and clk_scan feeds to the root muxes: buffer and spacing (um)
+export CTS_FEED_BUF         := sg13g2_buf_8
+export CTS_FEED_DISTANCE    := 250
 # SRAM clock pins run this far ahead of their domain's registers (ns)
 export CTS_MACRO_LEAD       := 0.3
 export CTS_MACRO_BUF        := sg13g2_buf_4
+# Largest slew at the input of an SRAM clock buffer (ns, slow corner)
+export CTS_MACRO_SLEW       := 0.11
 # Leaf clusters more than this ahead of their domain's latest register are padded (ns)
-export CTS_SKEW_TARGET      := 0.4
-# Root padding cells, each with its rough slow-corner delay in ns
-export CTS_PAD_CELLS        := sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_4 0.15
+export CTS_SKEW_TARGET      := 0.25
+# Feed padding cells, each with its slow-corner delay in ns in front of a feed buffer
+export CTS_PAD_CELLS        := sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_4 0.14
+# Leaf padding cell and its slow-corner delay in ns in front of a leaf buffer
+export CTS_LEAF_PAD         := sg13g2_buf_4 0.14
 export CTS_REPAIR_TNS       := 0
 export CTS_REPAIR_PASSES    := 10
+# Nets into endpoints with less functional setup slack than this stay out of
+# shift-mode hold repair (ns)
+export CTS_SHIFT_SETUP_GUARD := 1.0
 export HOLD_MARGIN          := 0.03
 
 # ROUTING
-export GRT_ADJUSTMENTS      := Metal2=0.65 Metal3=0.5 Metal4=0.15 Metal5=0.15
+export GRT_ADJUSTMENTS      := Metal2=0.4 Metal3=0.3 Metal4=0.1 Metal5=0.1
 export GRT_CONGESTION_ITERATIONS := 10
 export ANTENNA_CELL         := sg13g2_antennanp
 export ANTENNA_ITERATIONS   := 0
-export GRT_REPAIR_TIMING    := 0
+export GRT_REPAIR_PASSES    := 100
+export GRT_REPAIR_TNS       := 20
 export FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION    := 64
 export DRT_ANTENNA_ROUND    := 0

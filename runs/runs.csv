@@ -43,3 +43,8 @@ route-3d,detailed placement,-0.072,-0.3,,,,,,flow of place-17 with fences sized 
 route-3d,clock tree,-0.478,-55.8,-0.002,,,,,
 route-3d,global route,-2.371,-705.1,-0.147,4438,,,,overflow inside the fences (x 1200 to 1600 um) and in front of the context column
 route-3e,detailed placement,-0.356,-3.9,,,,,,flow of place-17 with 60 um channels in the context column only (scratch change to the floorplan script); its global route had not ended at the last commit
+route-4,detailed placement,-0.032,-0.1,-0.354,,,1164072,0.5617,context rows (e72f881); extracted layer RC at placement
+route-4,clock tree,-0.332,-15.5,0.024,,,,,cts.tcl of e72f881
+route-4,global route,-3.030,-774.7,-0.010,216,,,,overflow inside the ACS fence; adjustments 0.65/0.5/0.15/0.15; detours of dense nets
+route-4a,global route,-1.392,-277.8,0.031,0,,,,route-4 clock tree; adjustments Metal2 0.4 Metal3 0.3 Metal4/5 0.1
+route-4b,global route,-1.311,-255.2,0.033,0,,,,route-4 clock tree; adjustments 0.2 on every layer
