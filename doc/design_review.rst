@@ -8,7 +8,12 @@ mode changes, and B1 to B6 budgets. Rows R1 to R5 come from a second review, of
 the specification's reset, relock and timing-loop rules.
 
 Rows M1 to M3 were found later, in the reference model and the RTL, and are
-kept here in the same form.
+kept here in the same form. Row F1 comes from a review of the floorplan
+revision that moved the context macros from an east column into two rows
+along the north and south edges. That review also checked the fit of the
+column and rows, the nets over the macros, the tracks at each pin edge, the
+context read path, the clk_core tree, hold and scan, and found no other
+fault.
 
 The status column gives what has been run. All eleven bench runs (see
 Verification, section Runs) pass on the RTL in the sign-off bench check, with
@@ -295,3 +300,17 @@ hold repair and IR analysis have not been run.
        blocks that use it are flagged.
      - none. The model rejects such a stream, so no bench case has it
      - fixed in the RTL, open for test
+   * - F1
+     - With the context macros in rows, each row is 1,371 um of macros plus
+       halos, so the west macros start near core x 1,327 um. The middle of
+       the north edge then lies inside the north-west macro, and the
+       clk_core tree centre inside the south-west one. No net runs north to
+       south over a macro (Metal1 to Metal4 blocked, Metal5 east to west), so
+       the clock trunks and the clk_scan route would detour 150 to 200 um.
+     - moderate
+     - clk_adc, clk_core and clk_scan enter in the open span between the
+       sample-buffer column and the rows, at its east end (core x about
+       1,286 um), and the test pins along the south edge of the same span.
+       Each root mux is placed near the centre of its tree.
+     - floorplan check (pins in the open span), clock check
+     - fixed in the floorplan, see the clock check row of the README

@@ -2,8 +2,9 @@ Floorplan and clocking
 ======================
 
 The data flow runs west to east. Samples enter on the west edge, pass the
-sample-buffer macros, cross the engine and leave through the context macros
-and the output FIFO on the east edge. We lay the block out in that order, as a
+sample-buffer macros, cross the engine, swap through the context macros at
+the east end and leave through the output FIFO in the middle of the east
+edge. We lay the block out in that order, as a
 1.6:1 rectangle with the long side west to east, so that no wide bus has to
 double back.
 
@@ -82,35 +83,129 @@ macros. The cell area came in above the plan (0.95 mm2 after scan against
 100) + 2 x 20 = 1,659 um fits. The fallback of 44 um channels and 10 um gaps
 stays for a core that is too short.
 
-Context column and engine band
-------------------------------
+Context rows and engine band
+----------------------------
 
-The four context macros form a column of two pairs in the east, built like
-the sample-buffer pairs: 2 x (2 x 219.77 + 60) + 20 = 1,019 um tall, centred in
-the core height with about 322 um free above and below. A 60 um strip along
-the east edge holds the output logic and the clk_pkt domain.
+The four context macros stand in two rows at the east end of the core, two
+macros in each, flush with the north and south core edges and with the east
+core edge. The north row is placed ``R0`` and the south row ``MX``, so both pin
+edges face the engine between them. From west to east the north row holds the
+phase and timing macro and the parameter macro, and the south row the path
+metric macro and the survivor macro (MACROS_NORTH, MACROS_SOUTH).
 
-The engine fills the band between the columns, 2,685 - 2 x (60 + 20 + 685.49 +
-20) = 1,114 um wide. Its units are placed in data-flow order from west to east:
+- Each row is 2 x 685.49 um of macro with 40 um between the two, so its west
+  macro starts at core x 1,346.5 um and its halo at 1,326.5 um.
+- The pin edges are 1,723.68 - 2 x 219.77 = 1,284.1 um apart, 1,274 um
+  between the 5 um pin-side halos. The ACS fence (727 um) and the tracker
+  fence (507 um) fit between them side by side or above one another.
+- The middle of the east edge, the 1,274 um between the rows, holds the
+  output FIFO, the clk_pkt domain and the ``m_axis`` pins.
+- Between the sample-buffer column and the rows the core is open from the
+  south edge to the north edge, from x 783 um to x 1,344 um (die
+  coordinates). The clock pins and the test pins enter there.
 
-#. interpolator (``u_interp``)
-#. trackers and branch metrics (``u_track``, ``u_bmu``)
-#. ACS and survivors (``u_acs``, ``u_surv``)
-#. context swap (``u_ctx``, module ``channel_context``, because ``context`` is
-   a SystemVerilog keyword)
+We chose this layout over the former east column because the column walled
+the engine off from the east edge. In route-3 every net between the engine
+and the output logic, and every cell that the placer put east or north of the
+column, had to pass over a macro on Metal5 or through a channel mouth, and
+global routing overflowed 2,736 times at the west mouth of the column's lower
+channel. With rows, the output path runs straight east between them, and no
+channel is left between context macros.
 
-Outside the macros and their halos the core has about 2.65 mm2 for cells,
-channels included, so the average density there is about 32% at the last
-placement. The output beats reach the east strip through the context channels
-or around the ends of the column.
+The engine fills the band from the sample-buffer column to the east edge, in
+data-flow order: interpolator, trackers and branch metrics, ACS and
+survivors, context swap. Its units are not fenced apart. The one-cycle loops
+of the engine lose more to wire than to logic, so global placement runs twice.
+After the first pass, the fan-in cone of the tracker registers and that of
+the ACS metric registers are each fenced into a square at the cone's
+centroid, sized for a density of 0.6 and kept inside the band between the
+rows, and the second pass places from there. The fences are then removed, so
+repair and legalization move cells freely.
 
-The one-cycle loops of the engine lose more to wire than to logic: on
-place-9 the tracker loop had +1.38 ns of slack without wire parasitics and
--0.96 ns with them. Global placement therefore runs twice. After the first
-pass, the fan-in cone of the tracker registers and that of the ACS metric
-registers are each fenced into a square at the cone's centroid, sized for a
-density of 0.6, and the second pass places from there. The fences are then
-removed, so repair and legalization move cells freely (place-13, place-16).
+Track budget
+~~~~~~~~~~~~
+
+Signals use Metal2 to Metal5. The tracks follow the cells' grid: 0.48 um on
+the vertical layers (Metal2, Metal4) and 0.42 um on the horizontal ones
+(Metal3, Metal5). The core grid leaves these layers free outside the macros,
+because it uses only the Metal1 rails and TopMetal1 and TopMetal2. Over each
+macro the Metal5 straps (2.0 um every 25.2 um) take about 10% of Metal5, and
+the macro obstructions take Metal1 to Metal4. Global routing derates the
+layers (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15), so the usable share
+is 35%, 50%, 85% and 85%. The net counts below are from the netlist. Each
+macro has about 90 working nets (address, data in and out, clock and
+enables). Its other pins are tied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 24 24
+
+   * - passage
+     - nets that must pass
+     - usable tracks
+     - use
+   * - east mouth of a sample-buffer channel (100 um)
+     - 64 captured read bits, read address and enables, about 80
+     - Metal3 119, Metal5 202
+     - about 25%
+   * - west mouth of a sample-buffer channel
+     - write data, address and enables of the pair, about 50
+     - Metal3 119, Metal5 202
+     - about 16%
+   * - over the sample-buffer column (1,659 um)
+     - input pins to the engine and the configuration path, about 100
+     - Metal5 about 3,400
+     - about 3%
+   * - open span, north to south (561 um)
+     - clock trunks and test pins, about 40
+     - Metal2 409, Metal4 994
+     - about 3%
+   * - engine band west to east (1,274 um)
+     - sample-buffer read data, interpolator and configuration, about 400
+     - Metal3 1,517, Metal5 2,578
+     - about 10%
+   * - pin edge of a context macro (685 um)
+     - about 90 working nets, plus the tie cells of the other pins
+     - Metal2 500, Metal4 1,214
+     - about 6%
+   * - east edge between the rows
+     - 30 pins
+     - Metal3 1,517
+     - under 2%
+
+No passage in this table is near full. Congestion can therefore only come from
+local cell density, inside the fences or along the macro pin edges, and that
+is judged at global route. In route-4 all 216 overflows were inside the ACS
+fence, with Metal2 and Metal3 derated to 35% and 50% of their tracks. With
+60% and 70% left (route-4a) the same placement routed with none, so these are
+the flow's adjustments (GRT_ADJUSTMENTS).
+
+Distances and read budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every context read is captured by a flop in the first rows in front of its
+pin, because a read ends 6.60 ns after the clock at the slow corner and
+leaves 0.84 ns, plus the 0.3 ns lead of the macro clock. The live registers
+then take the captured word one cycle later, with a whole period for wire.
+The live registers sit where placement puts their loops: the ACS metric
+registers in the ACS fence, above the path metric macro, and the tracker
+registers in the tracker fence. From the north pin edge (y 1,517 um) to the
+tracker fence the distance is up to about 900 um, and from the south pin edge
+to the far side of the ACS fence about 730 um. At the slow corner a buffered
+wire takes about 0.1 ns per 100 um (estimate), so up to 1 ns of the 7.2 ns
+left after clock-to-Q, setup and uncertainty. Writes go the other way, from
+the live registers to the pins, with the same budget and the hold delays
+that the pins need.
+
+Fence sizes
+~~~~~~~~~~~
+
+The ACS cone holds about 33,600 cells of 317,000 um2, which gives a square of
+727 um at a density of 0.6. The tracker cone holds about 14,600 cells of
+154,000 um2 (507 um). At 0.7 (route-3d) placed timing was better, but global
+routing overflowed inside the fences. At 0.6 a side of 727 um offers about
+1,700 horizontal and 1,500 vertical tracks on each layer, and the fence is
+placed away from the macro pin edges so that the capture rows stay free.
 
 - Macros are placed as ``R0`` or ``MX`` only, never rotated.
 - Signals cross a macro on Metal5 only, because the macro obstructions cover
@@ -124,10 +219,11 @@ edge   pins
 ====== ==========================================================================
 west   ``s_axis_*``, ``rst_adc_n``, ``rst_core_n``, evenly spaced over the
        height of the sample-buffer column
-east   ``m_axis_*``, ``clk_pkt``, ``rst_pkt_n``
-north  ``clk_adc`` and ``clk_core``, side by side near the middle
-south  ``clk_scan`` (below the clk_core root), ``test_mode``, ``scan_en``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``
+east   ``m_axis_*``, ``clk_pkt``, ``rst_pkt_n``, between the context rows
+north  ``clk_adc`` and ``clk_core``, 20 um apart, 40 um west of the north
+       row's halo, in the open span
+south  ``clk_scan`` below ``clk_core``, and ``test_mode``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]`` west of it in the open span
 ====== ==========================================================================
 
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power only, and
