@@ -75,7 +75,15 @@ def read_netlist(path):
         if statement.startswith("(") or statement.startswith("mlsd"):
             continue
         if statement.startswith("assign"):
-            raise ValueError(f"{path}: assign statements are not traced: {statement[:80]}")
+            # A port joined to an internal net before the port buffers exist
+            alias = re.match(r"assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)$", statement)
+            if not alias:
+                raise ValueError(f"{path}: unparsed assign statement: {statement[:80]}")
+            target, source = plain(alias.group(1)), plain(alias.group(2))
+            name = f"assign {target}"
+            cells[name] = ("assign", {"A": source, "X": target})
+            loads.setdefault(source, []).append((name, "A"))
+            continue
         head = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
         if not head:
             raise ValueError(f"{path}: unparsed statement: {statement[:80]}")
@@ -111,7 +119,7 @@ def trace(cells, loads, index):
                     found.append(("flop", instance))
                 elif master == LOCKUP and pin == "D":
                     found.append(("lockup", instance))
-                elif BUFFER.match(master) and pin == "A":
+                elif (BUFFER.match(master) or master == "assign") and pin == "A":
                     pending.append(connections.get("X", ""))
         if len(found) != 1:
             names = ", ".join(name for _, name in found) or "nothing"
