@@ -3,41 +3,160 @@ Integration notes
 
 ``mlsd`` is one flat hard block. It sits between the channelizer on its west
 edge and the packet assembler on its east edge, and it needs four clocks,
-three resets and one supply pair from the chip. The ports, fields and budgets
-are tabled in the Fuyuel-MLSD interface. These notes cover what
-the chip has to provide around them.
+three resets and one supply pair from the chip. Every clock tree, reset
+synchronizer and scan chain is inside the block, so the chip drives the pins
+and sees the block through the views listed under *Hand-off views*. The ports,
+fields and budgets are tabled in the Fuyuel-MLSD interface.
+
+Figures that depend on the final layout are not known yet, since no final
+layout exists. Their rows name the report and key that will give them, for
+example "(from build/flow/handoff/summary.txt, final run)". Every other figure
+is taken from the Fuyuel-MLSD specification or the floorplan and clocking
+notes, or names the run that gave it.
 
 Clocks
 ------
 
-========== ======== ==================================================================
-clock      rate     what the chip must provide
-========== ======== ==================================================================
-clk_core   120 MHz  from the chip clock unit
-clk_adc    40 MHz   from the same source as clk_core, 1:3, rising edges aligned at the
-                    block's pins
-clk_pkt    50 MHz   from the host side, with no relation to the other two
-clk_scan   25 MHz   from the test pins, used only with ``test_mode`` high
-========== ======== ==================================================================
+========== ========= ============ ======================================================
+clock      period    source       what the chip must provide
+========== ========= ============ ======================================================
+clk_core   8.333 ns  chip clock   120 MHz, the engine and the write side of the output
+                                  FIFO
+clk_adc    25.000 ns chip clock   40 MHz, from the same source as clk_core at 1:3,
+                                  rising edges aligned at the block's pins
+clk_pkt    20.000 ns host side    50 MHz, with no relation to the other two
+clk_scan   40.000 ns test pins    25 MHz, used only with ``test_mode`` high
+========== ========= ============ ======================================================
 
 - Paths between clk_adc and clk_core are timed as ordinary synchronous paths,
   and the block balances the two trees at the flops that exchange data. Any
   skew that the chip adds between the clk_adc and clk_core pins comes out of
   the 0.6 ns skew budget at those flops, so the two pins should be fed from one
   point.
-- Insertion delay inside the block is at most 3.0 ns for every clock, to match
-  the channelizer's.
+- clk_pkt meets clk_core only in the output FIFO. Each crossing path is held to
+  8.333 ns inside the block, and hold is not checked across it.
 - The clocks must run while the resets are asserted, because most flops are
   reset on clock edges.
+
+Insertion at the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock pin drives its own tree through a root mux, and the trees share no
+cells. The chip sees each tree as a latency from its pin to the register clock
+pins. That insertion is held to 3.0 ns for every clock, in both modes and at
+every corner, to match the channelizer's, and the skew to 0.6 ns within a
+tree. The SRAM
+clock pins are tapped about 0.3 ns ahead of their domain's flops on purpose,
+so the reports list them apart from the flops.
+
+The mean in the table is taken over the flops of the clock, each midway
+between its early and late arrival. It is the reference from which the port
+budgets below count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 50 28
+
+   * - clock
+     - mode
+     - insertion at the flops, min / mean / max
+     - skew at the flops
+   * - clk_core
+     - func
+     - (from build/flow/handoff/timing/func_CORNER.txt, keys
+       insertion_clk_core_flops_min_ns, _mean_ns and _max_ns, final run)
+     - (same file, insertion_clk_core_flops_skew_ns, final run)
+   * - clk_adc
+     - func
+     - (from build/flow/handoff/timing/func_CORNER.txt, keys
+       insertion_clk_adc_flops_min_ns, _mean_ns and _max_ns, final run)
+     - (same file, insertion_clk_adc_flops_skew_ns, final run)
+   * - clk_pkt
+     - func
+     - (from build/flow/handoff/timing/func_CORNER.txt, keys
+       insertion_clk_pkt_flops_min_ns, _mean_ns and _max_ns, final run)
+     - (same file, insertion_clk_pkt_flops_skew_ns, final run)
+   * - clk_scan
+     - shift
+     - (from build/flow/handoff/timing/shift_CORNER.txt, keys
+       insertion_clk_scan_flops_min_ns, _mean_ns and _max_ns, final run)
+     - (same file, insertion_clk_scan_flops_skew_ns, final run)
+
+CORNER is slow, typ or fast. The macro clock pins have the same keys with
+``macros`` in place of ``flops``.
+
+Port timing at the pins
+-----------------------
+
+The port budgets count from the mean clock arrival at the port registers,
+which is the clock's mean insertion ``L`` from the table above. At the pins
+the chip therefore sees every budget moved by ``L`` of its clock. The handed
+SDC states each delay against a reference register near that mean, so a timer
+that reads it applies ``L`` at every corner by itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - ports
+     - clock
+     - budget from the mean arrival
+     - at the block's pins, after the clock edge at its clock pin
+   * - ``s_axis_*`` inputs
+     - clk_adc
+     - input delay 11.0 ns max, 1.0 ns min
+     - data stable by L + 11.0 ns, and changing no earlier than L + 1.0 ns
+   * - ``s_axis_tready``
+     - clk_adc
+     - output delay 12.0 ns max, 0 ns min
+     - valid by L + 13.0 ns after its launch edge, held until L
+   * - ``m_axis_*`` outputs
+     - clk_pkt
+     - output delay 9.0 ns max, external hold 0.5 ns
+     - valid by L + 11.0 ns after its launch edge, held until L + 0.5 ns
+   * - ``m_axis_tready``
+     - clk_pkt
+     - input delay 9.0 ns max, 0 ns min
+     - stable by L + 9.0 ns, and changing no earlier than L
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` in func
+     - clk_core
+     - 2.083 ns max, 0 ns min (25% of the period)
+     - as the inputs and outputs above, with L of clk_core
+   * - every port in shift
+     - clk_scan
+     - 10.0 ns max, 0 ns min (25% of the period)
+     - as above, with L of clk_scan
+   * - ``rst_adc_n``, ``rst_core_n``, ``rst_pkt_n``
+     - none
+     - asynchronous
+     - no input delay, see *Resets*
+
+Every port is timed with a ``sg13g2_buf_4`` driver and a 10 fF load. The
+worst port slacks of the final layout come from the port summary of each
+timing report (keys setup_wns_ns_in2reg, hold_wns_ns_in2reg,
+setup_wns_ns_reg2out and hold_wns_ns_reg2out in
+build/flow/handoff/timing/MODE_CORNER.txt, final run).
 
 Resets
 ------
 
 ``rst_adc_n``, ``rst_core_n`` and ``rst_pkt_n`` are active low and may be
-asserted and released in any order. Each must stay low for at least 100 ns
-with its clocks running. At power-up we expect all three to be asserted
-together and released once the clocks are stable.
+asserted and released in any order. At power-up we expect all three to be
+asserted together and released once the clocks are stable.
 
+============ ============================ =============== ==========================
+reset        domain                       minimum length  cycles in that time
+============ ============================ =============== ==========================
+rst_adc_n    input side (clk_adc)         100 ns          4 clk_adc
+rst_core_n   engine and context           100 ns          12 clk_core
+             (clk_core, taken on clk_adc
+             as well)
+rst_pkt_n    output side (clk_pkt)        100 ns          5 clk_pkt
+============ ============================ =============== ==========================
+
+- Each reset must stay low for its minimum length with its clocks running.
+  That covers both synchronizers of the reset and its crossing into the other
+  domains.
 - After ``rst_core_n`` rises the core clears its context for 480 core cycles
   (4 us). ``s_axis_tready`` stays low for that time and the channelizer holds
   its beat, as AXI4-Stream requires.
@@ -45,21 +164,23 @@ together and released once the clocks are stable.
   the engine starts on that frame. The first blocks sent are flagged.
 - A reset of one domain alone is allowed at any time. What each does at the
   ports is given in the Fuyuel-MLSD interface, section *Resets at the ports*.
+- Inside the block each reset pin reaches its synchronizers within 8.333 ns.
+  Hold is not checked on the reset pins, because they are asynchronous.
 
 Latency
 -------
 
 Every block leaves a fixed number of core cycles after its last sample enters:
-``LATENCY_CYCLES``, a constant set by the RTL. It is 3,888 cycles (32.4 us),
-as the workload run measures, with no spread between blocks. It is the same for
-every channel, rate and packet, and the specification limits it to 6,000
-cycles. The output crossing adds up to three
-clk_pkt cycles (60 ns).
+``LATENCY_CYCLES``, a constant set by the RTL. It is ``ENGINE_OFFSET`` + 3,861
+cycles, which is 3,888 cycles (32.4 us) with ``ENGINE_OFFSET`` at 27, as the
+workload run measures, with no spread between blocks. It is the same for every
+channel, rate and packet, and the specification limits it to 6,000 cycles.
+The output crossing adds up to three clk_pkt cycles (60 ns).
 
-To remove the latency, the assembler subtracts ``LATENCY_CYCLES`` x 8.333 ns
-from the arrival time of a block's first beat. The residue is the crossing,
-0 to 60 ns. The block index in ``m_axis_tuser`` counts input frames, so a block
-can also be tied to the input frame that carried its samples.
+The fixed part is removed downstream by subtracting 3,888 x 8.333 ns from the
+arrival time of a block's first beat. The residue is the crossing, 0 to 60 ns.
+The block index in ``m_axis_tuser`` counts input frames, so a block can also
+be tied to the input frame that carried its samples.
 
 The latency stays constant only while ``m_axis_tready`` is high. The assembler
 must keep it high. The output FIFO holds 16 beats, about five blocks, so a stall
@@ -76,9 +197,26 @@ func         0         0           clk_core, clk_adc and clk_pkt
 shift        1         1           clk_scan into all three trees
 ============ ========= =========== ===========================================
 
-- There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, whose lengths are
-  within 5% of each other. At the last placement they held 269 or 270 flops
-  each. Chain order and lengths are taken from the stitched netlist.
+============ ==== =========================================================
+pin          dir  use
+============ ==== =========================================================
+test_mode    in   selects clk_scan at the three root muxes and bypasses the
+                  reset synchronizers
+scan_en      in   selects the scan input of every scan flop
+scan_in      in   16 chain inputs, ``scan_in[i]`` starts chain ``i``
+scan_out     out  16 chain outputs, ``scan_out[i]`` ends chain ``i``
+clk_scan     in   shift clock
+============ ==== =========================================================
+
+- Every flop except the synchronizer first stages is a scan flop on one of
+  16 chains, whose lengths are within 5% of each other. At place-4 they held
+  269 or 270 flops each (4,306 scan flops) with 2 lockup latches. The
+  lengths of the final layout are written when the chains are stitched
+  (build/flow/reports/scan_chains.txt, final run), and the chain order is in
+  build/flow/scan_chains.txt.
+- Where a chain passes from one tree to another it has a lockup latch
+  (``sg13g2_dllrq_1``), because in shift the three trees carry clk_scan from
+  separate roots.
 - ``test_mode`` also bypasses the reset synchronizers, so the reset pins reach
   the flops directly. They must be held high during shift.
 - Only shift is a constrained test mode. Capture with ``test_mode`` high and
@@ -90,36 +228,128 @@ shift        1         1           clk_scan into all three trees
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with pins on TopMetal2.
-The ten ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros have their ``VDD!``,
-``VDDARRAY!`` and ``VSS!`` pins on Metal4. ``VDD!`` and ``VDDARRAY!`` are joined
-to ``VDD`` and ``VSS!`` to ``VSS`` by the block's own grid, so the chip
-connects only the block pins.
+The block has one supply pair, ``VDD`` and ``VSS``, with pins on TopMetal2 in a
+ring around the core. The ten ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros have
+their ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. ``VDD!`` and
+``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS`` by the block's own
+grid, so the chip connects only the block pins. Signals use Metal1 to Metal5,
+and TopMetal1 and TopMetal2 carry power only.
 
-The static IR drop inside the block is held within 3% of the supply on each
-rail, measured from its TopMetal2 pins. Any drop in the chip grid up to those
-pins adds to it.
+IR drop
+~~~~~~~
 
-Hand-off
---------
+The block takes 3% of the supply as its share of static IR drop on each rail,
+measured from its TopMetal2 pins. That is 36 mV at 1.20 V and 32 mV at the slow
+corner's 1.08 V. The drop in the chip grid up to those pins adds to it, so the
+chip must budget its own drop against the rest of the supply margin.
 
-The hand-off views are built from the final routed database:
+============ ================================================================
+figure       value
+============ ================================================================
+limit        3% of the supply on each rail (specification)
+measured     (from build/signoff/mlsd/report.json, figures ir_drop_pct and
+             ir_drop_mv, final run)
+============ ================================================================
 
-============ =====================================================================
-view         content
-============ =====================================================================
-GDS          layout of the block
-LEF          abstract with pins, obstructions and supply pins
-Liberty      timing model of the block at the slow, typical and fast corners
-netlist      final Verilog netlist with the scan chains stitched
-SPEF         extracted parasitics of the routed block
-SDC          constraints for the func and shift modes
-============ =====================================================================
+Hand-off views
+--------------
 
-Timing reports at the three corners come with them. The flow ends at detailed
-placement so far, so none of these views has been built yet.
+``make handoff`` (or ``make views``) writes the views from the final routed
+database (``build/flow/6_final.odb`` and ``6_final.gds``) into
+``build/flow/handoff/``. Make builds any stage that is out of date first, and
+each view is written again only when the content of its inputs changes.
+
+================================ ===========================================================
+file                             content
+================================ ===========================================================
+``mlsd.gds``                     layout of the block, a copy of ``6_final.gds``
+``mlsd.lef``                     abstract with pins, obstructions and supply pins
+``mlsd.v``                       netlist for simulation and timing, with the scan chains
+                                 stitched. Fill and decap cells are left out, antenna
+                                 diodes kept, since the SPEF names their pins
+``mlsd_pg.v``                    netlist with every instance and its supply connections,
+                                 for LVS
+``mlsd_slow.lib``, ``_typ``,     Liberty timing model of the block in the func mode, at
+``_fast``                        1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (the SRAM's
+                                 fast view is at -55 C)
+``mlsd_slow.spef``, ``_typ``,    extracted parasitics of the routed block
+``_fast``
+``mlsd_func.sdc``,               constraints of the two modes as read by the timer, with
+``mlsd_shift.sdc``               propagated clocks and the port delays referenced to a
+                                 register
+``timing/MODE_CORNER.rpt``       timing report of one mode at one corner
+``timing/MODE_CORNER.txt``       the figures of that report, one ``KEY value`` per line
+``summary.txt``                  setup and hold WNS with the violator count, one line for
+                                 each mode and corner
+================================ ===========================================================
+
+The Liberty model and the SPEF of a corner are written in one OpenROAD session,
+and each timing report in another, in which only that corner's Liberty is
+loaded. A second corner in the same session leaks its delays into the first
+one's arcs, which hides hold misses at the top.
+
+The kit's OpenRCX rules hold one nominal corner, so the three SPEF files carry
+the same RC. They differ from the sign-off parasitics, which are extracted
+with the flow's rules at about 11% above and below nominal for the slow and
+fast corners.
+
+Each timing report holds, for its mode and corner:
+
+- setup and hold summaries with WNS, TNS and the count of violating endpoints
+  for each clock group
+- the ten worst setup and hold paths of each group
+- a port summary and the ten worst paths from input ports to registers
+  (in2reg), from registers to output ports (reg2out) and from input ports
+  straight to output ports (in2out)
+- the insertion at the flops and at the macro clock pins of every clock
+  (min, mean, max and skew), with OpenSTA's own latency and skew reports
+
+Clock groups are named after the capturing clock. Recovery and removal
+checks form the group ``asynchronous``, and the bounded crossings and reset
+paths the group ``path delay``.
+
+A report session stops, and ``make handoff`` fails, when the SPEF is missing,
+empty or holds no net, when a clock of the mode has no setup or hold path, or
+when a report section is empty. The summary step fails when a report lacks a
+figure or the reports come from different databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+   * - func
+     - slow, typ, fast
+     - (from build/flow/handoff/summary.txt, column setup_wns_ns, final run)
+     - (same file, column hold_wns_ns, final run)
+   * - shift
+     - slow, typ, fast
+     - (from build/flow/handoff/summary.txt, column setup_wns_ns, final run)
+     - (same file, column hold_wns_ns, final run)
 
 The block is signed off only when one full sign-off run passes at every corner
 in both modes, together with the project's own checks. Until then any hand-off
 is from the best routed database, and the open items stand in the sign-off
 pending list with their figures.
+
+Not checked
+-----------
+
+- No view has been written from the final layout yet. The hand-off scripts
+  were run on an earlier routed database, whose figures are not results, to
+  show that every view and report is written and that a missing SPEF or
+  report section stops the build.
+- The three SPEF files carry one nominal RC, so RC spread between corners is
+  not in the handed parasitics or in the reports built from them.
+- The Liberty models cover the func mode only. Shift is timed from the
+  netlist, the SPEF and the shift SDC. No model has been compared against
+  the flat timing of the block.
+- The handed SDC fixes the reference register of each port delay. It is the
+  register nearest the mean arrival at all three corners of the final
+  layout, and a later layout needs the SDC written again.
+- Capture in test mode is not timed, as noted under *Test*.
+- Static IR drop is the only power-integrity figure. Dynamic drop and
+  electromigration are not analysed.

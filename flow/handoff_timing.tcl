@@ -168,25 +168,36 @@ if {$::env(TIMING_STEP) eq "summary"} {
   }
 
   # PORTS
-  # Set after the clock groups, which then keep their port paths.
-  group_path -name in2reg -from [all_inputs -no_clocks]
-  group_path -name reg2out -to [all_outputs]
+  # Set after the clock groups, which then keep their port paths. A path
+  # joins every group that it matches, so in2reg and reg2out are held to
+  # register pins and a path from an input straight to an output falls in
+  # in2out alone. Reset paths that end at a gate rather than a register stay
+  # in the group path delay only.
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  group_path -name in2reg -from $inputs -to [all_registers -data_pins]
+  group_path -name reg2out -from [all_registers -clock_pins] -to $outputs
+  group_path -name in2out -from $inputs -to $outputs
   puts $rpt "\nPORT SUMMARY\n"
   puts $rpt [format "%-14s %-6s %10s %12s %10s %10s" group check wns_ns tns_ns violators endpoints]
-  foreach group {in2reg reg2out} {
+  foreach group {in2reg reg2out in2out} {
     foreach {side title} {max setup min hold} {
       set figures [group_figures $group $side]
-      if {![llength $figures]} { error "no $title path in port group $group" }
+      if {![llength $figures]} {
+        if {$group ne "in2out"} { error "no $title path in port group $group" }
+        puts $rpt [format "%-14s %-6s %10s" $group $title "no paths"]
+        continue
+      }
       puts $rpt [format "%-14s %-6s %10s %12s %10s %10s" $group $title {*}$figures]
       puts $txt "${title}_wns_ns_$group [lindex $figures 0]"
     }
   }
-  foreach group {in2reg reg2out} {
+  foreach group {in2reg reg2out in2out} {
     foreach {side title} {max setup min hold} {
       section $rpt "$title paths of $group" {
         report_checks -path_group $group -path_delay $side -group_path_count $path_count \
           -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3
-      }
+      } [expr {$group ne "in2out"}]
     }
   }
 

@@ -2,6 +2,7 @@
 """Usage: python3 scripts/hold_fix.py [DATABASE]"""
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -54,12 +55,12 @@ def run_session(args, mode, sdc, free_test_pins, only, libs, lefs, rc, spef):
         with open(out) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.rstrip("\n").split("\t")
-                if words[:1] == ["cell"] and len(words) == 11:
+                if words[:1] == ["cell"] and len(words) == 12:
                     cells[words[1]] = words[2:]
                 elif words[:1] == ["unclassified"] and len(words) == 5:
                     unclassified[words[1]] = words[2:]
-                elif words[:1] == ["notbuffer"] and len(words) == 3:
-                    not_buffers.append(f"{words[1]} ({words[2]})")
+                elif words[:1] == ["notbuffer"] and len(words) == 4:
+                    not_buffers.append((words[1], words[2], float(words[3])))
                 elif words[:1] == ["std_area_um2"] and len(words) == 2:
                     std_area = float(words[1])
                 elif words[:1] == ["clock_tree_delay_cells"] and len(words) == 2:
@@ -82,6 +83,7 @@ def main():
     parser.add_argument("--shift", default="constraints/shift.sdc", help="'none' leaves the shift mode out")
     parser.add_argument("--corner", default="fast")
     parser.add_argument("--spef-dir", default="build/signoff/mlsd/parasitics")
+    parser.add_argument("--spef", help="SPEF of the database at the corner, instead of sign-off's")
     parser.add_argument("--signoff-odb", help="database that sign-off extracted, when run with -D build=...")
     parser.add_argument("--pattern", default=SETTINGS["CHECK_PATTERN"], help="regular expression of hold-fix names")
     parser.add_argument("--budget", type=float, default=BUDGET_PCT, help="percent of standard-cell area")
@@ -102,7 +104,12 @@ def main():
         for path in libs + [args.func] + ([args.shift] if args.shift != "none" else []):
             if not os.path.isfile(path):
                 raise RuntimeError(f"missing {path}")
-        spef, note = parasitics_for(args, corner_name)
+        if args.spef:
+            if not os.path.isfile(args.spef) or os.path.getsize(args.spef) == 0:
+                raise RuntimeError(f"missing or empty {args.spef}")
+            spef, note = args.spef, f"read {args.spef}"
+        else:
+            spef, note = parasitics_for(args, corner_name)
         if args.database.endswith(".odb"):
             print(f"parasitics {args.corner}: {note}; {'SPEF' if spef else 'placement estimate'} used")
         cells, unclassified, not_buffers, std_area, tree_cells = run_session(args, "func", args.func, True, None,
@@ -134,6 +141,14 @@ def main():
         area = sum(float(entry[1]) for entry in members)
         figure(f"holdfix_{name}_count", len(members), TITLES[name])
         figure(f"holdfix_{name}_area_um2", f"{area:.1f}")
+    reasons = {}
+    for entry in cells.values():
+        if entry[3] == "other":
+            reasons.setdefault(entry[9], []).append(float(entry[1]))
+    for reason, areas in sorted(reasons.items()):
+        key = re.sub(r"[^a-z0-9]+", "_", reason.lower()).strip("_")
+        figure(f"holdfix_other_{key}_count", len(areas), reason)
+        figure(f"holdfix_other_{key}_area_um2", f"{sum(areas):.1f}")
     figure("holdfix_unclassified_count", len(unclassified), "no hold path through them")
     figure("holdfix_count", total_count, f"{total_count - by_cell} by name, {by_cell} delay cells by cell only")
     figure("holdfix_area_um2", f"{total_area:.1f}")
@@ -142,12 +157,38 @@ def main():
     percent = 100 * total_area / std_area if std_area else float("inf")
     figure("holdfix_area_pct", f"{percent:.2f}", f"budget under {args.budget}")
 
+    # TABLE
+    # Cells that fit none of the three classes get a row for each kind of
+    # path that holds them, and cells on no hold path a row of their own.
+    rows = []
+    for name in CLASSES[:3]:
+        areas = [float(entry[1]) for entry in cells.values() if entry[3] == name]
+        rows.append((TITLES[name], areas, ""))
+    for reason, areas in sorted(reasons.items()):
+        rows.append(("other", areas, f"worst hold path: {reason}, no macro, scan or second clock on it"))
+    if not reasons:
+        rows.append(("other", [], ""))
+    rows.append(("no hold path", [float(entry[1]) for entry in unclassified.values()],
+                 "no hold path passes through them" if unclassified else ""))
+    if not_buffers:
+        rows.append(("not a buffer", [entry[2] for entry in not_buffers],
+                     "named as hold fixes but not buffers, left out of the total"))
+    print()
+    print(f"{'class':14s} {'count':>6s} {'area_um2':>10s} {'pct_std':>8s}  reason")
+    for title, areas, reason in rows:
+        share = 100 * sum(areas) / std_area if std_area else float("inf")
+        print(f"{title:14s} {len(areas):6d} {sum(areas):10.1f} {share:8.2f}  {reason}".rstrip())
+    print(f"{'total':14s} {total_count:6d} {total_area:10.1f} {percent:8.2f}  budget under {args.budget}% "
+          f"of {std_area:.1f} um2")
+    print()
+
     if percent >= args.budget:
         failures.append(f"hold-fix cells take {percent:.2f}% of the standard-cell area, budget under {args.budget}%")
     if unclassified:
         failures.append(f"{len(unclassified)} hold-fix cells on no hold path: {', '.join(sorted(unclassified)[:10])}")
     if not_buffers:
-        failures.append(f"{len(not_buffers)} cells named as hold fixes are not buffers: {', '.join(not_buffers[:10])}")
+        names = ", ".join(f"{name} ({master})" for name, master, _ in not_buffers[:10])
+        failures.append(f"{len(not_buffers)} cells named as hold fixes are not buffers: {names}")
     worst = sorted(cells.items(), key=lambda item: float(item[1][4]))[:5]
     for name, entry in worst:
         print(f"  {name} {entry[0]} {TITLES[entry[3]]} hold slack {entry[4]} ns, {entry[5]} -> {entry[6]}")

@@ -87,7 +87,7 @@ foreach name [dict keys $candidates] {
   set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
   set lib_cell [get_lib_cells -quiet -of_objects $cell]
   if {$cell eq "" || $lib_cell eq "" || ![$lib_cell is_buffer]} {
-    puts $out [join [list notbuffer $name [lindex [dict get $candidates $name] 0]] \t]
+    puts $out [join [list notbuffer $name {*}[lrange [dict get $candidates $name] 0 1]] \t]
     dict unset candidates $name
     continue
   }
@@ -110,17 +110,29 @@ puts $out "clock_tree_delay_cells\t$tree_cells"
 # candidate that none of those paths passes gets a search of its own. A
 # cell takes the worst hold path through it.
 set scan_ports $::env(CHECK_SCAN_PORTS)
+# The class and, for a cell that fits none of the three, the kind of path
+# that holds it.
 proc classify {start end start_clock end_clock} {
   global macros scan_ports
   set start_inst [instance_of $start]
   set end_inst [instance_of $end]
-  if {[dict exists $macros $start_inst] || [dict exists $macros $end_inst]} { return macro }
+  if {[dict exists $macros $start_inst] || [dict exists $macros $end_inst]} { return {macro -} }
   set end_pin [string range $end [expr {[string last / $end] + 1}] end]
-  if {[matches $start $scan_ports] || [matches $end $scan_ports]} { return scan }
-  if {$end_pin in $::env(CHECK_SCAN_PINS) && [matches $end_inst $::env(CHECK_SCAN_CELLS)]} { return scan }
-  if {[matches $end_inst $::env(CHECK_LOCKUP)]} { return scan }
-  if {$start_clock ne $end_clock} { return cross }
-  return other
+  if {[matches $start $scan_ports] || [matches $end $scan_ports]} { return {scan -} }
+  if {$end_pin in $::env(CHECK_SCAN_PINS) && [matches $end_inst $::env(CHECK_SCAN_CELLS)]} { return {scan -} }
+  if {[matches $end_inst $::env(CHECK_LOCKUP)]} { return {scan -} }
+  if {$start_clock ne $end_clock} { return {cross -} }
+  # Port names carry no hierarchy divider.
+  if {[string first / $start] < 0} {
+    set reason "input port to register"
+  } elseif {[string first / $end] < 0} {
+    set reason "register to output port"
+  } elseif {$end_pin in {RESET_B SET_B}} {
+    set reason "reset removal"
+  } else {
+    set reason "register to register"
+  }
+  return [list other "$reason in $end_clock"]
 }
 
 proc take {paths} {
@@ -133,13 +145,13 @@ proc take {paths} {
     set start_clock [expr {$start_clock eq "" ? "none" : [get_name $start_clock]}]
     set end_clock [expr {$end_clock eq "" ? "none" : [get_name $end_clock]}]
     set slack [get_property $path slack]
-    set class [classify $start $end $start_clock $end_clock]
+    lassign [classify $start $end $start_clock $end_clock] class reason
     foreach point [get_property $path points] {
       set pin [get_full_name [get_property $point pin]]
       if {![dict exists $output_of $pin]} continue
       set name [dict get $output_of $pin]
       if {[dict exists $classes $name] && [lindex [dict get $classes $name] 1] <= $slack} continue
-      dict set classes $name [list $class $slack $start $end $start_clock $end_clock]
+      dict set classes $name [list $class $slack $start $end $start_clock $end_clock $reason]
     }
   }
 }
@@ -165,8 +177,9 @@ puts "classified [dict size $classes] of [dict size $candidates], $left by their
 foreach {name entry} $candidates {
   lassign $entry master area found
   if {[dict exists $classes $name]} {
-    lassign [dict get $classes $name] class slack start end start_clock end_clock
-    puts $out [join [list cell $name $master $area $found $class [format %.4f $slack] $start $end $start_clock $end_clock] \t]
+    lassign [dict get $classes $name] class slack start end start_clock end_clock reason
+    puts $out [join [list cell $name $master $area $found $class [format %.4f $slack] $start $end $start_clock \
+      $end_clock $reason] \t]
   } else {
     puts $out [join [list unclassified $name $master $area $found] \t]
   }
