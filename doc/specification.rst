@@ -635,3 +635,26 @@ slot ``s`` begins, which ``ENGINE_OFFSET`` covers.
 After a core reset the context unit writes all 480 words of every macro in 480
 cycles, the parameter words with the reset values of the parameter table and
 every other word with zero.
+
+Floorplan and clocking
+----------------------
+
+The block is a 1.6:1 rectangle, 2,793.6 x 1,761.5 um, at 52% starting
+utilization, with the data flow running west to east.
+
+- The six sample-buffer macros form a column of three face-to-face pairs
+  along the west edge, behind a 60 um strip for the input logic, with 100 um
+  channels that hold the capture flops and write registers.
+- The four context macros stand in two rows at the east end, flush with the
+  north and south core edges, pins facing the engine (north row ``R0``, south
+  row ``MX``). The middle of the east edge holds the output FIFO, the clk_pkt
+  domain and the output pins.
+- The engine fills the band between them in data-flow order.
+- ``clk_adc`` and ``clk_core`` enter side by side on the north edge, and
+  ``clk_scan`` and the test pins on the south edge, in the open span between
+  the column and the rows. Each functional clock has its own tree from its
+  root mux, and ``clk_scan`` reaches the three muxes.
+
+The physical notes (``doc/physical.rst``) derive the sizes, the track budget
+of every passage, the clock trees and the budgets. The constraints are
+``constraints/func.sdc`` and ``constraints/shift.sdc``.

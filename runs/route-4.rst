@@ -51,3 +51,29 @@ that. Placement therefore now multiplies the layer RC by 1.25
 (PLACE_ROUTE_FACTOR), so that timing-driven placement and repair see wires
 of the routed length. The global-route stage also repairs setup once more on
 the global routes and routes the changed nets again.
+
+Repair on the global routes
+---------------------------
+
+route-4c is route-4a's global route followed by the stage's new repair:
+repair_design and repair_timing in functional mode with global-route
+parasitics inside an incremental global route, then legalization and the
+incremental route of the changed nets (4 threads, 31 minutes).
+
+========================== ========= ========= ========= =========
+step                       WNS (ns)  TNS (ns)  hold (ns) overflow
+========================== ========= ========= ========= =========
+global route               -1.392    -277.8    0.031     0
+after repair_timing        -0.874    -172.5
+legalized and rerouted     -1.068    -227.7    -0.069    0
+========================== ========= ========= ========= =========
+
+The repair resized 1,415 cells and added 499 buffers. Legalization and the
+new routes took 0.2 ns of it back. The worst path is again one of the ACS
+loop, now through a ``buf_1`` that the reroute left on 0.24 pF (1.51 ns of
+slew), a net of 8 pins whose driver stands 500 um from its loads. route-4c is
+routed in detail and taken on through the ECO stage (see route-5).
+
+The placement with the scaled RC (PLACE_ROUTE_FACTOR 1.25, run b1 in the run
+table) placed at -0.938 ns and -60.4 ns with 6% more cell area (1,236,383
+um2) than route-4.

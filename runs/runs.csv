@@ -48,3 +48,5 @@ route-4,clock tree,-0.332,-15.5,0.024,,,,,cts.tcl of e72f881
 route-4,global route,-3.030,-774.7,-0.010,216,,,,overflow inside the ACS fence; adjustments 0.65/0.5/0.15/0.15; detours of dense nets
 route-4a,global route,-1.392,-277.8,0.031,0,,,,route-4 clock tree; adjustments Metal2 0.4 Metal3 0.3 Metal4/5 0.1
 route-4b,global route,-1.311,-255.2,0.033,0,,,,route-4 clock tree; adjustments 0.2 on every layer
+route-4c,global route,-1.068,-227.7,-0.069,0,,,,route-4a with repair on the global routes (repair_design and repair_timing; -0.874 before legalization)
+b1,detailed placement,-0.938,-60.4,-0.324,,,1236383,0.5770,flow of route-4 with the placement RC scaled by 1.25
