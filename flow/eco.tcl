@@ -1,4 +1,4 @@
-set stage_input $::env(STAGE_DIR)/5_2_route.odb
+set stage_input $::env(STAGE_DIR)/5_2_shift.odb
 source [file join [file dirname [info script]] load.tcl]
 set reports $::env(STAGE_DIR)/reports
 
@@ -8,7 +8,8 @@ read_sdc $::env(SDC_FUNC)
 source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
-foreach pair $::env(GRT_ADJUSTMENTS) {
+# The incremental routes follow the guides' adjustments.
+foreach pair $::env(GRT_GUIDE_ADJUSTMENTS) {
   lassign [split $pair =] layer adjustment
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -80,6 +81,26 @@ foreach net [$block getNets] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# The shift-mode pass changed these nets in a session of its own. Their old
+# wires go, and each is reconnected once so that the incremental global
+# route takes it up.
+set shift_nets 0
+set handle [open $::env(STAGE_DIR)/eco_shift_nets.txt]
+foreach name [split [string trim [read $handle]] \n] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "shift-mode pass names net $name, which is not in the design" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr shift_nets
+}
+close $handle
+puts $summary "nets changed by the shift-mode pass $shift_nets"
 # No extraction in this session: OpenRCX leaves wires that the detailed
 # router rejects (DRT-1010), so the routed figures use global-route RC,
 # which now reads within 0.1 ns of extraction.
@@ -93,7 +114,7 @@ functional_mode
 repair_timing -setup -repair_tns $::env(ECO_REPAIR_TNS) -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp \
   -skip_buffer_removal
 free_test_pins
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes $::env(ECO_HOLD_PASSES)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_passes $::env(ECO_HOLD_PASSES)
 figures "repaired, functional mode, global-route parasitics"
 
 # ANTENNA DIODES

@@ -122,6 +122,32 @@ if {$::env(GRT_REPAIR_PASSES) > 0} {
   }
 }
 
+# GUIDES FOR DETAILED ROUTING
+# Metal2 carries the pin access of every cell. Routed with 60% of its tracks
+# given to global routing, the detailed router stalled at 47,248 violations,
+# 16,750 of them Metal2 shorts (route-5a). Once the repairs are done, the
+# nets are therefore routed globally again with Metal2 held back further,
+# and the guides come from that route.
+if {[llength $::env(GRT_GUIDE_ADJUSTMENTS)] > 0} {
+  foreach pair $::env(GRT_GUIDE_ADJUSTMENTS) {
+    lassign [split $pair =] layer adjustment
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -guide_file $::env(STAGE_DIR)/route.guide -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $reports/grt_congestion_guides.rpt -allow_congestion -verbose
+  set overflow 0
+  set hotspots 0
+  if {[file exists $reports/grt_congestion_guides.rpt]} {
+    set handle [open $reports/grt_congestion_guides.rpt]
+    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+      incr overflow $value
+      incr hotspots
+    }
+    close $handle
+  }
+  estimate_parasitics -global_routing
+}
+
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set handle [open $reports/grt_summary.txt a]

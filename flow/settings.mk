@@ -93,17 +93,17 @@ export CTS_CLUSTER_SIZE     := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUF_DISTANCE     := 300
 # Port and clk_scan feeds to the root muxes: buffer and spacing (um)
-export CTS_FEED_BUF         := sg13g2_buf_8
-export CTS_FEED_DISTANCE    := 250
+export CTS_FEED_BUF         := sg13g2_buf_16
+export CTS_FEED_DISTANCE    := 400
+# Slew that tree nets and SRAM clock buffers are built to (ns, slow corner)
+export CTS_SLEW_TARGET      := 0.12
 # SRAM clock pins run this far ahead of their domain's registers (ns)
 export CTS_MACRO_LEAD       := 0.3
 export CTS_MACRO_BUF        := sg13g2_buf_4
-# Largest slew at the input of an SRAM clock buffer (ns, slow corner)
-export CTS_MACRO_SLEW       := 0.11
 # Leaf clusters more than this ahead of their domain's latest register are padded (ns)
 export CTS_SKEW_TARGET      := 0.25
-# Feed padding cells, each with its slow-corner delay in ns in front of a feed buffer
-export CTS_PAD_CELLS        := sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_4 0.14
+# Feed padding cells, each with its slow-corner delay in ns at a mux input
+export CTS_PAD_CELLS        := sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.12
 # Leaf padding cell and its slow-corner delay in ns in front of a leaf buffer
 export CTS_LEAF_PAD         := sg13g2_buf_4 0.14
 export CTS_REPAIR_TNS       := 0
@@ -116,6 +116,8 @@ export HOLD_MARGIN          := 0.03
 # ROUTING
 export GRT_ADJUSTMENTS      := Metal2=0.4 Metal3=0.3 Metal4=0.1 Metal5=0.1
 export GRT_CONGESTION_ITERATIONS := 10
+# Adjustments of the last global route, whose guides the detailed router takes
+export GRT_GUIDE_ADJUSTMENTS := Metal2=0.65 Metal3=0.3 Metal4=0.1 Metal5=0.1
 export ANTENNA_CELL         := sg13g2_antennanp
 export ANTENNA_ITERATIONS   := 0
 export GRT_REPAIR_PASSES    := 100
@@ -128,6 +130,9 @@ export DRT_ANTENNA_ROUND    := 0
 export ECO_REPAIR_TNS       := 10
 export ECO_SETUP_PASSES     := 10
 export ECO_HOLD_PASSES      := 10
+# Sign-off extracts, so the routed repairs keep more hold margin than the
+# 0.03 ns that left nothing at sign-off
+export ECO_HOLD_MARGIN      := 0.06
 export ECO_ANTENNA_ROUNDS   := 1
 export ECO_ANTENNA_MARGIN   := 10
 
