@@ -50,3 +50,4 @@ route-4a,global route,-1.392,-277.8,0.031,0,,,,route-4 clock tree; adjustments M
 route-4b,global route,-1.311,-255.2,0.033,0,,,,route-4 clock tree; adjustments 0.2 on every layer
 route-4c,global route,-1.068,-227.7,-0.069,0,,,,route-4a with repair on the global routes (repair_design and repair_timing; -0.874 before legalization)
 b1,detailed placement,-0.938,-60.4,-0.324,,,1236383,0.5770,flow of route-4 with the placement RC scaled by 1.25
+ci-2,global placement,,,,,,,,make ci on a clean clone of 1445d36 at THREADS=4 beside a detailed route: passed in 46 min (synthesis 28.5 min)
