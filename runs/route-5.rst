@@ -33,4 +33,15 @@ route-5b  Metal2 0.65, Metal3 0.3, 0.1 above       5          -2.142 / -450.2  4
 route-5c  Metal2 0.55, Metal3 0.35, 0.1 above      8          -1.696 / -354.6  41.8%
 ========= ======================================= ========== ================ =========
 
-Both were routed in detail side by side at 6 threads.
+Both were routed in detail side by side at 6 threads. After two passes
+route-5b stood at 9,926 violations and route-5c at 12,123, and route-5c was
+stopped. route-5b routed clean in 1 hour 10 minutes of router time (about
+1 hour 25 minutes with pin access)::
+
+    pass                 0       1      2     3    4    5    6
+    violations      32,123   9,926  9,806   327   55   11    0
+
+The routed database has no router violation. check_antennas reports 250
+nets (262 pins) over the ratio, which the ECO stage repairs. The guides'
+adjustments of route-5b (Metal2 0.65, Metal3 0.3, Metal4 and Metal5 0.1)
+are the flow's GRT_GUIDE_ADJUSTMENTS.

@@ -51,3 +51,7 @@ route-4b,global route,-1.311,-255.2,0.033,0,,,,route-4 clock tree; adjustments 0
 route-4c,global route,-1.068,-227.7,-0.069,0,,,,route-4a with repair on the global routes (repair_design and repair_timing; -0.874 before legalization)
 b1,detailed placement,-0.938,-60.4,-0.324,,,1236383,0.5770,flow of route-4 with the placement RC scaled by 1.25
 ci-2,global placement,,,,,,,,make ci on a clean clone of 1445d36 at THREADS=4 beside a detailed route: passed in 46 min (synthesis 28.5 min)
+route-5a,detailed route,,,,0,36186,,,route-4c guides (Metal2 0.4 Metal3 0.3); stopped in the second pass; 47248 after the first, 16750 Metal2 shorts
+route-5b,global route,-2.142,-450.2,-0.070,5,,,,route-4c repaired database routed globally again for the guides (Metal2 0.65 Metal3 0.3 Metal4/5 0.1)
+route-5b,detailed route,,,,5,0,,,route-4c repaired database; guides from a second global route (Metal2 0.65 Metal3 0.3 Metal4/5 0.1); 0 router violations after 7 passes; 250 antenna nets
+route-5c,global route,-1.696,-354.6,-0.068,8,,,,guides Metal2 0.55 Metal3 0.35; detailed route stopped at 12,123 violations after 2 passes

@@ -92,15 +92,21 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
 ## Commands
 
 - `make ci` is the test command, and `.ci/run` calls it. It runs the lock,
-  design, bench, mutant and coverage checks of `signoff`, synthesis through
-  detailed placement with the floorplan check, the early constraint check of
-  both modes on the placed database, the four-state run and the scan shift
-  simulation.
+  design, bench, mutant and coverage checks of `signoff`, and beside them the
+  flow from synthesis through global placement and scan stitching, with the
+  floorplan check, the early constraint check of both modes and the scan
+  shift run on that database, and the four-state run. It took 46 minutes on
+  a loaded machine (runs/ci-2.rst), above the aim of 20, because synthesis
+  alone takes 21 to 28 minutes.
 - `make place`, `make cts`, `make route`, `make eco` and `make layout` run the
   flow through placement, the clock trees, routing, the repairs after routing
   and the finish with the GDS. Each stage saves a database, and a stage is
-  redone only when the content of its inputs changes. `make views` writes the
-  hand-off LEF, Liberty, SPEF and SDC from the final database.
+  redone only when the content of its inputs changes.
+- `make handoff` (or `make views`) writes the hand-off views from the final
+  database into `build/flow/handoff/`: GDS, netlists, LEF, Liberty and SPEF of
+  the slow, typical and fast corners (each from a session of its own), the
+  SDC of both modes and the timing reports of both modes at the three
+  corners, with a one-line summary of each.
 - `make signoff` builds every stage, runs `signoff run signoff/mlsd.toml` in
   full and then the project's own checks (`make own-checks`): hold-fix cells
   by class, clock insertion and skew in both modes at every corner, clock
