@@ -19,8 +19,10 @@ export RC_TCL         := $(PLATFORM_DIR)/setRC.tcl
 # Per-layer R (kohm/um) and C (pF/um), fitted to OpenRCX on the 400 longest
 # nets of route-1, for every estimate from placement on
 export ROUTE_LAYER_RC := Metal2 0.508e-3 1.694e-4 Metal3 0.450e-3 1.581e-4 Metal4 0.458e-3 1.573e-4 Metal5 0.442e-3 1.942e-4
-# Global-route over Steiner capacitance on 2,465 sampled nets of route-4
-export PLACE_ROUTE_FACTOR := 1.25
+# Placement wires at the extracted layer RC. The global routes of route-4a
+# came out 1.25 times the Steiner capacitance, but placement with that factor
+# (b1) cost 6% more cell area and was not carried on to routing.
+export PLACE_ROUTE_FACTOR := 1.0
 export PLACE_SIGNAL_RC_LAYERS := Metal3 Metal4 Metal5
 export PLACE_CLOCK_RC_LAYERS  := Metal4 Metal5
 

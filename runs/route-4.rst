@@ -47,10 +47,10 @@ The remaining loss from the clock tree to global routing (about 1 ns) is in
 the many short nets of the ACS and tracker cones. On 2,465 nets sampled from
 route-4a, the global-route capacitance over the placement estimate is 1.25
 in total, 1.84 for nets under 5 fF, 1.23 from 5 to 20 fF and 1.1 to 1.16 above
-that. Placement therefore now multiplies the layer RC by 1.25
-(PLACE_ROUTE_FACTOR), so that timing-driven placement and repair see wires
-of the routed length. The global-route stage also repairs setup once more on
-the global routes and routes the changed nets again.
+that. A placement that multiplies the layer RC by 1.25 (PLACE_ROUTE_FACTOR)
+was tried as b1 (below); the flow keeps a factor of 1.0. The global-route
+stage instead repairs setup once more on the global routes and routes the
+changed nets again.
 
 Repair on the global routes
 ---------------------------
@@ -76,4 +76,5 @@ routed in detail and taken on through the ECO stage (see route-5).
 
 The placement with the scaled RC (PLACE_ROUTE_FACTOR 1.25, run b1 in the run
 table) placed at -0.938 ns and -60.4 ns with 6% more cell area (1,236,383
-um2) than route-4.
+um2) than route-4. Its clock trees and global route were stopped to give the
+cores to the detailed routes, so it was not judged at global route.
