@@ -179,7 +179,9 @@ foreach net [$block getNets] {
   }
 }
 puts $summary "nets routed again $touched"
-global_route -end_incremental -guide_file $::env(STAGE_DIR)/route_eco.guide -congestion_report_file $reports/eco_congestion.rpt
+# A little overflow is left to the detailed router, as in the routing stage.
+global_route -end_incremental -guide_file $::env(STAGE_DIR)/route_eco.guide -congestion_report_file $reports/eco_congestion.rpt \
+  -allow_congestion
 
 # DETAILED ROUTING
 filler_placement $::env(FILL_CELLS)
