@@ -94,25 +94,15 @@ export CTS_BUF_LIST         := sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE     := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUF_DISTANCE     := 300
-# Port and clk_scan feeds to the root muxes: buffer and spacing (um)
-export CTS_FEED_BUF         := sg13g2_buf_16
-export CTS_FEED_DISTANCE    := 400
-# Slew that tree nets and SRAM clock buffers are built to (ns, slow corner)
-export CTS_SLEW_TARGET      := 0.12
 # SRAM clock pins run this far ahead of their domain's registers (ns)
 export CTS_MACRO_LEAD       := 0.3
 export CTS_MACRO_BUF        := sg13g2_buf_4
 # Leaf clusters more than this ahead of their domain's latest register are padded (ns)
-export CTS_SKEW_TARGET      := 0.25
-# Feed padding cells, each with its slow-corner delay in ns at a mux input
-export CTS_PAD_CELLS        := sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.12
-# Leaf padding cell and its slow-corner delay in ns in front of a leaf buffer
-export CTS_LEAF_PAD         := sg13g2_buf_4 0.14
+export CTS_SKEW_TARGET      := 0.4
+# Root padding cells, each with its rough slow-corner delay in ns
+export CTS_PAD_CELLS        := sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_4 0.15
 export CTS_REPAIR_TNS       := 0
 export CTS_REPAIR_PASSES    := 10
-# Nets into endpoints with less functional setup slack than this stay out of
-# shift-mode hold repair (ns)
-export CTS_SHIFT_SETUP_GUARD := 1.0
 export HOLD_MARGIN          := 0.03
 
 # ROUTING
