@@ -10,59 +10,76 @@ and 8DPSK payloads through an eight-state absolute-phase trellis with one symbol
 of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 `RM_IHPSG13_2P_512x32_c2_bm_bist` SRAM macros.
 
-**The design is not signed off.** The RTL is frozen at commit 027f1f3 (first
-frozen at 82feaf2; 027f1f3 shortened the tracker and ACS loops). At that RTL
-the flow places the design with slow-corner setup at -0.22 ns, within 5% of
-the 8.333 ns period (run place-17), and builds its clock trees at -0.37 ns.
-Global routing of that placement still overflows 2,736 times, now at the
-context column's lower channel, so it has not been routed in detail. The
-last layout routed, streamed to GDS and put through the whole `signoff run`
-is route-2, from the netlist of the first freeze: it misses setup by
-2.24 ns and has routing shorts in the sample-buffer column. The open items
-are listed below and in `signoff/pending`.
+**The design is not signed off.** The RTL is frozen at commit 027f1f3. The
+layout of record is route-5: that RTL placed with the context macros in two
+rows along the north and south edges (route-4), its clock trees, global
+routing with a repair on the global routes, and a detailed route with no
+router violation (route-5b), streamed to GDS and put through the whole
+`signoff run` (commits 1610832 and earlier; the stage scripts are those of
+this revision, and `runs/route-5.rst` says which step ran how). It misses
+setup at the slow corner by 3.57 ns, and hold, slew and capacitance limits,
+antennas, clock slew and static IR drop are also open. Routing, LVS,
+equivalence, crossings, the gate-level runs, power and the grid pass. The
+open items and their figures are in the table below and in
+`signoff/pending`.
 
-![Placement](runs/place-17/placement.png)
+![Routed layout](runs/route-5/layout.png)
 
-The picture is the placed design of run place-17 (sample-buffer column in the
-west, context column in the east, engine between them, with the ACS square
-below the tracker square in its middle). The routed layout of route-2 is in
-`runs/route-2/layout.png`.
+The picture is the routed design of route-5: the sample-buffer column on the
+west edge, the four context macros in rows along the north and south edges at
+the east end, and the engine between them, with the ACS square in its lower
+middle.
 
 ## Targets and results
 
 RTL figures are from `signoff run signoff/mlsd.toml --only
 lock,design,bench,mutants,coverage` on the RTL of 027f1f3, which passes all
-twelve bench runs, the mutant bars and coverage. Layout figures name their
-run; the records are in `runs/`. Run place-17 is that RTL through detailed
-placement with the flow of this revision, and route-3 the same database
-through clock trees and global routing. The sign-off figures in
-`runs/signoff.csv` are those of route-2: the netlist of the first freeze
-(commit b1dd9ab, place-9) through clock trees, routing and GDS with the
-back-end scripts named in `runs/route-2.rst`, without repair after routing.
-The ECO stage (`flow/eco.tcl`) has run only on route-1, the first routed
-layout, made from the older netlist of commit bd4193c.
+twelve bench runs, the mutant bars (29 of 30 caught) and coverage. Layout
+figures are from the sign-off run of route-5 (`signoff run signoff/mlsd.toml
+-D build=... --record`, figures in `runs/signoff.csv`) and the project's own
+checks on its extracted parasitics, unless another run is named. Records are
+in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -0.22 ns placed, -0.37 ns with clock trees, -1.73 ns at global route (not met); -2.24 ns routed and extracted on the first freeze | place-17, route-3, route-2 |
-| hold, every mode and corner | no violation | -0.10 ns func, -0.15 ns at m_axis outputs, -0.22 ns shift (not met) | route-2 |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -3.57 ns, 504 of 10,232 endpoints (not met); -0.03 ns placed, -0.33 ns with clock trees, -1.07 ns at global route after repair | route-5 sign-off; route-4, route-4c |
+| hold, every mode and corner | no violation | -0.27 ns slow, -0.16 ns typical, -0.10 ns fast, at the sample-buffer `A_DIN` pins; m_axis output hold -0.02 ns (not met) | route-5 sign-off |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
-| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0 | bench, workload run |
+| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; route-5 sign-off (gatesim passes) |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
-| scan | 16 chains within 5% | 16 chains of 302 flops, spread 0.0%; every chain shifts | place-17, scan shift run of `make ci` |
-| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die, 0.5194 | place-17 |
+| scan | 16 chains within 5% | 16 chains of 302 flops, spread 0.0%; every chain shifts | route-5, own scan shift run |
+| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 0.5194 | route-4 floorplan |
 | instances | about 32,000 (estimate) | 69,638 without ABC buffers at TRACKERS = 4 | synthesis of 027f1f3 |
-| insertion delay | at most 3.0 ns | 2.38 ns func, 2.95 ns shift at the slow corner | route-2, own clock check |
-| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.73 ns, exchange 0.73 ns func; clk_scan 1.05 ns shift (not met) | route-2, own clock check |
-| clock slew at register pins | 150 ps at typical | 287 ps at 32 of 4,687 pins (not met) | route-2 |
-| hold-fix cells | under 8% of cell area | 0.39% (287 cells: 204 macro, 35 scan shift, 0 cross-domain, 48 other) | route-2, own hold-fix check |
-| TopMetal2 spacing | TM2.bR | no violation | route-2, own check |
-| static IR drop, power | 3% per rail | passes; 90.3 mW on the workload | route-2 |
-| routing, LVS | clean | 1,383 router markers and one supply short (not met) | route-2 |
-| DRC | clean | passes on route-1; not finished on route-2 | route-1 |
-| antennas | none | 153 nets over the ratio (not met) | route-2 |
+| insertion delay | at most 3.0 ns | see `runs/route-5.rst` (own clock check) | route-5 |
+| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.88 ns in the final report (not met) | route-5 |
+| clock slew | 150 ps | 295 ps at typical at `u_sbuf.capture[47]_reg/CLK`, 7 of 4,860 pins (not met) | route-5 sign-off |
+| hold-fix cells | under 8% of cell area | see `runs/route-5.rst` (own hold-fix check) | route-5 |
+| slew, capacitance | Liberty limits | 62 pins over slew and 12 over capacitance at the slow corner (not met) | route-5 sign-off |
+| antennas | none | 250 nets over the ratio (not met) | route-5 sign-off |
+| static IR drop | 3% per rail | 9.5% VSS, 8.2% VDD at the pin rows of the south-east context macro (not met) | route-5 sign-off |
+| routing, LVS | clean | 0 router violations; LVS clean | route-5 sign-off |
+| DRC | clean | see `runs/route-5.rst` | route-5 sign-off |
+| TopMetal2 spacing | TM2.bR | see `runs/route-5.rst` | route-5, own check |
 
 The design is one flat level, so its flat timing is the level's own timing.
+
+### Why it is not signed off
+
+- Setup. The ACS and tracker loops close at placement (-0.03 ns) but lose
+  about 1 ns to the global routes in the dense ACS region, and more once
+  the routes are held off Metal2 for the detailed router. The routed nets
+  come out 1.25 times the Steiner estimate on average and 1.8 times for
+  short nets (`runs/route-4.rst`), and some nets of the loop reach 0.24 to
+  0.28 pF. The ECO stage (repair on the routed database) brings the global
+  route estimate from -2.14 to -1.38 ns; its run had not ended at this
+  commit.
+- Hold, slew, capacitance and antennas are what the ECO stage repairs
+  (`flow/eco_shift.tcl`, `flow/eco.tcl`). route-5 was signed off without it,
+  because its detailed routing took 1 hour 25 minutes.
+- Clock slew and skew are built by `flow/cts.tcl`, whose revision for
+  clk_scan balance and a slew target is not yet part of the flow.
+- IR drop: the cause at the south-east macro's pin rows is not yet found.
+  The grid passed with the former east column (route-2).
 
 ## Layout of the repository
 
