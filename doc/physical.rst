@@ -9,9 +9,11 @@ edge. We lay the block out in that order, as a
 double back.
 
 Figures that rest on Liberty values before real loads are known are marked as
-estimates. The outline, utilization and scan chains below were measured on the
-last placed database. Clock trees, routing, hold repair and IR analysis have
-not been run, so the figures for them are still estimates.
+estimates. Measured figures name their run. The layout of record is route-5
+(``runs/route-5.rst``): placed, clock trees built, routed with no router
+violation and signed off without the ECO stage. Its sign-off fails setup,
+hold, slew and capacitance limits, antennas, clock slew and IR drop, which
+the README lists with their figures.
 
 Outline
 -------
@@ -272,6 +274,26 @@ shift mode adds little insertion.
   the slow corner). Local skew between a macro's clock pin and its capture
   flops is held to about 0.2 ns around that offset.
 
+Measured on route-5 by the own clock check, on sign-off's extracted
+parasitics:
+
+================================== ======== ======== ======== =======
+figure (ns)                        slow     typical  fast     limit
+================================== ======== ======== ======== =======
+clk_core insertion, max            2.31     1.52     1.06     3.0
+clk_core skew                      0.59     0.43     0.33     0.6
+clk_adc skew                       0.39     0.29     0.23     0.6
+clk_pkt skew                       0.05     0.04     0.02     0.6
+clk_adc/clk_core exchange skew     0.75     0.52     0.39     0.6
+clk_scan insertion, max (shift)    2.82     1.88     1.34     3.0
+clk_scan skew (shift)              0.84     0.61     0.46     0.6
+================================== ======== ======== ======== =======
+
+The exchange skew at the slow corner and the clk_scan skew in shift mode
+are over the limit. clk_scan reaches the three root muxes over wires of
+different length with no balancing, and clk_adc is padded to the clk_core
+target at placement estimates only.
+
 Scan
 ----
 
@@ -351,6 +373,23 @@ The ACS loop is one select of a registered state label, one adder, one of the
 28 parallel comparators and one AND-OR select. The path metrics are modulo
 numbers, so the loop has no normalization subtract. The hold-fix total leaves
 34,000 to 42,000 um2 of the 8% budget.
+
+Hold-fix cells measured on route-5 (own hold-fix check, fast corner,
+sign-off's SPEF). route-5 had no ECO stage, so these are the cells of the
+clock-tree and placement repairs only, and hold still fails there:
+
+============== ====== ========== ============ ================================
+class          count  area (um2) share of std reason
+============== ====== ========== ============ ================================
+macro          145    2,367.8    0.19%
+scan shift     0      0.0        0.00%
+cross-domain   0      0.0        0.00%
+other          90     1,469.7    0.12%        register to a clk_pkt output
+                                              port (the 0.5 ns external hold
+                                              of ``m_axis``)
+total          235    3,837.5    0.31%        budget under 8% of
+                                              1,235,158 um2
+============== ====== ========== ============ ================================
 
 At the last placement (place-5) the slow-corner setup WNS was -6.65 ns
 against the target of -0.42 ns (5% of the period). The worst paths run through
