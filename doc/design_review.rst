@@ -20,8 +20,9 @@ Verification, section Runs) pass on the RTL in the sign-off bench check, with
 16 symbols per frame at least, a latency of 3,888 core cycles with a spread of
 0, and a crossing of at most three clk_pkt cycles. The sample-buffer port
 assertion is part of the RTL and runs in every bench run. The four-state run
-passes. The flow has been run through detailed placement. Clock tree, routing,
-hold repair and IR analysis have not been run.
+passes. The flow has been run to a routed layout (route-5), with clock trees,
+routing, hold repair before routing and IR analysis, and that layout has been
+through the sign-off run. Its ECO stage did not run before sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,7 @@ hold repair and IR analysis have not been run.
      - A 5 um halo on the pin side gives 13 rows, a third full. The channels
        carry no blockage, and capture flops sit within 50 um of their pins.
      - first placement, floorplan check
-     - fixed, floorplan check passes at the last placement. The channels
+     - fixed, floorplan check passes on route-5's placement. The channels
        are now 100 um wide for routing, not for cells (route-2, route-3a)
    * - B2
      - One delay cell per ``DIN`` pin gives (0.35 + 0.60) x 0.95 = 0.90 ns of
@@ -182,7 +183,9 @@ hold repair and IR analysis have not been run.
      - Macro clock pins tapped about 0.3 ns early, else two cells per data
        pin. Budget 9,000 to 15,000 um2.
      - first routed pass (hold at every corner), hold-fix report
-     - in the plan, run not yet made
+     - not met on route-5: ``A_DIN`` hold -0.27 ns slow and -0.10 ns fast
+       with the macro clocks 0.05 to 0.42 ns early; route-5 had no ECO
+       stage, which repairs hold on the routed database
    * - B3
      - clk_adc and clk_core rooted apart on the west edge reach about 1.3 mm
        and 3.4 mm, 0.6 to 1.2 ns apart plus 0.24 ns of OCV. Shift-mode
@@ -192,7 +195,9 @@ hold repair and IR analysis have not been run.
        target, clk_adc padded at its root, clk_scan short to the roots.
      - skew and insertion script after the first clock tree, both modes,
        every corner
-     - in the plan, run not yet made
+     - partly met on route-5: insertion at most 2.82 ns, clk_core skew 0.59
+       ns; exchange skew 0.75 ns at the slow corner and clk_scan skew 0.84
+       ns in shift mode are over 0.6 ns
    * - B4
      - Recomputed from Liberty cells the hold fixes come to about
        57,000 um2 (scan shift 38,700 um2) against 56,000 um2.
@@ -202,7 +207,9 @@ hold repair and IR analysis have not been run.
        budget line was added for input-port hold, because port delays count
        from the mean clock arrival at the registers.
      - hold-fix report on the first routed pass
-     - in the plan, run not yet made
+     - route-5: 235 cells, 3,838 um2, 0.31% of the cell area (145 macro, 0
+       scan shift, 0 cross-domain, 90 at the m_axis outputs), before the
+       ECO stage
    * - B5
      - Below 0.567 mm2 of cells the 52% outline is shorter than the 1,579 um
        that the sample-buffer column and its halos need.
@@ -220,9 +227,8 @@ hold repair and IR analysis have not been run.
      - Budget table corrected, early macro clocks, local skew between a macro
        and its capture flops held to about 0.2 ns.
      - first placement (slow-corner timing within 5% of the period)
-     - met at placement: slow-corner setup WNS -0.22 ns (TNS -2.7 ns)
-       against -0.42 ns (place-17, RTL of 027f1f3). Routed timing is judged
-       by the sign-off runs
+     - met at placement: slow-corner setup WNS -0.03 ns (route-4) against
+       -0.42 ns. Not met routed: -3.57 ns at sign-off on route-5
    * - R1
      - ``rst_core_n`` alone left ``s_axis_tready`` high, so beats were taken
        for a core in reset, and the engine came out of reset unaligned with
