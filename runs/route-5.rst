@@ -45,3 +45,59 @@ The routed database has no router violation. check_antennas reports 250
 nets (262 pins) over the ratio, which the ECO stage repairs. The guides'
 adjustments of route-5b (Metal2 0.65, Metal3 0.3, Metal4 and Metal5 0.1)
 are the flow's GRT_GUIDE_ADJUSTMENTS.
+
+Sign-off of route-5b without the ECO stage
+------------------------------------------
+
+route-5b's routed database went through the finish (OpenRCX, final timing)
+and the GDS, without the ECO stage, whose run started beside it (route-5e,
+below), and then through ``signoff run signoff/mlsd.toml -D build=...
+--record -j 7``. The finish read the extracted design at -2.821 ns and
+-530.3 ns at the slow corner, and -0.091 ns of hold at the fast corner.
+
+=============== ===========================================================
+check           result
+=============== ===========================================================
+lock, design,   pass
+size, bench,
+structure,
+placement, grid,
+crossings,
+coverage,
+equiv, macros,
+parasitics,
+corners,
+constrained,
+exceptions, sdc,
+power, gatesim,
+rtl, mutants
+routing         pass: no router violation (the old pending row was removed)
+lvs             pass (the old pending row was removed)
+slack           open: setup -3.57 ns at the slow corner (504 of 10,232
+                endpoints), hold -0.27 ns slow, -0.16 ns typical, -0.10 ns
+                fast at sample-buffer ``A_DIN`` pins in both modes, output
+                hold -0.02 ns on 3 ``m_axis`` ports
+electrical      open: 62 pins over slew and 12 over capacitance at the slow
+                corner
+antenna         open: 250 nets
+clocks          open: clock slew 295 ps at typical on 7 of 4,860 pins
+ir              fail: 9.5% on VSS and 8.2% on VDD against 3%
+=============== ===========================================================
+
+The gate-level workload runs of the final netlist report a latency of 3,888
+core cycles with a spread of 0 in all four of its runs, as the RTL bench does.
+
+The own checks on sign-off's SPEF:
+
+- hold-fix cells 235, 3,837.5 um2, 0.31% of the cell area (145 macro, 0 scan
+  shift, 0 cross-domain, 90 at the ``m_axis`` outputs): pass
+  (``runs/route-5/holdfix.txt``);
+- clock insertion at most 2.82 ns (clk_scan, shift, slow): pass; skew of
+  clk_core 0.59 ns: pass; exchange skew 0.75 ns (func, slow) and clk_scan
+  skew 0.84 ns (shift, slow): fail;
+- starting utilization 51.94%, final 57.67%: pass; TopMetal2 spacing: pass;
+  floorplan check on the placed database: pass; scan shift through 16
+  chains of 302: pass.
+
+``make handoff`` on the same database wrote every view and the timing
+reports of both modes at three corners (``runs/route-5/handoff/``).
