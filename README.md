@@ -18,7 +18,7 @@ router violation (route-5b), streamed to GDS and put through the whole
 `signoff run` (commits 1610832 and earlier; the stage scripts are those of
 this revision, and `runs/route-5.rst` says which step ran how). It misses
 setup at the slow corner by 3.57 ns, and hold, slew and capacitance limits,
-antennas, clock slew and static IR drop are also open. Routing, LVS,
+antennas, clock slew and static IR drop are also open. Routing, DRC, LVS,
 equivalence, crossings, the gate-level runs, power and the grid pass. The
 open items and their figures are in the table below and in
 `signoff/pending`.
@@ -50,16 +50,17 @@ in `runs/`.
 | scan | 16 chains within 5% | 16 chains of 302 flops, spread 0.0%; every chain shifts | route-5, own scan shift run |
 | outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 0.5194 | route-4 floorplan |
 | instances | about 32,000 (estimate) | 69,638 without ABC buffers at TRACKERS = 4 | synthesis of 027f1f3 |
-| insertion delay | at most 3.0 ns | see `runs/route-5.rst` (own clock check) | route-5 |
-| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.88 ns in the final report (not met) | route-5 |
+| insertion delay | at most 3.0 ns | 2.82 ns at most (clk_scan, shift, slow); 2.31 ns for clk_core | route-5, own clock check |
+| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.59 ns, clk_adc 0.39 ns, clk_pkt 0.05 ns; exchange 0.75 ns at the slow corner and clk_scan 0.84 ns in shift mode (not met) | route-5, own clock check |
 | clock slew | 150 ps | 295 ps at typical at `u_sbuf.capture[47]_reg/CLK`, 7 of 4,860 pins (not met) | route-5 sign-off |
-| hold-fix cells | under 8% of cell area | see `runs/route-5.rst` (own hold-fix check) | route-5 |
+| hold-fix cells | under 8% of cell area | 0.31%: 235 cells, 3,837.5 um2 (145 macro, 0 scan shift, 0 cross-domain, 90 at the m_axis outputs), before the ECO stage | route-5, own hold-fix check |
 | slew, capacitance | Liberty limits | 62 pins over slew and 12 over capacitance at the slow corner (not met) | route-5 sign-off |
 | antennas | none | 250 nets over the ratio (not met) | route-5 sign-off |
 | static IR drop | 3% per rail | 9.5% VSS, 8.2% VDD at the pin rows of the south-east context macro (not met) | route-5 sign-off |
 | routing, LVS | clean | 0 router violations; LVS clean | route-5 sign-off |
-| DRC | clean | see `runs/route-5.rst` | route-5 sign-off |
-| TopMetal2 spacing | TM2.bR | see `runs/route-5.rst` | route-5, own check |
+| DRC | clean | clean (the kit's deck; density not checked by sign-off) | route-5 sign-off |
+| TopMetal2 spacing | TM2.bR | no violation | route-5, own check |
+| power | for information | 95.6 mW on the workload | route-5 sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
