@@ -125,7 +125,9 @@ export ECO_HOLD_PASSES      := 10
 # Sign-off extracts, so the routed repairs keep more hold margin than the
 # 0.03 ns that left nothing at sign-off
 export ECO_HOLD_MARGIN      := 0.06
-export ECO_ANTENNA_ROUNDS   := 1
+# A diode round after the routed repair stopped the router with DRT-0352
+# (congested guides) on route-5e, so the diodes go in before the one route
+export ECO_ANTENNA_ROUNDS   := 0
 export ECO_ANTENNA_MARGIN   := 10
 
 # FINISH
