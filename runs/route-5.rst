@@ -101,3 +101,11 @@ The own checks on sign-off's SPEF:
 
 ``make handoff`` on the same database wrote every view and the timing
 reports of both modes at three corners (``runs/route-5/handoff/``).
+
+The stricter antenna deck of the sign-off's closing notes (the kit's
+``antenna.drc`` with a driver that only a higher metal joins no longer
+counted as a diode) ran on the same GDS in 31 minutes. It flags 544 gates in
+2,436 items, 432 of them over a ratio of 220 on Metal5 and above, with a
+worst cumulative ratio of 1,675 against 200. The sign-off's own antenna
+check finds 250 nets on this layout. Neither has been run on a layout with
+the ECO stage's diodes.
