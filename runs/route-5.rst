@@ -109,3 +109,41 @@ counted as a diode) ran on the same GDS in 31 minutes. It flags 544 gates in
 worst cumulative ratio of 1,675 against 200. The sign-off's own antenna
 check finds 250 nets on this layout. Neither has been run on a layout with
 the ECO stage's diodes.
+
+The ECO stage on route-5b (route-5e)
+------------------------------------
+
+``make layout`` from route-5b's routed database, at 10 threads: the
+shift-mode hold pass (121 cells new or resized, 222 nets changed, shift hold
+-0.18 to +0.08 ns at the slow corner on placement parasitics), then the
+functional pass, which repaired slew, capacitance, setup and hold on the
+global routes (-2.142 to -1.384 ns, hold -0.038 to +0.063 ns), added the
+diodes for the routed antenna violations, rerouted 240 nets and routed them
+in detail to no router violation in eight passes (57 minutes). A first try
+stopped when the incremental global route ended with overflow (GRT-0116);
+the second stopped in the diode round after a clean route (DRT-0352,
+congested guides). Both are fixed in the stage script. 12 nets remain over
+the antenna ratio.
+
+The finish read -1.392 ns (TNS -233.7 ns) at the slow corner with
+extracted parasitics, and -0.003 ns of hold at the fast corner. A partial
+sign-off (``signoff run ... --only slack,electrical,antenna,clocks``) on it:
+
+================================== ================ ================
+item                               route-5 (no ECO) route-5e (ECO)
+================================== ================ ================
+setup, slow corner (ns)            -3.570           -1.900
+endpoints missing setup            504              490
+hold, slow / typical / fast (ns)   -0.273 / -0.160  -0.0001 / -0.016
+                                   / -0.100         / -0.022
+m_axis output hold (ns)            -0.021           passes
+shift-mode hold, fast (ns)         -0.100           -0.022
+pins over slew, slow corner        62               36
+pins over capacitance, slow        12               11
+antenna nets                       250              12
+================================== ================ ================
+
+The remaining hold misses are one to four endpoints at the parameter
+macro's ``A_DIN[0]`` by up to 22 ps, inside the 0.06 ns margin that the
+repair used on global-route parasitics. The full sign-off run, the own
+checks and the hand-off views have not been run on route-5e.
