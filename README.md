@@ -18,7 +18,11 @@ router violation (route-5b), streamed to GDS and put through the whole
 `signoff run` (commits 1610832 and earlier; the stage scripts are those of
 this revision, and `runs/route-5.rst` says which step ran how). It misses
 setup at the slow corner by 3.57 ns, and hold, slew and capacitance limits,
-antennas, clock slew and static IR drop are also open. Routing, DRC, LVS,
+antennas, clock slew and static IR drop are also open. The ECO stage then
+ran end to end on it (route-5e, commit 5aee72c's scripts): a partial
+sign-off of that layout reads setup -1.90 ns, hold within 22 ps of closing,
+36 pins over slew and 12 antenna nets. Only route-5 has had the whole
+sign-off run. Routing, DRC, LVS,
 equivalence, crossings, the gate-level runs, power and the grid pass. The
 open items and their figures are in the table below and in
 `signoff/pending`.
@@ -42,8 +46,8 @@ in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -3.57 ns, 504 of 10,232 endpoints (not met); -0.03 ns placed, -0.33 ns with clock trees, -1.07 ns at global route after repair | route-5 sign-off; route-4, route-4c |
-| hold, every mode and corner | no violation | -0.27 ns slow, -0.16 ns typical, -0.10 ns fast, at the sample-buffer `A_DIN` pins; m_axis output hold -0.02 ns (not met) | route-5 sign-off |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -3.57 ns, 504 of 10,232 endpoints (not met); -1.90 ns after the ECO stage; -0.03 ns placed, -0.33 ns with clock trees, -1.07 ns at global route after repair | route-5 sign-off; route-5e partial sign-off; route-4, route-4c |
+| hold, every mode and corner | no violation | -0.27 ns slow, -0.16 ns typical, -0.10 ns fast, at the sample-buffer `A_DIN` pins; m_axis output hold -0.02 ns (not met); after the ECO stage -0.022 ns at worst on 1 to 4 endpoints, output hold met | route-5 sign-off; route-5e partial sign-off |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
 | latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; route-5 sign-off (gatesim passes) |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
@@ -54,8 +58,8 @@ in `runs/`.
 | skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.59 ns, clk_adc 0.39 ns, clk_pkt 0.05 ns; exchange 0.75 ns at the slow corner and clk_scan 0.84 ns in shift mode (not met) | route-5, own clock check |
 | clock slew | 150 ps | 295 ps at typical at `u_sbuf.capture[47]_reg/CLK`, 7 of 4,860 pins (not met) | route-5 sign-off |
 | hold-fix cells | under 8% of cell area | 0.31%: 235 cells, 3,837.5 um2 (145 macro, 0 scan shift, 0 cross-domain, 90 at the m_axis outputs), before the ECO stage | route-5, own hold-fix check |
-| slew, capacitance | Liberty limits | 62 pins over slew and 12 over capacitance at the slow corner (not met) | route-5 sign-off |
-| antennas | none | 250 nets over the ratio (not met) | route-5 sign-off |
+| slew, capacitance | Liberty limits | 62 pins over slew and 12 over capacitance at the slow corner (not met); 36 and 11 after the ECO stage | route-5 sign-off; route-5e |
+| antennas | none | 250 nets over the ratio (not met); 12 after the ECO stage | route-5 sign-off; route-5e |
 | static IR drop | 3% per rail | 9.5% VSS, 8.2% VDD at the pin rows of the south-east context macro (not met) | route-5 sign-off |
 | routing, LVS | clean | 0 router violations; LVS clean | route-5 sign-off |
 | DRC | clean | clean (the kit's deck; density not checked by sign-off) | route-5 sign-off |
@@ -71,12 +75,12 @@ The design is one flat level, so its flat timing is the level's own timing.
   the routes are held off Metal2 for the detailed router. The routed nets
   come out 1.25 times the Steiner estimate on average and 1.8 times for
   short nets (`runs/route-4.rst`), and some nets of the loop reach 0.24 to
-  0.28 pF. The ECO stage (repair on the routed database) brings the global
-  route estimate from -2.14 to -1.38 ns; its run had not ended at this
-  commit.
+  0.28 pF. The ECO stage (repair on the routed database) takes sign-off
+  setup from -3.57 to -1.90 ns (route-5e).
 - Hold, slew, capacitance and antennas are what the ECO stage repairs
   (`flow/eco_shift.tcl`, `flow/eco.tcl`). route-5 was signed off without it,
-  because its detailed routing took 1 hour 25 minutes.
+  because its detailed routing took 1 hour 25 minutes; route-5e, with it,
+  has had only the partial sign-off named above.
 - Clock slew and skew are built by `flow/cts.tcl`, whose revision for
   clk_scan balance and a slew target is not yet part of the flow.
 - IR drop: the cause at the south-east macro's pin rows is not yet found.
