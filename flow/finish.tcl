@@ -14,13 +14,24 @@ write_def $::env(STAGE_DIR)/6_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(STAGE_DIR)/6_final.v
 
 # EXTRACTION
-# The kit's rules hold one nominal corner, so both timing corners read the
-# same SPEF.
+# The kit's rules hold one nominal corner. Each timing corner reads a copy
+# whose capacitance unit carries the corner's scale (RC_CORNER_SCALE), as
+# sign-off's maximum and minimum RC do.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/6_final.spef
-read_spef -corner slow $::env(STAGE_DIR)/6_final.spef
-read_spef -corner fast $::env(STAGE_DIR)/6_final.spef
+set handle [open $::env(STAGE_DIR)/6_final.spef]
+set spef [read $handle]
+close $handle
+foreach {corner scale} $::env(RC_CORNER_SCALE) {
+  if {[regsub {\n\*C_UNIT 1 PF\n} $spef "\n*C_UNIT $scale PF\n" scaled] != 1} {
+    error "6_final.spef has no '*C_UNIT 1 PF' line to scale"
+  }
+  set handle [open $::env(STAGE_DIR)/6_final_$corner.spef w]
+  puts -nonewline $handle $scaled
+  close $handle
+  read_spef -corner $corner $::env(STAGE_DIR)/6_final_$corner.spef
+}
 
 # FINAL TIMING
 # Reported in functional mode, as sign-off times it.

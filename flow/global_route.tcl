@@ -61,6 +61,23 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# CONGESTION
+# Overflow and congested gcells of a global route's report; no report means
+# no congestion.
+proc congestion {report} {
+  set overflow 0
+  set hotspots 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+      incr overflow $value
+      incr hotspots
+    }
+    close $handle
+  }
+  return [list $overflow $hotspots]
+}
+
 # GLOBAL ROUTING
 # Metal2 and Metal3 keep a large share of their tracks free, which the
 # detailed router needs around the dense rows.
@@ -74,16 +91,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 # left 38 of 50 overflows.
 global_route -guide_file $::env(STAGE_DIR)/route.guide -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
-set overflow 0
-set hotspots 0
-if {[file exists $reports/grt_congestion.rpt]} {
-  set handle [open $reports/grt_congestion.rpt]
-  foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-    incr overflow $value
-    incr hotspots
-  }
-  close $handle
-}
+lassign [congestion $reports/grt_congestion.rpt] overflow hotspots
 
 # ANTENNAS
 # Each repair round reroutes the changed nets through the congested channel
@@ -97,37 +105,41 @@ if {$::env(ANTENNA_ITERATIONS) > 0} {
 check_antennas -report_file $reports/grt_antennas.txt
 
 # ROUTED TIMING
-# Setup is repaired once more on the global routes, in functional mode, and
-# the changed nets are routed again incrementally.
-estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-set handle [open $reports/grt_summary.txt w]
-puts $handle "before repair: wns_ns [format %.3f [sta::worst_slack -max -corner slow]] tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
-close $handle
-if {$::env(GRT_REPAIR_PASSES) > 0} {
+# Setup is repaired on the global routes, in functional mode, and the
+# changed nets are routed again incrementally; the overflow that a round
+# leaves counts into the total.
+proc repair_on_routes {label passes report} {
+  set handle [open $::reports/grt_summary.txt a]
+  puts $handle "$label, before repair: wns_ns [format %.3f [sta::worst_slack -max -corner slow]] tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
+  close $handle
+  if {$passes == 0} { return 0 }
   global_route -start_incremental
   repair_design
   # Buffer removal merges nets, which the incremental router cannot follow.
-  repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $::env(GRT_REPAIR_PASSES) -skip_last_gasp \
-    -skip_buffer_removal
+  repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $passes -skip_last_gasp -skip_buffer_removal
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide -congestion_report_file $reports/grt_congestion_repair.rpt
+  global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide -congestion_report_file $report -allow_congestion
   estimate_parasitics -global_routing
-  if {[file exists $reports/grt_congestion_repair.rpt]} {
-    set handle [open $reports/grt_congestion_repair.rpt]
-    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $handle]] { incr overflow $value }
-    close $handle
-  }
+  set handle [open $::reports/grt_summary.txt a]
+  puts $handle "$label, after repair: wns_ns [format %.3f [sta::worst_slack -max -corner slow]] tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
+  close $handle
+  return [lindex [congestion $report] 0]
 }
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+close [open $reports/grt_summary.txt w]
+incr overflow [repair_on_routes "first global route" $::env(GRT_REPAIR_PASSES) $reports/grt_congestion_repair.rpt]
 
 # GUIDES FOR DETAILED ROUTING
 # Metal2 carries the pin access of every cell. Routed with 60% of its tracks
 # given to global routing, the detailed router stalled at 47,248 violations,
 # 16,750 of them Metal2 shorts (route-5a). Once the repairs are done, the
 # nets are therefore routed globally again with Metal2 held back further,
-# and the guides come from that route.
+# and the guides come from that route. That route took route-5b from -1.07
+# to -2.14 ns, since the nets then detour, so setup is repaired once more on
+# it before the guides are written.
 if {[llength $::env(GRT_GUIDE_ADJUSTMENTS)] > 0} {
   foreach pair $::env(GRT_GUIDE_ADJUSTMENTS) {
     lassign [split $pair =] layer adjustment
@@ -135,17 +147,9 @@ if {[llength $::env(GRT_GUIDE_ADJUSTMENTS)] > 0} {
   }
   global_route -guide_file $::env(STAGE_DIR)/route.guide -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $reports/grt_congestion_guides.rpt -allow_congestion -verbose
-  set overflow 0
-  set hotspots 0
-  if {[file exists $reports/grt_congestion_guides.rpt]} {
-    set handle [open $reports/grt_congestion_guides.rpt]
-    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-      incr overflow $value
-      incr hotspots
-    }
-    close $handle
-  }
+  lassign [congestion $reports/grt_congestion_guides.rpt] overflow hotspots
   estimate_parasitics -global_routing
+  incr overflow [repair_on_routes "guide route" $::env(GRT_GUIDE_REPAIR_PASSES) $reports/grt_congestion_guides_repair.rpt]
 }
 
 set_case_analysis 0 [get_ports test_mode]

@@ -10,6 +10,26 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# HALOS FOR THE GRID
+# The floorplan stores each macro's halo in the master's frame, narrow (5 um)
+# on the pin edge. pdngen trims the core grid's via stacks by that halo, and
+# on the mirrored south row it trimmed them 20 um beyond the pin edge, where
+# the rows start at 5 um: those rows' rails were fed only from their west
+# ends, 1,400 um away (9.5% static drop in route-5). Rows never reach into a
+# halo (the floorplan cuts them), so the grid is built with the halos set to
+# zero, and the stored halos come back afterwards. Trial pd1 on route-4's
+# floorplan: 15 VSS via stacks east of x = 1,300 um and below y = 258 um with
+# the stored halos, 215 with zero halos.
+set stored_halos [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getHalo] eq "NULL"} continue
+  set halo [$inst getHalo]
+  dict set stored_halos [$inst getName] [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+  odb::dbBox_destroy $halo
+  odb::dbBox_create $inst 0 0 0 0
+}
+if {[dict size $stored_halos] == 0} { error "no macro has a halo to restore after the grid" }
+
 # CORE GRID
 # Ring and straps stay under 5 um on TopMetal2, below the width at which the
 # kit's TM2.bR asks for 5 um of space.
@@ -31,5 +51,11 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 global_connect
+
+dict for {name halo} $stored_halos {
+  set inst [$block findInst $name]
+  odb::dbBox_destroy [$inst getHalo]
+  odb::dbBox_create $inst {*}$halo
+}
 
 write_db $::env(STAGE_DIR)/2_pdn.odb

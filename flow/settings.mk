@@ -23,6 +23,9 @@ export ROUTE_LAYER_RC := Metal2 0.508e-3 1.694e-4 Metal3 0.450e-3 1.581e-4 Metal
 # came out 1.25 times the Steiner capacitance, but placement with that factor
 # (b1) cost 6% more cell area and was not carried on to routing.
 export PLACE_ROUTE_FACTOR := 1.0
+# Capacitance of each timing corner against the nominal extraction, as
+# sign-off extracts them (maximum RC at slow, minimum at fast)
+export RC_CORNER_SCALE := slow 1.12 fast 0.88
 export PLACE_SIGNAL_RC_LAYERS := Metal3 Metal4 Metal5
 export PLACE_CLOCK_RC_LAYERS  := Metal4 Metal5
 
@@ -94,15 +97,25 @@ export CTS_BUF_LIST         := sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE     := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUF_DISTANCE     := 300
+# Port and clk_scan feeds to the root muxes: buffer and spacing (um)
+export CTS_FEED_BUF         := sg13g2_buf_16
+export CTS_FEED_DISTANCE    := 400
+# Slew that tree nets and SRAM clock buffers are built to (ns, slow corner)
+export CTS_SLEW_TARGET      := 0.12
 # SRAM clock pins run this far ahead of their domain's registers (ns)
 export CTS_MACRO_LEAD       := 0.3
-export CTS_MACRO_BUF        := sg13g2_buf_4
+export CTS_MACRO_BUF        := sg13g2_buf_16
 # Leaf clusters more than this ahead of their domain's latest register are padded (ns)
-export CTS_SKEW_TARGET      := 0.4
-# Root padding cells, each with its rough slow-corner delay in ns
-export CTS_PAD_CELLS        := sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_4 0.15
+export CTS_SKEW_TARGET      := 0.25
+# Feed padding cells, each with its slow-corner delay in ns at a mux input
+export CTS_PAD_CELLS        := sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.12
+# Leaf padding cell and its slow-corner delay in ns in front of a leaf buffer
+export CTS_LEAF_PAD         := sg13g2_buf_4 0.14
 export CTS_REPAIR_TNS       := 0
 export CTS_REPAIR_PASSES    := 10
+# Nets into endpoints with less functional setup slack than this stay out of
+# shift-mode hold repair (ns)
+export CTS_SHIFT_SETUP_GUARD := 1.0
 export HOLD_MARGIN          := 0.03
 
 # ROUTING
@@ -114,13 +127,17 @@ export ANTENNA_CELL         := sg13g2_antennanp
 export ANTENNA_ITERATIONS   := 0
 export GRT_REPAIR_PASSES    := 100
 export GRT_REPAIR_TNS       := 20
+# Setup repair passes on the guide route, whose detours cost route-5b 1.07 ns
+export GRT_GUIDE_REPAIR_PASSES := 100
 export FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION    := 64
 export DRT_ANTENNA_ROUND    := 0
 
 # ECO
-export ECO_REPAIR_TNS       := 10
-export ECO_SETUP_PASSES     := 10
+# Ten passes over 10% of the endpoints stopped at -1.38 ns on route-5e with
+# cells still undersized on the worst path
+export ECO_REPAIR_TNS       := 20
+export ECO_SETUP_PASSES     := 40
 export ECO_HOLD_PASSES      := 10
 # Sign-off extracts, so the routed repairs keep more hold margin than the
 # 0.03 ns that left nothing at sign-off
