@@ -11,6 +11,7 @@ STAMPS    := $(BUILD)/stamps
 LOGS      := $(BUILD)/logs
 REPORTS   := $(BUILD)/reports
 OPENROAD  := openroad -no_init -exit -threads $(THREADS)
+OPENROAD_DRT := openroad -no_init -exit -threads $(DRT_THREADS)
 
 RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || \
                echo rtl/mlsd_pkg.sv $(filter-out rtl/mlsd_pkg.sv,$(sort $(wildcard rtl/*.sv))))

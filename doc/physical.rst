@@ -245,8 +245,20 @@ TopMetal2 lines that are wider than 5 um and run side by side for more than
 50 um must be 5 um apart (TM2.bR). Straps and ring lines run the whole core, so
 every TopMetal2 line is either 5 um wide at most or kept 5 um from its
 neighbours. The static IR drop must stay within 3% of the supply on each rail,
-which is 36 mV at 1.20 V and 32 mV at the slow corner's 1.08 V. There is no IR
-figure yet.
+which is 36 mV at 1.20 V and 32 mV at the slow corner's 1.08 V.
+
+The rails reach TopMetal1 through via stacks where the straps cross them.
+pdngen trims those stacks by each macro's halo, and the floorplan keeps the
+halo in the master's frame (5 um on the pin edge, 20 um on the others). Over
+the mirrored south context row the trimming reached 20 um beyond the pin
+edge, where the rows start at 5 um, so the four rows above the row's pin edge
+had no stack east of x = 1,344 um and were fed only from their west ends.
+That was route-5's 9.5% drop on VSS and 8.2% on VDD (sign-off's IR check; the
+drop rose steadily along those rails from x = 1,100 um to the east edge). The
+grid is now built with the halos set to zero, which adds the stacks (15 VSS
+stacks east of x = 1,300 um and below y = 258 um before, 215 after, trial pd1
+on route-4's floorplan); rows never enter a halo, since the floorplan cuts
+them there.
 
 Clock trees
 -----------

@@ -18,7 +18,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 # ROUTING
 GRT_SETTINGS := GRT_ADJUSTMENTS GRT_GUIDE_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS GRT_REPAIR_PASSES GRT_REPAIR_TNS \
                 GRT_GUIDE_REPAIR_PASSES SIGNAL_LAYERS $(RC_SETTINGS)
-DRT_SETTINGS := FILL_CELLS DRT_END_ITERATION DRT_ANTENNA_ROUND ANTENNA_CELL THREADS
+DRT_SETTINGS := FILL_CELLS DRT_END_ITERATION DRT_ANTENNA_ROUND ANTENNA_CELL DRT_THREADS
 
 route: $(BUILD)/5_2_route.odb
 
@@ -33,13 +33,13 @@ $(STAMPS)/detail_route: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl
 	$(call stamp,$(DRT_SETTINGS))
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
-	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || { tail -20 $(LOGS)/detail_route.log; exit 1; }
+	THREADS=$(DRT_THREADS) $(OPENROAD_DRT) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || { tail -20 $(LOGS)/detail_route.log; exit 1; }
 	@cat $(REPORTS)/drt_summary.txt
 
 # ECO
 ECO_SETTINGS := ROUTE_LAYER_RC ECO_REPAIR_TNS ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN \
                 ECO_HOLD_MARGIN ANTENNA_CELL FILL_CELLS DRT_END_ITERATION GRT_GUIDE_ADJUSTMENTS SIGNAL_LAYERS $(RC_SETTINGS) \
-                DONT_USE_CELLS THREADS
+                DONT_USE_CELLS THREADS DRT_THREADS
 
 eco: $(BUILD)/5_3_eco.odb
 
@@ -49,7 +49,7 @@ $(STAMPS)/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_shift.tcl flow/load.
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/eco_shift.tcl > $(LOGS)/eco_shift.log 2>&1 || { tail -20 $(LOGS)/eco_shift.log; exit 1; }
 	@cat $(REPORTS)/eco_shift_summary.txt
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	THREADS=$(DRT_THREADS) $(OPENROAD_DRT) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 	@cat $(REPORTS)/eco_summary.txt
 
 # FINISH

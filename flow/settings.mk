@@ -1,6 +1,9 @@
 # GENERAL
 export DESIGN       := mlsd
 export THREADS      := 8
+# Detailed routing, in the routing and ECO stages, is the longest step and
+# scales with threads; the result repeats only at this count
+export DRT_THREADS  := 12
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export MACRO        := RM_IHPSG13_2P_512x32_c2_bm_bist
