@@ -147,3 +147,63 @@ The remaining hold misses are one to four endpoints at the parameter
 macro's ``A_DIN[0]`` by up to 22 ps, inside the 0.06 ns margin that the
 repair used on global-route parasitics. The full sign-off run, the own
 checks and the hand-off views have not been run on route-5e.
+
+Full sign-off of route-5e
+-------------------------
+
+``signoff run signoff/mlsd.toml -D build=... --record`` on route-5e's GDS
+and database (the stage scripts of 5aee72c), at the default core count, in
+1 hour 15 minutes: SIGNOFF OPEN, 25 checks passed; open: antenna, ir,
+slack, clocks, electrical. ``runs/signoff.csv`` holds its figures.
+
+=============== ===========================================================
+check           result
+=============== ===========================================================
+routing, lvs,   pass (DRC in 74 minutes; the macros are black boxes to DRC
+drc             and LVS, and density is not checked)
+gatesim, power  pass; latency 3,888 core cycles, spread 0; 95.6 mW
+slack           open: setup -1.900 ns at the slow corner, 490 of 10,233
+                endpoints (``u_acs.pm_n[26]_reg`` to
+                ``u_acs.g_state[0].g_pred[0].tracker[0]_reg``); hold
+                -0.0001 ns slow, -0.016 ns typical, -0.022 ns fast, at
+                ``u_ctx.u_ram_parameter.u_macro/A_DIN[0]``
+electrical      open: 36 pins over slew and 11 over capacitance at the slow
+                corner, 2 sample-buffer ``A_ADDR[7]`` pins over slew at
+                typical (0.495 ns against 0.476 ns)
+antenna         open: 12 nets (worst ratio 288 against 200)
+clocks          open: clock slew 295.6 ps at typical on 7 of 4,860 pins
+                (``u_sbuf.capture[47]_reg/CLK``, a register hung directly on
+                the non-leaf net ``clknet_7_0_0_clk_core_root``, whose
+                buffer stands about 500 um away)
+ir              open: 9.52% on VSS and 8.15% on VDD, at the diodes above
+                the south-east macro's pin edge (cause below)
+=============== ===========================================================
+
+The own checks on its SPEF (``make own-checks`` targets run one by one):
+hold-fix cells 354, 5,780.8 um2, 0.47% of the cell area (193 macro, 0 scan
+shift, 0 cross-domain, 161 other: 94 at the ``m_axis`` outputs, 59 at the
+``s_axis`` inputs, 8 register to register): pass. Clocks: clk_core skew
+0.59 ns and insertion at most 2.80 ns pass; exchange skew 0.712 ns (func,
+slow) and 0.773 ns (shift, slow) and clk_scan skew 0.820 ns (shift, slow)
+fail. Utilization 51.94% at the start and 57.80% at the end, TopMetal2
+spacing and the floorplan check pass. The scan-shift run in that batch
+read route-5's netlist (a path slip in the batch file), so it does not
+count for route-5e.
+
+Cause of the IR drop
+--------------------
+
+The drop is not spread over the grid: the mean drop is 1.2 mV. Sign-off's
+voltage file shows the VSS rails at y = 245.7 and 253.3 um rising steadily
+from 0 at x = 1,100 um to 114 mV at the east edge, while the rail at
+y = 260.6 um stays under 1 mV. A probe of the grid's shapes found no via
+stack from those rails to the TopMetal1 straps east of x = 1,316 um, and
+the rails not joined to the ring at the east end. pdngen trims the core
+grid's stacks by each macro's halo; the south row is mirrored, and the
+trimming reached 20 um beyond its pin edge, where the floorplan's rows
+start at 5 um. Trial pd1 (pdngen alone on route-4's floorplan): with the
+stored halos 15 VSS stacks east of x = 1,300 um and below y = 258 um; with
+the halos moved into the design's frame, still 15; with the halos set to
+zero for pdngen, 215. The grid script now sets them to zero while the grid
+is built and restores them after (``flow/pdn.tcl``); route-6 is the first
+layout with it.
