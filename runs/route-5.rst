@@ -181,8 +181,9 @@ ir              open: 9.52% on VSS and 8.15% on VDD, at the diodes above
 
 The own checks on its SPEF (``make own-checks`` targets run one by one):
 hold-fix cells 354, 5,780.8 um2, 0.47% of the cell area (193 macro, 0 scan
-shift, 0 cross-domain, 161 other: 94 at the ``m_axis`` outputs, 59 at the
-``s_axis`` inputs, 8 register to register): pass. Clocks: clk_core skew
+shift, 0 cross-domain, 161 other: 94 on paths to the ``m_axis`` outputs,
+59 on paths from clk_adc input ports, 1 from a clk_scan input port, 7
+register to register): pass. Clocks: clk_core skew
 0.59 ns and insertion at most 2.80 ns pass; exchange skew 0.712 ns (func,
 slow) and 0.773 ns (shift, slow) and clk_scan skew 0.820 ns (shift, slow)
 fail. Utilization 51.94% at the start and 57.80% at the end, TopMetal2
