@@ -264,29 +264,54 @@ Clock trees
 -----------
 
 Each functional clock is driven from its root mux (``u_clk_adc_mux``,
-``u_clk_core_mux``, ``u_clk_pkt_mux``), and each mux is placed at the centre of
-its tree. clk_adc and clk_core enter side by side near the middle of the north
-edge, so their trees start close together. clk_scan enters on the south edge
-below the clk_core root and reaches all three muxes over a short route, so the
-shift mode adds little insertion.
+``u_clk_core_mux``, ``u_clk_pkt_mux``). clk_adc and clk_core enter side by
+side in the open span on the north edge, clk_scan on the south edge below
+them. ``flow/cts.tcl`` builds the trees in this order:
+
+- The SRAM clock pins are taken off the roots, so that the tree builder
+  balances the registers alone.
+- Each root mux moves to the centroid of its sinks (clear of the macro
+  halos), and each clock gets a tree of its own with leaf clusters of at most
+  8 (the kit's fanout limit).
+- A tree buffer whose loads see more than the slew target (CTS_SLEW_TARGET,
+  0.12 ns at the slow corner) gets a twin beside it on the same input net,
+  and its loads are split between the two, so every branch keeps its depth.
+  The tree builder ignores the macros, and its buffers that land on one are
+  legalized beside it, far from their loads; this is what left route-5 with
+  295 ps of clock slew at typical.
+- Each clock port reaches its mux through a buffered feed, and clk_scan
+  reaches all three muxes through feeds of their own, so that the shift
+  trees can be balanced at the mux inputs.
+- Leaf buffers whose registers arrive more than CTS_SKEW_TARGET (0.25 ns)
+  ahead of their domain's latest register get buffers at their inputs.
+- Each SRAM clock pin hangs on an ancestor net of its nearest register leaf
+  through a short buffer chain, aiming at CTS_MACRO_LEAD (0.3 ns) ahead of
+  the registers.
+- The earlier of clk_adc and clk_core is padded on its own port feed until
+  their register means agree; each shift tree is padded on its clk_scan
+  feed, which only shift mode uses.
+- Setup and hold are repaired with the built trees. Shift-mode hold is
+  repaired in a session of its own on the shift constraints, with the nets
+  into setup-critical endpoints (less than 1.0 ns of functional slack) kept
+  out of it.
+
+The targets:
 
 - The trees share no cells, so OCV takes no common-path credit between them.
-- All three trees are built to one latency target. clk_adc is padded at its
-  root up to the clk_core insertion at the flops that exchange data, and
-  clk_pkt is padded to the same target so that the trees agree in shift mode.
 - Insertion is at most 3.0 ns for every clock, in both modes and at every
   corner.
 - Skew is at most 0.6 ns within each tree and between clk_adc and clk_core at
   the exchange flops. With 5% OCV on each side, 3.0 ns of insertion costs
   0.1 x 3.0 = 0.30 ns, so the built skew between the two trees there must stay
   under 0.30 ns.
-- Macro clock pins are tapped about 0.3 ns ahead of the register leaves of
-  their domain. That gives the read path 0.3 ns and takes 0.3 ns off every
+- Clock slew at most 150 ps at typical at every clock pin (sign-off's limit).
+- Macro clock pins are tapped up to about 0.3 ns ahead of the register leaves
+  of their domain. That gives the read path the lead and takes it off every
   macro input hold requirement (0.85 ns on ``ADDR`` and 1.03 ns on ``DIN`` at
-  the slow corner). Local skew between a macro's clock pin and its capture
-  flops is held to about 0.2 ns around that offset.
+  the slow corner).
 
-Measured on route-5 by the own clock check, on sign-off's extracted
+Measured on route-5, built by the former tree script (no slew target, no
+feed balancing), by the own clock check on sign-off's extracted
 parasitics:
 
 ================================== ======== ======== ======== =======

@@ -52,7 +52,7 @@ $(HANDOFF_NETLISTS) &: $(STAMPS)/handoff_physical
 # model in the functional mode.
 define handoff_corner
 $(STAMPS)/handoff_corner_$(1): $(BUILD)/6_final.odb flow/views.tcl $(SDC_FUNC) FORCE
-	$$(call stamp,DESIGN LIBS_$(1) RCX_RULES)
+	$$(call stamp,DESIGN LIBS_$(1) RCX_RULES RC_CORNER_SCALE)
 
 $(HANDOFF)/$(DESIGN)_$(1).spef $(HANDOFF)/$(DESIGN)_$(1).lib &: $(STAMPS)/handoff_corner_$(1)
 	@mkdir -p $(HANDOFF) $(LOGS)

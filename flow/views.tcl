@@ -67,12 +67,26 @@ switch $step {
     read_db $database
 
     # PARASITICS
-    # The kit's OpenRCX rules hold one nominal corner, so the SPEF of every
-    # corner carries the same RC.
+    # The kit's OpenRCX rules hold one nominal corner. The slow and fast
+    # SPEF carry the capacitance scale of their corner in the unit line
+    # (RC_CORNER_SCALE: maximum and minimum RC, as sign-off extracts them);
+    # the typical SPEF is nominal.
     set spef $out/${design}_$corner.spef
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    write_spef $spef.nominal
+    set scale 1
+    foreach {name value} $::env(RC_CORNER_SCALE) { if {$name eq $corner} { set scale $value } }
+    set handle [open $spef.nominal]
+    set text [read $handle]
+    close $handle
+    if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text] != 1} {
+      error "the extracted SPEF has no '*C_UNIT 1 PF' line to scale"
+    }
+    set handle [open $spef w]
+    puts -nonewline $handle $text
+    close $handle
+    file delete $spef.nominal
     require $spef
     read_parasitics $spef
 
