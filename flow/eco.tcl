@@ -80,7 +80,7 @@ foreach net [$block getNets] {
 
 # REPAIR
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # The shift-mode pass changed these nets in a session of its own. Their old
 # wires go, and each is reconnected once so that the incremental global

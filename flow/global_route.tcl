@@ -113,7 +113,9 @@ proc repair_on_routes {label passes report} {
   puts $handle "$label, before repair: wns_ns [format %.3f [sta::worst_slack -max -corner slow]] tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
   close $handle
   if {$passes == 0} { return 0 }
-  global_route -start_incremental
+  # Without -allow_congestion the incremental route on the congested guide
+  # route stopped with GRT-0232 (route-6).
+  global_route -start_incremental -allow_congestion
   repair_design
   # Buffer removal merges nets, which the incremental router cannot follow.
   repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $passes -skip_last_gasp -skip_buffer_removal
