@@ -130,17 +130,20 @@ export ANTENNA_CELL         := sg13g2_antennanp
 export ANTENNA_ITERATIONS   := 0
 export GRT_REPAIR_PASSES    := 100
 export GRT_REPAIR_TNS       := 20
-# Setup repair passes on the guide route, whose detours cost route-5b 1.07 ns
-export GRT_GUIDE_REPAIR_PASSES := 100
+# Setup repair passes on the guide route, whose detours cost route-5b 1.07 ns.
+# None: repair_timing reroutes the changed nets after every move, and on
+# route-6's guide route (29 overflows) it printed no step in 21 minutes.
+export GRT_GUIDE_REPAIR_PASSES := 0
 export FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION    := 64
 export DRT_ANTENNA_ROUND    := 0
 
 # ECO
 # Ten passes over 10% of the endpoints stopped at -1.38 ns on route-5e with
-# cells still undersized on the worst path
-export ECO_REPAIR_TNS       := 20
-export ECO_SETUP_PASSES     := 40
+# cells still undersized on the worst path. The repair reroutes after every
+# move on guides that keep some overflow, so the passes stay bounded.
+export ECO_REPAIR_TNS       := 10
+export ECO_SETUP_PASSES     := 20
 export ECO_HOLD_PASSES      := 10
 # Sign-off extracts, so the routed repairs keep more hold margin than the
 # 0.03 ns that left nothing at sign-off
