@@ -55,3 +55,7 @@ route-5a,detailed route,,,,0,36186,,,route-4c guides (Metal2 0.4 Metal3 0.3); st
 route-5b,global route,-2.142,-450.2,-0.070,5,,,,route-4c repaired database routed globally again for the guides (Metal2 0.65 Metal3 0.3 Metal4/5 0.1)
 route-5b,detailed route,,,,5,0,,,route-4c repaired database; guides from a second global route (Metal2 0.65 Metal3 0.3 Metal4/5 0.1); 0 router violations after 7 passes; 250 antenna nets
 route-5c,global route,-1.696,-354.6,-0.068,8,,,,guides Metal2 0.55 Metal3 0.35; detailed route stopped at 12,123 violations after 2 passes
+route-6,detailed placement,-0.621,-45.1,-0.345,,,1205288,0.5704,grid with zero halos; slow-corner capacitance x1.12 from placement on (26082d9)
+route-6,clock tree,-0.835,-95.1,0.032,,,,,reworked cts.tcl: skew 0.305 ns (clk_core and shift), clock slew 0.118 ns slow, placement parasitics
+route-6,global route,-1.530,-448.1,,0,,,,first route (Metal2 0.4) after repair; -3.052 before repair
+route-6,global route,-2.777,-690.5,-0.040,29,,,,guide route (Metal2 0.65); a repair on it printed no step in 21 min and was dropped

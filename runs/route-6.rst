@@ -1,0 +1,62 @@
+Route-6: grid stacks, RC corners, reworked clock trees
+=======================================================
+
+What changed
+------------
+
+route-6 is ``make layout`` of the context-row floorplan (route-4's) in a
+fresh build folder, from commit 26082d9 on, with the synthesis netlist of
+route-5e (the same RTL, synthesis script and settings, so the same
+netlist). It carries every change that the route-5 records could justify:
+
+- Grid: via stacks above the mirrored south context row (``flow/pdn.tcl``
+  builds the grid with the macro halos set to zero; cause in
+  ``runs/route-5.rst``, section "Cause of the IR drop").
+- RC corners: the slow corner's estimates at 1.12 times the nominal
+  capacitance and the fast corner's at 0.88 times, as sign-off extracts them
+  (``RC_CORNER_SCALE``, ``flow/rc.tcl``), from placement on; the finish and
+  the hand-off SPEF carry the same scales. route-5e's ECO had read -1.38 ns
+  on nominal RC where sign-off read -1.90 ns.
+- Clock trees: the reworked ``flow/cts.tcl`` (root muxes at the sink
+  centroids, twin buffers where a tree net's loads exceed the slew target,
+  buffered and balanced clk_scan feeds, leaf balance, SRAM clock offsets,
+  shift-mode hold in a session of its own).
+- Routing: a second setup repair on the guide route, whose detours had cost
+  route-5b 1.07 ns; incremental global routes start with
+  ``-allow_congestion``.
+- ECO: 40 setup passes over 20% of the violating endpoints (10 over 10%
+  before).
+- Detailed routing in the routing and ECO stages at 12 threads.
+
+Placement and clock trees
+-------------------------
+
+With the slow corner's capacitance, placement repair no longer closes the
+ACS and tracker loops on ideal clocks:
+
+================== ============ ============ =============== ============
+run                WNS (ns)     TNS (ns)     std area (um2)  utilization
+================== ============ ============ =============== ============
+route-4 (nominal)  -0.032       -0.1         1,164,072       0.5617
+route-6 (x 1.12)   -0.621       -45.1        1,205,288       0.5704
+================== ============ ============ =============== ============
+
+The worst placed path runs from a branch-metric term register
+(``term_dpsk``) through the path-metric add, the compare and the tracker
+pick to ``u_acs.g_state[0].g_pred[7].tracker[3]_reg``: 42 cells, 8.35 ns
+with ideal clocks, against 7.73 ns required. Three rounds of repair and
+rebuffer-chain removal took it from -2.03 to -0.39, -0.42 and -0.56 ns.
+
+The clock-tree stage, on placement parasitics (``reports/cts_clocks.txt``):
+
+========================================= ========== ==========
+figure, slow corner                       route-6    limit
+========================================= ========== ==========
+clk_core skew (func)                      0.305 ns   0.6 ns
+clk_adc skew (func)                       0.227 ns   0.6 ns
+clk_adc/clk_core register means (func)    2.030 / 2.016 ns
+clk_scan skew over all registers (shift)  0.305 ns   0.6 ns
+clock slew                                0.118 ns   0.15 ns at typical
+setup WNS after the trees                 -0.835 ns
+hold WNS, fast, both modes                +0.032 ns
+========================================= ========== ==========
