@@ -8,8 +8,14 @@ read_sdc $::env(SDC_FUNC)
 source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
-# The incremental routes follow the guides' adjustments.
-foreach pair $::env(GRT_GUIDE_ADJUSTMENTS) {
+# The repairs are judged on a fresh global route with the lighter
+# adjustments of the first route, which has no overflow. The guides that the
+# routed database keeps come from the congested guide route, and on route-6
+# they did not cover every pin (GRT-0304, then RSZ-0074 in repair_timing);
+# repair_timing also reroutes after every move, which stalled on those
+# guides in the routing stage. Only the nets that the repairs change are
+# routed again, from this route.
+foreach pair $::env(GRT_ADJUSTMENTS) {
   lassign [split $pair =] layer adjustment
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -80,6 +86,8 @@ foreach net [$block getNets] {
 
 # REPAIR
 remove_fillers
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \
+  -congestion_report_file $reports/eco_congestion_start.rpt
 global_route -start_incremental -allow_congestion
 
 # The shift-mode pass changed these nets in a session of its own. Their old

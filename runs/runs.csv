@@ -59,3 +59,4 @@ route-6,detailed placement,-0.621,-45.1,-0.345,,,1205288,0.5704,grid with zero h
 route-6,clock tree,-0.835,-95.1,0.032,,,,,reworked cts.tcl: skew 0.305 ns (clk_core and shift), clock slew 0.118 ns slow, placement parasitics
 route-6,global route,-1.530,-448.1,,0,,,,first route (Metal2 0.4) after repair; -3.052 before repair
 route-6,global route,-2.777,-690.5,-0.040,29,,,,guide route (Metal2 0.65); a repair on it printed no step in 21 min and was dropped
+route-6,detailed route,,,,29,0,,,7 passes in 43 min at 12 threads (29618/9781/9411/419/37/4/0); 251 antenna nets
