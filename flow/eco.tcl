@@ -5,17 +5,15 @@ set reports $::env(STAGE_DIR)/reports
 set ::flow_free_test_pins 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+# The routes came out 1.25 times the Steiner estimate on average (route-4),
+# and the repairs here see placement estimates (below), so they take that
+# factor.
+set ::env(PLACE_ROUTE_FACTOR) $::env(ECO_ROUTE_FACTOR)
 source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
-# The repairs are judged on a fresh global route with the lighter
-# adjustments of the first route, which has no overflow. The guides that the
-# routed database keeps come from the congested guide route, and on route-6
-# they did not cover every pin (GRT-0304, then RSZ-0074 in repair_timing);
-# repair_timing also reroutes after every move, which stalled on those
-# guides in the routing stage. Only the nets that the repairs change are
-# routed again, from this route.
-foreach pair $::env(GRT_ADJUSTMENTS) {
+# The incremental routes follow the guides' adjustments.
+foreach pair $::env(GRT_GUIDE_ADJUSTMENTS) {
   lassign [split $pair =] layer adjustment
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -86,8 +84,6 @@ foreach net [$block getNets] {
 
 # REPAIR
 remove_fillers
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \
-  -congestion_report_file $reports/eco_congestion_start.rpt
 global_route -start_incremental -allow_congestion
 
 # The shift-mode pass changed these nets in a session of its own. Their old
@@ -110,10 +106,13 @@ foreach name [split [string trim [read $handle]] \n] {
 close $handle
 puts $summary "nets changed by the shift-mode pass $shift_nets"
 # No extraction in this session: OpenRCX leaves wires that the detailed
-# router rejects (DRT-1010), so the routed figures use global-route RC,
-# which now reads within 0.1 ns of extraction.
-estimate_parasitics -global_routing
-figures "routed, functional mode, global-route parasitics"
+# router rejects (DRT-1010). The repairs see placement estimates at the
+# corners' RC: on route-6's routed database the guides did not cover every
+# pin (GRT-0304), and the resizer, which builds its trees from the global
+# routes, stopped with RSZ-0074. Placement estimates read short against the
+# routes, so the setup repair here falls short of what sign-off reads.
+estimate_parasitics -placement
+figures "routed, functional mode, placement parasitics"
 
 repair_design
 functional_mode
@@ -123,7 +122,7 @@ repair_timing -setup -repair_tns $::env(ECO_REPAIR_TNS) -max_passes $::env(ECO_S
   -skip_buffer_removal
 free_test_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_passes $::env(ECO_HOLD_PASSES)
-figures "repaired, functional mode, global-route parasitics"
+figures "repaired, functional mode, placement parasitics"
 
 # ANTENNA DIODES
 set diode [$db findMaster $::env(ANTENNA_CELL)]

@@ -145,6 +145,8 @@ export DRT_ANTENNA_ROUND    := 0
 export ECO_REPAIR_TNS       := 10
 export ECO_SETUP_PASSES     := 20
 export ECO_HOLD_PASSES      := 10
+# Routed over Steiner length, for the ECO's placement estimates (route-4)
+export ECO_ROUTE_FACTOR     := 1.25
 # Sign-off extracts, so the routed repairs keep more hold margin than the
 # 0.03 ns that left nothing at sign-off
 export ECO_HOLD_MARGIN      := 0.06
