@@ -60,3 +60,43 @@ clock slew                                0.118 ns   0.15 ns at typical
 setup WNS after the trees                 -0.835 ns
 hold WNS, fast, both modes                +0.032 ns
 ========================================= ========== ==========
+
+Routing
+-------
+
+The first global route (Metal2 0.4, Metal3 0.3, 0.1 above) had no
+overflow and read -3.052 ns before its repair and -1.530 ns after it. The
+guide route (Metal2 0.65) read -2.777 ns with 29 overflows in 24 gcells.
+
+A setup repair on the guide route was tried twice and dropped:
+
+- with ``global_route -start_incremental`` alone, the incremental route at
+  its end stopped with ``GRT-0232`` (routing congestion too high);
+- with ``-allow_congestion`` on the start as well, ``repair_timing`` printed
+  no step in 21 minutes at 225% CPU. It reroutes the changed nets after
+  every move, and on a route with overflow each of those reroutes is slow.
+
+The guide route went to the detailed router unrepaired, as route-5b did.
+At 12 threads it routed to no violation in seven passes and 43 minutes
+(29,618, 9,781, 9,411, 419, 37, 4, 0), with 251 nets over the antenna
+ratio.
+
+ECO stage
+---------
+
+Two tries stopped in the functional pass:
+
+- On the routed database's own guides, ``global_route -start_incremental``
+  could not restore some nets (``GRT-0304``: pins not covered by the guides
+  of the congested guide route), and ``repair_timing`` stopped with
+  ``RSZ-0074`` (no tree from the global routes for ``net69957``).
+- With a fresh global route at the first route's adjustments ahead of the
+  incremental start, the routed database's nets got no new routes (the
+  figures then read +0.72 ns of setup, that is wires of no length), and
+  ``repair_design`` stopped with ``RSZ-0074`` on ``_013017_``.
+
+The stage now repairs on placement estimates at the corners' RC with the
+Steiner length scaled by 1.25, the mean factor of routed over Steiner
+length measured on route-4 (``ECO_ROUTE_FACTOR``). The resizer then builds
+no tree from the global routes. The incremental global route still reroutes
+the nets that the repairs change.
