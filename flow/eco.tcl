@@ -84,7 +84,10 @@ foreach net [$block getNets] {
 
 # REPAIR
 remove_fillers
-global_route -start_incremental -allow_congestion
+# No -allow_congestion here: with it the incremental route put rerouted
+# nets over the metric macro on Metal4, and the detailed router stopped at
+# 82 shorts with the macro's supply pins (route-6).
+global_route -start_incremental
 
 # The shift-mode pass changed these nets in a session of its own. Their old
 # wires go, and each is reconnected once so that the incremental global
