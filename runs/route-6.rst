@@ -100,3 +100,17 @@ Steiner length scaled by 1.25, the mean factor of routed over Steiner
 length measured on route-4 (``ECO_ROUTE_FACTOR``). The resizer then builds
 no tree from the global routes. The incremental global route still reroutes
 the nets that the repairs change.
+
+The third try repaired on those estimates (-1.533 to -1.184 ns on them,
+hold +0.063 ns at the fast corner, 13 nets for slew and capacitance, 320
+cells resized, 215 buffers), added 261 diodes and routed the changed nets.
+The detailed router came down to 82 violations after five passes
+(18,976, 1,734, 140, then 82 to 89) and stayed there for 15 more: 66 to 79
+Metal4 shorts and a few spacing errors between rerouted nets
+(``_070328_``, ``_059095_``, ``net79478``, ``net77354``, ``net78173``) and
+``VDD``/``VSS`` over the metric macro (x 1,612 to 1,745 um, y 176 to
+230 um), that is with the macro's upright Metal4 supply pins. The
+incremental global route had been started with ``-allow_congestion``,
+which lets it use the blocked Metal4 edges over the macro. The run was
+stopped in pass 21. The incremental route now starts without that flag,
+as in route-5e, and a fourth try was started.
