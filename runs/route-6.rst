@@ -114,3 +114,45 @@ incremental global route had been started with ``-allow_congestion``,
 which lets it use the blocked Metal4 edges over the macro. The run was
 stopped in pass 21. The incremental route now starts without that flag,
 as in route-5e, and a fourth try was started.
+
+Sign-off of route-6 without the ECO stage
+-----------------------------------------
+
+While the ECO stage was tried again, route-6's routed database went through
+the finish and the GDS as it stood (``6_final`` from ``5_2_route.odb``),
+and then through ``signoff run signoff/mlsd.toml -D build=... --record``.
+The finish, which now extracts with the corners' capacitance scales, read
+-3.015 ns of setup at the slow corner, and sign-off read -3.0148 ns: the
+flow's own extraction and sign-off now agree (route-5e's finish had read
+-1.392 ns against sign-off's -1.900 ns).
+
+=============== ===========================================================
+check           result
+=============== ===========================================================
+ir              pass: 0.25% on VSS and 0.17% on VDD (route-5: 9.5% and
+                8.2%), so the grid fix holds
+clocks          pass, 16 of 16 items: clock slew within 150 ps at typical
+                on every clock pin (route-5: 295 ps), port registers within
+                the window of the mean
+routing         pass: no router violation
+gatesim, power, pass; latency 3,888 core cycles, spread 0
+bench, mutants,
+coverage, equiv,
+crossings, rtl,
+grid, sdc and
+the rest
+slack           open: setup -3.015 ns at the slow corner, 545 of 10,232
+                endpoints (``term_dpsk`` registers to
+                ``u_acs.pred_tracker_n``); hold -0.141 ns fast and -0.087 ns
+                typical at sample-buffer read-side macro pins (21
+                endpoints), in both modes
+electrical      open: 49 pins over slew and 22 over capacitance at the slow
+                corner, 9 and 13 at typical, 8 and 3 at fast
+antenna         open: 251 nets, worst cumulative ratio 1,903 against 200
+=============== ===========================================================
+
+Slack, electrical and antennas are the ECO stage's work, and it did not
+reach this database. The own checks on sign-off's SPEF: hold-fix cells 439,
+7,168.9 um2, 0.56% of the cell area (297 macro, 0 scan shift, 0
+cross-domain, 142 other: 48 on paths from clk_adc input ports, 94 on paths
+to the ``m_axis`` outputs): pass.

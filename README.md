@@ -10,26 +10,31 @@ and 8DPSK payloads through an eight-state absolute-phase trellis with one symbol
 of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 `RM_IHPSG13_2P_512x32_c2_bm_bist` SRAM macros.
 
-**The design is not signed off.** The RTL is frozen at commit 027f1f3. The
-layout of record is route-5: that RTL placed with the context macros in two
-rows along the north and south edges (route-4), its clock trees, global
-routing with a repair on the global routes, and a detailed route with no
-router violation (route-5b), streamed to GDS and put through the whole
-`signoff run` (commits 1610832 and earlier; the stage scripts are those of
-this revision, and `runs/route-5.rst` says which step ran how). It misses
-setup at the slow corner by 3.57 ns, and hold, slew and capacitance limits,
-antennas, clock slew and static IR drop are also open. The ECO stage then
-ran end to end on it (route-5e, commit 5aee72c's scripts): a partial
-sign-off of that layout reads setup -1.90 ns, hold within 22 ps of closing,
-36 pins over slew and 12 antenna nets. Only route-5 has had the whole
-sign-off run. Routing, DRC, LVS,
-equivalence, crossings, the gate-level runs, power and the grid pass. The
-open items and their figures are in the table below and in
-`signoff/pending`.
+**The design is not signed off.** The RTL is frozen at commit 027f1f3. Two
+routed layouts of that RTL stand, both with the context macros in two rows
+along the north and south edges and both routed in detail with no router
+violation:
 
-![Routed layout](runs/route-5/layout.png)
+- **route-6**, the layout of record, built by this revision's flow
+  (`runs/route-6.rst`): the power grid reaches the rows above the mirrored
+  context macros, the estimates carry the slow and fast corners' RC, and the
+  reworked clock-tree script builds the trees. Its whole `signoff run`
+  passes IR drop (0.25%), the clock checks, routing and every functional
+  check. It went to sign-off without the ECO stage, whose fourth try on it
+  was still routing when these figures were written, so hold, slew,
+  capacitance and antennas are as routed. Setup misses by 3.01 ns.
+- **route-5e**, the earlier flow's layout with the ECO stage
+  (`runs/route-5.rst`): setup -1.90 ns, hold within 22 ps, 36 slew pins,
+  12 antenna nets, but IR drop 9.5% and clock slew 295 ps.
 
-The picture is the routed design of route-5: the sample-buffer column on the
+Setup is the item that no layout work closes: with the slow corner's
+capacitance in the estimates, placement already misses the ACS and tracker
+loops by 0.62 ns on ideal clocks (route-6). The open items and their figures
+are in the table below and in `signoff/pending`.
+
+![Routed layout](runs/route-6/layout.png)
+
+The picture is the routed design of route-6: the sample-buffer column on the
 west edge, the four context macros in rows along the north and south edges at
 the east end, and the engine between them, with the ACS square in its lower
 middle.
@@ -38,53 +43,54 @@ middle.
 
 RTL figures are from `signoff run signoff/mlsd.toml --only
 lock,design,bench,mutants,coverage` on the RTL of 027f1f3, which passes all
-twelve bench runs, the mutant bars (29 of 30 caught) and coverage. Layout
-figures are from the sign-off run of route-5 (`signoff run signoff/mlsd.toml
--D build=... --record`, figures in `runs/signoff.csv`) and the project's own
+twelve bench runs, the mutant bars (29 of 30 caught) and coverage; the
+sign-off run of route-6 passes the same checks again. Layout figures are
+from the whole sign-off run of route-6 (`signoff run signoff/mlsd.toml -D
+build=... --record`, figures in `runs/signoff.csv`) and the project's own
 checks on its extracted parasitics, unless another run is named. Records are
 in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -3.57 ns, 504 of 10,232 endpoints (not met); -1.90 ns after the ECO stage; -0.03 ns placed, -0.33 ns with clock trees, -1.07 ns at global route after repair | route-5 sign-off; route-5e partial sign-off; route-4, route-4c |
-| hold, every mode and corner | no violation | -0.27 ns slow, -0.16 ns typical, -0.10 ns fast, at the sample-buffer `A_DIN` pins; m_axis output hold -0.02 ns (not met); after the ECO stage -0.022 ns at worst on 1 to 4 endpoints, output hold met | route-5 sign-off; route-5e partial sign-off |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -3.01 ns, 545 of 10,232 endpoints (not met); -0.62 ns placed, -0.84 ns with clock trees, -2.78 ns on the guide route; route-5e, with the ECO stage: -1.90 ns | route-6 sign-off; route-6 stages; route-5e sign-off |
+| hold, every mode and corner | no violation | -0.141 ns fast, -0.087 ns typical, at sample-buffer macro read-side pins, 21 endpoints (not met; no ECO stage); route-5e: -0.022 ns | route-6 sign-off; route-5e sign-off |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
-| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; route-5 sign-off (gatesim passes) |
+| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; route-6 sign-off (gatesim passes) |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
-| scan | 16 chains within 5% | 16 chains of 302 flops, spread 0.0%; every chain shifts | route-5, own scan shift run |
-| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 0.5194 | route-4 floorplan |
+| scan | 16 chains within 5% | R6SCAN | route-6, own scan shift run on the final netlist |
+| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 0.5194 | route-6 floorplan |
 | instances | about 32,000 (estimate) | 69,638 without ABC buffers at TRACKERS = 4 | synthesis of 027f1f3 |
-| insertion delay | at most 3.0 ns | 2.82 ns at most (clk_scan, shift, slow); 2.31 ns for clk_core | route-5, own clock check |
-| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.59 ns, clk_adc 0.39 ns, clk_pkt 0.05 ns; exchange 0.75 ns at the slow corner and clk_scan 0.84 ns in shift mode (not met) | route-5, own clock check |
-| clock slew | 150 ps | 295 ps at typical at `u_sbuf.capture[47]_reg/CLK`, 7 of 4,860 pins (not met) | route-5 sign-off |
-| hold-fix cells | under 8% of cell area | 0.31%: 235 cells, 3,837.5 um2 (145 macro, 0 scan shift, 0 cross-domain, 90 at the m_axis outputs), before the ECO stage | route-5, own hold-fix check |
-| slew, capacitance | Liberty limits | 62 pins over slew and 12 over capacitance at the slow corner (not met); 36 and 11 after the ECO stage | route-5 sign-off; route-5e |
-| antennas | none | 250 nets over the ratio (not met); 12 after the ECO stage | route-5 sign-off; route-5e |
-| static IR drop | 3% per rail | 9.5% VSS, 8.2% VDD at the pin rows of the south-east context macro (not met) | route-5 sign-off |
-| routing, LVS | clean | 0 router violations; LVS clean | route-5 sign-off |
-| DRC | clean | clean (the kit's deck; density not checked by sign-off) | route-5 sign-off |
-| TopMetal2 spacing | TM2.bR | no violation | route-5, own check |
-| power | for information | 95.6 mW on the workload | route-5 sign-off |
+| insertion delay | at most 3.0 ns | R6INS | route-6, own clock check |
+| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | R6SKEW | route-6, own clock check |
+| clock slew | 150 ps | passes (sign-off's clock checks, 16 of 16) | route-6 sign-off |
+| hold-fix cells | under 8% of cell area | R6HOLDFIX | route-6, own hold-fix check |
+| slew, capacitance | Liberty limits | 49 pins over slew and 22 over capacitance at the slow corner (not met; no ECO stage); route-5e: 36 and 11 | route-6 sign-off; route-5e sign-off |
+| antennas | none | 251 nets over the ratio (not met; no ECO stage); route-5e: 12 | route-6 sign-off; route-5e sign-off |
+| static IR drop | 3% per rail | 0.25% VSS, 0.17% VDD | route-6 sign-off |
+| routing, LVS | clean | 0 router violations; R6LVS | route-6 sign-off |
+| DRC | clean | R6DRC | route-6 sign-off |
+| TopMetal2 spacing | TM2.bR | R6TM2 | route-6, own check |
+| power | for information | R6POWER | route-6 sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
 ### Why it is not signed off
 
-- Setup. The ACS and tracker loops close at placement (-0.03 ns) but lose
-  about 1 ns to the global routes in the dense ACS region, and more once
-  the routes are held off Metal2 for the detailed router. The routed nets
-  come out 1.25 times the Steiner estimate on average and 1.8 times for
-  short nets (`runs/route-4.rst`), and some nets of the loop reach 0.24 to
-  0.28 pF. The ECO stage (repair on the routed database) takes sign-off
-  setup from -3.57 to -1.90 ns (route-5e).
+- Setup. The ACS and tracker loops take about 42 cells from a branch-metric
+  term register through the path-metric add, the compare and the tracker
+  pick. With the slow corner's capacitance in the estimates (sign-off reads
+  it 12% over nominal), placement repair leaves them 0.62 ns short on ideal
+  clocks, the routes add 1.5 to 2.4 ns, and the ECO stage's repair won back
+  about 1.7 ns on route-5e. The flow's own extraction now reads the same
+  slack as sign-off (-3.015 ns on route-6). Closing it needs a change of the
+  loop's logic, which the frozen RTL does not allow in this revision.
 - Hold, slew, capacitance and antennas are what the ECO stage repairs
-  (`flow/eco_shift.tcl`, `flow/eco.tcl`). route-5 was signed off without it,
-  because its detailed routing took 1 hour 25 minutes; route-5e, with it,
-  has had only the partial sign-off named above.
-- Clock slew and skew are built by `flow/cts.tcl`, whose revision for
-  clk_scan balance and a slew target is not yet part of the flow.
-- IR drop: the cause at the south-east macro's pin rows is not yet found.
-  The grid passed with the former east column (route-2).
+  (`flow/eco_shift.tcl`, `flow/eco.tcl`). On route-6 it stopped three times
+  (`runs/route-6.rst`): the congested guide route left pins uncovered for the
+  resizer's global-route trees, and incremental routes allowed to overflow
+  crossed the metric macro on Metal4. route-5e shows what it does on a
+  layout where it ran (hold within 22 ps, 36 slew pins, 12 antenna nets).
+- The own clock check's exchange and clk_scan skew: R6CLOCKNOTE
 
 ## Layout of the repository
 
