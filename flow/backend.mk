@@ -37,7 +37,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
 	@cat $(REPORTS)/drt_summary.txt
 
 # ECO
-ECO_SETTINGS := ROUTE_LAYER_RC ECO_ROUTE_FACTOR ECO_REPAIR_TNS ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN \
+ECO_SETTINGS := ECO_STAGE ROUTE_LAYER_RC ECO_ROUTE_FACTOR ECO_REPAIR_TNS ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN \
                 ECO_HOLD_MARGIN ANTENNA_CELL FILL_CELLS DRT_END_ITERATION GRT_GUIDE_ADJUSTMENTS SIGNAL_LAYERS $(RC_SETTINGS) \
                 DONT_USE_CELLS THREADS DRT_THREADS
 
@@ -47,10 +47,15 @@ $(STAMPS)/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_shift.tcl flow/load.
 	$(call stamp,$(ECO_SETTINGS))
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+ifeq ($(ECO_STAGE),1)
 	$(OPENROAD) flow/eco_shift.tcl > $(LOGS)/eco_shift.log 2>&1 || { tail -20 $(LOGS)/eco_shift.log; exit 1; }
 	@cat $(REPORTS)/eco_shift_summary.txt
 	THREADS=$(DRT_THREADS) $(OPENROAD_DRT) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 	@cat $(REPORTS)/eco_summary.txt
+else
+	@echo "ECO stage off (ECO_STAGE = $(ECO_STAGE)): the routed database goes on to the finish unchanged"
+	cp $(BUILD)/5_2_route.odb $@.part && mv $@.part $@
+endif
 
 # FINISH
 FINISH_SETTINGS := $(RC_SETTINGS) RCX_RULES

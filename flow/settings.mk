@@ -139,6 +139,11 @@ export DRT_END_ITERATION    := 64
 export DRT_ANTENNA_ROUND    := 0
 
 # ECO
+# Off for the layout of record: on route-6 the stage ended four tries
+# without a clean route (runs/route-6.rst), the last two with 82 Metal4
+# shorts between rerouted nets and the metric macro's supply pins. With it
+# off, the routed database goes to the finish as it is.
+export ECO_STAGE            := 0
 # Ten passes over 10% of the endpoints stopped at -1.38 ns on route-5e with
 # cells still undersized on the worst path. The repair reroutes after every
 # move on guides that keep some overflow, so the passes stay bounded.

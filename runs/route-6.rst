@@ -156,3 +156,14 @@ reach this database. The own checks on sign-off's SPEF: hold-fix cells 439,
 7,168.9 um2, 0.56% of the cell area (297 macro, 0 scan shift, 0
 cross-domain, 142 other: 48 on paths from clk_adc input ports, 94 on paths
 to the ``m_axis`` outputs): pass.
+
+The fourth try (incremental route started without ``-allow_congestion``)
+passed the incremental global route but its first detailed-routing pass
+ended at 18,976 violations, the count of the third try to the unit, so the
+rerouted nets had the same guides; it was stopped in its second pass. The
+ECO stage is therefore off in this revision (``ECO_STAGE = 0`` in
+``flow/settings.mk``): ``make layout`` takes the routed database to the
+finish unchanged, which reproduces the layout of record. The stage's
+scripts stay for the next attempt, which has to keep the rerouted nets off
+the macros (routing blockages over them for the incremental route, or a
+guide route without overflow).

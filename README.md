@@ -63,7 +63,7 @@ in `runs/`.
 | insertion delay | at most 3.0 ns | R6INS | route-6, own clock check |
 | skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | R6SKEW | route-6, own clock check |
 | clock slew | 150 ps | passes (sign-off's clock checks, 16 of 16) | route-6 sign-off |
-| hold-fix cells | under 8% of cell area | R6HOLDFIX | route-6, own hold-fix check |
+| hold-fix cells | under 8% of cell area | 0.56%: 439 cells, 7,168.9 um2 (297 macro, 0 scan shift, 0 cross-domain; 142 other: 48 on clk_adc input-port paths, 94 on m_axis output paths, each class with its reason in the report) | route-6, own hold-fix check |
 | slew, capacitance | Liberty limits | 49 pins over slew and 22 over capacitance at the slow corner (not met; no ECO stage); route-5e: 36 and 11 | route-6 sign-off; route-5e sign-off |
 | antennas | none | 251 nets over the ratio (not met; no ECO stage); route-5e: 12 | route-6 sign-off; route-5e sign-off |
 | static IR drop | 3% per rail | 0.25% VSS, 0.17% VDD | route-6 sign-off |
