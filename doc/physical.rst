@@ -9,11 +9,12 @@ edge. We lay the block out in that order, as a
 double back.
 
 Figures that rest on Liberty values before real loads are known are marked as
-estimates. Measured figures name their run. The layout of record is route-5
-(``runs/route-5.rst``): placed, clock trees built, routed with no router
-violation and signed off without the ECO stage. Its sign-off fails setup,
-hold, slew and capacitance limits, antennas, clock slew and IR drop, which
-the README lists with their figures.
+estimates. Measured figures name their run. The layout of record is route-6
+(``runs/route-6.rst``): placed, clock trees built, routed with no router
+violation and signed off without the ECO stage, which did not reach a clean
+route on it. Its sign-off passes IR drop, the clock checks, routing and LVS,
+and fails setup, hold, slew and capacitance limits and antennas, which the
+README lists with their figures.
 
 Outline
 -------
@@ -259,6 +260,8 @@ grid is now built with the halos set to zero, which adds the stacks (15 VSS
 stacks east of x = 1,300 um and below y = 258 um before, 215 after, trial pd1
 on route-4's floorplan); rows never enter a halo, since the floorplan cuts
 them there.
+On route-6, the first layout with this grid, sign-off reads 0.25% on VSS and
+0.17% on VDD.
 
 Clock trees
 -----------
@@ -310,26 +313,28 @@ The targets:
   macro input hold requirement (0.85 ns on ``ADDR`` and 1.03 ns on ``DIN`` at
   the slow corner).
 
-Measured on route-5, built by the former tree script (no slew target, no
-feed balancing), by the own clock check on sign-off's extracted
-parasitics:
+Measured on route-6 (the tree script above) by the own clock check on
+sign-off's extracted parasitics, with route-5 (the former script, no slew
+target, no feed balancing) at the slow corner for comparison:
 
-================================== ======== ======== ======== =======
-figure (ns)                        slow     typical  fast     limit
-================================== ======== ======== ======== =======
-clk_core insertion, max            2.31     1.52     1.06     3.0
-clk_core skew                      0.59     0.43     0.33     0.6
-clk_adc skew                       0.39     0.29     0.23     0.6
-clk_pkt skew                       0.05     0.04     0.02     0.6
-clk_adc/clk_core exchange skew     0.75     0.52     0.39     0.6
-clk_scan insertion, max (shift)    2.82     1.88     1.34     3.0
-clk_scan skew (shift)              0.84     0.61     0.46     0.6
-================================== ======== ======== ======== =======
+================================== ======== ======== ======== ========= =======
+figure (ns)                        slow     typical  fast     route-5   limit
+================================== ======== ======== ======== ========= =======
+clk_core insertion, max            2.36     1.55     1.10     2.31      3.0
+clk_core skew                      0.46     0.32     0.25     0.59      0.6
+clk_adc skew                       0.36     0.25     0.19     0.39      0.6
+clk_pkt skew                       0.04     0.03     0.03     0.05      0.6
+clk_adc/clk_core exchange skew     0.48     0.35     0.28     0.75      0.6
+clk_scan insertion, max (shift)    2.59     1.72     1.23     2.82      3.0
+clk_scan skew (shift)              0.65     0.48     0.38     0.84      0.6
+exchange skew (shift)              0.65     0.48     0.38     0.77      0.6
+================================== ======== ======== ======== ========= =======
 
-The exchange skew at the slow corner and the clk_scan skew in shift mode
-are over the limit. clk_scan reaches the three root muxes over wires of
-different length with no balancing, and clk_adc is padded to the clk_core
-target at placement estimates only.
+Sign-off's clock checks pass on route-6, clock slew at typical included
+(route-5: 295 ps on 7 pins). The clk_scan skew and the shift-mode exchange
+skew at the slow corner are still over the limit by 46 ps; the tree stage
+read 0.305 ns for them on placement parasitics, and the growth after routing
+has not been traced.
 
 Scan
 ----
@@ -411,21 +416,23 @@ The ACS loop is one select of a registered state label, one adder, one of the
 numbers, so the loop has no normalization subtract. The hold-fix total leaves
 34,000 to 42,000 um2 of the 8% budget.
 
-Hold-fix cells measured on route-5 (own hold-fix check, fast corner,
-sign-off's SPEF). route-5 had no ECO stage, so these are the cells of the
-clock-tree and placement repairs only, and hold still fails there:
+Hold-fix cells measured on route-6 (own hold-fix check, fast corner,
+sign-off's SPEF). route-6 had no ECO stage, so these are the cells of the
+clock-tree and placement repairs only, and hold still fails there at the
+sample-buffer read-side pins:
 
 ============== ====== ========== ============ ================================
 class          count  area (um2) share of std reason
 ============== ====== ========== ============ ================================
-macro          145    2,367.8    0.19%
+macro          297    4,850.0    0.38%
 scan shift     0      0.0        0.00%
 cross-domain   0      0.0        0.00%
-other          90     1,469.7    0.12%        register to a clk_pkt output
+other          48     783.8      0.06%        input port to a clk_adc register
+other          94     1,535.0    0.12%        register to a clk_pkt output
                                               port (the 0.5 ns external hold
                                               of ``m_axis``)
-total          235    3,837.5    0.31%        budget under 8% of
-                                              1,235,158 um2
+total          439    7,168.9    0.56%        budget under 8% of
+                                              1,275,006 um2
 ============== ====== ========== ============ ================================
 
 At the last placement (place-5) the slow-corner setup WNS was -6.65 ns

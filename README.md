@@ -57,19 +57,19 @@ in `runs/`.
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
 | latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; route-6 sign-off (gatesim passes) |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
-| scan | 16 chains within 5% | R6SCAN | route-6, own scan shift run on the final netlist |
+| scan | 16 chains within 5% | 16 chains of 302 flops (4,832 scan flops, 2 lockup latches), spread 0.0%; every chain shifts in the final netlist | route-6, own scan shift run on the final netlist |
 | outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 0.5194 | route-6 floorplan |
 | instances | about 32,000 (estimate) | 69,638 without ABC buffers at TRACKERS = 4 | synthesis of 027f1f3 |
-| insertion delay | at most 3.0 ns | R6INS | route-6, own clock check |
-| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | R6SKEW | route-6, own clock check |
+| insertion delay | at most 3.0 ns | 2.59 ns at most (clk_scan, shift, slow); 2.36 ns for clk_core | route-6, own clock check |
+| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.46 ns, clk_adc 0.36 ns, clk_pkt 0.04 ns, exchange 0.48 ns (func, slow); clk_scan 0.646 ns and exchange 0.646 ns in shift mode at the slow corner (not met; 0.48 and 0.38 ns at typical and fast) | route-6, own clock check |
 | clock slew | 150 ps | passes (sign-off's clock checks, 16 of 16) | route-6 sign-off |
 | hold-fix cells | under 8% of cell area | 0.56%: 439 cells, 7,168.9 um2 (297 macro, 0 scan shift, 0 cross-domain; 142 other: 48 on clk_adc input-port paths, 94 on m_axis output paths, each class with its reason in the report) | route-6, own hold-fix check |
 | slew, capacitance | Liberty limits | 49 pins over slew and 22 over capacitance at the slow corner (not met; no ECO stage); route-5e: 36 and 11 | route-6 sign-off; route-5e sign-off |
 | antennas | none | 251 nets over the ratio (not met; no ECO stage); route-5e: 12 | route-6 sign-off; route-5e sign-off |
 | static IR drop | 3% per rail | 0.25% VSS, 0.17% VDD | route-6 sign-off |
-| routing, LVS | clean | 0 router violations; R6LVS | route-6 sign-off |
+| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | route-6 sign-off |
 | DRC | clean | R6DRC | route-6 sign-off |
-| TopMetal2 spacing | TM2.bR | R6TM2 | route-6, own check |
+| TopMetal2 spacing | TM2.bR | no violation | route-6, own check |
 | power | for information | R6POWER | route-6 sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
@@ -90,7 +90,11 @@ The design is one flat level, so its flat timing is the level's own timing.
   resizer's global-route trees, and incremental routes allowed to overflow
   crossed the metric macro on Metal4. route-5e shows what it does on a
   layout where it ran (hold within 22 ps, 36 slew pins, 12 antenna nets).
-- The own clock check's exchange and clk_scan skew: R6CLOCKNOTE
+- Clock skew in shift mode: the reworked trees bring the functional
+  exchange skew to 0.48 ns and clk_core to 0.46 ns, but clk_scan skew and
+  the shift-mode exchange skew read 0.646 ns at the slow corner against
+  0.6 ns (0.305 ns at the tree stage on placement parasitics; the growth
+  after routing has not been traced).
 
 ## Layout of the repository
 
