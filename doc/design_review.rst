@@ -20,9 +20,9 @@ Verification, section Runs) pass on the RTL in the sign-off bench check, with
 16 symbols per frame at least, a latency of 3,888 core cycles with a spread of
 0, and a crossing of at most three clk_pkt cycles. The sample-buffer port
 assertion is part of the RTL and runs in every bench run. The four-state run
-passes. The flow has been run to a routed layout (route-5), with clock trees,
-routing, hold repair before routing and IR analysis, and that layout has been
-through the sign-off run. Its ECO stage did not run before sign-off.
+passes. The flow has been run to routed layouts (route-5, route-5e with the
+ECO stage, and route-6, the layout of record, without it), with clock trees,
+routing and IR analysis, and each has been through the whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,9 @@ through the sign-off run. Its ECO stage did not run before sign-off.
        tree centres and clk_scan routed short to them.
      - skew and insertion script in both modes at every corner, scan shift
        simulation
-     - in the plan, run not yet made
+     - partly met on route-6: clk_scan insertion at most 2.59 ns; its skew
+       in shift mode 0.646 ns at the slow corner (0.48 ns typical, 0.38 ns
+       fast) against 0.6 ns; every chain shifts in the final netlist
    * - E8
      - Power-up contents of the context macros give path metrics with no
        winner and unknown rate fields, so the four-state run fails.
@@ -183,9 +185,9 @@ through the sign-off run. Its ECO stage did not run before sign-off.
      - Macro clock pins tapped about 0.3 ns early, else two cells per data
        pin. Budget 9,000 to 15,000 um2.
      - first routed pass (hold at every corner), hold-fix report
-     - not met on route-5: ``A_DIN`` hold -0.27 ns slow and -0.10 ns fast
-       with the macro clocks 0.05 to 0.42 ns early; route-5 had no ECO
-       stage, which repairs hold on the routed database
+     - not met on route-6: hold -0.141 ns fast at sample-buffer read-side
+       macro pins, with no ECO stage; route-5e, with it, came within 22 ps
+       (``A_DIN[0]`` of the parameter macro)
    * - B3
      - clk_adc and clk_core rooted apart on the west edge reach about 1.3 mm
        and 3.4 mm, 0.6 to 1.2 ns apart plus 0.24 ns of OCV. Shift-mode
@@ -195,9 +197,10 @@ through the sign-off run. Its ECO stage did not run before sign-off.
        target, clk_adc padded at its root, clk_scan short to the roots.
      - skew and insertion script after the first clock tree, both modes,
        every corner
-     - partly met on route-5: insertion at most 2.82 ns, clk_core skew 0.59
-       ns; exchange skew 0.75 ns at the slow corner and clk_scan skew 0.84
-       ns in shift mode are over 0.6 ns
+     - partly met on route-6: insertion at most 2.59 ns, clk_core skew 0.46
+       ns, functional exchange skew 0.48 ns; in shift mode clk_scan skew and
+       the exchange skew are 0.646 ns at the slow corner, over 0.6 ns
+       (route-5: 0.75 and 0.84 ns)
    * - B4
      - Recomputed from Liberty cells the hold fixes come to about
        57,000 um2 (scan shift 38,700 um2) against 56,000 um2.
@@ -207,9 +210,8 @@ through the sign-off run. Its ECO stage did not run before sign-off.
        budget line was added for input-port hold, because port delays count
        from the mean clock arrival at the registers.
      - hold-fix report on the first routed pass
-     - route-5: 235 cells, 3,838 um2, 0.31% of the cell area (145 macro, 0
-       scan shift, 0 cross-domain, 90 at the m_axis outputs), before the
-       ECO stage
+     - route-6: 439 cells, 7,169 um2, 0.56% of the cell area (297 macro, 0
+       scan shift, 0 cross-domain, 142 at ports), without the ECO stage
    * - B5
      - Below 0.567 mm2 of cells the 52% outline is shorter than the 1,579 um
        that the sample-buffer column and its halos need.
@@ -227,8 +229,10 @@ through the sign-off run. Its ECO stage did not run before sign-off.
      - Budget table corrected, early macro clocks, local skew between a macro
        and its capture flops held to about 0.2 ns.
      - first placement (slow-corner timing within 5% of the period)
-     - met at placement: slow-corner setup WNS -0.03 ns (route-4) against
-       -0.42 ns. Not met routed: -3.57 ns at sign-off on route-5
+     - met at placement only on nominal RC (-0.03 ns, route-4). With the
+       slow corner's capacitance (route-6) placement reads -0.62 ns against
+       -0.42 ns, and sign-off -3.01 ns routed (route-5e, with the ECO
+       stage: -1.90 ns)
    * - R1
      - ``rst_core_n`` alone left ``s_axis_tready`` high, so beats were taken
        for a core in reset, and the engine came out of reset unaligned with
