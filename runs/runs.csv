@@ -60,3 +60,6 @@ route-6,clock tree,-0.835,-95.1,0.032,,,,,reworked cts.tcl: skew 0.305 ns (clk_c
 route-6,global route,-1.530,-448.1,,0,,,,first route (Metal2 0.4) after repair; -3.052 before repair
 route-6,global route,-2.777,-690.5,-0.040,29,,,,guide route (Metal2 0.65); a repair on it printed no step in 21 min and was dropped
 route-6,detailed route,,,,29,0,,,7 passes in 43 min at 12 threads (29618/9781/9411/419/37/4/0); 251 antenna nets
+route-6,ECO,,,,,82,,,third try: placement estimates x1.25; -1.533 to -1.184 ns on them; detailed route stuck at 82 Metal4 shorts over the metric macro (incremental route with -allow_congestion); stopped in pass 21
+route-6,ECO,,,,,,,,fourth try: incremental route without -allow_congestion; first pass 18976 as the third; stopped; ECO_STAGE set to 0
+route-6,sign-off,-3.015,-656.4,-0.141,,0,1275006,0.5851,no ECO stage; IR 0.25%/0.17% and clocks pass; 49 slew 22 cap pins; 251 antenna nets; flow finish reads the same setup
