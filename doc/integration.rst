@@ -8,11 +8,12 @@ synchronizer and scan chain is inside the block, so the chip drives the pins
 and sees the block through the views listed under *Hand-off views*. The ports,
 fields and budgets are tabled in the Fuyuel-MLSD interface.
 
-Figures that depend on the final layout are not known yet, since no final
-layout exists. Their rows name the report and key that will give them, for
-example "(from build/flow/handoff/summary.txt, final run)". Every other figure
-is taken from the Fuyuel-MLSD specification or the floorplan and clocking
-notes, or names the run that gave it.
+Figures that depend on the layout are from route-6, the layout of record,
+which is not signed off: it misses setup, hold, slew and capacitance limits
+and antennas (the README lists them). Its views were written by ``make
+handoff``, and excerpts of the reports are in ``runs/route-6/handoff/``.
+Every other figure is taken from the Fuyuel-MLSD specification or the
+floorplan and clocking notes, or names the run that gave it.
 
 Clocks
 ------
@@ -209,10 +210,11 @@ clk_scan     in   shift clock
 ============ ==== =========================================================
 
 - Every flop except the synchronizer first stages is a scan flop on one of
-  16 chains, whose lengths are within 5% of each other. At place-4 they held
-  269 or 270 flops each (4,306 scan flops) with 2 lockup latches. The
-  lengths of the final layout are written when the chains are stitched
-  (build/flow/reports/scan_chains.txt, final run), and the chain order is in
+  16 chains, whose lengths are within 5% of each other. In route-6 each
+  holds 302 flops (4,832 scan flops) with 2 lockup latches, and every chain
+  shifts in a simulation of the final netlist (own scan shift run). The
+  lengths are written when the chains are stitched
+  (build/flow/reports/scan_chains.txt), and the chain order is in
   build/flow/scan_chains.txt.
 - Where a chain passes from one tree to another it has a lockup latch
   (``sg13g2_dllrq_1``), because in shift the three trees carry clk_scan from
@@ -338,12 +340,12 @@ pending list with their figures.
 Not checked
 -----------
 
-- No view has been written from the final layout yet. The hand-off scripts
-  were run on an earlier routed database, whose figures are not results, to
-  show that every view and report is written and that a missing SPEF or
-  report section stops the build.
-- The three SPEF files carry one nominal RC, so RC spread between corners is
-  not in the handed parasitics or in the reports built from them.
+- The views are from route-6, which is not signed off. They show the block
+  as it stands, with its setup, hold and electrical misses.
+- The three SPEF files come from one nominal extraction. The slow and fast
+  files carry the corners' capacitance scales (1.12 and 0.88) in their unit
+  line, as sign-off's maximum and minimum RC do; resistance is nominal in
+  all three.
 - The Liberty models cover the func mode only. Shift is timed from the
   netlist, the SPEF and the shift SDC. No model has been compared against
   the flat timing of the block.
