@@ -33,7 +33,7 @@ if {$::env(TIMING_STEP) eq "summary"} {
   set handle [open $path w]
   puts $handle "# $design hand-off timing, propagated clocks, extracted parasitics"
   puts $handle "# database $database (sha256 [string range $sha 0 15])"
-  puts $handle "# The kit's OpenRCX rules hold one nominal corner, so the slow, typ and fast SPEF carry the same RC."
+  puts $handle "# One nominal OpenRCX extraction; the slow and fast SPEF carry their corner's capacitance scale (RC_CORNER_SCALE), the typ SPEF is nominal."
   set columns "%-6s %-6s %12s %16s %12s %15s"
   puts $handle [format $columns mode corner setup_wns_ns setup_violators hold_wns_ns hold_violators]
   foreach row $rows { puts $handle [format $columns {*}$row] }
@@ -126,7 +126,7 @@ if {$::env(TIMING_STEP) eq "summary"} {
   puts $rpt "liberty   [join $libs "\n          "]"
   puts $rpt "spef      $spef"
   puts $rpt "sdc       $sdc, propagated clocks"
-  puts $rpt "RC        the kit's OpenRCX rules hold one nominal corner, so the slow, typ and fast SPEF carry the same RC"
+  puts $rpt "RC        one nominal OpenRCX extraction; the slow and fast SPEF carry their corner's capacitance scale (RC_CORNER_SCALE), the typ SPEF is nominal"
 
   # CLOCK GROUPS
   set clocks [lmap clock [all_clocks] { get_name $clock }]
