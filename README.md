@@ -133,7 +133,11 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
 - `make place`, `make cts`, `make route`, `make eco` and `make layout` run the
   flow through placement, the clock trees, routing, the repairs after routing
   and the finish with the GDS. Each stage saves a database, and a stage is
-  redone only when the content of its inputs changes.
+  redone only when the content of its inputs changes. The ECO stage (the
+  repairs after routing) is off in this revision (`ECO_STAGE = 0` in
+  `flow/settings.mk`, reason in `runs/route-6.rst`): the routed database
+  goes to the finish as it is, which reproduces route-6. `make layout
+  ECO_STAGE=1` runs it.
 - `make handoff` (or `make views`) writes the hand-off views from the final
   database into `build/flow/handoff/`: GDS, netlists, LEF, Liberty and SPEF of
   the slow, typical and fast corners (each from a session of its own), the
