@@ -32,6 +32,12 @@ capacitance in the estimates, placement already misses the ACS and tracker
 loops by 0.62 ns on ideal clocks (route-6). The open items and their figures
 are in the table below and in `signoff/pending`.
 
+Release 1.0 has not been made: its run, a `make signoff` from a clean
+checkout, takes about five hours of flow and sign-off here and was not run.
+route-6's figures come from `make layout` in a fresh build folder with the
+synthesis netlist copied from a run of the same RTL and script, and from
+`signoff run` on that build.
+
 ![Routed layout](runs/route-6/layout.png)
 
 The picture is the routed design of route-6: the sample-buffer column on the
