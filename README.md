@@ -36,7 +36,9 @@ Release 1.0 has not been made: its run, a `make signoff` from a clean
 checkout, takes about five hours of flow and sign-off here and was not run.
 route-6's figures come from `make layout` in a fresh build folder with the
 synthesis netlist copied from a run of the same RTL and script, and from
-`signoff run` on that build.
+`signoff run` on its routed database, finished apart while the ECO stage was
+tried (`make layout` with the stage off then wrote the same netlist and the
+same final timing).
 
 ![Routed layout](runs/route-6/layout.png)
 
