@@ -64,26 +64,25 @@ budgets below count.
      - skew at the flops
    * - clk_core
      - func
-     - (from build/flow/handoff/timing/func_CORNER.txt, keys
-       insertion_clk_core_flops_min_ns, _mean_ns and _max_ns, final run)
-     - (same file, insertion_clk_core_flops_skew_ns, final run)
+     - slow 1.712 / 1.983 / 2.356, typ 1.107 / 1.280 / 1.548, fast 0.768 / 0.890 / 1.098
+     - 0.461, 0.323, 0.248
    * - clk_adc
      - func
-     - (from build/flow/handoff/timing/func_CORNER.txt, keys
-       insertion_clk_adc_flops_min_ns, _mean_ns and _max_ns, final run)
-     - (same file, insertion_clk_adc_flops_skew_ns, final run)
+     - slow 1.697 / 1.980 / 2.236, typ 1.080 / 1.267 / 1.446, fast 0.736 / 0.871 / 1.003
+     - 0.357, 0.251, 0.189
    * - clk_pkt
      - func
-     - (from build/flow/handoff/timing/func_CORNER.txt, keys
-       insertion_clk_pkt_flops_min_ns, _mean_ns and _max_ns, final run)
-     - (same file, insertion_clk_pkt_flops_skew_ns, final run)
+     - slow 0.835 / 0.894 / 0.970, typ 0.531 / 0.569 / 0.622, fast 0.361 / 0.389 / 0.427
+     - 0.040, 0.031, 0.026
    * - clk_scan
      - shift
-     - (from build/flow/handoff/timing/shift_CORNER.txt, keys
-       insertion_clk_scan_flops_min_ns, _mean_ns and _max_ns, final run)
-     - (same file, insertion_clk_scan_flops_skew_ns, final run)
+     - slow 1.757 / 2.194 / 2.592, typ 1.120 / 1.433 / 1.720, fast 0.769 / 1.009 / 1.232
+     - 0.647, 0.480, 0.382 (over 0.6 at slow)
 
-CORNER is slow, typ or fast. The macro clock pins have the same keys with
+Figures in ns, from route-6's hand-off timing reports
+(build/flow/handoff/timing/MODE_CORNER.txt, keys
+insertion_CLOCK_flops_min_ns, _mean_ns, _max_ns and _skew_ns; excerpts in
+``runs/route-6/handoff/``). The macro clock pins have the same keys with
 ``macros`` in place of ``flops``.
 
 Port timing at the pins
@@ -133,10 +132,20 @@ that reads it applies ``L`` at every corner by itself.
      - no input delay, see *Resets*
 
 Every port is timed with a ``sg13g2_buf_4`` driver and a 10 fF load. The
-worst port slacks of the final layout come from the port summary of each
-timing report (keys setup_wns_ns_in2reg, hold_wns_ns_in2reg,
-setup_wns_ns_reg2out and hold_wns_ns_reg2out in
-build/flow/handoff/timing/MODE_CORNER.txt, final run).
+worst port slacks of route-6 (keys setup_wns_ns_in2reg, hold_wns_ns_in2reg,
+setup_wns_ns_reg2out and hold_wns_ns_reg2out of the hand-off timing
+reports), in ns:
+
+====== ======= =============== ============== ================ ===============
+mode   corner  in2reg setup    in2reg hold    reg2out setup    reg2out hold
+====== ======= =============== ============== ================ ===============
+func   slow    2.754           0.429          3.373            0.892
+func   typ     4.026           0.232          4.420            0.314
+func   fast    4.684           0.100          5.016            0.005
+shift  slow    18.285          0.210          25.823           0.862
+shift  typ     22.500          0.076          27.115           0.451
+shift  fast    24.913          0.010          27.807           0.242
+====== ======= =============== ============== ================ ===============
 
 Resets
 ------
@@ -249,8 +258,8 @@ chip must budget its own drop against the rest of the supply margin.
 figure       value
 ============ ================================================================
 limit        3% of the supply on each rail (specification)
-measured     (from build/signoff/mlsd/report.json, figures ir_drop_pct and
-             ir_drop_mv, final run)
+measured     0.25% (3.0 mV) on VSS and 0.17% (2.1 mV) on VDD, route-6
+             sign-off, with ideal supplies at the 25 TopMetal2 pin shapes
 ============ ================================================================
 
 Hand-off views
@@ -325,12 +334,12 @@ figure or the reports come from different databases.
      - hold WNS
    * - func
      - slow, typ, fast
-     - (from build/flow/handoff/summary.txt, column setup_wns_ns, final run)
-     - (same file, column hold_wns_ns, final run)
+     - -3.015 (545 endpoints), 1.402, 3.309
+     - 0.013, -0.087 (8), -0.141 (21)
    * - shift
      - slow, typ, fast
-     - (from build/flow/handoff/summary.txt, column setup_wns_ns, final run)
-     - (same file, column hold_wns_ns, final run)
+     - 9.484, 13.378, 15.458
+     - 0.013, -0.087 (8), -0.141 (21)
 
 The block is signed off only when one full sign-off run passes at every corner
 in both modes, together with the project's own checks. Until then any hand-off
