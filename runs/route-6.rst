@@ -155,7 +155,24 @@ Slack, electrical and antennas are the ECO stage's work, and it did not
 reach this database. The own checks on sign-off's SPEF: hold-fix cells 439,
 7,168.9 um2, 0.56% of the cell area (297 macro, 0 scan shift, 0
 cross-domain, 142 other: 48 on paths from clk_adc input ports, 94 on paths
-to the ``m_axis`` outputs): pass.
+to the ``m_axis`` outputs): pass (``runs/route-6/holdfix.txt``). Clocks:
+insertion at most 2.59 ns (clk_scan, shift, slow), clk_core skew 0.461 ns,
+clk_adc 0.357 ns, clk_pkt 0.040 ns and the functional exchange skew 0.477 ns
+pass; in shift mode at the slow corner clk_scan skew and the exchange skew
+are 0.646 ns, over 0.6 ns (0.480 and 0.382 ns at typical and fast pass).
+Utilization 51.94% at the start and 58.51% at the end, TopMetal2 spacing and
+the floorplan check pass, and the scan shift of the final netlist moves a
+pattern through all 16 chains of 302 flops.
+
+Hand-off
+--------
+
+``make layout`` with the ECO stage off then finished route-6's own build
+folder and wrote the same netlist (equal checksum) and the same final
+timing (-3.015 ns). ``make handoff`` on it wrote every view and report in
+22 minutes; its summary (``runs/route-6/handoff/summary.txt``) reads setup
+-3.015 ns at slow, hold -0.087 ns at typical (8 endpoints) and -0.141 ns at
+fast (21 endpoints) in both modes, as sign-off does.
 
 The fourth try (incremental route started without ``-allow_congestion``)
 passed the incremental global route but its first detailed-routing pass
