@@ -134,7 +134,10 @@ ir              pass: 0.25% on VSS and 0.17% on VDD (route-5: 9.5% and
 clocks          pass, 16 of 16 items: clock slew within 150 ps at typical
                 on every clock pin (route-5: 295 ps), port registers within
                 the window of the mean
-routing         pass: no router violation
+routing, lvs    pass: no router violation; LVS clean (macros as black
+                boxes)
+drc             not read: the kit's deck was still running at the last
+                commit (over an hour in)
 gatesim, power, pass; latency 3,888 core cycles, spread 0
 bench, mutants,
 coverage, equiv,

@@ -76,9 +76,9 @@ in `runs/`.
 | antennas | none | 251 nets over the ratio (not met; no ECO stage); route-5e: 12 | route-6 sign-off; route-5e sign-off |
 | static IR drop | 3% per rail | 0.25% VSS, 0.17% VDD | route-6 sign-off |
 | routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | route-6 sign-off |
-| DRC | clean | R6DRC | route-6 sign-off |
+| DRC | clean | not read for route-6: its DRC (the longest check) was still running at the last commit; route-5e's passed with the same deck | route-6 sign-off (running); route-5e sign-off |
 | TopMetal2 spacing | TM2.bR | no violation | route-6, own check |
-| power | for information | R6POWER | route-6 sign-off |
+| power | for information | 99.8 mW on the workload (sum of sign-off's instance power table; its figure line comes with the run's end, after the DRC); route-5e: 95.6 mW | route-6 sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
