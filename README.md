@@ -54,7 +54,8 @@ lock,design,bench,mutants,coverage` on the RTL of 027f1f3, which passes all
 twelve bench runs, the mutant bars (29 of 30 caught) and coverage; the
 sign-off run of route-6 passes the same checks again. Layout figures are
 from the whole sign-off run of route-6 (`signoff run signoff/mlsd.toml -D
-build=... --record`, figures in `runs/signoff.csv`) and the project's own
+build=... --record`; `runs/signoff.csv` still holds route-5e's figures,
+since route-6's run was in its DRC at this commit) and the project's own
 checks on its extracted parasitics, unless another run is named. Records are
 in `runs/`.
 
