@@ -120,7 +120,8 @@ Sign-off of route-6 without the ECO stage
 
 While the ECO stage was tried again, route-6's routed database went through
 the finish and the GDS as it stood (``6_final`` from ``5_2_route.odb``),
-and then through ``signoff run signoff/mlsd.toml -D build=... --record``.
+and then through ``signoff run signoff/mlsd.toml -D build=... --record``:
+SIGNOFF OPEN, 27 checks passed, open: slack, electrical, antenna.
 The finish, which now extracts with the corners' capacitance scales, read
 -3.015 ns of setup at the slow corner, and sign-off read -3.0148 ns: the
 flow's own extraction and sign-off now agree (route-5e's finish had read
@@ -136,8 +137,8 @@ clocks          pass, 16 of 16 items: clock slew within 150 ps at typical
                 the window of the mean
 routing, lvs    pass: no router violation; LVS clean (macros as black
                 boxes)
-drc             not read: the kit's deck was still running at the last
-                commit (over an hour in)
+drc             pass (the kit's deck, 84 minutes; macros as black boxes,
+                density not checked)
 gatesim, power, pass; latency 3,888 core cycles, spread 0
 bench, mutants,
 coverage, equiv,

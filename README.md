@@ -54,8 +54,8 @@ lock,design,bench,mutants,coverage` on the RTL of 027f1f3, which passes all
 twelve bench runs, the mutant bars (29 of 30 caught) and coverage; the
 sign-off run of route-6 passes the same checks again. Layout figures are
 from the whole sign-off run of route-6 (`signoff run signoff/mlsd.toml -D
-build=... --record`; `runs/signoff.csv` still holds route-5e's figures,
-since route-6's run was in its DRC at this commit) and the project's own
+build=... --record`, figures in `runs/signoff.csv`; verdict SIGNOFF OPEN,
+27 checks passed, open: slack, electrical, antenna) and the project's own
 checks on its extracted parasitics, unless another run is named. Records are
 in `runs/`.
 
@@ -77,7 +77,7 @@ in `runs/`.
 | antennas | none | 251 nets over the ratio (not met; no ECO stage); route-5e: 12 | route-6 sign-off; route-5e sign-off |
 | static IR drop | 3% per rail | 0.25% VSS, 0.17% VDD | route-6 sign-off |
 | routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | route-6 sign-off |
-| DRC | clean | not read for route-6: its DRC (the longest check) was still running at the last commit; route-5e's passed with the same deck | route-6 sign-off (running); route-5e sign-off |
+| DRC | clean | clean (the kit's deck, macros as black boxes; density not checked by sign-off) | route-6 sign-off |
 | TopMetal2 spacing | TM2.bR | no violation | route-6, own check |
 | power | for information | 99.8 mW on the workload (sum of sign-off's instance power table; its figure line comes with the run's end, after the DRC); route-5e: 95.6 mW | route-6 sign-off |
 
