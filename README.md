@@ -79,7 +79,7 @@ in `runs/`.
 | routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | route-6 sign-off |
 | DRC | clean | clean (the kit's deck, macros as black boxes; density not checked by sign-off) | route-6 sign-off |
 | TopMetal2 spacing | TM2.bR | no violation | route-6, own check |
-| power | for information | 99.8 mW on the workload (sum of sign-off's instance power table; its figure line comes with the run's end, after the DRC); route-5e: 95.6 mW | route-6 sign-off |
+| power | for information | 99.8 mW on the workload; route-5e: 95.6 mW | route-6 sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
