@@ -13,8 +13,10 @@ module acs
   input  logic                          upd_valid,    // step in the update stage
   input  logic                          upd_dpsk,
 
-  // BRANCH METRIC TERMS
-  input  logic [TRACKERS-1:0][7:0][5:0] metric,
+  // BRANCH TERMS BY TRACKER
+  // branch_by_tracker[i][p][j] is the branch from p into i through tracker j,
+  // registered by the branch metric unit, so the loop only picks it.
+  input  logic [7:0][7:0][TRACKERS-1:0][4:0] branch_by_tracker,
 
   // CONTEXT
   input  logic [79:0]                   pm_load_mask,
@@ -79,43 +81,6 @@ module acs
 
       assign upper_sign[p][q] = {upper_up[3], upper[3], upper_down[3], upper_down2[3]};
       assign upper_zero[p][q] = {upper_up == 4'd0, upper == 4'd0, upper_down == 4'd0, upper_down2 == 4'd0};
-    end
-  end
-
-  // BRANCH TERMS BY TRACKER
-  // branch_by_tracker[i][p][j] is the branch from p into i through tracker j.
-  // It depends on the registered metrics alone, so the loop only picks it.
-  logic [7:0][7:0][TRACKERS-1:0][4:0] branch_by_tracker;
-
-  for (genvar i = 0; i < 8; i++) begin : g_branch_state
-    localparam logic [2:0] STATE = 3'(i);
-
-    for (genvar p = 0; p < 8; p++) begin : g_branch_pred
-      localparam logic [2:0] PRED    = 3'(p);
-      localparam logic [2:0] DD      = STATE - PRED;
-      localparam logic       GFSK_OK = (STATE[2:1] == PRED[1:0]);
-
-      for (genvar j = 0; j < TRACKERS; j++) begin : g_branch_tracker
-        logic [5:0] term_dpsk;
-        logic [2:0] error_high;
-        logic [4:0] branch_dpsk;
-
-        assign term_dpsk   = metric[j][DD];
-        assign error_high  = term_dpsk[5:3] - STATE;
-        assign branch_dpsk = {error_high[1:0], term_dpsk[2:0]} ^ {5{error_high[2]}};
-
-        if (GFSK_OK) begin : g_gfsk
-          logic [5:0] term_gfsk;
-          logic [4:0] branch_gfsk;
-
-          assign term_gfsk   = metric[j][i];
-          assign branch_gfsk = term_gfsk[4:0] ^ {5{term_gfsk[5]}};
-
-          assign branch_by_tracker[i][p][j] = acs_dpsk ? branch_dpsk : branch_gfsk;
-        end else begin : g_dpsk
-          assign branch_by_tracker[i][p][j] = branch_dpsk;
-        end
-      end
     end
   end
 
@@ -300,6 +265,18 @@ module acs
       winner <= winner_index;
     end else if (winner_load) begin
       winner <= winner_load_data;
+    end
+  end
+
+  // Every step has a winner in every state and in the winner search: the
+  // specification leaves the outcome of a step without one open. The check
+  // serves the testbench only.
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && upd_valid) begin
+      for (int s = 0; s < 8; s++) begin
+        assert (dec[s] != 8'd0);
+      end
+      assert (winner_now != 8'd0);
     end
   end
 

@@ -1,4 +1,4 @@
-// Branch metric terms of every tracker and hypothesis, one step ahead of the ACS.
+// Branch terms of every state, predecessor and tracker, one step ahead of the ACS.
 module branch_metrics
   import mlsd_pkg::*;
 (
@@ -17,8 +17,10 @@ module branch_metrics
   input  logic [TRACKERS-1:0][9:0]          omega,
   input  logic [9:0]                        phi,
 
-  // err[9:4] per tracker and hypothesis: x = i on GFSK steps, x = dd on DPSK steps
-  output logic [TRACKERS-1:0][7:0][5:0]     metric,
+  // BRANCH TERMS BY TRACKER
+  // branch[i][p][j] is the branch from p into state i through tracker j,
+  // formed from err[9:4] of tracker j (x = i on GFSK steps, x = dd on DPSK steps)
+  output logic [7:0][7:0][TRACKERS-1:0][4:0] branch,
   output logic [9:0]                        phi_acs
 );
 
@@ -70,7 +72,9 @@ module branch_metrics
   end
 
   // PHASE ERRORS
-  // err = phi - theta - L * omega - offset, only bits 9:4 leave the unit.
+  // err = phi - theta - L * omega - offset, only bits 9:4 are used.
+  logic [TRACKERS-1:0][7:0][5:0] metric;
+
   for (genvar j = 0; j < TRACKERS; j++) begin : g_tracker
     logic [9:0] omega_times;
     logic [9:0] psi;
@@ -88,11 +92,49 @@ module branch_metrics
     for (genvar x = 0; x < 8; x++) begin : g_hypothesis
       logic [9:0] error;
 
-      assign error = phi - offset[x] - psi;
+      assign error       = phi - offset[x] - psi;
+      assign metric[j][x] = error[9:4];
+    end
+  end
 
-      always_ff @(posedge clk) begin
-        if (bm_valid) begin
-          metric[j][x] <= error[9:4];
+  // BRANCH TERMS
+  // Formed here and registered, so that the ACS loop only picks them by the
+  // tracker of each predecessor. The register takes the place of a register
+  // of the metric terms: the branch takes the step's bm_dpsk, which the ACS
+  // sees as acs_dpsk one cycle later.
+  for (genvar i = 0; i < 8; i++) begin : g_branch_state
+    localparam logic [2:0] STATE = 3'(i);
+
+    for (genvar p = 0; p < 8; p++) begin : g_branch_pred
+      localparam logic [2:0] PRED    = 3'(p);
+      localparam logic [2:0] DD      = STATE - PRED;
+      localparam logic       GFSK_OK = (STATE[2:1] == PRED[1:0]);
+
+      for (genvar j = 0; j < TRACKERS; j++) begin : g_branch_tracker
+        logic [5:0] term_dpsk;
+        logic [2:0] error_high;
+        logic [4:0] branch_dpsk;
+        logic [4:0] branch_next;
+
+        assign term_dpsk   = metric[j][DD];
+        assign error_high  = term_dpsk[5:3] - STATE;
+        assign branch_dpsk = {error_high[1:0], term_dpsk[2:0]} ^ {5{error_high[2]}};
+
+        if (GFSK_OK) begin : g_gfsk
+          logic [5:0] term_gfsk;
+          logic [4:0] branch_gfsk;
+
+          assign term_gfsk   = metric[j][i];
+          assign branch_gfsk = term_gfsk[4:0] ^ {5{term_gfsk[5]}};
+          assign branch_next = bm_dpsk ? branch_dpsk : branch_gfsk;
+        end else begin : g_dpsk
+          assign branch_next = branch_dpsk;
+        end
+
+        always_ff @(posedge clk) begin
+          if (bm_valid) begin
+            branch[i][p][j] <= branch_next;
+          end
         end
       end
     end

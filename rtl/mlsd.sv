@@ -227,7 +227,7 @@ module mlsd
 
   logic [TRACKERS-1:0][9:0]      theta;
   logic [TRACKERS-1:0][9:0]      omega;
-  logic [TRACKERS-1:0][7:0][5:0] metric;
+  logic [7:0][7:0][TRACKERS-1:0][4:0] branch;
   logic [7:0][9:0]               pm;
   logic [2:0]                    winner;
   logic [7:0]                    winner_now;
@@ -297,29 +297,29 @@ module mlsd
     .theta        (theta),
     .omega        (omega),
     .phi          (phi),
-    .metric       (metric),
+    .branch       (branch),
     .phi_acs      (phi_acs)
   );
 
   acs u_acs (
-    .clk              (clk_core_root),
-    .rst_sync_n       (core_rst_sync_n),
-    .acs_valid        (acs_valid),
-    .acs_l            (acs_l),
-    .acs_dpsk         (acs_dpsk),
-    .dqpsk            (dqpsk),
-    .upd_valid        (upd_valid),
-    .upd_dpsk         (upd_dpsk),
-    .metric           (metric),
-    .pm_load_mask     (pm_load_mask),
-    .pm_load_data     (pm_load_data),
-    .winner_load      (winner_load),
-    .winner_load_data (winner_load_data),
-    .pm               (pm),
-    .winner           (winner),
-    .dec              (dec),
-    .source           (source),
-    .winner_now       (winner_now)
+    .clk               (clk_core_root),
+    .rst_sync_n        (core_rst_sync_n),
+    .acs_valid         (acs_valid),
+    .acs_l             (acs_l),
+    .acs_dpsk          (acs_dpsk),
+    .dqpsk             (dqpsk),
+    .upd_valid         (upd_valid),
+    .upd_dpsk          (upd_dpsk),
+    .branch_by_tracker (branch),
+    .pm_load_mask      (pm_load_mask),
+    .pm_load_data      (pm_load_data),
+    .winner_load       (winner_load),
+    .winner_load_data  (winner_load_data),
+    .pm                (pm),
+    .winner            (winner),
+    .dec               (dec),
+    .source            (source),
+    .winner_now        (winner_now)
   );
 
   survivor u_surv (
