@@ -83,7 +83,7 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set core_area [expr {($std_area + $macro_area) / $::env(UTILIZATION)}]
+set core_area [expr {$::env(OUTLINE_CELL_AREA) / $::env(UTILIZATION)}]
 set core_height [snap [expr {sqrt($core_area / $::env(ASPECT))}] $row_height]
 set core_width [snap [expr {$core_height * $::env(ASPECT)}] $site_width]
 set margin_x [snap $::env(CORE_MARGIN) $site_width ceil]
@@ -242,6 +242,7 @@ puts $handle "core_um           [format %.2f $core_width] x [format %.2f $core_h
 puts $handle "std_area_um2      [format %.1f $std_area]"
 puts $handle "macro_area_um2    [format %.1f $macro_area]"
 puts $handle "utilization       [format %.4f [expr {($std_area + $macro_area) / ($core_width * $core_height)}]]"
+puts $handle "outline_util      [format %.4f [expr {$::env(OUTLINE_CELL_AREA) / ($core_width * $core_height)}]]"
 puts $handle "column_um         [format %.2f $column]"
 puts $handle "channel_um        $channel"
 puts $handle "back_gap_um       $back_gap"

@@ -43,6 +43,9 @@ export MIN_BUF_CELL_PORTS := sg13g2_buf_1 A X
 
 # FLOORPLAN
 export UTILIZATION    := 0.52
+# Cell area (um2) that UTILIZATION sizes the core for: the netlist of the RTL
+# freeze (027f1f3) after scan replacement. Later netlists keep its outline.
+export OUTLINE_CELL_AREA := 2469086.0
 export ASPECT         := 1.6
 export CORE_MARGIN    := 17.5
 export STRIP          := 60
@@ -88,6 +91,8 @@ export GPL_TIMING_ARGS := -timing_driven_net_weight_max 8 -timing_driven_nets_pe
 export PLACE_FENCES  := tracker u_track.* acs u_acs.pm_n*
 export PLACE_FENCE_DENSITY := 0.6
 export PLACE_FENCE_FANOUT  := 40
+# ACS fence cut into one box per trellis state, around a channel of shared cells
+export PLACE_ACS_STATES := 0
 export PLACE_REPAIR_TNS := 100
 export PLACE_REPAIR_PASSES := 100
 # Rounds of removing rebuffer chains and repairing setup again

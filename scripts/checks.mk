@@ -1,6 +1,6 @@
 # OWN CHECKS
-# Targets that sign-off does not measure. Each check prints its figures, writes
-# one "KEY value" line per figure to build/checks/NAME.txt and fails on a miss.
+# Targets that sign-off does not measure, with one "KEY value" line per figure
+# in build/checks/NAME.txt
 
 CHECKS     := build/checks
 FINAL_ODB  ?= $(BUILD)/6_final.odb
@@ -15,7 +15,7 @@ OWN_CHECKS := check-floorplan check-holdfix check-clocks check-clock-slew check-
 
 .PHONY: own-checks own-checks-faults $(filter check-%,$(OWN_CHECKS))
 
-# Every check runs, and the target fails if any of them failed.
+# Run all, then fail if any failed
 own-checks:
 	@status=0; for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
@@ -39,8 +39,8 @@ check-antenna-strict:
 	bash scripts/strict_antenna.sh $(FINAL_GDS) $(CHECKS)/antenna_strict $(CHECKS)/antenna_strict.txt
 
 # BAD INPUTS
-# Each check runs on its bad input from tests/cases/checks and must fail
-# there with its own message; a pass or any other failure fails the target.
+# Each check must fail on its bad input with the message before the bar. A
+# pass, or a failure without that message, fails the target.
 FAULTS := $(CHECKS)/faults
 CASE   := tests/cases/checks
 
@@ -48,12 +48,14 @@ own-checks-faults:
 	@mkdir -p $(FAULTS)
 	$(PYTHON) $(CASE)/skewed_case.py $(FAULTS)/skewed.v
 	$(PYTHON_EXE) $(CASE)/tm2_close.py $(FAULTS)/tm2_close.gds
+	sed 's/^export OUTLINE_CELL_AREA .*/export OUTLINE_CELL_AREA := 2600000.0/' flow/settings.mk > $(FAULTS)/outline.mk
 	@status=0; \
 	for entry in \
 	  "hold-fix cells take|$(PYTHON) scripts/hold_fix.py $(FAULTS)/skewed.v --top skewed --func $(CASE)/skewed.sdc --shift none --work $(FAULTS)/holdfix --report $(FAULTS)/holdfix.txt" \
 	  "skew at the exchange flops|$(PYTHON) scripts/clock_report.py $(FAULTS)/skewed.v --top skewed --mode func=$(CASE)/skewed.sdc --work $(FAULTS)/clocks --report $(FAULTS)/clocks.txt" \
 	  "clk_core slew|$(PYTHON) scripts/clock_report.py $(FAULTS)/skewed.v --top skewed --slew --mode func=$(CASE)/skewed.sdc --work $(FAULTS)/slew --report $(FAULTS)/slew.txt" \
-	  "outside 52.0 +- 0.5%|openroad -python -no_init -exit scripts/utilization.py $(BUILD)/3_3_place.odb --final none --report $(FAULTS)/utilization.txt" \
+	  "outside 55.0 +- 0.5%|openroad -python -no_init -exit scripts/utilization.py $(BUILD)/1_floorplan.odb --target 0.55 --final none --report $(FAULTS)/utilization.txt" \
+	  "is not the freeze cell area|openroad -python -no_init -exit scripts/utilization.py $(BUILD)/1_floorplan.odb --settings $(FAULTS)/outline.mk --final none --report $(FAULTS)/outline.txt" \
 	  "TM2.bR 3.000 um|$(PYTHON_EXE) scripts/tm2_spacing.py $(FAULTS)/tm2_close.gds --report $(FAULTS)/tm2.txt" \
 	  "TM2.bR 3.000 um|$(PYTHON_EXE) scripts/tm2_spacing.py $(CASE)/tm2_close.rects --report $(FAULTS)/tm2_rects.txt" \
 	  "gates over a cumulative ratio of 220|$(PYTHON) scripts/strict_antenna.py $(CASE)/antenna_over.lyrdb --report $(FAULTS)/antenna_over.txt" \

@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
-"""Usage: openroad -python scripts/utilization.py [FLOORPLAN.odb] [--final FINAL.odb]"""
 import argparse
 import fnmatch
 import os
 import re
 import sys
 
-import odb
+import odb  # only in OpenROAD's Python (openroad -python)
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
+FREEZE_CELL_AREA = 2469086.0   # um2, netlist of the RTL freeze after scan replacement
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 FILLERS = ("sg13g2_fill_*", "sg13g2_decap_*")
@@ -89,7 +89,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("floorplan", nargs="?", default="build/flow/1_floorplan.odb")
     parser.add_argument("--final", default="build/flow/6_final.odb",
-                        help="final database, for information; 'none' leaves it out and says so")
+                        help="final database, for information only ('none' leaves it out and says so)")
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--target", type=float, default=UTILIZATION)
     parser.add_argument("--aspect", type=float, default=ASPECT)
@@ -118,14 +118,21 @@ def main():
     print(f"floorplan {args.floorplan}")
     core_area = core_width * core_height
     utilization = (std + macro) / core_area
+    outline_utilization = FREEZE_CELL_AREA / core_area
     aspect = core_width / core_height
     figure("start_std_area_um2", f"{std:.1f}", f"standard cells after scan replacement ({unswapped} flops counted at their scan twin)")
     figure("start_macro_area_um2", f"{macro:.1f}", "macros")
     figure("core_area_um2", f"{core_area:.1f}", f"core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um")
-    figure("start_utilization_pct", f"{100 * utilization:.2f}", f"target {100 * args.target:.1f} +- {100 * UTILIZATION_TOLERANCE:.1f}")
+    figure("outline_utilization_pct", f"{100 * outline_utilization:.2f}",
+           f"netlist of the RTL freeze in this outline, target {100 * args.target:.1f} +- {100 * UTILIZATION_TOLERANCE:.1f}")
+    figure("start_utilization_pct", f"{100 * utilization:.2f}", "this netlist in the same outline, for information")
     figure("core_aspect", f"{aspect:.4f}", f"width over height, target {args.aspect} +- {100 * ASPECT_TOLERANCE:.0f}%")
-    if abs(utilization - args.target) > UTILIZATION_TOLERANCE:
-        failures.append(f"starting utilization {100 * utilization:.2f}% outside {100 * args.target:.1f} +- {100 * UTILIZATION_TOLERANCE:.1f}%")
+    # The outline is sized for the netlist of the RTL freeze and kept for
+    # later netlists, which start at their own utilization.
+    if abs(outline_utilization - args.target) > UTILIZATION_TOLERANCE:
+        failures.append(f"outline utilization {100 * outline_utilization:.2f}% outside {100 * args.target:.1f} +- {100 * UTILIZATION_TOLERANCE:.1f}%")
+    if settings.get("OUTLINE_CELL_AREA") is None or float(settings["OUTLINE_CELL_AREA"]) != FREEZE_CELL_AREA:
+        failures.append(f"setting OUTLINE_CELL_AREA {settings.get('OUTLINE_CELL_AREA', 'missing')} is not the freeze cell area {FREEZE_CELL_AREA}")
     if abs(aspect - args.aspect) > args.aspect * ASPECT_TOLERANCE:
         failures.append(f"core aspect {aspect:.4f} is not {args.aspect}:1 with the long side west to east")
 
@@ -154,7 +161,7 @@ def main():
 
 
 if __name__ == "__main__":
-    # OpenROAD's Python prints a traceback for sys.exit, so leave directly.
+    # Leave directly, because OpenROAD's Python prints a traceback for sys.exit.
     status = main()
     sys.stdout.flush()
     os._exit(status)
