@@ -3,9 +3,8 @@ Design review
 
 The plan was reviewed before design work, with only the requirements and the
 plan to hand. Each finding is a concrete case, worked through the plan, that
-breaks it. Rows O1 to O6 cover ordinary operation, E1 to E8 limits, errors and
-mode changes, and B1 to B6 budgets. Rows R1 to R5 come from a second review, of
-the specification's reset, relock and timing-loop rules.
+breaks it. A second review, of the reset, relock and timing-loop rules of the
+specification, gave rows R1 to R5.
 
 Rows M1 to M3 were found later, in the reference model and the RTL, and are
 kept here in the same form. Row F1 comes from a review of the floorplan
@@ -15,7 +14,7 @@ column and rows, the nets over the macros, the tracks at each pin edge, the
 context read path, the clk_core tree, hold and scan, and found no other
 fault.
 
-The status column gives what has been run. All eleven bench runs (see
+The status column gives what has been run. All twelve bench runs (see
 Verification, section Runs) pass on the RTL in the sign-off bench check, with
 16 symbols per frame at least, a latency of 3,888 core cycles with a spread of
 0, and a crossing of at most three clk_pkt cycles. The sample-buffer port
@@ -26,6 +25,9 @@ stage, route-6f and route-6i with the routed ECO stage after it, and
 route-6l, the layout of record, with the last-violations stage after that),
 with clock trees, routing and IR analysis, and each has been through the
 whole sign-off run.
+
+Rows O1 to O6 cover ordinary operation, E1 to E8 limits, errors and mode
+changes, and B1 to B6 budgets.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +78,8 @@ whole sign-off run.
      - workload (timing offsets near 0 and 2 samples)
      - fixed, workload passes
    * - O5
-     - A decision-directed timing detector lags five steps, so the timing
-       loop cannot close in three cycles.
+     - The timing loop cannot close in three cycles with a
+       decision-directed timing detector, which lags five steps.
      - moderate
      - A detector that needs no decision (the Farrow derivative), closed at
        the interpolator. See R5.
@@ -157,15 +159,15 @@ whole sign-off run.
        tree centres and clk_scan routed short to them.
      - skew and insertion script in both modes at every corner, scan shift
        simulation
-     - met on route-6l: clk_scan insertion at most 2.58 ns and its skew in
-       shift mode 0.45, 0.36 and 0.31 ns at the slow, typical and fast
-       corners, once the routed ECO padded the clk_scan feed of the clk_adc
-       root on the extraction (route-6f: 0.632 ns at the slow corner,
-       physical notes, section Clock trees); every chain shifts in the final
-       netlist of route-6l (own scan shift run)
+     - met on route-6l, with clk_scan insertion at most 2.58 ns and its
+       skew in shift mode 0.45, 0.36 and 0.31 ns at the slow, typical and
+       fast corners, once the routed ECO padded the clk_scan feed of the
+       clk_adc root on the extraction (route-6f 0.632 ns at the slow corner,
+       Floorplan and clocking, section Clock trees). Every chain shifts in
+       the final netlist of route-6l (own scan shift run)
    * - E8
      - Power-up contents of the context macros give path metrics with no
-       winner and unknown rate fields, so the four-state run fails.
+       winner and unknown rate fields, and the four-state run fails.
      - moderate
      - After ``rst_core_n`` the context unit writes all 480 words of each
        context macro.
@@ -191,10 +193,11 @@ whole sign-off run.
      - Macro clock pins tapped about 0.3 ns early, else two cells per data
        pin. Budget 9,000 to 15,000 um2.
      - first routed pass (hold at every corner), hold-fix report
-     - met on route-6l: hold passes in both modes at every corner (route-6i
-       missed one macro address pin by 10 ps after its reroute, route-6e one
-       shift-mode endpoint by 14 ps at the output FIFO's Gray synchronizer,
-       route-6 -0.141 ns at sample-buffer read-side macro pins)
+     - met on route-6l, where hold passes in both modes at every corner
+       (route-6i missed one macro address pin by 10 ps after its reroute,
+       route-6e one shift-mode endpoint by 14 ps at the Gray synchronizer of
+       the output FIFO, route-6 -0.141 ns at sample-buffer read-side macro
+       pins)
    * - B3
      - clk_adc and clk_core rooted apart on the west edge reach about 1.3 mm
        and 3.4 mm, 0.6 to 1.2 ns apart plus 0.24 ns of OCV. Shift-mode
@@ -204,10 +207,10 @@ whole sign-off run.
        target, clk_adc padded at its root, clk_scan short to the roots.
      - skew and insertion script after the first clock tree, both modes,
        every corner
-     - met on route-6l: insertion at most 2.58 ns, clk_core skew 0.45 ns,
-       functional exchange skew 0.46 ns, and in shift mode clk_scan skew
-       0.45 ns and exchange skew 0.44 ns at the slow corner (route-6f:
-       0.632 ns in shift mode; route-5: 0.75 and 0.84 ns)
+     - met on route-6l, with insertion at most 2.58 ns, clk_core skew
+       0.45 ns, functional exchange skew 0.46 ns, and in shift mode clk_scan
+       skew 0.45 ns and exchange skew 0.44 ns at the slow corner (route-6f
+       0.632 ns in shift mode, route-5 0.75 and 0.84 ns)
    * - B4
      - Recomputed from Liberty cells the hold fixes come to about
        57,000 um2 (scan shift 38,700 um2) against 56,000 um2.
@@ -217,16 +220,16 @@ whole sign-off run.
        budget line was added for input-port hold, because port delays count
        from the mean clock arrival at the registers.
      - hold-fix report on the first routed pass
-     - route-6l: 514 cells, 8,390 um2, 0.65% of the cell area (338 macro, 5
-       scan shift, 0 cross-domain, 171 other: 162 at ports, 9 between
-       clk_scan registers)
+     - 514 cells on route-6l, 8,390 um2 or 0.65% of the cell area (338
+       macro, 5 scan shift, 0 cross-domain and 171 other, of which 162 at
+       ports and 9 between clk_scan registers)
    * - B5
      - Below 0.567 mm2 of cells the 52% outline is shorter than the 1,579 um
        that the sample-buffer column and its halos need.
      - moderate
      - Fallback of 44 um channels and 10 um back-to-back gaps.
      - floorplan check at the first synthesis and again at RTL freeze
-     - not needed: at the RTL of 027f1f3 the core is 1,723.7 um tall and
+     - not needed. At the RTL of 027f1f3 the core is 1,723.7 um tall and
        the column with 100 um channels 1,658.6 um (place-17, floorplan
        check passes)
    * - B6
@@ -240,16 +243,17 @@ whole sign-off run.
      - met at placement only on nominal RC (-0.03 ns, route-4). With the
        slow corner's capacitance (route-6) placement reads -0.62 ns against
        -0.42 ns, and sign-off -2.55 ns routed on route-6l (route-6e
-       -2.54 ns; route-6, without the ECO stages: -3.01 ns). Timed alone
-       without wires the loop's logic takes about 5.0 ns (estimate,
-       ``runs/acs-depth.rst``), so the rest of the miss is wire
+       -2.54 ns, route-6 without the ECO stages -3.01 ns). Timed alone
+       without wires the logic of the loop takes about 5.0 ns (estimate,
+       run record ACS-depth: logic depth of the path-metric loop), so the
+       rest of the miss is wire
    * - R1
      - ``rst_core_n`` alone left ``s_axis_tready`` high, so beats were taken
        for a core in reset, and the engine came out of reset unaligned with
        the input frame.
      - serious
      - ``s_axis_tready`` is low from the clk_adc edge on which the core reset
-       starts until the context clear ends. The input unlocks, so the next
+       starts until the context clear ends. The input unlocks, and the next
        frame start restarts the engine.
      - reset_core
      - fixed, reset_core passes
@@ -281,12 +285,13 @@ whole sign-off run.
      - reset_min
      - fixed in ``reset_sync``, reset_min passes
    * - R5
-     - The decision-free detector ``Re(y* y')`` is the slope of ``|y|^2``,
-       which is zero for constant-envelope GFSK, so it gives no timing error
-       on GFSK steps.
+     - The decision-free detector ``Re(y* y')`` gives no timing error on
+       GFSK steps, because it is the slope of ``|y|^2``, which is zero for
+       constant-envelope GFSK.
      - moderate
-     - None yet. The specification keeps the derivative detector on every
-       step, so header and basic-rate timing rest on the marker's estimate.
+     - None yet. The specification keeps the derivative detector on all
+       steps, and header and basic-rate timing rest on the estimate of the
+       marker.
      - none. Bit-exact runs show that the RTL matches the model, not that the
        loop tracks.
      - open, a known weakness
@@ -300,8 +305,8 @@ whole sign-off run.
      - model error rates against SNR, workload
      - fixed in the specification, model and RTL, workload passes
    * - M2
-     - Every DQPSK branch changes the parity of the phase state, so the
-       trellis splits into two halves that never exchange paths. The metrics
+     - Each DQPSK branch changes the parity of the phase state. The
+       trellis therefore splits into two halves that never exchange paths. The metrics
        of the losing half drift out of the modulo range of the comparison and
        can win the winner search.
      - serious
@@ -318,7 +323,7 @@ whole sign-off run.
      - The RTL holds the slot-0 writes through the last read of the slot.
        Channel 0's block of the new frame then reads as incomplete, and the
        blocks that use it are flagged.
-     - none. The model rejects such a stream, so no bench case has it
+     - none. No bench case has it, because the model rejects such a stream
      - fixed in the RTL, open for test
    * - F1
      - With the context macros in rows, each row is 1,371 um of macros plus
@@ -333,4 +338,5 @@ whole sign-off run.
        1,286 um), and the test pins along the south edge of the same span.
        Each root mux is placed near the centre of its tree.
      - floorplan check (pins in the open span), clock check
-     - fixed in the floorplan, see the clock check row of the README
+     - fixed in the floorplan (clock check figures in Fuyuel-MLSD, section
+       Targets and results)

@@ -8,12 +8,13 @@ synchronizer and scan chain is inside the block, so the chip drives the pins
 and sees the block through the views listed under *Hand-off views*. The ports,
 fields and budgets are tabled in the Fuyuel-MLSD interface.
 
-Figures that depend on the layout are from route-6l, the layout of record,
-which is not signed off: it misses setup at the slow corner in the ACS loop
-(the README gives the figures). Its views were written by ``make handoff``,
-and excerpts of the reports are in ``runs/route-6l/handoff/``.
-Every other figure is taken from the Fuyuel-MLSD specification or the
-floorplan and clocking notes, or names the run that gave it.
+Figures that depend on the layout are from route-6l, the layout of record.
+It is not signed off, because it misses setup at the slow corner in the ACS
+loop (figures in Fuyuel-MLSD, section *Why it is not signed off*). Its views
+were written by ``make handoff``, and excerpts of the reports are in
+``runs/route-6l/handoff/``. Other figures are taken from the Fuyuel-MLSD
+specification or the floorplan and clocking notes, or name the run that gave
+them.
 
 Clocks
 ------
@@ -46,9 +47,8 @@ Each clock pin drives its own tree through a root mux, and the trees share no
 cells. The chip sees each tree as a latency from its pin to the register clock
 pins. That insertion is held to 3.0 ns for every clock, in both modes and at
 every corner, to match the channelizer's, and the skew to 0.6 ns within a
-tree. The SRAM
-clock pins are tapped about 0.3 ns ahead of their domain's flops on purpose,
-so the reports list them apart from the flops.
+tree. The SRAM clock pins are tapped about 0.3 ns ahead of the flops of their
+domain on purpose, and the reports list them apart from the flops.
 
 The mean in the table is taken over the flops of the clock, each midway
 between its early and late arrival. It is the reference from which the port
@@ -89,8 +89,8 @@ Port timing at the pins
 -----------------------
 
 The port budgets count from the mean clock arrival at the port registers,
-which is the clock's mean insertion ``L`` from the table above. At the pins
-the chip therefore sees every budget moved by ``L`` of its clock. The handed
+which is the mean insertion ``L`` of the clock from the table above. At the
+pins the chip therefore sees each budget moved by ``L`` of its clock. The handed
 SDC states each delay against a reference register near that mean, so a timer
 that reads it applies ``L`` at every corner by itself.
 
@@ -180,17 +180,18 @@ rst_pkt_n    output side (clk_pkt)        100 ns          5 clk_pkt
 Latency
 -------
 
-Every block leaves a fixed number of core cycles after its last sample enters:
-``LATENCY_CYCLES``, a constant set by the RTL. It is ``ENGINE_OFFSET`` + 3,861
-cycles, which is 3,888 cycles (32.4 us) with ``ENGINE_OFFSET`` at 27, as the
-workload run measures, with no spread between blocks. It is the same for every
-channel, rate and packet, and the specification limits it to 6,000 cycles.
+Each block leaves a fixed number of core cycles after its last sample enters.
+That number is ``LATENCY_CYCLES``, a constant set by the RTL. It is
+``ENGINE_OFFSET`` + 3,861 cycles, which is 3,888 cycles (32.4 us) with
+``ENGINE_OFFSET`` at 27, as the workload run measures, with no spread between
+blocks. It is the same for every channel, rate and packet, and the
+specification limits it to 6,000 cycles.
 The output crossing adds up to three clk_pkt cycles (60 ns).
 
 The fixed part is removed downstream by subtracting 3,888 x 8.333 ns from the
-arrival time of a block's first beat. The residue is the crossing, 0 to 60 ns.
-The block index in ``m_axis_tuser`` counts input frames, so a block can also
-be tied to the input frame that carried its samples.
+arrival time of the first beat of a block. The residue is the crossing, 0 to
+60 ns. The block index in ``m_axis_tuser`` counts input frames, so a block can
+also be tied to the input frame that carried its samples.
 
 The latency stays constant only while ``m_axis_tready`` is high. The assembler
 must keep it high. The output FIFO holds 16 beats, about five blocks, so a stall
@@ -242,17 +243,18 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on TopMetal2 in a
 ring around the core. The ten ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros have
 their ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. ``VDD!`` and
-``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS`` by the block's own
-grid, so the chip connects only the block pins. Signals use Metal1 to Metal5,
+``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS`` by the grid of the
+block, and the chip connects only the block pins. Signals use Metal1 to Metal5,
 and TopMetal1 and TopMetal2 carry power only.
 
 IR drop
 ~~~~~~~
 
-The block takes 3% of the supply as its share of static IR drop on each rail,
-measured from its TopMetal2 pins. That is 36 mV at 1.20 V and 32 mV at the slow
-corner's 1.08 V. The drop in the chip grid up to those pins adds to it, so the
-chip must budget its own drop against the rest of the supply margin.
+The share of static IR drop that the block takes on each rail is measured
+from its TopMetal2 pins. The limit in the table below is 36 mV at 1.20 V and
+32 mV at the 1.08 V of the slow corner. The drop in the chip grid up to those
+pins adds to it, and the chip must budget that drop against the rest of the
+supply margin.
 
 ============ ================================================================
 figure       value
@@ -299,10 +301,10 @@ and each timing report in another, in which only that corner's Liberty is
 loaded. A second corner in the same session leaks its delays into the first
 one's arcs, which hides hold misses at the top.
 
-The kit's OpenRCX rules hold one nominal corner, so the three SPEF files carry
-the same RC. They differ from the sign-off parasitics, which are extracted
-with the flow's rules at about 11% above and below nominal for the slow and
-fast corners.
+The kit's OpenRCX rules hold one nominal corner. The views are extracted
+once, and the slow and fast SPEF files carry that RC with the capacitance
+scaled by 1.12 and 0.88 (``RC_CORNER_SCALE``), which is how sign-off extracts
+its corners. The typical SPEF is nominal.
 
 Each timing report holds, for its mode and corner:
 
@@ -313,7 +315,7 @@ Each timing report holds, for its mode and corner:
   (in2reg), from registers to output ports (reg2out) and from input ports
   straight to output ports (in2out)
 - the insertion at the flops and at the macro clock pins of every clock
-  (min, mean, max and skew), with OpenSTA's own latency and skew reports
+  (min, mean, max and skew), with the latency and skew reports of OpenSTA
 
 Clock groups are named after the capturing clock. Recovery and removal
 checks form the group ``asynchronous``, and the bounded crossings and reset
@@ -334,12 +336,12 @@ figure or the reports come from different databases.
      - hold WNS
    * - func
      - slow, typ, fast
-     - -3.015 (545 endpoints), 1.402, 3.309
-     - 0.013, -0.087 (8), -0.141 (21)
+     - -2.552 (524 endpoints), 1.596, 3.296
+     - 0.117, 0.071, 0.006
    * - shift
      - slow, typ, fast
-     - 9.484, 13.378, 15.458
-     - 0.013, -0.087 (8), -0.141 (21)
+     - 9.255, 13.213, 15.338
+     - 0.116, 0.071, 0.027
 
 The block is signed off only when one full sign-off run passes at every corner
 in both modes, together with the project's own checks. Until then any hand-off
@@ -352,9 +354,9 @@ Not checked
 - The views are from route-6l, which is not signed off. They show the block
   as it stands, with its setup miss in the ACS loop.
 - The three SPEF files come from one nominal extraction. The slow and fast
-  files carry the corners' capacitance scales (1.12 and 0.88) in their unit
-  line, as sign-off's maximum and minimum RC do; resistance is nominal in
-  all three.
+  files carry the capacitance scales of their corners (1.12 and 0.88) in
+  their unit line, as the maximum and minimum RC of sign-off do. Resistance
+  is nominal in all three.
 - The Liberty models cover the func mode only. Shift is timed from the
   netlist, the SPEF and the shift SDC. No model has been compared against
   the flat timing of the block.

@@ -87,8 +87,8 @@ rst_pkt_n    output side (clk_pkt)       100 ns
 Each reset is active low and can be asserted at any time. 100 ns is 4 clk_adc,
 12 clk_core and 5 clk_pkt cycles, long enough for both synchronizers of the
 reset and its crossing into the other domains. The handshake flops behind
-``s_axis_tready`` and ``m_axis_tvalid`` clear as soon as their own reset pin
-falls. Apart from the synchronizers, every other flop is reset on clock edges.
+``s_axis_tready`` and ``m_axis_tvalid`` clear as soon as their reset pin falls.
+All other flops, apart from the synchronizers, are reset on clock edges.
 
 Input stream
 ------------
@@ -168,7 +168,7 @@ Configuration beat
 ~~~~~~~~~~~~~~~~~~
 
 A beat of slot 79 with ``tdata[63]`` = 1 and a channel number of 0 to 78 sets
-that channel's parameters. Every other beat of slot 79 is ignored.
+the parameters of that channel. All other beats of slot 79 are ignored.
 
 ============ ========= ===== ================================================
 tdata bits   field     reset meaning
@@ -193,7 +193,7 @@ Output stream
 -------------
 
 A block is sent as three beats with the same ``m_axis_tdest`` and
-``m_axis_tuser``. Decided bits are packed from bit 0 in decision order: a GFSK
+``m_axis_tuser``. Decided bits are packed from bit 0 in decision order. A GFSK
 symbol gives one bit, a pi/4-DQPSK symbol ``S[1]`` then ``S[0]``, and an 8DPSK
 symbol ``S[2]``, ``S[1]`` and then ``S[0]``. Bits above the valid-bit count are
 zero.
@@ -216,7 +216,7 @@ tuser bits   field      meaning
                         block sent
 ============ ========== ===============================================================
 
-Block ``k`` of every channel carries the index of input frame ``k``. After a
+Block ``k`` of each channel carries the index of input frame ``k``. After a
 core reset the input frame of the first lock has index 16'hFFFC, so the first
 block sent carries 16'hFFFA. The index then grows by one every 1,920 core
 cycles on the grid of frame starts that the last lock set, whether a frame
@@ -229,9 +229,9 @@ Handshake and latency
 ---------------------
 
 - ``s_axis_tready`` is high unless the input side is in reset, the core is in
-  reset, or the core is clearing its context. While it is high every beat is
-  accepted, so the input never stalls the channelizer.
-- The block holds ``m_axis_tvalid`` and every output field steady until the
+  reset, or the core is clearing its context. While it is high each beat is
+  accepted, and the input never stalls the channelizer.
+- The block holds ``m_axis_tvalid`` and all output fields steady until the
   beat is taken. Only ``rst_pkt_n`` withdraws a beat.
 - ``m_axis_tready`` must stay high. The output FIFO holds 16 beats, and a
   stall that fills it drops blocks.
@@ -267,9 +267,9 @@ reset alone      seen at the ports
 ``rst_pkt_n``    ``m_axis_tvalid`` falls at once, and a partly sent block is not
                  completed. The FIFO is emptied, blocks finished before both
                  sides are out of reset are dropped, and the next block sent
-                 carries the drop flag. The engine is not disturbed, so every block sent
-                 after release matches the one that a run without the reset
-                 would send for that channel and index.
+                 carries the drop flag. Because the engine is not disturbed,
+                 each block sent after release matches the one that a run
+                 without the reset would send for that channel and index.
 ================ ================================================================
 
 The close beat has ``m_axis_tdata`` = 0, ``m_axis_tlast`` = 1, flag = 1 and

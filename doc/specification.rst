@@ -11,11 +11,11 @@ IHP SG13G2, with the kit's standard cells and ten
 
 This document is the specification that the reference model, the RTL and the
 testbench are written from. The ports and fields seen by users are tabled in
-the interface description (``doc/interface.rst``). Where this document gives a
-formula, the model and the RTL compute exactly that formula, bit for bit.
+the Fuyuel-MLSD interface. Where this document gives a formula, the model and
+the RTL compute that formula bit for bit.
 
-The RTL is frozen at commit 027f1f3. It was first frozen at 82feaf2;
-027f1f3 shortened the tracker and ACS loops, for the placed-timing reports
+The RTL is frozen at commit 027f1f3. It was first frozen at 82feaf2, and
+027f1f3 shortened the tracker and ACS loops for the placed-timing reports
 named in its message. A later change to ``rtl/`` needs a reason from a
 report, a review or a failing test, written in its commit.
 
@@ -62,7 +62,7 @@ Input frame
 
 The channelizer sends each slot's 8 beats back to back in slot order, so beat
 ``8s + j`` of the frame (``j`` = 0 to 7) carries slot ``s``. Beat 0 of the frame
-has ``s_axis_tuser[0]`` set. ``s_axis_tlast`` is set on beat 7 of every slot.
+has ``s_axis_tuser[0]`` set. ``s_axis_tlast`` is set on beat 7 of each slot.
 Each beat of an RF slot holds four samples (8-bit I and 8-bit Q each), so the
 8 beats of a slot carry the 32 samples, or 16 symbols, of one block. Beat ``j``
 of block ``k`` holds symbols ``16k + 2j`` (``tdata[31:0]``) and
@@ -79,28 +79,28 @@ The input logic is either unlocked or locked.
 - Unlocked, every beat is accepted and discarded. A beat with
   ``s_axis_tuser[0]`` = 1 and ``s_axis_tdest`` = 0 locks the input and is
   taken as beat 0 of a frame.
-- Locked, the input expects beat ``b`` (0 to 639) on every clk_adc cycle. A
+- Locked, the input expects beat ``b`` (0 to 639) on each clk_adc cycle. A
   frame error is any of: ``s_axis_tvalid`` low, ``s_axis_tdest`` not equal to
   ``b / 8``, ``s_axis_tlast`` not equal to ``(b mod 8 = 7)``, or
   ``s_axis_tuser[0]`` not equal to ``(b = 0)``. On a frame error the input
   unlocks and the beat is discarded, except that a beat that is itself a frame
   start (``tuser[0]`` = 1, ``tdest`` = 0) relocks at once and is taken as beat 0.
 - A block is complete when all 8 beats of its slot were accepted while locked
-  in one frame. The engine reads every sample word of an incomplete block as
-  zero, so the state of a channel never depends on stale or power-up contents of
-  the sample buffer. Every output block whose decisions used an incomplete block
-  is flagged (see *Output*).
+  in one frame. The engine reads each sample word of an incomplete block as
+  zero, and the state of a channel thus never depends on stale or power-up
+  contents of the sample buffer. Each output block whose decisions used an
+  incomplete block is flagged (see *Output*).
 
 ``s_axis_tready`` is high whenever neither the input logic nor the core is in
-reset or clearing its context. After that every beat is accepted; the input
-never stalls the channelizer.
+reset or clearing its context. While it is high each beat is accepted, and the
+input never stalls the channelizer.
 
 Engine frame
 ~~~~~~~~~~~~
 
 The engine frame starts ``ENGINE_OFFSET`` core cycles after the core edge on
-which the input frame start is accepted, and then runs free. Both clocks come
-from one source, so the two frames never drift. At every lock, the core
+which the input frame start is accepted, and then runs free. The two frames
+never drift, because both clocks come from one source. At each lock, the core
 compares the accepted frame start with the engine frame. If the engine is not
 running, or the frame start is not where the engine frame expects it, the
 engine finishes its current slot, stops, and restarts its frame at
@@ -108,7 +108,7 @@ engine finishes its current slot, stops, and restarts its frame at
 engine frames after a restart is flagged. A relock at the expected position
 changes nothing in the engine.
 
-The engine keeps a 2-bit restart count that grows by one at every restart, and
+The engine keeps a 2-bit restart count that grows by one at each restart, and
 each channel stores it with its context. A channel whose stored count differs
 from the engine's takes the stored completeness of its earlier blocks as
 incomplete. The channels whose slots did not run in the interrupted frame keep
@@ -132,25 +132,25 @@ the scheduler. The writer takes it over the 1:3 crossing and never derives it
 from the block index.
 
 The engine reads one word per cycle on port B. For block ``k`` it reads the 18
-words of symbols ``16k - 1`` to ``16k + 16``: two priming reads in the swap gap
-and one read per step. The writer writes block ``k + 1`` of channel ``s + 1``
-meanwhile, and the ring holds the 17 double words in use with two to spare, so
-the two ports of a macro never meet on one address. The testbench asserts this
-at every clock edge.
+words of symbols ``16k - 1`` to ``16k + 16``, with two priming reads in the swap
+gap and one read per step. The writer writes block ``k + 1`` of channel ``s + 1``
+meanwhile, and the ring holds the 17 double words in use with two to spare.
+The two ports of a macro therefore never meet on one address. An assertion in
+the sample buffer checks this at every core clock edge in the testbench runs.
 
 Block index
 ~~~~~~~~~~~
 
 The block index is a 16-bit count of input frames, kept with the ring
 position in the scheduler. The input frame of the first lock after a core
-reset has index ``INDEX_START`` (16'hFFFC in the package), so that every test of
+reset has index ``INDEX_START`` (16'hFFFC in the package), so that each test of
 more than four frames crosses the wrap from 16'hFFFF to 0. The first engine
 frame processes the block before it. Once the engine runs, the index grows by
 one every 1,920 core cycles on the grid of input frame starts that the last
 lock set, whether a frame start came or not. A lock at another position moves
 the grid, and the new frame takes the next index. The ring position is 0 for
 the input frame of the first lock and moves with the index, mod 19. Block ``k``
-of every channel carries the index of input frame ``k``.
+of each channel carries the index of input frame ``k``.
 
 Completeness
 ~~~~~~~~~~~~
@@ -189,13 +189,13 @@ hlen       12     126         header length in symbols before the payload trelli
 Step type
 ~~~~~~~~~
 
-Every step is either a GFSK step or a DPSK step. The packet state of a channel
+Each step is either a GFSK step or a DPSK step. The packet state of a channel
 holds ``inpkt`` (a packet has started), ``cnt`` (13-bit signed symbol count from
 the packet start) and the channel's parameters. Step ``m`` of a block is a DPSK
 step when ``inpkt`` = 1, ``cnt + m >= hlen`` and ``rate`` is 1 or 2, and a
 GFSK step otherwise. After the block, ``cnt`` grows by 16 and saturates at 4095.
-Within one block the GFSK steps therefore come first; ``g`` (0 to 16) counts
-them.
+Within one block the GFSK steps therefore come first, and ``g`` (0 to 16)
+counts them.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -241,29 +241,29 @@ The timing error of step ``t`` needs no decision::
     e      = YI*DI + YQ*DQ
     dtau_t = clamp(e >>> (8 + kt), -64, 63)
 
-The loop closes in three steps: step ``m`` of a block is interpolated with
+The loop closes in three steps. Step ``m`` of a block is interpolated with
 ``tau_m = tau_start`` plus ``dtau`` of steps 0 to ``m - 3`` of the same block,
 added in order, each sum clamped to 0 to 4095. After the block all 16 updates
 have been added, and the result is stored as the channel's ``tau``.
 
 Note that this detector is the slope of ``|y|^2``, which is zero for a
-constant-envelope GFSK signal, so GFSK steps give no timing error, and the
-timing of headers and basic-rate payloads rests on the packet-start marker's
-estimate. This is a known weakness (design review, row R5).
+constant-envelope GFSK signal. GFSK steps therefore give no timing error, and
+the timing of headers and basic-rate payloads rests on the estimate of the
+packet-start marker. This is a known weakness (design review, row R5).
 
 Trellis states
 ~~~~~~~~~~~~~~
 
-The trellis has 8 states at every step.
+The trellis has 8 states at each step.
 
 - GFSK steps: state ``i`` holds the last three bits, ``i[0]`` the newest. State
   ``i`` can follow ``p`` when ``i >> 1 = p & 3``. The bit of the branch is
-  ``i[0]``; its sign is ``a = 2*i[0] - 1``.
+  ``i[0]``, with the sign ``a = 2*i[0] - 1``.
 - DPSK steps: state ``i`` is the absolute phase ``i * pi/4`` of the symbol.
   With ``dd = (i - p) mod 8``, pi/4-DQPSK allows odd ``dd`` only and 8DPSK
-  allows all eight. The symbol value is, for DQPSK, ``dd`` = 1, 3, 5, 7 gives
-  bits 00, 01, 11, 10, and for 8DPSK ``dd`` = 0 to 7 gives 000, 001, 011, 010,
-  110, 111, 101, 100 (the first transmitted bit on the left).
+  allows all eight. For DQPSK, ``dd`` = 1, 3, 5, 7 gives the symbol bits 00,
+  01, 11, 10. For 8DPSK, ``dd`` = 0 to 7 gives 000, 001, 011, 010, 110, 111,
+  101, 100 (the first transmitted bit on the left).
 
 One symbol of ISI enters DPSK branches as the phase offset ``delta[isi][dd]``
 of the received symbol ``s_i (1 + rho e^(-j pi dd/4))``:
@@ -284,12 +284,13 @@ Trackers
 each hold a phase ``theta`` (10 bits) and a frequency ``omega`` (10-bit signed,
 phase per symbol). With ``T`` = 8 tracker ``j`` follows state ``j``. With fewer,
 states 0 to ``T - 2`` have their own trackers and the other states share tracker
-``T - 1``, which takes the winner's update (below). ``trk(s)`` is the tracker of
-state ``s``: ``s`` if ``s < T - 1`` or ``T`` = 8, else ``T - 1``.
+``T - 1``, which takes the update of the winner (below). The tracker of state
+``s`` is ``trk(s)``, which is ``s`` if ``s < T - 1`` or ``T`` = 8, and ``T - 1``
+otherwise.
 
 Trackers are labelled by the step that they have taken in. Per-survivor
-estimates reach the branch metrics late: step ``m`` of a block uses the
-trackers of step ``t - L`` with ``L = min(m + 1, 3)``, so the branch metrics
+estimates reach the branch metrics late. Step ``m`` of a block uses the
+trackers of step ``t - L`` with ``L = min(m + 1, 3)``, and the branch metrics
 form a hypothesis over the ``L`` newest bits or phases that the trackers have
 not seen yet.
 
@@ -313,15 +314,16 @@ Add-compare-select
 
 Path metrics ``PM[0..7]`` are 10-bit modulo numbers. ``a`` beats ``b`` when
 ``(a - b) mod 1024 > 512``, or when ``(a - b) mod 1024`` is 0 or 512 and ``a``
-has the lower candidate index. For every state ``i`` and every allowed predecessor ``p``::
+has the lower candidate index. For each state ``i`` and each allowed predecessor
+``p``::
 
     sel_p = p                 if L = 1
             anc1[p]           if L = 2
             anc2[p]           if L = 3
     cand_p = (PM[p] + BM[trk(sel_p)][i][(i - p) mod 8]) mod 1024
 
-The allowed candidate that beats every other allowed candidate wins; with 8
-candidates all 28 pairwise comparisons are made in parallel. Then::
+The allowed candidate that beats all other allowed candidates wins. With 8
+candidates the 28 pairwise comparisons are all made in parallel. Then::
 
     PM'[i]   = cand_win
     dec[i]   = win
@@ -330,24 +332,26 @@ candidates all 28 pairwise comparisons are made in parallel. Then::
 
 ``anc1[i]`` and ``anc2[i]`` are the states one and two steps back on the
 survivor into ``i``. The select ``sel_p`` is a registered state label. The
-branch terms of every tracker are formed ahead of the loop. The compare
-works on the path-metric differences ``PM[p] - PM[q]`` in two parts: the low
-six bits enter one short signed sum with the branch terms, and the top four
-bits are resolved ahead for each carry (+1, 0, -1 or -2) that this sum can
-give. The loop thus holds one one-hot pick, a short sum and the AND-OR
-select. The winner search takes the whole differences.
+branch metric unit forms the branch term of each state ``i``, predecessor ``p``
+and tracker ``j`` (5 bits each) and registers it one step ahead of the ACS. The
+loop only picks these terms by the tracker ``trk(sel_p)`` of each predecessor.
+The compare works on the path-metric differences ``PM[p] - PM[q]`` in two
+parts. The low six bits enter one short signed sum with the branch terms, and
+the top four bits are resolved ahead for each carry (+1, 0, -1 or -2) that
+this sum can give. The loop thus holds one one-hot pick, a short sum and the
+AND-OR select. The winner search takes the whole differences.
 
 The modulo comparison is not transitive once the metrics spread by more than
 512, for example after DQPSK steps are followed by 8DPSK steps with no
-restart between them. If no allowed candidate then beats every other, the
+restart between them. If no allowed candidate then beats all others, the
 result is not specified. The RTL gives ``PM'[i] = 0`` and an empty decision,
 and the model stops in its strict mode.
 
 The winner ``w_t`` of step ``t`` is the state whose ``PM`` beats all others
 after step ``t`` (the lowest index on a tie). On DQPSK steps only the four
-states whose parity differs from ``w_(t-1)`` take part. Every DQPSK branch
-changes the parity of the state, so the trellis splits into two halves that
-never exchange paths, and the metrics of the losing half drift out of the
+states whose parity differs from ``w_(t-1)`` take part. Each DQPSK branch
+changes the parity of the state. The trellis therefore splits into two halves
+that never exchange paths, and the metrics of the losing half drift out of the
 modulo range of the comparison.
 
 Survivors and decisions
@@ -358,7 +362,7 @@ At step ``t``, ``R'[i] = {R[dec[i]][14:0], S(dec[i], i)}`` where ``S`` is the
 branch's symbol value (``{2'b00, i[0]}`` on GFSK steps, the DQPSK or 8DPSK
 symbol value on DPSK steps). Position 0 is the newest.
 
-The decision for symbol ``t - 16`` is made at step ``t``: it is
+The decision for symbol ``t - 16`` is made at step ``t`` and is
 ``R[w_(t-1)][15]``, read from the registers and winner as they stand after step
 ``t - 1``. The decisions of block ``k`` are thus made during the 16 steps of
 block ``k + 1``. At the first step of a block, the registers and the winner come
@@ -367,7 +371,7 @@ from the channel's context, which is why the last winner is stored there.
 Tracker update
 ~~~~~~~~~~~~~~
 
-After step ``u``, every state ``s`` has an update from its predecessor
+After step ``u``, each state ``s`` has an update from its predecessor
 ``p = dec[s]`` through the tracker ``j = trk(p)`` of step ``u - 1``::
 
     beta  = GFSK step ? hphase*(2*s[0] - 1) : 0
@@ -381,7 +385,7 @@ After step ``u``, every state ``s`` has an update from its predecessor
 A plain shift would floor every small negative error to -1 and none of the
 positive ones, and the frequency would drift until the phase slips.
 
-Tracker ``j < T - 1`` (every tracker when ``T`` = 8) takes the update of state
+Tracker ``j < T - 1`` (all trackers when ``T`` = 8) takes the update of state
 ``j``. With ``T < 8`` tracker ``T - 1`` takes the update of the winner ``w_u``.
 On GFSK steps ``theta`` therefore carries the modulation-index phase memory of
 its survivor. On DPSK steps it carries the carrier phase alone.
@@ -392,15 +396,16 @@ Packet-start markers
 A marker on a beat of slot ``s`` (``s_axis_tuser[1]``) in input frame ``k``
 starts a packet in block ``k`` of channel ``s``. The marker's sample position
 (``tuser[3:2]``) and the beat ``j`` give the symbol offset
-``o = (4j + pos) >> 1``. The marker is merged into the channel's context when the
-context is stored back after block ``k - 1``, so it takes effect from step 0 of
-block ``k``:
+``o = (4j + pos) >> 1``. The marker is merged into the context of the channel
+when the context is stored back after block ``k - 1``, and takes effect from
+step 0 of block ``k`` as follows.
 
-- every tracker: ``theta = 0``, ``omega = fest >>> 2`` (``fest``, the 12-bit
-  signed frequency estimate in ``tuser[23:12]``, in 1/4096 of a circle per
-  symbol);
-- ``tau = test << 4`` (``test``, the 8-bit timing estimate in ``tuser[11:4]``);
-- every ``PM = 0``, ``inpkt = 1``, ``cnt = -o``, and the last winner is 0.
+- Each tracker gets ``theta = 0`` and ``omega = fest >>> 2``, where ``fest`` is
+  the 12-bit signed frequency estimate in ``tuser[23:12]``, in 1/4096 of a
+  circle per symbol.
+- ``tau = test << 4``, where ``test`` is the 8-bit timing estimate in
+  ``tuser[11:4]``.
+- Each ``PM`` is set to 0, ``inpkt = 1``, ``cnt = -o``, and the last winner is 0.
 
 The survivor registers are kept, since they still hold the undecided symbols of
 block ``k - 1``. A second marker for the same block replaces the first.
@@ -410,19 +415,18 @@ Configuration
 
 Beats of slot 79 are configuration beats. A beat with ``tdata[63]`` = 1 and
 ``tdata[62:56]`` = channel ``c`` (0 to 78) sets the parameters of channel ``c``
-from ``tdata[32:0]``; other beats of slot 79 are ignored. A configuration beat
+from ``tdata[32:0]``. Other beats of slot 79 are ignored. A configuration beat
 of input frame ``k`` applies to block ``k`` of the channel and after it. It is
-written into the parameter macro during engine slot 79. Channel 0 reads its
-parameters after engine slot 79 has ended (see *Schedule*), so a beat for
-channel 0 in the last beat of slot 79 takes effect as for every other channel
-and nothing needs to be forwarded. The core
-commits a configuration beat only when the whole beat has crossed and the input
-side is out of reset. A core reset returns every channel to the reset values.
+written into the parameter macro during engine slot 79, before channel 0 reads
+its parameters (see *Schedule*). A beat for channel 0 in the last beat of slot
+79 therefore takes effect as for any other channel. The core commits a
+configuration beat only when the whole beat has crossed and the input side is
+out of reset. A core reset returns every channel to the reset values.
 
 Context
 -------
 
-Each channel's state between its slots lives in four macros of 6 words per
+The state of a channel between its slots lives in four macros of 6 words per
 channel (address ``6s + w``). Port B reads the next channel's words and port A
 writes the last channel's words in the swap gap, one word per macro and cycle.
 The prefetch register holds the parameters and ``tau`` that the front of the
@@ -441,30 +445,32 @@ parameter        parameters (33), packet state (``inpkt``, ``cnt``, ``g`` and ra
 
 After ``rst_core_n`` the context unit writes all 480 words of each macro to
 their reset values (480 cycles), so no channel starts from power-up contents.
-The reset value of every path metric, tracker, ``tau``, survivor and packet
-field is zero, and the parameters take the reset values above.
+The reset value of every path metric, tracker, ``tau``, survivor, last winner
+and packet field is zero, as is every unused bit, and the parameters take the
+reset values of the parameter table.
 
 Output
 ------
 
-A block's decisions are sent as three 16-bit beats. The block's bits are packed
-in decision order from bit 0: a GFSK symbol gives ``S[0]``, a DQPSK symbol
-``S[1]`` then ``S[0]``, an 8DPSK symbol ``S[2]``, ``S[1]``, ``S[0]``. Beat 0
+The decisions of a block are sent as three 16-bit beats. The bits are packed in
+decision order from bit 0. A GFSK symbol gives ``S[0]``, a DQPSK symbol
+``S[1]`` then ``S[0]``, and an 8DPSK symbol ``S[2]``, ``S[1]``, ``S[0]``. Beat 0
 carries bits 15:0, beat 1 bits 31:16 and beat 2 bits 47:32. Unused bits are
 zero. ``m_axis_tlast`` marks beat 2. ``m_axis_tdest`` is the channel, and
 ``m_axis_tuser`` carries the block index, the count of valid bits, and two
 flags:
 
-- flag (``tuser[22]``): any of blocks ``k``, ``k + 1`` and ``k + 2`` of the
-  channel was incomplete (block ``k + 2`` gives the look-ahead word), or the
-  block was sent in the first two engine frames after an engine restart;
-- drop (``tuser[23]``): a block of the same channel or of another channel was
-  dropped since the last block sent.
+- The flag (``tuser[22]``) is set when any of blocks ``k``, ``k + 1`` and
+  ``k + 2`` of the channel was incomplete (block ``k + 2`` gives the look-ahead
+  word), or when the block was sent in the first two engine frames after an
+  engine restart.
+- The drop bit (``tuser[23]``) is set when a block of the same channel or of
+  another channel was dropped since the last block sent.
 
 The core side writes the three beats of a block into a beat-wide FIFO of 16
 beats at fixed offsets 0, 3 and 6 core cycles after the block's last decision.
-Beats are then 25 ns apart, longer than the 20 ns clk_pkt period, so no backlog
-builds while ``m_axis_tready`` stays high, and every beat leaves within three
+Beats are then 25 ns apart, longer than the 20 ns clk_pkt period. No backlog
+builds while ``m_axis_tready`` stays high, and each beat leaves within three
 clk_pkt cycles of its write. A block that finds fewer than three free entries is
 dropped whole and the next block sent carries the drop flag. The assembler must
 keep ``m_axis_tready`` high for the latency to stay constant.
@@ -474,7 +480,7 @@ Latency
 
 The latency of block ``k`` is counted in core cycles from the clk_adc edge that
 accepts its last beat to the core edge that writes its beat 0 into the output
-FIFO. It is ``LATENCY_CYCLES`` for every channel, rate and packet, since every
+FIFO. It is ``LATENCY_CYCLES`` for every channel, rate and packet, since each
 event on the path sits at a fixed offset of the frame. The output crossing adds
 at most three clk_pkt cycles.
 
@@ -489,12 +495,12 @@ Resets
 ------
 
 ``rst_adc_n``, ``rst_core_n`` and ``rst_pkt_n`` are active low. Each is taken by
-two synchronizers in its own domain: one asserts asynchronously and releases on
-a clock edge, for the port handshake flops and synchronizers; the other asserts
-and releases on clock edges, for every other flop, so that a reset near an edge
-reaches all flops of a word on the same edge. Flops that drive macro pins or
-feed another domain are reset synchronously. ``test_mode`` bypasses the
-synchronizers.
+two synchronizers in its domain. One asserts asynchronously and releases on a
+clock edge, and serves the port handshake flops and synchronizers. The other
+asserts and releases on clock edges and serves all other flops, so that a reset
+near an edge reaches all flops of a word on the same edge. Flops that drive
+macro pins or feed another domain are reset synchronously. ``test_mode``
+bypasses the synchronizers.
 
 The minimum length of each reset is 100 ns (4 clk_adc, 12 clk_core and 5 clk_pkt
 cycles). That covers both synchronizers and the crossing of each reset into the
@@ -509,19 +515,20 @@ rst_adc_n        The input logic clears and unlocks, ``s_axis_tready`` is low, a
                  reset flag is set. The engine and the output keep running, and the
                  blocks that used lost input are flagged. After release the input
                  relocks at the next frame start.
-rst_core_n       Taken first on clk_adc: ``s_axis_tready`` falls on the clk_adc edge
-                 on which the core's internal reset starts, so no beat is accepted
-                 for a core in reset. The engine stops, the context is cleared (480
-                 cycles) and the input unlocks. ``s_axis_tready`` stays low until
-                 the clear ends; the next frame start then restarts the engine. The
-                 output FIFO is emptied on both sides. The clk_pkt side sees the
-                 core reset through a synchronizer, keeps the beat that it offers
-                 until it is accepted, and then, if a block was partly sent, closes
-                 it with one beat of zeros with ``tlast`` and the flag set and a
-                 valid-bit count of zero.
+rst_core_n       The reset is taken first on clk_adc. ``s_axis_tready`` falls on the
+                 clk_adc edge on which the internal reset of the core starts, and
+                 no beat is accepted for a core in reset. The engine stops, the
+                 context is cleared (480 cycles) and the input unlocks.
+                 ``s_axis_tready`` stays low until the clear ends, and the next
+                 frame start then restarts the engine. The output FIFO is emptied
+                 on both sides. The clk_pkt side sees the core reset through a
+                 synchronizer, keeps the beat that it offers until it is accepted,
+                 and then, if a block was partly sent, closes it with one beat of
+                 zeros with ``tlast`` and the flag set and a valid-bit count of
+                 zero.
 rst_pkt_n        The clk_pkt side of the FIFO and ``m_axis_tvalid`` clear. The core
                  side sees the reset through a synchronizer, empties the FIFO and
-                 drops blocks until both sides are out of reset; the next block
+                 drops blocks until both sides are out of reset. The next block
                  sent carries the drop flag.
 ================ ===================================================================
 
@@ -530,13 +537,13 @@ Test
 
 Every flop but the synchronizer first stages is a scan flop on one of 16 chains
 (``scan_in[i]`` to ``scan_out[i]``) whose lengths are within 5% of each other.
-``scan_en`` selects shift. The RTL ties ``scan_out`` low; the chains are
+``scan_en`` selects shift. The RTL ties ``scan_out`` low, and the chains are
 stitched after placement. The macros' BIST ports are tied off.
 
 Schedule
 --------
 
-Every engine slot ``s`` from 0 to 78 starts one job, which processes block
+Each engine slot ``s`` from 0 to 78 starts one job, which processes block
 ``k`` of channel ``s``. Its events sit at fixed job cycles, counted from slot
 cycle 0 of slot ``s``, so job cycle ``c`` of 24 or more falls into a later slot
 and up to three jobs are in flight at once. A job that has started runs to its
@@ -546,15 +553,15 @@ The front of the pipeline runs two steps in every three cycles, so that its
 16 steps and 18 sample reads fill the 24 cycles of a slot. Step ``m`` enters
 interpolation in job cycle ``8 + e(m)`` with ``e(m) = 3 (m >> 1) + (m mod 2)``.
 The timing update of step ``m`` is ready four or five cycles later, in time for
-step ``m + 3``, so the timing loop lags three steps exactly as above while the
+step ``m + 3``. The timing loop thus lags three steps as above while the
 hardware loop spans four cycles. The back end then takes one step per cycle.
 
 ========================= =====================================================
 job cycle                 event
 ========================= =====================================================
-0                         job taken from the scheduler: slot, ring position,
+0                         job taken from the scheduler (slot, ring position,
                           block index, restart count, fresh flag, completeness
-                          of block ``k + 1`` and the pending marker of the slot;
+                          of block ``k + 1``, pending marker of the slot),
                           packet word and ``tau`` read
 1, 2                      parameter words read
 1-4, 6, 7, 9, 10, 12, 13, sample words of symbols ``16k - 1`` to ``16k + 16``
@@ -614,11 +621,10 @@ bits      packet word
 24:23     restart count when the context was stored
 ========= ============================================================
 
-The loads of job ``s`` use port B in job cycles 0 to 2 and 14 to 19, and the
-stores use port A in job cycles 41 to 46, one word per macro and cycle. A word
-is loaded in the same cycle as, or after, the previous job stores it. The
-parameter words 0 and 1 are never stored by a job, only written by the clear
-and by configuration.
+The loads of job ``s`` use port B and its stores use port A, in the job cycles
+of the schedule table, one word per macro and cycle. A word is loaded in the
+same cycle as, or after, the previous job stores it. The parameter words 0 and
+1 are never stored by a job, only written by the clear and by configuration.
 
 Configuration and markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,9 +632,9 @@ Configuration and markers
 Configuration beats wait in a queue of eight and are written into words 0 and
 1 of the parameter macro during engine slot 79, in any cycle but 17 to 20,
 in which the stores of channel 78 use that macro, or at once while the engine
-is stopped. Channel 0 reads its parameters in cycles 1 and 2 of
-slot 0, after slot 79 has ended, so its prefetch never meets a configuration
-write and nothing needs to be forwarded.
+is stopped. Channel 0 reads its parameters in cycles 1 and 2 of slot 0, after
+slot 79 has ended, so its prefetch never meets a configuration write and
+nothing needs to be forwarded.
 
 Up to two markers wait for their slot, tagged with the restart count at their
 arrival. Job ``s`` takes the one of slot ``s`` in job cycle 0 and merges it into
@@ -636,10 +642,6 @@ the stores of cycles 41 to 46, so it takes effect from step 0 of block ``k + 1``
 A marker whose tag differs from the current restart count is dropped. Markers
 and configuration beats of input slot ``s`` must therefore arrive before engine
 slot ``s`` begins, which ``ENGINE_OFFSET`` covers.
-
-After a core reset the context unit writes all 480 words of every macro in 480
-cycles, the parameter words with the reset values of the parameter table and
-every other word with zero.
 
 Floorplan and clocking
 ----------------------
@@ -660,6 +662,6 @@ utilization, with the data flow running west to east.
   the column and the rows. Each functional clock has its own tree from its
   root mux, and ``clk_scan`` reaches the three muxes.
 
-The physical notes (``doc/physical.rst``) derive the sizes, the track budget
-of every passage, the clock trees and the budgets. The constraints are
+The floorplan and clocking notes derive the sizes, the track budget of each
+passage, the clock trees and the budgets. The constraints are
 ``constraints/func.sdc`` and ``constraints/shift.sdc``.

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Usage: python3 scripts/clock_report.py [DATABASE] [--slew]"""
 import argparse
 import os
 import re

@@ -42,8 +42,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # PARASITICS
-# The SDC reads the clock arrival at the registers for its port delays, so
-# parasitics come first, and again after set_load.
+# Parasitics are read before the SDC and again after its set_load, because
+# the SDC reads the clock arrival at the registers for its port delays.
 set spef $::env(CHECK_SPEF)
 proc parasitics {} {
   global spef
@@ -82,8 +82,8 @@ foreach clock $clocks {
   set early {}
   set macro_late {}
   set macro_early {}
-  # all_registers gives every clock pin of a register that this clock
-  # reaches, so a macro's port on the other clock is dropped here.
+  # A macro port on the other clock is dropped here, because all_registers
+  # gives each clock pin of a register that this clock reaches.
   set sinks 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {$clock ni [lmap object [get_property $pin clocks] { get_name $object }]} continue
@@ -208,12 +208,13 @@ if {$::env(CHECK_EXCHANGE_IN) ne ""} {
   close $handle
 } elseif {"clk_adc" in $clocks && "clk_core" in $clocks} {
   # Searching from the clock is quick where a list of start pins is not.
-  # Paths from ports and macros are dropped, so several per endpoint are read.
+  # Several paths per endpoint are read, because those from ports and macros
+  # are dropped.
   foreach {from to} {clk_adc clk_core clk_core clk_adc} {
     set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
       -group_path_count 1000000 -endpoint_path_count 4]
-    # Arrivals come from the leaves above: reading one here would search
-    # again for every path end, and can free the path ends.
+    # Arrivals are taken from the leaves above. Reading one here would search
+    # again for each path end and can free the path ends.
     foreach path $paths {
       set start [get_property $path startpoint]
       if {[sta::Pin_is_top_level_port $start] || [dict exists $macros [instance_of $start]]} continue

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Icarus four-state run from unknown flops and memories; fails unless it prints PASS.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

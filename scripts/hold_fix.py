@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Usage: python3 scripts/hold_fix.py [DATABASE]"""
 import argparse
 import os
 import re

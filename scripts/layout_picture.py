@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draws a placed DEF as a PNG: macros, flops and other cells in their own colours."""
 import argparse
 import re
 

@@ -1,10 +1,9 @@
 #!/usr/bin/env bash
-# Usage: scripts/scan_shift.sh [output folder] [netlist], by default the placed database's
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${1:-build/scan}
-netlist=${2:-}
+netlist=${2:-}  # written from the placed database when empty
 flow=${BUILD:-build/flow}
 report=$flow/reports/scan_chains.txt
 order=$flow/scan_chains.txt
@@ -37,9 +36,10 @@ fi
 [[ -s $netlist ]] || fail "missing $netlist"
 
 # CELL MODELS
-# The kit's flop and latch models switch Q in zero time, so a flop whose
-# clock passes more zero-delay cells than its neighbour's captures the bit
-# that neighbour has just launched. The copy gives Q and Q_N 10 ps.
+# The copy delays Q and Q_N of each flop and latch model by 10 ps. The kit's
+# models switch Q in zero time, and a flop whose clock passes more zero-delay
+# cells than its neighbour's would capture the bit that neighbour has just
+# launched.
 models=$out/sg13g2_stdcell_q_delay.v
 sed -e 's/^\tbuf (Q, int_fwire_IQ);/\tbuf #(0.01) (Q, int_fwire_IQ);/' \
     -e 's/^\tbuf (Q_N, int_fwire_IQN);/\tbuf #(0.01) (Q_N, int_fwire_IQN);/' \

@@ -1,20 +1,16 @@
 #!/usr/bin/env python3
-"""Usage: python3 scripts/strict_antenna.py REPORT.lyrdb [--limit 220] [--report FILE]
-
-Counts the gates that the stricter antenna deck flags in its KLayout report
-(one item a rule and gate, the gate's polygon first, then its ratios). A
-gate's figure is its largest cumulative ratio (the sum_m1_* values). The
-check fails when a gate stands over the limit (a ratio up to 220 against the
-rule's 200 may stand, by sign-off's closing notes), and on a report that it
-cannot read: no file, no items section, or an item without its polygon or
-cumulative ratios.
-"""
+"""Counts the gates over the cumulative antenna ratio limit in a report of the stricter deck."""
 import argparse
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
 
+# REPORT
+# The KLayout report holds one item per rule and gate, the polygon of the gate
+# first, then its ratios. A gate counts with its largest cumulative ratio (the
+# sum_m1_* values). A missing report, one without its items section, or an
+# item without its polygon or cumulative ratios fails the check.
 def gate_ratios(path):
     root = ElementTree.parse(path).getroot()
     items = root.find("items")
@@ -38,6 +34,7 @@ def gate_ratios(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("lyrdb")
+    # A ratio up to 220 against the rule's 200 may stand, by sign-off's closing notes.
     parser.add_argument("--limit", type=float, default=220.0)
     parser.add_argument("--report")
     args = parser.parse_args()

@@ -1,11 +1,4 @@
 #!/usr/bin/env bash
-# Usage: bash scripts/strict_antenna.sh GDS WORK REPORT
-#
-# Runs the stricter copy of the kit's antenna deck that sign-off's closing
-# notes give (a driver that only a higher metal joins no longer counts as a
-# diode) on GDS, then counts its gates with scripts/strict_antenna.py. The
-# copy is made here from the installed deck, in WORK, and is not kept in the
-# repository. Takes about 40 minutes on the full layout.
 set -euo pipefail
 gds=$1 work=$2 report=$3
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -13,12 +6,19 @@ deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [[ -f $deck_dir/antenna.drc ]] || { echo "strict antenna: no deck $deck_dir/antenna.drc"; exit 1; }
 command -v klayout >/dev/null || { echo "strict antenna: klayout is missing"; exit 1; }
 mkdir -p "$work"
+
+# STRICT DECK
+# The stricter deck of sign-off's closing notes, in which a driver that only a
+# higher metal joins no longer counts as a diode. The copy is made in WORK from
+# the installed deck and is not kept in the repository.
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$work/strict.drc"
 # Each substitution must have taken, or the copy is the kit's deck
 for pattern in '"d" => diode' 'area(d) > 0.16 ? 0 :' "script_dir = '$deck_dir'"; do
   grep -qF "$pattern" "$work/strict.drc" || { echo "strict antenna: deck edit did not take: $pattern"; exit 1; }
 done
+
+# RUN AND COUNT
 rm -f "$work/antenna.lyrdb"
 klayout -b -r "$work/strict.drc" -rd input="$gds" -rd topcell="${DESIGN:-mlsd}" -rd report="$work/antenna.lyrdb" \
   > "$work/klayout.log" 2>&1 || { tail -5 "$work/klayout.log"; echo "strict antenna: klayout failed"; exit 1; }

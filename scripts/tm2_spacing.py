@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Usage: $PYTHON_EXE scripts/tm2_spacing.py GDS|ODB|RECTS [--report FILE]
-
-A .rects file holds one "x1 y1 x2 y2" rectangle in um a line.
-"""
 import argparse
 import os
 import subprocess
@@ -45,6 +41,7 @@ def dump_database(database, output):
 
 
 # LAYOUT
+# A .rects file holds one "x1 y1 x2 y2" rectangle in um a line.
 def read_rectangles(path, db):
     region = db.Region()
     with open(path) as handle:
@@ -119,8 +116,8 @@ def check(region, db):
     half = round(WIDE / 2 / DBU)
     # Shapes that survive an opening by half the width are wider than WIDE.
     wide = merged.sized(-half).sized(half)
-    # Shielding is off: every wide line is also in the first input, and its
-    # own edges there would shield it from the neighbour being measured.
+    # Shielding is off, because each wide line is also in the first input and
+    # its edges there would shield it from the neighbour being measured.
     violations = merged.separation_check(wide, round(SPACE / DBU), False, db.Metrics.Euclidian,
                                          None, round(RUN / DBU) + 1, None, False)
     places = sorted({pair.bbox() for pair in violations.each()}, key=lambda box: (box.left, box.bottom))
@@ -146,6 +143,7 @@ def main():
     if os.path.exists(args.report):
         os.remove(args.report)
     try:
+        # klayout.db is in $PYTHON_EXE, odb only in OpenROAD's Python
         import klayout.db as db
         with tempfile.TemporaryDirectory() as work:
             region, _, source = load(args.layout, db, work)
