@@ -3,8 +3,9 @@ Verification
 
 The testbench ``tb/mlsd_tb.sv`` (top ``mlsd_tb``) drives the whole block
 through its ports and judges it from the specification and the reference
-model. It does not look inside the design. The sample-buffer port assertion is
-part of the RTL, and a run fails when it fires.
+model. It does not look inside the design. The RTL holds its own assertions,
+among them the sample-buffer port check and the check on steps without a
+winner in the ACS, and a run fails when one fires.
 
 Testbench
 ---------
@@ -244,18 +245,22 @@ Not checked
   the chains are stitched.
 - Block contents in test mode, where all three domains share one clock and
   the input frame no longer spans one engine frame.
-- Steps without a winner, other than through the blocks that are compared
-  with the model (see *Steps without a winner*).
+- Steps without a winner in the netlist and mutant runs, which keep no
+  assertions (see *Steps without a winner*).
 
 Mutants and coverage
 --------------------
 
 The sign-off draws 30 mutants over all modules and 20 in control logic and
 runs the twelve runs on each. The figures below are from ``signoff run
-signoff/mlsd.toml --only bench,mutants,coverage`` on the RTL of this revision
-(the tracker error formed from registered ``phase - delta + 1`` by predecessor,
-and the ACS compare from the low six bits of the metric difference), with the
-``straddle`` case in the ``gaps`` run.
+signoff/mlsd.toml --only lock,design,bench,mutants,coverage`` on the RTL with
+the branch terms registered. In this revision the branch metric unit forms the
+branch term of every state, predecessor and tracker and registers it in place
+of the metric terms, so the ACS only picks it by tracker. The tracker error is
+formed from registered ``phase - delta + 1`` by predecessor, the ACS compare
+takes the low six bits of the metric difference, and the ACS holds the
+assertion on steps without a winner. The ``straddle`` case is in the ``gaps``
+run.
 
 ============================ ============================= =======
 figure                       result                        bar
@@ -264,9 +269,9 @@ mutants over all modules     29 of 30 caught, 2 proved     85%
                              equivalent (96.7%)
 mutants in control logic     18 of 20 caught, 1 proved     70%
                              equivalent (90.0%)
-RTL lines                    1,076 of 1,096 (98.2%)        90%
-RTL branches                 523 of 534 (97.9%)            90%
-simulation of the 12 runs    5.6 s                         40 s
+RTL lines                    1,083 of 1,103 (98.2%)        90%
+RTL branches                 525 of 536 (97.9%)            90%
+simulation of the 12 runs    6.0 s                         40 s
 ============================ ============================= =======
 
 Mutant 18 inverts the tie term of the state-5 compare for a carry of +1 in
@@ -278,8 +283,9 @@ gives state 5 a path metric of 0 and an empty decision (the specification,
 section *Add-compare-select*), which clears its survivor register. State 5
 takes over the best path and the cleared register reaches the output. The
 first block to differ is channel 5, index 16'hFFFD, sent with bits
-``00000000002b`` where ``18679a4dbb2b`` is expected. With no mutant on, the
-same build passes the ``gaps`` run.
+``00000000002b`` where ``18679a4dbb2b`` is expected. Mutants are simulated
+without assertions, so the run fails on this block compare and not at the ACS
+assertion. With no mutant on, the same build passes the ``gaps`` run.
 
 Three mutants survive, for the reasons below.
 
@@ -287,17 +293,19 @@ Three mutants survive, for the reasons below.
 survivor                           why no run catches it
 ================================== ==========================================================
 ``axis_in``, ``position_valid``    ``expect_beat`` stays 0 until the first frame start, which
-stuck at 1 in ``slot_end``         also sets ``position_valid``. ``expect_beat`` = 7 therefore
-(survivor 26)                      implies ``position_valid``.
+stuck at 1 in ``slot_end``         also sets ``position_valid``, and the reset clears both.
+(survivor 25)                      ``expect_beat`` = 7 therefore implies ``position_valid``.
 ``interpolator``, ``issue_q``      ``v1_q`` is read into ``s2_v1`` in the cycle after each
 stuck at 1 as the load enable of   issue, and holds the value loaded at the issue there
-``v1_q`` (survivor 105)            whether or not it loads in other cycles. The enable only
-                                   saves power.
+``v1_q`` of part 1, offset 1       whether or not it loads in other cycles. Values taken in
+(survivor 106)                     other cycles reach only registers that load on a valid
+                                   step. The enable only saves power.
 ``tracker_bank``, state 5,         The plain phase register is read only after a step in
 ``acs_valid`` stuck at 0 as the    which no candidate won. The specification leaves that
-load enable of ``phase``           case open and the model stops on it, so no run can compare
-(survivor 109)                     its outcome. No run is known to reach such a step (see
-                                   *Steps without a winner*).
+load enable of ``phase``           case open and the model stops on it. Such a step also
+(survivor 110)                     fails the ACS assertion on the unchanged RTL, and none of
+                                   the twelve runs has one, so no passing run can show the
+                                   mutant (see *Steps without a winner*).
 ================================== ==========================================================
 
 Three of the eleven branches that are not reached belong to entry 1 of the
@@ -313,32 +321,16 @@ which no present case reaches.
 Steps without a winner
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Survivor 109 matters only after a step in which no allowed candidate beats
+Survivor 110 matters only after a step in which no allowed candidate beats
 every other, in some state or in the winner search. The specification allows
 such a step once the metrics spread by more than 512 (for example DQPSK steps
 followed by 8DPSK steps with no restart between them), so it cannot be ruled
 out for every input, only for the runs.
 
-What the runs show is indirect. The generator runs the model in its strict
-mode, which stops at such a step, on every case at every tracker count from
-4 to 8, and every block of ``workload``, ``gaps``, ``straddle``, ``cfg0`` and
-``restarts`` is compared with the model. A step without a winner gives the
-state a path metric of 0, which is then likely to take over the best path and
-show in the blocks, as it does for mutant 18. The rule runs loop the ``steady`` case past
-what the model predicts and are not covered this way.
-
-No check in the repository looks at the steps themselves. The bench may not
-look inside the design, and sign-off's design check failed a trial of the
-bench with a checker bound into ``acs`` ("1 places where the bench reaches
-inside the design"). In that trial every step of the twelve runs had a winner,
-from 8,850 steps in ``stalls`` to 26,100 in ``restarts``. The check belongs
-in the RTL as an assertion, next to those of ``context`` and
-``interpolator``, and it would run in the bench and coverage runs only, since
-netlists and mutants keep no assertions. Adding it changes the frozen RTL, so
-it is not part of this revision. The form below was tried on a copy of the
-RTL outside the repository with the sign-off's bench build: all twelve runs
-passed with it, and on a second copy in which state 5 never wins, every run
-stopped at the assertion (5.666 us into ``workload``).
+The ACS checks every step in the update stage with the assertion below. Every
+state must take a predecessor (``dec[s]`` not zero) and the winner search must
+find a winner (``winner_now`` not zero). The check is in the RTL because the
+bench may not look inside the design.
 
 .. code-block:: systemverilog
 
@@ -350,3 +342,29 @@ stopped at the assertion (5.666 us into ``workload``).
       assert (winner_now != 8'd0);
     end
   end
+
+The assertion runs in the bench and coverage runs, and in the run of the table
+above no run stopped at it, so every step of the twelve runs had a winner.
+Netlists and mutants keep no assertions. In the gate-level runs and under
+mutants a step without a winner shows only through the blocks, as it does for
+mutant 18.
+
+The assertion was seen to fail on two deliberate faults, each planted in a
+copy of the project by ``signoff run signoff/mlsd.toml --only faults``.
+
+- ``state5_no_winner``: no candidate wins into state 5.
+- ``search_no_winner``: state 5 never wins the winner search.
+
+With either fault every one of the twelve runs stopped at the assertion
+before it printed a verdict, at 5.666 us and 5.691 us into ``workload``:
+
+.. code-block:: text
+
+  [5666000] %Error: acs.sv:277: Assertion failed in mlsd_tb.dut.u_acs.unnamedblk4: 'assert' failed.
+  [5691000] %Error: acs.sv:279: Assertion failed in mlsd_tb.dut.u_acs: 'assert' failed.
+
+The generator adds a check of its own. It runs the model in its strict mode,
+which stops at such a step, on every case at every tracker count from 4 to 8,
+and every block of ``workload``, ``gaps``, ``straddle``, ``cfg0`` and
+``restarts`` is compared with the model. The rule runs loop the ``steady``
+case past what the model predicts, and there the assertion is the only check.

@@ -70,3 +70,15 @@ reason = "the specification takes the marker position to whole symbols, (4*beat 
 patch = "tests/faults/unreset_tready.patch"
 command = "bash scripts/fourstate.sh build/fourstate-fault"
 says = "FOURSTATE FAIL"
+
+# A step without a winner must stop the bench at the ACS assertion, in a state
+# and in the winner search. Each patch breaks one of the two.
+[[fault]]
+name = "state5_no_winner"
+patch = "tests/faults/state5_no_winner.patch"
+fails = "bench"
+
+[[fault]]
+name = "search_no_winner"
+patch = "tests/faults/search_no_winner.patch"
+fails = "bench"
