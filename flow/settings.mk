@@ -1,6 +1,6 @@
 # GENERAL
 export DESIGN       := mlsd
-export THREADS      := 8
+export THREADS      := 7
 # Detailed routing, in the routing and ECO stages, is the longest step and
 # scales with threads; the result repeats only at this count
 export DRT_THREADS  := 12
