@@ -364,7 +364,14 @@ if {[llength $::env(PLACE_FENCES)] > 0} {
     set group [odb::dbGroup_create $region $name]
     foreach inst $members { $group addInst $inst }
   }
-  global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_initial_place {*}$::env(GPL_TIMING_ARGS)
+  # The timing-driven pass stops in its rebuffering with RSZ-2008 (wire step
+  # options empty) once the ACS is cut into state boxes, so that pass places
+  # on wire length alone and repair follows in detailed placement.
+  if {$::env(PLACE_ACS_STATES)} {
+    global_placement -density $::env(PLACE_DENSITY) -skip_initial_place
+  } else {
+    global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_initial_place {*}$::env(GPL_TIMING_ARGS)
+  }
   foreach region [$block getRegions] {
     foreach group [$region getGroups] { odb::dbGroup_destroy $group }
     odb::dbRegion_destroy $region
