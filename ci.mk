@@ -6,15 +6,20 @@ SIGNOFF_OUT    := build/signoff
 # Extra flags of the whole sign-off run, such as --record for a release run
 SIGNOFF_ARGS   :=
 
-.PHONY: ci ci-layout function early fourstate scan-shift signoff
+.PHONY: ci ci-flow ci-layout function early fourstate scan-shift signoff
 
 # The flow runs through global placement and scan stitching, and the checks
 # of the layout run on that database. The bench and mutants, the flow and the
-# four-state run go side by side.
+# four-state run go side by side. The flow runs in a folder of its own with
+# synthesis left without its SAT sweep, which takes 21 of its 24 minutes.
+CI_BUILD := build/ci
 CI_ODB := $(BUILD)/3_2_scan.odb
 
 ci:
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target function ci-layout fourstate
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target function ci-flow fourstate
+
+ci-flow:
+	@$(MAKE) --no-print-directory ci-layout BUILD=$(CI_BUILD) SYNTH_SAT_SWEEP=0
 
 ci-layout: $(CI_ODB)
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target check-floorplan early scan-shift PLACED_ODB=$(CI_ODB) \
@@ -26,7 +31,7 @@ function:
 
 # Constraints of both modes on the placed database
 early: $(PLACED_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -D build=$(BUILD) --out $(SIGNOFF_OUT)/early
 
 # No control output unknown after reset, from unknown flops and memories
 fourstate:

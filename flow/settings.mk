@@ -34,6 +34,8 @@ export PLACE_CLOCK_RC_LAYERS  := Metal4 Metal5
 
 # SYNTHESIS
 export DONT_USE_CELLS     := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+# Generic ABC pass with its SAT sweep (0 only for the landing check)
+export SYNTH_SAT_SWEEP    := 1
 export ABC_DRIVER_CELL    := sg13g2_buf_4
 export ABC_LOAD_FF        := 6.0
 export ABC_PERIOD_PS      := 8333

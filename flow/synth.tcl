@@ -18,7 +18,16 @@ synth -top $top -flatten -run :fine
 opt -purge
 
 # FINE MAPPING
-synth -top $top -run fine:check
+# The SAT sweep (&fraig) of the generic ABC pass takes about 21 of the 24
+# minutes. Without it the cell area came out within 0.1%, but the loop logic
+# about 0.3 ns slower, so only the landing check leaves it out.
+if {$::env(SYNTH_SAT_SWEEP)} {
+  synth -top $top -run fine:check
+} else {
+  synth -top $top -noabc -run fine:check
+  abc -script "+strash;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf;&put"
+  opt -fast
+}
 opt -purge
 
 # REGISTER NAMES
