@@ -22,7 +22,7 @@ DRT_SETTINGS := FILL_CELLS DRT_END_ITERATION DRT_ANTENNA_ROUND ANTENNA_CELL DRT_
 
 route: $(BUILD)/5_2_route.odb
 
-$(STAMPS)/global_route: $(BUILD)/4_cts.odb flow/global_route.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
+$(STAMPS)/global_route: $(BUILD)/4_cts.odb flow/global_route.tcl flow/repair.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
 	$(call stamp,$(GRT_SETTINGS))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route

@@ -6,6 +6,7 @@ set ::flow_free_test_pins 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # MACRO PIN DIODES
@@ -119,6 +120,16 @@ proc repair_on_routes {label passes report} {
   repair_design
   # Buffer removal merges nets, which the incremental router cannot follow.
   repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $passes -skip_last_gasp -skip_buffer_removal
+  # This repair can string rebuffer cells one after another on a side branch
+  # (77 in series from u_acs.pm_n[20] on place-19, which took it from -1.27 to -9.57 ns).
+  # Chained rebuffer cells are removed and setup is repaired again without
+  # new buffers.
+  set chain_cells [rebuffer_chains]
+  puts "$label, buffer chains: [llength $chain_cells] rebuffer cells"
+  if {[llength $chain_cells] > 0} {
+    remove_buffers {*}$chain_cells
+    repair_timing -setup -skip_buffering -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $passes -skip_last_gasp -skip_buffer_removal
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide -congestion_report_file $report -allow_congestion
