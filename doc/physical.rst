@@ -32,11 +32,19 @@ replacement plus macro area, over the core area.
 - Core area: (0.838 + 1.507) / 0.52 = 4.51 mm2.
 - Core height: sqrt(4.51 / 1.6) = 1,678 um. Core width: 1.6 x 1,678 = 2,685 um.
 
-The floorplan script makes this sum with the cell area of the synthesized
-netlist after scan replacement, and rounds the sides to whole rows and sites.
-The last run (place-5) gave a core of 2,685.1 x 1,678.3 um. Placement with
-setup repair raised the cell area to 0.899 mm2 and the utilization to 0.534. At RTL freeze
-the outline is fixed from the frozen netlist and added to the limits.
+The floorplan script rounds the sides to whole rows and sites. The last run
+before the freeze (place-5) gave a core of 2,685.1 x 1,678.3 um. At RTL
+freeze (027f1f3) the outline was fixed from the frozen netlist, 0.963 mm2 of
+standard cells after scan replacement, and the limits hold it as the die
+area (2,793.6 x 1,761.5 um die, 2,758.1 x 1,723.7 um core).
+
+The ACS retime that followed (c2dba93) registers the branch terms and adds
+1,048 flops. The floorplan therefore sizes the core for the freeze
+netlist's cell area (``OUTLINE_CELL_AREA``, 2,469,086 um2 with the macros)
+and not for the netlist at hand, so the outline stays as the limits hold it.
+The retimed netlist starts at 53.8% in it (place-19), and the floorplan and
+utilization checks hold the outline to 52% of the freeze netlist and report
+the netlist's own figure.
 
 Sample-buffer column
 --------------------

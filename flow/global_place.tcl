@@ -114,6 +114,35 @@ proc fanin_cone {pattern assigned_name} {
   return $members
 }
 
+# Registers whose every load lies in a cone join it. Left outside, the ACS
+# branch term registers sat west of the fence, and global routing overflowed
+# where their nets crossed its edge (place-19).
+proc cone_registers {members assigned_name} {
+  upvar $assigned_name assigned
+  set inside [dict create]
+  foreach inst $members { dict set inside $inst 1 }
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [dict exists $assigned [$inst getName]]} continue
+    if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} continue
+    set loads 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        incr loads
+        if {![dict exists $inside [$load getInst]]} { set outside 1 }
+      }
+    }
+    if {$loads > 0 && !$outside} {
+      dict set assigned [$inst getName] 1
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
 # STATE BOXES
 # The ACS loop of each trellis state (the fan-in cone of its path metric,
 # decision and tracker registers, cells in no other state's cone) gets a box
@@ -272,6 +301,7 @@ if {[llength $::env(PLACE_FENCES)] > 0} {
   set boxes {}
   foreach {name pattern} $::env(PLACE_FENCES) {
     set members [fanin_cone $pattern assigned]
+    set members [concat $members [cone_registers $members assigned]]
     if {[llength $members] == 0} { error "fence $name: no register matches $pattern" }
     set sum_x 0.0
     set sum_y 0.0

@@ -1,0 +1,91 @@
+Place-19 to place-22: the retimed ACS from synthesis to global route
+====================================================================
+
+What changed
+------------
+
+The ACS-depth study (``runs/acs-depth.rst``) found that the worst routed
+path of the frozen RTL starts at a metric term register and that forming the
+branch terms ahead of that register takes 0.6 to 0.95 ns off the logic of
+the loop. The RTL now does that (c2dba93): the branch metric unit forms the
+branch term of each state, predecessor and tracker (5 bits, 1,280 values)
+and registers it in place of the 192 metric terms, so the ACS loop only picks
+a term by the tracker of each predecessor. The ACS also asserts, in the
+testbench runs, that every step has a winner.
+
+The function checks on this RTL (``signoff run signoff/mlsd.toml --only
+lock,design,bench,mutants,coverage``) pass: all twelve bench runs with a
+latency of 3,888 cycles, mutants 29 of 30 and 18 of 20 with the same three
+survivors as before, lines 98.2% and branches 97.9%. Two planted faults
+that leave a step without a winner stop every bench run at the assertion
+(``signoff run ... --only faults``, 3 of 3).
+
+Synthesis of the flow (SAT sweep on) at c2dba93:
+
+================================ ============ ============
+figure                           027f1f3      c2dba93
+================================ ============ ============
+flops                            4,858        5,906
+instances without ABC buffers    69,638       72,776
+cell area after scan (um2)       909,491      991,329
+starting utilization             0.5194       0.5382
+================================ ============ ============
+
+The outline stays that of the RTL freeze, which the specification's limit
+on the die area holds (2,793.6 x 1,761.5 um). ``OUTLINE_CELL_AREA`` gives
+the floorplan the freeze netlist's cell area (2,469,086 um2 with the
+macros), so the core is sized as before and this netlist starts at 53.8%.
+
+Runs
+----
+
+All from the synthesized netlist above, by ``make`` in folders of their own,
+at 7 threads.
+
+- place-19 (dcb1d02): the flow as it stood, the tracker fence first and the
+  ACS fence second.
+- place-20: the ACS fence cut into eight state boxes in two rows around a
+  channel for the shared cells (``PLACE_ACS_STATES = 1``). The fenced
+  timing-driven pass stopped with ``[CRITICAL RSZ-2008] buffering pin
+  _266523_/Y: wire step options empty``, as place-18's did. With the fenced
+  pass on wire length alone it placed, but its worst path (-13.35 ns before
+  repair) ran from ``u_acs.pm_n[20]`` into cells of the path-metric
+  difference and winner search that sat in the tracker fence, 400 to 800 um
+  east of the state boxes, and back. The tracker fence is formed first, and its fan-in cone takes the
+  winner search, which shares its difference logic with the ACS compares.
+  Stopped in detailed placement at -12.67 ns after ``repair_design``.
+- place-21: place-20 with the ACS fence formed first, so that the shared
+  logic (5,434 cells against 3,002) goes to the channel and the tracker
+  fence holds 13,096 cells instead of 15,551. Detailed placement reached
+  -3.78 ns after its second repair round, against -0.14 ns for place-19 at
+  the same point. Stopped there. The state boxes are left off.
+- place-22: place-19 with the ACS fence formed first.
+
+================================ ============ ============ ============
+stage (slow corner, functional)  route-6      place-19     place-21
+================================ ============ ============ ============
+global placement, before repair  -1.416       -0.942       -9.593
+detailed placement               -0.621       -0.127       stopped
+clock trees                      -0.835       -0.264
+first global route, no repair    -3.052       -1.265
+================================ ============ ============ ============
+
+place-19's placed utilization is 58.9% (route-6: 57.0%), with no slew,
+capacitance or fanout miss, and the floorplan check passes on it.
+
+Global route of place-19
+------------------------
+
+The first global route read -1.265 ns before repair, 1.8 ns better than
+route-6's. Its setup repair then strung 77 rebuffer cells one after another
+on a branch of ``u_acs.pm_n[20]``, and the repaired route read -9.567 ns::
+
+    first global route, before repair: wns_ns -1.265 tns_ns -972.811
+    first global route, after repair: wns_ns -9.567 tns_ns -288.472
+    guide route, before repair: wns_ns -9.087 tns_ns -470.531
+    overflow 62
+
+Detailed placement already removes chained rebuffer cells after its repair
+and repairs again without new buffers. The global-route repair now does the
+same (1bf95a8, ``flow/repair.tcl`` shared), and the stage was run again from
+place-19's clock-tree database.
