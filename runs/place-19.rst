@@ -60,6 +60,16 @@ at 7 threads.
   -3.78 ns after its second repair round, against -0.14 ns for place-19 at
   the same point. Stopped there. The state boxes are left off.
 - place-22: place-19 with the ACS fence formed first.
+- place-23 (9d9fa3d): place-19 with the registers whose every load lies in
+  a fence's cone joining that fence. In place-19, 917 of the 1,240 branch
+  term flops stood west of the ACS fence (median x 1,167 um against the
+  fence's west edge at 1,277 um), and the overflow of its global route lay
+  along that edge, on nets of those registers (``grt_congestion_guides.rpt``)::
+
+      violation type: Horizontal congestion
+        srcs: ... net:branch\[1047\] net:branch\[1053\] net:branch\[1207\] ...
+        comment: capacity:26 usage:30 overflow:4
+        bbox = (1260.0000, 741.6000) - (1267.2000, 748.8000) on Layer -
 
 ================================ ============ ============ ============
 stage (slow corner, functional)  route-6      place-19     place-21

@@ -104,3 +104,11 @@ route-6k,sign-off,-2.552,-547.9,-0.010,,,1284780,0.5871,stopped during DRC: ante
 route-6l,last violations,,,,,0,,,a23e950 by make on route-6k's routed ECO result: delay cells at 2 macro address pins (-0.010 and +0.009 ns); no antenna pin; 4 nets routed clean
 route-6l,finish,-2.552,-547.9,0.006,,0,1284809,0.5871,flow extraction; no slew or capacitance pin over
 route-6l,sign-off,-2.552,-547.9,0.006,,0,1284809,0.5871,SIGNOFF OPEN 29 passed; open slack (setup only); hold antenna electrical clocks DRC LVS IR pass; every own check passes (strict antenna deck included)
+place-19,global place,-0.942,-148.4,,,,,,retimed RTL (c2dba93) at dcb1d02; outline of the RTL freeze; starting utilization 0.5382
+place-19,detailed placement,-0.127,-1.1,-0.357,,,1291608,0.5886,tracker fence first; 339 chained rebuffer cells removed in the first round
+place-19,clock tree,-0.264,-21.3,0.031,,,,,clock slew 0.141 ns at slow
+place-19,global route,-9.087,-470.5,,62,,,,first route -1.265 before repair; the repair chained 77 rebuffer cells from u_acs.pm_n[20] (-9.567 after it)
+place-19,global route,-2.213,-524.9,-0.056,60,,,,1bf95a8: chained rebuffer cells removed (359) and setup repaired again without buffers; first route -1.673 after repair; guide route; not routed
+place-20,global place,-13.336,-6801.7,,,,,,ACS in eight state boxes around a channel; fenced pass on wire length (timing-driven stopped with RSZ-2008); difference logic in the tracker fence; stopped in detailed placement at -12.674
+place-21,detailed placement,-3.782,-1180.6,,,,,,place-20 with the ACS fence first (channel 5434 cells); second repair round (place-19: -0.136); stopped
+place-22,detailed placement,-0.494,-17.2,-0.355,,,1299283,0.5902,place-19 with the ACS fence first

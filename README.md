@@ -10,28 +10,33 @@ and 8DPSK payloads through an eight-state absolute-phase trellis with one symbol
 of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 `RM_IHPSG13_2P_512x32_c2_bm_bist` SRAM macros.
 
-**The design is not signed off.** The RTL is frozen at commit 027f1f3. The
-layout of record is **route-6l** (`runs/route-6i.rst`): route-6e's ECO
+**The design is not signed off.** The layout of record is **route-6l**
+(`runs/route-6i.rst`), made from the RTL of commit 027f1f3: route-6e's ECO
 database (`runs/route-6e.rst`: route-6's routed database through the first
 ECO pass, which repairs on the routed extraction and then routes the whole
 design again) taken by `make` through the routed ECO stage at commit 9f028ac
 (route-6k) and the last-violations stage at a23e950. The routed ECO stage
 pads the clk_scan feeds for shift-mode skew, repairs on the extraction of
 the rerouted wires, routes again only the nets it changes, and runs diode
-rounds until no net is over the antenna ratio; the last stage mends the
+rounds until no net is over the antenna ratio. The last stage mends the
 hold endpoint and any scan link that the reroutes leave. Its whole `signoff
-run` ends SIGNOFF OPEN with 29 checks passed: setup (slack) is the only
-item open, and every other check, hold in both modes at every corner, DRC,
-LVS, IR, antennas, clocks and the electrical limits among them, passes.
+run` ends SIGNOFF OPEN with 29 checks passed. Setup (slack) is the only
+item open, and every other check passes, hold in both modes at every
+corner, DRC, LVS, IR, antennas, clocks and the electrical limits among them.
 
-Setup is the item that no layout work closes. The ACS loop misses by
-2.55 ns at the slow corner: its logic alone takes about 5.0 ns (estimate,
-no wires, `runs/acs-depth.rst`), and the routed loop about 10 ns, because
-it runs across the ACS square (the ACS with its branch metrics synthesizes
-to about 42,000 cells). It needs a change of the
-loop's RTL (registering the branch terms by tracker would take 0.6 to
-0.95 ns off the worst path, estimate) and of its placement. The open item
-and its figures are in the table below and in `signoff/pending`.
+Setup is the item that no layout work closed on that RTL. Its ACS loop
+misses by 2.55 ns at the slow corner: the logic alone takes about 5.0 ns
+(estimate, no wires, `runs/acs-depth.rst`), and the routed loop about
+10 ns, because it runs across the ACS square. The RTL has since been
+retimed (c2dba93): the branch metric unit registers the branch term of
+each state, predecessor and tracker, so the loop only picks them (1,048
+more flops; bench, mutants and coverage pass again, latency unchanged).
+On the retimed RTL the first global route read -1.27 ns before repair,
+against -3.05 ns for route-6 (place-19, `runs/place-19.rst`), and the guide
+route -2.21 ns with 60 overflows. That layout was not routed in detail, and
+the placement trials that followed are listed in the run record. The
+retimed RTL has no routed layout and no sign-off run yet. The open item and
+its figures are in the table below and in `signoff/pending`.
 
 Release 1.0 has not been made. Its run, `make signoff` from a clean checkout
 with every ECO stage on, takes about eight hours here (about four for the
@@ -46,6 +51,8 @@ own (`make -o 5_3_eco.odb final`, then `make -o 5_4_eco.odb final` at the
 later commit), since a `make` in route-6's folder would redo detailed
 placement, whose script changed in a refactor after route-6; its views come
 from `make handoff` on that folder and its verdict from `signoff run` on it.
+A `make signoff` at the present commit builds the retimed RTL, whose layout
+is not finished, and not route-6l.
 
 ![Routed layout](runs/route-6l/layout.png)
 
@@ -59,7 +66,8 @@ middle.
 RTL figures are from `signoff run signoff/mlsd.toml --only
 lock,design,bench,mutants,coverage` on the RTL of 027f1f3, which passes all
 twelve bench runs, the mutant bars (29 of 30 caught) and coverage; the
-sign-off run of route-6l passes the same checks again. Layout figures are
+sign-off run of route-6l passes the same checks again, and so does the
+retimed RTL of c2dba93 (the same figures, latency 3,888 cycles). Layout figures are
 from the whole sign-off run of route-6l (`signoff run signoff/mlsd.toml -D
 build=... --record`, figures in `runs/signoff.csv`; verdict SIGNOFF OPEN, 29 checks passed, open: slack)
 and the project's own checks on its extracted parasitics, unless another run
@@ -67,14 +75,14 @@ is named. Records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -2.55 ns, 524 of 10,233 endpoints, all in the ACS loop (not met); -0.62 ns placed, -0.84 ns with clock trees, -2.78 ns on the guide route, -3.01 ns routed before the ECO stages (route-6); -2.54 ns after the first (route-6e) | route-6l sign-off; route-6 stages and sign-off; route-6e sign-off |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -2.55 ns, 524 of 10,233 endpoints, all in the ACS loop (not met); -0.62 ns placed, -0.84 ns with clock trees, -2.78 ns on the guide route, -3.01 ns routed before the ECO stages (route-6); -2.54 ns after the first (route-6e); retimed RTL: -0.13 ns placed, -0.26 ns with clock trees, -2.21 ns on the guide route (place-19, not routed) | route-6l sign-off; route-6 stages and sign-off; route-6e sign-off; place-19 stages |
 | hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.006 ns, func, fast, at `m_axis_tuser[20]`); route-6i and route-6k: -0.010 ns at one macro address pin | route-6l sign-off and hand-off reports; route-6i and route-6k sign-off |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
 | latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; route-6l sign-off (gatesim passes) |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
 | scan | 16 chains within 5% | 16 chains of 302 flops (4,832 scan flops, 2 lockup latches), spread 0.0%; every chain shifts in the final netlist | route-6l, own scan shift run on the final netlist |
-| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 0.5194 | route-6 floorplan |
-| instances | about 32,000 (estimate) | 69,638 without ABC buffers at TRACKERS = 4 | synthesis of 027f1f3 |
+| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 0.5194 for the netlist of the RTL freeze; the retimed netlist starts at 0.5382 in the same outline | route-6 floorplan; place-19 floorplan |
+| instances | about 32,000 (estimate) | 69,638 without ABC buffers at TRACKERS = 4; 72,776 after the retime | synthesis of 027f1f3; of c2dba93 |
 | insertion delay | at most 3.0 ns | 2.58 ns at most (clk_scan, shift, slow); 2.33 ns for clk_core | route-6l, own clock check |
 | skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.45 ns, clk_adc 0.36 ns, clk_pkt 0.03 ns, exchange 0.46 ns (func, slow); clk_scan 0.45 ns and exchange 0.44 ns in shift mode (slow); route-6f: 0.632 ns in shift mode | route-6l, own clock check; route-6f |
 | clock slew | 150 ps | passes at every clock pin in both modes; route-6f: 211.4 ps at one register | route-6l sign-off; route-6f sign-off |
@@ -105,9 +113,13 @@ The design is one flat level, so its flat timing is the level's own timing.
   two ECO stages of repair on the extracted routes took the routed result
   from -3.01 to -2.54 ns, and a placement that fenced the ACS by state made
   placed timing worse (-3.38 against -0.42 ns after two repair rounds,
-  `runs/route-6f.rst`). Closing it needs the RTL change above with a
-  placement that keeps each state's loop short, which is a new layout from
-  synthesis.
+  `runs/route-6f.rst`). The retime is now in the RTL (c2dba93). Its first
+  layout (place-19) read -0.13 ns placed, -0.26 ns with clock trees and
+  -1.27 ns on the first global route before repair, against -0.62, -0.84
+  and -3.05 ns for route-6, but -2.21 ns on the guide route with 60
+  overflows, and it was not routed in detail. Fences by state did worse
+  again (place-20 and place-21). The record `runs/place-19.rst` lists the
+  trials and their figures.
 - Release 1.0 and a `make signoff` from a clean checkout have not been run
   (see above).
 
@@ -149,11 +161,12 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   design, bench, mutant and coverage checks of `signoff`, and beside them the
   flow from synthesis through global placement and scan stitching, with the
   floorplan check, the early constraint check of both modes and the scan
-  shift run on that database, and the four-state run. It took 46 minutes on
-  a loaded machine (runs/ci-2.rst), 51 minutes on a clean clone of 06cfbde
-  beside a detailed route and 39 minutes on a clean clone of 0c5a2db beside
-  a sign-off run, above the aim of 20 minutes and of 30 at the most,
-  because synthesis alone takes 21 to 28 minutes.
+  shift run on that database, and the four-state run. Its flow runs in
+  `build/ci` with synthesis left without the generic ABC pass's SAT sweep,
+  which takes 21 of the 24 minutes of the layout flow's synthesis and
+  changes the cell area by under 0.1% (`runs/ci-3.rst`). A clean clone of
+  7df1e5a passed `.ci/run` in 21 minutes 23 seconds beside two flow runs,
+  against 39 to 51 minutes before.
 - `make place`, `make cts`, `make route`, `make eco`, `make eco-routed`,
   `make eco-last` and `make layout` run the flow through placement, the
   clock trees, routing, the three stages of repairs after routing and the
