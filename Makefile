@@ -97,7 +97,7 @@ $(STAMPS)/scan: $(BUILD)/3_1_global.odb flow/scan.tcl flow/load.tcl FORCE
 $(BUILD)/3_2_scan.odb: $(STAMPS)/scan
 	$(OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || { tail -20 $(LOGS)/scan.log; exit 1; }
 
-$(STAMPS)/detail_place: $(BUILD)/3_2_scan.odb flow/detail_place.tcl flow/stage.tcl flow/load.tcl flow/rc.tcl flow/report.tcl $(SDC_FUNC) FORCE
+$(STAMPS)/detail_place: $(BUILD)/3_2_scan.odb flow/detail_place.tcl flow/repair.tcl flow/stage.tcl flow/load.tcl flow/rc.tcl flow/report.tcl $(SDC_FUNC) FORCE
 	$(call stamp,$(DETAIL_PLACE_SETTINGS))
 
 $(BUILD)/3_3_place.odb: $(STAMPS)/detail_place

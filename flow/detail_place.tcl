@@ -1,5 +1,6 @@
 set stage_input $::env(STAGE_DIR)/3_2_scan.odb
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 stage_timing $::env(SDC_FUNC) -free_test_pins -layers
 estimate_parasitics -placement
 
@@ -29,24 +30,6 @@ repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -max_passes $::env(PLA
 # rebuffer cell that drives or is driven by another is removed, and setup is
 # repaired again by sizing, pin swaps and cloning only: with buffering
 # allowed, a second round found more chained cells than the first (place-17).
-proc rebuffer_chains {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set input [$inst findITerm A]
-    set output [$inst findITerm X]
-    if {$input eq "NULL" || $output eq "NULL"} continue
-    set chained 0
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set chained 1 }
-    }
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set chained 1 }
-    }
-    if {$chained} { lappend names [$inst getName] }
-  }
-  return $names
-}
 for {set round 1} {$round <= $::env(PLACE_CHAIN_ROUNDS)} {incr round} {
   set chain_cells [rebuffer_chains]
   puts "buffer chains, round $round: [llength $chain_cells] rebuffer cells"
