@@ -143,139 +143,6 @@ proc cone_registers {members assigned_name} {
   return $registers
 }
 
-# STATE BOXES
-# The ACS loop of each trellis state (the fan-in cone of its path metric,
-# decision and tracker registers, cells in no other state's cone) gets a box
-# of its own inside the ACS square, in two rows of four. The path metric
-# differences that every state reads are placed in a channel between the
-# rows, so that each loop crosses the square once and not at random.
-proc state_of {name trackers} {
-  if {[regexp {^(u_acs\.pm_n|pm)\\?\[([0-9]+)\\?\]_reg$} $name -> base index]} { return [expr {$index / 10}] }
-  if {[regexp {^dec\\?\[([0-9]+)\\?\]_reg$} $name -> index]} { return [expr {$index / 8}] }
-  if {[regexp {^u_acs\.(source_n|ancestor_tracker_n|pred_tracker_n|pred_tracker)\\?\[([0-9]+)\\?\]_reg$} $name -> base index]} {
-    return [expr {$index / $trackers}]
-  }
-  return -1
-}
-
-proc cone_cells {registers} {
-  set seen [dict create]
-  set stack {}
-  foreach inst $registers {
-    foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { lappend stack $iterm } }
-  }
-  while {[llength $stack]} {
-    set iterm [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    if {[llength [$net getITerms]] > $::env(PLACE_FENCE_FANOUT)} continue
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set inst [$driver getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock] || [dict exists $seen $inst]} continue
-      if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} continue
-      dict set seen $inst 1
-      foreach input [$inst getITerms] { if {[$input isInputSignal]} { lappend stack $input } }
-    }
-  }
-  return [dict keys $seen]
-}
-
-proc inst_area {inst} {
-  set master [$inst getMaster]
-  return [expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
-}
-
-proc state_boxes {x0 y0 side members} {
-  set block [ord::get_db_block]
-  set in_square [dict create]
-  foreach inst $members { dict set in_square $inst 1 }
-  set trackers [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^u_acs\.source_n\\?\[[0-9]+\\?\]_reg$}]]
-  set trackers [expr {$trackers / 8}]
-  if {$trackers < 4} { error "state boxes: [expr {$trackers * 8}] source_n registers, expected 8 per tracker" }
-
-  set registers [dict create]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} continue
-    set state [state_of [$inst getName] $trackers]
-    if {$state >= 0} { dict lappend registers $state $inst }
-  }
-  set count [dict create]
-  set owner [dict create]
-  for {set state 0} {$state < 8} {incr state} {
-    if {![dict exists $registers $state]} { error "state boxes: no loop register of state $state" }
-    foreach inst [cone_cells [dict get $registers $state]] {
-      if {![dict exists $in_square $inst]} continue
-      dict incr count $inst
-      dict set owner $inst $state
-    }
-  }
-
-  # Cells of one state follow it, the rest go to the channel
-  set shared {}
-  set shared_area 0.0
-  for {set state 0} {$state < 8} {incr state} {
-    dict set cells $state {}
-    dict set areas $state 0.0
-    dict set sums $state {0.0 0.0}
-  }
-  foreach inst $members {
-    if {[dict exists $count $inst] && [dict get $count $inst] == 1} {
-      set state [dict get $owner $inst]
-      dict lappend cells $state $inst
-      dict set areas $state [expr {[dict get $areas $state] + [inst_area $inst]}]
-      lassign [$inst getLocation] x y
-      lassign [dict get $sums $state] sx sy
-      dict set sums $state [list [expr {$sx + $x}] [expr {$sy + $y}]]
-    } else {
-      lappend shared $inst
-      set shared_area [expr {$shared_area + [inst_area $inst]}]
-    }
-  }
-
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set channel [expr {round($shared_area / $::env(PLACE_FENCE_DENSITY) / ($side / double($::dbu)) * $::dbu)}]
-  set channel [expr {max(4 * $row_height, $channel)}]
-  set width [expr {$side / 4}]
-  set height [expr {($side - $channel) / 2}]
-
-  # Each state takes the free slot nearest to where the first pass put it
-  set pairs {}
-  for {set state 0} {$state < 8} {incr state} {
-    set n [llength [dict get $cells $state]]
-    if {$n == 0} { error "state boxes: state $state owns no cell" }
-    lassign [dict get $sums $state] sx sy
-    set cx [expr {$sx / $n}]
-    set cy [expr {$sy / $n}]
-    for {set slot 0} {$slot < 8} {incr slot} {
-      set sx0 [expr {$x0 + ($slot % 4) * $width}]
-      set sy0 [expr {$slot < 4 ? $y0 : $y0 + $height + $channel}]
-      set distance [expr {abs($cx - ($sx0 + $width / 2)) + abs($cy - ($sy0 + $height / 2))}]
-      lappend pairs [list $distance $state $slot]
-    }
-  }
-  set taken_states [dict create]
-  set taken_slots [dict create]
-  set rectangles {}
-  foreach pair [lsort -real -index 0 $pairs] {
-    lassign $pair distance state slot
-    if {[dict exists $taken_states $state] || [dict exists $taken_slots $slot]} continue
-    dict set taken_states $state 1
-    dict set taken_slots $slot 1
-    set sx0 [expr {$x0 + ($slot % 4) * $width}]
-    set sy0 [expr {$slot < 4 ? $y0 : $y0 + $height + $channel}]
-    set area [dict get $areas $state]
-    set fill [expr {$area / (($width / double($::dbu)) * ($height / double($::dbu)))}]
-    if {$fill > 0.85} { error [format "state boxes: state %d fills its box to %.2f" $state $fill] }
-    lappend rectangles [list acs_state$state $sx0 $sy0 [expr {$sx0 + $width}] [expr {$sy0 + $height}] [dict get $cells $state] $area]
-  }
-  set cy0 [expr {$y0 + $height}]
-  lappend rectangles [list acs_shared $x0 $cy0 [expr {$x0 + $side}] [expr {$cy0 + $channel}] $shared $shared_area]
-  return $rectangles
-}
-
 if {[llength $::env(PLACE_FENCES)] > 0} {
   # The fences stay in the engine band, east of the sample-buffer column and
   # between the context rows.
@@ -375,33 +242,17 @@ if {[llength $::env(PLACE_FENCES)] > 0} {
       }
     }
   }
-  set rectangles {}
   foreach box $boxes {
     lassign $box name x0 y0 side members area
-    if {$name eq "acs" && $::env(PLACE_ACS_STATES)} {
-      set rectangles [concat $rectangles [state_boxes $x0 $y0 $side $members]]
-    } else {
-      lappend rectangles [list $name $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}] $members $area]
-    }
-  }
-  foreach rectangle $rectangles {
-    lassign $rectangle name x0 y0 x1 y1 members area
     puts [format "fence %s: %d cells, %.0f um2, box %.1f %.1f %.1f %.1f" $name [llength $members] $area \
-      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {($x0 + $side) / double($dbu)}] [expr {($y0 + $side) / double($dbu)}]]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
     set group [odb::dbGroup_create $region $name]
     foreach inst $members { $group addInst $inst }
   }
-  # The timing-driven pass stops in its rebuffering with RSZ-2008 (wire step
-  # options empty) once the ACS is cut into state boxes, so that pass places
-  # on wire length alone and repair follows in detailed placement.
-  if {$::env(PLACE_ACS_STATES)} {
-    global_placement -density $::env(PLACE_DENSITY) -skip_initial_place
-  } else {
-    global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_initial_place {*}$::env(GPL_TIMING_ARGS)
-  }
+  global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_initial_place {*}$::env(GPL_TIMING_ARGS)
   foreach region [$block getRegions] {
     foreach group [$region getGroups] { odb::dbGroup_destroy $group }
     odb::dbRegion_destroy $region
