@@ -114,35 +114,6 @@ proc fanin_cone {pattern assigned_name} {
   return $members
 }
 
-# Registers whose every load lies in a cone join it. Left outside, the ACS
-# branch term registers sat west of the fence, and global routing overflowed
-# where their nets crossed its edge (place-19).
-proc cone_registers {members assigned_name} {
-  upvar $assigned_name assigned
-  set inside [dict create]
-  foreach inst $members { dict set inside $inst 1 }
-  set registers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isSequential] || [dict exists $assigned [$inst getName]]} continue
-    if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} continue
-    set loads 0
-    set outside 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        incr loads
-        if {![dict exists $inside [$load getInst]]} { set outside 1 }
-      }
-    }
-    if {$loads > 0 && !$outside} {
-      dict set assigned [$inst getName] 1
-      lappend registers $inst
-    }
-  }
-  return $registers
-}
-
 if {[llength $::env(PLACE_FENCES)] > 0} {
   # The fences stay in the engine band, east of the sample-buffer column and
   # between the context rows.
@@ -164,12 +135,27 @@ if {[llength $::env(PLACE_FENCES)] > 0} {
       set band_ly [expr {max($band_ly, [$box yMax] + round($::env(HALO_PIN) * $dbu))}]
     }
   }
+  # Registers that feed a cone from outside can join its fence. Left out,
+  # the ACS branch term registers sat west of the fence, and global routing
+  # overflowed where their nets crossed its edge (place-19).
   set assigned [dict create]
   set boxes {}
   foreach {name pattern} $::env(PLACE_FENCES) {
     set members [fanin_cone $pattern assigned]
-    set members [concat $members [cone_registers $members assigned]]
     if {[llength $members] == 0} { error "fence $name: no register matches $pattern" }
+    foreach {fence registers} $::env(PLACE_FENCE_REGISTERS) {
+      if {$fence ne $name} continue
+      set joined 0
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || ![string match $registers [$inst getName]]} continue
+        if {[dict exists $assigned [$inst getName]]} continue
+        dict set assigned [$inst getName] 1
+        lappend members $inst
+        incr joined
+      }
+      if {$joined == 0} { error "fence $name: no register matches $registers" }
+      puts "fence $name: $joined registers $registers"
+    }
     set sum_x 0.0
     set sum_y 0.0
     set area 0.0
