@@ -133,10 +133,11 @@ of the engine lose more to wire than to logic, so global placement runs twice.
 After the first pass, the fan-in cone of the tracker registers and that of
 the ACS metric registers are each fenced into a square at the cone's
 centroid, sized for a density of 0.6 and kept inside the band between the
-rows, and the second pass places from there. A register whose every load
-lies in a cone is fenced with it, so the branch term registers of the
-retimed ACS stand beside the compares that read them. The fences are then
-removed, so repair and legalization move cells freely.
+rows, and the second pass places from there. The branch term registers of
+the retimed ACS, which feed its cone from outside, are fenced with it
+(``PLACE_FENCE_REGISTERS``) so that they stand beside the compares that
+read them. The fences are then removed, so repair and legalization move
+cells freely.
 
 The tracker cone is formed first. It takes the winner search, whose
 difference logic the ACS compares share, so that logic is fenced with the
