@@ -62,13 +62,12 @@ at 7 threads.
 - place-22: place-19 with the ACS fence formed first.
 - place-23 (d8c4b03): place-19 with the branch term registers fenced with
   the ACS cone (``PLACE_FENCE_REGISTERS``). A first form (c651b3b) let every
-  register whose loads all lie in a cone join it. With the tracker fence
-  formed first, that took the path metric registers into the tracker fence,
-  whose cone holds the difference logic they feed, and left the ACS fence
-  19,652 cells. It was stopped in global placement. In place-19, 917 of the
-  1,240 branch term flops stood west of the ACS fence (median x 1,167 um
-  against the fence's west edge at 1,277 um), and the overflow of its global
-  route lay along that edge, on nets of those registers
+  register whose loads all lie in a cone join it. The tracker fence, formed
+  first, then took registers of the ACS loop, and the ACS fence kept 19,652
+  cells against 31,558. It was stopped in global placement. In place-19, 917
+  of the 1,240 branch term flops stood west of the ACS fence (median x 1,167
+  um against the fence's west edge at 1,277 um), and the overflow of its
+  global route lay along that edge, on nets of those registers
   (``grt_congestion_guides.rpt``)::
 
       violation type: Horizontal congestion
