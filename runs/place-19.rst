@@ -75,14 +75,16 @@ at 7 threads.
         comment: capacity:26 usage:30 overflow:4
         bbox = (1260.0000, 741.6000) - (1267.2000, 748.8000) on Layer -
 
-================================ ============ ============ ============
-stage (slow corner, functional)  route-6      place-19     place-21
-================================ ============ ============ ============
-global placement, before repair  -1.416       -0.942       -9.593
-detailed placement               -0.621       -0.127       stopped
-clock trees                      -0.835       -0.264
-first global route, no repair    -3.052       -1.265
-================================ ============ ============ ============
+================================ ======== ======== ======== ========
+stage (slow corner, functional)  route-6  place-19 place-21 place-22
+================================ ======== ======== ======== ========
+global placement, before repair  -1.416   -0.942   -9.593   -1.667
+detailed placement               -0.621   -0.127   stopped  -0.494
+clock trees                      -0.835   -0.264            -0.606
+first global route, no repair    -3.052   -1.265            -1.693
+================================ ======== ======== ======== ========
+
+place-22 was stopped in its global-route repair.
 
 place-19's placed utilization is 58.9% (route-6: 57.0%), with no slew,
 capacitance or fanout miss, and the floorplan check passes on it.

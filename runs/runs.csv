@@ -112,3 +112,5 @@ place-19,global route,-2.213,-524.9,-0.056,60,,,,1bf95a8: chained rebuffer cells
 place-20,global place,-13.336,-6801.7,,,,,,ACS in eight state boxes around a channel; fenced pass on wire length (timing-driven stopped with RSZ-2008); difference logic in the tracker fence; stopped in detailed placement at -12.674
 place-21,detailed placement,-3.782,-1180.6,,,,,,place-20 with the ACS fence first (channel 5434 cells); second repair round (place-19: -0.136); stopped
 place-22,detailed placement,-0.494,-17.2,-0.355,,,1299283,0.5902,place-19 with the ACS fence first
+place-22,clock tree,-0.606,-49.9,0.008,,,,,
+place-22,global route,-1.693,-882.4,,,,,,first route before repair (place-19: -1.265); stopped in its repair
