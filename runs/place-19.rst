@@ -75,14 +75,14 @@ at 7 threads.
         comment: capacity:26 usage:30 overflow:4
         bbox = (1260.0000, 741.6000) - (1267.2000, 748.8000) on Layer -
 
-================================ ======== ======== ======== ========
-stage (slow corner, functional)  route-6  place-19 place-21 place-22
-================================ ======== ======== ======== ========
-global placement, before repair  -1.416   -0.942   -9.593   -1.667
-detailed placement               -0.621   -0.127   stopped  -0.494
+================================ ======== ======== ======== ======== ========
+stage (slow corner, functional)  route-6  place-19 place-21 place-22 place-23
+================================ ======== ======== ======== ======== ========
+global placement, before repair  -1.416   -0.942   -9.593   -1.667   -1.095
+detailed placement               -0.621   -0.127   stopped  -0.494   -0.281
 clock trees                      -0.835   -0.264            -0.606
 first global route, no repair    -3.052   -1.265            -1.693
-================================ ======== ======== ======== ========
+================================ ======== ======== ======== ======== ========
 
 place-22 was stopped in its global-route repair.
 
@@ -105,3 +105,27 @@ Detailed placement already removes chained rebuffer cells after its repair
 and repairs again without new buffers. The global-route repair now does the
 same (1bf95a8, ``flow/repair.tcl`` shared), and the stage was run again from
 place-19's clock-tree database.
+
+The stage run again from place-19's clock-tree database (1bf95a8) found and
+removed 359 chained rebuffer cells. The repair without buffers that followed
+ended at -2.070 ns on its own estimate, and the repaired first route read
+-1.673 ns, worse than before the repair though with less TNS. The guide
+route then read -2.213 ns with 60 overflows. Without any repair on the first
+route (``GRT_REPAIR_PASSES=0``), the guide route read -2.026 ns with 49
+overflows:
+
+================================ ========== ========== ==========
+place-19, slow corner            try 1      chains out no repair
+================================ ========== ========== ==========
+first route, before repair       -1.265     -1.265     -1.265
+first route, after repair        -9.567     -1.673
+guide route (WNS)                -9.087     -2.213     -2.026
+guide route (TNS)                -470.5     -524.9     -1,106.2
+overflow                         62         60         49
+================================ ========== ========== ==========
+
+The guide route, which holds Metal2 back to 35% of its tracks for the
+detailed router, costs place-19 about 0.76 ns on its own, so the nets of the
+ACS square detour once Metal2 is taken from them. None of the three was
+routed in detail. The flow's rule is to start detailed routing only with no
+overflow and global-route timing within about 0.4 ns.
