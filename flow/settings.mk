@@ -135,7 +135,10 @@ export GRT_CONGESTION_ITERATIONS := 10
 export GRT_GUIDE_ADJUSTMENTS := Metal2=0.65 Metal3=0.3 Metal4=0.1 Metal5=0.1
 export ANTENNA_CELL         := sg13g2_antennanp
 export ANTENNA_ITERATIONS   := 0
-export GRT_REPAIR_PASSES    := 100
+# No setup repair on the first global route: on place-19 it left the guide
+# route at -2.21 ns with 60 overflows, against -2.03 ns with 49 without it.
+# The ECO stage repairs on the routed extraction.
+export GRT_REPAIR_PASSES    := 0
 export GRT_REPAIR_TNS       := 20
 # Setup repair passes on the guide route, whose detours cost route-5b 1.07 ns.
 # None: repair_timing reroutes the changed nets after every move, and on
