@@ -80,11 +80,14 @@ stage (slow corner, functional)  route-6  place-19 place-21 place-22 place-23
 ================================ ======== ======== ======== ======== ========
 global placement, before repair  -1.416   -0.942   -9.593   -1.667   -1.095
 detailed placement               -0.621   -0.127   stopped  -0.494   -0.281
-clock trees                      -0.835   -0.264            -0.606
-first global route, no repair    -3.052   -1.265            -1.693
+clock trees                      -0.835   -0.264            -0.606   -0.746
+first global route, no repair    -3.052   -1.265            -1.693   -1.724
 ================================ ======== ======== ======== ======== ========
 
-place-22 was stopped in its global-route repair.
+place-22 and place-23 were stopped in their global-route repair. With the
+branch term registers inside, the ACS fence of place-23 grew from 301,776 to
+380,521 um2 (796 um a side against 709), and its loop read worse from the
+clock trees on.
 
 place-19's placed utilization is 58.9% (route-6: 57.0%), with no slew,
 capacitance or fanout miss, and the floorplan check passes on it.

@@ -117,3 +117,5 @@ place-22,global route,-1.693,-882.4,,,,,,first route before repair (place-19: -1
 place-19,global route,-2.026,-1106.2,0.042,49,,,,place-19's clock-tree database without the setup repair on the first route (GRT_REPAIR_PASSES=0): first route -1.265; guide route -2.026
 place-23,global place,-1.095,-93.2,,,,,,"d8c4b03: the 1,240 branch term registers fenced with the ACS cone (fence 32798 cells and 380521 um2 against 31558 and 301776)"
 place-23,detailed placement,-0.281,-4.5,-0.327,,,1306392,0.5917,495 chained rebuffer cells removed in the first round
+place-23,clock tree,-0.746,-52.5,-0.033,,,,,
+place-23,global route,-1.724,-1016.1,,,,,,first route before repair (place-19: -1.265); stopped in its repair
