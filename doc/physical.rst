@@ -133,17 +133,16 @@ of the engine lose more to wire than to logic, so global placement runs twice.
 After the first pass, the fan-in cone of the tracker registers and that of
 the ACS metric registers are each fenced into a square at the cone's
 centroid, sized for a density of 0.6 and kept inside the band between the
-rows, and the second pass places from there. The branch term registers of
-the retimed ACS, which feed its cone from outside, are fenced with it
-(``PLACE_FENCE_REGISTERS``) so that they stand beside the compares that
-read them. The fences are then removed, so repair and legalization move
-cells freely.
+rows, and the second pass places from there. The fences are then removed,
+so repair and legalization move cells freely.
 
 The tracker cone is formed first. It takes the winner search, whose
 difference logic the ACS compares share, so that logic is fenced with the
-trackers. Forming the ACS cone first placed worse (place-22: -0.49 against
--0.13 ns), and so did cutting the ACS fence into one box per trellis state
-(place-20 and place-21, ``runs/place-19.rst``).
+trackers. On the retimed RTL three changes to the fences read worse than
+this form (``runs/place-19.rst``): the ACS cone formed first (place-22),
+the ACS fence cut into one box per trellis state (place-20 and place-21),
+and the branch term registers, which stand west of the ACS fence, fenced
+with it (place-23).
 
 Track budget
 ~~~~~~~~~~~~

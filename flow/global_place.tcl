@@ -135,27 +135,11 @@ if {[llength $::env(PLACE_FENCES)] > 0} {
       set band_ly [expr {max($band_ly, [$box yMax] + round($::env(HALO_PIN) * $dbu))}]
     }
   }
-  # Registers that feed a cone from outside can join its fence. Left out,
-  # the ACS branch term registers sat west of the fence, and global routing
-  # overflowed where their nets crossed its edge (place-19).
   set assigned [dict create]
   set boxes {}
   foreach {name pattern} $::env(PLACE_FENCES) {
     set members [fanin_cone $pattern assigned]
     if {[llength $members] == 0} { error "fence $name: no register matches $pattern" }
-    foreach {fence registers} $::env(PLACE_FENCE_REGISTERS) {
-      if {$fence ne $name} continue
-      set joined 0
-      foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential] || ![string match $registers [$inst getName]]} continue
-        if {[dict exists $assigned [$inst getName]]} continue
-        dict set assigned [$inst getName] 1
-        lappend members $inst
-        incr joined
-      }
-      if {$joined == 0} { error "fence $name: no register matches $registers" }
-      puts "fence $name: $joined registers $registers"
-    }
     set sum_x 0.0
     set sum_y 0.0
     set area 0.0

@@ -93,8 +93,6 @@ export GPL_TIMING_ARGS := -timing_driven_net_weight_max 8 -timing_driven_nets_pe
 export PLACE_FENCES  := tracker u_track.* acs u_acs.pm_n*
 export PLACE_FENCE_DENSITY := 0.6
 export PLACE_FENCE_FANOUT  := 40
-# Registers fenced with a cone that they feed: fence, register pattern
-export PLACE_FENCE_REGISTERS := acs branch*
 export PLACE_REPAIR_TNS := 100
 export PLACE_REPAIR_PASSES := 100
 # Rounds of removing rebuffer chains and repairing setup again
