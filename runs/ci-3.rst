@@ -48,6 +48,11 @@ coverage and mutant checks, the four-state run, the floorplan check, the
 early constraint check of both modes and the scan shift run (16 chains of
 367 or 368 flops) passed.
 
+A clean clone of a9402a3, the last flow change of this series, ran it again
+the same way beside a detailed route of 12 threads and passed in 29 minutes
+13 seconds, under the limit of 30 but over the aim of 20 when the machine
+is shared.
+
 Not done: the landing check's netlist is not the layout's, so it does not
 check that the layout flow's own synthesis still runs. ``make layout`` and
 ``make signoff`` do.
