@@ -132,3 +132,13 @@ detailed router, costs place-19 about 0.76 ns on its own, so the nets of the
 ACS square detour once Metal2 is taken from them. None of the three was
 routed in detail. The flow's rule is to start detailed routing only with no
 overflow and global-route timing within about 0.4 ns.
+
+Route-7
+-------
+
+place-19's global route without repair (``5_1_grt.odb`` of that run, -2.03
+ns, 49 overflows) was taken into detailed routing at cbee21f, against the
+flow's rule, to have routed timing of the retimed RTL. At 12 threads it
+routed to no violation in ten passes and 57 minutes (29,622, 9,174, 9,286,
+587, 258, 155, 65, 1, 1, 0), with 261 nets over the antenna ratio, which
+the ECO stage repairs. The ECO stage (``make eco``) was started on it.
