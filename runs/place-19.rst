@@ -142,3 +142,29 @@ flow's rule, to have routed timing of the retimed RTL. At 12 threads it
 routed to no violation in ten passes and 57 minutes (29,622, 9,174, 9,286,
 587, 258, 155, 65, 1, 1, 0), with 261 nets over the antenna ratio, which
 the ECO stage repairs. The ECO stage (``make eco``) was started on it.
+
+On its own extraction (the flow's OpenRCX rules, the slow corner's
+capacitance scale), before any ECO repair, route-7 reads::
+
+    ROUTE7 setup slow wns -2.030 tns -457.8
+    ROUTE7 hold fast wns -0.012
+
+    u_acs.g_state[0].g_pred[2].tracker[1]_reg/D (sg13g2_sdfrbpq_1)    9.73   11.76   -2.03 (VIOLATED)
+    u_acs.pred_tracker_n[9]_reg/D (sg13g2_sdfrbpq_1)    9.66   11.66   -2.00 (VIOLATED)
+    u_acs.pm_n[20]_reg/D (sg13g2_sdfrbpq_1)    9.79   11.71   -1.91 (VIOLATED)
+
+route-6 read -3.01 ns at the same point, and its two ECO stages took it to
+-2.54 ns. The worst paths are still the ACS loop, now into the tracker
+select registers as well as the path metrics. This is the flow's own
+extraction and not a sign-off run; the ECO stages and sign-off of route-7
+were not run in this record.
+
+========================== ============ ============
+routed, before ECO (slow)  route-6      route-7
+========================== ============ ============
+RTL                        027f1f3      c2dba93
+setup WNS (ns)             -3.015       -2.030
+setup TNS (ns)             -656.4       -457.8
+router violations          0            0
+antenna nets               251          261
+========================== ============ ============

@@ -119,3 +119,4 @@ place-23,global place,-1.095,-93.2,,,,,,"d8c4b03: the 1,240 branch term register
 place-23,detailed placement,-0.281,-4.5,-0.327,,,1306392,0.5917,495 chained rebuffer cells removed in the first round
 place-23,clock tree,-0.746,-52.5,-0.033,,,,,
 place-23,global route,-1.724,-1016.1,,,,,,first route before repair (place-19: -1.265); stopped in its repair
+route-7,detailed route,-2.030,-457.8,-0.012,49,0,,,place-19's global route without repair by make at cbee21f; 10 passes in 57 min at 12 threads; 261 antenna nets; flow's extraction before ECO (route-6: -3.015)
