@@ -35,9 +35,10 @@ On the retimed RTL the first global route read -1.27 ns before repair,
 against -3.05 ns for route-6 (place-19, `runs/place-19.rst`). The guide
 route, which holds Metal2 back for the detailed router, read -2.03 ns with
 49 overflows, and four placement trials that followed read worse (run
-record). The detailed route of place-19 (route-7) was started at cbee21f
-and its result is not recorded here. The retimed RTL has no routed layout
-of record and no sign-off run yet. The open item and
+record). Routed in detail with no violation (route-7, cbee21f), it reads
+-2.03 ns on the flow's own extraction before any ECO repair, where route-6
+read -3.01 ns. Its ECO stages and sign-off have not been run, so the
+retimed RTL has no layout of record yet. The open item and
 its figures are in the table below and in `signoff/pending`.
 
 Release 1.0 has not been made. Its run, `make signoff` from a clean checkout
@@ -77,7 +78,7 @@ is named. Records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -2.55 ns, 524 of 10,233 endpoints, all in the ACS loop (not met); -0.62 ns placed, -0.84 ns with clock trees, -2.78 ns on the guide route, -3.01 ns routed before the ECO stages (route-6); -2.54 ns after the first (route-6e); retimed RTL: -0.13 ns placed, -0.26 ns with clock trees, -1.27 ns on the first global route, -2.03 ns on the guide route (place-19) | route-6l sign-off; route-6 stages and sign-off; route-6e sign-off; place-19 stages |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -2.55 ns, 524 of 10,233 endpoints, all in the ACS loop (not met); -0.62 ns placed, -0.84 ns with clock trees, -2.78 ns on the guide route, -3.01 ns routed before the ECO stages (route-6); -2.54 ns after the first (route-6e); retimed RTL: -0.13 ns placed, -0.26 ns with clock trees, -1.27 ns on the first global route, -2.03 ns on the guide route (place-19), -2.03 ns routed before the ECO stages (route-7, flow's extraction) | route-6l sign-off; route-6 stages and sign-off; route-6e sign-off; place-19 stages |
 | hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.006 ns, func, fast, at `m_axis_tuser[20]`); route-6i and route-6k: -0.010 ns at one macro address pin | route-6l sign-off and hand-off reports; route-6i and route-6k sign-off |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
 | latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; route-6l sign-off (gatesim passes) |
