@@ -197,8 +197,9 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
 - `make signoff` builds every stage, runs `signoff run signoff/mlsd.toml` in
   full and then the project's own checks (`make own-checks`): hold-fix cells
   by class, clock insertion and skew in both modes at every corner, clock
-  slew (the SDC sets no clock slew limit, and the check says so), starting
-  utilization, TopMetal2 spacing, the stricter antenna deck on the final GDS
+  slew (the SDC sets no clock slew limit, and the check says so), the
+  outline's utilization for the netlist of the RTL freeze and the present
+  netlist's starting utilization, TopMetal2 spacing, the stricter antenna deck on the final GDS
   (about 40 minutes), the four-state run and the scan shift simulation.
   `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `make own-checks-faults` runs each own check on the bad input
   that must make it fail.
