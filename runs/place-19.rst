@@ -90,7 +90,10 @@ branch term registers inside, the ACS fence of place-23 grew from 301,776 to
 clock trees on.
 
 place-19's placed utilization is 58.9% (route-6: 57.0%), with no slew,
-capacitance or fanout miss, and the floorplan check passes on it.
+capacitance or fanout miss, and the floorplan check passes on it. Its
+placement picture (``runs/place-19/placement.png``, drawn by
+``scripts/layout_picture.py`` in the flow's detailed placement stage) shows
+the ACS square in the lower middle and the tracker square east of it.
 
 Global route of place-19
 ------------------------
