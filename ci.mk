@@ -1,5 +1,5 @@
 # LANDING CHECKS
-# Included by the Makefile; `make ci` is the test command that .ci/run calls.
+# .ci/run calls `make ci`
 
 SIGNOFF_CONFIG := signoff/mlsd.toml
 SIGNOFF_OUT    := build/signoff
@@ -8,10 +8,9 @@ SIGNOFF_ARGS   :=
 
 .PHONY: ci ci-flow ci-layout function early fourstate scan-shift signoff
 
-# The flow runs through global placement and scan stitching, and the checks
-# of the layout run on that database. The bench and mutants, the flow and the
-# four-state run go side by side. The flow runs in a folder of its own with
-# synthesis left without its SAT sweep, which takes 21 of its 24 minutes.
+# The landing flow stops after scan stitching, and the layout checks read
+# that database. It runs in its own folder with synthesis left without the
+# SAT sweep, which takes 21 of its 24 minutes.
 CI_BUILD := build/ci
 CI_ODB := $(BUILD)/3_2_scan.odb
 
@@ -42,9 +41,8 @@ scan-shift: $(PLACED_ODB)
 	SCAN_DATABASE=$(PLACED_ODB) bash scripts/scan_shift.sh build/scan
 
 # FULL SIGN-OFF
-# Every stage from the sources, the whole sign-off run, then the own checks,
-# which read the parasitics that sign-off extracted. All of them run before
-# the target fails.
+# The own checks read the parasitics that sign-off extracted, so they run
+# after it. Both run to the end before the target fails.
 signoff: layout views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/mlsd || status=1; \

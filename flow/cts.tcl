@@ -27,8 +27,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 
-# Clock nets below a root, through the tree's buffers and inverters, and the
-# sinks that end it.
+# Tree nets and sinks below a root
 proc tree {root} {
   set nets [list $root]
   set sinks {}
@@ -376,8 +375,8 @@ if {$pass eq "tree"} {
     feed $clock $loads clkfeed
   }
 
-  # Arrivals are read in functional mode: with test_mode free, its input
-  # delay reaches every clock pin through the root muxes as data.
+  # Arrivals are read in functional mode, because with test_mode free its
+  # input delay reaches every clock pin through the root muxes as data.
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -395,9 +394,9 @@ if {$pass eq "tree"} {
   }
 
   # PADS
-  # Cells for a delay, largest first: a cell is taken while the delay still
-  # left is at least 0.7 of its own. A feed is padded right at its mux pin,
-  # so that each delay cell drives only another delay cell or the mux.
+  # Pad cells are taken largest first, each while the delay still left is at
+  # least 0.7 of its own. A feed is padded right at its mux pin, so that each
+  # delay cell drives only another delay cell or the mux.
   proc pad_cells {need cells} {
     set picked {}
     foreach {cell delay} $cells {
@@ -424,7 +423,7 @@ if {$pass eq "tree"} {
   # LEAF BALANCE
   # Each leaf buffer whose registers arrive more than the skew target ahead of
   # the domain's latest register gets buffers at its input. Delay cells are
-  # not used here: on a leaf buffer's input they break the slew limit.
+  # not used here because they break the slew limit on a leaf buffer's input.
   foreach clock [dict keys $root_muxes] {
     set added 0
     for {set round 0} {$round < 3} {incr round} {
@@ -451,6 +450,7 @@ if {$pass eq "tree"} {
       $clock $low $average $high $added]
   }
 
+  # REGISTER MEANS
   set register_latency [dict create]
   foreach clock [dict keys $root_muxes] {
     dict set register_latency $clock [lindex [spread $clock] 1]

@@ -28,7 +28,7 @@ repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -max_passes $::env(PLA
 # a net, and a branch that later turns critical then carries the whole chain
 # (25 buf_1 in series, about 3 ns, on the worst path of place-16). Every
 # rebuffer cell that drives or is driven by another is removed, and setup is
-# repaired again by sizing, pin swaps and cloning only: with buffering
+# repaired again by sizing, pin swaps and cloning only. With buffering
 # allowed, a second round found more chained cells than the first (place-17).
 for {set round 1} {$round <= $::env(PLACE_CHAIN_ROUNDS)} {incr round} {
   set chain_cells [rebuffer_chains]

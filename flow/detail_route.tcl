@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 set reports $::env(STAGE_DIR)/reports
 
 # FILLER
-# Plain fill only: the kit's decap cells break M1.b beside some wires.
+# Plain fill only, because the kit's decap cells break M1.b beside some wires.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

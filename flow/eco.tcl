@@ -52,11 +52,11 @@ proc legalize_changed {} {
 }
 
 # ANTENNA DIODES
-# They go in ahead of the repairs, which then see each diode's pin: on
-# route-6 diodes added after them left ten nets over Liberty's fanout of 8.
-# They also go in ahead of the parasitics, since the resizer stops with
-# EST-0104 (inconsistent parasitics state) on cells added after them, and
-# they are legalized before the extraction, which stops with ODB-0390 where
+# The diodes go in ahead of the repairs, which then see each diode's pin. On
+# route-6, diodes added after the repairs left ten nets over Liberty's fanout
+# of 8. They also go in ahead of the parasitics, since the resizer stops
+# with EST-0104 (inconsistent parasitics state) on cells added after them.
+# They are legalized before the extraction, which stops with ODB-0390 where
 # a diode's pin lies on another net's wire.
 remove_fillers
 set diode [$db findMaster $::env(ANTENNA_CELL)]
@@ -79,14 +79,14 @@ puts $summary "antenna diodes added $diodes"
 # EXTRACTED PARASITICS
 # The repairs see the routed wires as sign-off extracts them. The placement
 # estimate comes first so that the resizer takes it for every net that a
-# repair changes; the extraction then replaces it on all the others.
+# repair changes. The extraction then replaces it on all the others.
 estimate_parasitics -placement
 extract_corners $::env(STAGE_DIR)/eco_routed
 figures "routed, functional mode, extracted parasitics"
 
 # REPAIR
 # Slew and capacitance keep a margin, since the nets that a repair changes
-# are estimated here and routed later: with none, route-6's new global
+# are estimated here and routed later. With no margin, route-6's new global
 # routes read 8 slew and 13 capacitance misses after the repair.
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 eco_functional_mode
@@ -101,8 +101,8 @@ global_connect
 puts $summary "new or resized cells $changed"
 
 # GLOBAL ROUTE
-# The detailed router routes every net again from its guide, wired or not:
-# on route-6 an ECO route of a few hundred changed nets began with track
+# The detailed router routes every net again from its guide, wired or not.
+# On route-6 an ECO route of a few hundred changed nets began with track
 # assignment of all of them and 18,976 violations. Guides patched by the
 # incremental global route put rerouted nets over the metric macro on
 # Metal4 and the router stopped at 82 shorts there. So every signal wire
@@ -132,8 +132,7 @@ if {[file exists $reports/eco_congestion.rpt]} {
 }
 puts $summary "global route overflow $overflow"
 
-# Diodes on the new global routes, for nets that the routed check did not
-# reach
+# Diodes for nets the routed check missed
 if {$::env(ECO_GRT_ANTENNA_ITERATIONS) > 0} {
   repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ECO_GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(ECO_ANTENNA_MARGIN)
   check_placement -verbose

@@ -6,9 +6,9 @@ set ::env(PLACE_ROUTE_FACTOR) $::env(ECO_ROUTE_FACTOR)
 stage_timing $::env(SDC_FUNC) -tree_built -free_test_pins -layers -dont_use
 
 # LAST VIOLATIONS
-# What the routed ECO leaves, mended where it stands: hold endpoints by a
-# delay cell at the pin, and scan links over the antenna ratio by buffers
-# along them. Without either, only the fill is taken out and placed again.
+# Hold endpoints that the routed ECO leaves get a delay cell at the pin, and
+# scan links over the antenna ratio get buffers along them. With neither,
+# only the fill is taken out and placed again.
 set summary [open $reports/eco_last_summary.txt w]
 remove_fillers
 estimate_parasitics -placement
@@ -17,7 +17,7 @@ eco_snapshot
 
 # HOLD ENDPOINTS
 # The routed round's hold repair judges the changed nets on estimates, and
-# its detailed route moves some wires: route-6i and route-6k both missed
+# its detailed route moves some wires. route-6i and route-6k both missed
 # hold by 0.010 ns at u_sbuf.u_ram_2_odd B_ADDR[0] at the fast corner,
 # though their hold repairs had left every endpoint at +0.024 and +0.055 ns
 # or more.
@@ -30,9 +30,9 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::env(E
     -group_path_count 1000 -endpoint_path_count 1] {
   lappend ends [list [get_property $path endpoint] [get_property $path slack]]
 }
-# A pin's setup slack is read only once the paths are done with: reading it
-# searches again and can free them (signal 11 in the first form of this
-# stage).
+# Setup slack is read only after the path list is no longer needed, because
+# reading it searches again and can free the paths (signal 11 in the first
+# version of this stage).
 set hold_pins {}
 foreach entry $ends {
   lassign $entry pin hold
@@ -79,7 +79,7 @@ foreach entry $hold_pins {
 # joined them to the net above Metal2, so the Metal2 run into the pin had no
 # diode at its own level (ratios 246 and 303 against 200). Such a link gets
 # buffers evenly along it, one for every ECO_LINK_SPAN um, so that each gate
-# carries a share of the wire: one buffer halfway left the 414 um link at
+# carries a share of the wire. One buffer halfway left the 414 um link at
 # 203. SCD is read only in shift mode, whose clock leaves 40 ns, so the
 # buffers cost no functional path. Any other pin still over the ratio is
 # only reported.

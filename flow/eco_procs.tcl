@@ -1,13 +1,10 @@
 # ECO PROCEDURES
-# Shared by the rounds on the routed database: a snapshot of every cell's
-# master and every net's pins, legalization of the cells that changed since,
-# and removal of the wires of the nets that changed since.
 
 proc pins_of {net} {
   return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
 }
 
-# Records every cell's master and every signal net's pins
+# Masters and net pins before a round
 proc eco_snapshot {} {
   set ::eco_masters [dict create]
   foreach inst [$::block getInsts] { dict set ::eco_masters [$inst getName] [[$inst getMaster] getName] }
@@ -23,9 +20,7 @@ proc eco_changed {inst} {
   return [expr {![dict exists $::eco_masters $name] || [dict get $::eco_masters $name] ne [[$inst getMaster] getName]}]
 }
 
-# Cells that keep their master keep their place: they are locked while the
-# others are legalized, and get their old status back. Returns the number
-# of new or resized cells.
+# Legalization of new and resized cells
 proc eco_legalize {} {
   set locked {}
   set changed 0
@@ -43,9 +38,8 @@ proc eco_legalize {} {
   return $changed
 }
 
-# Removes the wires of every net whose pins changed or that reaches a new or
-# resized cell, and of the nets in extra (the resizer may have removed some
-# already). Returns the names of these nets.
+# Unwiring of changed nets and of the nets in extra
+# The resizer may have removed some of these wires already.
 proc eco_unwire {{extra {}}} {
   set stale_nets {}
   foreach net [$::block getNets] {
@@ -62,9 +56,9 @@ proc eco_unwire {{extra {}}} {
   return $stale_nets
 }
 
-# Global route for the nets without wires. Every net that keeps its wires
-# keeps its guides too: they are saved, the whole design is routed globally,
-# and they are put back. Returns the number of nets that kept their guides.
+# Global route of the unwired nets
+# global_route rewrites every guide, so the guides of the nets that keep
+# their wires are saved ahead of it and put back after it.
 proc eco_keep_guides {congestion_report} {
   set saved [dict create]
   foreach net [$::block getNets] {
@@ -98,8 +92,7 @@ proc eco_keep_guides {congestion_report} {
   return [dict size $saved]
 }
 
-# Functional mode holds the test pins at 0, as sign-off's func mode does;
-# the repairs run with them free, as the SDC leaves them.
+# Test pins at 0 as in sign-off's func mode, free for the repairs
 proc eco_functional_mode {} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -109,8 +102,7 @@ proc eco_free_test_pins {} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# The end of a routed round: the antenna report, a check that every net is
-# routed, the supply connections of new cells, and the router's figures.
+# End of a routed round
 proc eco_route_end {summary report} {
   check_antennas -report_file $report
   if {![design_is_routed]} { error "unrouted nets remain" }
@@ -119,8 +111,7 @@ proc eco_route_end {summary report} {
   puts $summary "antenna_violations [ant::antenna_violation_count]"
 }
 
-# Writes the functional-mode figures under label to summary and the
-# electrical violators to report, and returns the electrical counts
+# Functional-mode figures of a round
 proc eco_figures {summary report label} {
   eco_functional_mode
   puts $summary $label

@@ -12,11 +12,10 @@ stage_timing $::env(SDC_FUNC) -tree_built -free_test_pins -layers -dont_use
 # their limits at the slow corner), 126 nets over the antenna ratio, and one
 # clock leaf net that grew from 0.170 to 0.206 pF. This round repairs on the
 # extraction of the rerouted wires and routes again only the nets that it
-# changes: the global route is incremental, and every other net keeps its
-# wires, which the detailed router leaves in place. A second full reroute
-# would move setup by as much as it gains elsewhere: the same repairs ahead
-# of a full reroute of route-6 read -3.159 ns at global route, against
-# -2.361 ns on route-6e's.
+# changes. Every other net keeps its wires and guides, and the detailed
+# router leaves those wires in place. A second full reroute would move setup
+# by as much as it gains elsewhere. The same repairs ahead of a full reroute
+# of route-6 read -3.159 ns at global route, against -2.361 ns on route-6e's.
 
 set summary [open $reports/eco_routed_summary.txt w]
 proc figures {label} { return [eco_figures $::summary $::reports/eco_routed_electrical.txt $label] }
@@ -24,8 +23,9 @@ proc figures {label} { return [eco_figures $::summary $::reports/eco_routed_elec
 # EXTRACTED PARASITICS
 # From a session of its own (flow/eco_extract.tcl). Nets without wires (the
 # shift round's changes) and the nets that this round changes get placement
-# estimates. The fill goes first: cells removed once the parasitics are in
-# stop the resizer with EST-0104 (inconsistent parasitics state).
+# estimates. The fill is removed first, because cells removed once the
+# parasitics are in stop the resizer with EST-0104 (inconsistent parasitics
+# state).
 remove_fillers
 estimate_parasitics -placement
 read_corners $::env(STAGE_DIR)/eco_routed_func
@@ -37,12 +37,12 @@ eco_snapshot
 # The sample buffer's write data reach up to seven macro pins over the
 # macro column. The routed wire goes round the macros, far longer than the
 # Steiner tree that repair_design rebuffers on, so the first pass's repairs
-# of these nets read clean on estimates and missed again after routing:
+# of these nets read clean on estimates and missed again after routing.
 # route-6e kept 11 macro input pins over their 0.60 ns slew limit at the
 # slow corner, and 88 over 0.45 ns. Each macro input pin over
 # ECO_MACRO_PIN_SLEW gets a buffer of its own in front of the pin, which
 # leaves the long wire to a cell input.
-# The pins are all chosen first, on the extraction: inserted one by one, each
+# The pins are all chosen first, on the extraction. Inserted one by one, each
 # buffer turned its net's extraction into an estimate, and route-6f buffered
 # 53 pins where 88 were over, and kept 9 over 0.60 ns.
 set over_pins {}
@@ -80,7 +80,7 @@ puts $summary "macro input pin buffers $pin_buffers"
 # drives a register and has fewer than 8 loads. On route-6e the first
 # pass's reroute lengthened the 500 um leaf net of u_sbuf.capture[48]_reg
 # from 0.170 to 0.206 pF, and the register read 161.9 ps at sign-off's
-# typical corner, against 150 ps; a double-width rule on that net made it
+# typical corner, against 150 ps. A double-width rule on that net made it
 # 211.4 ps (route-6f). Moved by hand to a leaf whose buffer stands 85 um
 # away, it read 0.045 ns at the slow corner in the flow's extraction
 # (runs/route-6f.rst, trial C1). Both nets change pins, so both lose their
@@ -123,7 +123,7 @@ puts $summary "clock pins moved [llength $moved_clock_pins]: $moved_clock_pins"
 # REPAIR
 repair_design -slew_margin $::env(ECO_ROUTED_DESIGN_MARGIN) -cap_margin $::env(ECO_ROUTED_DESIGN_MARGIN)
 # repair_design leaves a few drivers over their capacitance limit on the
-# extracted wires (on route-6e four, at 0.30 to 0.32 pF); each gets the next
+# extracted wires (four on route-6e, at 0.30 to 0.32 pF). Each gets the next
 # stronger cell of its kind.
 report_check_types -max_capacitance -violators > $reports/eco_routed_cap.txt
 set handle [open $reports/eco_routed_cap.txt]
@@ -155,11 +155,11 @@ figures "repaired, functional mode, extracted parasitics on unchanged nets"
 # are saved, the whole design is routed globally as in the first pass, and
 # the saved guides are put back, so that only the nets without wires take
 # new guides. The detailed router then works as in a diode round on the
-# routed database (on route-6e: 3,162 violations after its first pass, none
-# after its sixth). Three other ways failed (runs/route-6f.rst): the
-# incremental global route, started ahead of the repairs, stopped the
-# resizer (EST-0104, RSZ-0074, SIGFPE in insert_buffer), and started after
-# them kept the old guides of the changed nets; guide boxes from each net's
+# routed database (3,162 violations after its first pass on route-6e, none
+# after its sixth). Three other ways failed (runs/route-6f.rst). Started
+# ahead of the repairs, the incremental global route stopped the resizer
+# (EST-0104, RSZ-0074, SIGFPE in insert_buffer), and started after them it
+# kept the old guides of the changed nets. Guide boxes drawn from each net's
 # pins crossed the macro column, and the router stayed at thousands of
 # shorts with the macros' supply pins on Metal4.
 set changed [eco_legalize]

@@ -9,8 +9,8 @@ stage_timing $::env(SDC_FUNC) -tree_built -free_test_pins -layers -dont_use
 # session of its own so that the rounds can be taken again from 5_4_routed.odb.
 # Each round inserts diodes at the nets over the antenna ratio, places the
 # fill again and routes the design again, the router keeping every wire it
-# can. repair_antennas runs with -allow_congestion: on route-5e a round
-# without it stopped the router with DRT-0352 (congested guides). The
+# can. repair_antennas runs with -allow_congestion, because on route-5e a
+# round without it stopped the router with DRT-0352 (congested guides). The
 # placement estimate is made first, so that the resizer's parasitics state
 # stays consistent while fill and diodes come and go. One round on
 # route-6f's functional round took 125 nets to 3 (runs/route-6f.rst).

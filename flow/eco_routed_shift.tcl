@@ -9,9 +9,9 @@ set ::env(PLACE_ROUTE_FACTOR) $::env(ECO_ROUTE_FACTOR)
 # its reroute. On route-6 it left every shift-mode endpoint at +0.060 ns or
 # more, and sign-off of route-6e read -0.014 ns at one of them (the output
 # FIFO's Gray pointer into its synchronizer, fast corner). This round reads
-# the routed wires as sign-off extracts them; the placement estimate comes
-# first, for the nets that the repair changes; the extraction ran in a
-# session of its own (flow/eco_extract.tcl). OpenSTA cannot hold both
+# the routed wires as sign-off extracts them, from an extraction that ran in
+# a session of its own (flow/eco_extract.tcl). The placement estimate comes
+# first, for the nets that the repair changes. OpenSTA cannot hold both
 # modes' port delays in one session, so the round runs alone, and the nets
 # it changes lose their wires and are routed by the functional round.
 stage_timing $::env(SDC_SHIFT) -tree_built -dont_use
@@ -32,7 +32,7 @@ eco_snapshot
 # at the slow corner in shift mode and the clk_core ones at 2.128 to
 # 2.573 ns, 0.632 ns of skew against 0.6 (own clock check), where the
 # functional mode read 0.458 ns. Here each tree's clk_scan feed may take
-# delay cells at its mux pin, which only shift mode uses: the cells are
+# delay cells at its mux pin, which only shift mode uses. The cells are
 # chosen on the extraction so that the late arrivals at the registers of
 # all three trees spread least, with their delays at the slow corner as the
 # tree stage takes them (CTS_PAD_CELLS). They come ahead of the hold repair,
@@ -44,8 +44,7 @@ foreach pair $::env(CLOCK_ROOTS) {
   if {$mux eq "NULL"} { error "no root mux $inst_name" }
   dict set root_muxes [$mux getName] $clock
 }
-# The tree of a register: back from its clock pin, through buffers,
-# inverters, delay cells and clock gates, to a root mux
+# Tree of a register clock pin
 proc clock_tree_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -104,7 +103,7 @@ set best_pads [dict create]
 set best_added 0.0
 puts $summary [format "  shift latency at the registers (slow): %s, spread %.3f ns" \
   [join [lmap {clock range} $spreads { format "%s %.3f..%.3f" $clock {*}$range }] ", "] $best_spread]
-# Every combination over the three feeds; a tie goes to less added delay
+# Every combination over the three feeds, ties to the least added delay
 proc pick_pads {clocks chosen} {
   if {![llength $clocks]} {
     set delays [dict map {clock entry} $chosen { lindex $entry 1 }]
@@ -145,7 +144,7 @@ flush $summary
 
 repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) -max_passes $::env(ECO_HOLD_PASSES)
 
-# The fill goes; the functional round places it again.
+# The functional round places the fill again.
 remove_fillers
 set changed [eco_legalize]
 set unwired [llength [eco_unwire]]

@@ -16,6 +16,7 @@ puts $summary "shift mode, placement parasitics"
 puts $summary "  hold_wns_before_ns [format %.3f [sta::worst_slack -min -corner fast]]"
 puts $summary "  hold_wns_slow_before_ns [format %.3f [sta::worst_slack -min -corner slow]]"
 
+# SNAPSHOT
 proc pins_of {net} {
   return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
 }

@@ -1,8 +1,7 @@
 # EXTRACTION
 # The kit's rules hold one nominal corner. Each timing corner reads a copy
-# whose capacitance unit carries the corner's scale (RC_CORNER_SCALE), as
-# sign-off's maximum and minimum RC do. Writes base.spef and
-# base_CORNER.spef, and reads each copy into its corner.
+# (base_CORNER.spef) whose capacitance unit carries the corner's scale
+# (RC_CORNER_SCALE), as sign-off's maximum and minimum RC do.
 proc extract_corners {base} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -21,7 +20,7 @@ proc extract_corners {base} {
   read_corners $base
 }
 
-# Reads base_CORNER.spef into each corner
+# Corner copies read back
 proc read_corners {base} {
   foreach {corner scale} $::env(RC_CORNER_SCALE) {
     if {![file exists ${base}_$corner.spef]} { error "${base}_$corner.spef is missing" }

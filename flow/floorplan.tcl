@@ -11,8 +11,8 @@ proc snap {value step {mode round}} { return [expr {$step * [tcl::mathfunc::$mod
 remove_buffers
 
 # SCAN REPLACEMENT
-# Flops are swapped by name in the database: scan_replace would take the
-# synchronizer stages too, and crashes here once a power grid exists.
+# Flops are swapped by name in the database, because scan_replace would take
+# the synchronizer stages too and crashes here once a power grid exists.
 set scan_map [dict create]
 foreach pair $::env(SCAN_MAP) {
   lassign [split $pair =] plain scan
@@ -56,7 +56,7 @@ if {![llength $kept]} { error "no synchronizer flop matched NOSCAN" }
 
 # TIE CELLS
 # Synthesis shares one tie cell of each kind, which the macros' tied test
-# pins would load far beyond the fanout limit: give each load its own.
+# pins would load far beyond the fanout limit. Each load gets its own.
 foreach {cell port} [concat $::env(TIEHI_CELL_PORT) $::env(TIELO_CELL_PORT)] {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 1 $library/$cell/$port
@@ -217,11 +217,11 @@ proc pins {patterns} {
   }
   return $names
 }
-# The input pins spread evenly along the west edge over the height of the
-# sample-buffer column. Their nets then cross the column straight east on
-# Metal5 over the macros, where packed together at mid-height they all
-# passed through the middle channel, whose mouths overflowed in global
-# routing (route-2).
+# The input pins are spread evenly along the west edge over the height of
+# the sample-buffer column, so their nets cross the column straight east on
+# Metal5 over the macros. Packed together at mid-height they all passed
+# through the middle channel, whose mouths overflowed in global routing
+# (route-2).
 set west_pins [lsort -dictionary [pins $::env(PINS_WEST)]]
 set west_low [expr {$core_ly + ($core_height - $column) / 2}]
 set west_pitch [expr {$column / [llength $west_pins]}]

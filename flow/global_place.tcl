@@ -77,10 +77,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$::env(GPL_TIM
 
 # ENGINE FENCES
 # The one-cycle loops of the engine (tracker update, ACS) lose more to wire
-# than to logic: placed, their paths cross the engine band several times. The
-# fan-in cone of each loop's registers is fenced into a square at its own
-# centroid, sized for PLACE_FENCE_DENSITY, and placed again from where it
-# stands. The fences then go, so repair and legalization move cells freely.
+# than to logic, since their placed paths cross the engine band several
+# times. The fan-in cone of each loop's registers is fenced into a square at
+# its own centroid, sized for PLACE_FENCE_DENSITY, and placed again from
+# where it stands. The fences are removed afterwards, so that repair and
+# legalization can move cells freely.
 proc fanin_cone {pattern assigned_name} {
   upvar $assigned_name assigned
   set block [ord::get_db_block]
@@ -158,8 +159,8 @@ if {[llength $::env(PLACE_FENCES)] > 0} {
     lappend boxes [list $name $x0 $y0 $side $members $area]
   }
 
-  # Two boxes that overlap are pulled apart along the shorter overlap: the
-  # one with room moves the whole way, so each stays near its centroid.
+  # Overlapping boxes are pulled apart along the shorter overlap. Only the
+  # one with room moves, the whole way, to keep both near their centroids.
   proc fits {x0 y0 side} {
     upvar band_lx band_lx band_ux band_ux band_ly band_ly band_uy band_uy
     return [expr {$x0 >= $band_lx && $x0 + $side <= $band_ux && $y0 >= $band_ly && $y0 + $side <= $band_uy}]
@@ -229,6 +230,7 @@ if {[llength $::env(PLACE_FENCES)] > 0} {
   }
 }
 
+# CAPTURE FLOPS RELEASED
 foreach flop $captured { $flop setPlacementStatus PLACED }
 
 # PLACED TIMING

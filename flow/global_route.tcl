@@ -11,7 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # MACRO PIN DIODES
 # The SRAM abstract has no antenna values, so check_antennas cannot see the
-# gates behind its pins: each net into a macro input, and each gate that a
+# gates behind its pins. Each net into a macro input, and each gate that a
 # macro output drives, gets a diode of its own beside the pin. Inputs held
 # by a tie cell are left out, since those nets end at a tie cell placed at
 # the pin and their diodes would only crowd the channel rows.
@@ -63,8 +63,8 @@ detailed_placement
 check_placement -verbose
 
 # CONGESTION
-# Overflow and congested gcells of a global route's report; no report means
-# no congestion.
+# Overflow and congested gcells of a global route. A missing report means no
+# congestion.
 proc congestion {report} {
   set overflow 0
   set hotspots 0
@@ -106,9 +106,9 @@ if {$::env(ANTENNA_ITERATIONS) > 0} {
 check_antennas -report_file $reports/grt_antennas.txt
 
 # ROUTED TIMING
-# Setup is repaired on the global routes, in functional mode, and the
-# changed nets are routed again incrementally; the overflow that a round
-# leaves counts into the total.
+# Setup is repaired on the global routes in functional mode, and the changed
+# nets are routed again incrementally. The overflow that a round leaves
+# counts into the total.
 proc repair_on_routes {label passes report} {
   set handle [open $::reports/grt_summary.txt a]
   puts $handle "$label, before repair: wns_ns [format %.3f [sta::worst_slack -max -corner slow]] tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
@@ -121,9 +121,9 @@ proc repair_on_routes {label passes report} {
   # Buffer removal merges nets, which the incremental router cannot follow.
   repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $passes -skip_last_gasp -skip_buffer_removal
   # This repair can string rebuffer cells one after another on a side branch
-  # (77 in series from u_acs.pm_n[20] on place-19, which took it from -1.27 to -9.57 ns).
-  # Chained rebuffer cells are removed and setup is repaired again without
-  # new buffers.
+  # (77 in series from u_acs.pm_n[20] on place-19, taking it from -1.27 to
+  # -9.57 ns). Chained rebuffer cells are removed and setup is repaired again
+  # without new buffers.
   set chain_cells [rebuffer_chains]
   puts "$label, buffer chains: [llength $chain_cells] rebuffer cells"
   if {[llength $chain_cells] > 0} {

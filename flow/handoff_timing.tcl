@@ -74,8 +74,7 @@ if {$::env(TIMING_STEP) eq "summary"} {
     puts $handle $text
   }
 
-  # Worst slack, total negative slack, violating endpoints and endpoints of
-  # one path group; empty when the group has no path on that side.
+  # Figures of one path group, empty without a path on that side
   proc group_figures {group side} {
     set paths [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 10000000 \
       -endpoint_path_count 1]

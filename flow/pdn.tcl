@@ -14,12 +14,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The floorplan stores each macro's halo in the master's frame, narrow (5 um)
 # on the pin edge. pdngen trims the core grid's via stacks by that halo, and
 # on the mirrored south row it trimmed them 20 um beyond the pin edge, where
-# the rows start at 5 um: those rows' rails were fed only from their west
-# ends, 1,400 um away (9.5% static drop in route-5). Rows never reach into a
-# halo (the floorplan cuts them), so the grid is built with the halos set to
-# zero, and the stored halos come back afterwards. Trial pd1 on route-4's
-# floorplan: 15 VSS via stacks east of x = 1,300 um and below y = 258 um with
-# the stored halos, 215 with zero halos.
+# the rows start at 5 um. Those rows' rails were then fed only from their
+# west ends, 1,400 um away (9.5% static drop in route-5). Rows never reach
+# into a halo because the floorplan cuts them, so the grid is built with the
+# halos set to zero and the stored halos are restored afterwards. On
+# route-4's floorplan (trial pd1) there were 15 VSS via stacks east of
+# x = 1,300 um and below y = 258 um with the stored halos, and 215 with zero
+# halos.
 set stored_halos [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst getHalo] eq "NULL"} continue
@@ -43,7 +44,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
 # The SRAM supplies are upright Metal4 pins, which the core grid never
-# reaches: Metal5 straps cross them and join the TopMetal1 straps above.
+# reaches. Metal5 straps cross them and join the TopMetal1 straps above.
 define_pdn_grid -macro -name sram -cells $::env(MACRO) -voltage_domains CORE -halo 0
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 25.2 -offset 8.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
@@ -52,6 +53,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 global_connect
 
+# STORED HALOS
 dict for {name halo} $stored_halos {
   set inst [$block findInst $name]
   odb::dbBox_destroy [$inst getHalo]

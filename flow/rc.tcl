@@ -8,7 +8,7 @@
 # corner with maximum RC and the fast corner with minimum RC, its SPEF
 # capacitance 12% over and under nominal (RC_CORNER_SCALE). The estimates
 # follow it, so that the repairs see the slow corner's wires as sign-off
-# does: route-5e's ECO read -1.38 ns on nominal global-route RC where
+# does. route-5e's ECO read -1.38 ns on nominal global-route RC where
 # sign-off then read -1.90 ns.
 source $::env(RC_TCL)
 set layer_rc [dict create]

@@ -1,9 +1,6 @@
 # STAGE FIGURES
-# Figures that several stages write into their summaries: slack, cell area
-# and utilization, and the counts of an electrical report.
 
-# Setup slack at the slow corner, hold slack at the fast corner, and with
-# -hold_slow the hold slack at the slow corner, one figure a line.
+# Setup at slow, hold at fast and optionally at slow
 proc write_slack {handle {indent ""} {hold_slow 0}} {
   puts $handle "${indent}wns_ns [format %.3f [sta::worst_slack -max -corner slow]]"
   puts $handle "${indent}tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
@@ -13,8 +10,7 @@ proc write_slack {handle {indent ""} {hold_slow 0}} {
   }
 }
 
-# Standard-cell area without fill, and the share of the core that cells
-# and macros take.
+# Cell area and utilization without fill
 proc write_area {handle {indent ""}} {
   set dbu [$::block getDbUnitsPerMicron]
   set std_area 0.0
@@ -35,8 +31,9 @@ proc write_area {handle {indent ""}} {
   puts $handle "${indent}utilization [format %.4f [expr {($std_area + $macro_area) / $core_area}]]"
 }
 
-# Writes the violators of slew, capacitance and fanout to report, and their
-# counts to handle, and returns the counts. A violation line outside a section stops the stage.
+# Electrical violations
+# A VIOLATED line ahead of every section header stops the stage, because it
+# could not be counted.
 proc write_electrical {handle report {indent ""}} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set file [open $report]

@@ -141,7 +141,8 @@ for {set index 0} {$index < $chains} {incr index} {
     set last_clock $clock
   }
 
-  # Chain end: the port's tie-off makes way for a buffer from the last flop.
+  # At the chain end the port's tie-off makes way for a buffer from the last
+  # flop.
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
   $port disconnect

@@ -1,8 +1,8 @@
 # GENERAL
 export DESIGN       := mlsd
 export THREADS      := 7
-# Detailed routing, in the routing and ECO stages, is the longest step and
-# scales with threads; the result repeats only at this count
+# Detailed routing threads, above THREADS because it is the longest step.
+# The router's result repeats only at this count.
 export DRT_THREADS  := 12
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -45,8 +45,8 @@ export MIN_BUF_CELL_PORTS := sg13g2_buf_1 A X
 
 # FLOORPLAN
 export UTILIZATION    := 0.52
-# Cell area (um2) that UTILIZATION sizes the core for: the netlist of the RTL
-# freeze (027f1f3) after scan replacement. Later netlists keep its outline.
+# Cell area (um2) that UTILIZATION sizes the core for. It is the RTL freeze
+# netlist (027f1f3) after scan replacement, and later netlists keep its outline.
 export OUTLINE_CELL_AREA := 2469086.0
 export ASPECT         := 1.6
 export CORE_MARGIN    := 17.5
@@ -57,7 +57,7 @@ export CHANNEL_SMALL  := 44
 export BACK_GAP_SMALL := 10
 export HALO_PIN       := 5
 export HALO_OTHER     := 20
-# Sample-buffer column, bottom to top; the first macro of a pair is mirrored
+# Sample-buffer column, bottom to top. The first macro of each pair is mirrored.
 export MACROS_WEST    := u_sbuf.u_ram_0_even u_sbuf.u_ram_0_odd u_sbuf.u_ram_1_even u_sbuf.u_ram_1_odd u_sbuf.u_ram_2_even u_sbuf.u_ram_2_odd
 # Context rows at the east end, west to east
 export MACROS_NORTH   := u_ctx.u_ram_tracker u_ctx.u_ram_parameter
@@ -78,7 +78,7 @@ export LOCKUP_CELL   := sg13g2_dllrq_1
 export SCAN_OUT_BUF  := sg13g2_buf_2
 export SCAN_TIE      := sg13g2_tiehi
 export SCAN_BAND     := 40
-# Chains run through the domains from west to east
+# Root mux of each clock domain
 export CLOCK_ROOTS   := clk_adc=u_clk_adc_mux.u_mux clk_core=u_clk_core_mux.u_mux clk_pkt=u_clk_pkt_mux.u_mux
 export CHAIN_END_DOMAIN := clk_core
 
@@ -89,7 +89,7 @@ export RAIL_PITCH     := 7.56
 export PLACE_DENSITY  := 0.65
 # Net weights of timing-driven global placement
 export GPL_TIMING_ARGS := -timing_driven_net_weight_max 8 -timing_driven_nets_percentage 20
-# Fan-in cones fenced during a second global placement: name, register pattern
+# Fan-in cones fenced in a second global placement (name and register pattern)
 export PLACE_FENCES  := tracker u_track.* acs u_acs.pm_n*
 export PLACE_FENCE_DENSITY := 0.6
 export PLACE_FENCE_FANOUT  := 40
@@ -133,23 +133,24 @@ export GRT_CONGESTION_ITERATIONS := 10
 export GRT_GUIDE_ADJUSTMENTS := Metal2=0.65 Metal3=0.3 Metal4=0.1 Metal5=0.1
 export ANTENNA_CELL         := sg13g2_antennanp
 export ANTENNA_ITERATIONS   := 0
-# No setup repair on the first global route: on place-19 it left the guide
+# No setup repair on the first global route. On place-19 it left the guide
 # route at -2.21 ns with 60 overflows, against -2.03 ns with 49 without it.
 # The ECO stage repairs on the routed extraction.
 export GRT_REPAIR_PASSES    := 0
 export GRT_REPAIR_TNS       := 20
 # Setup repair passes on the guide route, whose detours cost route-5b 1.07 ns.
-# None: repair_timing reroutes the changed nets after every move, and on
-# route-6's guide route (29 overflows) it printed no step in 21 minutes.
+# They are off because repair_timing reroutes the changed nets after every
+# move, and on route-6's guide route (29 overflows) it printed no step in 21
+# minutes.
 export GRT_GUIDE_REPAIR_PASSES := 0
 export FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION    := 64
 export DRT_ANTENNA_ROUND    := 0
 
 # ECO
-# The repairs read the routed database's extraction at the corners' RC;
+# The repairs read the routed database's extraction at the corners' RC, and
 # the whole design is then routed again from a fresh global route at the
-# guide adjustments (flow/eco.tcl says why).
+# guide adjustments (reasons in flow/eco.tcl).
 export ECO_STAGE            := 1
 # Setup passes over 10% of the violating endpoints
 export ECO_REPAIR_TNS       := 10
@@ -163,10 +164,10 @@ export ECO_ROUTE_FACTOR     := 1.25
 # Sign-off extracts, so the routed repairs keep more hold margin than the
 # 0.03 ns that left nothing at sign-off
 export ECO_HOLD_MARGIN      := 0.06
-# Diode rounds on the new global routes, ahead of detailed routing. None:
-# the reroute of a round (792 nets on route-6) stopped with GRT-0232 on the
-# congested guides, so the gates that the routed check found get their
-# diodes and no more.
+# Diode rounds on the new global routes, ahead of detailed routing. They are
+# off because the reroute of a round (792 nets on route-6) stopped with
+# GRT-0232 on the congested guides. Only the gates that the routed check
+# found get diodes.
 export ECO_GRT_ANTENNA_ITERATIONS := 0
 # Share of nets that the ECO's global route treats as timing-critical. The
 # tool's default (10%) read -2.777 ns on route-6's guide route with 29
@@ -178,37 +179,38 @@ export ECO_ANTENNA_MARGIN   := 10
 
 # ROUTED ECO
 # Rounds on the ECO's routed result that keep every wire the repairs do not
-# touch (flow/eco_routed.tcl says why). The extraction of each round runs in
-# a session of its own, since extract_parasitics drops the router's patches
-# and the detailed router then stops on the wires left (DRT-1010).
+# touch (reasons in flow/eco_routed.tcl). The extraction of each round runs
+# in a session of its own, since extract_parasitics drops the router's
+# patches and the detailed router then stops on the wires left (DRT-1010).
 export ECO_ROUTED_STAGE     := 1
 # Shift-mode hold margin on the extracted wires
 export ECO_SHIFT_HOLD_MARGIN := 0.05
 # Functional hold margin on the extracted wires. The detailed route and the
-# diode rounds move some unchanged wires too: at 0.02 ns route-6i missed by
-# 0.010 ns at one macro address pin at the fast corner.
+# diode rounds move some unchanged wires too, and at 0.02 ns route-6i missed
+# by 0.010 ns at one macro address pin at the fast corner.
 export ECO_ROUTED_HOLD_MARGIN := 0.05
-# Slew and capacitance margin (percent): the nets that the round changes are
-# estimated, every other net is extracted
+# Slew and capacitance margin (percent). The nets that the round changes are
+# estimated and every other net is extracted.
 export ECO_ROUTED_DESIGN_MARGIN := 20
 # Macro input pins whose extracted slew at the slow corner is over this
-# (ns; 75% of the macros' 0.60 ns limit) get a buffer of their own
+# (ns, 75% of the macros' 0.60 ns limit) get a buffer of their own
 export ECO_MACRO_PIN_SLEW   := 0.45
 export ECO_MACRO_PIN_BUFFER := sg13g2_buf_4
 # A register clock pin whose extracted slew at the slow corner is over this
-# (ns; sign-off's 0.15 ns at typical read 0.79 of the slow corner's slew on
-# route-6e, so about 90% of it) moves to the nearest leaf net of its tree
-# with room. route-6f routed such a net at double width instead, and its
-# register got worse (161.9 to 211.4 ps at typical).
+# (ns) moves to the nearest leaf net of its tree with room. On route-6e the
+# typical corner read 0.79 of the slow corner's slew, which puts sign-off's
+# 0.15 ns at typical near 0.19 ns here, and this value at about 90% of it.
+# route-6f routed such a net at double width instead, and its register got
+# worse (161.9 to 211.4 ps at typical).
 export ECO_CLOCK_MOVE_SLEW  := 0.17
-# Detailed-route passes of the routed ECO at the most: its first try stayed
-# at 92 violations from the fifth pass on
+# Most detailed-route passes of the routed ECO. Its first try stayed at 92
+# violations from the fifth pass on.
 export ECO_ROUTED_DRT_END_ITERATION := 24
 # Diode rounds on the routed wires at the end (flow/eco_routed_antenna.tcl),
 # each with a detailed route. One round on route-6e's routed result inserted
-# 190 diodes at its 126 nets in 28 s and routed clean in 23 minutes; one
+# 190 diodes at its 126 nets in 28 s and routed clean in 23 minutes. One
 # round on route-6f's functional round left 3 nets of 125, and two rounds on
-# route-6i's left 2 of 125: each reroute leaves a few nets over the ratio
+# route-6i's left 2 of 125. Each reroute leaves a few nets over the ratio
 # again, so the rounds go on until none is left, up to this count.
 export ECO_ROUTED_ANTENNA_ROUNDS := 4
 

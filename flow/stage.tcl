@@ -1,16 +1,13 @@
 # STAGE SESSION
-# Sourced by a stage script once it has set stage_input: the corners, the
-# database, the shared figure procedures and the report folder.
+# The calling script sets stage_input first.
 set ::flow_dir [file dirname [file normalize [info script]]]
 source [file join $::flow_dir load.tcl]
 source [file join $::flow_dir report.tcl]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
-# Timing in a stage: the SDC, with the clock trees taken as built
-# (-tree_built) and the test pins left free (-free_test_pins) as the SDC
-# allows, then the layer RC; -layers and -dont_use also set the signal
-# layers and the cells that repairs may not use.
+# STAGE TIMING
+# The SDC reads -tree_built and -free_test_pins from two globals.
 proc stage_timing {sdc args} {
   # The SDC reads only whether this variable exists
   unset -nocomplain ::flow_free_test_pins

@@ -45,7 +45,7 @@ dfflibmap -liberty $std_lib {*}$dont_use
 opt
 
 # LOGIC MAPPING
-# The area script maps for delay on this kit, see the flow notes.
+# The area script maps for delay on this kit.
 set abc_script $out/abc.script
 set handle [open $abc_script w]
 puts $handle "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"

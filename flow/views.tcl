@@ -69,8 +69,8 @@ switch $step {
     # PARASITICS
     # The kit's OpenRCX rules hold one nominal corner. The slow and fast
     # SPEF carry the capacitance scale of their corner in the unit line
-    # (RC_CORNER_SCALE: maximum and minimum RC, as sign-off extracts them);
-    # the typical SPEF is nominal.
+    # (RC_CORNER_SCALE, maximum and minimum RC as sign-off extracts them),
+    # and the typical SPEF is nominal.
     set spef $out/${design}_$corner.spef
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(RCX_RULES)

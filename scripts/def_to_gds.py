@@ -27,7 +27,7 @@ def main():
 
     # LEF PATHS
     # The platform's technology lists its LEF files relative to the DEF's
-    # folder; absolute paths here keep the vias wherever the DEF lies.
+    # folder. Absolute paths here keep the vias wherever the DEF lies.
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
@@ -46,7 +46,7 @@ def main():
 
     # CELL LAYOUTS
     # Cell abstracts from the LEF are emptied and filled from the libraries'
-    # GDS; vias made from the LEF keep their geometry.
+    # GDS. Vias made from the LEF keep their geometry.
     for cell in layout.each_cell():
         if cell.cell_index() != design.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
