@@ -131,10 +131,22 @@ module branch_metrics
           assign branch_next = branch_dpsk;
         end
 
-        always_ff @(posedge clk) begin
-          if (bm_valid) begin
-            branch[i][p][j] <= branch_next;
+        // On DPSK steps dd = 4 has the offset of dd = 0, so a GFSK branch
+        // with dd = 4 has the term of predecessor p ^ 4 and reads its
+        // register. Synthesis would merge the two flops, and they have no
+        // reset to hold them equal before the first step.
+        if (GFSK_OK && DD == 3'd4) begin : g_shared
+          assign branch[i][p][j] = branch[i][p ^ 4][j];
+        end else begin : g_register
+          logic [4:0] term;
+
+          always_ff @(posedge clk) begin
+            if (bm_valid) begin
+              term <= branch_next;
+            end
           end
+
+          assign branch[i][p][j] = term;
         end
       end
     end
