@@ -335,6 +335,12 @@ survivor into ``i``. The select ``sel_p`` is a registered state label. The
 branch metric unit forms the branch term of each state ``i``, predecessor ``p``
 and tracker ``j`` (5 bits each) and registers it one step ahead of the ACS. The
 loop only picks these terms by the tracker ``trk(sel_p)`` of each predecessor.
+The two GFSK branches with ``dd = 4`` (from predecessor 4 into state 0 and from
+3 into state 7) read the register of predecessor ``p XOR 4``, because the DPSK
+offset of ``dd = 4`` is 0 as for ``dd = 0`` and their terms are always equal.
+The registers have no reset, so two of them could differ before the first
+step, and the RTL comparison of sign-off could not match the one flop that
+synthesis keeps.
 The compare works on the path-metric differences ``PM[p] - PM[q]`` in two
 parts. The low six bits enter one short signed sum with the branch terms, and
 the top four bits are resolved ahead for each carry (+1, 0, -1 or -2) that
