@@ -159,8 +159,7 @@ capacitance scale), before any ECO repair, route-7 reads::
 route-6 read -3.01 ns at the same point, and its two ECO stages took it to
 -2.54 ns. The worst paths are still the ACS loop, now into the tracker
 select registers as well as the path metrics. This is the flow's own
-extraction and not a sign-off run; the ECO stages and sign-off of route-7
-were not run in this record.
+extraction, before the ECO stages.
 
 ========================== ============ ============
 routed, before ECO (slow)  route-6      route-7
@@ -171,3 +170,38 @@ setup TNS (ns)             -656.4       -457.8
 router violations          0            0
 antenna nets               251          261
 ========================== ============ ============
+
+ECO stages of route-7
+---------------------
+
+The three ECO stages and the finish ran by ``make`` on route-7's routed
+database, the first at e48e0c9 and the rest at fbf7d0e (``make -o
+5_3_eco.odb final``, since the clone's stamps of the earlier stages had moved
+with later commits). From the stage summaries (slow corner, functional mode,
+the flow's extraction):
+
+=============================================== ========= ========= ========
+point                                           WNS (ns)  TNS (ns)  hold (ns)
+=============================================== ========= ========= ========
+routed, before any repair                       -2.030    -457.8    -0.038
+ECO stage, repaired on the extraction           -1.146    -317.3    +0.061
+ECO stage, whole-design global route (57 ov.)   -1.887    -1,200.8  +0.060
+routed ECO stage, on its extraction             -1.736    -448.9    +0.010
+routed ECO stage, after ``repair_design``       -1.736    -387.2    +0.053
+final (after the last-violations stage)         -1.741    -392.3    +0.028
+=============================================== ========= ========= ========
+
+- ECO stage (85 minutes): the shift round, 274 diodes for the 261 antenna
+  nets, setup and electrical repair on the extraction, then the whole design
+  routed again (0 router violations, 121 antenna nets left).
+- Routed ECO stage (59 minutes): shift-mode hold and clock latency pads (11
+  cells), 138 macro input pins buffered, 2 drivers upsized, then two diode
+  rounds (124 and 4 nets) to no antenna net and no router violation.
+- Last-violations stage (17 minutes): three hold endpoints at the context
+  macros' data pins mended with delay cells, no antenna net left.
+- Final: utilization 60.7%, standard-cell area 1,379,947 um2, no slew or
+  capacitance miss in the flow's report (six fanout misses on its own limit).
+
+The repair on the extraction took 0.88 ns off, but the reroute after it gave
+back 0.59 ns: the repaired nets took longer routes in the congested ACS
+square, as the whole-design global route's 57 overflows show.
