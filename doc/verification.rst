@@ -252,11 +252,12 @@ Mutants and coverage
 --------------------
 
 The sign-off draws 30 mutants over all modules and 20 in control logic and
-runs the twelve runs on each. The figures below are from ``signoff run
-signoff/mlsd.toml --only lock,design,bench,mutants,coverage`` on the RTL with
-the branch terms registered. In this revision the branch metric unit forms the
-branch term of every state, predecessor and tracker and registers it in place
-of the metric terms, so the ACS only picks it by tracker. The tracker error is
+runs the twelve runs on each. The figures below are from the sign-off run of route-7
+(``signoff run signoff/mlsd.toml -D build=...``) on the RTL of 6c2907b. In
+this revision the branch metric unit forms the branch term of every state,
+predecessor and tracker and registers it in place of the metric terms, so
+the ACS only picks it by tracker. The two GFSK branches with ``dd = 4`` read
+the register of predecessor ``p XOR 4``, whose term they always equal. The tracker error is
 formed from registered ``phase - delta + 1`` by predecessor, the ACS compare
 takes the low six bits of the metric difference, and the ACS holds the
 assertion on steps without a winner. The ``straddle`` case is in the ``gaps``
@@ -287,7 +288,10 @@ first block to differ is channel 5, index 16'hFFFD, sent with bits
 without assertions, so the run fails on this block compare and not at the ACS
 assertion. With no mutant on, the same build passes the ``gaps`` run.
 
-Three mutants survive, for the reasons below.
+Three mutants survive, for the reasons below. The draw follows the RTL, so
+it changed with the shared branch registers. Survivor 110 of the earlier draw
+(``tracker_bank``, the load enable of ``phase``) is not in this one, and its
+reason stays under *Steps without a winner*.
 
 ================================== ==========================================================
 survivor                           why no run catches it
@@ -295,17 +299,17 @@ survivor                           why no run catches it
 ``axis_in``, ``position_valid``    ``expect_beat`` stays 0 until the first frame start, which
 stuck at 1 in ``slot_end``         also sets ``position_valid``, and the reset clears both.
 (survivor 25)                      ``expect_beat`` = 7 therefore implies ``position_valid``.
+``branch_metrics``, ``bm_valid``   The ACS reads a branch term only in the step after the
+stuck at 1 as the load enable of   cycle with ``bm_valid``, where the register holds the
+a branch term register (state 7,   value loaded then whether or not it loads in other cycles.
+predecessor 1, tracker 1)          Values taken in other cycles reach only registers that
+(survivor 100)                     load on a step, or ``source``, which the trackers read
+                                   only after a step. The enable only saves power.
 ``interpolator``, ``issue_q``      ``v1_q`` is read into ``s2_v1`` in the cycle after each
 stuck at 1 as the load enable of   issue, and holds the value loaded at the issue there
 ``v1_q`` of part 1, offset 1       whether or not it loads in other cycles. Values taken in
-(survivor 106)                     other cycles reach only registers that load on a valid
+(survivor 107)                     other cycles reach only registers that load on a valid
                                    step. The enable only saves power.
-``tracker_bank``, state 5,         The plain phase register is read only after a step in
-``acs_valid`` stuck at 0 as the    which no candidate won. The specification leaves that
-load enable of ``phase``           case open and the model stops on it. Such a step also
-(survivor 110)                     fails the ACS assertion on the unchanged RTL, and none of
-                                   the twelve runs has one, so no passing run can show the
-                                   mutant (see *Steps without a winner*).
 ================================== ==========================================================
 
 Three of the eleven branches that are not reached belong to entry 1 of the
@@ -321,8 +325,8 @@ which no present case reaches.
 Steps without a winner
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Survivor 110 matters only after a step in which no allowed candidate beats
-every other, in some state or in the winner search. The specification allows
+Survivor 110 of the earlier draw matters only after a step in which no
+allowed candidate beats every other, in some state or in the winner search. The specification allows
 such a step once the metrics spread by more than 512 (for example DQPSK steps
 followed by 8DPSK steps with no restart between them), so it cannot be ruled
 out for every input, only for the runs.

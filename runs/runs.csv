@@ -120,3 +120,11 @@ place-23,detailed placement,-0.281,-4.5,-0.327,,,1306392,0.5917,495 chained rebu
 place-23,clock tree,-0.746,-52.5,-0.033,,,,,
 place-23,global route,-1.724,-1016.1,,,,,,first route before repair (place-19: -1.265); stopped in its repair
 route-7,detailed route,-2.030,-457.8,-0.012,49,0,,,place-19's global route without repair by make at cbee21f; 10 passes in 57 min at 12 threads; 261 antenna nets; flow's extraction before ECO (route-6: -3.015)
+route-7,eco,-1.887,-1200.8,0.060,57,0,,,e48e0c9: shift round; 274 diodes; repair on the extraction -2.030 to -1.146; whole-design global route (figures) and detailed route to 0 violations with 121 antenna nets
+route-7,routed eco,-1.736,-387.2,0.053,,0,,,fbf7d0e: 11 shift-mode cells; 138 macro input pin buffers; 2 drivers upsized; diode rounds 124 and 4 nets to none
+route-7,last violations,,,,,0,,,fbf7d0e: delay cells at 3 context macro data pins; no antenna pin
+route-7,finish,-1.741,-392.3,0.028,,0,1379947,0.6072,flow extraction; no slew or capacitance pin over
+route-7,sign-off,-1.741,-392.3,0.028,,0,1379947,0.6072,RTL 6c2907b: SIGNOFF OPEN; open slack (setup only); RTL comparison passes (failed against c2dba93); every own check passes (strict antenna deck included)
+place-24,global place,-1.531,-103.9,,,,,,"branch place-24 (synthesis 4112fac, placement e2db7b3): per-state copies of pm and the tracker picks (keep) and per-state differences; ACS fence 40,604 cells, 855 um; worst path dec to tracker"
+place-24,detailed placement,-0.889,-135.5,,,,,,ACS loop registers all met (worst +0.008 ns); tracker loop from dec -0.889
+place-24,clock tree,-1.016,-38.1,0.031,,,,,worst dec to u_track.advance_n

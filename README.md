@@ -10,120 +10,105 @@ and 8DPSK payloads through an eight-state absolute-phase trellis with one symbol
 of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 `RM_IHPSG13_2P_512x32_c2_bm_bist` SRAM macros.
 
-**The design is not signed off.** The layout of record is **route-6l**
-(`runs/route-6i.rst`), made from the RTL of commit 027f1f3: route-6e's ECO
-database (`runs/route-6e.rst`: route-6's routed database through the first
-ECO pass, which repairs on the routed extraction and then routes the whole
-design again) taken by `make` through the routed ECO stage at commit 9f028ac
-(route-6k) and the last-violations stage at a23e950. The routed ECO stage
-pads the clk_scan feeds for shift-mode skew, repairs on the extraction of
-the rerouted wires, routes again only the nets it changes, and runs diode
-rounds until no net is over the antenna ratio. The last stage mends the
-hold endpoint and any scan link that the reroutes leave. Its whole `signoff
-run` ends SIGNOFF OPEN with 29 checks passed. Setup (slack) is the only
-item open, and every other check passes, hold in both modes at every
-corner, DRC, LVS, IR, antennas, clocks and the electrical limits among them.
+**The design is not signed off.** The layout of record is **route-7**
+(`runs/place-19.rst`), the first routed layout of the retimed RTL: synthesized
+at c2dba93, placed as place-19 (dcb1d02), routed at cbee21f, and taken by
+`make` through the three ECO stages (e48e0c9, fbf7d0e) to the final GDS. Its
+final netlist passes sign-off's RTL comparison against the RTL on main
+(6c2907b), which gives two always-equal pairs of branch term registers one
+register each, as synthesis had built them (`runs/rtl-1.rst`). Its whole
+`signoff run` at 6c2907b ends SIGNOFF OPEN with 30 checks passed. Setup
+(slack) is the only item open, at -1.74 ns, and every other check passes,
+hold in both modes at every corner, DRC, LVS, IR, antennas, clocks and the
+electrical limits among them. The project's own checks all pass on it.
 
-Setup is the item that no layout work closed on that RTL. Its ACS loop
-misses by 2.55 ns at the slow corner: the logic alone takes about 5.0 ns
-(estimate, no wires, `runs/acs-depth.rst`), and the routed loop about
-10 ns, because it runs across the ACS square. The RTL has since been
-retimed (c2dba93): the branch metric unit registers the branch term of
-each state, predecessor and tracker, so the loop only picks them (1,048
-more flops; bench, mutants and coverage pass again, latency unchanged).
-On the retimed RTL the first global route read -1.27 ns before repair,
-against -3.05 ns for route-6 (place-19, `runs/place-19.rst`). The guide
-route, which holds Metal2 back for the detailed router, read -2.03 ns with
-49 overflows, and four placement trials that followed read worse (run
-record). Routed in detail with no violation (route-7, cbee21f), it reads
--2.03 ns on the flow's own extraction before any ECO repair, where route-6
-read -3.01 ns. Its ECO stages and sign-off have not been run, so the
-retimed RTL has no layout of record yet. The open item and
+Setup is the item that no layout work has closed. The ACS loop misses by
+1.74 ns at the slow corner (route-6l, on the RTL of the freeze: 2.55 ns).
+The retime in c2dba93, in which the branch metric unit registers the branch
+term of each state, predecessor and tracker so that the loop only picks it,
+took about 1 ns off the routed loop. What remains is wire: the worst path
+crosses the ACS square several times (about 2.8 mm of travel on route-7),
+and the repair on the routed extraction gives back part of its gain when
+the repaired nets are routed again in the congested square. A trial in
+which every state keeps its own copies of the loop registers and forms its
+own metric differences (place-24, `runs/place-24.rst`) met the ACS loop in
+placement, but left the tracker loop 0.89 ns short there. The open item and
 its figures are in the table below and in `signoff/pending`.
 
 Release 1.0 has not been made. Its run, `make signoff` from a clean checkout
-with every ECO stage on, takes about eight hours here (about four for the
-flow to the routed database, an hour and a quarter for the first ECO stage,
-an hour for the routed one with its diode rounds, a quarter of an hour for
-the last, and an hour and a half for sign-off), which leaves no room inside
-one working session here to land its result. A clean checkout of 7b03c44
-(the flow with the ECO stage off) did rebuild route-6 bit for bit and wrote
-every hand-off view and report with `make handoff` (`runs/clean-1.rst`).
-route-6l was made by `make` from route-6e's ECO database in folders of its
-own (`make -o 5_3_eco.odb final`, then `make -o 5_4_eco.odb final` at the
-later commit), since a `make` in route-6's folder would redo detailed
-placement, whose script changed in a refactor after route-6; its views come
-from `make handoff` on that folder and its verdict from `signoff run` on it.
-A `make signoff` at the present commit builds the retimed RTL, whose layout
-is not finished, and not route-6l.
+with every ECO stage on, takes about nine hours here (on route-7: about 40
+minutes of synthesis, four hours more to the routed database, 85 minutes for
+the first ECO stage, an hour for the routed one with its diode rounds, a
+quarter of an hour for the last, and an hour and a half for sign-off and the
+stricter antenna deck), which does not fit in one working session here. A
+clean checkout of 7b03c44 (the flow with the ECO stage off) did rebuild
+route-6 bit for bit and wrote every hand-off view and report with `make
+handoff` (`runs/clean-1.rst`). route-7 was made by `make` in folders of its
+own, continued with `make -o` from the database of the stage before when a
+later commit had moved the stamps of earlier stages. Its views come from
+`make handoff` on that folder and its verdict from `signoff run` on it. A
+`make signoff` at the present commit synthesizes 6c2907b again and builds
+a new layout, not route-7.
 
-![Routed layout](runs/route-6l/layout.png)
+![Routed layout](runs/route-7/layout.png)
 
-The picture is the routed design of route-6l: the sample-buffer column on the
+The picture is the routed design of route-7: the sample-buffer column on the
 west edge, the four context macros in rows along the north and south edges at
 the east end, and the engine between them, with the ACS square in its lower
 middle.
 
 ## Targets and results
 
-RTL figures are from `signoff run signoff/mlsd.toml --only
-lock,design,bench,mutants,coverage` on the RTL of 027f1f3, which passes all
-twelve bench runs, the mutant bars (29 of 30 caught) and coverage; the
-sign-off run of route-6l passes the same checks again, and so does the
-retimed RTL of c2dba93 (the same figures, latency 3,888 cycles). Layout figures are
-from the whole sign-off run of route-6l (`signoff run signoff/mlsd.toml -D
-build=... --record`, figures in `runs/signoff.csv`; verdict SIGNOFF OPEN, 29 checks passed, open: slack)
-and the project's own checks on its extracted parasitics, unless another run
-is named. Records are in `runs/`.
+RTL and layout figures are from the whole sign-off run of route-7 at
+6c2907b (`signoff run signoff/mlsd.toml -D build=... --record`, figures in
+`runs/signoff.csv`; verdict SIGNOFF OPEN, open: slack) and the project's own
+checks on its extracted parasitics, unless another run is named. Records are
+in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -2.55 ns, 524 of 10,233 endpoints, all in the ACS loop (not met); -0.62 ns placed, -0.84 ns with clock trees, -2.78 ns on the guide route, -3.01 ns routed before the ECO stages (route-6); -2.54 ns after the first (route-6e); retimed RTL: -0.13 ns placed, -0.26 ns with clock trees, -1.27 ns on the first global route, -2.03 ns on the guide route (place-19), -2.03 ns routed before the ECO stages (route-7, flow's extraction) | route-6l sign-off; route-6 stages and sign-off; route-6e sign-off; place-19 stages |
-| hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.006 ns, func, fast, at `m_axis_tuser[20]`); route-6i and route-6k: -0.010 ns at one macro address pin | route-6l sign-off and hand-off reports; route-6i and route-6k sign-off |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -1.74 ns, 1,065 of 12,329 endpoints, all in the ACS loop (not met); -0.13 ns placed, -0.26 ns with clock trees, -1.27 ns on the first global route, -2.03 ns on the guide route and routed before the ECO stages (place-19, route-7); route-6l on the RTL of the freeze: -2.55 ns | route-7 sign-off and stages; route-6l sign-off |
+| hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.028 ns, fast, at a context macro's data pin) | route-7 sign-off and hand-off reports |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
-| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; route-6l sign-off (gatesim passes) |
+| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; route-7 sign-off (gatesim passes) |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
-| scan | 16 chains within 5% | 16 chains of 302 flops (4,832 scan flops, 2 lockup latches), spread 0.0%; every chain shifts in the final netlist | route-6l, own scan shift run on the final netlist |
-| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 0.5194 for the netlist of the RTL freeze; the retimed netlist starts at 0.5382 in the same outline | route-6 floorplan; place-19 floorplan |
-| instances | about 32,000 (estimate) | 69,638 without ABC buffers at TRACKERS = 4; 72,776 after the retime | synthesis of 027f1f3; of c2dba93 |
-| insertion delay | at most 3.0 ns | 2.58 ns at most (clk_scan, shift, slow); 2.33 ns for clk_core | route-6l, own clock check |
-| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.45 ns, clk_adc 0.36 ns, clk_pkt 0.03 ns, exchange 0.46 ns (func, slow); clk_scan 0.45 ns and exchange 0.44 ns in shift mode (slow); route-6f: 0.632 ns in shift mode | route-6l, own clock check; route-6f |
-| clock slew | 150 ps | passes at every clock pin in both modes; route-6f: 211.4 ps at one register | route-6l sign-off; route-6f sign-off |
-| hold-fix cells | under 8% of cell area | 0.65%: 514 cells, 8,390.0 um2 (338 macro, 5 scan shift, 0 cross-domain; 171 other: 67 on clk_adc input-port paths, 1 on a shift-mode input-port path, 94 on m_axis output paths, 9 on shift-mode register paths ending at data pins, each class with its reason in the report) | route-6l, own hold-fix check |
-| slew, capacitance, fanout | Liberty limits | no pin over; route-6f: 9 macro input pins over slew | route-6l sign-off; route-6f sign-off |
-| antennas | none | no net over the ratio; route-6f: 3 nets; stricter deck on the GDS (ratio up to 220): no gate over, every rule run (route-6f: 6 gates, worst 319.5) | route-6l sign-off and own strict antenna run |
-| static IR drop | 3% per rail | 0.25% VSS, 0.17% VDD | route-6l sign-off |
-| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | route-6l sign-off |
-| DRC | clean | clean (the kit's deck, macros as black boxes; density not checked by sign-off) | route-6l sign-off |
-| TopMetal2 spacing | TM2.bR | no violation | route-6l, own check |
-| power | for information | 100.0 mW on the workload; route-6f: 99.9 mW | route-6l sign-off |
+| scan | 16 chains within 5% | 16 chains of 367 to 368 flops, spread 0.27%; every chain shifts in the final netlist | route-7, own scan shift run on the final netlist |
+| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 0.5194 for the netlist of the RTL freeze; the retimed netlist starts at 0.5382 in the same outline and ends at 0.6072 | route-7 floorplan and own utilization check |
+| instances | about 32,000 (estimate) | 72,745 cells, buffers and ties aside, at TRACKERS = 4 (69,601 for the RTL of the freeze) | route-7 sign-off (size) |
+| insertion delay | at most 3.0 ns | 2.49 ns at most (clk_scan, shift, slow); 2.28 ns for clk_core | route-7, own clock check |
+| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.39 ns, clk_adc 0.36 ns, clk_pkt 0.03 ns, exchange 0.37 ns (func, slow); clk_scan 0.43 ns and exchange 0.40 ns in shift mode (slow) | route-7, own clock check |
+| clock slew | 150 ps | 73 ps at most at the typical corner, every clock pin in both modes | route-7 sign-off |
+| hold-fix cells | under 8% of cell area | 0.66%: 559 cells, 9,123.0 um2 (369 macro, 5 scan shift, 0 cross-domain; 185 other: 77 on clk_adc input-port paths, 1 on a shift-mode input-port path, 98 on m_axis output paths, 9 on shift-mode register paths ending at data pins, each class with its reason in the report) | route-7, own hold-fix check |
+| slew, capacitance, fanout | Liberty limits | no pin over | route-7 sign-off |
+| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 6 gates flagged, worst 200.3, none over 220, every rule run | route-7 sign-off and own strict antenna run |
+| static IR drop | 3% per rail | 0.16% VSS, 0.18% VDD | route-7 sign-off |
+| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | route-7 sign-off |
+| DRC | clean | clean (the kit's deck, 862 rules, macros as black boxes; density not checked by sign-off) | route-7 sign-off |
+| TopMetal2 spacing | TM2.bR | no violation | route-7, own check |
+| RTL comparison | final netlist equal to the RTL | passes against 6c2907b; failed against c2dba93 from detailed placement on (`runs/rtl-1.rst`) | route-7 sign-off |
+| mutants, coverage | sign-off bars | 29 of 30 and 18 of 20 caught; lines 98.2%, branches 97.9% | route-7 sign-off |
+| power | for information | 112.2 mW on the workload (route-6l: 100.0 mW) | route-7 sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
 ### Why it is not signed off
 
-- Setup. The worst path runs from a branch-metric term register through
-  the tracker pick, the path-metric add, the compare and the select to
-  `u_acs.pm_n`: 34 logic cells with 7.10 ns of cell delay and 16 repeaters
-  with 3.11 ns on route-6f, against about 7.9 ns available. The paths that
-  start and end at the loop registers miss by 1.5 to 2.1 ns themselves, so
-  no clock skew closes the loop. Timed alone without wires its logic takes
-  about 5.0 ns, and four restructured forms kept it there; registering the
-  branch terms by tracker (about 1,050 more flops) takes 0.6 to 0.95 ns off
-  the worst path (estimates, `runs/acs-depth.rst`). The rest is wire: the
-  routed path runs 3.9 mm inside the ACS square. Placement with the slow
-  corner's capacitance already left the loops 0.62 ns short on ideal clocks,
-  two ECO stages of repair on the extracted routes took the routed result
-  from -3.01 to -2.54 ns, and a placement that fenced the ACS by state made
-  placed timing worse (-3.38 against -0.42 ns after two repair rounds,
-  `runs/route-6f.rst`). The retime is now in the RTL (c2dba93). Its first
-  layout (place-19) read -0.13 ns placed, -0.26 ns with clock trees and
-  -1.27 ns on the first global route before repair, against -0.62, -0.84
-  and -3.05 ns for route-6, but -2.03 ns on the guide route with 49
-  overflows: the nets of the ACS square lose about 0.76 ns once Metal2 is
-  held back for the detailed router. Fences by state, the ACS fence formed
-  first and the branch term registers fenced with the ACS all read worse.
-  The record `runs/place-19.rst` lists the trials and their figures.
+- Setup. On route-7 the worst path runs from `u_acs.pm_n[20]` through the
+  path-metric compare, the select and the tracker pick of the next step to
+  `u_acs.pred_tracker_n[20]` (-1.74 ns at the slow corner), and 1,065
+  endpoints miss, all in the ACS loop. Timed alone without wires the loop's
+  logic takes about 5.0 ns (estimate, `runs/acs-depth.rst`), and the
+  branch-term retime of c2dba93 took about 1 ns off the routed loop against
+  route-6 (-2.03 against -3.01 ns before the ECO stages). The rest is wire.
+  Before the ECO stages the worst path of route-7 crossed the ACS square
+  several times (about 2.8 mm from the branch term register to the tracker
+  select register), and the ECO stage's repair on the extraction (-1.15 ns)
+  lost 0.6 ns again when the repaired nets were routed once more through the
+  congested square (`runs/place-19.rst`). Fences by state, the ACS fence
+  formed first and the branch term registers fenced with the ACS all read
+  worse in placement. Per-state copies of the loop registers (place-24)
+  met the ACS loop in placement but left the tracker loop short, and were
+  not routed.
 - Release 1.0 and a `make signoff` from a clean checkout have not been run
   (see above).
 
