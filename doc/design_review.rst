@@ -21,8 +21,9 @@ Verification, section Runs) pass on the RTL in the sign-off bench check, with
 assertion is part of the RTL and runs in every bench run. The four-state run
 passes. The flow has been run to routed layouts (route-5, route-5e with the
 earlier ECO stage, route-6 without one, route-6e with the reworked ECO
-stage, route-6f and route-6i with the routed ECO stage after it, and
-route-6l, the layout of record, with the last-violations stage after that),
+stage, route-6f and route-6i with the routed ECO stage after it, route-6l
+with the last-violations stage after that, and route-7, the layout of
+record and the first layout of the retimed RTL, with all three ECO stages),
 with clock trees, routing and IR analysis, and each has been through the
 whole sign-off run.
 
@@ -159,12 +160,12 @@ changes, and B1 to B6 budgets.
        tree centres and clk_scan routed short to them.
      - skew and insertion script in both modes at every corner, scan shift
        simulation
-     - met on route-6l, with clk_scan insertion at most 2.58 ns and its
-       skew in shift mode 0.45, 0.36 and 0.31 ns at the slow, typical and
-       fast corners, once the routed ECO padded the clk_scan feed of the
-       clk_adc root on the extraction (route-6f 0.632 ns at the slow corner,
+     - met on route-7, with clk_scan insertion at most 2.49 ns and its
+       skew in shift mode 0.43, 0.29 and 0.21 ns at the slow, typical and
+       fast corners, with the routed ECO's pad on the clk_scan feed of the
+       clk_adc root (route-6f 0.632 ns at the slow corner before that pad,
        Floorplan and clocking, section Clock trees). Every chain shifts in
-       the final netlist of route-6l (own scan shift run)
+       the final netlist of route-7 (own scan shift run)
    * - E8
      - Power-up contents of the context macros give path metrics with no
        winner and unknown rate fields, and the four-state run fails.
@@ -193,11 +194,12 @@ changes, and B1 to B6 budgets.
      - Macro clock pins tapped about 0.3 ns early, else two cells per data
        pin. Budget 9,000 to 15,000 um2.
      - first routed pass (hold at every corner), hold-fix report
-     - met on route-6l, where hold passes in both modes at every corner
-       (route-6i missed one macro address pin by 10 ps after its reroute,
-       route-6e one shift-mode endpoint by 14 ps at the Gray synchronizer of
-       the output FIFO, route-6 -0.141 ns at sample-buffer read-side macro
-       pins)
+     - met on route-7, where hold passes in both modes at every corner,
+       worst +0.028 ns at the fast corner at a survivor macro data pin
+       (route-6l passed too, route-6i missed one macro address pin by 10 ps
+       after its reroute, route-6e one shift-mode endpoint by 14 ps at the
+       Gray synchronizer of the output FIFO, route-6 -0.141 ns at
+       sample-buffer read-side macro pins)
    * - B3
      - clk_adc and clk_core rooted apart on the west edge reach about 1.3 mm
        and 3.4 mm, 0.6 to 1.2 ns apart plus 0.24 ns of OCV. Shift-mode
@@ -207,10 +209,11 @@ changes, and B1 to B6 budgets.
        target, clk_adc padded at its root, clk_scan short to the roots.
      - skew and insertion script after the first clock tree, both modes,
        every corner
-     - met on route-6l, with insertion at most 2.58 ns, clk_core skew
-       0.45 ns, functional exchange skew 0.46 ns, and in shift mode clk_scan
-       skew 0.45 ns and exchange skew 0.44 ns at the slow corner (route-6f
-       0.632 ns in shift mode, route-5 0.75 and 0.84 ns)
+     - met on route-7, with insertion at most 2.49 ns, clk_core skew
+       0.39 ns, functional exchange skew 0.37 ns, and in shift mode clk_scan
+       skew 0.43 ns and exchange skew 0.40 ns at the slow corner (route-6l
+       0.45 and 0.44 ns in shift mode, route-6f 0.632 ns, route-5 0.75 and
+       0.84 ns)
    * - B4
      - Recomputed from Liberty cells the hold fixes come to about
        57,000 um2 (scan shift 38,700 um2) against 56,000 um2.
@@ -220,9 +223,10 @@ changes, and B1 to B6 budgets.
        budget line was added for input-port hold, because port delays count
        from the mean clock arrival at the registers.
      - hold-fix report on the first routed pass
-     - 514 cells on route-6l, 8,390 um2 or 0.65% of the cell area (338
-       macro, 5 scan shift, 0 cross-domain and 171 other, of which 162 at
-       ports and 9 between clk_scan registers)
+     - 559 cells on route-7, 9,123 um2 or 0.66% of the cell area (369
+       macro, 5 scan shift, 0 cross-domain and 185 other, of which 176 at
+       ports and 9 between clk_scan registers). route-6l had 514 cells,
+       8,390 um2 or 0.65%
    * - B5
      - Below 0.567 mm2 of cells the 52% outline is shorter than the 1,579 um
        that the sample-buffer column and its halos need.
@@ -240,13 +244,14 @@ changes, and B1 to B6 budgets.
      - Budget table corrected, early macro clocks, local skew between a macro
        and its capture flops held to about 0.2 ns.
      - first placement (slow-corner timing within 5% of the period)
-     - met at placement only on nominal RC (-0.03 ns, route-4). With the
-       slow corner's capacitance (route-6) placement reads -0.62 ns against
-       -0.42 ns, and sign-off -2.55 ns routed on route-6l (route-6e
-       -2.54 ns, route-6 without the ECO stages -3.01 ns). Timed alone
-       without wires the logic of the loop takes about 5.0 ns (estimate,
-       run record ACS-depth: logic depth of the path-metric loop), so the
-       rest of the miss is wire
+     - met at placement, not when routed. With the slow corner's
+       capacitance the retimed RTL reads -0.13 ns after detailed placement
+       against -0.42 ns (place-19, route-6 on the RTL of the freeze
+       -0.62 ns), and sign-off reads -1.74 ns routed on route-7 (route-6l
+       -2.55 ns, route-6e -2.54 ns, route-6 without the ECO stages
+       -3.01 ns). Timed alone without wires the logic of the loop takes
+       about 5.0 ns (estimate, run record ACS-depth: logic depth of the
+       path-metric loop), so the rest of the miss is wire
    * - R1
      - ``rst_core_n`` alone left ``s_axis_tready`` high, so beats were taken
        for a core in reset, and the engine came out of reset unaligned with

@@ -8,11 +8,13 @@ synchronizer and scan chain is inside the block, so the chip drives the pins
 and sees the block through the views listed under *Hand-off views*. The ports,
 fields and budgets are tabled in the Fuyuel-MLSD interface.
 
-Figures that depend on the layout are from route-6l, the layout of record.
-It is not signed off, because it misses setup at the slow corner in the ACS
-loop (figures in Fuyuel-MLSD, section *Why it is not signed off*). Its views
-were written by ``make handoff``, and excerpts of the reports are in
-``runs/route-6l/handoff/``. Other figures are taken from the Fuyuel-MLSD
+Figures that depend on the layout are from route-7, the layout of record.
+Its netlist was synthesized from the retimed RTL (c2dba93) and passes
+sign-off's RTL comparison against the RTL on main (6c2907b). It is not signed
+off, because it misses setup at the slow corner in the ACS loop (figures in
+Fuyuel-MLSD, section *Why it is not signed off*). Its views were written by
+``make handoff``, and excerpts of the reports are in
+``runs/route-7/handoff/``. Other figures are taken from the Fuyuel-MLSD
 specification or the floorplan and clocking notes, or name the run that gave
 them.
 
@@ -47,8 +49,10 @@ Each clock pin drives its own tree through a root mux, and the trees share no
 cells. The chip sees each tree as a latency from its pin to the register clock
 pins. That insertion is held to 3.0 ns for every clock, in both modes and at
 every corner, to match the channelizer's, and the skew to 0.6 ns within a
-tree. The SRAM clock pins are tapped about 0.3 ns ahead of the flops of their
-domain on purpose, and the reports list them apart from the flops.
+tree. The SRAM clock pins are not held to the flops' skew, and the reports
+list them apart. On route-7 at the slow corner the clk_adc macros run 0.36 to
+0.40 ns ahead of the mean flop of their domain, and the clk_core macros from
+0.22 ns behind it to 0.18 ns ahead (own clock check).
 
 The mean in the table is taken over the flops of the clock, each midway
 between its early and late arrival. It is the reference from which the port
@@ -64,25 +68,25 @@ budgets below count.
      - skew at the flops
    * - clk_core
      - func
-     - slow 1.693 / 1.975 / 2.329, typ 1.099 / 1.276 / 1.545, fast 0.769 / 0.889 / 1.104
-     - 0.453, 0.328, 0.253
+     - slow 1.706 / 1.987 / 2.277, typ 1.100 / 1.282 / 1.499, fast 0.765 / 0.891 / 1.061
+     - 0.387, 0.281, 0.214
    * - clk_adc
      - func
-     - slow 1.689 / 1.972 / 2.231, typ 1.076 / 1.263 / 1.442, fast 0.734 / 0.869 / 0.999
-     - 0.360, 0.252, 0.187
+     - slow 1.757 / 2.022 / 2.302, typ 1.119 / 1.297 / 1.503, fast 0.767 / 0.895 / 1.052
+     - 0.357, 0.264, 0.203
    * - clk_pkt
      - func
-     - slow 0.838 / 0.894 / 0.966, typ 0.533 / 0.569 / 0.616, fast 0.360 / 0.388 / 0.420
-     - 0.033, 0.022, 0.019
+     - slow 0.824 / 0.880 / 0.944, typ 0.521 / 0.557 / 0.597, fast 0.353 / 0.378 / 0.404
+     - 0.026, 0.017, 0.011
    * - clk_scan
      - shift
-     - slow 1.916 / 2.210 / 2.576, typ 1.236 / 1.445 / 1.725, fast 0.845 / 1.018 / 1.244
-     - 0.453, 0.358, 0.309
+     - slow 1.857 / 2.149 / 2.490, typ 1.202 / 1.391 / 1.625, fast 0.841 / 0.971 / 1.145
+     - 0.433, 0.294, 0.214
 
-Figures in ns, from route-6l's hand-off timing reports
+Figures in ns, from route-7's hand-off timing reports
 (build/flow/handoff/timing/MODE_CORNER.txt, keys
 insertion_CLOCK_flops_min_ns, _mean_ns, _max_ns and _skew_ns; excerpts in
-``runs/route-6l/handoff/``). The macro clock pins have the same keys with
+``runs/route-7/handoff/``). The macro clock pins have the same keys with
 ``macros`` in place of ``flops``.
 
 Port timing at the pins
@@ -132,19 +136,19 @@ that reads it applies ``L`` at every corner by itself.
      - no input delay, see *Resets*
 
 Every port is timed with a ``sg13g2_buf_4`` driver and a 10 fF load. The
-worst port slacks of route-6l (keys setup_wns_ns_in2reg, hold_wns_ns_in2reg,
+worst port slacks of route-7 (keys setup_wns_ns_in2reg, hold_wns_ns_in2reg,
 setup_wns_ns_reg2out and hold_wns_ns_reg2out of the hand-off timing
 reports), in ns:
 
 ====== ======= =============== ============== ================ ===============
 mode   corner  in2reg setup    in2reg hold    reg2out setup    reg2out hold
 ====== ======= =============== ============== ================ ===============
-func   slow    2.726           0.440          3.009            0.905
-func   typ     3.979           0.222          4.195            0.319
-func   fast    4.683           0.090          4.858            0.006
-shift  slow    18.310          0.166          25.288           0.908
-shift  typ     22.482          0.105          26.810           0.537
-shift  fast    24.884          0.060          27.653           0.326
+func   slow    2.922           0.487          3.844            0.832
+func   typ     4.121           0.212          4.657            0.459
+func   fast    4.785           0.080          5.120            0.129
+shift  slow    19.280          0.173          26.444           0.829
+shift  typ     23.087          0.099          27.389           0.500
+shift  fast    25.236          0.049          27.898           0.298
 ====== ======= =============== ============== ================ ===============
 
 Resets
@@ -220,10 +224,10 @@ clk_scan     in   shift clock
 ============ ==== =========================================================
 
 - Every flop except the synchronizer first stages is a scan flop on one of
-  16 chains, whose lengths are within 5% of each other. In route-6l each
-  holds 302 flops (4,832 scan flops) with 2 lockup latches, and every chain
-  shifts in a simulation of the final netlist (own scan shift run). The
-  lengths are written when the chains are stitched
+  16 chains, whose lengths are within 5% of each other. In route-7 each
+  holds 367 or 368 flops (5,880 scan flops) with 2 lockup latches. Every
+  chain shifts in a simulation of route-7's final netlist (own scan shift
+  run). The lengths are written when the chains are stitched
   (build/flow/reports/scan_chains.txt), and the chain order is in
   build/flow/scan_chains.txt.
 - Where a chain passes from one tree to another it has a lockup latch
@@ -260,7 +264,7 @@ supply margin.
 figure       value
 ============ ================================================================
 limit        3% of the supply on each rail (specification)
-measured     0.25% (3.0 mV) on VSS and 0.17% (2.1 mV) on VDD, route-6l
+measured     0.16% (1.9 mV) on VSS and 0.18% (2.2 mV) on VDD, route-7
              sign-off, with ideal supplies at the 25 TopMetal2 pin shapes
 ============ ================================================================
 
@@ -326,6 +330,8 @@ empty or holds no net, when a clock of the mode has no setup or hold path, or
 when a report section is empty. The summary step fails when a report lacks a
 figure or the reports come from different databases.
 
+The summary of route-7, in ns:
+
 .. list-table::
    :header-rows: 1
    :widths: 12 12 38 38
@@ -336,12 +342,12 @@ figure or the reports come from different databases.
      - hold WNS
    * - func
      - slow, typ, fast
-     - -2.552 (524 endpoints), 1.596, 3.296
-     - 0.117, 0.071, 0.006
+     - -1.741 (1,065 endpoints), 1.962, 3.350
+     - 0.090, 0.052, 0.028
    * - shift
      - slow, typ, fast
-     - 9.255, 13.213, 15.338
-     - 0.116, 0.071, 0.027
+     - 10.467, 13.845, 15.688
+     - 0.090, 0.052, 0.028
 
 The block is signed off only when one full sign-off run passes at every corner
 in both modes, together with the project's own checks. Until then any hand-off
@@ -351,7 +357,7 @@ pending list with their figures.
 Not checked
 -----------
 
-- The views are from route-6l, which is not signed off. They show the block
+- The views are from route-7, which is not signed off. They show the block
   as it stands, with its setup miss in the ACS loop.
 - The three SPEF files come from one nominal extraction. The slow and fast
   files carry the capacitance scales of their corners (1.12 and 0.88) in

@@ -9,15 +9,18 @@ edge. We lay the block out in that order, as a
 double back.
 
 Figures that rest on Liberty values before real loads are known are marked as
-estimates. Measured figures name their run. The layout of record is
-route-6l (``runs/route-6i.rst``): route-6 (``runs/route-6.rst``), placed,
-clock trees built and routed with no router violation, taken through the
-first ECO stage, which repairs on the routed database's extraction and routes
-the whole design again (route-6e, ``runs/route-6e.rst``), then through the
-routed ECO stage, which repairs on the new extraction and routes again only
-what it changed, and last through a stage that mends the few violations the
-reroutes leave. Its sign-off misses only setup, in the ACS loop, which the
-README lists with its figures.
+estimates. Measured figures name their run. The layout of record is route-7,
+the first routed layout of the retimed RTL (c2dba93). It was placed as
+place-19, given clock trees and routed with no router violation. The first
+ECO stage then repaired it on the routed database's extraction and routed the
+whole design again, the routed ECO stage repaired on the new extraction and
+routed again only what it changed, and a last stage mended the few violations
+the reroutes left (run record *Place-19 to place-22*, sections *Route-7* and
+*ECO stages of route-7*). Its final netlist passes sign-off's RTL comparison
+against the RTL on main (6c2907b). Its sign-off misses only setup, in the ACS
+loop (Fuyuel-MLSD, section *Why it is not signed off*). The ECO stages were
+worked out on the frozen RTL, from route-6 through route-6e and route-6f to
+route-6l, the layout of record before route-7.
 
 Outline
 -------
@@ -42,9 +45,10 @@ The ACS retime that followed (c2dba93) registers the branch terms and adds
 1,048 flops. The floorplan therefore sizes the core for the freeze
 netlist's cell area (``OUTLINE_CELL_AREA``, 2,469,086 um2 with the macros)
 and not for the netlist at hand, so the outline stays as the limits hold it.
-The retimed netlist starts at 53.8% in it (place-19), and the floorplan and
+The retimed netlist starts at 53.8% in it (place-19) and ends at 60.7% on
+route-7 after the ECO stages (own utilization check). The floorplan and
 utilization checks hold the outline to 52% of the freeze netlist and report
-the netlist's own figure.
+the netlist's own figures.
 
 Sample-buffer column
 --------------------
@@ -280,7 +284,7 @@ stacks east of x = 1,300 um and below y = 258 um before, 215 after, trial pd1
 on route-4's floorplan); rows never enter a halo, since the floorplan cuts
 them there.
 On route-6, the first layout with this grid, sign-off reads 0.25% on VSS and
-0.17% on VDD.
+0.17% on VDD, and on route-7 0.16% and 0.18%.
 
 Clock trees
 -----------
@@ -372,25 +376,34 @@ ECO's shift round now pads the clk_scan feeds on the extraction (section
 ``sg13g2_dlygate4sd1_1`` on the clk_adc feed, and the spread of the
 registers' late arrivals fell from 0.657 to 0.484 ns at the slow corner.
 
-On route-6l the own clock check, on sign-off's extraction, read:
+On route-6l the shift-mode skew passed (clk_scan 0.45 ns and the exchange
+skew 0.44 ns at the slow corner), and sign-off's clock checks passed with
+clock slew at typical included. The register that had failed the slew
+limit on route-6e and route-6f (``u_sbuf.capture[48]_reg``, at the end of a
+500 um leaf net) was moved there by the routed ECO onto a leaf net whose
+buffer stands 85 um away.
+
+On route-7 the own clock check, on sign-off's extraction, reads:
 
 ================================== ======== ======== ======== =========
 figure (ns)                        slow     typical  fast     limit
 ================================== ======== ======== ======== =========
-clk_core insertion, max            2.33     1.55     1.10     3.0
-clk_core skew                      0.45     0.33     0.25     0.6
-clk_adc skew                       0.36     0.25     0.19     0.6
-clk_pkt skew                       0.03     0.02     0.02     0.6
-clk_adc/clk_core exchange skew     0.46     0.35     0.29     0.6
-clk_scan insertion, max (shift)    2.58     1.73     1.24     3.0
-clk_scan skew (shift)              0.45     0.36     0.31     0.6
-exchange skew (shift)              0.44     0.36     0.30     0.6
+clk_core insertion, max            2.28     1.50     1.06     3.0
+clk_core skew                      0.39     0.28     0.21     0.6
+clk_adc skew                       0.36     0.26     0.20     0.6
+clk_pkt skew                       0.03     0.02     0.01     0.6
+clk_adc/clk_core exchange skew     0.37     0.26     0.19     0.6
+clk_scan insertion, max (shift)    2.49     1.63     1.15     3.0
+clk_scan skew (shift)              0.43     0.29     0.21     0.6
+exchange skew (shift)              0.40     0.27     0.19     0.6
 ================================== ======== ======== ======== =========
 
-Sign-off's clock checks pass there too, clock slew at typical included.
-The register that had failed the slew limit on route-6e and route-6f
-(``u_sbuf.capture[48]_reg``, at the end of a 500 um leaf net) is moved by
-the routed ECO onto a leaf net whose buffer stands 85 um away.
+Sign-off's clock checks pass there too, with clock slew at most 73 ps at
+typical (``u_sbuf.u_ram_0_even.a_din[7]_reg``). The routed ECO moved no
+register clock pin for slew. Its shift round put one ``sg13g2_buf_2`` on
+the clk_scan feed of the clk_adc root, and the spread of the late
+shift-mode arrivals went from 0.442 to 0.429 ns at the slow corner on the
+flow's extraction.
 
 Scan
 ----
@@ -398,8 +411,8 @@ Scan
 Every flop except the synchronizer first stages is replaced by a scan flop.
 The 16 chains are stitched by location after global placement.
 
-- Lengths within 5% of each other. The last placement has 4,306 scan flops in
-  16 chains of 269 or 270, with 2 lockup latches.
+- Lengths within 5% of each other. The placement of route-7 (place-19) has
+  5,880 scan flops in 16 chains of 367 or 368, with 2 lockup latches.
 - Each chain stays within one clock tree as far as the lengths allow. The
   clk_adc and clk_pkt domains hold a few hundred flops each (estimate), so
   only a few links change tree.
@@ -553,33 +566,35 @@ The ACS loop is one select of a registered state label, one adder, one of the
 numbers, so the loop has no normalization subtract. The hold-fix total leaves
 34,000 to 42,000 um2 of the 8% budget.
 
-Hold-fix cells measured on route-6l (own hold-fix check, fast corner,
+Hold-fix cells measured on route-7 (own hold-fix check, fast corner,
 sign-off's SPEF), after the clock-tree repairs, both passes of the first
 ECO stage, the routed ECO stage and the last stage. Hold passes there in
-both modes at every corner. The delay cell that pads the clk_scan feed of
-the clk_adc root is a clock-tree cell and not counted here.
+both modes at every corner. The three delay cells that pad clock feeds (on
+the clk_adc port feed and on the clk_scan feeds of the clk_adc and clk_pkt
+roots) are clock-tree cells and not counted here.
 
 ============== ====== ========== ============ ================================
 class          count  area (um2) share of std reason
 ============== ====== ========== ============ ================================
-macro          338    5,515.9    0.43%
+macro          369    6,020.3    0.44%
 scan shift     5      81.6       0.01%
 cross-domain   0      0.0        0.00%
-other          67     1,094.1    0.09%        input port to a clk_adc register
+other          77     1,257.4    0.09%        input port to a clk_adc register
 other          1      16.3       0.00%        input port to a register in
                                               shift mode (``rst_pkt_n``)
-other          94     1,535.0    0.12%        register to a clk_pkt output
+other          98     1,600.3    0.12%        register to a clk_pkt output
                                               port (the 0.5 ns external hold
                                               of ``m_axis``)
 other          9      147.0      0.01%        register to register in shift
                                               mode, ending at a data pin, not
                                               a scan input
-total          514    8,390.0    0.65%        budget under 8% of
-                                              1,284,809 um2
+total          559    9,123.0    0.66%        budget under 8% of
+                                              1,379,947 um2
 ============== ====== ========== ============ ================================
 
-route-6f had 513 cells (8,377.3 um2), route-6e 507 (8,279.3 um2, 0.65%),
-route-6, without the ECO stages, 439 (7,168.9 um2, 0.56%).
+route-6l had 514 cells (8,390.0 um2, 0.65%), route-6f 513 (8,377.3 um2),
+route-6e 507 (8,279.3 um2, 0.65%), route-6, without the ECO stages, 439
+(7,168.9 um2, 0.56%).
 
 At the last placement (place-5) the slow-corner setup WNS was -6.65 ns
 against the target of -0.42 ns (5% of the period). The worst paths run through

@@ -58,6 +58,9 @@ ACS fence                        31,558     40,604 cells, 855 um
 global placement, before repair  -0.942     -1.531
 detailed placement               -0.127     -0.889
 clock trees                      -0.264     -1.016
+first global route, no repair    -1.265     -2.019
+guide route                      -2.026     -1.969
+guide route overflow             49         0
 ================================ ========== ==========
 
 The slack of each register group shows where the loop went (placement
@@ -74,12 +77,26 @@ after detailed placement
   path metrics             -0.003              +0.008
   tracker selects          +0.019              +0.056
   tracker advance          -0.127              -0.889
+at the guide route (1)
+  path metrics             -0.485 (pm_n)       -0.429 (copies)
+  tracker selects          -0.453              -0.271 (copies)
+  tracker advance          -0.596              -1.545
 ========================== =================== ===================
+
+(1) read again from each run's ``5_1_grt.odb`` and ``route.guide`` with
+``estimate_parasitics -global_routing`` in a session of its own. That
+session's RC differs from the flow's global-route stage (whole-design WNS
+-0.615 and -1.545 ns, against the stage's -2.026 and -1.969 ns), so only the
+two columns compare with each other.
 
 The ACS loop gained about 0.45 ns at global placement and met its target in
 detailed placement. The tracker loop, from ``dec`` through the phase and
 advance update to ``u_track.advance_n`` and ``omega``, lost about 0.8 ns.
 Its fence sits east of the larger ACS fence (x 2,150 to 2,632 um, against
 2,023 to 2,542 for place-23), and the paths of its worst endpoints run
-along the fence's west edge. The trial was not routed. Next: keep the
-copies and place the tracker fence where its decisions come from.
+along the fence's west edge. At the guide route the ACS loop gained
+only 0.05 to 0.18 ns, but the square no longer overflowed (0 against 49
+overflows), so the copies take the loop's crossing off the congested
+tracks. The trial was not routed, and the RTL on main keeps one set of
+differences. Next: keep the copies and place the tracker fence where its
+decisions come from.

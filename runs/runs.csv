@@ -128,3 +128,4 @@ route-7,sign-off,-1.741,-392.3,0.028,,0,1379947,0.6072,RTL 6c2907b: SIGNOFF OPEN
 place-24,global place,-1.531,-103.9,,,,,,"branch place-24 (synthesis 4112fac, placement e2db7b3): per-state copies of pm and the tracker picks (keep) and per-state differences; ACS fence 40,604 cells, 855 um; worst path dec to tracker"
 place-24,detailed placement,-0.889,-135.5,,,,,,ACS loop registers all met (worst +0.008 ns); tracker loop from dec -0.889
 place-24,clock tree,-1.016,-38.1,0.031,,,,,worst dec to u_track.advance_n
+place-24,global route,-1.969,-1122.9,0.029,0,,,,first route -2.019 before repair; guide route without repair; worst dec to u_track.advance; not routed

@@ -32,7 +32,9 @@ and the repair on the routed extraction gives back part of its gain when
 the repaired nets are routed again in the congested square. A trial in
 which every state keeps its own copies of the loop registers and forms its
 own metric differences (place-24, `runs/place-24.rst`) met the ACS loop in
-placement, but left the tracker loop 0.89 ns short there. The open item and
+placement and routed globally with no overflow (place-19: 49), but left the
+tracker loop 0.89 ns short in placement and 1.97 ns short on the guide
+route. The open item and
 its figures are in the table below and in `signoff/pending`.
 
 Release 1.0 has not been made. Its run, `make signoff` from a clean checkout
@@ -107,8 +109,9 @@ The design is one flat level, so its flat timing is the level's own timing.
   congested square (`runs/place-19.rst`). Fences by state, the ACS fence
   formed first and the branch term registers fenced with the ACS all read
   worse in placement. Per-state copies of the loop registers (place-24)
-  met the ACS loop in placement but left the tracker loop short, and were
-  not routed.
+  met the ACS loop in placement and took the overflow of the guide route
+  from 49 to 0, but left the tracker loop short (-1.97 ns on the guide
+  route), and were not routed.
 - Release 1.0 and a `make signoff` from a clean checkout have not been run
   (see above).
 
