@@ -205,3 +205,38 @@ final (after the last-violations stage)         -1.741    -392.3    +0.028
 The repair on the extraction took 0.88 ns off, but the reroute after it gave
 back 0.59 ns: the repaired nets took longer routes in the congested ACS
 square, as the whole-design global route's 57 overflows show.
+
+Sign-off of route-7
+-------------------
+
+``signoff run signoff/mlsd.toml -D build=...`` on route-7's folder, first
+at fbf7d0e (RTL c2dba93) and again at 6c2907b (the RTL with the shared
+branch term registers, ``runs/rtl-1.rst``)::
+
+    FAIL  rtl          4 of 6 items passed         (c2dba93)
+    PASS  rtl          6 of 6 items passed         (6c2907b)
+    OPEN  slack        41 of 42 items passed
+        fail setup/func/slow_1p08V_125C: -1.7413 ns (at least 0), u_acs.pm_n[20]_reg/Q to u_acs.pred_tracker_n[20]_reg/D; 1065 of 12329 endpoints miss, by 392.3 ns in all
+    PASS  drc          3 of 3 items passed, 5499 s
+
+Every other check passes at 6c2907b, hold in both modes at every corner
+(worst +0.028 ns), electrical, antennas, clocks, IR (0.16% and 0.18%),
+routing, LVS and DRC among them. The record check compares with
+``runs/signoff.csv``, which held route-6l's figures, so the run that wrote
+route-7's figures there (``--record``) is the one of record. The own checks
+(on the first run's extraction of the same database) all pass, the stricter
+antenna deck included (6 gates flagged, worst ratio 200.3 against 220), and
+every scan chain shifts in the final netlist.
+
+================================= ============ ============
+sign-off, slow corner             route-6l     route-7
+================================= ============ ============
+RTL                               027f1f3      6c2907b
+setup WNS (ns)                    -2.552       -1.741
+failing endpoints                 524          1,065
+setup TNS (ns)                    -547.9       -392.3
+hold WNS, every corner (ns)       +0.006       +0.028
+standard-cell area (um2)          1,284,809    1,379,947
+utilization                       58.7%        60.7%
+power on the workload (mW)        100.0        112.2
+================================= ============ ============
