@@ -157,3 +157,17 @@ root muxes, and its route to the clk_pkt mux is slow and unbalanced.
 Not run: the timing checks on sign-off's extracted parasitics, which did not
 exist for this database, and ``make own-checks`` as a whole, whose scan shift
 run would first rebuild placement in ``build/flow``.
+
+Stale floorplan (session of route-7)
+------------------------------------
+
+``make own-checks-faults`` in ``build/`` at 4d6e235 failed on one entry::
+
+    PASSED on a bad input: openroad -python -no_init -exit scripts/utilization.py build/flow/1_floorplan.odb --target 0.55 ...
+
+That folder's floorplan was left from an older outline (core 4,506,491 um2)
+and reads 54.79% against the freeze cell area, inside the wrong target of
+55% +- 0.5%. On route-7's floorplan every entry fails as it should
+(``outline utilization 51.94% outside 55.0 +- 0.5%``). The target now
+depends on ``$(BUILD)/1_floorplan.odb``, so make brings the floorplan up to
+date before the bad inputs are judged.

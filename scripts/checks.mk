@@ -40,11 +40,13 @@ check-antenna-strict:
 
 # BAD INPUTS
 # Each check must fail on its bad input with the message before the bar. A
-# pass, or a failure without that message, fails the target.
+# pass, or a failure without that message, fails the target. The wrong
+# utilization target is judged on the present floorplan, because one left
+# from an older outline read 54.8% and passed it.
 FAULTS := $(CHECKS)/faults
 CASE   := tests/cases/checks
 
-own-checks-faults:
+own-checks-faults: $(BUILD)/1_floorplan.odb
 	@mkdir -p $(FAULTS)
 	$(PYTHON) $(CASE)/skewed_case.py $(FAULTS)/skewed.v
 	$(PYTHON_EXE) $(CASE)/tm2_close.py $(FAULTS)/tm2_close.gds
