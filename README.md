@@ -158,8 +158,9 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   which takes 21 of the 24 minutes of the layout flow's synthesis and
   changes the cell area by under 0.1% (`runs/ci-3.rst`). A clean clone of
   7df1e5a passed `.ci/run` in 21 minutes 23 seconds beside two flow runs,
-  and one of a9402a3 in 29 minutes 13 seconds beside a detailed route,
-  against 39 to 51 minutes before.
+  one of a9402a3 in 29 minutes 13 seconds beside a detailed route, and one
+  of 60cca8d (the RTL of 6c2907b) in 21 minutes 10 seconds beside a sign-off
+  run, against 39 to 51 minutes before.
 - `make place`, `make cts`, `make route`, `make eco`, `make eco-routed`,
   `make eco-last` and `make layout` run the flow through placement, the
   clock trees, routing, the three stages of repairs after routing and the
