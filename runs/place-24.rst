@@ -100,3 +100,23 @@ overflows), so the copies take the loop's crossing off the congested
 tracks. The trial was not routed, and the RTL on main keeps one set of
 differences. Next: keep the copies and place the tracker fence where its
 decisions come from.
+
+The register positions after detailed placement show why (median x and y in
+um):
+
+============================ ================ ================
+registers                    place-19         place-24
+============================ ================ ================
+``dec``                      2,231, 616       2,402, 782
+``u_track.advance``          2,127, 1,013     2,253, 1,043
+``omega``                    1,932, 1,153     2,049, 1,215
+``theta``                    1,909, 1,142     2,043, 1,236
+============================ ================ ================
+
+The tracker loop's own registers ``theta`` and ``omega`` take the names of
+the top-level nets, so the fence pattern ``u_track.*`` leaves them, and
+``dec``, out of the tracker fence. In place-24 they stand west of the
+tracker fence (x 2,150 to 2,632 um) and above the ACS fence, and ``dec``
+south of it, so each step of the tracker loop crosses the tracker fence's
+edge. A fence that takes these registers by a list of patterns is the next
+change to try with the copies.
