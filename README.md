@@ -17,7 +17,9 @@ at c2dba93, placed as place-19 (dcb1d02), routed at cbee21f, and taken by
 final netlist passes sign-off's RTL comparison against the RTL on main
 (6c2907b), which gives two always-equal pairs of branch term registers one
 register each, as synthesis had built them (`runs/rtl-1.rst`). Its whole
-`signoff run` at 6c2907b ends SIGNOFF OPEN with 30 checks passed. Setup
+`signoff run` at 6c2907b ends SIGNOFF OPEN with 28 checks passed (the lock
+is not applicable in a run folder outside the project, and `signoff lock`
+passes in the project). Setup
 (slack) is the only item open, at -1.74 ns, and every other check passes,
 hold in both modes at every corner, DRC, LVS, IR, antennas, clocks and the
 electrical limits among them. The project's own checks all pass on it.
