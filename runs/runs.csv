@@ -124,7 +124,7 @@ route-7,eco,-1.887,-1200.8,0.060,57,0,,,e48e0c9: shift round; 274 diodes; repair
 route-7,routed eco,-1.736,-387.2,0.053,,0,,,fbf7d0e: 11 shift-mode cells; 138 macro input pin buffers; 2 drivers upsized; diode rounds 124 and 4 nets to none
 route-7,last violations,,,,,0,,,fbf7d0e: delay cells at 3 context macro data pins; no antenna pin
 route-7,finish,-1.741,-392.3,0.028,,0,1379947,0.6072,flow extraction; no slew or capacitance pin over
-route-7,sign-off,-1.741,-392.3,0.028,,0,1379947,0.6072,RTL 6c2907b: SIGNOFF OPEN; open slack (setup only); RTL comparison passes (failed against c2dba93); every own check passes (strict antenna deck included)
+route-7,sign-off,-1.741,-392.3,0.028,,0,1379947,0.6072,RTL 6c2907b: SIGNOFF OPEN 28 passed; open slack (setup only); RTL comparison passes (failed against c2dba93); every own check passes (strict antenna deck included)
 place-24,global place,-1.531,-103.9,,,,,,"branch place-24 (synthesis 4112fac, placement e2db7b3): per-state copies of pm and the tracker picks (keep) and per-state differences; ACS fence 40,604 cells, 855 um; worst path dec to tracker"
 place-24,detailed placement,-0.889,-135.5,,,,,,ACS loop registers all met (worst +0.008 ns); tracker loop from dec -0.889
 place-24,clock tree,-1.016,-38.1,0.031,,,,,worst dec to u_track.advance_n
