@@ -146,4 +146,12 @@ place-27,detailed route,,,,,,,,"stopped in its third pass (7,766 violations afte
 rel-f57e671,global place,-1.064,-106.8,,,,,,"make signoff SIGNOFF_ARGS=--record from a clean clone of f57e671 (the state copies, synthesized anew); ACS fence 39,950 cells; 2,129 nets held in the fenced pass"
 rel-f57e671,detailed placement,-0.160,-0.5,,,,,,
 rel-f57e671,clock tree,-0.258,-11.1,,,,,,functional mode before the shift-mode hold repair
-rel-f57e671,global route,-1.352,-1242.9,-0.062,0,,,,"first route -1.366; guide route without repair, no overflow; worst dec to the tracker update (dec[49]), then u_track phase to advance_n and u_interp.tau_acc at -1.09 to -1.12; detailed routing under way"
+rel-f57e671,global route,-1.352,-1242.9,-0.062,0,,,,"first route -1.366; guide route without repair, no overflow; worst dec to the tracker update (dec[49]), then u_track phase to advance_n and u_interp.tau_acc at -1.09 to -1.12"
+rel-f57e671,detailed route,-0.672,-278.8,-0.112,,0,,,"6 passes in 40 min at 12 threads; 191 antenna nets, 135 slew pins; flow's extraction before ECO (route-7: -2.030)"
+rel-f57e671,eco,-1.601,-1073.0,0.035,0,0,,,"shift round 38 cells; 208 diodes; repair on the extraction -0.672 to -0.527 (151 rebuffer cells); whole-design global route (figures) and detailed route to 0 violations with 100 antenna nets"
+rel-f57e671,routed eco,-0.787,-148.4,0.054,,0,,,"first extraction; worst paths carry 9 to 16 buf_1 in series strung by the ECO stage's repair; 15 shift-mode cells, 98 macro pin buffers, 1 driver upsized, 180 nets rerouted; diode rounds 99 and 5 nets to none (second session, from 5_4_routed.odb)"
+rel-f57e671,finish,-0.791,-150.4,0.054,,0,1492339,0.6308,"no slew pin over; u_sbuf.u_ram_0_even.b_addr[4]_reg/Q at 0.3011 pF (limit 0.30), a 525 um scan link; 20 drivers over fanout 8 only by antenna diodes"
+rel-e1,eco,-1.559,-911.6,0.034,0,0,,,"trial 548ca69 from rel-f57e671's 5_2_route.odb: the ECO stage removes its rebuffer chains (91 cells) and repairs again without buffering, -0.545 to -0.939 (repair traded WNS for TNS)"
+rel-e1,routed eco,-0.771,-70.8,0.054,,0,,,"first extraction; 110 cells, 171 nets rerouted"
+rel-e2,routed eco,-0.672,-278.7,0.055,,0,,,"trial ECO_STAGE=0 from rel-f57e671's 5_2_route.odb: the routed rounds on the first route; 42 shift-mode cells, 216 macro pin buffers, 275 cells and 427 nets rerouted; diode rounds from 194 nets"
+rel-e2,finish,-0.701,-279.3,0.024,,0,1488643,0.6300,"no slew or capacitance pin over; 1 hold cell in the last stage"

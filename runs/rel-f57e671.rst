@@ -1,0 +1,85 @@
+Rel-f57e671: the first routed layout of the state copies
+=========================================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of f57e671, the
+first commit whose RTL gives every ACS state its own copies of the loop
+registers (``runs/place-24.rst``), in a build folder kept between working
+sessions. Synthesis, placement and every stage after it were made by this
+run, at the thread counts of ``flow/settings.mk`` (7, and 12 for the
+detailed router). The first working session ended inside the routed ECO
+stage's diode rounds. The next one ran the diode rounds again from
+``5_4_routed.odb`` with the stage's own command (``flow/eco_routed_antenna.tcl``
+reads that database so that its rounds can be taken again), and ``make
+signoff SIGNOFF_ARGS=--record`` went on from there.
+
+Stages
+------
+
+Slow corner, functional mode. Wall-clock times are for the stages while
+other runs shared the machine.
+
+=================================== ========== ========== =========== =================================
+stage                               wns (ns)   tns (ns)   hold (ns)   other
+=================================== ========== ========== =========== =================================
+synthesis                                                             172,071 cells (83,297 without
+                                                                      buffers), 6,658 flops, 30 min
+global placement, before repair     -1.064     -106.8                 ACS fence 39,950 cells; 2,129
+                                                                      nets held in the fenced pass
+detailed placement                  -0.160     -0.5
+clock trees                         -0.258     -11.1
+guide route                         -1.352     -1242.9    -0.062      0 overflow; first route -1.366
+detailed route, extracted           -0.672     -278.8     -0.112      0 violations in 6 passes, 40
+                                                                      min; 191 antenna nets, 135 slew
+                                                                      pins
+ECO repair (extraction)             -0.527     -121.9     +0.064      789 cells new or resized, 208
+                                                                      diodes
+ECO whole-design global route       -1.601     -1073.0    +0.035      0 overflow; routed to 0
+                                                                      violations, 100 antenna nets
+routed ECO, first extraction        -0.787     -148.4     +0.054      15 shift-mode cells; 98 macro
+                                                                      pin buffers; 180 nets rerouted
+routed ECO diode rounds                                               99 and 5 nets to none; 0
+                                                                      violations
+last violations, finish             -0.791     -150.4     +0.054      no antenna pin left; utilization
+                                                                      0.6308
+=================================== ========== ========== =========== =================================
+
+The finish reads no slew pin over its limit, one capacitance pin at its
+limit (``u_sbuf.u_ram_0_even.b_addr[4]_reg/Q``, 0.30 pF, slack -0.00) and
+20 drivers over Liberty's fanout of 8. Those 20 carry antenna diodes from
+the routed ECO's diode rounds (``place73619`` drives 8 gates and 13
+``sg13g2_antennanp``), which sign-off's electrical check leaves aside.
+
+Where the slack went
+--------------------
+
+Read from ``5_4_shift.odb`` with the routed ECO's extraction
+(``eco_routed_func``), the same point as the routed ECO's first figures
+(-0.787 ns), by register group (worst slack at the D pins, failing D pins):
+
+======================================= ========== ==========
+registers                               worst      failing
+======================================= ========== ==========
+``u_acs.pm_copy``                       -0.547     337
+``u_acs.pred_tracker_copy``             -0.489     215
+``u_acs.pm_n``                          -0.265     7
+``u_track.advance``                     -0.787     21
+``u_track.advance_n``                   -0.775     31
+``omega``                               -0.692     14
+``theta``                               -0.434     8
+``u_interp``                            -0.222     19
+======================================= ========== ==========
+
+The three worst paths into the tracker registers carry 9 to 16
+``sg13g2_buf_1`` in series, named ``rebuffer93732`` to ``rebuffer93810``,
+about 0.12 ns each. They are not in ``5_2_route.odb`` and are in
+``5_3_eco.odb``: the ECO stage's setup repair strung them on side branches
+(151 buffers inserted), as placement's repair does, but the ECO stage has no
+step that removes such chains. The whole-design reroute then made the
+branches critical. The worst path::
+
+    u_track.g_state[0].phase_by_pred[21]_reg/Q ... 9 rebuffer cells
+    (3.928 to 5.062 ns) ... u_track.advance[39]_reg/D   -0.787 ns
+
+The ECO stage's reroute lost 0.26 ns against its repair (-0.527 ns) and
+0.12 ns against the first route (-0.672 ns). On route-7 it lost 0.59 ns
+against the repair but gained 0.29 ns on the first route.
