@@ -90,9 +90,10 @@ else
 endif
 
 # LAST VIOLATIONS
-# Hold endpoints and scan links over the antenna ratio that the routed ECO
-# leaves, on the extraction of its result (flow/eco_last.tcl).
-ECO_LAST_SETTINGS := ECO_ROUTED_STAGE ECO_LAST_HOLD_MARGIN ECO_LAST_SETUP_GUARD ECO_LAST_HOLD_CELL ECO_LINK_BUFFER ECO_LINK_SPAN \
+# Drivers at their capacitance limit, hold endpoints and scan links over the
+# antenna ratio that the routed ECO leaves, on the extraction of its result
+# (flow/eco_last.tcl).
+ECO_LAST_SETTINGS := ECO_ROUTED_STAGE ECO_LAST_HOLD_MARGIN ECO_LAST_SETUP_GUARD ECO_LAST_HOLD_CELL ECO_LAST_CAP_MARGIN ECO_LINK_BUFFER ECO_LINK_SPAN \
                      ECO_ROUTED_DRT_END_ITERATION ECO_ROUTE_FACTOR FILL_CELLS GRT_GUIDE_ADJUSTMENTS GRT_CONGESTION_ITERATIONS \
                      ECO_GRT_CRITICAL_NETS RCX_RULES RC_CORNER_SCALE SIGNAL_LAYERS $(RC_SETTINGS) DONT_USE_CELLS THREADS DRT_THREADS
 

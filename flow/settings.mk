@@ -224,6 +224,9 @@ export ECO_ROUTED_ANTENNA_ROUNDS := 4
 export ECO_LAST_HOLD_MARGIN := 0.02
 export ECO_LAST_SETUP_GUARD := 1.0
 export ECO_LAST_HOLD_CELL   := sg13g2_dlygate4sd1_1
+# Drivers whose net reaches their capacitance limit less this share (percent)
+# at the slow corner get the next stronger cell
+export ECO_LAST_CAP_MARGIN  := 2
 # Buffers along a scan link still over the antenna ratio, one for every
 # span (um)
 export ECO_LINK_BUFFER := sg13g2_buf_2
