@@ -83,7 +83,11 @@ foreach inst [$block getInsts] {
     if {$stronger_cell eq ""} {
       lappend cap_left $label
     } else {
-      replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $stronger_cell
+      # The database keeps the netlist's escapes in the name (b_addr\[4\]_reg),
+      # and as a pattern that name matches the timing instance.
+      set cell [get_cells -quiet [$inst getName]]
+      if {[llength $cell] != 1} { error "no timing instance for [$inst getName]" }
+      replace_cell $cell $stronger_cell
       lappend upsized "$label -> $stronger_cell"
     }
   }
