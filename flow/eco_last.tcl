@@ -6,94 +6,15 @@ set ::env(PLACE_ROUTE_FACTOR) $::env(ECO_ROUTE_FACTOR)
 stage_timing $::env(SDC_FUNC) -tree_built -free_test_pins -layers -dont_use
 
 # LAST VIOLATIONS
-# Drivers at their capacitance limit get a stronger cell, hold endpoints that
-# the routed ECO leaves get a delay cell at the pin, and scan links over the
-# antenna ratio get buffers along them. With none of these, only the fill is
+# Hold endpoints that the routed ECO leaves get a delay cell at the pin, scan
+# links over the antenna ratio get buffers along them, and drivers at their
+# capacitance limit get a stronger cell. With none of these, only the fill is
 # taken out and placed again.
 set summary [open $reports/eco_last_summary.txt w]
 remove_fillers
 estimate_parasitics -placement
 read_corners $::env(STAGE_DIR)/eco_last
 eco_snapshot
-
-# DRIVERS AT THEIR CAPACITANCE LIMIT
-# The routed round upsizes the drivers over their limit before its detailed
-# route and diode rounds, which can add to a net again. On the clean run of
-# f57e671 the scan link from u_sbuf.u_ram_0_even.b_addr[4]_reg (525 um to
-# the next flop of its chain) ended at 0.3011 pF against 0.30, and sign-off
-# read the same 301.1 fF. Each cell output whose net reaches its Liberty
-# limit less ECO_LAST_CAP_MARGIN percent at the slow corner gets the next
-# stronger cell of its kind. Limits are read from the slow Liberty files,
-# since OpenSTA gives no pin's limit to Tcl; a pin with no limit of its own
-# takes the library's default.
-proc liberty_cap_limits {files} {
-  set limits [dict create]
-  foreach file $files {
-    set handle [open $file]
-    set default ""
-    set cell ""
-    set pin ""
-    while {[gets $handle line] >= 0} {
-      if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} { set default $value; continue }
-      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} { set pin ""; continue }
-      if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} continue
-      if {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
-        dict set limits $cell/$pin $value
-      }
-    }
-    close $handle
-    if {$default ne ""} { dict set limits default:$file $default }
-    if {[dict size $limits] == 0} { error "no max_capacitance read from $file" }
-  }
-  return $limits
-}
-set cap_files [list $::env(STD_LIB_SLOW) $::env(MACRO_LIB_SLOW)]
-set cap_limits [liberty_cap_limits $cap_files]
-set std_default [expr {[dict exists $cap_limits default:$::env(STD_LIB_SLOW)] ? [dict get $cap_limits default:$::env(STD_LIB_SLOW)] : ""}]
-set scene [sta::find_scene slow]
-set upsized {}
-set cap_left {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set master_name [$master getName]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set key $master_name/[[$iterm getMTerm] getName]
-    if {[dict exists $cap_limits $key]} {
-      set limit [dict get $cap_limits $key]
-    } elseif {![$master isBlock] && $std_default ne ""} {
-      set limit $std_default
-    } else {
-      continue
-    }
-    set sta_net [sta::find_net [[$iterm getNet] getName]]
-    if {$sta_net eq "NULL" || $sta_net eq ""} { error "no timing net for [[$iterm getNet] getName]" }
-    set cap [expr {[sta::Net_capacitance $sta_net $scene max] * 1e12}]
-    if {$cap < $limit * (1.0 - $::env(ECO_LAST_CAP_MARGIN) / 100.0)} continue
-    set label [format "%s/%s %.4f pF (limit %s)" [$inst getName] [[$iterm getMTerm] getName] $cap $limit]
-    set stronger_cell ""
-    if {![$master isBlock] && [regexp {^(.*)_(\d+)$} $master_name -> family drive]} {
-      foreach stronger {2 4 8 16} {
-        if {$stronger <= $drive || [llength [get_lib_cells -quiet */${family}_$stronger]] == 0} continue
-        if {"${family}_$stronger" in $::env(DONT_USE_CELLS)} continue
-        set stronger_cell ${family}_$stronger
-        break
-      }
-    }
-    if {$stronger_cell eq ""} {
-      lappend cap_left $label
-    } else {
-      # The database keeps the netlist's escapes in the name (b_addr\[4\]_reg),
-      # and as a pattern that name matches the timing instance.
-      set cell [get_cells -quiet [$inst getName]]
-      if {[llength $cell] != 1} { error "no timing instance for [$inst getName]" }
-      replace_cell $cell $stronger_cell
-      lappend upsized "$label -> $stronger_cell"
-    }
-  }
-}
-puts $summary "drivers upsized for capacitance [llength $upsized]: [join $upsized {; }]"
-puts $summary "drivers left at their capacitance limit [llength $cap_left]: [join $cap_left {; }]"
 
 # HOLD ENDPOINTS
 # The routed round's hold repair judges the changed nets on estimates, and
@@ -204,6 +125,87 @@ foreach sta_pin $links {
   }
   puts $summary [format "%d buffers for %s, %.0f um from its driver" $count [get_full_name $sta_pin] $length]
 }
+
+# DRIVERS AT THEIR CAPACITANCE LIMIT
+# The routed round upsizes the drivers over their limit before its detailed
+# route and diode rounds, which can add to a net again. On the clean run of
+# f57e671 the scan link from u_sbuf.u_ram_0_even.b_addr[4]_reg (525 um to
+# the next flop of its chain) ended at 0.3011 pF against 0.30, and sign-off
+# read the same 301.1 fF. Each cell output whose net reaches its Liberty
+# limit less ECO_LAST_CAP_MARGIN percent at the slow corner gets the next
+# stronger cell of its kind. Limits are read from the slow Liberty files,
+# since OpenSTA gives no pin's limit to Tcl; a pin with no limit of its own
+# takes the library's default. This comes after the hold cells and link
+# buffers, since insert_buffer after replace_cell stops with EST-0104
+# (inconsistent parasitics state), and it reads their nets on estimates.
+proc liberty_cap_limits {files} {
+  set limits [dict create]
+  foreach file $files {
+    set handle [open $file]
+    set default ""
+    set cell ""
+    set pin ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} { set default $value; continue }
+      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} { set pin ""; continue }
+      if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} continue
+      if {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell/$pin $value
+      }
+    }
+    close $handle
+    if {$default ne ""} { dict set limits default:$file $default }
+    if {[dict size $limits] == 0} { error "no max_capacitance read from $file" }
+  }
+  return $limits
+}
+set cap_files [list $::env(STD_LIB_SLOW) $::env(MACRO_LIB_SLOW)]
+set cap_limits [liberty_cap_limits $cap_files]
+set std_default [expr {[dict exists $cap_limits default:$::env(STD_LIB_SLOW)] ? [dict get $cap_limits default:$::env(STD_LIB_SLOW)] : ""}]
+set scene [sta::find_scene slow]
+set upsized {}
+set cap_left {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set key $master_name/[[$iterm getMTerm] getName]
+    if {[dict exists $cap_limits $key]} {
+      set limit [dict get $cap_limits $key]
+    } elseif {![$master isBlock] && $std_default ne ""} {
+      set limit $std_default
+    } else {
+      continue
+    }
+    set sta_net [sta::find_net [[$iterm getNet] getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} { error "no timing net for [[$iterm getNet] getName]" }
+    set cap [expr {[sta::Net_capacitance $sta_net $scene max] * 1e12}]
+    if {$cap < $limit * (1.0 - $::env(ECO_LAST_CAP_MARGIN) / 100.0)} continue
+    set label [format "%s/%s %.4f pF (limit %s)" [$inst getName] [[$iterm getMTerm] getName] $cap $limit]
+    set stronger_cell ""
+    if {![$master isBlock] && [regexp {^(.*)_(\d+)$} $master_name -> family drive]} {
+      foreach stronger {2 4 8 16} {
+        if {$stronger <= $drive || [llength [get_lib_cells -quiet */${family}_$stronger]] == 0} continue
+        if {"${family}_$stronger" in $::env(DONT_USE_CELLS)} continue
+        set stronger_cell ${family}_$stronger
+        break
+      }
+    }
+    if {$stronger_cell eq ""} {
+      lappend cap_left $label
+    } else {
+      # The database keeps the netlist's escapes in the name (b_addr\[4\]_reg),
+      # and as a pattern that name matches the timing instance.
+      set cell [get_cells -quiet [$inst getName]]
+      if {[llength $cell] != 1} { error "no timing instance for [$inst getName]" }
+      replace_cell $cell $stronger_cell
+      lappend upsized "$label -> $stronger_cell"
+    }
+  }
+}
+puts $summary "drivers upsized for capacitance [llength $upsized]: [join $upsized {; }]"
+puts $summary "drivers left at their capacitance limit [llength $cap_left]: [join $cap_left {; }]"
 
 # ROUTE
 set changes [expr {$hold_cells + $buffers + [llength $upsized]}]
