@@ -152,10 +152,14 @@ export DRT_END_ITERATION    := 64
 export DRT_ANTENNA_ROUND    := 0
 
 # ECO
-# The repairs read the routed database's extraction at the corners' RC, and
-# the whole design is then routed again from a fresh global route at the
-# guide adjustments (reasons in flow/eco.tcl).
-export ECO_STAGE            := 1
+# With ECO_STAGE = 1 the repairs read the routed database's extraction at the
+# corners' RC, and the whole design is then routed again from a fresh global
+# route at the guide adjustments (reasons in flow/eco.tcl). It is off: on the
+# clean run of f57e671 its whole-design reroute ended 0.12 ns worse than the
+# first route (-0.787 against -0.672 ns extracted), with chains of its
+# rebuffer cells on the worst paths, and the routed ECO alone on the first
+# route finished at -0.701 ns against -0.791 ns (runs/rel-f57e671.rst).
+export ECO_STAGE            := 0
 # Setup passes over 10% of the violating endpoints
 export ECO_REPAIR_TNS       := 10
 export ECO_SETUP_PASSES     := 20
