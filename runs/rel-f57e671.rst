@@ -83,3 +83,53 @@ branches critical. The worst path::
 The ECO stage's reroute lost 0.26 ns against its repair (-0.527 ns) and
 0.12 ns against the first route (-0.672 ns). On route-7 it lost 0.59 ns
 against the repair but gained 0.29 ns on the first route.
+
+Trials after the routed ECO
+---------------------------
+
+Each trial started from a copy of this run's build folder, in a clone of its
+own commit, so that ``make`` redid only the stages whose inputs changed.
+
+================================= ========== ========== =========== ==========================================
+trial                             wns (ns)   tns (ns)   hold (ns)   change and result
+================================= ========== ========== =========== ==========================================
+e1, ECO repair                    -0.939     -67.1                  548ca69: the ECO stage removes its rebuffer
+                                                                    chains (91 cells in one round) and repairs
+                                                                    again without buffering. Removal read
+                                                                    -0.545 ns, and the second repair traded
+                                                                    WNS for TNS (-0.545 to -0.939 ns, TNS
+                                                                    -143.9 to -67.1 ns)
+e1, ECO whole-design global route -1.559     -911.6     +0.034      0 overflow
+e1, routed ECO first extraction   -0.771     -70.8      +0.018      against -0.787 and -148.4 ns above
+e2, routed ECO first extraction   -0.672     -278.7     -0.135      ``ECO_STAGE=0``: the routed rounds start
+                                                                    from the first route; 42 shift-mode cells,
+                                                                    216 macro pin buffers, 275 cells changed
+                                                                    and 427 nets routed again, diode rounds
+                                                                    from 194 nets
+e2, finish                        -0.701     -279.3     +0.024      no slew or capacitance pin over; one hold
+                                                                    cell in the last stage
+e3, routed setup round            -0.682     -262.4                 a setup round by sizing and pin swaps only
+                                  (est.)                            on e2's routed ECO (branch ``eco-sizing``).
+                                                                    Its ``repair_design`` took -0.701 to
+                                                                    -3.002 ns on estimates first, since it
+                                                                    buffered the nets that the diodes had put
+                                                                    over Liberty's fanout of 8; sizing came
+                                                                    back to -0.682 ns (500 cells resized, 123
+                                                                    pin swaps). Stopped before routing for the
+                                                                    release run
+================================= ========== ========== =========== ==========================================
+
+e2 set ``ECO_STAGE = 0`` in ``flow/settings.mk`` (279945c), since it ended
+0.09 ns better than this run, without chains on its worst paths. Its TNS is
+worse (-279 against -150 ns), because the first route's 1,200 failing
+endpoints never had the ECO stage's setup repair. A setup round after the
+routed ECO needs its own ``repair_design`` left out, or kept from the
+diode nets, before it is tried again.
+
+The last stage's capacitance repair (8557f62) was first tried on this
+run's ``5_4_eco.odb`` (folder c1). Its first form escaped the database name
+twice and stopped with STA-0125. The second upsized
+``b_addr[4]_reg`` and then stopped with EST-0104 (inconsistent parasitics
+state) in ``insert_buffer`` for a scan link, because ``replace_cell`` had
+come first. The repair now comes after the hold cells and link buffers
+(0f1d11c).
