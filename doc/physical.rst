@@ -437,10 +437,21 @@ The 16 chains are stitched by location after global placement.
 Repairs after routing
 ---------------------
 
-Hold, slew, capacitance and antennas are repaired once the design is routed
-(``flow/eco_shift.tcl``, ``flow/eco.tcl``). The shift-mode hold pass runs in
-a session of its own on placement estimates. The functional pass then works
-from the routed wires:
+The flow has three stages of repairs after the detailed route: the ECO
+stage, the routed ECO stage and the last stage. The ECO stage is off since
+279945c (``ECO_STAGE = 0``), and the routed ECO stage starts from the first
+route. On the clean run of f57e671 the ECO stage's repair took the first
+route's extraction from -0.672 to -0.527 ns, but its whole-design reroute
+ended at -0.787 ns, with chains of 9 to 16 of its rebuffer cells on the
+worst paths, and the layout finished at -0.791 ns. The routed ECO alone on
+the same first route finished at -0.701 ns (``runs/rel-f57e671.rst``). The
+ECO stage stays in the flow, as described below, for layouts whose first
+route leaves more to repair than the routed rounds can take.
+
+With ``ECO_STAGE = 1``, hold, slew, capacitance and antennas are repaired
+once the design is routed (``flow/eco_shift.tcl``, ``flow/eco.tcl``). The
+shift-mode hold pass runs in a session of its own on placement estimates.
+The functional pass then works from the routed wires:
 
 - The antenna check reads the routed nets, and each gate over the ratio gets
   a diode beside it, legalized before anything else.
@@ -512,6 +523,13 @@ setup slack gets a delay cell at its pin. A scan data input still over the
 antenna ratio gets buffers along its link, one per 150 um: on route-6i two
 links of 307 and 414 um kept their diodes joined to the net only above
 Metal2, and read 246 and 303 against 200 there. One detailed route follows.
+
+Last, every cell output whose net reaches its Liberty capacitance limit
+less 2% at the slow corner gets the next stronger cell of its kind. On the
+clean run of f57e671 the routed round had upsized the one driver over its
+limit, and its diode rounds then left a 525 um scan link from
+``u_sbuf.u_ram_0_even.b_addr[4]_reg`` at 0.3011 pF against 0.30, which
+sign-off read as 301.1 fF. The limits are read from the slow Liberty files.
 
 Its runs are in ``runs/route-6f.rst`` and ``runs/route-6i.rst``.
 
