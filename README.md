@@ -191,19 +191,23 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   `make eco-last` and `make layout` run the flow through placement, the
   clock trees, routing, the three stages of repairs after routing and the
   finish with the GDS. Each stage saves a database, and a stage is redone
-  only when the content of its inputs changes. The ECO stage repairs
-  shift-mode hold on placement estimates, then functional slew,
-  capacitance, fanout, setup and hold on the routed database's own
-  extraction, adds diodes for the gates over the antenna ratio, and routes
-  the whole design again. The routed ECO stage then pads the clk_scan feeds
-  for shift-mode skew, repairs on the extraction of the new wires, routes
-  again only the nets it changes, and runs diode rounds until no net is
-  over the antenna ratio. The last stage puts a delay cell at any hold
-  endpoint and buffers along any scan link that the reroutes leave over
-  their limits (`doc/physical.rst`, section *Repairs after routing*).
-  `make layout ECO_ROUTED_STAGE=0` stops after the first ECO stage (the
-  routed and last stages are then off), as route-6e was made, and
-  `ECO_STAGE=0` as well reproduces route-6.
+  only when the content of its inputs changes. The ECO stage is off
+  (`ECO_STAGE = 0` in `flow/settings.mk`, reasons there and in
+  `runs/rel-f57e671.rst`), and `make eco` then passes the routed database
+  on unchanged. With `ECO_STAGE=1` it repairs shift-mode hold on placement
+  estimates, then functional slew, capacitance, fanout, setup and hold on
+  the routed database's own extraction, adds diodes for the gates over the
+  antenna ratio, and routes the whole design again. The routed ECO stage
+  pads the clk_scan feeds for shift-mode skew, repairs slew, capacitance
+  and hold on the extraction of the routed wires, routes again only the
+  nets it changes, and runs diode rounds until no net is over the antenna
+  ratio. The last stage puts a delay cell at any hold endpoint, buffers
+  along any scan link that the reroutes leave over their limits, and a
+  stronger cell at any driver within 2% of its capacitance limit
+  (`doc/physical.rst`, section *Repairs after routing*).
+  `make layout ECO_ROUTED_STAGE=0 ECO_STAGE=1` stops after the first ECO
+  stage (the routed and last stages are then off), as route-6e was made,
+  and `ECO_ROUTED_STAGE=0` alone reproduces route-6.
 - `make handoff` (or `make views`) writes the hand-off views from the final
   database into `build/flow/handoff/`: GDS, netlists, LEF, Liberty and SPEF of
   the slow, typical and fast corners (each from a session of its own), the
