@@ -8,15 +8,14 @@ synchronizer and scan chain is inside the block, so the chip drives the pins
 and sees the block through the views listed under *Hand-off views*. The ports,
 fields and budgets are tabled in the Fuyuel-MLSD interface.
 
-Figures that depend on the layout are from route-7, the layout of record.
-Its netlist was synthesized from the retimed RTL (c2dba93) and passes
-sign-off's RTL comparison against the RTL of 6c2907b. The RTL on main now
-gives every ACS state its own copies of the loop registers, and no layout of it
-has been routed yet, so these figures belong to 6c2907b. Route-7 is not signed
-off, because it misses setup at the slow corner in the ACS loop (figures in
+Figures that depend on the layout are from rel-279945c, the layout of
+release 1.0 (commit 279945c, the RTL with per-state copies of the ACS loop
+registers). Its final netlist passes sign-off's RTL comparison against that
+RTL. It is not signed off: it misses setup at the slow corner by 0.70 ns, and
+the clk_adc skew at the slow corner is 0.627 ns against 0.6 ns (figures in
 Fuyuel-MLSD, section *Why it is not signed off*). Its views were written by
-``make handoff``, and excerpts of the reports are in
-``runs/route-7/handoff/``. Other figures are taken from the Fuyuel-MLSD
+``make handoff`` within its ``make signoff`` run, and excerpts of the reports
+are in ``runs/rel-279945c/handoff/``. Other figures are taken from the Fuyuel-MLSD
 specification or the floorplan and clocking notes, or name the run that gave
 them.
 
@@ -52,9 +51,9 @@ cells. The chip sees each tree as a latency from its pin to the register clock
 pins. That insertion is held to 3.0 ns for every clock, in both modes and at
 every corner, to match the channelizer's, and the skew to 0.6 ns within a
 tree. The SRAM clock pins are not held to the flops' skew, and the reports
-list them apart. On route-7 at the slow corner the clk_adc macros run 0.36 to
-0.40 ns ahead of the mean flop of their domain, and the clk_core macros from
-0.22 ns behind it to 0.18 ns ahead (own clock check).
+list them apart. On rel-279945c at the slow corner the clk_adc macros run
+0.26 to 0.33 ns ahead of the mean flop of their domain, and the clk_core
+macros 0.28 to 0.40 ns ahead (own clock check).
 
 The mean in the table is taken over the flops of the clock, each midway
 between its early and late arrival. It is the reference from which the port
@@ -70,25 +69,27 @@ budgets below count.
      - skew at the flops
    * - clk_core
      - func
-     - slow 1.706 / 1.987 / 2.277, typ 1.100 / 1.282 / 1.499, fast 0.765 / 0.891 / 1.061
-     - 0.387, 0.281, 0.214
+     - slow 1.814 / 2.091 / 2.337, typ 1.164 / 1.341 / 1.533, fast 0.804 / 0.926 / 1.086
+     - 0.322, 0.241, 0.194
    * - clk_adc
      - func
-     - slow 1.757 / 2.022 / 2.302, typ 1.119 / 1.297 / 1.503, fast 0.767 / 0.895 / 1.052
-     - 0.357, 0.264, 0.203
+     - slow 1.850 / 2.213 / 2.682, typ 1.173 / 1.416 / 1.779, fast 0.800 / 0.974 / 1.263
+     - 0.627 (over 0.6), 0.477, 0.376
    * - clk_pkt
      - func
-     - slow 0.824 / 0.880 / 0.944, typ 0.521 / 0.557 / 0.597, fast 0.353 / 0.378 / 0.404
-     - 0.026, 0.017, 0.011
+     - slow 0.832 / 0.907 / 0.996, typ 0.531 / 0.588 / 0.651, fast 0.364 / 0.410 / 0.458
+     - 0.070, 0.061, 0.053
    * - clk_scan
      - shift
-     - slow 1.857 / 2.149 / 2.490, typ 1.202 / 1.391 / 1.625, fast 0.841 / 0.971 / 1.145
-     - 0.433, 0.294, 0.214
+     - slow 1.847 / 2.138 / 2.678, typ 1.166 / 1.368 / 1.772, fast 0.798 / 0.947 / 1.260
+     - 0.627 (over 0.6), 0.477, 0.376
 
-Figures in ns, from route-7's hand-off timing reports
+Figures in ns, from rel-279945c's hand-off timing reports
 (build/flow/handoff/timing/MODE_CORNER.txt, keys
 insertion_CLOCK_flops_min_ns, _mean_ns, _max_ns and _skew_ns; excerpts in
-``runs/route-7/handoff/``). The macro clock pins have the same keys with
+``runs/rel-279945c/handoff/``). The latest clk_adc leaves are the sample
+buffer's write-data registers at its first macro pair
+(``u_sbuf.u_ram_0_even.a_din[13]``, 2.682 ns at the slow corner). The macro clock pins have the same keys with
 ``macros`` in place of ``flops``.
 
 Port timing at the pins
@@ -138,19 +139,19 @@ that reads it applies ``L`` at every corner by itself.
      - no input delay, see *Resets*
 
 Every port is timed with a ``sg13g2_buf_4`` driver and a 10 fF load. The
-worst port slacks of route-7 (keys setup_wns_ns_in2reg, hold_wns_ns_in2reg,
+worst port slacks of rel-279945c (keys setup_wns_ns_in2reg, hold_wns_ns_in2reg,
 setup_wns_ns_reg2out and hold_wns_ns_reg2out of the hand-off timing
 reports), in ns:
 
 ====== ======= =============== ============== ================ ===============
 mode   corner  in2reg setup    in2reg hold    reg2out setup    reg2out hold
 ====== ======= =============== ============== ================ ===============
-func   slow    2.922           0.487          3.844            0.832
-func   typ     4.121           0.212          4.657            0.459
-func   fast    4.785           0.080          5.120            0.129
-shift  slow    19.280          0.173          26.444           0.829
-shift  typ     23.087          0.099          27.389           0.500
-shift  fast    25.236          0.049          27.898           0.298
+func   slow    2.631           0.430          3.325            0.863
+func   typ     3.950           0.186          4.449            0.380
+func   fast    4.680           0.069          5.086            0.050
+shift  slow    18.562          0.340          25.824           0.859
+shift  typ     22.566          0.131          27.074           0.489
+shift  fast    24.872          0.019          27.786           0.289
 ====== ======= =============== ============== ================ ===============
 
 Resets
@@ -226,10 +227,10 @@ clk_scan     in   shift clock
 ============ ==== =========================================================
 
 - Every flop except the synchronizer first stages is a scan flop on one of
-  16 chains, whose lengths are within 5% of each other. In route-7 each
-  holds 367 or 368 flops (5,880 scan flops) with 2 lockup latches. Every
-  chain shifts in a simulation of route-7's final netlist (own scan shift
-  run). The lengths are written when the chains are stitched
+  16 chains, whose lengths are within 5% of each other. In rel-279945c
+  they hold 414 to 416 cells (6,632 scan flops and 2 lockup latches). Every
+  chain shifts in a simulation of rel-279945c's final netlist (own scan
+  shift run). The lengths are written when the chains are stitched
   (build/flow/reports/scan_chains.txt), and the chain order is in
   build/flow/scan_chains.txt.
 - Where a chain passes from one tree to another it has a lockup latch
@@ -310,9 +311,10 @@ one's arcs, which hides hold misses at the top.
 The models are written from the func SDC without its ``set_driving_cell``
 line, because ``write_timing_model`` adds the input's driving cell into
 every arc from that input. The chip's own clock buffers would then be
-counted twice. On route-7 at the fast corner this took 16 to 22 ps off the
-clock tree arcs (``clk_core`` minimum rise 0.805 to 0.786 ns), measured on
-the fast model written before and after the change. The timing reports keep
+counted twice. On route-7, the layout of record before the release, at the
+fast corner this took 16 to 22 ps off the clock tree arcs (``clk_core``
+minimum rise 0.805 to 0.786 ns), measured on the fast model written before
+and after the change. The timing reports keep
 the driving cell, as sign-off does.
 
 The kit's OpenRCX rules hold one nominal corner. The views are extracted
@@ -340,7 +342,7 @@ empty or holds no net, when a clock of the mode has no setup or hold path, or
 when a report section is empty. The summary step fails when a report lacks a
 figure or the reports come from different databases.
 
-The summary of route-7, in ns:
+The summary of rel-279945c, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -352,12 +354,12 @@ The summary of route-7, in ns:
      - hold WNS
    * - func
      - slow, typ, fast
-     - -1.741 (1,065 endpoints), 1.962, 3.350
-     - 0.090, 0.052, 0.028
+     - -0.701 (1,187 endpoints), 2.696, 3.298
+     - 0.088, 0.052, 0.024
    * - shift
      - slow, typ, fast
-     - 10.467, 13.845, 15.688
-     - 0.090, 0.052, 0.028
+     - 8.271, 12.565, 14.947
+     - 0.088, 0.052, 0.019
 
 The block is signed off only when one full sign-off run passes at every corner
 in both modes, together with the project's own checks. Until then any hand-off
@@ -367,8 +369,9 @@ pending list with their figures.
 Not checked
 -----------
 
-- The views are from route-7, which is not signed off. They show the block
-  as it stands, with its setup miss in the ACS loop.
+- The views are from rel-279945c, which is not signed off. They show the
+  block as it stands, with its setup miss in the ACS loop and its clk_adc
+  skew over the limit at the slow corner.
 - The three SPEF files come from one nominal extraction. The slow and fast
   files carry the capacitance scales of their corners (1.12 and 0.88) in
   their unit line, as the maximum and minimum RC of sign-off do. Resistance

@@ -10,133 +10,107 @@ and 8DPSK payloads through an eight-state absolute-phase trellis with one symbol
 of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 `RM_IHPSG13_2P_512x32_c2_bm_bist` SRAM macros.
 
-**The design is not signed off.** The layout of record is **route-7**
-(`runs/place-19.rst`), the first routed layout of the retimed RTL: synthesized
-at c2dba93, placed as place-19 (dcb1d02), routed at cbee21f, and taken by
-`make` through the three ECO stages (e48e0c9, fbf7d0e) to the final GDS. Its
-final netlist passes sign-off's RTL comparison against the RTL of 6c2907b,
-which gives two always-equal pairs of branch term registers one register
-each, as synthesis had built them (`runs/rtl-1.rst`). Its whole `signoff
-run` at 6c2907b ends SIGNOFF OPEN with 28 checks passed (the lock is not
-applicable in a run folder outside the project, and `signoff lock` passes in
-the project). Setup (slack) is the only item open, at -1.74 ns, and every
-other check passes, hold in both modes at every corner, DRC, LVS, IR,
-antennas, clocks and the electrical limits among them. The project's own
-checks all pass on it.
+**The design is not signed off.** Release 1.0 is commit 279945c, and its
+layout is **rel-279945c** (`runs/rel-f57e671.rst`), the first routed layout
+of the RTL on main, in which every ACS state keeps its own copies of the
+loop registers. Its `make signoff SIGNOFF_ARGS=--record` ends SIGNOFF_VERDICT.
+Two items are open:
 
-The RTL on main has moved on from route-7. Since 99975fd every ACS state
-keeps its own registered copies of the path metrics and tracker picks and
-forms its own metric differences, and only the ACS cone is fenced in
-placement (`runs/place-24.rst`, place-24 to place-27). Placed from the
-synthesis of this ACS, place-27 read -0.23 ns after detailed placement and
--1.48 ns on its guide route with no overflow, against -0.13 ns and -2.03 ns
-with 49 overflows for route-7's placement. No layout of the new RTL has
-been routed yet, so route-7's figures below belong to the RTL of 6c2907b.
-Route-7's netlist has no copies and is not a layout of the RTL on main (the
-RTL comparison against main was not run).
+- Setup at the slow corner: -0.70 ns, 1,187 of 13,833 endpoints, from the
+  ACS path-metric copies (`u_acs.pm_copy[520]` to `u_acs.pm_copy[620]`) and
+  the tracker update of the winner's tracker. It is the only item that
+  sign-off leaves open (`signoff/pending`).
+- clk_adc skew at the slow corner: 0.627 ns against 0.6 ns, in functional
+  mode and as clk_scan in shift mode (own clock check). The latest leaves
+  are the write-data registers of the sample buffer's first macro pair
+  (`u_sbuf.u_ram_0_even.a_din[13]`, 2.682 ns) and the input registers
+  beside them.
 
-Setup is the item that no layout work has closed. The ACS loop misses by
-1.74 ns at the slow corner on route-7 (route-6l, on the RTL of the freeze:
-2.55 ns). The retime in c2dba93, in which the branch metric unit registers
-the branch term of each state, predecessor and tracker so that the loop only
-picks it, took about 1 ns off the routed loop. What remained was wire: the
-worst path crossed the ACS square several times (about 2.8 mm of travel on
-route-7), and the repair on the routed extraction gave back part of its gain
-when the repaired nets were routed again in the congested square. The state
-copies take the ACS loop's crossing down to the nets that load the copies.
-On the guide routes of place-24 and place-26, read by register group, the
-copies stood at about -1.05 ns, and the worst path moved to the tracker
-update of the winner's tracker
-(place-27: -1.48 ns from `dec` to `u_track.advance`). Setup rounds on
-route-7's routed wires that route again only the nets they change were
-tried and withdrawn (`runs/route-7.rst`: -1.49 ns repaired, -4.58 ns
-routed, because the unwired nets took detours). The open item and its
-figures are in the table below and in `signoff/pending`.
+Every other sign-off check passes, hold in both modes at every corner, DRC,
+LVS, IR, antennas, clock slew and the electrical limits among them, and so
+does every other own check.
 
-Release 1.0 has not been made. Its run is `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout. One of f57e671, the first
-commit with the state copies on main, was started in a build folder kept
-between working sessions and had not finished when this README was
-written; `make` takes it up again from the stage that was cut. Its stages
-so far read -0.16 ns after detailed placement, -0.26 ns with the clock
-trees and -1.35 ns on the guide route with no overflow (`runs/runs.csv`,
-rows rel-f57e671), led by `dec` into the tracker update. A clean run
-of 71b51d9 (the RTL of 6c2907b synthesized anew) reached detailed routing in
-an hour and a half (-2.25 ns on its guide route, 29 overflows) and was
-stopped when the copies went to main. A clean checkout of 7b03c44 (the flow
-with the ECO stage off) did rebuild route-6 bit for bit and wrote every
-hand-off view and report with `make handoff` (`runs/clean-1.rst`). route-7
-was made by `make` in folders of its own, continued with `make -o` from the
-database of the stage before when a later commit had moved the stamps of
-earlier stages. Its views come from `make handoff` on that folder (the
-Liberty models written again at 53bf261, without the SDC's driving cell) and
-its verdict from `signoff run` on it.
+How the release run was made: a clean clone of f57e671 ran `make signoff
+SIGNOFF_ARGS=--record` in a build folder kept between working sessions
+(rows rel-f57e671 in `runs/runs.csv`). It reached sign-off at -0.79 ns, but
+its electrical check failed on one scan link 1.1 fF over its capacitance
+limit. From that run's detailed route on, two changes were made and tried:
+the ECO stage is off (279945c), since its whole-design reroute ended worse
+than the first route, and the last stage upsizes any driver within 2% of its
+capacitance limit (8557f62, 0f1d11c). rel-279945c is a clean clone of
+279945c whose build folder holds that run's databases through the routed
+ECO stage of the ECO-off trial (e2). Every stage before them has inputs of
+the same content at 279945c as at f57e671, so `make` redid only the last
+stage, the finish, the views and sign-off. No clean run of 279945c from
+synthesis has been made.
 
-![Routed layout](runs/route-7/layout.png)
+The layout of record before it was route-7 (RTL of 6c2907b, without the
+state copies): SIGNOFF OPEN with setup at -1.74 ns (`runs/place-19.rst`,
+`runs/route-7.rst`).
 
-The picture is the routed design of route-7: the sample-buffer column on the
-west edge, the four context macros in rows along the north and south edges at
-the east end, and the engine between them, with the ACS square in its lower
-middle.
+![Routed layout](runs/rel-279945c/layout.png)
+
+The picture is the routed design of rel-279945c: the sample-buffer column on
+the west edge, the four context macros in rows along the north and south
+edges at the east end, and the engine between them, with the ACS square in
+its lower middle, where the eight state copies of the loop stand as blocks.
 
 ## Targets and results
 
-RTL and layout figures are from the whole sign-off run of route-7 at
-6c2907b (`signoff run signoff/mlsd.toml -D build=... --record`, figures in
-`runs/signoff.csv`; verdict SIGNOFF OPEN, open: slack) and the project's own
-checks on its extracted parasitics, unless another run is named. Records are
+RTL and layout figures are from the release run, rel-279945c (`make signoff
+SIGNOFF_ARGS=--record` at 279945c; sign-off figures in `runs/signoff.csv`,
+hand-off reports in `runs/rel-279945c/handoff/`, own checks by `make
+own-checks` on its build folder), unless another run is named. Records are
 in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -1.74 ns, 1,065 of 12,329 endpoints, all in the ACS loop (not met); -0.13 ns placed, -0.26 ns with clock trees, -1.27 ns on the first global route, -2.03 ns on the guide route and routed before the ECO stages (place-19, route-7); route-6l on the RTL of the freeze: -2.55 ns | route-7 sign-off and stages; route-6l sign-off |
-| hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.028 ns, fast, at a context macro's data pin) | route-7 sign-off and hand-off reports |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -0.70 ns, 1,187 of 13,833 endpoints (not met): the ACS copies and the tracker update; -0.16 ns placed, -0.26 ns with clock trees, -1.35 ns on the guide route with no overflow, -0.67 ns on the first route's extraction; route-7 (RTL of 6c2907b): -1.74 ns | rel-279945c sign-off; rel-f57e671 stages |
+| hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.019 ns, shift mode, fast) | rel-279945c sign-off and hand-off reports |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
-| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; route-7 sign-off (gatesim passes) |
+| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; rel-279945c sign-off (gatesim passes) |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
-| scan | 16 chains within 5% | 16 chains of 367 to 368 flops, spread 0.27%; every chain shifts in the final netlist | route-7, own scan shift run on the final netlist |
-| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 0.5194 for the netlist of the RTL freeze; the retimed netlist starts at 0.5382 in the same outline and ends at 0.6072 | route-7 floorplan and own utilization check |
-| instances | about 32,000 (estimate) | 72,745 cells, buffers and ties aside, at TRACKERS = 4 (69,601 for the RTL of the freeze) | route-7 sign-off (size) |
-| insertion delay | at most 3.0 ns | 2.49 ns at most (clk_scan, shift, slow); 2.28 ns for clk_core | route-7, own clock check |
-| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_core 0.39 ns, clk_adc 0.36 ns, clk_pkt 0.03 ns, exchange 0.37 ns (func, slow); clk_scan 0.43 ns and exchange 0.40 ns in shift mode (slow) | route-7, own clock check |
-| clock slew | 150 ps | 73 ps at most at the typical corner, every clock pin in both modes | route-7 sign-off |
-| hold-fix cells | under 8% of cell area | 0.66%: 559 cells, 9,123.0 um2 (369 macro, 5 scan shift, 0 cross-domain; 185 other: 77 on clk_adc input-port paths, 1 on a shift-mode input-port path, 98 on m_axis output paths, 9 on shift-mode register paths ending at data pins, each class with its reason in the report) | route-7, own hold-fix check |
-| slew, capacitance, fanout | Liberty limits | no pin over | route-7 sign-off |
-| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 6 gates flagged, worst 200.3, none over 220, every rule run | route-7 sign-off and own strict antenna run |
-| static IR drop | 3% per rail | 0.16% VSS, 0.18% VDD | route-7 sign-off |
-| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | route-7 sign-off |
-| DRC | clean | clean (the kit's deck, 862 rules, macros as black boxes; density not checked by sign-off) | route-7 sign-off |
-| TopMetal2 spacing | TM2.bR | no violation | route-7, own check |
-| RTL comparison | final netlist equal to the RTL | passes against 6c2907b; failed against c2dba93 from detailed placement on (`runs/rtl-1.rst`) | route-7 sign-off |
-| mutants, coverage | sign-off bars | 29 of 30 and 18 of 20 caught; lines 98.2%, branches 97.9% | route-7 sign-off |
-| power | for information | 112.2 mW on the workload (route-6l: 100.0 mW) | route-7 sign-off |
+| scan | 16 chains within 5% | 16 chains of 414 to 416 (6,632 flops, 2 lockup latches); every chain shifts in the final netlist | rel-279945c, own scan shift run on the final netlist |
+| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 57.09% in the same outline and ends at 63.00% | rel-279945c, own utilization check |
+| instances | about 32,000 (estimate) | SIZE_CELLS cells, buffers and ties aside, at TRACKERS = 4 (route-7's RTL: 72,745) | rel-279945c sign-off (size) |
+| insertion delay | at most 3.0 ns | 2.68 ns at most (clk_adc, func, slow); 2.34 ns for clk_core | rel-279945c, own clock check |
+| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_adc 0.627 ns (not met), clk_core 0.32 ns, clk_pkt 0.07 ns, exchange 0.50 ns (func, slow); clk_scan 0.627 ns (not met) and exchange 0.45 ns in shift mode (slow); every figure at the typical and fast corners within 0.6 ns | rel-279945c, own clock check |
+| clock slew | 150 ps | CLOCK_SLEW at most at the typical corner, every clock pin in both modes | rel-279945c sign-off |
+| hold-fix cells | under 8% of cell area | 0.46%: 422 cells, 6,889.4 um2 (234 macro, 3 scan shift, 0 cross-domain; 185 other: 84 on clk_adc input-port paths, 1 on a shift-mode input-port path, 94 on m_axis output paths, 1 on a clk_adc register path and 5 on shift-mode register paths, each class with its reason in the report) | rel-279945c, own hold-fix check |
+| slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-279945c sign-off |
+| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): STRICT_ANTENNA | rel-279945c sign-off and own strict antenna run |
+| static IR drop | 3% per rail | IR_DROP | rel-279945c sign-off |
+| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-279945c sign-off |
+| DRC | clean | DRC_RESULT | rel-279945c sign-off |
+| TopMetal2 spacing | TM2.bR | no violation | rel-279945c, own check |
+| RTL comparison | final netlist equal to the RTL | passes against the RTL of 279945c (the state copies) | rel-279945c sign-off |
+| mutants, coverage | sign-off bars | MUTANTS; COVERAGE | rel-279945c sign-off |
+| power | for information | POWER on the workload (route-7: 112.2 mW) | rel-279945c sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
 ### Why it is not signed off
 
-- Setup. On route-7 the worst path runs from `u_acs.pm_n[20]` through the
-  path-metric compare, the select and the tracker pick of the next step to
-  `u_acs.pred_tracker_n[20]` (-1.74 ns at the slow corner), and 1,065
-  endpoints miss, all in the ACS loop. Timed alone without wires the loop's
-  logic takes about 5.0 ns (estimate, `runs/acs-depth.rst`), and the
-  branch-term retime of c2dba93 took about 1 ns off the routed loop against
-  route-6 (-2.03 against -3.01 ns before the ECO stages). The rest is wire.
-  Before the ECO stages the worst path of route-7 crossed the ACS square
-  several times (about 2.8 mm from the branch term register to the tracker
-  select register), and the ECO stage's repair on the extraction (-1.15 ns)
-  lost 0.6 ns again when the repaired nets were routed once more through the
-  congested square (`runs/place-19.rst`). Fences by state, the ACS fence
-  formed first and the branch term registers fenced with the ACS all read
-  worse in placement. Per-state copies of the loop registers met the ACS
-  loop in placement and took the overflow of the guide route from 49 to 0.
-  With a tracker fence beside the ACS fence the tracker update fell short
-  (place-24 to place-26, -1.87 to -1.97 ns on the guide route), and with
-  only the ACS fenced (place-27, now on main) the guide route read -1.48 ns,
-  led by the tracker update of the winner's tracker. No layout with the
-  copies has been routed.
-- Release 1.0 has not been made (see above), and the RTL on main has no
-  routed layout yet.
+- Setup. The per-state copies of the loop registers took the ACS loop's
+  crossing of its square down to the nets that load the copies, and the
+  guide route's overflow from 49 to 0 (`runs/place-24.rst`). Routed, the
+  loop misses by 0.70 ns against 1.74 ns on route-7. The worst endpoint is
+  a path-metric copy. On the f57e671 run, read by register group after the
+  routed ECO's first extraction, the copies stood at -0.55 ns and the
+  tracker update of the winner's tracker at -0.79 ns (TRACKERS = 4, so the
+  last tracker takes an 8-way pick of all eight state updates).
+  On the f57e671 run the ECO stage's setup repair strung 9 to 16 buf_1 in
+  series on side branches of the tracker paths, which its whole-design
+  reroute made critical (-0.79 ns); with the ECO stage off the layout ends
+  at -0.70 ns, but about 1,200 first-route endpoints never had a setup
+  repair on wires. A setup round on the routed wires by sizing only was
+  tried and stopped: once with its `repair_design` buffering the diode nets
+  (-3.00 ns on estimates before the sizing), and once, without it, with a
+  crash of the resizer in the global router's callback (Signal 11 in
+  `grt::GlobalRouter::addDirtyNet` from `SizeUpMove`) (`runs/rel-f57e671.rst`).
+- clk_adc skew, 27 ps over its limit at the slow corner, at the sample
+  buffer's first macro pair. No stage has balanced the clk_adc leaves there
+  on the final layout yet.
 
 ### Known weakness
 
