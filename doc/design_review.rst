@@ -22,10 +22,11 @@ assertion is part of the RTL and runs in every bench run. The four-state run
 passes. The flow has been run to routed layouts (route-5, route-5e with the
 earlier ECO stage, route-6 without one, route-6e with the reworked ECO
 stage, route-6f and route-6i with the routed ECO stage after it, route-6l
-with the last-violations stage after that, and route-7, the layout of
-record and the first layout of the retimed RTL, with all three ECO stages),
-with clock trees, routing and IR analysis, and each has been through the
-whole sign-off run.
+with the last-violations stage after that, route-7, the first layout of
+the retimed RTL, with all three ECO stages, and rel-279945c, the layout of
+release 1.0 and the first layout of the per-state ACS copies, with the ECO
+stage off), with clock trees, routing and IR analysis, and each has been
+through the whole sign-off run.
 
 Rows O1 to O6 cover ordinary operation, E1 to E8 limits, errors and mode
 changes, and B1 to B6 budgets.
@@ -160,12 +161,14 @@ changes, and B1 to B6 budgets.
        tree centres and clk_scan routed short to them.
      - skew and insertion script in both modes at every corner, scan shift
        simulation
-     - met on route-7, with clk_scan insertion at most 2.49 ns and its
-       skew in shift mode 0.43, 0.29 and 0.21 ns at the slow, typical and
-       fast corners, with the routed ECO's pad on the clk_scan feed of the
-       clk_adc root (route-6f 0.632 ns at the slow corner before that pad,
-       Floorplan and clocking, section Clock trees). Every chain shifts in
-       the final netlist of route-7 (own scan shift run)
+     - not met on rel-279945c: clk_scan insertion at most 2.68 ns, but its
+       skew in shift mode is 0.627 ns at the slow corner (0.48 and 0.38 ns
+       at the typical and fast corners), set by the clk_adc leaves at the
+       sample buffer's first macro pair, as in functional mode. Route-7 met
+       it (0.43, 0.29 and 0.21 ns) with the routed ECO's pad on the
+       clk_scan feed of the clk_adc root (route-6f 0.632 ns before that
+       pad, Floorplan and clocking, section Clock trees). Every chain shifts
+       in the final netlist of rel-279945c (own scan shift run)
    * - E8
      - Power-up contents of the context macros give path metrics with no
        winner and unknown rate fields, and the four-state run fails.
@@ -194,9 +197,9 @@ changes, and B1 to B6 budgets.
      - Macro clock pins tapped about 0.3 ns early, else two cells per data
        pin. Budget 9,000 to 15,000 um2.
      - first routed pass (hold at every corner), hold-fix report
-     - met on route-7, where hold passes in both modes at every corner,
-       worst +0.028 ns at the fast corner at a survivor macro data pin
-       (route-6l passed too, route-6i missed one macro address pin by 10 ps
+     - met on rel-279945c, where hold passes in both modes at every corner,
+       worst +0.019 ns at the fast corner in shift mode (route-7 passed with
+       +0.028 ns at a survivor macro data pin, route-6l passed too, route-6i missed one macro address pin by 10 ps
        after its reroute, route-6e one shift-mode endpoint by 14 ps at the
        Gray synchronizer of the output FIFO, route-6 -0.141 ns at
        sample-buffer read-side macro pins)
@@ -209,11 +212,12 @@ changes, and B1 to B6 budgets.
        target, clk_adc padded at its root, clk_scan short to the roots.
      - skew and insertion script after the first clock tree, both modes,
        every corner
-     - met on route-7, with insertion at most 2.49 ns, clk_core skew
-       0.39 ns, functional exchange skew 0.37 ns, and in shift mode clk_scan
-       skew 0.43 ns and exchange skew 0.40 ns at the slow corner (route-6l
-       0.45 and 0.44 ns in shift mode, route-6f 0.632 ns, route-5 0.75 and
-       0.84 ns)
+     - not met on rel-279945c: insertion at most 2.68 ns, clk_core skew
+       0.32 ns and functional exchange skew 0.50 ns, but clk_adc skew
+       0.627 ns at the slow corner, and clk_scan 0.627 ns in shift mode with
+       exchange skew 0.45 ns. Route-7 met it (clk_core 0.39 ns, exchange
+       0.37 ns, clk_scan 0.43 ns, route-6l 0.45 and 0.44 ns in shift mode,
+       route-6f 0.632 ns, route-5 0.75 and 0.84 ns)
    * - B4
      - Recomputed from Liberty cells the hold fixes come to about
        57,000 um2 (scan shift 38,700 um2) against 56,000 um2.
@@ -223,10 +227,11 @@ changes, and B1 to B6 budgets.
        budget line was added for input-port hold, because port delays count
        from the mean clock arrival at the registers.
      - hold-fix report on the first routed pass
-     - 559 cells on route-7, 9,123 um2 or 0.66% of the cell area (369
-       macro, 5 scan shift, 0 cross-domain and 185 other, of which 176 at
-       ports and 9 between clk_scan registers). route-6l had 514 cells,
-       8,390 um2 or 0.65%
+     - 422 cells on rel-279945c, 6,889 um2 or 0.46% of the cell area (234
+       macro, 3 scan shift, 0 cross-domain and 185 other, of which 179 at
+       ports, 1 between clk_adc registers and 5 between clk_scan
+       registers). Route-7 had 559 cells, 9,123 um2 or 0.66%, and route-6l
+       514 cells, 8,390 um2 or 0.65%
    * - B5
      - Below 0.567 mm2 of cells the 52% outline is shorter than the 1,579 um
        that the sample-buffer column and its halos need.
@@ -252,9 +257,9 @@ changes, and B1 to B6 budgets.
        -3.01 ns). Timed alone without wires the logic of the loop takes
        about 5.0 ns (estimate, run record ACS-depth: logic depth of the
        path-metric loop), so the rest of the miss is wire. With the state
-       copies of the loop registers now on main, place-27 read -0.23 ns
-       after detailed placement and -1.48 ns on the guide route, led by the
-       tracker update (not routed)
+       copies of the loop registers, the release layout rel-279945c reads
+       -0.16 ns after detailed placement and -0.70 ns routed at sign-off,
+       led by the path-metric copies and the tracker update
    * - R1
      - ``rst_core_n`` alone left ``s_axis_tready`` high, so beats were taken
        for a core in reset, and the engine came out of reset unaligned with
