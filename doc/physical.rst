@@ -9,20 +9,21 @@ edge. We lay the block out in that order, as a
 double back.
 
 Figures that rest on Liberty values before real loads are known are marked as
-estimates. Measured figures name their run. The layout of record is route-7,
-the first routed layout of the retimed RTL (c2dba93). It was placed as
-place-19, given clock trees and routed with no router violation. The first
-ECO stage then repaired it on the routed database's extraction and routed the
-whole design again, the routed ECO stage repaired on the new extraction and
-routed again only what it changed, and a last stage mended the few violations
-the reroutes left (run record *Place-19 to place-22*, sections *Route-7* and
-*ECO stages of route-7*). Its final netlist passes sign-off's RTL comparison
-against the RTL of 6c2907b. The RTL on main has since given every ACS state
-its own copies of the loop registers, which place-27 placed and routed
-globally but did not route (``runs/place-24.rst``). Route-7's sign-off misses only setup, in the ACS
-loop (Fuyuel-MLSD, section *Why it is not signed off*). The ECO stages were
-worked out on the frozen RTL, from route-6 through route-6e and route-6f to
-route-6l, the layout of record before route-7.
+estimates. Measured figures name their run. The layout of release 1.0 is
+rel-279945c, the first routed layout of the RTL in which every ACS state
+keeps its own copies of the loop registers (``runs/rel-f57e671.rst``). It
+was placed, given clock trees and routed by a clean run of f57e671, and then,
+with the ECO stage off, the routed ECO stage repaired it on the first
+route's extraction and routed again only what it changed, and the last stage
+mended what the reroutes left. Its sign-off misses only setup (-0.70 ns), and
+the own clock check reads 0.627 ns of clk_adc skew at the slow corner
+(Fuyuel-MLSD, section *Why it is not signed off*). Many figures below are
+from route-7, the layout of record before it (the retimed RTL of c2dba93,
+placed as place-19 and taken through all three ECO stages; run record
+*Place-19 to place-22*, sections *Route-7* and *ECO stages of route-7*), and
+name it. The ECO stages were worked out on the frozen RTL, from route-6
+through route-6e and route-6f to route-6l, the layout of record before
+route-7.
 
 Outline
 -------
