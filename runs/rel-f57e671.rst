@@ -133,3 +133,35 @@ twice and stopped with STA-0125. The second upsized
 state) in ``insert_buffer`` for a scan link, because ``replace_cell`` had
 come first. The repair now comes after the hold cells and link buffers
 (0f1d11c).
+
+Rel-279945c: the release layout
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 279945c (ECO stage
+off, last stage with the capacitance repair), whose build folder held e2's
+databases through the routed ECO stage. ``make`` redid the last stage, the
+finish, the views and sign-off, since every earlier stage's inputs have the
+same content at 279945c as at f57e671.
+
+- Last stage: two drivers within 2% of their capacitance limit got the next
+  stronger cell (``u_sbuf.capture[142]_reg``, 0.2972 pF, to
+  ``sg13g2_sdfrbpq_2``; ``fanout93755``, 0.2945 pF, to ``sg13g2_buf_2``), and
+  one hold endpoint at +0.001 ns (``u_ctx.u_ram_parameter`` ``A_ADDR[1]``)
+  got a delay cell. Ten nets were routed again with no violation and no
+  antenna pin.
+- Finish: -0.701 ns, TNS -279.4 ns, hold +0.024 ns at the fast corner, no
+  slew or capacitance pin over, 63.00% utilization.
+- Sign-off: SIGNOFF_LINE
+- Own checks: the clock check fails on clk_adc skew at the slow corner,
+  0.627 ns against 0.6 ns in functional mode and the same leaves as clk_scan
+  in shift mode. Every other own check passes (hold-fix cells 0.46%, clock
+  slew not limited by the SDC, utilization, TopMetal2 spacing, the stricter
+  antenna deck with 9 gates flagged and a worst ratio of 201.2 against 220,
+  the four-state run and the scan shift run).
+
+The clk_adc skew is the spread of the late arrivals at the register clock
+pins. Its three latest leaves are ``u_sbuf.u_ram_0_even.a_din[13]``,
+``[14]`` and ``[15]`` at 2.681 to 2.682 ns, on ``clknet_leaf_74_clk_adc_root``
+(a ``sg13g2_buf_16`` with four sinks at (330, 344) um). The next latest
+stands at 2.633 ns, which would leave 0.578 ns. The clock tree stage built
+that branch, and no later stage rebalanced it.

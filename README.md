@@ -78,7 +78,7 @@ in `runs/`.
 | clock slew | 150 ps | CLOCK_SLEW at most at the typical corner, every clock pin in both modes | rel-279945c sign-off |
 | hold-fix cells | under 8% of cell area | 0.46%: 422 cells, 6,889.4 um2 (234 macro, 3 scan shift, 0 cross-domain; 185 other: 84 on clk_adc input-port paths, 1 on a shift-mode input-port path, 94 on m_axis output paths, 1 on a clk_adc register path and 5 on shift-mode register paths, each class with its reason in the report) | rel-279945c, own hold-fix check |
 | slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-279945c sign-off |
-| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): STRICT_ANTENNA | rel-279945c sign-off and own strict antenna run |
+| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 9 gates flagged, worst 201.2, none over 220, every rule run | rel-279945c sign-off and own strict antenna run |
 | static IR drop | 3% per rail | IR_DROP | rel-279945c sign-off |
 | routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-279945c sign-off |
 | DRC | clean | DRC_RESULT | rel-279945c sign-off |
