@@ -228,7 +228,7 @@ clk_scan     in   shift clock
 
 - Every flop except the synchronizer first stages is a scan flop on one of
   16 chains, whose lengths are within 5% of each other. In rel-279945c
-  they hold 414 to 416 cells (6,632 scan flops and 2 lockup latches). Every
+  each holds 414 or 415 flops (6,632 scan flops) with 2 lockup latches. Every
   chain shifts in a simulation of rel-279945c's final netlist (own scan
   shift run). The lengths are written when the chains are stitched
   (build/flow/reports/scan_chains.txt), and the chain order is in

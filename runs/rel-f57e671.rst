@@ -163,5 +163,6 @@ The clk_adc skew is the spread of the late arrivals at the register clock
 pins. Its three latest leaves are ``u_sbuf.u_ram_0_even.a_din[13]``,
 ``[14]`` and ``[15]`` at 2.681 to 2.682 ns, on ``clknet_leaf_74_clk_adc_root``
 (a ``sg13g2_buf_16`` with four sinks at (330, 344) um). The next latest
-stands at 2.633 ns, which would leave 0.578 ns. The clock tree stage built
-that branch, and no later stage rebalanced it.
+stands at 2.633 ns, which would leave 0.578 ns. The branch comes from the
+clock tree stage and its routed wires, and no stage after the tree balances
+leaves on the extraction.

@@ -70,7 +70,7 @@ in `runs/`.
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
 | latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; rel-279945c sign-off (gatesim passes) |
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
-| scan | 16 chains within 5% | 16 chains of 414 to 416 (6,632 flops, 2 lockup latches); every chain shifts in the final netlist | rel-279945c, own scan shift run on the final netlist |
+| scan | 16 chains within 5% | 16 chains of 414 or 415 flops (6,632 in all, spread 0.24%), 2 lockup latches; every chain shifts in the final netlist | rel-279945c, own scan shift run on the final netlist |
 | outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 57.09% in the same outline and ends at 63.00% | rel-279945c, own utilization check |
 | instances | about 32,000 (estimate) | SIZE_CELLS cells, buffers and ties aside, at TRACKERS = 4 (route-7's RTL: 72,745) | rel-279945c sign-off (size) |
 | insertion delay | at most 3.0 ns | 2.68 ns at most (clk_adc, func, slow); 2.34 ns for clk_core | rel-279945c, own clock check |
