@@ -151,7 +151,15 @@ same content at 279945c as at f57e671.
   antenna pin.
 - Finish: -0.701 ns, TNS -279.4 ns, hold +0.024 ns at the fast corner, no
   slew or capacitance pin over, 63.00% utilization.
-- Sign-off: SIGNOFF_LINE
+- Sign-off (``signoff run`` within ``make signoff``, 6,426 s with the DRC
+  deck last): ``SIGNOFF OPEN mlsd (not signed off): 28 passed; open: slack;
+  not applicable: lock, frozen, rebuilt, levels, record``. Setup -0.701 ns
+  at the slow corner from ``u_acs.pm_copy[520]_reg/Q`` to
+  ``u_acs.pm_copy[620]_reg/D``, 1,187 of 13,833 endpoints, 279.4 ns in all.
+  Hold +0.019 ns (shift, fast). Electrical passes, DRC clean (862 rules),
+  LVS, IR (0.20% on VDD), antennas, clocks (slew 111 ps at the typical
+  corner), gate-level runs, RTL comparison and power (115.0 mW) pass.
+  Mutants 27 of 30 and 18 of 20, coverage 98.2% and 97.9%.
 - Own checks: the clock check fails on clk_adc skew at the slow corner,
   0.627 ns against 0.6 ns in functional mode and the same leaves as clk_scan
   in shift mode. Every other own check passes (hold-fix cells 0.46%, clock

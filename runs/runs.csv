@@ -155,3 +155,6 @@ rel-e1,eco,-1.559,-911.6,0.034,0,0,,,"trial 548ca69 from rel-f57e671's 5_2_route
 rel-e1,routed eco,-0.771,-70.8,0.054,,0,,,"first extraction; 110 cells, 171 nets rerouted"
 rel-e2,routed eco,-0.672,-278.7,0.055,,0,,,"trial ECO_STAGE=0 from rel-f57e671's 5_2_route.odb: the routed rounds on the first route; 42 shift-mode cells, 216 macro pin buffers, 275 cells and 427 nets rerouted; diode rounds from 194 nets"
 rel-e2,finish,-0.701,-279.3,0.024,,0,1488643,0.6300,"no slew or capacitance pin over; 1 hold cell in the last stage"
+rel-279945c,last violations,,,,,0,,,"279945c on e2's routed ECO: 2 drivers upsized for capacitance (0.2972 and 0.2945 pF), 1 hold cell at u_ctx.u_ram_parameter A_ADDR[1]; 10 nets routed again; no antenna pin"
+rel-279945c,finish,-0.701,-279.4,0.024,,0,1488646,0.6300,no slew or capacitance pin over
+rel-279945c,sign-off,-0.701,-279.4,0.019,,0,1488646,0.6300,"release 1.0: SIGNOFF OPEN 28 passed; open slack (setup only); DRC, LVS, IR, electrical pass; own clock check fails on clk_adc skew 0.627 ns at the slow corner; every other own check passes"

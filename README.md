@@ -13,8 +13,10 @@ of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 **The design is not signed off.** Release 1.0 is commit 279945c, and its
 layout is **rel-279945c** (`runs/rel-f57e671.rst`), the first routed layout
 of the RTL on main, in which every ACS state keeps its own copies of the
-loop registers. Its `make signoff SIGNOFF_ARGS=--record` ends SIGNOFF_VERDICT.
-Two items are open:
+loop registers. Its `make signoff SIGNOFF_ARGS=--record` ends SIGNOFF OPEN
+with 28 checks passed and only slack open (lock, frozen, rebuilt, levels and
+record are not applicable in its build folder, and `signoff lock` passes in
+the working copy). Two items are open:
 
 - Setup at the slow corner: -0.70 ns, 1,187 of 13,833 endpoints, from the
   ACS path-metric copies (`u_acs.pm_copy[520]` to `u_acs.pm_copy[620]`) and
@@ -72,20 +74,20 @@ in `runs/`.
 | output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
 | scan | 16 chains within 5% | 16 chains of 414 or 415 flops (6,632 in all, spread 0.24%), 2 lockup latches; every chain shifts in the final netlist | rel-279945c, own scan shift run on the final netlist |
 | outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 57.09% in the same outline and ends at 63.00% | rel-279945c, own utilization check |
-| instances | about 32,000 (estimate) | SIZE_CELLS cells, buffers and ties aside, at TRACKERS = 4 (route-7's RTL: 72,745) | rel-279945c sign-off (size) |
+| instances | about 32,000 (estimate) | 83,280 cells, buffers and ties aside, at TRACKERS = 4 (route-7's RTL: 72,745) | rel-279945c sign-off (size) |
 | insertion delay | at most 3.0 ns | 2.68 ns at most (clk_adc, func, slow); 2.34 ns for clk_core | rel-279945c, own clock check |
 | skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_adc 0.627 ns (not met), clk_core 0.32 ns, clk_pkt 0.07 ns, exchange 0.50 ns (func, slow); clk_scan 0.627 ns (not met) and exchange 0.45 ns in shift mode (slow); every figure at the typical and fast corners within 0.6 ns | rel-279945c, own clock check |
-| clock slew | 150 ps | CLOCK_SLEW at most at the typical corner, every clock pin in both modes | rel-279945c sign-off |
+| clock slew | 150 ps | 111 ps at most at the typical corner, every clock pin in both modes | rel-279945c sign-off |
 | hold-fix cells | under 8% of cell area | 0.46%: 422 cells, 6,889.4 um2 (234 macro, 3 scan shift, 0 cross-domain; 185 other: 84 on clk_adc input-port paths, 1 on a shift-mode input-port path, 94 on m_axis output paths, 1 on a clk_adc register path and 5 on shift-mode register paths, each class with its reason in the report) | rel-279945c, own hold-fix check |
 | slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-279945c sign-off |
 | antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 9 gates flagged, worst 201.2, none over 220, every rule run | rel-279945c sign-off and own strict antenna run |
-| static IR drop | 3% per rail | IR_DROP | rel-279945c sign-off |
+| static IR drop | 3% per rail | 0.18% VSS, 0.20% VDD (2.1 and 2.4 mV) | rel-279945c sign-off |
 | routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-279945c sign-off |
-| DRC | clean | DRC_RESULT | rel-279945c sign-off |
+| DRC | clean | clean (the kit's deck, 862 rules, macros as black boxes; density not checked by sign-off) | rel-279945c sign-off |
 | TopMetal2 spacing | TM2.bR | no violation | rel-279945c, own check |
 | RTL comparison | final netlist equal to the RTL | passes against the RTL of 279945c (the state copies) | rel-279945c sign-off |
-| mutants, coverage | sign-off bars | MUTANTS; COVERAGE | rel-279945c sign-off |
-| power | for information | POWER on the workload (route-7: 112.2 mW) | rel-279945c sign-off |
+| mutants, coverage | sign-off bars | 27 of 30 and 18 of 20 caught; lines 98.2%, branches 97.9% | rel-279945c sign-off |
+| power | for information | 115.0 mW on the workload (route-7: 112.2 mW) | rel-279945c sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
