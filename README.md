@@ -161,8 +161,9 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   of 60cca8d (the RTL of 6c2907b) in 21 minutes 10 seconds beside a sign-off
   run, one of e7e1e40 in 16 minutes 57 seconds beside a flow run and two
   placement trials, and one of f57e671 (the state copies) in 25 minutes 1
-  second beside the synthesis of a clean flow run, against 39 to 51 minutes
-  before.
+  second beside the synthesis of a clean flow run, and one of c2a5a2f (the
+  release flow) in 23 minutes 38 seconds with an empty HOME beside a
+  sign-off run, against 39 to 51 minutes before.
 - `make place`, `make cts`, `make route`, `make eco`, `make eco-routed`,
   `make eco-last` and `make layout` run the flow through placement, the
   clock trees, routing, the three stages of repairs after routing and the
