@@ -119,6 +119,20 @@ e3, routed setup round            -0.682     -262.4                 a setup roun
                                                                     release run
 ================================= ========== ========== =========== ==========================================
 
+A second try of the sizing round (branch ``eco-sizing2``, 7dce962, folder
+rel5) left its ``repair_design`` out. Its repair started at -0.701 ns
+(1,187 endpoints) and the resizer stopped on its first moves::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::swapMaster(odb::dbMaster*)
+     5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+     6# rsz::SizeUpMove::doMove(sta::Path const*, float)
+
+Why the global router's callback was live in that session, and not in e3's,
+was not traced. Neither form of the round is on main.
+
 e2 set ``ECO_STAGE = 0`` in ``flow/settings.mk`` (279945c), since it ended
 0.09 ns better than this run, without chains on its worst paths. Its TNS is
 worse (-279 against -150 ns), because the first route's 1,200 failing
