@@ -61,9 +61,14 @@ its lower middle, where the eight state copies of the loop stand as blocks.
 
 RTL and layout figures are from the release run, rel-279945c (`make signoff
 SIGNOFF_ARGS=--record` at 279945c; sign-off figures in `runs/signoff.csv`,
-hand-off reports in `runs/rel-279945c/handoff/`, own checks by `make
-own-checks` on its build folder), unless another run is named. Records are
-in `runs/`.
+hand-off reports in `runs/rel-279945c/handoff/`), unless another run is
+named. The own checks' figures come from `make check-clocks`, `check-holdfix`,
+`check-clock-slew`, `check-utilization`, `check-tm2`, `scan-shift` and the
+stricter antenna script, run by hand on the release build folder beside its
+sign-off run and reading sign-off's extraction, and from the four-state run
+there. The same checks inside `make signoff`, which run one after another
+once sign-off ends, had not finished when this README was written. Records
+are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
