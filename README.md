@@ -25,8 +25,8 @@ the working copy). Two items are open:
 - clk_adc skew at the slow corner: 0.627 ns against 0.6 ns, in functional
   mode and as clk_scan in shift mode (own clock check). The latest leaves
   are the write-data registers of the sample buffer's first macro pair
-  (`u_sbuf.u_ram_0_even.a_din[13]`, 2.682 ns) and the input registers
-  beside them.
+  (`u_sbuf.u_ram_0_even.a_din[13]` to `[15]`, 2.681 to 2.682 ns). Without
+  those three the spread would be 0.578 ns.
 
 Every other sign-off check passes, hold in both modes at every corner, DRC,
 LVS, IR, antennas, clock slew and the electrical limits among them, and so
@@ -40,9 +40,10 @@ limit. From that run's detailed route on, two changes were made and tried:
 the ECO stage is off (279945c), since its whole-design reroute ended worse
 than the first route, and the last stage upsizes any driver within 2% of its
 capacitance limit (8557f62, 0f1d11c). rel-279945c is a clean clone of
-279945c whose build folder holds that run's databases through the routed
-ECO stage of the ECO-off trial (e2). Every stage before them has inputs of
-the same content at 279945c as at f57e671, so `make` redid only the last
+279945c whose build folder holds that run's databases through the detailed
+route and those of the ECO-off trial (e2, `make eco-routed ECO_STAGE=0` on a
+copy of them) through the routed ECO stage. Each of those stages has inputs
+and settings of the same content at 279945c, so `make` redid only the last
 stage, the finish, the views and sign-off. No clean run of 279945c from
 synthesis has been made.
 
