@@ -175,8 +175,10 @@ same content at 279945c as at f57e671.
   corner), gate-level runs, RTL comparison and power (115.0 mW) pass.
   Mutants 27 of 30 and 18 of 20, coverage 98.2% and 97.9%.
 - Own checks (each run by hand on the build folder beside the sign-off run,
-  with ``make CHECKS=...`` into a folder of its own; ``make signoff``'s own
-  run of them had not ended when this was written): the clock check fails on clk_adc skew at the slow corner,
+  with ``make CHECKS=...`` into a folder of its own; inside ``make signoff``
+  the floorplan, hold-fix, clock, clock-slew and utilization checks then
+  ended with the same figures and verdicts, and the rest had not ended when
+  this was written): the clock check fails on clk_adc skew at the slow corner,
   0.627 ns against 0.6 ns in functional mode and the same leaves as clk_scan
   in shift mode. Every other own check passes (hold-fix cells 0.46%, clock
   slew not limited by the SDC, utilization, TopMetal2 spacing, the stricter

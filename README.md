@@ -67,9 +67,12 @@ named. The own checks' figures come from `make check-clocks`, `check-holdfix`,
 `check-clock-slew`, `check-utilization`, `check-tm2`, `scan-shift` and the
 stricter antenna script, run by hand on the release build folder beside its
 sign-off run and reading sign-off's extraction, and from the four-state run
-there. The same checks inside `make signoff`, which run one after another
-once sign-off ends, had not finished when this README was written. Records
-are in `runs/`.
+there. Inside `make signoff`, where they run one after another once
+sign-off ends, the floorplan, hold-fix, clock, clock-slew and utilization
+checks had ended with the same figures and verdicts when this README was
+written (the clock check failing on clk_adc skew), and the TopMetal2,
+stricter antenna, four-state and scan shift runs had not. Records are in
+`runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
