@@ -47,9 +47,12 @@ module axis_out
   // writing on the synchronous outputs. A core reset moves the write pointer
   // only after the clk_pkt side has stopped reading, because the clk_adc
   // synchronizer of the core reset and the pointer synchronizer together
-  // take longer than the clk_pkt reset synchronizer.
+  // take longer than the clk_pkt reset synchronizer. The clk_core side sees
+  // the clk_pkt reset only once the clk_pkt side has left it, so that it
+  // writes no pointer that u_sync_write would hold back.
   logic pkt_rst_async_n;
   logic pkt_rst_sync_n;
+  logic pkt_released;           // clk_pkt side out of reset, for the clk_core side
   logic core_rst_pkt_sync_n;
   logic pkt_rst_core_async_n;
   logic pkt_rst_core_sync_n;
@@ -74,11 +77,19 @@ module axis_out
 
   reset_sync u_rst_pkt_core (
     .clk         (clk_core),
-    .rst_in_n    (rst_pkt_n),
+    .rst_in_n    (pkt_released),
     .test_mode   (test_mode),
     .rst_async_n (pkt_rst_core_async_n),
     .rst_sync_n  (pkt_rst_core_sync_n)
   );
+
+  always_ff @(posedge clk_pkt or negedge pkt_rst_async_n) begin
+    if (!pkt_rst_async_n) begin
+      pkt_released <= 1'b0;
+    end else begin
+      pkt_released <= 1'b1;
+    end
+  end
 
   assign core_open = core_rst_sync_n & pkt_rst_core_sync_n;
   assign pkt_open  = pkt_rst_sync_n & core_rst_pkt_sync_n;
@@ -160,10 +171,25 @@ module axis_out
   end
 
   // DROP RULE
+  // A clk_pkt reset that starts while the core runs empties the FIFO. One
+  // that the core sees only from its own reset loses nothing.
+  logic pkt_seen_open;
+  logic pkt_reset_start;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n) begin
+      pkt_seen_open <= 1'b0;
+    end else begin
+      pkt_seen_open <= pkt_rst_core_sync_n;
+    end
+  end
+
+  assign pkt_reset_start = pkt_seen_open & ~pkt_rst_core_sync_n;
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_sync_n) begin
       drop_pending <= 1'b0;
-    end else if (!pkt_rst_core_sync_n) begin
+    end else if (pkt_reset_start) begin
       drop_pending <= 1'b1;
     end else if (accept) begin
       drop_pending <= 1'b0;

@@ -3,7 +3,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_async_n,  // asserted at once, released on a clock edge
+  output logic rst_async_n,  // asserted at once, released with rst_sync_n or after it
   output logic rst_sync_n    // asserted and released on clock edges
 );
 
@@ -31,8 +31,15 @@ module reset_sync (
     sync_stage2 <= sync_stage1;
   end
 
+  // The two chains can resolve a release near an edge on different edges.
+  // rst_async_n waits for both, so that no flop that it clears leaves reset
+  // before the logic of the domain that is reset on clock edges.
+  logic release_both;
+
+  assign release_both = async_stage2 & sync_stage2;
+
   // Scan bypasses both synchronizers so that the test pins control reset
-  assign rst_async_n = test_mode ? rst_in_n : async_stage2;
+  assign rst_async_n = test_mode ? rst_in_n : release_both;
   assign rst_sync_n  = test_mode ? rst_in_n : sync_stage2;
 
 endmodule
