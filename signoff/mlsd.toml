@@ -45,7 +45,13 @@ reason = "in shift mode test_mode bypasses the reset synchronizers and the reset
 scheme = "reset"
 from = ["rst_adc_n", "rst_core_n", "rst_pkt_n"]
 modes = ["func"]
-reason = "outside reset pins, each released through a two-stage reset synchronizer in every domain it clears"
+reason = "outside reset pins, each released through a two-stage reset synchronizer in each domain it clears; clk_core takes rst_core_n from its clk_adc synchronizer, since clk_core and clk_adc are one synchronous 1:3 pair"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_out.pkt_released"]
+modes = ["func"]
+reason = "the output FIFO's clk_core side takes the clk_pkt reset from the clk_pkt side's released flop, through a two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
