@@ -227,7 +227,8 @@ def main():
                    f"{figures[f'registers_{clock}']} register leaves")
             figure(f"insertion_max_{tag}_{clock}_ns", figures[f"insertion_max_{clock}"], f"limit {args.insertion_limit}")
             figure(f"skew_{tag}_{clock}_ns", figures[f"skew_{clock}"],
-                   f"late arrivals, limit {args.skew_limit}; early {figures[f'skew_early_{clock}']}")
+                   f"late arrivals at every register and macro clock pin, limit {args.skew_limit}; "
+                   f"early {figures[f'skew_early_{clock}']}; registers alone {figures[f'skew_registers_{clock}']}")
             figure(f"report_clock_skew_{tag}_{clock}_ns", figures.get(f"report_clock_skew_{clock}", "none"),
                    "OpenSTA's setup skew between launch and capture registers, with uncertainty and CRPR, "
                    "for information" if f"report_clock_skew_{clock}" in figures else
@@ -235,7 +236,7 @@ def main():
             if int(figures[f"macro_pins_{clock}"]):
                 figure(f"macro_offset_{tag}_{clock}_ns",
                        f"{figures[f'macro_offset_min_{clock}']}..{figures[f'macro_offset_max_{clock}']}",
-                       f"{figures[f'macro_pins_{clock}']} macro clock pins ahead of the mean leaf, not in the skew")
+                       f"{figures[f'macro_pins_{clock}']} macro clock pins ahead of the mean register leaf")
             keep("insertion", insertion, f"{tag} {clock}")
             keep("skew", skew, f"{tag} {clock}")
             # The slew check holds only the slew, the clock check the rest.
@@ -251,7 +252,7 @@ def main():
         if "exchange_skew" in figures:
             skew = float(figures["exchange_skew"])
             figure(f"exchange_skew_{tag}_ns", figures["exchange_skew"],
-                   f"{figures.get('exchange_flops', '?')} flops exchanging clk_adc and clk_core data")
+                   f"{figures.get('exchange_flops', '?')} launching and capturing flops of clk_adc and clk_core data")
             keep("exchange", skew, tag)
             if skew > args.skew_limit and not args.slew:
                 fail(f"{tag}: clk_adc to clk_core skew at the exchange flops {skew:.3f} ns over {args.skew_limit}")

@@ -88,14 +88,17 @@ foreach clock $clocks {
     lappend early [arrival $pin arrival_min_rise]
   }
   if {![llength $leaves]} { error "no register clocked by $clock" }
-  lassign [spread $late] late_min late_max
-  lassign [spread $early] early_min early_max
+  # Skew is taken over every clock sink of the domain, macro clock pins too
+  lassign [spread [concat $late $macro_late]] late_min late_max
+  lassign [spread [concat $early $macro_early]] early_min early_max
+  lassign [spread $late] register_min register_max
   figure registers_$clock [llength $leaves]
   dict set sink_count $clock $sinks
   figure insertion_min_$clock [ns $early_min]
   figure insertion_max_$clock [ns $late_max]
   figure skew_$clock [ns [expr {$late_max - $late_min}]]
   figure skew_early_$clock [ns [expr {$early_max - $early_min}]]
+  figure skew_registers_$clock [ns [expr {$register_max - $register_min}]]
   set sum 0.0
   foreach value $late { set sum [expr {$sum + $value}] }
   set mean [expr {$sum / [llength $late]}]
@@ -182,8 +185,9 @@ foreach clock $clocks {
 }
 
 # EXCHANGE FLOPS
-# Flops of one domain whose D cone starts at a flop of the other. They are
-# found in the functional mode and looked up by name in the others.
+# Both ends of every flop-to-flop path between clk_adc and clk_core, the
+# launching flops as well as the capturing ones. They are found in the
+# functional mode and looked up by name in the others.
 set exchange [dict create]
 if {$::env(CHECK_EXCHANGE_IN) ne ""} {
   set handle [open $::env(CHECK_EXCHANGE_IN)]
@@ -196,22 +200,28 @@ if {$::env(CHECK_EXCHANGE_IN) ne ""} {
   close $handle
 } elseif {"clk_adc" in $clocks && "clk_core" in $clocks} {
   # Searching from the clock is quick where a list of start pins is not.
-  # Several paths per endpoint are read, because those from ports and macros
-  # are dropped.
+  # One path for each start point of an endpoint is read, so that every
+  # launching flop is seen.
   foreach {from to} {clk_adc clk_core clk_core clk_adc} {
     set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-      -group_path_count 1000000 -endpoint_path_count 4]
+      -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
     # Arrivals are taken from the leaves above. Reading one here would search
     # again for each path end and can free the path ends.
     foreach path $paths {
       set start [get_property $path startpoint]
       if {[sta::Pin_is_top_level_port $start] || [dict exists $macros [instance_of $start]]} continue
-      if {![dict exists $leaf_late [instance_of $start]]} continue
+      set launch [instance_of $start]
+      if {![dict exists $leaf_late $launch]} continue
       set end [get_property $path endpoint]
       set inst [instance_of $end]
       if {[dict exists $macros $inst] || [get_name $end] in {RESET_B SET_B}} continue
-      if {![dict exists $leaf_late $inst] || [dict exists $exchange $inst]} continue
-      dict set exchange $inst [list $to [dict get $leaf_late $inst]]
+      if {![dict exists $leaf_late $inst]} continue
+      if {![dict exists $exchange $launch]} {
+        dict set exchange $launch [list $from [dict get $leaf_late $launch]]
+      }
+      if {![dict exists $exchange $inst]} {
+        dict set exchange $inst [list $to [dict get $leaf_late $inst]]
+      }
     }
   }
   if {$::env(CHECK_EXCHANGE_OUT) ne ""} {
