@@ -234,7 +234,8 @@ Handshake and latency
 - The block holds ``m_axis_tvalid`` and all output fields steady until the
   beat is taken. Only ``rst_pkt_n`` withdraws a beat.
 - ``m_axis_tready`` must stay high. The output FIFO holds 16 beats, and a
-  stall that fills it drops blocks.
+  stall that fills it drops blocks. The beat offered on ``m_axis`` is held
+  apart from the 16 entries.
 
 The latency of block ``k`` of channel ``s`` runs from the clk_adc edge that
 accepts beat 7 of slot ``s`` in input frame ``k`` to the core edge that writes
@@ -264,6 +265,9 @@ reset alone      seen at the ports
                  first blocks are flagged. A beat offered on ``m_axis`` is held
                  until it is taken, and the beats behind it in the FIFO are lost.
                  If a block was partly sent, one close beat follows (below).
+                 The drop state clears with the core, so the drop bit of the
+                 first block sent after the reset counts only drops after the
+                 reset.
 ``rst_pkt_n``    ``m_axis_tvalid`` falls at once, and a partly sent block is not
                  completed. The FIFO is emptied, blocks finished before both
                  sides are out of reset are dropped, and the next block sent
@@ -299,9 +303,11 @@ configuration and context swap  Configuration is written during engine slot 79,
                                 channel.
 repeated configuration          Of two beats for one channel in one frame, the
                                 later one wins.
-configuration and input reset   A configuration beat accepted just before
-                                ``rst_adc_n`` falls is applied whole or dropped
-                                whole. Which of the two is not specified.
+configuration and input reset   A configuration beat or marker accepted, or a
+                                block completed, in the 12 core cycles before
+                                ``rst_adc_n`` falls may be kept or lost. A
+                                configuration beat is applied whole or dropped
+                                whole.
 marker and context store-back   A marker of input frame ``k`` is merged when the
                                 channel's context is stored after block ``k - 1``,
                                 so it takes effect from step 0 of block ``k``.

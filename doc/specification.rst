@@ -480,7 +480,7 @@ flags:
   another channel was dropped since the last block sent.
 
 The core side writes the three beats of a block into a beat-wide FIFO of 16
-beats at fixed offsets 0, 3 and 6 core cycles after the block's last decision.
+beats (the beat offered on ``m_axis`` is held apart from them) at fixed offsets 0, 3 and 6 core cycles after the block's last decision.
 Beats are then 25 ns apart, longer than the 20 ns clk_pkt period. No backlog
 builds while ``m_axis_tready`` stays high, and each beat leaves within three
 clk_pkt cycles of its write. A block that finds fewer than three free entries is
