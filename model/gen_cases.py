@@ -678,7 +678,7 @@ def offset_range(lines, offset):
             schedule = model.engine_schedule(frames, candidate)
         except model.SpecError:
             return None
-        return [(e.number, e.last_slot, e.restarts, e.fresh) for e in schedule]
+        return [(e.number, e.last_slot, e.hold, e.restarts, e.fresh) for e in schedule]
 
     reference = signature(offset)
     valid = [c for c in range(model.SLOT_CYCLES, 4 * model.SLOT_CYCLES) if signature(c) == reference]

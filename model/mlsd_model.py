@@ -38,6 +38,7 @@ RESET_PARAMETERS = {"hphase": 164, "isi": 0, "rate": 0, "kp": 2, "ki": 6, "kt": 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "mlsd_pkg.sv"
 DEFAULT_TRACKERS = 8
 DEFAULT_ENGINE_OFFSET = 36
+DEFAULT_JOB_SPACING = 48
 
 # CONSTANT TABLES
 STATE = np.arange(STATES)
@@ -193,21 +194,25 @@ def input_side(beats):
 # ENGINE FRAMES
 
 class EngineFrame:
-    def __init__(self, number, start, restarts, fresh):
+    def __init__(self, number, start, lag, hold, restarts, fresh):
         self.number = number          # input frame that the engine frame is aligned to
-        self.start = start            # core cycle of engine-frame cycle 0
+        self.start = start            # core cycle of engine-frame cycle 0 on the grid
+        self.lag = lag                # core cycles by which slots 0 to 78 start late
+        self.hold = hold              # the writer skipped input slot 0 of the aligned frame
         self.last_slot = CONTROL_SLOT
         self.restarts = restarts
         self.fresh = fresh
 
 
-def engine_schedule(frames, offset):
+def engine_schedule(frames, offset, spacing=DEFAULT_JOB_SPACING):
     engine = []
     restarts = 0
     fresh_left = 0
     for frame in frames.values():
         now = 3 * frame.start
         previous = engine[-1] if engine else None
+        lag = 0
+        hold = False
         if not frame.relock:
             assert previous.start + FRAME_CYCLES == now + offset
         elif previous is None or previous.start + FRAME_CYCLES != now + offset:
@@ -216,17 +221,20 @@ def engine_schedule(frames, offset):
                 if now >= expected:
                     raise SpecError("engine frame at core cycle %d has no input frame start "
                                     "(frame start at stimulus cycle %d is late)" % (expected, frame.start))
-                if now < previous.start:
+                begun = previous.start + previous.lag
+                if now < begun:
                     previous.last_slot = -1
                 else:
-                    slot = (now - previous.start) // SLOT_CYCLES
-                    if slot == 0:
-                        raise SpecError("relock at stimulus cycle %d meets engine slot 0: the writer "
-                                        "overwrites the ring words that the engine reads" % frame.start)
-                    previous.last_slot = slot
+                    previous.last_slot = (now - begun) // SLOT_CYCLES
+                    hold = previous.last_slot == 0
+
+            # the next job of channel 0 waits until the last one has stored its context
+            ran = [e for e in engine if e.last_slot >= 0]
+            if ran:
+                lag = max(0, ran[-1].start + ran[-1].lag + spacing - (now + offset))
             restarts += 1
             fresh_left = 2
-        engine.append(EngineFrame(frame.number, now + offset, restarts & 3, fresh_left > 0))
+        engine.append(EngineFrame(frame.number, now + offset, lag, hold, restarts, fresh_left > 0))
         fresh_left = max(fresh_left - 1, 0)
     return engine
 
@@ -290,7 +298,6 @@ class Contexts:
         self.complete_prev = np.zeros(n, dtype=bool)
         self.complete_cur = np.zeros(n, dtype=bool)
         self.restarts = np.zeros(n, dtype=np.int64)
-        self.last_block = [None] * n
 
     def configure(self, channel, word):
         p = self.parameters
@@ -357,6 +364,7 @@ class Model:
             raise SystemExit("TRACKERS must be 4 to 8")
         self.offset = engine_offset if engine_offset is not None else \
             package_constant("ENGINE_OFFSET", DEFAULT_ENGINE_OFFSET)
+        self.spacing = package_constant("JOB_SPACING", DEFAULT_JOB_SPACING)
         self.index_start = package_constant("INDEX_START", DEFAULT_INDEX_START)
         self.trk = np.minimum(STATE, self.trackers - 1)
         self.memory = np.zeros((CHANNELS, RING_DWORDS, 2), dtype=np.int64) if memory is None \
@@ -540,7 +548,7 @@ class Model:
 
     # ONE ENGINE FRAME
 
-    def run_engine_frame(self, engine, frames, pending_configs, pending_markers):
+    def run_engine_frame(self, engine, frames, pending_configs):
         ctx = self.context
         frame = frames[engine.number]
         block = engine.number - 1
@@ -553,21 +561,12 @@ class Model:
             queue = pending_configs[s]
             while queue and queue[0][0] <= block:
                 ctx.configure(s, queue.popleft()[1])
-            for number in sorted(pending_markers[s]):
-                if number < block:
-                    raise SpecError("marker of channel %d in input frame %d is never merged: the "
-                                    "channel's block %d did not run" % (s, number, number - 1))
-                if number == block:
-                    if ctx.last_block[s] != block - 1:
-                        raise SpecError("marker of channel %d in input frame %d meets a skipped block"
-                                        % (s, number))
-                    ctx.merge_marker(s, pending_markers[s].pop(number))
 
         ch = np.array(channels)
         same_count = ctx.restarts[ch] == engine.restarts
         prev = ctx.complete_prev[ch] & same_count
         cur = ctx.complete_cur[ch] & same_count
-        nxt = np.array([frame.complete(s) for s in channels])
+        nxt = np.array([frame.complete(s) and not (s == 0 and engine.hold) for s in channels])
         xi, xq = self.read_block(channels, block, (prev, cur, nxt))
 
         if self.trace in channels:
@@ -603,24 +602,25 @@ class Model:
         ctx.complete_prev[ch] = cur
         ctx.complete_cur[ch] = nxt
         ctx.restarts[ch] = engine.restarts
-        for s in channels:
-            ctx.last_block[s] = block
+
+        # markers of the aligned input frame go into the stores of their jobs,
+        # and those of slots that did not run are dropped with the restart
+        for s, marker in frame.markers.items():
+            if s <= last:
+                ctx.merge_marker(s, marker)
         return sent
 
     def run(self, beats):
         frames = input_side(beats)
-        schedule = engine_schedule(frames, self.offset)
+        schedule = engine_schedule(frames, self.offset, self.spacing)
         pending_configs = [deque() for _ in range(CHANNELS)]
-        pending_markers = [dict() for _ in range(CHANNELS)]
         blocks = []
         for engine in schedule:
             frame = frames[engine.number]
             self.write_frame(frame)
             for channel, word in frame.configs:
                 pending_configs[channel].append((frame.number, word))
-            for slot, marker in frame.markers.items():
-                pending_markers[slot][frame.number] = marker
-            blocks.extend(self.run_engine_frame(engine, frames, pending_configs, pending_markers))
+            blocks.extend(self.run_engine_frame(engine, frames, pending_configs))
         self.frames = frames
         self.schedule = schedule
         return blocks

@@ -11,7 +11,7 @@ module channel_context
   input  logic [4:0]                eng_cycle,
   input  logic [4:0]                eng_ring,
   input  logic [15:0]               eng_index,
-  input  logic [1:0]                eng_restarts,
+  input  logic                      eng_restart,
   input  logic                      eng_fresh,
 
   // INPUT SIDE
@@ -91,6 +91,7 @@ module channel_context
   logic [6:0] slot_ahead;
   logic [6:0] slot;
   logic       slot_last;             // slot 79
+  logic       slot_tail;             // slot 78 or 79
   logic [8:0] slot_base;             // first context word of the slot
   logic [9:0] slot_group;            // one-hot slot / 8, selects in_complete
   logic [7:0] slot_member;           // one-hot slot mod 8
@@ -111,10 +112,12 @@ module channel_context
     if (!rst_sync_n) begin
       slot      <= 7'd0;
       slot_last <= 1'b0;
+      slot_tail <= 1'b0;
       slot_base <= 9'd0;
     end else begin
       slot      <= slot_ahead;
       slot_last <= (slot_ahead == 7'(SLOTS - 1));
+      slot_tail <= (slot_ahead >= 7'(SLOTS - 2));
       slot_base <= 9'(slot_ahead) * 9'd6;
     end
   end
@@ -240,7 +243,7 @@ module channel_context
   logic [6:0]  prefetch_slot;
   logic [8:0]  prefetch_base;
   logic [15:0] prefetch_index;
-  logic [1:0]  prefetch_restarts;
+  logic        prefetch_current;      // a job of the channel started since the last restart
   logic        prefetch_fresh;
   logic        prefetch_next;
   logic        prefetch_prev;
@@ -255,7 +258,7 @@ module channel_context
   logic [23:0] prefetch_marker_data;  // {freq, timing, offset}
 
   logic        complete_slot;
-  logic        same_restarts;
+  logic        current_slot;
 
   always_comb begin
     complete_slot = 1'b0;
@@ -264,17 +267,41 @@ module channel_context
     end
   end
 
+  // CURRENT CONTEXTS
+  // A channel's bit is cleared by every restart and set when a job of the
+  // channel starts. The stored completeness counts only while it is set, so it
+  // never passes to a block of another alignment, however many restarts come
+  // between two jobs.
+  logic [CHANNELS-1:0] channel_current;
+
+  always_comb begin
+    current_slot = 1'b0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      current_slot = current_slot | (channel_current[n] & slot_group[n / 8] & slot_member[n % 8]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || eng_restart) begin
+      channel_current <= '0;
+    end else if (job_tap[0]) begin
+      for (int n = 0; n < CHANNELS; n++) begin
+        if (slot_group[n / 8] && slot_member[n % 8]) begin
+          channel_current[n] <= 1'b1;
+        end
+      end
+    end
+  end
+
   logic        marker_take;
   logic [23:0] marker_taken;
-
-  assign same_restarts = (read_data[3][24:23] == prefetch_restarts);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       prefetch_slot        <= 7'd0;
       prefetch_base        <= 9'd0;
       prefetch_index       <= 16'd0;
-      prefetch_restarts    <= 2'd0;
+      prefetch_current     <= 1'b0;
       prefetch_fresh       <= 1'b0;
       prefetch_next        <= 1'b0;
       prefetch_prev        <= 1'b0;
@@ -292,7 +319,7 @@ module channel_context
         prefetch_slot        <= slot;
         prefetch_base        <= slot_base;
         prefetch_index       <= eng_index;
-        prefetch_restarts    <= eng_restarts;
+        prefetch_current     <= current_slot;
         prefetch_fresh       <= eng_fresh;
         prefetch_next        <= complete_slot;
         prefetch_marker      <= marker_take;
@@ -303,8 +330,8 @@ module channel_context
         prefetch_cnt       <= read_data[3][13:1];
         prefetch_g_last    <= read_data[3][18:14];
         prefetch_rate_last <= read_data[3][20:19];
-        prefetch_prev      <= read_data[3][21] & same_restarts;
-        prefetch_cur       <= read_data[3][22] & same_restarts;
+        prefetch_prev      <= read_data[3][21] & prefetch_current;
+        prefetch_cur       <= read_data[3][22] & prefetch_current;
         prefetch_tau       <= read_data[2][11:0];
       end
       if (job_tap[4]) begin
@@ -354,7 +381,6 @@ module channel_context
   logic [6:0]  job_slot;
   logic [8:0]  job_base;
   logic [15:0] job_index;
-  logic [1:0]  job_restarts;
   logic        job_flag;
   logic        job_cur;
   logic        job_next;
@@ -370,7 +396,6 @@ module channel_context
       job_slot        <= 7'd0;
       job_base        <= 9'd0;
       job_index       <= 16'd0;
-      job_restarts    <= 2'd0;
       job_flag        <= 1'b0;
       job_cur         <= 1'b0;
       job_next        <= 1'b0;
@@ -387,7 +412,6 @@ module channel_context
       job_slot        <= prefetch_slot;
       job_base        <= prefetch_base;
       job_index       <= prefetch_index - 16'd1;
-      job_restarts    <= prefetch_restarts;
       job_flag        <= prefetch_fresh | ~(prefetch_prev & prefetch_cur & prefetch_next);
       job_cur         <= prefetch_cur;
       job_next        <= prefetch_next;
@@ -452,10 +476,9 @@ module channel_context
 
   // MARKERS
   // Two entries: a marker of slot s waits from its beat to slot s of the
-  // engine, while one of slot s + 1 may arrive. Entries are tagged with the
-  // restart count, so that markers of an interrupted frame are dropped.
+  // engine, while one of slot s + 1 may arrive. A restart drops both, so
+  // that markers of an interrupted frame are never taken.
   logic [1:0]       marker_valid;
-  logic [1:0][1:0]  marker_tag;
   logic [1:0][6:0]  marker_channel;
   logic [1:0][23:0] marker_data;
   logic [1:0]       marker_live;
@@ -464,7 +487,7 @@ module channel_context
   logic [1:0]       marker_write;
 
   for (genvar e = 0; e < 2; e++) begin : g_marker
-    assign marker_live[e] = marker_valid[e] & (marker_tag[e] == eng_restarts);
+    assign marker_live[e] = marker_valid[e];
     assign marker_same[e] = marker_live[e] & (marker_channel[e] == mk_channel);
     assign marker_hit[e]  = job_tap[0] & marker_live[e] & (marker_channel[e] == slot);
   end
@@ -491,12 +514,12 @@ module channel_context
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         marker_valid[e]   <= 1'b0;
-        marker_tag[e]     <= 2'd0;
         marker_channel[e] <= 7'd0;
         marker_data[e]    <= 24'd0;
+      end else if (eng_restart) begin
+        marker_valid[e]   <= 1'b0;
       end else if (marker_write[e]) begin
         marker_valid[e]   <= 1'b1;
-        marker_tag[e]     <= eng_restarts;
         marker_channel[e] <= mk_channel;
         marker_data[e]    <= {mk_freq, mk_timing, mk_offset};
       end else if (marker_hit[e]) begin
@@ -507,10 +530,12 @@ module channel_context
 
   // CONFIGURATION
   // Beats wait in a queue and are written into words 0 and 1 of the parameter
-  // macro during engine slot 79, or whenever the engine is stopped, in the
-  // cycles that the stores leave free. Each entry holds the channel's first
-  // context word rather than the channel, and the head is one-hot, so that the
-  // write takes no multiplier and no wide binary select.
+  // macro from cycle 3 of engine slot 78, once channel 78 has read its
+  // parameters, to the end of slot 79, or whenever the engine is stopped, in
+  // the cycles that the stores leave free. Slot 79 alone is too short for a
+  // full queue in the frame after a late restart. Each entry holds the
+  // channel's first context word rather than the channel, and the head is
+  // one-hot, so that the write takes no multiplier and no wide binary select.
   logic [7:0][40:0] config_queue;    // {first word / 2, data}
   logic [7:0]       config_head;     // one-hot
   logic [2:0]       config_tail;
@@ -528,7 +553,7 @@ module channel_context
     end
   end
 
-  assign config_window = ~eng_run | slot_last;
+  assign config_window = ~eng_run | (slot_tail & ~(|job_tap[2:0]));
   assign config_write  = ~ctx_busy & config_window & (config_count != 4'd0) & ~(|job_tap[44:41]);
   assign config_base   = 9'(cfg_channel) * 9'd6;
 
@@ -611,7 +636,7 @@ module channel_context
     end
   end
 
-  assign packet_store = {7'd0, job_restarts, job_next, job_cur, job_parameters[11:10], job_g, cnt_store, job_inpkt | job_marker};
+  assign packet_store = {9'd0, job_next, job_cur, job_parameters[11:10], job_g, cnt_store, job_inpkt | job_marker};
 
   logic [3:0][191:0] store_vector;
 

@@ -100,7 +100,7 @@ module mlsd
   logic [4:0]  eng_cycle;
   logic [4:0]  eng_ring;
   logic [15:0] eng_index;
-  logic [1:0]  eng_restarts;
+  logic        eng_restart;
   logic        eng_fresh;
 
   logic        wr_en;
@@ -184,7 +184,7 @@ module mlsd
     .eng_cycle        (eng_cycle),
     .eng_ring         (eng_ring),
     .eng_index        (eng_index),
-    .eng_restarts     (eng_restarts),
+    .eng_restart      (eng_restart),
     .eng_fresh        (eng_fresh)
   );
 
@@ -355,7 +355,7 @@ module mlsd
     .eng_cycle        (eng_cycle),
     .eng_ring         (eng_ring),
     .eng_index        (eng_index),
-    .eng_restarts     (eng_restarts),
+    .eng_restart      (eng_restart),
     .eng_fresh        (eng_fresh),
     .in_complete      (in_complete),
     .cfg_valid        (cfg_valid),

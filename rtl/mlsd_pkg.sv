@@ -14,6 +14,7 @@ package mlsd_pkg;
   localparam int FRAME_BEATS    = 640;
   localparam int BLOCK_SYMBOLS  = 16;
   localparam int RING_DWORDS    = 19;  // double words of ring per channel
+  localparam int JOB_SPACING    = 48;  // core cycles between the starts of two jobs of one channel, at least
 
   // CONTEXT
   localparam int CONTEXT_WORDS  = 6;   // words per channel in each context macro

@@ -16,7 +16,7 @@ module scheduler
   output logic [4:0]  eng_cycle,
   output logic [4:0]  eng_ring,
   output logic [15:0] eng_index,
-  output logic [1:0]  eng_restarts,
+  output logic        eng_restart,
   output logic        eng_fresh
 );
 
@@ -32,10 +32,13 @@ module scheduler
   localparam logic [6:0] ALIGNED_SLOT  = 7'(ALIGNED / SLOT_CYCLES);
   localparam logic [4:0] ALIGNED_CYCLE = 5'(ALIGNED % SLOT_CYCLES);
   localparam logic [4:0] START_COUNT   = 5'(ENGINE_OFFSET - 2);
+  localparam logic [5:0] SPACING_COUNT = 6'(JOB_SPACING - 2);
 
   // RESTART CONTROL
   logic       pending;       // a restart waits for its start edge
   logic [4:0] start_timer;
+  logic [5:0] spacing_timer; // runs down from the last start of a channel 0 job
+  logic [4:0] lag;           // core cycles by which the engine frame trails the grid
 
   logic slot_end;
   logic frame_end;
@@ -43,13 +46,15 @@ module scheduler
   logic restart;
   logic stop;
   logic start;
+  logic spacing_wait;
 
-  assign slot_end  = eng_run & (eng_cycle == LAST_CYCLE);
-  assign frame_end = slot_end & (eng_slot == LAST_SLOT);
-  assign aligned   = eng_run & (eng_slot == ALIGNED_SLOT) & (eng_cycle == ALIGNED_CYCLE);
-  assign restart   = in_frame_start & ~aligned;
-  assign start     = pending & ~in_frame_start & (start_timer == 5'd0);
-  assign stop      = slot_end & (in_frame_start ? restart : pending);
+  assign slot_end     = eng_run & (eng_cycle == LAST_CYCLE);
+  assign frame_end    = slot_end & (eng_slot == LAST_SLOT);
+  assign aligned      = eng_run & (eng_slot == ALIGNED_SLOT) & (eng_cycle == ALIGNED_CYCLE - lag);
+  assign restart      = in_frame_start & ~aligned;
+  assign spacing_wait = pending & ~in_frame_start & (start_timer == 5'd0) & (spacing_timer != 6'd0);
+  assign start        = pending & ~in_frame_start & (start_timer == 5'd0) & (spacing_timer == 6'd0);
+  assign stop         = slot_end & (in_frame_start ? restart : pending);
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_sync_n || ctx_busy) begin
@@ -66,6 +71,37 @@ module scheduler
       start_timer <= START_COUNT;
     end else if (start_timer != 5'd0) begin
       start_timer <= start_timer - 5'd1;
+    end
+  end
+
+  // CHANNEL 0 SPACING
+  // A restart during engine slot 0 would start the next job of channel 0
+  // before the running one has stored its context. The engine frame then
+  // starts late, JOB_SPACING cycles after that job began, and runs behind
+  // the grid by lag until slot 79, which is shortened by lag.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n || ctx_busy) begin
+      spacing_timer <= 6'd0;
+    end else if (eng_run && eng_slot == 7'd0 && eng_cycle == 5'd0) begin
+      spacing_timer <= SPACING_COUNT;
+    end else if (spacing_timer != 6'd0) begin
+      spacing_timer <= spacing_timer - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n || ctx_busy) begin
+      lag <= 5'd0;
+    end else if (spacing_wait) begin
+      lag <= lag + 5'd1;
+    end else if (frame_end || (!eng_run && start_timer != 5'd0)) begin
+      lag <= 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst_sync_n) begin
+      assert (lag <= ALIGNED_CYCLE);
     end
   end
 
@@ -103,7 +139,7 @@ module scheduler
       eng_run <= 1'b0;
     end else if (slot_end) begin
       eng_slot  <= frame_end ? 7'd0 : eng_slot + 7'd1;
-      eng_cycle <= 5'd0;
+      eng_cycle <= (eng_slot == LAST_SLOT - 7'd1) ? lag : 5'd0;
     end else if (eng_run) begin
       eng_cycle <= eng_cycle + 5'd1;
     end
@@ -118,19 +154,12 @@ module scheduler
     end
   end
 
-  // RESTART COUNT AND FRESH FRAMES
-  // The count moves with the restart decision, one core edge after the
-  // frame start's acceptance, so that it changes before any marker of the
-  // new frame is passed on.
+  // RESTART AND FRESH FRAMES
+  // The restart decision is passed on in the cycle after the frame start's
+  // acceptance, before any marker of the new frame.
   logic [1:0] fresh_frames;
 
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) begin
-      eng_restarts <= 2'd0;
-    end else if (restart) begin
-      eng_restarts <= eng_restarts + 2'd1;
-    end
-  end
+  assign eng_restart = restart;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_sync_n) begin
