@@ -148,8 +148,9 @@ changes, and B1 to B6 budgets.
        channel 0's parameter prefetch. The macro access is undefined, or the
        channel runs with mixed parameters.
      - moderate
-     - Configuration is written in engine slot 79, and channel 0 reads its
-       parameters in slot 0 after slot 79 has ended, so the two never meet.
+     - Configuration is written from cycle 3 of engine slot 78 to the end of
+       slot 79, and channel 0 reads its parameters in slot 0 after slot 79 has
+       ended, so the two never meet.
      - cfg0, workload (channel 0 in the last beat of slot 79)
      - fixed, cfg0 and workload pass
    * - E7
@@ -336,7 +337,7 @@ changes, and B1 to B6 budgets.
      - The RTL holds the slot-0 writes through the last read of the slot.
        Channel 0's block of the new frame then reads as incomplete, and the
        blocks that use it are flagged.
-     - none. No bench case has it, because the model rejects such a stream
+     - none in the bench. The model computes such a stream
      - fixed in the RTL, open for test
    * - F1
      - With the context macros in rows, each row is 1,371 um of macros plus

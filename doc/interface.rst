@@ -239,11 +239,13 @@ Handshake and latency
 The latency of block ``k`` of channel ``s`` runs from the clk_adc edge that
 accepts beat 7 of slot ``s`` in input frame ``k`` to the core edge that writes
 beat 0 of that block into the output FIFO. It is ``LATENCY_CYCLES`` core cycles
-for every channel, rate and packet. Beats 1 and 2 are written 3 and 6 core
-cycles after beat 0, and each beat appears on ``m_axis`` within three clk_pkt
-cycles of its write while ``m_axis_tready`` is high. The decisions of block
-``k`` are made while block ``k + 1`` is processed, so the latency is two frames
-(3,840 cycles) plus ``ENGINE_OFFSET`` and the pipeline. With ``ENGINE_OFFSET``
+for every channel, rate and packet. Only the flagged blocks of the late engine
+frame after a relock in engine slot 0 are written later (see *Ordering*).
+Beats 1 and 2 are written 3 and 6 core cycles after beat 0, and each beat
+appears on ``m_axis`` within three clk_pkt cycles of its write while
+``m_axis_tready`` is high. The decisions of block ``k`` are made while block
+``k + 1`` is processed, so the latency is two frames (3,840 cycles) plus
+``ENGINE_OFFSET`` and the pipeline. With ``ENGINE_OFFSET``
 set to 27 it is 3,888 cycles, against the specification's limit of 6,000.
 
 Resets at the ports
@@ -291,8 +293,9 @@ sample-buffer write and read    The writer fills slot ``s + 1`` while the engine
                                 the 17 words in use with two to spare. The two ports
                                 of a macro never access one address in the same
                                 cycle. The RTL asserts this at every core edge.
-configuration and context swap  Configuration is written during engine slot 79,
-                                when no channel is live. Channel 0 reads its
+configuration and context swap  Configuration is written from cycle 3 of engine
+                                slot 78, after channel 78 has read its parameters,
+                                to the end of engine slot 79. Channel 0 reads its
                                 parameters in slot 0, after slot 79 has ended, so a
                                 beat for channel 0 in the last beat of slot 79
                                 applies from block ``k`` like a beat for any other
@@ -317,14 +320,24 @@ output FIFO full                A block needs three free entries when its
                                 channel, carries the drop flag.
 relock at the same alignment    The engine runs on. Blocks with missing beats are
                                 flagged, and the latency is unchanged.
-relock at another alignment     The engine finishes its current slot, stops and
-                                restarts ``ENGINE_OFFSET`` cycles after the new
-                                frame start. Blocks sent in the first two engine
-                                frames after the restart are flagged, and the
-                                latency is ``LATENCY_CYCLES`` again after it.
-relock in engine slot 0         A relock at another alignment while engine slot 0
-                                runs makes the writer skip the beats of input slot
-                                0 until the slot's last read. Channel 0's block of
-                                the new frame then reads as incomplete, and every
-                                block whose decisions use it is flagged.
+relock at another alignment     The job of the engine slot in which the frame
+                                start is accepted runs to its end, as do the jobs
+                                before it, and no job of a later slot of that
+                                engine frame starts. Markers waiting for those
+                                later slots are dropped. The engine restarts
+                                ``ENGINE_OFFSET`` cycles after the new frame start,
+                                or later after a relock in engine slot 0. Blocks
+                                sent in the first two engine frames after the
+                                restart are flagged, and the latency is
+                                ``LATENCY_CYCLES`` again after them.
+relock in engine slot 0         Job 0 runs to its end and stores channel 0's
+                                context, with a marker that it took merged. The
+                                new engine frame starts no earlier than 48 core
+                                cycles after job 0 began, which is up to 21 cycles
+                                after ``ENGINE_OFFSET``, and its slot 79 is short by
+                                as many cycles, so the next frame is aligned again.
+                                The writer skips the beats of input slot 0 until
+                                the slot's last read. Channel 0's block of the new
+                                frame then reads as incomplete, and every block
+                                whose decisions use it is flagged.
 =============================== ===================================================

@@ -101,24 +101,43 @@ Engine frame
 The engine frame starts ``ENGINE_OFFSET`` core cycles after the core edge on
 which the input frame start is accepted, and then runs free. The two frames
 never drift, because both clocks come from one source. At each lock, the core
-compares the accepted frame start with the engine frame. If the engine is not
+compares the accepted frame start with the engine frame. A relock at the
+expected position changes nothing in the engine. If the engine is not
 running, or the frame start is not where the engine frame expects it, the
-engine finishes its current slot, stops, and restarts its frame at
-``ENGINE_OFFSET`` after the new frame start. Every block sent in the first two
-engine frames after a restart is flagged. A relock at the expected position
-changes nothing in the engine.
+engine restarts.
 
-The engine keeps a 2-bit restart count that grows by one at each restart, and
-each channel stores it with its context. A channel whose stored count differs
-from the engine's takes the stored completeness of its earlier blocks as
-incomplete. The channels whose slots did not run in the interrupted frame keep
-their context as it was.
+- The job of the engine slot in which the frame start is accepted runs to its
+  end, as does every job that started before it. No job of a later slot of
+  the interrupted engine frame starts. A frame start accepted in engine slot
+  79 lets that slot end, so all 79 jobs of the frame have run.
+- The new engine frame starts ``ENGINE_OFFSET`` core cycles after the new
+  frame start, but no earlier than ``JOB_SPACING`` (48) core cycles after the
+  last job of channel 0 started. A job stores its context up to job cycle 46
+  and the next job of the channel loads from job cycle 0, and 48 is the next
+  clk_adc edge, so every slot still starts on a clk_adc edge.
+- Every block sent in the first two engine frames after a restart is flagged.
+
+Only a frame start accepted in cycles 0 to 18 of engine slot 0 meets the
+``JOB_SPACING`` bound. For acceptance in slot cycle ``c`` the new engine frame
+starts ``lag = 21 - c`` core cycles late. Its slots 0 to 78 run ``lag`` cycles
+behind the grid, and its slot 79 is ``lag`` cycles short, so that the next
+engine frame is aligned again and a frame start on the grid is still taken as
+expected. Every block that this frame sends is flagged and is written ``lag``
+cycles later than ``LATENCY_CYCLES`` would place it.
+
+Each channel has one bit in the context unit that every restart clears and
+every start of a job of the channel sets. A job that finds the bit of its
+channel clear takes the stored completeness of blocks ``k - 1`` and ``k`` as
+incomplete, since a restart came between it and the job that stored them.
+The channels whose slots did not run in the interrupted frame keep their
+context as it was.
 
 In engine slot ``s`` (s = 0 to 78) of engine frame ``k + 1`` the engine runs
 the 16 trellis steps of block ``k`` of channel ``s``, and spends the other 8
 cycles of the slot on the context swap. Engine slot ``s`` runs while input slot
 ``s + 1`` arrives, so the writer is always one channel ahead of the reader.
-During engine slot 79 no channel is live and configuration is written.
+During engine slot 79 no channel is live. Configuration is written in that
+slot and at the end of slot 78 (see *Configuration and markers*).
 
 Ring position
 ~~~~~~~~~~~~~
@@ -429,8 +448,9 @@ Beats of slot 79 are configuration beats. A beat with ``tdata[63]`` = 1 and
 ``tdata[62:56]`` = channel ``c`` (0 to 78) sets the parameters of channel ``c``
 from ``tdata[32:0]``. Other beats of slot 79 are ignored. A configuration beat
 of input frame ``k`` applies to block ``k`` of the channel and after it. It is
-written into the parameter macro during engine slot 79, before channel 0 reads
-its parameters (see *Schedule*). A beat for channel 0 in the last beat of slot
+written into the parameter macro after channel 78 has read its parameters in
+engine frame ``k`` and before channel 0 reads them in the next (see
+*Schedule*). A beat for channel 0 in the last beat of slot
 79 therefore takes effect as for any other channel. The core commits a
 configuration beat only when the whole beat has crossed and the input side is
 out of reset. A core reset returns every channel to the reset values.
@@ -451,8 +471,8 @@ survivor         survivor registers of states 0 to 3 (4 x 48)
 metric           path metrics (8 x 10), survivor registers of states 4 and 5, last winner (3)
 tracker          ``T`` trackers (theta 10, omega 10), ``tau`` (12)
 parameter        parameters (33), packet state (``inpkt``, ``cnt``, ``g`` and rate of the
-                 last block, completeness of the last two blocks, restart flag),
-                 survivor registers of states 6 and 7
+                 last block, completeness of the last two blocks), survivor
+                 registers of states 6 and 7
 ================ ===============================================================
 
 After ``rst_core_n`` the context unit writes all 480 words of each macro to
@@ -493,8 +513,10 @@ Latency
 The latency of block ``k`` is counted in core cycles from the clk_adc edge that
 accepts its last beat to the core edge that writes its beat 0 into the output
 FIFO. It is ``LATENCY_CYCLES`` for every channel, rate and packet, since each
-event on the path sits at a fixed offset of the frame. The output crossing adds
-at most three clk_pkt cycles.
+event on the path sits at a fixed offset of the frame. The only exception is
+the late engine frame after a relock in engine slot 0, whose blocks are all
+flagged (see *Engine frame*). The output crossing adds at most three clk_pkt
+cycles.
 
 ================== ===========================================================
 constant           value
@@ -559,7 +581,8 @@ Each engine slot ``s`` from 0 to 78 starts one job, which processes block
 ``k`` of channel ``s``. Its events sit at fixed job cycles, counted from slot
 cycle 0 of slot ``s``, so job cycle ``c`` of 24 or more falls into a later slot
 and up to three jobs are in flight at once. A job that has started runs to its
-end on its own timeline, also when the engine stops behind it.
+end on its own timeline, also when the engine stops behind it. Two jobs of one
+channel start at least ``JOB_SPACING`` core cycles apart (see *Engine frame*).
 
 The front of the pipeline runs two steps in every three cycles, so that its
 16 steps and 18 sample reads fill the 24 cycles of a slot. Step ``m`` enters
@@ -572,9 +595,10 @@ hardware loop spans four cycles. The back end then takes one step per cycle.
 job cycle                 event
 ========================= =====================================================
 0                         job taken from the scheduler (slot, ring position,
-                          block index, restart count, fresh flag, completeness
-                          of block ``k + 1``, pending marker of the slot),
-                          packet word and ``tau`` read
+                          block index, fresh flag, the channel's bit of the
+                          restart rule, completeness of block ``k + 1``,
+                          pending marker of the slot), packet word and ``tau``
+                          read
 1, 2                      parameter words read
 1-4, 6, 7, 9, 10, 12, 13, sample words of symbols ``16k - 1`` to ``16k + 16``
 15, 16, 18, 19, 21-24     requested, in this order
@@ -630,29 +654,32 @@ bits      packet word
 20:19     rate of the last block
 21        completeness of the older of the last two blocks
 22        completeness of the newer
-24:23     restart count when the context was stored
+31:23     zero
 ========= ============================================================
 
 The loads of job ``s`` use port B and its stores use port A, in the job cycles
-of the schedule table, one word per macro and cycle. A word is loaded in the
-same cycle as, or after, the previous job stores it. The parameter words 0 and
-1 are never stored by a job, only written by the clear and by configuration.
+of the schedule table, one word per macro and cycle. Every word is loaded
+after the previous job of the channel has stored it, since the two jobs start
+at least ``JOB_SPACING`` core cycles apart. The parameter words 0 and 1 are
+never stored by a job, only written by the clear and by configuration.
 
 Configuration and markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Configuration beats wait in a queue of eight and are written into words 0 and
-1 of the parameter macro during engine slot 79, in any cycle but 17 to 20,
-in which the stores of channel 78 use that macro, or at once while the engine
-is stopped. Channel 0 reads its parameters in cycles 1 and 2 of slot 0, after
-slot 79 has ended, so its prefetch never meets a configuration write and
-nothing needs to be forwarded.
+1 of the parameter macro from cycle 3 of engine slot 78 to the end of slot 79,
+in any cycle in which no job stores into that macro (job cycles 41 to 44), or
+at once while the engine is stopped. Channel 78 reads its parameters in
+cycles 1 and 2 of slot 78, and channel 0 in cycles 1 and 2 of slot 0, after
+slot 79 has ended. No prefetch therefore meets a configuration write, and
+nothing needs to be forwarded. The window opens in slot 78 because slot 79
+alone can be too short for a full queue (16 writes) after a late restart.
 
-Up to two markers wait for their slot, tagged with the restart count at their
-arrival. Job ``s`` takes the one of slot ``s`` in job cycle 0 and merges it into
-the stores of cycles 41 to 46, so it takes effect from step 0 of block ``k + 1``.
-A marker whose tag differs from the current restart count is dropped. Markers
-and configuration beats of input slot ``s`` must therefore arrive before engine
+Up to two markers wait for their slot. Job ``s`` takes the one of slot ``s`` in
+job cycle 0 and merges it into the stores of cycles 41 to 46, so it takes
+effect from step 0 of block ``k + 1``. A restart drops the markers that wait,
+so a marker of a slot that the interrupted frame did not run is never taken.
+Markers and configuration beats of input slot ``s`` must arrive before engine
 slot ``s`` begins, which ``ENGINE_OFFSET`` covers.
 
 Floorplan and clocking
