@@ -434,7 +434,7 @@ class Model:
             yq, dq = farrow(xq[lane, q - 1], xq[lane, q], xq[lane, q + 1], xq[lane, q + 2], M)
             phi = cordic(yi, yq)
             e = yi * di + yq * dq
-            dtau[:, step] = np.clip(e >> (8 + p["kt"]), -64, 63)
+            dtau[:, step] = np.clip(rnd(e, 8 + p["kt"]), -64, 63)
             steps.append((tau.copy(), d, M, yi, yq, di, dq, phi, e))
         for step in range(BLOCK_SYMBOLS - 3, BLOCK_SYMBOLS):
             tau = np.clip(tau + dtau[:, step], 0, 4095)

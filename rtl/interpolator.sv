@@ -683,7 +683,7 @@ module interpolator (
   logic signed [9:0]  y_q;
   logic signed [10:0] d_i;
   logic signed [10:0] d_q;
-  logic signed [21:0] error;
+  logic signed [21:0] error_half;      // e + 2^(7 + kt)
   logic signed [21:0] error_shifted;
   logic        [2:0]  kt_now;
 
@@ -693,6 +693,8 @@ module interpolator (
   assign d_q           = g_part[1].s4_d;
   // Both products as rows of one carry-save sum. The rows of the sign bits of
   // d are inverted, and their two ones of the negation form the last row.
+  // That row also carries the rounding half 2^(7 + kt) in its free bits, so
+  // the shift rounds with no adder of its own. |e| <= 2^20 leaves room for it.
   logic [22:0][21:0] error_rows;
 
   for (genvar j = 0; j < 10; j++) begin : g_error_row
@@ -702,14 +704,14 @@ module interpolator (
 
   assign error_rows[10] = d_i[10] ? ~(22'(y_i) << 10) : 22'd0;
   assign error_rows[21] = d_q[10] ? ~(22'(y_q) << 10) : 22'd0;
-  assign error_rows[22] = 22'({d_i[10] & d_q[10], d_i[10] ^ d_q[10]});
+  assign error_rows[22] = 22'({d_i[10] & d_q[10], d_i[10] ^ d_q[10]}) | (22'd1 << (5'd7 + {2'b00, kt_now}));
 
   carry_save_sum #(.ROWS(23), .WIDTH(22)) u_error (
     .rows (error_rows),
-    .sum  (error)
+    .sum  (error_half)
   );
 
-  assign error_shifted = error >>> (5'd8 + {2'b00, kt_now});
+  assign error_shifted = error_half >>> (5'd8 + {2'b00, kt_now});
 
   assign kt_now = (s4_valid & (s4_m == 4'd0)) ? kt : kt_q;
 
