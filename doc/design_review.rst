@@ -6,7 +6,7 @@ plan to hand. Each finding is a concrete case, worked through the plan, that
 breaks it. A second review, of the reset, relock and timing-loop rules of the
 specification, gave rows R1 to R5.
 
-Rows M1 to M3 were found later, in the reference model and the RTL, and are
+Rows M1 to M4 were found later, in the reference model and the RTL, and are
 kept here in the same form. Row F1 comes from a review of the floorplan
 revision that moved the context macros from an east column into two rows
 along the north and south edges. That review also checked the fit of the
@@ -338,6 +338,17 @@ changes, and B1 to B6 budgets.
        blocks that use it are flagged.
      - none. No bench case has it, because the model rejects such a stream
      - fixed in the RTL, open for test
+   * - M4
+     - The timing loop shifted its error with a floor, as the frequency loop
+       did in M1. Noise moved ``tau`` by about -0.5 unit per step, and on
+       GFSK steps nothing pulls it back. Over a basic-rate packet of 2,900
+       symbols ``tau`` fell by about 1,400 units (0.7 sample), and bits were
+       lost from about symbol 2,000 on.
+     - serious
+     - The timing update rounds with ``rnd`` (specification, Timing loop).
+     - model runs of 2,900-symbol basic-rate packets at -20 to +20 ppm
+       (not kept in the repository), workload, cfg0 and restarts
+     - fixed in the specification, model and RTL, open for test
    * - F1
      - With the context macros in rows, each row is 1,371 um of macros plus
        halos, so the west macros start near core x 1,327 um. The middle of

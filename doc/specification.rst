@@ -23,6 +23,13 @@ Notation
 --------
 
 - ``a >>> n`` is an arithmetic right shift (floor division by 2^n).
+- ``rnd(x, n)`` is ``(x + 2^(n-1)) >>> n`` for ``n > 0`` and ``x`` for
+  ``n = 0``. It rounds ``x / 2^n`` to the nearest integer, and a tie rounds up
+  (towards plus infinity), so ``rnd(-3, 1)`` is -1 and ``rnd(3, 1)`` is 2. A
+  clamp around it applies to the rounded value. The timing, phase and
+  frequency loops shift their errors with ``rnd``, because a floor shift turns
+  every small negative error into -1 and every small positive one into 0, and
+  zero-mean noise then walks the loop by about half a unit per step.
 - ``wrap10(x)`` is ``x mod 1024`` read as a 10-bit two's-complement number
   (-512 to 511).
 - ``clamp(x, lo, hi)`` limits ``x`` to the closed range.
@@ -239,7 +246,7 @@ Timing loop
 The timing error of step ``t`` needs no decision::
 
     e      = YI*DI + YQ*DQ
-    dtau_t = clamp(e >>> (8 + kt), -64, 63)
+    dtau_t = clamp(rnd(e, 8 + kt), -64, 63)
 
 The loop closes in three steps. Step ``m`` of a block is interpolated with
 ``tau_m = tau_start`` plus ``dtau`` of steps 0 to ``m - 3`` of the same block,
@@ -249,7 +256,11 @@ have been added, and the result is stored as the channel's ``tau``.
 Note that this detector is the slope of ``|y|^2``, which is zero for a
 constant-envelope GFSK signal. GFSK steps therefore give no timing error, and
 the timing of headers and basic-rate payloads rests on the estimate of the
-packet-start marker. This is a known weakness (design review, row R5).
+packet-start marker. This is a known weakness (design review, row R5). Over
+GFSK steps ``tau`` holds the marker's estimate apart from noise, and it does
+not follow a symbol clock that is off the sample clock. At 20 ppm the symbol
+instant moves by 0.12 sample (237 units of ``tau``) over a packet of 2,900
+symbols.
 
 Trellis states
 ~~~~~~~~~~~~~~
@@ -392,10 +403,6 @@ After step ``u``, each state ``s`` has an update from its predecessor
     eps   = wrap10(phi_u - base - gamma)
     theta'(s) = (base + rnd(eps, kp)) mod 1024
     omega'(s) = clamp(omega_j + rnd(eps, ki), -512, 511)
-
-``rnd(x, n)`` is ``(x + 2^(n-1)) >>> n`` for ``n > 0`` and ``x`` for ``n = 0``.
-A plain shift would floor every small negative error to -1 and none of the
-positive ones, and the frequency would drift until the phase slips.
 
 Tracker ``j < T - 1`` (all trackers when ``T`` = 8) takes the update of state
 ``j``. With ``T < 8`` tracker ``T - 1`` takes the update of the winner ``w_u``.
