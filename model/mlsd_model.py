@@ -199,6 +199,7 @@ class EngineFrame:
         self.last_slot = CONTROL_SLOT
         self.restarts = restarts
         self.fresh = fresh
+        self.skipped = set()          # input slots of the frame that the writer skips
 
 
 def engine_schedule(frames, offset):
@@ -207,6 +208,7 @@ def engine_schedule(frames, offset):
     fresh_left = 0
     for frame in frames.values():
         now = 3 * frame.start
+        skipped = set()
         previous = engine[-1] if engine else None
         if not frame.relock:
             assert previous.start + FRAME_CYCLES == now + offset
@@ -220,13 +222,15 @@ def engine_schedule(frames, offset):
                     previous.last_slot = -1
                 else:
                     slot = (now - previous.start) // SLOT_CYCLES
+                    # The writer skips input slot 0 of the new frame until
+                    # engine slot 0 has made its last read.
                     if slot == 0:
-                        raise SpecError("relock at stimulus cycle %d meets engine slot 0: the writer "
-                                        "overwrites the ring words that the engine reads" % frame.start)
+                        skipped.add(0)
                     previous.last_slot = slot
             restarts += 1
             fresh_left = 2
         engine.append(EngineFrame(frame.number, now + offset, restarts & 3, fresh_left > 0))
+        engine[-1].skipped = skipped
         fresh_left = max(fresh_left - 1, 0)
     return engine
 
@@ -370,11 +374,11 @@ class Model:
 
     # SAMPLE BUFFER
 
-    def write_frame(self, frame):
+    def write_frame(self, frame, skipped=()):
         ring = frame.number % RING_DWORDS
         for beat, data in frame.data.items():
             slot, j = divmod(beat, SLOT_BEATS)
-            if slot == CONTROL_SLOT:
+            if slot == CONTROL_SLOT or slot in skipped:
                 continue
             dword = (8 * ring + j) % RING_DWORDS
             self.memory[slot, dword, 0] = data & 0xFFFFFFFF
@@ -567,7 +571,7 @@ class Model:
         same_count = ctx.restarts[ch] == engine.restarts
         prev = ctx.complete_prev[ch] & same_count
         cur = ctx.complete_cur[ch] & same_count
-        nxt = np.array([frame.complete(s) for s in channels])
+        nxt = np.array([frame.complete(s) and s not in engine.skipped for s in channels])
         xi, xq = self.read_block(channels, block, (prev, cur, nxt))
 
         if self.trace in channels:
@@ -615,7 +619,7 @@ class Model:
         blocks = []
         for engine in schedule:
             frame = frames[engine.number]
-            self.write_frame(frame)
+            self.write_frame(frame, engine.skipped)
             for channel, word in frame.configs:
                 pending_configs[channel].append((frame.number, word))
             for slot, marker in frame.markers.items():
