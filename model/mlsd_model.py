@@ -229,7 +229,9 @@ def engine_schedule(frames, offset):
                     previous.last_slot = slot
             restarts += 1
             fresh_left = 2
-        engine.append(EngineFrame(frame.number, now + offset, restarts & 3, fresh_left > 0))
+        # The count is compared whole, so that stored completeness never
+        # counts for another block, however many restarts come between.
+        engine.append(EngineFrame(frame.number, now + offset, restarts, fresh_left > 0))
         engine[-1].skipped = skipped
         fresh_left = max(fresh_left - 1, 0)
     return engine
