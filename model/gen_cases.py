@@ -547,8 +547,55 @@ def ties():
     return case, case.lines()
 
 
+# Core cycles from the start of engine slot 0 to the frame start that relocks
+RELOCK0_DELAYS = (0, 9, 18)
+
+
+def relock0():
+    # Channel 0 is configured for 8DPSK with a 4-symbol header. Each packet
+    # starts with a marker on beat 0 of slot 0, and the frame start that
+    # follows lands in engine slot 0 while job 0 holds that marker.
+    frames = 18
+    case = Case(frames, 18)
+    rng = case.rng
+    for channel in case.channels[1::2]:
+        channel.carrier(rng)
+    case.control[(0, 0)] = config_word(0, rate=2, hlen=4)
+
+    offset = model.package_constant("ENGINE_OFFSET", model.DEFAULT_ENGINE_OFFSET)
+    events = {}
+    for number, delay in enumerate(RELOCK0_DELAYS):
+        frame = 2 + 5 * number
+        timing = rng.uniform(0.2, 1.8)
+        packet = Packet(rng, model.BLOCK_SYMBOLS * frame, 4, 2, 68, 0.32, timing)
+        case.channels[0].add(packet)
+        case.packets.append((0, packet))
+        case.markers[(frame, 0, 0)] = 1 << 1 | int(round(timing * 128)) << 4
+        events[frame] = cut(-(-(offset + delay) // 3))
+    case.finish()
+    return case, case.lines(events)
+
+
+# Frame starts of the four relocks in a row, as beats of the frame they cut
+RELOCK_BEATS = (175, 300, 230, 320)
+
+
+def relocks():
+    # Random samples on every channel, so that a stale ring word never reads
+    # like a zero one
+    frames = 12
+    case = Case(frames, 19)
+    case.finish()
+    for channel in case.channels:
+        channel.i = case.rng.integers(-128, 128, len(channel.i))
+        channel.q = case.rng.integers(-128, 128, len(channel.q))
+    events = {3 + number: cut(beat) for number, beat in enumerate(RELOCK_BEATS)}
+    return case, case.lines(events)
+
+
 CASE_BUILDERS = {"workload": workload, "gaps": gaps, "cfg0": cfg0, "steady": steady,
-                 "restarts": restarts, "straddle": straddle, "ties": ties}
+                 "restarts": restarts, "straddle": straddle, "ties": ties,
+                 "relock0": relock0, "relocks": relocks}
 
 
 # TARGET STEPS
@@ -655,7 +702,31 @@ def check_ties(lines, trackers, offset):
             "every state on both" % (len(decided), len(straddling)))
 
 
-CASE_TARGETS = {"straddle": check_straddle, "ties": check_ties}
+def relock_points(lines, offset):
+    """Each interrupted engine frame as (last slot, core cycles from its start to the new frame start)."""
+    schedule = model.engine_schedule(model.input_side(lines), offset)
+    return [(engine.last_slot, following.start - offset - engine.start)
+            for engine, following in zip(schedule, schedule[1:]) if engine.last_slot < model.CONTROL_SLOT]
+
+
+def check_relock0(lines, trackers, offset):
+    points = relock_points(lines, offset)
+    if points != [(0, delay) for delay in RELOCK0_DELAYS]:
+        raise SystemExit("the relocks meet the engine at %s, not in slot 0 at %s core cycles"
+                         % (points, RELOCK0_DELAYS))
+    return "relocks %s core cycles into engine slot 0" % ", ".join(str(d) for d in RELOCK0_DELAYS)
+
+
+def check_relocks(lines, trackers, offset):
+    points = relock_points(lines, offset)
+    if len(points) != 4 or not all(20 <= slot <= 40 for slot, delay in points):
+        raise SystemExit("the relocks stop the engine after slots %s, not four times in slots 20 to 40"
+                         % [slot for slot, delay in points])
+    return "four restarts in a row after engine slots %s" % ", ".join(str(slot) for slot, delay in points)
+
+
+CASE_TARGETS = {"straddle": check_straddle, "ties": check_ties,
+                "relock0": check_relock0, "relocks": check_relocks}
 
 
 # CHECKS AND FILES
