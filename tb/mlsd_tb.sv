@@ -1811,10 +1811,12 @@ module mlsd_tb;
         run_in_order();
         run_next_case("straddle");
         run_next_case("ties");
+        run_next_case("relocks");
       end
       "restarts": begin
         run_test_mode();
         run_in_order();
+        run_next_case("relock0");
       end
       "reset_adc": run_reset_adc();
       "release": run_release();
