@@ -6,7 +6,7 @@ SIGNOFF_OUT    := build/signoff
 # Extra flags of the whole sign-off run, such as --record for a release run
 SIGNOFF_ARGS   :=
 
-.PHONY: ci ci-flow ci-layout function early fourstate reset-release scan-shift signoff
+.PHONY: ci ci-flow ci-layout function early fourstate reset-release drift scan-shift signoff
 
 # The landing flow stops after scan stitching, and the layout checks read
 # that database. It runs in its own folder with synthesis left without the
@@ -15,7 +15,7 @@ CI_BUILD := build/ci
 CI_ODB := $(BUILD)/3_2_scan.odb
 
 ci:
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target function ci-flow fourstate reset-release
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target function ci-flow fourstate reset-release drift
 
 ci-flow:
 	@$(MAKE) --no-print-directory ci-layout BUILD=$(CI_BUILD) SYNTH_SAT_SWEEP=0
@@ -39,6 +39,10 @@ fourstate:
 # Both stream ports at a reset release whose synchronizer chains part by one edge
 reset-release:
 	bash scripts/reset_release.sh build/reset_release
+
+# Long basic-rate packets through the model at -20 to +20 ppm
+drift:
+	$(PYTHON) model/gen_cases.py --drift
 
 # Shift through every chain of the placed netlist
 scan-shift: $(PLACED_ODB)

@@ -593,9 +593,28 @@ def relocks():
     return case, case.lines(events)
 
 
+def timing():
+    # Noisy basic-rate packets on every channel from frame 0 on, each from a
+    # marker with exact timing, and timing loop gains of 0 to 3 on 32
+    # channels. On GFSK steps the timing update then moves tau on noise alone,
+    # and how the update is rounded shows in the decisions.
+    frames = 10
+    case = Case(frames, 20, sigma=40.0)
+    rng = case.rng
+    fast = [int(c) for c in rng.choice(model.CHANNELS, 32, replace=False)]
+    for number, slot in enumerate(fast):
+        case.control[divmod(number, model.SLOT_BEATS)] = config_word(slot, kt=number % 4)
+    for slot in range(model.CHANNELS):
+        start = int(rng.integers(0, 16))
+        case.packet(slot, Packet(rng, start, 1, 0, model.BLOCK_SYMBOLS * frames - start, 0.32,
+                                 rng.uniform(0.2, 1.8), 0.0, rng.uniform(-0.02, 0.02)))
+    case.finish()
+    return case, case.lines()
+
+
 CASE_BUILDERS = {"workload": workload, "gaps": gaps, "cfg0": cfg0, "steady": steady,
                  "restarts": restarts, "straddle": straddle, "ties": ties,
-                 "relock0": relock0, "relocks": relocks}
+                 "relock0": relock0, "relocks": relocks, "timing": timing}
 
 
 # TARGET STEPS
@@ -860,6 +879,96 @@ def ber_study(snrs, frames, dqpsk_payload, trackers):
         print("%5.1f dB        %s  %d" % (snr, "  ".join(cells), engine.undecided))
 
 
+# TIMING DRIFT
+
+DRIFT_SYMBOLS = 2900          # a DH5 packet
+DRIFT_CHANNELS = 12
+DRIFT_TAU_LIMIT = 256         # 1/8 sample
+
+
+class TauWatch(model.Model):
+    """The model, keeping every channel's tau after each block."""
+
+    def __init__(self, **options):
+        super().__init__(**options)
+        self.taus = {}            # block -> tau of every channel after it
+
+    def run_engine_frame(self, engine, *args):
+        sent = super().run_engine_frame(engine, *args)
+        self.taus[engine.number - 1] = self.context.tau.copy()
+        return sent
+
+
+def drift_case(seed):
+    """Basic-rate packets of DRIFT_SYMBOLS on a few channels, at symbol clocks
+    of -20 to +20 ppm, with exact marker estimates and noise on every channel."""
+    frames = DRIFT_SYMBOLS // model.BLOCK_SYMBOLS + 4
+    case = Case(frames, seed)
+    rng = case.rng
+    slots = sorted(int(c) for c in rng.choice(model.CHANNELS, DRIFT_CHANNELS, replace=False))
+    ppms = np.linspace(-20, 20, DRIFT_CHANNELS)
+    for slot, ppm in zip(slots, ppms):
+        start = model.BLOCK_SYMBOLS + int(rng.integers(0, 16))
+        packet = Packet(rng, start, 1, 0, DRIFT_SYMBOLS - 1, 0.32, rng.uniform(0.2, 1.8), -2e-6 * ppm)
+        channel = case.channels[slot]
+        channel.add(packet)
+        channel.signal *= rng.uniform(80, 100) / AMPLITUDE
+        frame, beat, user = packet.marker(rng)
+        case.markers[(frame, slot, beat)] = user
+        case.packets.append((slot, packet))
+    for channel in case.channels:
+        channel.quantize(rng, rng.uniform(2, 4))
+    return case, case.lines(), slots
+
+
+def packet_bit_errors(case, blocks, edge):
+    """Bit errors and bits of unflagged blocks, without the first and last
+    edge symbols of each packet, where the trellis starts and ends on noise."""
+    start = model.package_constant("INDEX_START", model.DEFAULT_INDEX_START)
+    packets = dict(case.packets)
+    errors = bits = 0
+    for block in blocks:
+        packet = packets.get(block.channel)
+        if block.flag or packet is None:
+            continue
+        number = ((block.index - start + 0x8000) & 0xFFFF) - 0x8000
+        sent = case.channels[block.channel].values
+        for m, value in enumerate(block.symbols):
+            n = model.BLOCK_SYMBOLS * number + m
+            if packet.start + edge <= n < packet.start + packet.length - edge:
+                errors += (value & 1) != sent[n]
+                bits += 1
+    return errors, bits
+
+
+def check_drift(seeds, trackers):
+    """Fails when a decided bit of a packet differs from the sent one or tau
+    leaves the marker's estimate by more than DRIFT_TAU_LIMIT."""
+    failed = False
+    for seed in seeds:
+        case, lines, slots = drift_case(seed)
+        engine = TauWatch(trackers=trackers, strict=False)
+        blocks = engine.run(lines)
+        errors, bits = packet_bit_errors(case, blocks, model.BLOCK_SYMBOLS)
+        if bits < 0.95 * DRIFT_CHANNELS * DRIFT_SYMBOLS:
+            print("seed %d: only %d packet bits decided" % (seed, bits))
+            failed = True
+        worst = []
+        for slot, packet in case.packets:
+            first = packet.start // model.BLOCK_SYMBOLS
+            last = (packet.start + packet.length) // model.BLOCK_SYMBOLS - 1
+            timing = min(int(round(packet.timing * 128)), 255) << 4
+            taus = np.array([engine.taus[block][slot] for block in range(first, last + 1)])
+            worst.append((int(np.abs(taus - timing).max()), slot, int(taus[-1]) - timing))
+        moved, slot, end = max(worst)
+        print("seed %d: %d bit errors in %d packet bits, tau %d units from the marker at most "
+              "(channel %d, %+d at the end)" % (seed, errors, bits, moved, slot, end))
+        failed |= errors > 0 or moved > DRIFT_TAU_LIMIT
+    if failed:
+        raise SystemExit("timing drift check failed")
+    print("timing drift check passed")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the stimulus and expected files of tests/cases.")
     parser.add_argument("names", nargs="*", default=list(CASE_BUILDERS), help="cases to make")
@@ -868,7 +977,12 @@ def main():
     parser.add_argument("--frames", type=int, default=16)
     parser.add_argument("--dqpsk-payload", type=int, default=200)
     parser.add_argument("--trackers", type=int)
+    parser.add_argument("--drift", type=int, nargs="*", metavar="SEED",
+                        help="check long basic-rate packets at -20 to +20 ppm instead of writing cases")
     args = parser.parse_args()
+    if args.drift is not None:
+        check_drift(args.drift or [1, 2], args.trackers)
+        return
     if args.ber:
         ber_study(args.snr, args.frames, args.dqpsk_payload, args.trackers)
         return
