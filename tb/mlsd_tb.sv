@@ -824,7 +824,7 @@ module mlsd_tb;
 
     // Flagged blocks sent after a restart were read on another alignment.
     line = expected_line(position);
-    if (line != NONE && line < LINES && line_cycle[line] != NONE && (!block.flag || test_name == "workload" || test_name == "cfg0"))
+    if (line != NONE && line < LINES && line_cycle[line] != NONE && (!block.flag || case_name == "workload" || case_name == "cfg0"))
       add_sample(line_cycle[line], block.edge0, block.edge1, block.edge2);
     channel_last_ps[block.channel] = pkt_time(block.edge0);
   endfunction
@@ -1806,7 +1806,11 @@ module mlsd_tb;
     load_case(case_name);
 
     case (test_name)
-      "workload", "cfg0": run_in_order();
+      "workload": run_in_order();
+      "cfg0": begin
+        run_in_order();
+        run_next_case("timing");
+      end
       "gaps": begin
         run_in_order();
         run_next_case("straddle");
