@@ -1639,6 +1639,58 @@ module mlsd_tb;
     #(2000.0);
   endtask
 
+  // Channel and index of the first block written after `after`
+  function automatic bit next_block(longint after, output int channel, output int index);
+    int number = grid_index_at(core_cycle - 3 * FRAME_CYCLES);
+    if (!grid_valid) return 0;
+    for (int step = 0; step < 5 * CHANNELS; step++) begin
+      channel = step % CHANNELS;
+      index = (number + step / CHANNELS) & 16'hFFFF;
+      if (block_write_cycle(channel, index) > after) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Release rst_pkt_n `lead_ns` before the write of a block's beat 0. The
+  // block is either dropped or sent with each beat valid within three
+  // clk_pkt cycles of its write, which follows from the latency.
+  task automatic release_before_write(real lead_ns);
+    int     channel;
+    int     index;
+    int     first;
+    longint write;
+    longint start_ps;
+    longint late_ps;
+    bit     sent;
+
+    if (!next_block(core_cycle + 60, channel, index)) begin
+      fail("no coming block to time the rst_pkt_n release on");
+      return;
+    end
+    write = block_write_cycle(channel, index);
+    start_ps = write * core_ps - longint'((lead_ns + 120.0) * 1000.0);
+    wait_cycle(start_ps / core_ps);
+    #(real'(start_ps - now_ps()) / 1000.0);
+    first = block_count;
+    pulse_reset(PKT_RESET, 120.0);
+    #(2000.0);
+
+    sent = 0;
+    for (int number = first; number < block_count && number < BLOCKS; number++) begin
+      if (blocks[number].channel != channel || blocks[number].index != index) continue;
+      sent = 1;
+      for (int beat = 0; beat < 3; beat++) begin
+        late_ps = pkt_time(beat == 0 ? blocks[number].edge0 : beat == 1 ? blocks[number].edge1 : blocks[number].edge2)
+                  - (write + 3 * beat) * core_ps;
+        if (late_ps > 3 * pkt_ps)
+          fail($sformatf("rst_pkt_n released %0.1f ns before the write of channel %0d index %04h: beat %0d valid %0.1f ns after its write, over three clk_pkt cycles",
+                         lead_ns, channel, index, beat, late_ps / 1000.0));
+      end
+    end
+    note($sformatf("rst_pkt_n released %0.1f ns before the write of channel %0d index %04h, block %s",
+                   lead_ns, channel, index, sent ? "sent" : "dropped"));
+  endtask
+
   task automatic run_fifo_reset();
     begin_rule_run(31.0);
     start_up(200.0);
@@ -1647,6 +1699,7 @@ module mlsd_tb;
     if (!latency_found) fail("latency not found before the FIFO resets");
     for (int level = 0; level < 16; level++) fill_and_reset(level, PKT_RESET);
     for (int offset = -2; offset < 10; offset++) release_near_write(offset);
+    for (int step = 0; step < 13; step++) release_before_write(10.0 + 2.5 * step);
     for (int level = 0; level < 16; level += 1) begin
       fill_and_reset(level, CORE_RESET);
       wait (grid_valid);
