@@ -48,8 +48,7 @@ Checks on every run
 - The valid-bit count is at most 48 and the bits above it are zero.
 - The first beat after ``rst_pkt_n`` rises is not valid before the sixth
   clk_pkt edge. The reset synchronizer and the write-pointer synchronizer take
-  two edges each and the beat register one more, even when the core side
-  wrote the beat while the clk_pkt side was still held.
+  two edges each and the beat register one more.
 - ``s_axis_tready`` is low at every clk_adc edge while ``rst_adc_n`` is low
   and high again within 4 clk_adc edges of its release. After ``rst_core_n``
   falls it is low within 4 edges, stays low for at least 480 core cycles and
@@ -67,8 +66,9 @@ Runs
 
 Each run is selected by ``+test=NAME``. ``reset_min`` also starts every
 register at a random value. The sign-off allows twelve runs and all twelve are
-taken, so the ``gaps`` run goes on with two more cases, ``straddle`` and
-``ties``, each from all three resets.
+taken, so some runs go on with further cases, each from all three resets:
+``gaps`` with ``straddle``, ``ties`` and ``relocks``, ``cfg0`` with
+``timing`` and ``restarts`` with ``relock0``.
 
 ============ ========= ==============================================================
 run          case      what it does and checks
@@ -78,9 +78,11 @@ workload     workload  Every block compared in order with the model (channel, in
 gaps         gaps,     Every block compared in order, across the tvalid gaps, the
              then      wrong tag and both relocks. Unflagged blocks keep one latency.
              straddle, Then all three resets and every block of ``straddle``
-             then ties compared in order, and the same for ``ties`` (below).
-cfg0         cfg0      Every block compared in order, with configuration of channel 0
-                       in the last beat of slot 79 and of every channel.
+             ties and  compared in order, and the same for ``ties`` (below) and
+             relocks   ``relocks`` (four restarts in a row, below).
+cfg0         cfg0,     Every block compared in order, with configuration of channel 0
+             then      in the last beat of slot 79 and of every channel. Then every
+             timing    block of ``timing`` (below).
 reset_adc    steady    ``rst_adc_n`` alone in mid-traffic, then with a frame start
                        waiting so that the first beat after release locks, then at
                        the minimum length at each core phase of a clk_adc cycle.
@@ -103,7 +105,9 @@ fifo_reset   steady    ``m_axis_tready`` held low to fill the output FIFO to eac
                        from 0 to 15 beats, then ``rst_pkt_n`` alone, then ``rst_core_n``
                        alone at each level. Between the two, ``rst_pkt_n`` is released
                        at 12 offsets from -2 to 9 core cycles before the write of a
-                       block's beat 0.
+                       block's beat 0, and at 13 points from 10 to 40 ns before it,
+                       after which the block must be dropped or each of its beats
+                       valid within three clk_pkt cycles of its write.
 close_beat   steady    ``rst_core_n`` while beat 1, beat 2 or beat 0 of a block waits
                        on the port with ``m_axis_tready`` low.
 stalls       steady    ``m_axis_tready`` low for 1 to 160 clk_pkt cycles and at random
@@ -112,7 +116,8 @@ restarts     restarts  First 33 us in test mode (below), then every block compar
                        order: configuration ignored while unlocked, configuration
                        queued while the engine stops for a restart, two restarts 6
                        core cycles apart, timing updates at their clamps and DPSK
-                       steps at loop gains of 0.
+                       steps at loop gains of 0. Then every block of ``relock0``
+                       (below).
 ============ ========= ==============================================================
 
 Test mode
@@ -192,6 +197,54 @@ is missing.
 The present files have 188 tie terms on the decided path, 87 of them of carry
 +1 or -1. The check was seen to fail on the ``straddle`` stream, which lacks
 15 of the 16 pairs of state and carry as well as the tie into state 3.
+
+Relocks in engine slot 0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``relock0`` channel 0 runs 8DPSK with a 4-symbol header. Three times, a
+marker on beat 0 of slot 0 starts a packet, and the frame start that follows
+is accepted 0, 9 and 18 core cycles after engine slot 0 of that frame begins
+(input beats 9, 12 and 15 with ``ENGINE_OFFSET`` = 27). Job 0 has then taken
+the marker, and the restarted job 0 must work from the context that it stores.
+The generator checks from the engine schedule that each relock lands there.
+
+Four restarts in a row
+~~~~~~~~~~~~~~~~~~~~~~
+
+``relocks`` carries random samples on every channel. Four frame starts in a
+row each cut the frame that the last restart began, in engine slots 20, 36,
+27 and 38, so channels 39 to 78 run no job from the first restart to the
+fourth. Their stored completeness must not count again, and the ring words
+of the blocks that they missed must read as zero.
+
+Timing update on GFSK steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``timing`` case carries GFSK with 40 LSB rms of noise on every channel,
+32 channels at timing loop gains of 0 to 3 and the others at 4. On GFSK steps
+tau then moves on noise alone, and the rounding of the timing update shows in
+the decisions.
+
+A packet of full length is too long for the bench, so ``make drift``
+(``python3 model/gen_cases.py --drift``) runs the model on 2,900-symbol
+basic-rate packets (BT 0.5, h = 0.32, amplitude 80 to 100 LSB, noise 2 to 4
+LSB rms, exact marker estimates) on 12 channels, at symbol clocks from -20 to
++20 ppm, for seeds 1 and 2. It fails when a decided bit differs from the sent
+one, the first and last 16 symbols of a packet aside, or when tau leaves the
+marker's estimate by more than 256 units (1/8 sample). It takes about three
+minutes.
+
+Reset release
+~~~~~~~~~~~~~
+
+Zero-delay simulation releases both chains of a reset synchronizer on the
+same edge. ``make reset-release`` runs ``tb/reset_release_tb.sv`` in Icarus,
+which holds one first stage of the synchronizer at 0 over the first edge after
+the release, in either order. It covers ``rst_adc_n`` with a frame start
+waiting on ``s_axis`` and ``rst_pkt_n`` with blocks coming, the two places
+where the two outputs of one synchronizer guard a port. It fails when a beat
+is taken while the input register is in reset, when ``m_axis_tvalid`` is high
+while the output register is in reset, or when no beat follows a release.
 
 Rules after resets and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
