@@ -547,8 +547,74 @@ def ties():
     return case, case.lines()
 
 
+# Core cycles from the start of engine slot 0 to the frame start that relocks
+RELOCK0_DELAYS = (0, 9, 18)
+
+
+def relock0():
+    # Channel 0 is configured for 8DPSK with a 4-symbol header. Each packet
+    # starts with a marker on beat 0 of slot 0, and the frame start that
+    # follows lands in engine slot 0 while job 0 holds that marker.
+    frames = 18
+    case = Case(frames, 18)
+    rng = case.rng
+    for channel in case.channels[1::2]:
+        channel.carrier(rng)
+    case.control[(0, 0)] = config_word(0, rate=2, hlen=4)
+
+    offset = model.package_constant("ENGINE_OFFSET", model.DEFAULT_ENGINE_OFFSET)
+    events = {}
+    for number, delay in enumerate(RELOCK0_DELAYS):
+        frame = 2 + 5 * number
+        timing = rng.uniform(0.2, 1.8)
+        packet = Packet(rng, model.BLOCK_SYMBOLS * frame, 4, 2, 68, 0.32, timing)
+        case.channels[0].add(packet)
+        case.packets.append((0, packet))
+        case.markers[(frame, 0, 0)] = 1 << 1 | int(round(timing * 128)) << 4
+        events[frame] = cut(-(-(offset + delay) // 3))
+    case.finish()
+    return case, case.lines(events)
+
+
+# Frame starts of the four relocks in a row, as beats of the frame they cut
+RELOCK_BEATS = (175, 300, 230, 320)
+
+
+def relocks():
+    # Random samples on every channel, so that a stale ring word never reads
+    # like a zero one
+    frames = 12
+    case = Case(frames, 19)
+    case.finish()
+    for channel in case.channels:
+        channel.i = case.rng.integers(-128, 128, len(channel.i))
+        channel.q = case.rng.integers(-128, 128, len(channel.q))
+    events = {3 + number: cut(beat) for number, beat in enumerate(RELOCK_BEATS)}
+    return case, case.lines(events)
+
+
+def timing():
+    # Noisy basic-rate packets on every channel from frame 0 on, each from a
+    # marker with exact timing, and timing loop gains of 0 to 3 on 32
+    # channels. On GFSK steps the timing update then moves tau on noise alone,
+    # and how the update is rounded shows in the decisions.
+    frames = 10
+    case = Case(frames, 20, sigma=40.0)
+    rng = case.rng
+    fast = [int(c) for c in rng.choice(model.CHANNELS, 32, replace=False)]
+    for number, slot in enumerate(fast):
+        case.control[divmod(number, model.SLOT_BEATS)] = config_word(slot, kt=number % 4)
+    for slot in range(model.CHANNELS):
+        start = int(rng.integers(0, 16))
+        case.packet(slot, Packet(rng, start, 1, 0, model.BLOCK_SYMBOLS * frames - start, 0.32,
+                                 rng.uniform(0.2, 1.8), 0.0, rng.uniform(-0.02, 0.02)))
+    case.finish()
+    return case, case.lines()
+
+
 CASE_BUILDERS = {"workload": workload, "gaps": gaps, "cfg0": cfg0, "steady": steady,
-                 "restarts": restarts, "straddle": straddle, "ties": ties}
+                 "restarts": restarts, "straddle": straddle, "ties": ties,
+                 "relock0": relock0, "relocks": relocks, "timing": timing}
 
 
 # TARGET STEPS
@@ -655,7 +721,31 @@ def check_ties(lines, trackers, offset):
             "every state on both" % (len(decided), len(straddling)))
 
 
-CASE_TARGETS = {"straddle": check_straddle, "ties": check_ties}
+def relock_points(lines, offset):
+    """Each interrupted engine frame as (last slot, core cycles from its start to the new frame start)."""
+    schedule = model.engine_schedule(model.input_side(lines), offset)
+    return [(engine.last_slot, following.start - offset - engine.start)
+            for engine, following in zip(schedule, schedule[1:]) if engine.last_slot < model.CONTROL_SLOT]
+
+
+def check_relock0(lines, trackers, offset):
+    points = relock_points(lines, offset)
+    if points != [(0, delay) for delay in RELOCK0_DELAYS]:
+        raise SystemExit("the relocks meet the engine at %s, not in slot 0 at %s core cycles"
+                         % (points, RELOCK0_DELAYS))
+    return "relocks %s core cycles into engine slot 0" % ", ".join(str(d) for d in RELOCK0_DELAYS)
+
+
+def check_relocks(lines, trackers, offset):
+    points = relock_points(lines, offset)
+    if len(points) != 4 or not all(20 <= slot <= 40 for slot, delay in points):
+        raise SystemExit("the relocks stop the engine after slots %s, not four times in slots 20 to 40"
+                         % [slot for slot, delay in points])
+    return "four restarts in a row after engine slots %s" % ", ".join(str(slot) for slot, delay in points)
+
+
+CASE_TARGETS = {"straddle": check_straddle, "ties": check_ties,
+                "relock0": check_relock0, "relocks": check_relocks}
 
 
 # CHECKS AND FILES
@@ -789,6 +879,96 @@ def ber_study(snrs, frames, dqpsk_payload, trackers):
         print("%5.1f dB        %s  %d" % (snr, "  ".join(cells), engine.undecided))
 
 
+# TIMING DRIFT
+
+DRIFT_SYMBOLS = 2900          # a DH5 packet
+DRIFT_CHANNELS = 12
+DRIFT_TAU_LIMIT = 256         # 1/8 sample
+
+
+class TauWatch(model.Model):
+    """The model, keeping every channel's tau after each block."""
+
+    def __init__(self, **options):
+        super().__init__(**options)
+        self.taus = {}            # block -> tau of every channel after it
+
+    def run_engine_frame(self, engine, *args):
+        sent = super().run_engine_frame(engine, *args)
+        self.taus[engine.number - 1] = self.context.tau.copy()
+        return sent
+
+
+def drift_case(seed):
+    """Basic-rate packets of DRIFT_SYMBOLS on a few channels, at symbol clocks
+    of -20 to +20 ppm, with exact marker estimates and noise on every channel."""
+    frames = DRIFT_SYMBOLS // model.BLOCK_SYMBOLS + 4
+    case = Case(frames, seed)
+    rng = case.rng
+    slots = sorted(int(c) for c in rng.choice(model.CHANNELS, DRIFT_CHANNELS, replace=False))
+    ppms = np.linspace(-20, 20, DRIFT_CHANNELS)
+    for slot, ppm in zip(slots, ppms):
+        start = model.BLOCK_SYMBOLS + int(rng.integers(0, 16))
+        packet = Packet(rng, start, 1, 0, DRIFT_SYMBOLS - 1, 0.32, rng.uniform(0.2, 1.8), -2e-6 * ppm)
+        channel = case.channels[slot]
+        channel.add(packet)
+        channel.signal *= rng.uniform(80, 100) / AMPLITUDE
+        frame, beat, user = packet.marker(rng)
+        case.markers[(frame, slot, beat)] = user
+        case.packets.append((slot, packet))
+    for channel in case.channels:
+        channel.quantize(rng, rng.uniform(2, 4))
+    return case, case.lines(), slots
+
+
+def packet_bit_errors(case, blocks, edge):
+    """Bit errors and bits of unflagged blocks, without the first and last
+    edge symbols of each packet, where the trellis starts and ends on noise."""
+    start = model.package_constant("INDEX_START", model.DEFAULT_INDEX_START)
+    packets = dict(case.packets)
+    errors = bits = 0
+    for block in blocks:
+        packet = packets.get(block.channel)
+        if block.flag or packet is None:
+            continue
+        number = ((block.index - start + 0x8000) & 0xFFFF) - 0x8000
+        sent = case.channels[block.channel].values
+        for m, value in enumerate(block.symbols):
+            n = model.BLOCK_SYMBOLS * number + m
+            if packet.start + edge <= n < packet.start + packet.length - edge:
+                errors += (value & 1) != sent[n]
+                bits += 1
+    return errors, bits
+
+
+def check_drift(seeds, trackers):
+    """Fails when a decided bit of a packet differs from the sent one or tau
+    leaves the marker's estimate by more than DRIFT_TAU_LIMIT."""
+    failed = False
+    for seed in seeds:
+        case, lines, slots = drift_case(seed)
+        engine = TauWatch(trackers=trackers, strict=False)
+        blocks = engine.run(lines)
+        errors, bits = packet_bit_errors(case, blocks, model.BLOCK_SYMBOLS)
+        if bits < 0.95 * DRIFT_CHANNELS * DRIFT_SYMBOLS:
+            print("seed %d: only %d packet bits decided" % (seed, bits))
+            failed = True
+        worst = []
+        for slot, packet in case.packets:
+            first = packet.start // model.BLOCK_SYMBOLS
+            last = (packet.start + packet.length) // model.BLOCK_SYMBOLS - 1
+            timing = min(int(round(packet.timing * 128)), 255) << 4
+            taus = np.array([engine.taus[block][slot] for block in range(first, last + 1)])
+            worst.append((int(np.abs(taus - timing).max()), slot, int(taus[-1]) - timing))
+        moved, slot, end = max(worst)
+        print("seed %d: %d bit errors in %d packet bits, tau %d units from the marker at most "
+              "(channel %d, %+d at the end)" % (seed, errors, bits, moved, slot, end))
+        failed |= errors > 0 or moved > DRIFT_TAU_LIMIT
+    if failed:
+        raise SystemExit("timing drift check failed")
+    print("timing drift check passed")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the stimulus and expected files of tests/cases.")
     parser.add_argument("names", nargs="*", default=list(CASE_BUILDERS), help="cases to make")
@@ -797,7 +977,12 @@ def main():
     parser.add_argument("--frames", type=int, default=16)
     parser.add_argument("--dqpsk-payload", type=int, default=200)
     parser.add_argument("--trackers", type=int)
+    parser.add_argument("--drift", type=int, nargs="*", metavar="SEED",
+                        help="check long basic-rate packets at -20 to +20 ppm instead of writing cases")
     args = parser.parse_args()
+    if args.drift is not None:
+        check_drift(args.drift or [1, 2], args.trackers)
+        return
     if args.ber:
         ber_study(args.snr, args.frames, args.dqpsk_payload, args.trackers)
         return
