@@ -1692,7 +1692,7 @@ module mlsd_tb;
   endtask
 
   task automatic run_fifo_reset();
-    begin_rule_run(31.0);
+    begin_rule_run(34.0);
     start_up(200.0);
     wait_frames(3.5);
     analyse_latency();
