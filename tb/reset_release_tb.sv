@@ -37,7 +37,7 @@ module reset_release_tb;
 
   int errors = 0;
   int handshakes = 0;
-  int input_apart = 0;   // clk_adc edges with the asynchronous chain out of reset and the synchronous one in it
+  int input_apart = 0;   // clk_adc edges on which the synchronizer's two chains differ
   int output_apart = 0;  // the same on clk_pkt
   int beats = 0;
 
@@ -55,7 +55,7 @@ module reset_release_tb;
   // A beat taken while the input register is held is lost, and a beat
   // offered while the output register is held was never loaded.
   always @(posedge clk_adc) begin
-    if (dut.adc_rst_async_n && !dut.adc_rst_sync_n) input_apart += 1;
+    if (dut.u_rst_adc.async_stage2 !== dut.u_rst_adc.sync_stage2) input_apart += 1;
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
       handshakes += 1;
       if (dut.adc_rst_sync_n !== 1'b1) begin
@@ -66,7 +66,7 @@ module reset_release_tb;
   end
 
   always @(posedge clk_pkt) begin
-    if (dut.u_out.pkt_rst_async_n && !dut.u_out.pkt_rst_sync_n) output_apart += 1;
+    if (dut.u_out.u_rst_pkt.async_stage2 !== dut.u_out.u_rst_pkt.sync_stage2) output_apart += 1;
     if (m_axis_tvalid === 1'b1) begin
       beats += 1;
       if (dut.u_out.pkt_rst_sync_n !== 1'b1) begin
