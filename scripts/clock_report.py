@@ -249,6 +249,10 @@ def main():
             limit = limits.get(clock, limits.get("*"))
             if args.slew and limit is not None and slew > limit:
                 fail(f"{tag}: {clock} slew {slew:.3f} ns at {figures[f'clock_slew_pin_{clock}']} over {limit}")
+        if "crossing_excess" in figures:
+            figure(f"output_crossing_excess_{tag}_ns", figures["crossing_excess"],
+                   f"beyond three clk_pkt cycles of a beat's write, worst of {figures['crossing_stages']} "
+                   f"write-pointer synchronizer stages, at {figures['crossing_excess_pin']}")
         if "exchange_skew" in figures:
             skew = float(figures["exchange_skew"])
             figure(f"exchange_skew_{tag}_ns", figures["exchange_skew"],

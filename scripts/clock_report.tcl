@@ -251,6 +251,35 @@ if {[dict size $exchange]} {
   }
 }
 
+# OUTPUT CROSSING
+# A write pointer bit reaches the first stage of its clk_pkt synchronizer
+# later than the clk_core edge that writes it by the clk_core insertion,
+# clock-to-output and wire, and that stage samples early by the clk_pkt
+# insertion. The excess, with the stage's setup time, is what a beat can
+# take beyond three clk_pkt cycles of its write.
+if {"clk_pkt" in $clocks && "clk_core" in $clocks} {
+  set excess_max -1e9
+  set excess_pin ""
+  set stages 0
+  foreach pin [all_registers -clock [get_clocks clk_pkt] -clock_pins] {
+    set inst [instance_of $pin]
+    if {![string match *u_sync_write*stage1* $inst]} continue
+    incr stages
+    set data [get_pins $inst/D]
+    set paths [find_timing_paths -to $data -from [get_clocks clk_core] -path_delay max -group_path_count 1]
+    if {![llength $paths]} { error "no clk_core path into $inst" }
+    set last [lindex [get_property [lindex $paths 0] points] end]
+    set setup [expr {8.333 - [get_property $last required]}]
+    set arrival [expr {max([arrival $data arrival_max_rise], [arrival $data arrival_max_fall])}]
+    set excess [expr {$arrival + $setup - [arrival $pin arrival_min_rise]}]
+    if {$excess > $excess_max} { set excess_max $excess; set excess_pin [get_full_name $data] }
+  }
+  if {!$stages} { error "no write-pointer synchronizer stage on clk_pkt" }
+  figure crossing_stages $stages
+  figure crossing_excess [ns $excess_max]
+  figure crossing_excess_pin $excess_pin
+}
+
 # A figure file without this line is taken as a failed session.
 figure complete 1
 close $out
