@@ -222,8 +222,8 @@ block sent carries 16'hFFFA. The index then grows by one every 1,920 core
 cycles on the grid of frame starts that the last lock set, whether a frame
 start came or not, and a lock at another position takes the next index.
 Block ``k`` is flagged when any of blocks ``k``, ``k + 1`` and ``k + 2`` of the
-channel is incomplete, or when it is sent in the first two engine frames after
-an engine restart.
+channel is incomplete, or when its job starts in the first two engine frames
+after an engine restart.
 
 Handshake and latency
 ---------------------
@@ -329,12 +329,14 @@ relock at the same alignment    The engine runs on. Blocks with missing beats ar
 relock at another alignment     The job of the engine slot in which the frame
                                 start is accepted runs to its end, as do the jobs
                                 before it, and no job of a later slot of that
-                                engine frame starts. Markers waiting for those
+                                engine frame starts. A job whose cycle 0 begins
+                                on the core edge that accepts the frame start
+                                runs to its end. Markers waiting for those
                                 later slots are dropped. The engine restarts
                                 ``ENGINE_OFFSET`` cycles after the new frame start,
                                 or later after a relock in engine slot 0. Blocks
-                                sent in the first two engine frames after the
-                                restart are flagged, and the latency is
+                                whose jobs start in the first two engine frames
+                                after the restart are flagged, and the latency is
                                 ``LATENCY_CYCLES`` again after them.
 relock in engine slot 0         Job 0 runs to its end and stores channel 0's
                                 context, with a marker that it took merged. The

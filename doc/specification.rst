@@ -14,10 +14,8 @@ testbench are written from. The ports and fields seen by users are tabled in
 the Fuyuel-MLSD interface. Where this document gives a formula, the model and
 the RTL compute that formula bit for bit.
 
-The RTL is frozen at commit 027f1f3. It was first frozen at 82feaf2, and
-027f1f3 shortened the tracker and ACS loops for the placed-timing reports
-named in its message. A later change to ``rtl/`` needs a reason from a
-report, a review or a failing test, written in its commit.
+The RTL is frozen at commit 262437d. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, written in its commit.
 
 Notation
 --------
@@ -114,7 +112,8 @@ running, or the frame start is not where the engine frame expects it, the
 engine restarts.
 
 - The job of the engine slot in which the frame start is accepted runs to its
-  end, as does every job that started before it. No job of a later slot of
+  end, as does every job that started before it. A job whose cycle 0 begins
+  on the core edge that accepts the frame start runs to its end. No job of a later slot of
   the interrupted engine frame starts. A frame start accepted in engine slot
   79 lets that slot end, so all 79 jobs of the frame have run.
 - The new engine frame starts ``ENGINE_OFFSET`` core cycles after the new
@@ -122,7 +121,8 @@ engine restarts.
   last job of channel 0 started. A job stores its context up to job cycle 46
   and the next job of the channel loads from job cycle 0, and 48 is the next
   clk_adc edge, so every slot still starts on a clk_adc edge.
-- Every block sent in the first two engine frames after a restart is flagged.
+- Every block whose job starts in the first two engine frames after a restart
+  is flagged.
 
 Only a frame start accepted in cycles 0 to 18 of engine slot 0 meets the
 ``JOB_SPACING`` bound. For acceptance in slot cycle ``c`` the new engine frame
@@ -501,7 +501,7 @@ flags:
 
 - The flag (``tuser[22]``) is set when any of blocks ``k``, ``k + 1`` and
   ``k + 2`` of the channel was incomplete (block ``k + 2`` gives the look-ahead
-  word), or when the block was sent in the first two engine frames after an
+  word), or when its job starts in the first two engine frames after an
   engine restart.
 - The drop bit (``tuser[23]``) is set when a block of the same channel or of
   another channel was dropped since the last block sent.
