@@ -123,7 +123,7 @@ def slipping(record):
 def spread(values, edges):
     cells = []
     for low, high in zip(edges, edges[1:]):
-        label = "none" if high == 0 else "%d-%d" % (low, high - 1)
+        label = "none" if (low, high) == (-1, 0) else "%d to %d" % (low, high - 1)
         cells.append("%s: %d" % (label, sum(low <= v < high for v in values)))
     return ", ".join(cells)
 
@@ -146,8 +146,15 @@ def report(records, undecided, out=sys.stdout):
                      sum(v > 31 for v in values)))
     gfsk = [r for r in records if r["rate"] == 0]
     late = [[i for i in r["payload_wrong"] if i < r["length"] - r["header"] - 4] for r in gfsk]
-    out.write("GFSK payloads: %d symbols wrong in %d of %d packets, last four symbols not counted\n"
-              % (sum(map(len, late)), sum(1 for v in late if v), len(gfsk)))
+    out.write("GFSK payloads: %d of %d packets with a wrong symbol after the header, last wrong packet "
+              "symbol %d, last four symbols not counted\n"
+              % (sum(1 for v in late if v), len(gfsk),
+                 max((i + r["header"] for r, v in zip(gfsk, late) for i in v), default=-1)))
+
+    # trackers at the end of the header
+    offsets = [abs(r["header_tracker"][1] - r["omega_true"]) for r in records if r["header_tracker"]]
+    out.write("winner's omega after the last header block less the true frequency, magnitude: %s\n"
+              % spread(offsets, (0, 4, 8, 16, 32, 64, 1024)))
 
     # DPSK payloads
     for rate in (1, 2):
@@ -159,7 +166,15 @@ def report(records, undecided, out=sys.stdout):
         out.write("%s: %d packets, %d wrong in their last %d symbols; the others have their last wrong "
                   "payload symbol at %d\n" % (RATE_NAMES[rate], len(group), len(slips), SLIP_TAIL, max(settle)))
         out.write("  packets by last wrong payload symbol: %s\n" % spread(settle, (-1, 0, 3, 8, 16, 24, 32, 4096)))
-        for r in slips:
+        out.write("  packets with payload symbol m wrong, m = 0 to 5: %s\n"
+                  % ", ".join(str(sum(m in r["payload_wrong"] for r in group)) for m in range(6)))
+        if slips:
+            final = [r["final_tracker"][1] - r["omega_true"] for r in slips]
+            out.write("  wrong at the end: winner's omega at the end less the true frequency %s, "
+                      "payload symbols wrong %d to %d\n"
+                      % (spread(final, (-128, -64, -32, -16, 0, 16, 32, 64, 128)),
+                         min(len(r["payload_wrong"]) for r in slips), max(len(r["payload_wrong"]) for r in slips)))
+        for r in slips[:3]:
             out.write("  seed %d channel %d start %d: omega %.1f, fest %d, winner's tracker (theta, omega) "
                       "%s after the last header block and %s at the end, %d payload symbols wrong, "
                       "last wrong header symbol %d\n"
