@@ -265,6 +265,22 @@ The trellis has 8 states at each step.
   01, 11, 10. For 8DPSK, ``dd`` = 0 to 7 gives 000, 001, 011, 010, 110, 111,
   101, 100 (the first transmitted bit on the left).
 
+The first DPSK step of a packet takes its predecessors from GFSK states, so
+its ``dd`` is formed against a GFSK state number, and the first two DPSK steps
+take their branch metrics from trackers of GFSK steps, without the modulation
+phase of the GFSK bits in between. Payload symbols 0 to 2 are therefore wrong
+in most packets while the payload trellis settles. At 35 dB (as under
+*Packet-start markers*) the last wrong payload symbol was:
+
+=== ===================== ==================================================
+T   126-symbol header     header of 18 to 40 symbols
+=== ===================== ==================================================
+8   14                    17, and 43 in 2 of 8,716 8DPSK packets
+4   30                    48 (DQPSK) and 60 (8DPSK)
+=== ===================== ==================================================
+
+The figures for ``T`` = 4 leave out the packets with a false frequency.
+
 One symbol of ISI enters DPSK branches as the phase offset ``delta[isi][dd]``
 of the received symbol ``s_i (1 + rho e^(-j pi dd/4))``:
 
@@ -418,6 +434,34 @@ step 0 of block ``k`` as follows.
 - ``tau = test << 4``, where ``test`` is the 8-bit timing estimate in
   ``tuser[11:4]``.
 - Each ``PM`` is set to 0, ``inpkt = 1``, ``cnt = -o``, and the last winner is 0.
+
+The marker carries no carrier phase, so a packet may start at any phase, and
+the trackers acquire it in the header. They also take the ``o`` steps of block
+``k`` before the packet start, on whatever the channel holds, and each such
+step can move ``omega`` by up to 8. Header decisions are therefore wrong until
+the trackers have acquired. The model gave the figures below at 35 dB
+per-sample SNR, with a random carrier phase, noise alone before each packet,
+the marker's timing and frequency of the packet, and the reset loop gains.
+Headers of 126 and of 18 to 40 symbols were run.
+
+=== ======= ==============================================================
+T   headers header symbols that were wrong
+=== ======= ==============================================================
+8   29,038  symbols 0 to 10 only (symbol 10 in one header, 5 at most with
+            126-symbol headers)
+4   29,038  past symbol 15 in 520 headers (1.8%), past 31 in 102, past 63
+            in 26 of the 11,376 headers of 126 symbols, up to symbol 125
+=== ======= ==============================================================
+
+With ``T`` = 4 the trackers can also leave the header at a false frequency,
+mostly 17 to 64 (1/1024 of a circle per symbol) away from the true one. The
+decisions then slip often enough that the mean phase error, and with it the
+frequency update, stays near zero, so the false frequency holds. An 8DPSK
+payload slips by pi/4 and a DQPSK payload by pi/2 every few symbols to the end
+of the packet (10 to 42 of 96 payload symbols wrong). This happened to 3 of 7,488 DPSK packets
+after a 126-symbol header and to 208 of 17,662 (1.2%) after headers of 18 to
+40 symbols. Also 60 of 3,888 basic-rate packets still had wrong bits after
+symbol 126. With ``T`` = 8 none of these packets had a false frequency.
 
 The survivor registers are kept, since they still hold the undecided symbols of
 block ``k - 1``. A second marker for the same block replaces the first.
