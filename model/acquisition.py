@@ -2,11 +2,8 @@
 import argparse
 import math
 import sys
-from collections import Counter
 from multiprocessing import Pool
 from pathlib import Path
-
-import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases as gen  # noqa: E402
