@@ -468,7 +468,8 @@ step can move ``omega`` by up to 8. Header decisions are therefore wrong until
 the trackers have acquired. The model gave the figures below at 35 dB
 per-sample SNR, with a random carrier phase, noise alone before each packet,
 the marker's timing and frequency of the packet, and the reset loop gains.
-Headers of 126 and of 18 to 40 symbols were run.
+Headers of 126 symbols (seeds 1000 to 1023) and of 18 to 40 symbols (seeds
+2000 to 2023) were run with ``model/acquisition.py``.
 
 === ======= ==============================================================
 T   headers header symbols that were wrong
