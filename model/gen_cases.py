@@ -593,6 +593,45 @@ def relocks():
     return case, case.lines(events)
 
 
+# Marked slot pairs s and s + 1 of the late engine frame, and the least lead
+# of the second marker over engine slot s, in core cycles
+MARKER_PAIRS = (2, 20, 45, 77)
+MARKER_LEAD = 12
+
+
+def markers():
+    # A frame start at the first cycle of engine slot 0 makes the next engine
+    # frame 21 core cycles late. Markers of slot s + 1 then arrive while that
+    # of slot s still waits, so both queue entries hold one. In every other
+    # pair a second marker of slot s + 1 replaces the first while both wait.
+    # The marked channels run 8DPSK or pi/4-DQPSK after a 4-symbol header, so
+    # a marker taken by the wrong job changes the count of valid bits.
+    frames = 7
+    case = Case(frames, 21)
+    rng = case.rng
+    marked = [slot + side for slot in MARKER_PAIRS for side in (0, 1)]
+    for channel in range(1, model.CHANNELS, 2):
+        if channel not in marked:
+            case.channels[channel].carrier(rng)
+    for number, channel in enumerate(marked):
+        case.control[(0, number)] = config_word(channel, rate=2 - channel % 2, hlen=4)
+
+    relock = 2
+    for number, slot in enumerate(MARKER_PAIRS):
+        first = model.BLOCK_SYMBOLS * relock + 10 + int(rng.integers(0, 6))
+        second = model.BLOCK_SYMBOLS * relock + int(rng.integers(0, 2))
+        if number % 2:
+            case.markers[(relock, slot + 1, 0)] = 1 << 1 | int(rng.integers(0, 256)) << 4
+            second += 4
+        for channel, start in ((slot, first), (slot + 1, second)):
+            case.packet(channel, Packet(rng, start, 4, 2 - channel % 2, model.BLOCK_SYMBOLS * frames - start,
+                                        0.32, rng.uniform(0.2, 1.8)))
+    case.finish()
+
+    offset = model.package_constant("ENGINE_OFFSET", model.DEFAULT_ENGINE_OFFSET)
+    return case, case.lines({relock - 1: cut(-(-offset // 3))})
+
+
 def timing():
     # Noisy basic-rate packets on every channel from frame 0 on, each from a
     # marker with exact timing, and timing loop gains of 0 to 3 on 32
@@ -614,7 +653,7 @@ def timing():
 
 CASE_BUILDERS = {"workload": workload, "gaps": gaps, "cfg0": cfg0, "steady": steady,
                  "restarts": restarts, "straddle": straddle, "ties": ties,
-                 "relock0": relock0, "relocks": relocks, "timing": timing}
+                 "relock0": relock0, "relocks": relocks, "timing": timing, "markers": markers}
 
 
 # TARGET STEPS
@@ -744,8 +783,24 @@ def check_relocks(lines, trackers, offset):
     return "four restarts in a row after engine slots %s" % ", ".join(str(slot) for slot, delay in points)
 
 
+def check_markers(lines, trackers, offset):
+    frames = model.input_side(lines)
+    leads = []
+    for engine in model.engine_schedule(frames, offset):
+        frame = frames[engine.number]
+        for slot in MARKER_PAIRS:
+            if engine.lag and slot in frame.markers and slot + 1 in frame.markers:
+                beat = model.SLOT_BEATS * (slot + 1) + (frame.markers[slot + 1][0] >> 1)
+                begin = engine.start + engine.lag + model.SLOT_CYCLES * slot
+                leads.append(begin - 3 * frame.cycles[beat])
+    if len(leads) != len(MARKER_PAIRS) or min(leads) < MARKER_LEAD:
+        raise SystemExit("the second markers of the pairs lead engine slot s by %s core cycles, "
+                         "not at least %d in all %d pairs" % (leads, MARKER_LEAD, len(MARKER_PAIRS)))
+    return "markers of slot s + 1 lead engine slot s by %s core cycles" % ", ".join(str(l) for l in leads)
+
+
 CASE_TARGETS = {"straddle": check_straddle, "ties": check_ties,
-                "relock0": check_relock0, "relocks": check_relocks}
+                "relock0": check_relock0, "relocks": check_relocks, "markers": check_markers}
 
 
 # CHECKS AND FILES
