@@ -1874,6 +1874,7 @@ module mlsd_tb;
         run_test_mode();
         run_in_order();
         run_next_case("relock0");
+        run_next_case("markers");
       end
       "reset_adc": run_reset_adc();
       "release": run_release();
