@@ -68,7 +68,7 @@ Each run is selected by ``+test=NAME``. ``reset_min`` also starts every
 register at a random value. The sign-off allows twelve runs and all twelve are
 taken, so some runs go on with further cases, each from all three resets:
 ``gaps`` with ``straddle``, ``ties`` and ``relocks``, ``cfg0`` with
-``timing`` and ``restarts`` with ``relock0``.
+``timing`` and ``restarts`` with ``relock0`` and ``markers``.
 
 ============ ========= ==============================================================
 run          case      what it does and checks
@@ -117,7 +117,7 @@ restarts     restarts  First 33 us in test mode (below), then every block compar
                        queued while the engine stops for a restart, two restarts 6
                        core cycles apart, timing updates at their clamps and DPSK
                        steps at loop gains of 0. Then every block of ``relock0``
-                       (below).
+                       and of ``markers`` (below).
 ============ ========= ==============================================================
 
 Test mode
@@ -207,6 +207,25 @@ is accepted 0, 9 and 18 core cycles after engine slot 0 of that frame begins
 (input beats 9, 12 and 15 with ``ENGINE_OFFSET`` = 27). Job 0 has then taken
 the marker, and the restarted job 0 must work from the context that it stores.
 The generator checks from the engine schedule that each relock lands there.
+
+Markers in the late frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The marker queue has two entries, and the second is used only when a marker
+of slot ``s + 1`` arrives while that of slot ``s`` still waits for its job. On
+the grid this never happens with ``ENGINE_OFFSET`` = 27, so none of the other
+cases writes the second entry. It happens in the engine frame that starts 21
+core cycles late after a frame start in the first cycle of engine slot 0.
+
+``markers`` has one such relock, in frame 1, and in the late frame markers in
+slots 2 and 3, 20 and 21, 45 and 46, 77 and 78. In slots 21 and 78 a second
+marker replaces the first while the marker of the slot before still waits.
+The marked channels run 8DPSK or pi/4-DQPSK after a 4-symbol header, so a
+marker lost or taken by the wrong job changes the valid-bit count of the
+blocks that follow. The generator checks from the engine schedule that each
+second marker arrives at least 12 core cycles before engine slot ``s`` of the
+late frame begins. The check was seen to fail on the ``relock0`` stream,
+which has no such pair.
 
 Four restarts in a row
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -343,7 +362,7 @@ Mutants and coverage
 The sign-off draws 30 mutants over all modules and 20 in control logic and
 runs the twelve runs on each. The draw follows the RTL. The figures below are
 from ``signoff run signoff/mlsd.toml --only design,bench,mutants,coverage`` on
-the RTL of b09895a, with the ``ties`` case in the ``gaps`` run. In this RTL
+the frozen RTL, with the ``markers`` case in the ``restarts`` run. In this RTL
 every ACS state keeps its own registered copies of the eight path metrics and
 the eight tracker picks, and forms its own metric differences, compares and
 tie terms from them (the specification, section *Add-compare-select*). The
@@ -357,19 +376,17 @@ without a winner.
 ============================ ============================= =======
 figure                       result                        bar
 ============================ ============================= =======
-mutants over all modules     27 of 30 caught, 2 proved     85%
-                             equivalent (90.0%)
+mutants over all modules     26 of 30 caught, 2 proved     85%
+                             equivalent (86.7%)
 mutants in control logic     18 of 20 caught, 1 proved     70%
                              equivalent (90.0%)
-RTL lines                    1,082 of 1,102 (98.2%)        90%
-RTL branches                 525 of 536 (97.9%)            90%
-simulation of the 12 runs    5.9 s                         40 s
+RTL lines                    1,125 of 1,135 (99.1%)        90%
+RTL branches                 550 of 555 (99.1%)            90%
+simulation of the 12 runs    7.0 to 8.5 s                  40 s
 ============================ ============================= =======
 
-The same draw with the bench of b09895a, which has no ``ties`` case, caught 26
-of 30 over all modules and the same 18 of 20 in control logic
-(``signoff run signoff/mlsd.toml --only mutants``). The ``ties`` case adds 246
-us of simulated time to the ``gaps`` run, which now ends at 471 us.
+The ``markers`` case adds 102 us of simulated time to the ``restarts`` run,
+which now ends at 715 us.
 
 Mutant 19 inverts the tie term of the state-5 compare for a carry of +1 in
 ``acs``, so candidate 0 beats candidate 3 whenever their low sum carries +1
@@ -391,14 +408,31 @@ part. The walk on channel 0 has the step on the decided path, and the only
 block to differ is channel 0, index 16'h0008, sent with bits
 ``f988b406bfbc`` where ``f988b406bfa8`` is expected.
 
-Three mutants over all modules and two in control logic survive. Each of them
-is equivalent, for the reasons below. Survivor 110 of an earlier draw
-(``tracker_bank``, the load enable of ``phase``) is in neither, and its reason
-stays under *Steps without a winner*.
+Mutant 95 sticks the restart term in the load of the channel field of entry
+1 of the marker queue in ``context``, so that field keeps its reset value of
+0. Entry 1 is written only in the late engine frame after a relock in engine
+slot 0 (see *Markers in the late frame*), so only the ``markers`` case reaches
+it. The marker of slot ``s + 1`` then waits in entry 1 for a job of channel
+0. The ``restarts`` run catches it there, and the first block to differ is
+channel 3, index 16'hFFFD, sent with bits ``00000000aaaa`` where
+``000000001aaa`` is expected.
+
+Four mutants over all modules and two in control logic survive. None of them
+changes the ports under the specification's inputs, for the reasons below.
+Survivor 110 of an earlier draw (``tracker_bank``, the load enable of
+``phase``) is in neither, and its reason stays under *Steps without a winner*.
 
 ================================== ==========================================================
 survivor                           why no run catches it
 ================================== ==========================================================
+``sync_bit``, first stage of bit 0 The clk_core side holds ``write_gray`` at 0 from the third
+of the write-pointer synchronizer  clk_core edge after ``rst_pkt_n`` falls until after the
+in ``axis_out`` never reset        clk_pkt side has left reset, since ``core_open`` waits for
+(survivor 12)                      ``pkt_released`` through its own synchronizer. A reset of
+                                   100 ns gives the stage at least two clk_pkt edges in that
+                                   span, so it holds 0, its reset value, when the second
+                                   stage is released. ``rst_core_n`` alone leaves these
+                                   synchronizers running.
 ``acs``, ``rst_sync_n`` stuck at   Every copy loads ``pred_tracker_next`` in every cycle,
 1 in the reset of                  and that is its reset value ``trk(p)`` in every cycle
 ``pred_tracker_copy``              without ``acs_valid``. The reset clears ``acs_valid`` on
@@ -425,12 +459,12 @@ stuck at 1 in ``slot_end``         also sets ``position_valid``, and the reset c
 stuck at 1 as the load enable of   cycle with ``bm_valid``, where the register holds the
 a branch term register (state 7,   value loaded then whether or not it loads in other cycles.
 predecessor 1, tracker 1)          Values taken in other cycles reach only registers that
-(survivor 100)                     load on a step, or ``source``, which the trackers read
+(survivor 101)                     load on a step, or ``source``, which the trackers read
                                    only after a step. The enable only saves power.
 ``interpolator``, ``issue_q``      ``v1_q`` is read into ``s2_v1`` in the cycle after each
 stuck at 1 as the load enable of   issue, and holds the value loaded at the issue there
 ``v1_q`` of part 1, offset 1       whether or not it loads in other cycles. Values taken in
-(survivor 107)                     other cycles reach only registers that load on a valid
+(survivor 109)                     other cycles reach only registers that load on a valid
                                    step. The enable only saves power.
 ================================== ==========================================================
 
@@ -444,15 +478,9 @@ pairs are rare, so a later draw can still leave a tie term of carry +1 or -1
 standing. Such a survivor needs directed steps of its own, found in the same
 way.
 
-Three of the eleven branches that are not reached belong to entry 1 of the
-marker queue, which is never written: with ``ENGINE_OFFSET`` = 27 a marker of
-slot ``s + 1`` arrives no earlier than the cycle in which job ``s`` takes the
-marker of slot ``s``, and entry 0 is then free. They are the
-``marker_same[1]`` and final ``else`` arms of the marker write and the entry
-1 arm of ``marker_taken``. The others are the ``cnt`` saturation at
-4095, which needs a packet of 256 frames, and the high clamp of the timing
-sum and the clamps of the derivative, the interpolant and the timing error,
-which no present case reaches.
+Five branches are not reached: the ``cnt`` saturation at 4095, which needs a
+packet of 256 frames, and the four clamps of the derivative and the
+interpolant, which no present case reaches.
 
 Steps without a winner
 ~~~~~~~~~~~~~~~~~~~~~~
