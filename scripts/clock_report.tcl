@@ -268,8 +268,15 @@ if {"clk_pkt" in $clocks && "clk_core" in $clocks} {
     set data [get_pins $inst/D]
     set paths [find_timing_paths -to $data -from [get_clocks clk_core] -path_delay max -group_path_count 1]
     if {![llength $paths]} { error "no clk_core path into $inst" }
-    set last [lindex [get_property [lindex $paths 0] points] end]
-    set setup [expr {8.333 - [get_property $last required]}]
+    # The crossing's bound ignores latency, so its slack gives the setup time.
+    # Path properties are read before any pin's, which would free the path.
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    set end_arrival [get_property [lindex [get_property $path points] end] arrival]
+    set launch [get_pins [instance_of $start]/CLK]
+    set path_delay [expr {$end_arrival - [arrival $launch arrival_max_rise]}]
+    set setup [expr {8.333 - $slack - $path_delay}]
     set arrival [expr {max([arrival $data arrival_max_rise], [arrival $data arrival_max_fall])}]
     set excess [expr {$arrival + $setup - [arrival $pin arrival_min_rise]}]
     if {$excess > $excess_max} { set excess_max $excess; set excess_pin [get_full_name $data] }
