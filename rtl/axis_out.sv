@@ -75,9 +75,15 @@ module axis_out
     .rst_sync_n  (core_rst_pkt_sync_n)
   );
 
+  // pkt_released is a scan flop, so test mode takes the pin, as the other
+  // synchronizers do, and shifting never clears the clk_core side.
+  logic pkt_side_reset_n;
+
+  assign pkt_side_reset_n = test_mode ? rst_pkt_n : pkt_released;
+
   reset_sync u_rst_pkt_core (
     .clk         (clk_core),
-    .rst_in_n    (pkt_released),
+    .rst_in_n    (pkt_side_reset_n),
     .test_mode   (test_mode),
     .rst_async_n (pkt_rst_core_async_n),
     .rst_sync_n  (pkt_rst_core_sync_n)
