@@ -14,7 +14,7 @@ testbench are written from. The ports and fields seen by users are tabled in
 the Fuyuel-MLSD interface. Where this document gives a formula, the model and
 the RTL compute that formula bit for bit.
 
-The RTL is frozen at commit 262437d. A later change to ``rtl/`` needs a
+The RTL is frozen at commit 42c149d. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, written in its commit.
 
 Notation

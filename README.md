@@ -161,18 +161,13 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   design, bench, mutant and coverage checks of `signoff`, and beside them the
   flow from synthesis through global placement and scan stitching, with the
   floorplan check, the early constraint check of both modes and the scan
-  shift run on that database, and the four-state run. Its flow runs in
-  `build/ci` with synthesis left without the generic ABC pass's SAT sweep,
-  which takes 21 of the 24 minutes of the layout flow's synthesis and
-  changes the cell area by under 0.1% (`runs/ci-3.rst`). A clean clone of
-  7df1e5a passed `.ci/run` in 21 minutes 23 seconds beside two flow runs,
-  one of a9402a3 in 29 minutes 13 seconds beside a detailed route, and one
-  of 60cca8d (the RTL of 6c2907b) in 21 minutes 10 seconds beside a sign-off
-  run, one of e7e1e40 in 16 minutes 57 seconds beside a flow run and two
-  placement trials, and one of f57e671 (the state copies) in 25 minutes 1
-  second beside the synthesis of a clean flow run, and one of c2a5a2f (the
-  release flow) in 23 minutes 38 seconds with an empty HOME beside a
-  sign-off run, against 39 to 51 minutes before.
+  shift run on that database, the four-state run, the reset-release bench
+  (`make reset-release`, both chains of a reset synchronizer forced apart)
+  and the model's timing-drift check on 2,900-symbol packets (`make drift`).
+  Its flow runs in `build/ci` with synthesis left without the generic ABC
+  pass's SAT sweep, which takes 21 of the 24 minutes of the layout flow's
+  synthesis and changes the cell area by under 0.1% (`runs/ci-3.rst`).
+  CI_FIGURE
 - `make place`, `make cts`, `make route`, `make eco`, `make eco-routed`,
   `make eco-last` and `make layout` run the flow through placement, the
   clock trees, routing, the three stages of repairs after routing and the
@@ -210,6 +205,8 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   that must make it fail.
 - `signoff run signoff/mlsd.toml -D build=FOLDER` judges a layout built in
   another folder.
-- `python3 model/gen_cases.py` remakes the test cases.
+- `python3 model/gen_cases.py` remakes the test cases, and
+  `python3 model/acquisition.py` runs the model's study of acquisition at a
+  random carrier phase (specification, *Packet-start markers*).
 
 Build results go to `build/`, which is not kept in the repository.
