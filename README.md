@@ -10,46 +10,55 @@ and 8DPSK payloads through an eight-state absolute-phase trellis with one symbol
 of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 `RM_IHPSG13_2P_512x32_c2_bm_bist` SRAM macros.
 
-**The design is not signed off.** Release 1.0 is commit 279945c, and its
-layout is **rel-279945c** (`runs/rel-f57e671.rst`), the first routed layout
-of the RTL on main, in which every ACS state keeps its own copies of the
-loop registers. Its `make signoff SIGNOFF_ARGS=--record` ends SIGNOFF OPEN
-with 28 checks passed and only slack open (lock, frozen, rebuilt, levels and
-record are not applicable in its build folder, and `signoff lock` passes in
-the working copy). Two items are open:
+**The design is not signed off.** The RTL on main (frozen at 42c149d) repairs
+five defects that the layout of release 1.0 still has, and it has no routed
+layout yet:
+
+- a relock at another alignment early in engine slot 0 let the restarted job
+  of channel 0 load its context before the interrupted job had stored it;
+  the restarted engine frame now starts up to 21 cycles late and takes them
+  back in its slot 79 (specification, *Engine frame*);
+- the timing loop shifted its error with a floor, which drifted tau by about
+  half a unit a step and cost bits late in long basic-rate packets; it now
+  rounds, as the phase and frequency loops do (specification, *Notation*);
+- stored completeness and waiting markers were tagged with a 2-bit restart
+  count that wraps after four restarts; a per-channel bit and a cleared
+  marker queue now hold them to their own alignment;
+- a block written just after rst_pkt_n rose could leave up to 72 ns after
+  its write; the clk_core side of the output FIFO now opens only once the
+  clk_pkt side has left reset, and such a block is dropped;
+- s_axis_tready could rise one clk_adc cycle before the input register left
+  reset, when the two chains of its reset synchronizer resolved a release on
+  different edges; each synchronizer's asynchronous output now waits for both.
+
+Each repair has a test that failed before it and passes after it
+(`doc/verification.rst`). A clean run of the frozen RTL from synthesis,
+rel-f56d2ed (`runs/rel-f56d2ed.rst`), was started in the working session
+that made the repairs and was in synthesis when this README was
+written. It has no sign-off.
+
+Release 1.0 is commit 279945c, and its layout, **rel-279945c**
+(`runs/rel-f57e671.rst`), is the last routed layout. It is of the RTL before
+the repairs. Its `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF OPEN with
+28 checks passed and only slack open. The figures below are from it unless
+another run is named. Open items:
 
 - Setup at the slow corner: -0.70 ns, 1,187 of 13,833 endpoints, from the
   ACS path-metric copies (`u_acs.pm_copy[520]` to `u_acs.pm_copy[620]`) and
   the tracker update of the winner's tracker. It is the only item that
   sign-off leaves open (`signoff/pending`).
-- clk_adc skew at the slow corner: 0.627 ns against 0.6 ns, in functional
-  mode and as clk_scan in shift mode (own clock check). The latest leaves
-  are the write-data registers of the sample buffer's first macro pair
-  (`u_sbuf.u_ram_0_even.a_din[13]` to `[15]`, 2.681 to 2.682 ns). Without
-  those three the spread would be 0.578 ns.
-
-Every other sign-off check passes, hold in both modes at every corner, DRC,
-LVS, IR, antennas, clock slew and the electrical limits among them, and so
-does every other own check.
-
-How the release run was made: a clean clone of f57e671 ran `make signoff
-SIGNOFF_ARGS=--record` in a build folder kept between working sessions
-(rows rel-f57e671 in `runs/runs.csv`). It reached sign-off at -0.79 ns, but
-its electrical check failed on one scan link 1.1 fF over its capacitance
-limit. From that run's detailed route on, two changes were made and tried:
-the ECO stage is off (279945c), since its whole-design reroute ended worse
-than the first route, and the last stage upsizes any driver within 2% of its
-capacitance limit (8557f62, 0f1d11c). rel-279945c is a clean clone of
-279945c whose build folder holds that run's databases through the detailed
-route and those of the ECO-off trial (e2, `make eco-routed ECO_STAGE=0` on a
-copy of them) through the routed ECO stage. Each of those stages has inputs
-and settings of the same content at 279945c, so `make` redid only the last
-stage, the finish, the views and sign-off. No clean run of 279945c from
-synthesis has been made.
-
-The layout of record before it was route-7 (RTL of 6c2907b, without the
-state copies): SIGNOFF OPEN with setup at -1.74 ns (`runs/place-19.rst`,
-`runs/route-7.rst`).
+- Clock skew, taken over every clock sink of a domain and over both ends of
+  each clk_adc and clk_core exchange path: not met in any layout so far
+  (`signoff/pending`, row clock-skew). On rel-279945c the clk_core macro
+  clock pins run up to 0.72 ns ahead of its latest flop and the clk_adc
+  ones 0.89 ns, and its clk_adc flops alone spread 0.627 ns.
+- Output crossing: three clk_pkt cycles hold only in zero-delay simulation.
+  On the layout a beat can take up to about 2.6 ns more at the slow corner
+  (`signoff/pending`, row output-crossing).
+- With TRACKERS = 4, a packet's header may stay wrong well past symbol 15
+  while the trackers acquire the carrier phase (1.8% of headers), and about
+  1% of DPSK packets with short headers leave the header at a false
+  frequency and slip to their end (specification, *Packet-start markers*).
 
 ![Routed layout](runs/rel-279945c/layout.png)
 
@@ -60,18 +69,13 @@ its lower middle, where the eight state copies of the loop stand as blocks.
 
 ## Targets and results
 
-RTL and layout figures are from the release run, rel-279945c (`make signoff
+RTL figures (throughput, latency, output crossing in simulation, mutants and
+coverage) are from the bench on the frozen RTL, 42c149d. Layout figures are
+from rel-279945c, the layout of the RTL before the repairs (`make signoff
 SIGNOFF_ARGS=--record` at 279945c; sign-off figures in `runs/signoff.csv`,
 hand-off reports in `runs/rel-279945c/handoff/`), unless another run is
-named. The own checks' figures come from `make check-clocks`, `check-holdfix`,
-`check-clock-slew`, `check-utilization`, `check-tm2`, `scan-shift` and the
-stricter antenna script, run by hand on the release build folder beside its
-sign-off run and reading sign-off's extraction, and from the four-state run
-there. Inside `make signoff`, where they run one after another once
-sign-off ends, the floorplan, hold-fix, clock, clock-slew and utilization
-checks had ended with the same figures and verdicts when this README was
-written (the clock check failing on clk_adc skew), and the TopMetal2,
-stricter antenna, four-state and scan shift runs had not. Records are in
+named. Its own-check figures come from the checks run by hand on its build
+folder beside its sign-off, reading sign-off's extraction. Records are in
 `runs/`.
 
 | target | specification | measured | source |
@@ -79,13 +83,13 @@ stricter antenna, four-state and scan shift runs had not. Records are in
 | clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -0.70 ns, 1,187 of 13,833 endpoints (not met): the ACS copies and the tracker update; -0.16 ns placed, -0.26 ns with clock trees, -1.35 ns on the guide route with no overflow, -0.67 ns on the first route's extraction; route-7 (RTL of 6c2907b): -1.74 ns | rel-279945c sign-off; rel-f57e671 stages |
 | hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.019 ns, shift mode, fast) | rel-279945c sign-off and hand-off reports |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
-| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the RTL and in the gate-level runs | bench; rel-279945c sign-off (gatesim passes) |
-| output crossing | at most 3 clk_pkt cycles | 3.0 | bench, workload run |
+| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the frozen RTL; the same in rel-279945c's gate-level runs | bench; rel-279945c sign-off (gatesim passes) |
+| output crossing | at most 3 clk_pkt cycles | 3 cycles in zero-delay simulation; on the layout a beat can take up to 2.59 ns more at the slow corner (not met) | bench, workload run; own clock check on the CTS database of f9a1677 (placement parasitics) |
 | scan | 16 chains within 5% | 16 chains of 414 or 415 flops (6,632 in all, spread 0.24%), 2 lockup latches; every chain shifts in the final netlist | rel-279945c, own scan shift run on the final netlist |
 | outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 57.09% in the same outline and ends at 63.00% | rel-279945c, own utilization check |
 | instances | about 32,000 (estimate) | 83,280 cells, buffers and ties aside, at TRACKERS = 4 (route-7's RTL: 72,745) | rel-279945c sign-off (size) |
 | insertion delay | at most 3.0 ns | 2.68 ns at most (clk_adc, func, slow); 2.34 ns for clk_core | rel-279945c, own clock check |
-| skew | 0.6 ns per domain and at the clk_adc/clk_core exchange flops | clk_adc 0.627 ns (not met), clk_core 0.32 ns, clk_pkt 0.07 ns, exchange 0.50 ns (func, slow); clk_scan 0.627 ns (not met) and exchange 0.45 ns in shift mode (slow); every figure at the typical and fast corners within 0.6 ns | rel-279945c, own clock check |
+| skew | 0.6 ns over every clock sink of a domain and over both ends of the clk_adc/clk_core exchange paths | not met. rel-279945c (hand-off reports, flops and macro clock pins at the slow corner): clk_core 0.72 ns, clk_adc 0.89 ns, clk_adc flops alone 0.627 ns, clk_pkt 0.07 ns; present flow at its clock trees: clk_core 0.700 ns, clk_adc 0.790 ns, exchange 0.533 ns (slow) | rel-279945c hand-off reports; own clock check on the CTS database of f9a1677 |
 | clock slew | 150 ps | 111 ps at most at the typical corner, every clock pin in both modes | rel-279945c sign-off |
 | hold-fix cells | under 8% of cell area | 0.46%: 422 cells, 6,889.4 um2 (234 macro, 3 scan shift, 0 cross-domain; 185 other: 84 on clk_adc input-port paths, 1 on a shift-mode input-port path, 94 on m_axis output paths, 1 on a clk_adc register path and 5 on shift-mode register paths, each class with its reason in the report) | rel-279945c, own hold-fix check |
 | slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-279945c sign-off |
@@ -95,7 +99,7 @@ stricter antenna, four-state and scan shift runs had not. Records are in
 | DRC | clean | clean (the kit's deck, 862 rules, macros as black boxes; density not checked by sign-off) | rel-279945c sign-off |
 | TopMetal2 spacing | TM2.bR | no violation | rel-279945c, own check |
 | RTL comparison | final netlist equal to the RTL | passes against the RTL of 279945c (the state copies) | rel-279945c sign-off |
-| mutants, coverage | sign-off bars | 27 of 30 and 18 of 20 caught; lines 98.2%, branches 97.9% | rel-279945c sign-off |
+| mutants, coverage | sign-off bars | 26 of 30 and 18 of 20 caught; lines 99.1%, branches 99.1% | frozen RTL, sign-off's mutants and coverage |
 | power | for information | 115.0 mW on the workload (route-7: 112.2 mW) | rel-279945c sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
@@ -119,16 +123,35 @@ The design is one flat level, so its flat timing is the level's own timing.
   (-3.00 ns on estimates before the sizing), and once, without it, with a
   crash of the resizer in the global router's callback (Signal 11 in
   `grt::GlobalRouter::addDirtyNet` from `SizeUpMove`) (`runs/rel-f57e671.rst`).
-- clk_adc skew, 27 ps over its limit at the slow corner, at the sample
-  buffer's first macro pair. No stage has balanced the clk_adc leaves there
-  on the final layout yet.
+- Clock skew. Taken over every clock sink, the SRAM clock pins, which the
+  tree leads by 0.3 ns (`CTS_MACRO_LEAD`) for their read paths, set the
+  clk_core and clk_adc figures, and the sample buffer's write-data registers
+  are the latest clk_adc leaves. No stage balances the leaves on the routed
+  layout yet.
+- Output crossing. The write pointer reaches its first clk_pkt synchronizer
+  stage later than the clk_core edge that writes it by the clk_core
+  insertion, clock-to-output and wire, less the clk_pkt insertion. The worst
+  bit also carries a 0.68 ns delay cell from shift-mode hold repair.
 
-### Known weakness
+### Known weaknesses
 
-The decision-free timing detector gives no timing error on GFSK steps,
-because it is the slope of the envelope, which GFSK keeps constant. Header
-and basic-rate timing rest on the packet-start marker's estimate
-(specification, section *Timing loop*; design review, row R5).
+- The decision-free timing detector gives no timing error on GFSK steps,
+  because it is the slope of the envelope, which GFSK keeps constant. Header
+  and basic-rate timing rest on the packet-start marker's estimate, and tau
+  does not follow a symbol-clock offset (about 0.1 sample at 20 ppm over a
+  2,900-symbol packet, without bit errors in `make drift`) (specification,
+  *Timing loop*; design review, row R5).
+- With TRACKERS = 4 the trackers also take the marker block's steps before
+  the packet start, on noise, and several states share one tracker. Headers
+  may then be wrong far past symbol 15, and about 1% of DPSK packets with
+  short headers keep a false frequency to their end (model study,
+  specification, *Packet-start markers*). TRACKERS = 8 showed neither.
+- The model's bit-error study still shows a GFSK floor of about 1e-3 at 22 to
+  30 dB, and the last 2 to 6 symbols of a packet whose waveform simply stops
+  were decided wrongly in the model's drift runs. Neither has been traced.
+- In the model's acquisition study, 2 of 8,716 8DPSK packets at TRACKERS = 8
+  had a wrong payload symbol at 32 to 43 symbols after the header; they were
+  not looked into.
 
 ## Layout of the repository
 
@@ -167,7 +190,8 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   Its flow runs in `build/ci` with synthesis left without the generic ABC
   pass's SAT sweep, which takes 21 of the 24 minutes of the layout flow's
   synthesis and changes the cell area by under 0.1% (`runs/ci-3.rst`).
-  CI_FIGURE
+  The last clean-clone run of `.ci/run` recorded here passed: c2a5a2f in 23
+  minutes 38 seconds with an empty HOME.
 - `make place`, `make cts`, `make route`, `make eco`, `make eco-routed`,
   `make eco-last` and `make layout` run the flow through placement, the
   clock trees, routing, the three stages of repairs after routing and the
