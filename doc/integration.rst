@@ -49,11 +49,12 @@ Insertion at the clock pins
 Each clock pin drives its own tree through a root mux, and the trees share no
 cells. The chip sees each tree as a latency from its pin to the register clock
 pins. That insertion is held to 3.0 ns for every clock, in both modes and at
-every corner, to match the channelizer's, and the skew to 0.6 ns within a
-tree. The SRAM clock pins are not held to the flops' skew, and the reports
-list them apart. On rel-279945c at the slow corner the clk_adc macros run
-0.26 to 0.33 ns ahead of the mean flop of their domain, and the clk_core
-macros 0.28 to 0.40 ns ahead (own clock check).
+every corner, to match the channelizer's, and the skew to 0.6 ns over every
+clock sink of a tree, the SRAM clock pins among them. The tree leads the SRAM
+clock pins by about 0.3 ns for their read paths, and the skew is not met
+(README, *Targets and results*). On rel-279945c at the slow corner the
+clk_adc macros run 0.26 to 0.33 ns ahead of the mean flop of their domain,
+and the clk_core macros 0.28 to 0.40 ns ahead (own clock check).
 
 The mean in the table is taken over the flops of the clock, each midway
 between its early and late arrival. It is the reference from which the port
@@ -193,11 +194,15 @@ That number is ``LATENCY_CYCLES``, a constant set by the RTL. It is
 ``ENGINE_OFFSET`` at 27, as the workload run measures, with no spread between
 blocks. It is the same for every channel, rate and packet, and the
 specification limits it to 6,000 cycles.
-The output crossing adds up to three clk_pkt cycles (60 ns).
+The output crossing adds three clk_pkt cycles (60 ns) in zero-delay
+simulation. On the layout a beat can take up to the write pointer's delay
+into its first synchronizer stage beyond that, 2.59 ns at the slow corner on
+the clock trees of the present flow (own clock check, not yet on a routed
+layout).
 
 The fixed part is removed downstream by subtracting 3,888 x 8.333 ns from the
 arrival time of the first beat of a block. The residue is the crossing, 0 to
-60 ns. The block index in ``m_axis_tuser`` counts input frames, so a block can
+about 63 ns. The block index in ``m_axis_tuser`` counts input frames, so a block can
 also be tied to the input frame that carried its samples.
 
 The latency stays constant only while ``m_axis_tready`` is high. The assembler
