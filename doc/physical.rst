@@ -16,8 +16,9 @@ was placed, given clock trees and routed by a clean run of f57e671, and then,
 with the ECO stage off, the routed ECO stage repaired it on the first
 route's extraction and routed again only what it changed, and the last stage
 mended what the reroutes left. Its sign-off misses only setup (-0.70 ns), and
-the own clock check reads 0.627 ns of clk_adc skew at the slow corner
-(Fuyuel-MLSD, section *Why it is not signed off*). Many figures below are
+the own clock check reads 0.627 ns of clk_adc skew over the flops at the
+slow corner, more with the macro clock pins (Fuyuel-MLSD, section *Why it is
+not signed off*). The repaired RTL has no routed layout yet. Many figures below are
 from route-7, the layout of record before it (the retimed RTL of c2dba93,
 placed as place-19 and taken through all three ECO stages; run record
 *Place-19 to place-22*, sections *Route-7* and *ECO stages of route-7*), and
@@ -340,15 +341,17 @@ The targets:
 - The trees share no cells, so OCV takes no common-path credit between them.
 - Insertion is at most 3.0 ns for every clock, in both modes and at every
   corner.
-- Skew is at most 0.6 ns within each tree and between clk_adc and clk_core at
-  the exchange flops. With 5% OCV on each side, 3.0 ns of insertion costs
+- Skew is at most 0.6 ns over every clock sink of a tree, the macro clock
+  pins among them, and between clk_adc and clk_core over the launching and
+  capturing flops of the exchange paths. With 5% OCV on each side, 3.0 ns of insertion costs
   0.1 x 3.0 = 0.30 ns, so the built skew between the two trees there must stay
   under 0.30 ns.
 - Clock slew at most 150 ps at typical at every clock pin (sign-off's limit).
 - Macro clock pins are tapped up to about 0.3 ns ahead of the register leaves
   of their domain. That gives the read path the lead and takes it off every
   macro input hold requirement (0.85 ns on ``ADDR`` and 1.03 ns on ``DIN`` at
-  the slow corner).
+  the slow corner). It also widens the skew over all sinks past 0.6 ns, which
+  the tables below, taken over the flops alone, do not show.
 
 Measured on route-6 (the tree script above) by the own clock check on
 sign-off's extracted parasitics, with route-5 (the former script, no slew
