@@ -6,7 +6,7 @@ plan to hand. Each finding is a concrete case, worked through the plan, that
 breaks it. A second review, of the reset, relock and timing-loop rules of the
 specification, gave rows R1 to R5.
 
-Rows M1 to M4 were found later, in the reference model and the RTL, and are
+Rows M1 to M8 were found later, in the reference model and the RTL, and are
 kept here in the same form. Row F1 comes from a review of the floorplan
 revision that moved the context macros from an east column into two rows
 along the north and south edges. That review also checked the fit of the
@@ -337,8 +337,8 @@ changes, and B1 to B6 budgets.
      - The RTL holds the slot-0 writes through the last read of the slot.
        Channel 0's block of the new frame then reads as incomplete, and the
        blocks that use it are flagged.
-     - none in the bench. The model computes such a stream
-     - fixed in the RTL, open for test
+     - ``relock0`` (``restarts`` run)
+     - fixed and tested
    * - M4
      - The timing loop shifted its error with a floor, as the frequency loop
        did in M1. Noise moved ``tau`` by about -0.5 unit per step, and on
@@ -347,9 +347,42 @@ changes, and B1 to B6 budgets.
        lost from about symbol 2,000 on.
      - serious
      - The timing update rounds with ``rnd`` (specification, Timing loop).
-     - model runs of 2,900-symbol basic-rate packets at -20 to +20 ppm
-       (not kept in the repository), workload, cfg0 and restarts
-     - fixed in the specification, model and RTL, open for test
+     - ``make drift`` (2,900-symbol packets at -20 to +20 ppm in the
+       model), the ``timing`` case and every remade case
+     - fixed and tested
+   * - M5
+     - After a relock early in engine slot 0, the restarted job of channel 0
+       loaded its context before the interrupted job stored it, and lost
+       that job's update and its marker.
+     - serious
+     - The restarted engine frame starts no earlier than ``JOB_SPACING``
+       after the last job of channel 0 and takes the delay back in slot 79
+       (specification, Engine frame).
+     - ``relock0`` (``restarts`` run)
+     - fixed and tested
+   * - M6
+     - Stored completeness and waiting markers were tagged with a 2-bit
+       restart count, which wraps after four restarts.
+     - moderate
+     - A per-channel bit that every restart clears, and a restart empties
+       the marker queue.
+     - ``relocks`` (``gaps`` run), ``markers`` (``restarts`` run)
+     - fixed and tested
+   * - M7
+     - A block written just after ``rst_pkt_n`` rose waited for the clk_pkt
+       side's synchronizers and left up to 72 ns after its write.
+     - moderate
+     - The clk_core side opens only once the clk_pkt side has left reset.
+     - ``fifo_reset`` run, release points 10 to 40 ns before a write
+     - fixed and tested
+   * - M8
+     - The two chains of a reset synchronizer could release on different
+       edges, and ``s_axis_tready`` rose one clk_adc cycle before the input
+       register left reset.
+     - moderate
+     - The asynchronous output waits for both chains.
+     - ``make reset-release``
+     - fixed and tested
    * - F1
      - With the context macros in rows, each row is 1,371 um of macros plus
        halos, so the west macros start near core x 1,327 um. The middle of
