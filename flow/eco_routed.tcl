@@ -85,6 +85,20 @@ puts $summary "macro input pin buffers $pin_buffers"
 # away, it read 0.045 ns at the slow corner in the flow's extraction
 # (runs/route-6f.rst, trial C1). Both nets change pins, so both lose their
 # wires and are routed again.
+# The tree's twin leaves (clktwin_*) carry no root name, so the root is
+# found up the tree from the pin's net.
+proc tree_root {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    if {[regexp {_(clk_[a-z]+_root)$} [$net getName] -> root]} { return $root }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  error "clock net [$net getName] names no tree root"
+}
+
 set moved_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_MOVE_SLEW)} continue
@@ -92,8 +106,7 @@ foreach pin [all_registers -clock_pins] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} continue
   set old [$iterm getNet]
-  regexp {_(clk_[a-z]+_root)$} [$old getName] -> root
-  if {![info exists root]} { error "clock net [$old getName] names no tree root" }
+  set root [tree_root $old]
   lassign [$inst getLocation] rx ry
   set best ""
   set best_distance 0
@@ -112,7 +125,6 @@ foreach pin [all_registers -clock_pins] {
       set best_distance $distance
     }
   }
-  unset root
   if {$best eq ""} { error "no leaf net with room for [get_full_name $pin]" }
   $iterm disconnect
   $iterm connect $best
