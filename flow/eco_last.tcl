@@ -138,6 +138,18 @@ foreach sta_pin $links {
 # takes the library's default. This comes after the hold cells and link
 # buffers, since insert_buffer after replace_cell stops with EST-0104
 # (inconsistent parasitics state), and it reads their nets on estimates.
+
+# The next stronger cell of the same kind, or none
+proc stronger_cell_of {master_name} {
+  if {![regexp {^(.*)_(\d+)$} $master_name -> family drive]} { return "" }
+  foreach stronger {2 4 8 16} {
+    if {$stronger <= $drive || [llength [get_lib_cells -quiet */${family}_$stronger]] == 0} continue
+    if {"${family}_$stronger" in $::env(DONT_USE_CELLS)} continue
+    return ${family}_$stronger
+  }
+  return ""
+}
+
 proc liberty_cap_limits {files} {
   set limits [dict create]
   foreach file $files {
@@ -183,15 +195,7 @@ foreach inst [$block getInsts] {
     set cap [expr {[sta::Net_capacitance $sta_net $scene max] * 1e12}]
     if {$cap < $limit * (1.0 - $::env(ECO_LAST_CAP_MARGIN) / 100.0)} continue
     set label [format "%s/%s %.4f pF (limit %s)" [$inst getName] [[$iterm getMTerm] getName] $cap $limit]
-    set stronger_cell ""
-    if {![$master isBlock] && [regexp {^(.*)_(\d+)$} $master_name -> family drive]} {
-      foreach stronger {2 4 8 16} {
-        if {$stronger <= $drive || [llength [get_lib_cells -quiet */${family}_$stronger]] == 0} continue
-        if {"${family}_$stronger" in $::env(DONT_USE_CELLS)} continue
-        set stronger_cell ${family}_$stronger
-        break
-      }
-    }
+    set stronger_cell [expr {[$master isBlock] ? "" : [stronger_cell_of $master_name]}]
     if {$stronger_cell eq ""} {
       lappend cap_left $label
     } else {
@@ -207,8 +211,39 @@ foreach inst [$block getInsts] {
 puts $summary "drivers upsized for capacitance [llength $upsized]: [join $upsized {; }]"
 puts $summary "drivers left at their capacitance limit [llength $cap_left]: [join $cap_left {; }]"
 
+# SLOW MACRO INPUTS
+# The SRAM views limit input slew to 0.5952 ns at the slow corner. On the
+# clean run of f56d2ed the finish read 0.610 ns at u_sbuf.u_ram_1_odd A_DIN[11]
+# after the routed round, and sign-off failed it. The driver of each macro
+# input over ECO_LAST_MACRO_SLEW gets the next stronger cell of its kind.
+set slew_upsized {}
+set slew_left {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if {[llength $pin] != 1} { error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]" }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} { error "no slew at [get_full_name $pin]" }
+    if {$slew < $::env(ECO_LAST_MACRO_SLEW)} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    set label [format "%s %.4f ns" [get_full_name $pin] $slew]
+    if {$driver eq "NULL"} { lappend slew_left $label; continue }
+    set driver_inst [$driver getInst]
+    set stronger [expr {[[$driver_inst getMaster] isBlock] ? "" : [stronger_cell_of [[$driver_inst getMaster] getName]]}]
+    if {$stronger eq ""} { lappend slew_left $label; continue }
+    set cell [get_cells -quiet [$driver_inst getName]]
+    if {[llength $cell] != 1} { error "no timing instance for [$driver_inst getName]" }
+    replace_cell $cell $stronger
+    lappend slew_upsized "$label: [$driver_inst getName] -> $stronger"
+  }
+}
+puts $summary "macro input drivers upsized for slew [llength $slew_upsized]: [join $slew_upsized {; }]"
+puts $summary "macro inputs left over the slew [llength $slew_left]: [join $slew_left {; }]"
+
 # ROUTE
-set changes [expr {$hold_cells + $buffers + [llength $upsized]}]
+set changes [expr {$hold_cells + $buffers + [llength $upsized] + [llength $slew_upsized]}]
 if {$changes} {
   set changed [eco_legalize]
   set to_route [eco_unwire]

@@ -231,6 +231,9 @@ export ECO_LAST_HOLD_CELL   := sg13g2_dlygate4sd1_1
 # Drivers whose net reaches their capacitance limit less this share (percent)
 # at the slow corner get the next stronger cell
 export ECO_LAST_CAP_MARGIN  := 2
+# Macro input slew over which the driver is upsized (ns, slow corner; the
+# SRAM views allow 0.5952)
+export ECO_LAST_MACRO_SLEW  := 0.58
 # Buffers along a scan link still over the antenna ratio, one for every
 # span (um)
 export ECO_LINK_BUFFER := sg13g2_buf_2
