@@ -158,3 +158,12 @@ rel-e2,finish,-0.701,-279.3,0.024,,0,1488643,0.6300,"no slew or capacitance pin 
 rel-279945c,last violations,,,,,0,,,"279945c on e2's routed ECO: 2 drivers upsized for capacitance (0.2972 and 0.2945 pF), 1 hold cell at u_ctx.u_ram_parameter A_ADDR[1]; 10 nets routed again; no antenna pin"
 rel-279945c,finish,-0.701,-279.4,0.024,,0,1488646,0.6300,no slew or capacitance pin over
 rel-279945c,sign-off,-0.701,-279.4,0.019,,0,1488646,0.6300,"release 1.0: SIGNOFF OPEN 28 passed; open slack (setup only); DRC, LVS, IR, electrical pass; own clock check fails on clk_adc skew 0.627 ns at the slow corner; every other own check passes"
+base-f9a1677,detailed placement,-0.160,-0.518,-0.358,,,1407094,0.6129,"make cts of release 1.0's RTL on a new machine: same figures as the clean run of f57e671"
+base-f9a1677,clock trees,-0.258,-11.061,0.036,,,,,"own clock check over every sink (placement parasitics, slow): clk_core 0.700, clk_adc 0.790, exchange 0.533 ns; output crossing excess 2.595 ns"
+rel-10c7d21,detailed placement,-0.288,-4.206,-0.355,,,1403758,0.6122,"clean clone of f56d2ed (RTL of 42c149d), from synthesis: 172,864 cells, 6,742 flops"
+rel-10c7d21,clock trees,-0.204,-12.918,0.016,,,,,
+rel-10c7d21,global route,-1.232,-1248.1,-0.005,0,,,,first route -1.263
+rel-10c7d21,detailed route,,,,,0,,,216 antenna nets
+rel-10c7d21,routed eco,-0.585,-293.8,0.050,,0,,,"first extraction -1.311 (142 slew pins); stage stopped once on a twin leaf's net name (mended in 10c7d21); 288 cells, 448 nets routed again"
+rel-10c7d21,finish,-0.637,-305.6,0.035,,0,1486580,0.6296,"1 slew pin over: u_sbuf.u_ram_1_odd A_DIN[11] 0.610 ns"
+rel-10c7d21,sign-off checks run alone,-0.637,-305.6,0.035,,,,,"slack open (1,325 of 13,999 endpoints); electrical fails on A_DIN[11] 0.6104 against 0.5952; clocks, routing, antenna, parasitics, size pass; full sign-off not finished"

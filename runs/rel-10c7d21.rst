@@ -1,4 +1,4 @@
-Rel-f56d2ed: the repaired RTL, and the clock checks on this flow
+Rel-10c7d21: the repaired RTL, and the clock checks on this flow
 ================================================================
 
 The RTL repairs of 42c149d (relock in engine slot 0, timing-loop rounding,
@@ -63,8 +63,54 @@ and 18 of 20; lines and branches 99.1%).
 A first layout run of cf145a9 had reached detailed routing when the fault
 was found, and was stopped.
 
-Rel-f56d2ed
+Rel-10c7d21
 -----------
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of f56d2ed, at the
-thread counts of ``flow/settings.mk``.
+thread counts of ``flow/settings.mk``, from synthesis. The routed ECO stage
+stopped on its first run (``clock net clktwin_4_net names no tree root``): a
+register clock pin over the move slew hung on one of the tree stage's twin
+leaves, whose name carries no tree root. 10c7d21 finds the root up the tree,
+and the clone, pulled to 10c7d21, went on from the routed ECO stage with the
+databases before it (every earlier stage has inputs of the same content at
+10c7d21). The run is named after that commit.
+
+Slow corner, functional mode, on a machine shared with a CI run and a flow
+run only in its first hour.
+
+=================================== ========== ========== =========== =================================
+stage                               wns (ns)   tns (ns)   hold (ns)   other
+=================================== ========== ========== =========== =================================
+synthesis                                                             172,864 cells (83,645 without
+                                                                      buffers), 6,742 flops, 28 min
+detailed placement                  -0.288     -4.2                   utilization 0.6122
+clock trees                         -0.204     -12.9      +0.016
+guide route                         -1.232     -1248.1    -0.005      0 overflow; first route -1.263
+detailed route                                                        0 violations, 216 antenna nets
+routed ECO, first extraction        -1.311     -303.8     -0.028      142 slew pins; 220 macro pin
+                                                                      buffers, 1 clock pin moved
+routed ECO after repair             -0.585     -293.8     +0.050      estimate on unchanged nets; 288
+                                                                      cells, 448 nets routed again
+last violations, finish             -0.637     -305.6     +0.035      1 slew pin over, utilization
+                                                                      0.6296
+=================================== ========== ========== =========== =================================
+
+Sign-off's own checks, run alone on the finished layout (``signoff run
+--only parasitics,slack,electrical,clocks,routing,antenna,size``) beside the
+full ``make signoff``:
+
+- slack: setup -0.637 ns at the slow corner, 1,325 of 13,999 endpoints
+  (worst ``u_bmu...g_register.term[1]_reg`` to ``u_acs.pm_copy[105]_reg``),
+  hold +0.035 ns, every other corner and mode met;
+- electrical: fails on one pin, ``u_sbuf.u_ram_1_odd.u_macro/A_DIN[11]`` at
+  0.6104 ns against 0.5952 in both modes at the slow corner (the diodes
+  aside, no other pin over);
+- clocks, routing, antenna, parasitics and size pass.
+
+The slew miss comes from the routed round's reroute, after its repair. The
+last stage now upsizes the driver of any SRAM input over 0.58 ns
+(ECO_LAST_MACRO_SLEW).
+
+The full ``make signoff`` of rel-10c7d21 (DRC, LVS, IR, gate-level runs,
+RTL comparison and the own checks) was still running when the working
+session's results were landed, and its figures are not recorded here.

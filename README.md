@@ -11,8 +11,7 @@ of ISI. The block is one flat level, `mlsd`, in IHP SG13G2 with ten
 `RM_IHPSG13_2P_512x32_c2_bm_bist` SRAM macros.
 
 **The design is not signed off.** The RTL on main (frozen at 42c149d) repairs
-five defects that the layout of release 1.0 still has, and it has no routed
-layout yet:
+five defects that the layout of release 1.0 still has:
 
 - a relock at another alignment early in engine slot 0 let the restarted job
   of channel 0 load its context before the interrupted job had stored it;
@@ -33,13 +32,19 @@ layout yet:
 
 Each repair has a test that failed before it and passes after it
 (`doc/verification.rst`). A clean run of the frozen RTL from synthesis,
-rel-f56d2ed (`runs/rel-f56d2ed.rst`), was started in the working session
-that made the repairs and was in synthesis when this README was
-written. It has no sign-off.
+**rel-10c7d21** (`runs/rel-10c7d21.rst`), reached a finished layout. Sign-off's
+slack, electrical, clock, routing and antenna checks, run alone on it, give
+setup -0.64 ns at the slow corner (1,325 of 13,999 endpoints), hold +0.035
+ns, and one SRAM input over its slew limit (0.610 ns against 0.595 ns at
+`u_sbuf.u_ram_1_odd` A_DIN[11], which fails the electrical check). The last
+stage now upsizes such drivers. The full `make signoff` of rel-10c7d21, with
+DRC, LVS, IR, the gate-level runs, the RTL comparison and the own checks,
+had not finished when this README was written, so rel-10c7d21 is not a
+release.
 
 Release 1.0 is commit 279945c, and its layout, **rel-279945c**
-(`runs/rel-f57e671.rst`), is the last routed layout. It is of the RTL before
-the repairs. Its `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF OPEN with
+(`runs/rel-f57e671.rst`), is the last layout with a full sign-off. It is of
+the RTL before the repairs. Its `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF OPEN with
 28 checks passed and only slack open. The figures below are from it unless
 another run is named. Open items:
 
@@ -60,9 +65,9 @@ another run is named. Open items:
   1% of DPSK packets with short headers leave the header at a false
   frequency and slip to their end (specification, *Packet-start markers*).
 
-![Routed layout](runs/rel-279945c/layout.png)
+![Routed layout](runs/rel-10c7d21/layout.png)
 
-The picture is the routed design of rel-279945c: the sample-buffer column on
+The picture is the routed design of rel-10c7d21: the sample-buffer column on
 the west edge, the four context macros in rows along the north and south
 edges at the east end, and the engine between them, with the ACS square in
 its lower middle, where the eight state copies of the loop stand as blocks.
