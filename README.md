@@ -85,7 +85,7 @@ folder beside its sign-off, reading sign-off's extraction. Records are in
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -0.70 ns, 1,187 of 13,833 endpoints (not met): the ACS copies and the tracker update; -0.16 ns placed, -0.26 ns with clock trees, -1.35 ns on the guide route with no overflow, -0.67 ns on the first route's extraction; route-7 (RTL of 6c2907b): -1.74 ns | rel-279945c sign-off; rel-f57e671 stages |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | rel-10c7d21 (repaired RTL): -0.64 ns, 1,325 of 13,999 endpoints (not met). rel-279945c: -0.70 ns, 1,187 of 13,833 endpoints (not met): the ACS copies and the tracker update; -0.16 ns placed, -0.26 ns with clock trees, -1.35 ns on the guide route with no overflow, -0.67 ns on the first route's extraction; route-7 (RTL of 6c2907b): -1.74 ns | sign-off's slack check on rel-10c7d21; rel-279945c sign-off; rel-f57e671 stages |
 | hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.019 ns, shift mode, fast) | rel-279945c sign-off and hand-off reports |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
 | latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the frozen RTL; the same in rel-279945c's gate-level runs | bench; rel-279945c sign-off (gatesim passes) |
