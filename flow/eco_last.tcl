@@ -220,10 +220,11 @@ set slew_upsized {}
 set slew_left {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
-    if {[llength $pin] != 1} { error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]" }
+  set cell [get_cells -quiet [$inst getName]]
+  if {[llength $cell] != 1} { error "no timing instance for [$inst getName]" }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} { error "no slew at [get_full_name $pin]" }
     if {$slew < $::env(ECO_LAST_MACRO_SLEW)} continue
@@ -233,9 +234,9 @@ foreach inst [$block getInsts] {
     set driver_inst [$driver getInst]
     set stronger [expr {[[$driver_inst getMaster] isBlock] ? "" : [stronger_cell_of [[$driver_inst getMaster] getName]]}]
     if {$stronger eq ""} { lappend slew_left $label; continue }
-    set cell [get_cells -quiet [$driver_inst getName]]
-    if {[llength $cell] != 1} { error "no timing instance for [$driver_inst getName]" }
-    replace_cell $cell $stronger
+    set driver_cell [get_cells -quiet [$driver_inst getName]]
+    if {[llength $driver_cell] != 1} { error "no timing instance for [$driver_inst getName]" }
+    replace_cell $driver_cell $stronger
     lappend slew_upsized "$label: [$driver_inst getName] -> $stronger"
   }
 }
