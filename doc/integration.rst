@@ -196,9 +196,8 @@ blocks. It is the same for every channel, rate and packet, and the
 specification limits it to 6,000 cycles.
 The output crossing adds three clk_pkt cycles (60 ns) in zero-delay
 simulation. On the layout a beat can take up to the write pointer's delay
-into its first synchronizer stage beyond that, 2.59 ns at the slow corner on
-the clock trees of the present flow (own clock check, not yet on a routed
-layout).
+into its first synchronizer stage beyond that, 2.54 ns at the slow corner,
+1.60 ns typical and 1.09 ns fast on rel-10c7d21 (own clock check).
 
 The fixed part is removed downstream by subtracting 3,888 x 8.333 ns from the
 arrival time of the first beat of a block. The residue is the crossing, 0 to

@@ -111,6 +111,15 @@ The slew miss comes from the routed round's reroute, after its repair. The
 last stage now upsizes the driver of any SRAM input over 0.58 ns
 (ECO_LAST_MACRO_SLEW).
 
+The own clock check with that run's extraction (``make check-clocks
+SPEF_DIR=build/signoff/quick/parasitics``), slow corner: clk_adc and clk_scan
+0.730 ns over every sink (flops alone 0.491 ns, macro clock pins 0.22 to
+0.42 ns ahead of the mean flop), clk_core 0.534 ns, clk_pkt 0.046 ns,
+exchange 0.518 ns (func) and 0.491 ns (shift), insertion at most 2.429 ns;
+every figure at the typical and fast corners within 0.6 ns. The check fails
+on clk_adc and clk_scan. The output crossing's excess is 2.54 ns slow, 1.60 ns
+typical and 1.09 ns fast.
+
 The full ``make signoff`` of rel-10c7d21 (DRC, LVS, IR, gate-level runs,
 RTL comparison and the own checks) was still running when the working
 session's results were landed, and its figures are not recorded here.

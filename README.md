@@ -54,11 +54,11 @@ another run is named. Open items:
   sign-off leaves open (`signoff/pending`).
 - Clock skew, taken over every clock sink of a domain and over both ends of
   each clk_adc and clk_core exchange path: not met in any layout so far
-  (`signoff/pending`, row clock-skew). On rel-279945c the clk_core macro
-  clock pins run up to 0.72 ns ahead of its latest flop and the clk_adc
-  ones 0.89 ns, and its clk_adc flops alone spread 0.627 ns.
+  (`signoff/pending`, row clock-skew). On rel-10c7d21 clk_adc reads 0.730 ns
+  at the slow corner, with its macro clock pins up to 0.42 ns ahead of the
+  mean flop, and clk_core 0.534 ns.
 - Output crossing: three clk_pkt cycles hold only in zero-delay simulation.
-  On the layout a beat can take up to about 2.6 ns more at the slow corner
+  On rel-10c7d21 a beat can take up to 2.54 ns more at the slow corner
   (`signoff/pending`, row output-crossing).
 - With TRACKERS = 4, a packet's header may stay wrong well past symbol 15
   while the trackers acquire the carrier phase (1.8% of headers), and about
@@ -89,12 +89,12 @@ folder beside its sign-off, reading sign-off's extraction. Records are in
 | hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.019 ns, shift mode, fast) | rel-279945c sign-off and hand-off reports |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
 | latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the frozen RTL; the same in rel-279945c's gate-level runs | bench; rel-279945c sign-off (gatesim passes) |
-| output crossing | at most 3 clk_pkt cycles | 3 cycles in zero-delay simulation; on the layout a beat can take up to 2.59 ns more at the slow corner (not met) | bench, workload run; own clock check on the CTS database of f9a1677 (placement parasitics) |
+| output crossing | at most 3 clk_pkt cycles | 3 cycles in zero-delay simulation; on rel-10c7d21 a beat can take up to 2.54 ns more at the slow corner, 1.60 ns typical and 1.09 ns fast (not met) | bench, workload run; own clock check on rel-10c7d21 |
 | scan | 16 chains within 5% | 16 chains of 414 or 415 flops (6,632 in all, spread 0.24%), 2 lockup latches; every chain shifts in the final netlist | rel-279945c, own scan shift run on the final netlist |
 | outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 57.09% in the same outline and ends at 63.00% | rel-279945c, own utilization check |
 | instances | about 32,000 (estimate) | 83,280 cells, buffers and ties aside, at TRACKERS = 4 (route-7's RTL: 72,745) | rel-279945c sign-off (size) |
 | insertion delay | at most 3.0 ns | 2.68 ns at most (clk_adc, func, slow); 2.34 ns for clk_core | rel-279945c, own clock check |
-| skew | 0.6 ns over every clock sink of a domain and over both ends of the clk_adc/clk_core exchange paths | not met. rel-279945c (hand-off reports, flops and macro clock pins at the slow corner): clk_core 0.72 ns, clk_adc 0.89 ns, clk_adc flops alone 0.627 ns, clk_pkt 0.07 ns; present flow at its clock trees: clk_core 0.700 ns, clk_adc 0.790 ns, exchange 0.533 ns (slow) | rel-279945c hand-off reports; own clock check on the CTS database of f9a1677 |
+| skew | 0.6 ns over every clock sink of a domain and over both ends of the clk_adc/clk_core exchange paths | not met. rel-10c7d21 (slow, sign-off's extraction): clk_adc and clk_scan 0.730 ns (not met; flops alone 0.491 ns, macros 0.22 to 0.42 ns ahead of the mean flop), clk_core 0.534 ns, clk_pkt 0.046 ns, exchange 0.518 ns func and 0.491 ns shift; every figure at the typical and fast corners within 0.6 ns. rel-279945c (hand-off reports, flops and macro clock pins at the slow corner): clk_core 0.72 ns, clk_adc 0.89 ns, clk_adc flops alone 0.627 ns, clk_pkt 0.07 ns; present flow at its clock trees: clk_core 0.700 ns, clk_adc 0.790 ns, exchange 0.533 ns (slow) | own clock check on rel-10c7d21 with the extraction of sign-off's checks run alone; rel-279945c hand-off reports; own clock check on the CTS database of f9a1677 |
 | clock slew | 150 ps | 111 ps at most at the typical corner, every clock pin in both modes | rel-279945c sign-off |
 | hold-fix cells | under 8% of cell area | 0.46%: 422 cells, 6,889.4 um2 (234 macro, 3 scan shift, 0 cross-domain; 185 other: 84 on clk_adc input-port paths, 1 on a shift-mode input-port path, 94 on m_axis output paths, 1 on a clk_adc register path and 5 on shift-mode register paths, each class with its reason in the report) | rel-279945c, own hold-fix check |
 | slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-279945c sign-off |
