@@ -130,8 +130,8 @@ The design is one flat level, so its flat timing is the level's own timing.
   `grt::GlobalRouter::addDirtyNet` from `SizeUpMove`) (`runs/rel-f57e671.rst`).
 - Clock skew. Taken over every clock sink, the SRAM clock pins, which the
   tree leads by 0.3 ns (`CTS_MACRO_LEAD`) for their read paths, set the
-  clk_core and clk_adc figures, and the sample buffer's write-data registers
-  are the latest clk_adc leaves. No stage balances the leaves on the routed
+  lower end of the clk_adc span (0.730 ns on rel-10c7d21, 0.491 ns over its
+  flops alone). No stage balances the leaves on the routed
   layout yet.
 - Output crossing. The write pointer reaches its first clk_pkt synchronizer
   stage later than the clk_core edge that writes it by the clk_core
