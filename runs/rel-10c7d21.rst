@@ -109,7 +109,18 @@ full ``make signoff``:
 
 The slew miss comes from the routed round's reroute, after its repair. The
 last stage now upsizes the driver of any SRAM input over 0.58 ns
-(ECO_LAST_MACRO_SLEW).
+(ECO_LAST_MACRO_SLEW). Trial s1 ran ``make layout`` in a clone of 630fd2b
+on a copy of rel-10c7d21's build folder, so that only the last stage and the
+finish were made again. Its first form (2b57ba2) stopped on a macro bus pin
+whose escaped name matched no timing pin. The second upsized one driver::
+
+    macro input drivers upsized for slew 1: u_sbuf.u_ram_1_odd.u_macro/A_DIN[11] 0.6079 ns: place89731 -> sg13g2_buf_8
+    new cells 2, nets to route 4
+    router_violations 0
+
+The finish then read no slew pin over, setup -0.637 ns and hold +0.035 ns,
+and sign-off's parasitics, slack and electrical checks, run alone on it,
+passed electrical (19 of 19) with slack open at the same -0.637 ns.
 
 The own clock check with that run's extraction (``make check-clocks
 SPEF_DIR=build/signoff/quick/parasitics``), slow corner: clk_adc and clk_scan

@@ -167,3 +167,4 @@ rel-10c7d21,detailed route,,,,,0,,,216 antenna nets
 rel-10c7d21,routed eco,-0.585,-293.8,0.050,,0,,,"first extraction -1.311 (142 slew pins); stage stopped once on a twin leaf's net name (mended in 10c7d21); 288 cells, 448 nets routed again"
 rel-10c7d21,finish,-0.637,-305.6,0.035,,0,1486580,0.6296,"1 slew pin over: u_sbuf.u_ram_1_odd A_DIN[11] 0.610 ns"
 rel-10c7d21,sign-off checks run alone,-0.637,-305.6,0.035,,,,,"slack open (1,325 of 13,999 endpoints); electrical fails on A_DIN[11] 0.6104 against 0.5952; clocks, routing, antenna, parasitics, size pass; full sign-off not finished"
+rel-10c7d21-s1,finish,-0.637,-305.6,0.035,,0,1486589,0.6296,"630fd2b's last stage on a copy of rel-10c7d21: A_DIN[11] driver upsized to buf_8; no slew pin over; sign-off electrical passes, slack open"

@@ -37,7 +37,8 @@ slack, electrical, clock, routing and antenna checks, run alone on it, give
 setup -0.64 ns at the slow corner (1,325 of 13,999 endpoints), hold +0.035
 ns, and one SRAM input over its slew limit (0.610 ns against 0.595 ns at
 `u_sbuf.u_ram_1_odd` A_DIN[11], which fails the electrical check). The last
-stage now upsizes such drivers. The full `make signoff` of rel-10c7d21, with
+stage now upsizes such drivers, and on a copy of the layout (trial s1) that
+cleared the electrical check with setup and hold unchanged. The full `make signoff` of rel-10c7d21, with
 DRC, LVS, IR, the gate-level runs, the RTL comparison and the own checks,
 had not finished when this README was written, so rel-10c7d21 is not a
 release.
