@@ -534,6 +534,10 @@ clean run of f57e671 the routed round had upsized the one driver over its
 limit, and its diode rounds then left a 525 um scan link from
 ``u_sbuf.u_ram_0_even.b_addr[4]_reg`` at 0.3011 pF against 0.30, which
 sign-off read as 301.1 fF. The limits are read from the slow Liberty files.
+The driver of any SRAM input over 0.58 ns of slew at the slow corner also
+gets the next stronger cell, against the views' 0.5952 ns. On rel-10c7d21 the
+routed round's reroute had left ``u_sbuf.u_ram_1_odd`` A_DIN[11] at 0.610 ns
+(``runs/rel-10c7d21.rst``).
 
 Its runs are in ``runs/route-6f.rst`` and ``runs/route-6i.rst``.
 

@@ -215,7 +215,8 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   nets it changes, and runs diode rounds until no net is over the antenna
   ratio. The last stage puts a delay cell at any hold endpoint, buffers
   along any scan link that the reroutes leave over their limits, and a
-  stronger cell at any driver within 2% of its capacitance limit
+  stronger cell at any driver within 2% of its capacitance limit or driving
+  an SRAM input over 0.58 ns of slew
   (`doc/physical.rst`, section *Repairs after routing*).
   `make layout ECO_ROUTED_STAGE=0 ECO_STAGE=1` stops after the first ECO
   stage (the routed and last stages are then off), as route-6e was made,
