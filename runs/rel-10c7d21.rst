@@ -131,6 +131,11 @@ every figure at the typical and fast corners within 0.6 ns. The check fails
 on clk_adc and clk_scan. The output crossing's excess is 2.54 ns slow, 1.60 ns
 typical and 1.09 ns fast.
 
-The full ``make signoff`` of rel-10c7d21 (DRC, LVS, IR, gate-level runs,
-RTL comparison and the own checks) was still running when the working
-session's results were landed, and its figures are not recorded here.
+The full ``make signoff SIGNOFF_ARGS=--record`` of rel-10c7d21 had, when the
+working session's results were landed, ended these checks: lock, design,
+bench, placement, size, antenna, structure, crossings (with the new entry
+for ``u_out.pkt_released``), equiv, grid, parasitics, macros, corners,
+coverage, mutants, constrained, clocks, exceptions, sdc, gatesim (24 of 24),
+power, routing, rtl, IR and LVS passed; electrical failed on the A_DIN[11]
+slew as above; slack open. DRC, and the own checks that follow sign-off,
+were still running, so ``runs/signoff.csv`` is not from this run.

@@ -38,10 +38,11 @@ setup -0.64 ns at the slow corner (1,325 of 13,999 endpoints), hold +0.035
 ns, and one SRAM input over its slew limit (0.610 ns against 0.595 ns at
 `u_sbuf.u_ram_1_odd` A_DIN[11], which fails the electrical check). The last
 stage now upsizes such drivers, and on a copy of the layout (trial s1) that
-cleared the electrical check with setup and hold unchanged. The full `make signoff` of rel-10c7d21, with
-DRC, LVS, IR, the gate-level runs, the RTL comparison and the own checks,
-had not finished when this README was written, so rel-10c7d21 is not a
-release.
+cleared the electrical check with setup and hold unchanged. Its full `make signoff` had, when this README was
+written, passed every check it had ended (crossings, equiv, gatesim, rtl,
+LVS, IR, routing, clocks and 20 more) except electrical, on that pin, with
+slack open; DRC and the own checks after it were still running, so
+rel-10c7d21 is not a release.
 
 Release 1.0 is commit 279945c, and its layout, **rel-279945c**
 (`runs/rel-f57e671.rst`), is the last layout with a full sign-off. It is of
