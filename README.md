@@ -197,9 +197,9 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   Its flow runs in `build/ci` with synthesis left without the generic ABC
   pass's SAT sweep, which takes 21 of the 24 minutes of the layout flow's
   synthesis and changes the cell area by under 0.1% (`runs/ci-3.rst`).
-  A clean clone of f56d2ed (the frozen RTL) passed `.ci/run` in 18 minutes
-  28 seconds with an empty HOME, beside the synthesis and placement of a
-  flow run.
+  A clean clone of bafbcba passed `.ci/run` in 13 minutes 58 seconds with
+  an empty HOME, beside a sign-off run (and one of f56d2ed in 18 minutes 28
+  seconds beside a flow run). Later commits change only documents.
 - `make place`, `make cts`, `make route`, `make eco`, `make eco-routed`,
   `make eco-last` and `make layout` run the flow through placement, the
   clock trees, routing, the three stages of repairs after routing and the
