@@ -169,7 +169,11 @@ if {$pass eq "tree"} {
 
   # SRAM CLOCK PINS
   # Taken off before the tree is built, so that the tree builder balances the
-  # registers alone, and hung back on the tree afterwards a little earlier.
+  # registers alone, and hung back on the tree afterwards. Every A port only
+  # writes and every B port only reads, so only B_CLK is led, for the read
+  # paths. On rel-10c7d21 the led A_CLK pins of the sample buffer sat up to
+  # 0.42 ns ahead of the clk_adc registers and took the domain's skew to
+  # 0.73 ns, for no path's gain.
   set macro_clocks {}
   foreach inst $macros {
     foreach pin {A_CLK B_CLK} {
@@ -464,7 +468,7 @@ if {$pass eq "tree"} {
   # to the macro is not in that estimate, so a few rounds then move each
   # chain one level up or down the branch, and the level that came closest to
   # the lead within the slew target is kept.
-  set lead $::env(CTS_MACRO_LEAD)
+  proc pin_lead {pin} { return [expr {$pin eq "B_CLK" ? $::env(CTS_MACRO_LEAD) : $::env(CTS_MACRO_WRITE_LEAD)}] }
   set macro_master [$db findMaster $::env(CTS_MACRO_BUF)]
   set hung {}
   foreach entry $macro_clocks {
@@ -490,7 +494,7 @@ if {$pass eq "tree"} {
     set leaf_delay [expr {[arrival [pin_name $nearest]] - [arrival [pin_name $leaf_input]]}]
 
     # The branch from the leaf's parent net up to the root
-    set target [expr {[dict get $register_latency $clock] - $lead}]
+    set target [expr {[dict get $register_latency $clock] - [pin_lead $pin]}]
     set branch {}
     set level 0
     set best_error 1e18
@@ -573,7 +577,8 @@ if {$pass eq "tree"} {
     foreach entry $hung {
       set clock [dict get $entry clock]
       set level [dict get $entry level]
-      set error [expr {[dict get $register_latency $clock] - [arrival "[[dict get $entry inst] getName]/[dict get $entry pin]"] - $lead}]
+      set error [expr {[dict get $register_latency $clock] - [arrival "[[dict get $entry inst] getName]/[dict get $entry pin]"] \
+        - [pin_lead [dict get $entry pin]]}]
       if {[macro_slew $entry] > $::env(CTS_SLEW_TARGET)} {
         dict set entry ceiling $level
         set level [expr {$level - 1}]

@@ -114,8 +114,10 @@ export CTS_FEED_BUF         := sg13g2_buf_16
 export CTS_FEED_DISTANCE    := 400
 # Slew that tree nets and SRAM clock buffers are built to (ns, slow corner)
 export CTS_SLEW_TARGET      := 0.12
-# SRAM clock pins run this far ahead of their domain's registers (ns)
+# SRAM read (B_CLK) and write (A_CLK) clock pins run this far ahead of
+# their domain's registers (ns)
 export CTS_MACRO_LEAD       := 0.3
+export CTS_MACRO_WRITE_LEAD := 0.0
 export CTS_MACRO_BUF        := sg13g2_buf_16
 # Leaf clusters more than this ahead of their domain's latest register are padded (ns)
 export CTS_SKEW_TARGET      := 0.25
