@@ -126,6 +126,26 @@ foreach sta_pin $links {
   puts $summary [format "%d buffers for %s, %.0f um from its driver" $count [get_full_name $sta_pin] $length]
 }
 
+# SETUP PATHS
+# The routed round repairs slew, capacitance and hold, not setup. On
+# rel-10c7d21 the worst paths (-0.64 ns into u_acs.pm_copy) ran from a
+# tracker register's sdfrbpq_1 into 0.071 pF (0.60 ns) and through two
+# placement buffers of drive 1, one of them with eight loads (0.40 ns of
+# slew). Cells on failing paths are sized in place, with no new buffers, so
+# that only their own nets are routed again.
+set before [llength [lmap inst [$block getInsts] { if {[eco_changed $inst]} { set inst } else continue }]]
+# The resizer's cell swaps stop in the global router's callback (signal 11
+# in addDirtyNet) unless an incremental global route is open. Its guides
+# are redrawn below with every other changed net's.
+global_route -start_incremental
+eco_functional_mode
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -skip_vt_swap \
+  -skip_crit_vt_swap -repair_tns $::env(ECO_LAST_SETUP_TNS) -max_passes $::env(ECO_LAST_SETUP_PASSES)
+eco_free_test_pins
+global_route -end_incremental
+set sized [expr {[llength [lmap inst [$block getInsts] { if {[eco_changed $inst]} { set inst } else continue }]] - $before}]
+puts $summary "cells sized for setup $sized"
+
 # DRIVERS AT THEIR CAPACITANCE LIMIT
 # The routed round upsizes the drivers over their limit before its detailed
 # route and diode rounds, which can add to a net again. On the clean run of
@@ -244,7 +264,7 @@ puts $summary "macro input drivers upsized for slew [llength $slew_upsized]: [jo
 puts $summary "macro inputs left over the slew [llength $slew_left]: [join $slew_left {; }]"
 
 # ROUTE
-set changes [expr {$hold_cells + $buffers + [llength $upsized] + [llength $slew_upsized]}]
+set changes [expr {$hold_cells + $buffers + $sized + [llength $upsized] + [llength $slew_upsized]}]
 if {$changes} {
   set changed [eco_legalize]
   set to_route [eco_unwire]
@@ -255,8 +275,27 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 if {$changes} {
   check_placement -verbose
-  detailed_route -droute_end_iter $::env(ECO_ROUTED_DRT_END_ITERATION) -output_drc $reports/eco_last_drt_violations.rpt \
-    -drc_report_iter_step 5 -verbose 1
+  set route_args [list -droute_end_iter $::env(ECO_ROUTED_DRT_END_ITERATION) -output_drc $reports/eco_last_drt_violations.rpt \
+    -drc_report_iter_step 5 -verbose 1]
+  detailed_route {*}$route_args
+
+  # DIODE ROUNDS
+  # The setup sizing routes some 1,500 nets again, and in its trial on
+  # rel-10c7d21 14 of them came out over the antenna ratio. They get the
+  # routed round's diode rounds (flow/eco_routed_antenna.tcl).
+  estimate_parasitics -placement
+  set antenna_rounds 0
+  while {$antenna_rounds < $::env(ECO_ROUTED_ANTENNA_ROUNDS) && [check_antennas]} {
+    puts $summary "diode round [expr {$antenna_rounds + 1}]: [ant::antenna_violation_count] nets over the antenna ratio"
+    flush $summary
+    remove_fillers
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
   eco_route_end $summary $reports/eco_last_antennas.txt
 }
 close $summary

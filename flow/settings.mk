@@ -230,6 +230,10 @@ export ECO_ROUTED_ANTENNA_ROUNDS := 4
 export ECO_LAST_HOLD_MARGIN := 0.02
 export ECO_LAST_SETUP_GUARD := 1.0
 export ECO_LAST_HOLD_CELL   := sg13g2_dlygate4sd1_1
+# Setup sizing on the failing paths: passes, and share of failing
+# endpoints worked on (percent)
+export ECO_LAST_SETUP_PASSES := 10
+export ECO_LAST_SETUP_TNS    := 100
 # Drivers whose net reaches their capacitance limit less this share (percent)
 # at the slow corner get the next stronger cell
 export ECO_LAST_CAP_MARGIN  := 2
