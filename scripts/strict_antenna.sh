@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 set -euo pipefail
 gds=$1 work=$2 report=$3
+# klayout reads a relative report path from the GDS's folder
+gds=$(realpath -m "$gds") work=$(realpath -m "$work")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [[ -f $gds ]] || { echo "strict antenna: no GDS $gds"; exit 1; }
 [[ -f $deck_dir/antenna.drc ]] || { echo "strict antenna: no deck $deck_dir/antenna.drc"; exit 1; }
