@@ -326,8 +326,12 @@ them. ``flow/cts.tcl`` builds the trees in this order:
 - Leaf buffers whose registers arrive more than CTS_SKEW_TARGET (0.25 ns)
   ahead of their domain's latest register get buffers at their inputs.
 - Each SRAM clock pin hangs on an ancestor net of its nearest register leaf
-  through a short buffer chain, aiming at CTS_MACRO_LEAD (0.3 ns) ahead of
-  the registers.
+  through a short buffer chain. The read ports' B_CLK aims at CTS_MACRO_LEAD
+  (0.3 ns) ahead of the registers, for the read paths. The write ports'
+  A_CLK aims at the registers (CTS_MACRO_WRITE_LEAD, 0 ns), since a write
+  gains nothing from an early clock, and led A_CLK pins took the clk_adc
+  skew over every sink to 0.730 ns on rel-10c7d21 (0.482 ns on
+  rel-4655820).
 - The earlier of clk_adc and clk_core is padded on its own port feed until
   their register means agree; each shift tree is padded on its clk_scan
   feed, which only shift mode uses.
@@ -528,6 +532,16 @@ antenna ratio gets buffers along its link, one per 150 um: on route-6i two
 links of 307 and 414 um kept their diodes joined to the net only above
 Metal2, and read 246 and 303 against 200 there. One detailed route follows.
 
+The routed rounds do not repair setup, so the last stage then sizes the
+cells of the failing paths in place (``repair_timing -setup`` with buffering,
+cloning, buffer removal and pin swaps off). The resizer's cell swaps crash
+in the global router's callback unless an incremental global route is open,
+so the sizing runs inside ``global_route -start_incremental`` and
+``-end_incremental``. On rel-4655820 it sized 603 cells, the reroute of
+their 1,588 nets left 4 over the antenna ratio, and one round of the routed
+ECO's diode repair cleared them. Setup went from -0.65 ns after the routed
+round to -0.31 ns (``runs/rel-4655820.rst``).
+
 Last, every cell output whose net reaches its Liberty capacitance limit
 less 2% at the slow corner gets the next stronger cell of its kind. On the
 clean run of f57e671 the routed round had upsized the one driver over its
@@ -539,7 +553,7 @@ gets the next stronger cell, against the views' 0.5952 ns. On rel-10c7d21 the
 routed round's reroute had left ``u_sbuf.u_ram_1_odd`` A_DIN[11] at 0.610 ns
 (``runs/rel-10c7d21.rst``).
 
-Its runs are in ``runs/route-6f.rst`` and ``runs/route-6i.rst``.
+Its runs are in ``runs/route-6f.rst``, ``runs/route-6i.rst`` and ``runs/rel-4655820.rst``.
 
 Budgets
 -------

@@ -168,3 +168,8 @@ rel-10c7d21,routed eco,-0.585,-293.8,0.050,,0,,,"first extraction -1.311 (142 sl
 rel-10c7d21,finish,-0.637,-305.6,0.035,,0,1486580,0.6296,"1 slew pin over: u_sbuf.u_ram_1_odd A_DIN[11] 0.610 ns"
 rel-10c7d21,sign-off checks run alone,-0.637,-305.6,0.035,,,,,"slack open (1,325 of 13,999 endpoints); electrical fails on A_DIN[11] 0.6104 against 0.5952; clocks, routing, antenna, parasitics, size pass; full sign-off not finished"
 rel-10c7d21-s1,finish,-0.637,-305.6,0.035,,0,1486589,0.6296,"630fd2b's last stage on a copy of rel-10c7d21: A_DIN[11] driver upsized to buf_8; no slew pin over; sign-off electrical passes, slack open"
+rel-8f3e18e,sign-off,-0.637,-305.6,0.035,,0,1486589,0.6296,"main's last stage on rel-10c7d21: SIGNOFF OPEN, slack only (1,325 of 13,999); DRC passes; own clock check fails (clk_adc 0.730); strict antenna could not save its report"
+rel-10c7d21-s2,finish,-0.281,-20.4,0.035,,0,1489332,0.6302,"setup sizing inside an incremental global route on a copy: 634 cells, 1,573 nets rerouted, 14 nets over the antenna ratio"
+rel-4655820,global route,-1.302,-1241.0,-0.014,0,,,,"A_CLK pins on time, B_CLK led 0.3 ns"
+rel-4655820,finish,-0.308,-13.2,0.019,,0,1490112,0.6303,"603 cells sized; one diode round (4 nets to 0)"
+rel-4655820,sign-off,-0.308,-13.2,0.019,,0,1490112,0.6303,"SIGNOFF OPEN, slack only (226 of 13,999); own clock check: clk_adc 0.482, clk_scan shift 0.724 (fails), crossing excess 2.54"

@@ -31,45 +31,44 @@ five defects that the layout of release 1.0 still has:
   different edges; each synchronizer's asynchronous output now waits for both.
 
 Each repair has a test that failed before it and passes after it
-(`doc/verification.rst`). A clean run of the frozen RTL from synthesis,
-**rel-10c7d21** (`runs/rel-10c7d21.rst`), reached a finished layout. Sign-off's
-slack, electrical, clock, routing and antenna checks, run alone on it, give
-setup -0.64 ns at the slow corner (1,325 of 13,999 endpoints), hold +0.035
-ns, and one SRAM input over its slew limit (0.610 ns against 0.595 ns at
-`u_sbuf.u_ram_1_odd` A_DIN[11], which fails the electrical check). The last
-stage now upsizes such drivers, and on a copy of the layout (trial s1) that
-cleared the electrical check with setup and hold unchanged. Its full `make signoff` had, when this README was
-written, passed every check it had ended (crossings, equiv, gatesim, rtl,
-LVS, IR, routing, clocks and 20 more) except electrical, on that pin, with
-slack open; DRC and the own checks after it were still running, so
-rel-10c7d21 is not a release.
+(`doc/verification.rst`).
 
-Release 1.0 is commit 279945c, and its layout, **rel-279945c**
-(`runs/rel-f57e671.rst`), is the last layout with a full sign-off. It is of
-the RTL before the repairs. Its `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF OPEN with
-28 checks passed and only slack open. The figures below are from it unless
-another run is named. Open items:
+The layout of main is **rel-4655820** (`runs/rel-4655820.rst`): the stages
+up to placement of a clean run of the frozen RTL from synthesis, then the
+present flow from the clock trees on. Its `make signoff
+SIGNOFF_ARGS=--record` ended SIGNOFF OPEN with 29 checks passed (DRC, LVS,
+IR, equivalence, crossings, gate-level simulation, RTL comparison among
+them) and only slack open. Setup misses by 0.31 ns at the slow corner (226 of
+13,999 endpoints), and hold passes (+0.019 ns). Against rel-10c7d21 (-0.64
+ns), the last stage now sizes the cells of the failing paths, and the tree
+no longer leads the SRAM write clocks. A run of main's previous flow on
+rel-10c7d21's databases, rel-8f3e18e, gave the same sign-off result at -0.64
+ns.
 
-- Setup at the slow corner: -0.70 ns, 1,187 of 13,833 endpoints, from the
-  ACS path-metric copies (`u_acs.pm_copy[520]` to `u_acs.pm_copy[620]`) and
-  the tracker update of the winner's tracker. It is the only item that
-  sign-off leaves open (`signoff/pending`).
+Release 1.0 is commit 279945c (`runs/rel-f57e671.rst`), of the RTL before
+the repairs. Open items:
+
+- Setup at the slow corner: -0.31 ns, 226 of 13,999 endpoints, worst from
+  `dec[48]` into the tracker advance (`u_track.advance_n[39]`), then the
+  ACS path-metric copies. It is the only item that sign-off leaves open
+  (`signoff/pending`).
 - Clock skew, taken over every clock sink of a domain and over both ends of
-  each clk_adc and clk_core exchange path: not met in any layout so far
-  (`signoff/pending`, row clock-skew). On rel-10c7d21 clk_adc reads 0.730 ns
-  at the slow corner, with its macro clock pins up to 0.42 ns ahead of the
-  mean flop, and clk_core 0.534 ns.
+  each clk_adc and clk_core exchange path: clk_adc 0.482 ns, clk_core 0.556
+  ns and exchange 0.497 ns meet 0.6 ns at the slow corner, but clk_scan in
+  shift mode reads 0.724 ns (`signoff/pending`, row clock-skew).
 - Output crossing: three clk_pkt cycles hold only in zero-delay simulation.
-  On rel-10c7d21 a beat can take up to 2.54 ns more at the slow corner
+  On rel-4655820 a beat can take up to 2.54 ns more at the slow corner
   (`signoff/pending`, row output-crossing).
+- The strict antenna run on rel-4655820's GDS had not ended when this README
+  was written (its first try failed to save its report, mended in 15dbd9d).
 - With TRACKERS = 4, a packet's header may stay wrong well past symbol 15
   while the trackers acquire the carrier phase (1.8% of headers), and about
   1% of DPSK packets with short headers leave the header at a false
   frequency and slip to their end (specification, *Packet-start markers*).
 
-![Routed layout](runs/rel-10c7d21/layout.png)
+![Routed layout](runs/rel-4655820/layout.png)
 
-The picture is the routed design of rel-10c7d21: the sample-buffer column on
+The picture is the routed design of rel-4655820: the sample-buffer column on
 the west edge, the four context macros in rows along the north and south
 edges at the east end, and the engine between them, with the ACS square in
 its lower middle, where the eight state copies of the loop stand as blocks.
@@ -78,36 +77,34 @@ its lower middle, where the eight state copies of the loop stand as blocks.
 
 RTL figures (throughput, latency, output crossing in simulation, mutants and
 coverage) are from the bench on the frozen RTL, 42c149d. Layout figures are
-from rel-279945c, the layout of the RTL before the repairs (`make signoff
-SIGNOFF_ARGS=--record` at 279945c; sign-off figures in `runs/signoff.csv`,
-hand-off reports in `runs/rel-279945c/handoff/`), unless another run is
-named. Its own-check figures come from the checks run by hand on its build
-folder beside its sign-off, reading sign-off's extraction. Records are in
-`runs/`.
+from rel-4655820 (`make signoff SIGNOFF_ARGS=--record` at 4655820; sign-off
+figures in `runs/signoff.csv`, own checks from the same run, reading
+sign-off's extraction), unless another run is named. Figures of release
+1.0's layout, rel-279945c, are named as such. Records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | rel-10c7d21 (repaired RTL): -0.64 ns, 1,325 of 13,999 endpoints (not met). rel-279945c: -0.70 ns, 1,187 of 13,833 endpoints (not met): the ACS copies and the tracker update; -0.16 ns placed, -0.26 ns with clock trees, -1.35 ns on the guide route with no overflow, -0.67 ns on the first route's extraction; route-7 (RTL of 6c2907b): -1.74 ns | sign-off's slack check on rel-10c7d21; rel-279945c sign-off; rel-f57e671 stages |
-| hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.019 ns, shift mode, fast) | rel-279945c sign-off and hand-off reports |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -0.31 ns, 226 of 13,999 endpoints, TNS -13.2 ns (not met): the tracker advance and the ACS copies; -1.30 ns on the guide route with no overflow, -0.65 ns after the routed ECO round. rel-8f3e18e (previous flow, same RTL): -0.64 ns, 1,325 endpoints. rel-279945c: -0.70 ns | rel-4655820 sign-off and stage reports; rel-8f3e18e and rel-279945c sign-off |
+| hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.019 ns) | rel-4655820 sign-off |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
-| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the frozen RTL; the same in rel-279945c's gate-level runs | bench; rel-279945c sign-off (gatesim passes) |
-| output crossing | at most 3 clk_pkt cycles | 3 cycles in zero-delay simulation; on rel-10c7d21 a beat can take up to 2.54 ns more at the slow corner, 1.60 ns typical and 1.09 ns fast (not met) | bench, workload run; own clock check on rel-10c7d21 |
-| scan | 16 chains within 5% | 16 chains of 414 or 415 flops (6,632 in all, spread 0.24%), 2 lockup latches; every chain shifts in the final netlist | rel-279945c, own scan shift run on the final netlist |
-| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 57.09% in the same outline and ends at 63.00% | rel-279945c, own utilization check |
+| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the frozen RTL; gate-level runs of rel-4655820 pass | bench; rel-4655820 sign-off (gatesim 24 of 24) |
+| output crossing | at most 3 clk_pkt cycles | 3 cycles in zero-delay simulation; on the layout a beat can take up to 2.54 ns more at the slow corner, 1.60 ns typical and 1.09 ns fast (not met) | bench, workload run; own clock check on rel-4655820 |
+| scan | 16 chains within 5% | 16 chains of 419 or 420 flops (6,716 in all, spread 0.24%), 2 lockup latches; every chain shifts in the final netlist | rel-4655820, own floorplan check and scan shift run |
+| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 57.04% in the same outline and ends at 63.03% | rel-4655820, own utilization check |
 | instances | about 32,000 (estimate) | 83,280 cells, buffers and ties aside, at TRACKERS = 4 (route-7's RTL: 72,745) | rel-279945c sign-off (size) |
-| insertion delay | at most 3.0 ns | 2.68 ns at most (clk_adc, func, slow); 2.34 ns for clk_core | rel-279945c, own clock check |
-| skew | 0.6 ns over every clock sink of a domain and over both ends of the clk_adc/clk_core exchange paths | not met. rel-10c7d21 (slow, sign-off's extraction): clk_adc and clk_scan 0.730 ns (not met; flops alone 0.491 ns, macros 0.22 to 0.42 ns ahead of the mean flop), clk_core 0.534 ns, clk_pkt 0.046 ns, exchange 0.518 ns func and 0.491 ns shift; every figure at the typical and fast corners within 0.6 ns. rel-279945c (hand-off reports, flops and macro clock pins at the slow corner): clk_core 0.72 ns, clk_adc 0.89 ns, clk_adc flops alone 0.627 ns, clk_pkt 0.07 ns; present flow at its clock trees: clk_core 0.700 ns, clk_adc 0.790 ns, exchange 0.533 ns (slow) | own clock check on rel-10c7d21 with the extraction of sign-off's checks run alone; rel-279945c hand-off reports; own clock check on the CTS database of f9a1677 |
-| clock slew | 150 ps | 111 ps at most at the typical corner, every clock pin in both modes | rel-279945c sign-off |
-| hold-fix cells | under 8% of cell area | 0.46%: 422 cells, 6,889.4 um2 (234 macro, 3 scan shift, 0 cross-domain; 185 other: 84 on clk_adc input-port paths, 1 on a shift-mode input-port path, 94 on m_axis output paths, 1 on a clk_adc register path and 5 on shift-mode register paths, each class with its reason in the report) | rel-279945c, own hold-fix check |
-| slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-279945c sign-off |
-| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 9 gates flagged, worst 201.2, none over 220, every rule run | rel-279945c sign-off and own strict antenna run |
-| static IR drop | 3% per rail | 0.18% VSS, 0.20% VDD (2.1 and 2.4 mV) | rel-279945c sign-off |
-| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-279945c sign-off |
-| DRC | clean | clean (the kit's deck, 862 rules, macros as black boxes; density not checked by sign-off) | rel-279945c sign-off |
-| TopMetal2 spacing | TM2.bR | no violation | rel-279945c, own check |
-| RTL comparison | final netlist equal to the RTL | passes against the RTL of 279945c (the state copies) | rel-279945c sign-off |
+| insertion delay | at most 3.0 ns | 2.45 ns at most (clk_scan, shift, slow); 2.22 ns for clk_core | rel-4655820, own clock check |
+| skew | 0.6 ns over every clock sink of a domain and over both ends of the clk_adc/clk_core exchange paths | not met in shift mode. Slow corner: clk_adc 0.482 ns, clk_core 0.556 ns, clk_pkt 0.054 ns, exchange 0.497 ns func and 0.448 ns shift, clk_scan 0.724 ns (not met); every figure within 0.6 ns at the typical and fast corners. rel-8f3e18e: clk_adc and clk_scan 0.730 ns | own clock check on rel-4655820 and rel-8f3e18e |
+| clock slew | 150 ps | passes at every clock pin in both modes | rel-4655820 sign-off and own clock slew check |
+| hold-fix cells | under 8% of cell area | 0.63%: 575 cells, 9,389.7 um2 (403 macro, 3 scan shift, 0 cross-domain, 169 other, each class with its reason in the report) | rel-4655820, own hold-fix check |
+| slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-4655820 sign-off |
+| antennas | none | no net over the ratio; the stricter deck on the GDS had not ended when this was written (rel-279945c: 9 gates flagged, worst 201.2, none over 220) | rel-4655820 sign-off; rel-279945c own strict antenna run |
+| static IR drop | 3% per rail | passes (rel-279945c: 0.18% VSS, 0.20% VDD) | rel-4655820 sign-off |
+| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-4655820 sign-off |
+| DRC | clean | clean (the kit's deck, macros as black boxes; density not checked by sign-off) | rel-4655820 sign-off |
+| TopMetal2 spacing | TM2.bR | no violation | rel-4655820, own check |
+| RTL comparison | final netlist equal to the RTL | passes against the frozen RTL | rel-4655820 sign-off |
 | mutants, coverage | sign-off bars | 26 of 30 and 18 of 20 caught; lines 99.1%, branches 99.1% | frozen RTL, sign-off's mutants and coverage |
-| power | for information | 115.0 mW on the workload (route-7: 112.2 mW) | rel-279945c sign-off |
+| power | for information | 114.6 mW on the workload | rel-4655820 sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
@@ -125,16 +122,18 @@ The design is one flat level, so its flat timing is the level's own timing.
   series on side branches of the tracker paths, which its whole-design
   reroute made critical (-0.79 ns); with the ECO stage off the layout ends
   at -0.70 ns, but about 1,200 first-route endpoints never had a setup
-  repair on wires. A setup round on the routed wires by sizing only was
-  tried and stopped: once with its `repair_design` buffering the diode nets
-  (-3.00 ns on estimates before the sizing), and once, without it, with a
-  crash of the resizer in the global router's callback (Signal 11 in
-  `grt::GlobalRouter::addDirtyNet` from `SizeUpMove`) (`runs/rel-f57e671.rst`).
-- Clock skew. Taken over every clock sink, the SRAM clock pins, which the
-  tree leads by 0.3 ns (`CTS_MACRO_LEAD`) for their read paths, set the
-  lower end of the clk_adc span (0.730 ns on rel-10c7d21, 0.491 ns over its
-  flops alone). No stage balances the leaves on the routed
-  layout yet.
+  repair on wires. A setup round by sizing only on the routed wires
+  crashed in the global router's callback on rel-f57e671 (Signal 11 in
+  `grt::GlobalRouter::addDirtyNet` from `SizeUpMove`). Run inside an
+  incremental global route, it now closes most of the routed misses in the
+  last stage: rel-4655820 ends at -0.31 ns from -0.65 ns after the routed
+  round, with the worst paths at the tracker advance, where sizing alone
+  found no more.
+- Clock skew. With the write clocks on time, clk_adc meets 0.6 ns (0.482
+  ns). In shift mode clk_scan spans the clk_adc and clk_core trees, whose
+  shift feeds are not padded to the functional latency, and the read clock
+  pins, led 0.3 ns for their read paths (`CTS_MACRO_LEAD`), sit up to 0.43
+  ns ahead of the mean flop. No stage balances the shift trees yet.
 - Output crossing. The write pointer reaches its first clk_pkt synchronizer
   stage later than the clk_core edge that writes it by the clk_core
   insertion, clock-to-output and wire, less the clk_pkt insertion. The worst
