@@ -196,9 +196,10 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   Its flow runs in `build/ci` with synthesis left without the generic ABC
   pass's SAT sweep, which takes 21 of the 24 minutes of the layout flow's
   synthesis and changes the cell area by under 0.1% (`runs/ci-3.rst`).
-  A clean clone of bafbcba passed `.ci/run` in 13 minutes 58 seconds with
-  an empty HOME, beside a sign-off run (and one of f56d2ed in 18 minutes 28
-  seconds beside a flow run). Later commits change only documents.
+  A clean clone of 15dbd9d's tree passed `.ci/run` in 10 minutes 6 seconds
+  with an empty HOME, beside two strict antenna runs (bafbcba took 13
+  minutes 58 seconds beside a sign-off run). Later commits change only
+  documents and run records.
 - `make place`, `make cts`, `make route`, `make eco`, `make eco-routed`,
   `make eco-last` and `make layout` run the flow through placement, the
   clock trees, routing, the three stages of repairs after routing and the
