@@ -89,9 +89,10 @@ the functional latency, so the read macro pins (0.43 ns ahead of the mean
 flop) and the latest clk_adc registers set it. The output crossing is
 unchanged, as expected, since neither change touched it.
 
-Not run or not finished
------------------------
+Strict antenna
+--------------
 
-The strict antenna run of both builds was started again after the fix and
-had not ended when this record was written. A clean clone of 15dbd9d was
-started on ``.ci/run`` at the same time.
+Run again after 15dbd9d on both GDS files, each in about 25 minutes: rel-4655820
+flags 2 gates and rel-8f3e18e 6, worst cumulative ratio 200.3 in both, none
+over 220. A clean clone of 15dbd9d's tree passed ``.ci/run`` in 10 minutes 6
+seconds with an empty HOME.

@@ -59,8 +59,6 @@ the repairs. Open items:
 - Output crossing: three clk_pkt cycles hold only in zero-delay simulation.
   On rel-4655820 a beat can take up to 2.54 ns more at the slow corner
   (`signoff/pending`, row output-crossing).
-- The strict antenna run on rel-4655820's GDS had not ended when this README
-  was written (its first try failed to save its report, mended in 15dbd9d).
 - With TRACKERS = 4, a packet's header may stay wrong well past symbol 15
   while the trackers acquire the carrier phase (1.8% of headers), and about
   1% of DPSK packets with short headers leave the header at a false
@@ -97,7 +95,7 @@ sign-off's extraction), unless another run is named. Figures of release
 | clock slew | 150 ps | passes at every clock pin in both modes | rel-4655820 sign-off and own clock slew check |
 | hold-fix cells | under 8% of cell area | 0.63%: 575 cells, 9,389.7 um2 (403 macro, 3 scan shift, 0 cross-domain, 169 other, each class with its reason in the report) | rel-4655820, own hold-fix check |
 | slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-4655820 sign-off |
-| antennas | none | no net over the ratio; the stricter deck on the GDS had not ended when this was written (rel-279945c: 9 gates flagged, worst 201.2, none over 220) | rel-4655820 sign-off; rel-279945c own strict antenna run |
+| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 2 gates flagged, worst 200.3, none over 220 | rel-4655820 sign-off and own strict antenna run |
 | static IR drop | 3% per rail | passes (rel-279945c: 0.18% VSS, 0.20% VDD) | rel-4655820 sign-off |
 | routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-4655820 sign-off |
 | DRC | clean | clean (the kit's deck, macros as black boxes; density not checked by sign-off) | rel-4655820 sign-off |
