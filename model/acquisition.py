@@ -22,12 +22,12 @@ class Recorder(model.Model):
 
     def __init__(self, **options):
         super().__init__(strict=False, **options)
-        self.after = {}               # (channel, block) -> (theta, omega) of trk(winner)
+        self.after = {}               # (channel, block) -> (theta, omega) of the winner's tracker
 
     def run_block(self, channels, block, xi, xq):
         result = super().run_block(channels, block, xi, xq)
         for lane, channel in enumerate(channels):
-            j = self.trk[result["winner"][lane]]
+            j = result["map"][lane, result["winner"][lane]]
             self.after[(channel, block)] = (int(result["theta"][lane, j]), int(result["omega"][lane, j]))
         return result
 

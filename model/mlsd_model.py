@@ -298,6 +298,7 @@ class Contexts:
         self.complete_prev = np.zeros(n, dtype=bool)
         self.complete_cur = np.zeros(n, dtype=bool)
         self.restarts = np.zeros(n, dtype=np.int64)
+        self.followed = np.zeros((n, trackers - 1), dtype=np.int64)   # state of trackers 1 to T - 1
 
     def configure(self, channel, word):
         p = self.parameters
@@ -318,6 +319,7 @@ class Contexts:
         self.inpkt[channel] = True
         self.cnt[channel] = -offset
         self.winner[channel] = 0
+        self.followed[channel] = 0
 
 
 class Block:
@@ -366,7 +368,6 @@ class Model:
             package_constant("ENGINE_OFFSET", DEFAULT_ENGINE_OFFSET)
         self.spacing = package_constant("JOB_SPACING", DEFAULT_JOB_SPACING)
         self.index_start = package_constant("INDEX_START", DEFAULT_INDEX_START)
-        self.trk = np.minimum(STATE, self.trackers - 1)
         self.memory = np.zeros((CHANNELS, RING_DWORDS, 2), dtype=np.int64) if memory is None \
             else np.array(memory, dtype=np.int64)
         self.trace = trace
@@ -455,6 +456,7 @@ class Model:
         anc1 = np.zeros((lanes, STATES), dtype=np.int64)
         anc2 = np.zeros((lanes, STATES), dtype=np.int64)
         theta_history = [ctx.theta[ch].copy()]          # entry u + 1 holds the trackers of step u
+        map_history = [self.tracker_map_at_start(ctx.winner[ch], ctx.followed[ch])]
         omega_history = [ctx.omega[ch].copy()]
         delta = DELTA[p["isi"]]                          # [lane, dd]
         dpsk_allowed = np.where((p["rate"] == 1)[:, None, None], DQPSK_ALLOWED, EDPSK_ALLOWED)
@@ -484,7 +486,7 @@ class Model:
                 select = anc1
             else:
                 select = anc2
-            tracker = self.trk[select]                                     # [lane, p]
+            tracker = np.take_along_axis(map_history[step + 1 - L], select, axis=1)   # [lane, p]
             cand = (pm[:, None, :] + bm[lane[:, None, None], tracker[:, None, :],
                                         STATE[None, :, None], DD[None, :, :]]) % 1024
             allowed = np.where(is_gfsk[:, None, None], GFSK_ALLOWED, dpsk_allowed)
@@ -513,7 +515,7 @@ class Model:
             # tracker update through the trackers of step u - 1
             theta_prev = theta_history[step]
             omega_prev = omega_history[step]
-            source = self.trk[dec]
+            source = np.take_along_axis(map_history[step], dec, axis=1)
             theta_j = np.take_along_axis(theta_prev, source, axis=1)
             omega_j = np.take_along_axis(omega_prev, source, axis=1)
             beta = np.where(is_gfsk[:, None], p["hphase"][:, None] * (2 * (STATE[None, :] & 1) - 1), 0)
@@ -523,11 +525,14 @@ class Model:
             eps = wrap10(phi[:, None] - base - gamma)
             theta_state = (base + rnd(eps, p["kp"][:, None])) % 1024
             omega_state = np.clip(omega_j + rnd(eps, p["ki"][:, None]), -512, 511)
-            theta_new = theta_state[:, :T].copy()
-            omega_new = omega_state[:, :T].copy()
-            if T < STATES:
-                theta_new[:, T - 1] = theta_state[lane, winner]
-                omega_new[:, T - 1] = omega_state[lane, winner]
+            if T == STATES:
+                theta_new = theta_state.copy()
+                omega_new = omega_state.copy()
+                map_history.append(map_history[-1])
+            else:
+                theta_new, omega_new, state_map, followed = self.ranked_update(
+                    pm, winner_allowed, theta_state, omega_state)
+                map_history.append(state_map)
             theta_history.append(theta_new)
             omega_history.append(omega_new)
 
@@ -544,7 +549,43 @@ class Model:
 
         return {"decisions": decisions, "g": g, "rate": p["rate"], "tau": tau_end, "pm": pm,
                 "survivor": survivor, "winner": winner, "theta": theta_history[-1],
-                "omega": omega_history[-1]}
+                "omega": omega_history[-1], "map": map_history[-1],
+                "followed": followed if T < STATES else ctx.followed[ch]}
+
+    # TRACKERS BY RANK
+
+    def tracker_map_at_start(self, winner, followed):
+        """Tracker of every state for the trackers that the context holds."""
+        lanes = len(winner)
+        if self.trackers == STATES:
+            return np.broadcast_to(STATE, (lanes, STATES)).copy()
+        state_map = np.zeros((lanes, STATES), dtype=np.int64)
+        for k in range(self.trackers - 1, 0, -1):
+            hit = followed[:, k - 1][:, None] == STATE[None, :]
+            state_map = np.where(hit, k, state_map)
+        return np.where(STATE[None, :] == winner[:, None], 0, state_map)
+
+    def ranked_update(self, pm, allowed, theta_state, omega_state):
+        """Tracker k takes the update of the state ranked k among the states that the
+        winner search allows. Every other state takes the winner's tracker, 0."""
+        T = self.trackers
+        diff = (pm[:, :, None] - pm[:, None, :]) % 1024
+        lower = BIT_INDEX[:, None] < BIT_INDEX[None, :]
+        beats = (diff > 512) | (((diff == 0) | (diff == 512)) & lower)        # [lane, a, b]
+        beats &= allowed[:, :, None] & ~np.eye(STATES, dtype=bool)[None]
+        rank = np.where(allowed, beats.sum(axis=1), STATES)
+        theta_new = np.zeros((len(pm), T), dtype=np.int64)
+        omega_new = np.zeros((len(pm), T), dtype=np.int64)
+        followed = np.zeros((len(pm), T - 1), dtype=np.int64)
+        for k in range(T):
+            hit = rank == k
+            theta_new[:, k] = np.bitwise_or.reduce(np.where(hit, theta_state, 0), axis=1)
+            omega_new[:, k] = np.bitwise_or.reduce(np.where(hit, omega_state & 1023, 0), axis=1)
+            if k:
+                followed[:, k - 1] = np.bitwise_or.reduce(np.where(hit, STATE[None, :], 0), axis=1)
+        omega_new = np.where(omega_new >= 512, omega_new - 1024, omega_new)
+        state_map = np.where(rank < T, rank, 0)
+        return theta_new, omega_new, state_map, followed
 
     # ONE ENGINE FRAME
 
@@ -596,6 +637,7 @@ class Model:
         ctx.winner[ch] = result["winner"]
         ctx.theta[ch] = result["theta"]
         ctx.omega[ch] = result["omega"]
+        ctx.followed[ch] = result["followed"]
         ctx.g_last[ch] = result["g"]
         ctx.rate_last[ch] = result["rate"]
         ctx.cnt[ch] = np.minimum(ctx.cnt[ch] + BLOCK_SYMBOLS, 4095)

@@ -23,21 +23,24 @@ module acs
   input  logic [79:0]                   pm_load_data,
   input  logic                          winner_load,
   input  logic [2:0]                    winner_load_data,
+  input  logic [5:0][2:0]               followed_load_data,
   output logic [7:0][9:0]               pm,
   output logic [2:0]                    winner,       // after the step in the update stage
+  output logic [5:0][2:0]               followed,     // state of trackers 1 to 6 after that step
 
   // DECISIONS
   output logic [7:0][7:0]               dec,          // one-hot predecessor of every state
   output logic [7:0][TRACKERS-1:0]      source,       // one-hot tracker of the predecessor
-  output logic [7:0]                    winner_now    // one-hot, from the path metrics of the step in the update stage
+  output logic [TRACKERS-1:0][7:0]      tracker_pick  // one-hot state of every tracker, for the step in the update stage
 );
 
-  function automatic logic [TRACKERS-1:0] tracker_of(input logic [7:0] state);
-    if (TRACKERS == 8) begin
-      return state[TRACKERS-1:0];
-    end
-    return {|(state >> (TRACKERS - 1)), state[TRACKERS-2:0]};
-  endfunction
+  // TRACKER OF EVERY STATE
+  // With eight trackers tracker j follows state j. With fewer, tracker k
+  // follows the state ranked k by path metric after the step, and every
+  // other state reads the winner's tracker 0. Until the first update of a
+  // block the map comes from the context: the last winner and the states of
+  // trackers 1 and up.
+  logic [7:0][TRACKERS-1:0] state_tracker;  // for the step in the update stage, or the context's
 
   // LOOP REGISTERS
   // pm and pm_n serve the outputs, the context and the winner search. Every
@@ -47,6 +50,7 @@ module acs
   // on the nets that load the copies. Synthesis keeps the copies apart.
   logic [7:0][9:0]          pm_n;                // ~pm, for the winner search
   logic [7:0][TRACKERS-1:0] source_n;            // ~source, apart from dec
+  logic [7:0]               winner_now;          // one-hot, from the path metrics of the step in the update stage
   logic [7:0][TRACKERS-1:0] ancestor_tracker_n;  // ~source, for the tracker of anc2
 
   (* keep *) logic [7:0][7:0][9:0] pm_copy;  // [i][p], pm[p] for state i
@@ -177,14 +181,17 @@ module acs
     // so the tracker of anc2 is the stored tracker of the winner's anc1.
     logic [9:0]          pm_selected;
     logic [TRACKERS-1:0] anc2_tracker;
+    logic [TRACKERS-1:0] win_tracker;
 
     always_comb begin
       pm_selected  = 10'd0;
       anc2_tracker = '0;
+      win_tracker  = '0;
       for (int p = 0; p < 8; p++) begin
         if (win[p]) begin
           pm_selected  = pm_selected | candidate[p];
           anc2_tracker = anc2_tracker | ~ancestor_tracker_n[p];
+          win_tracker  = win_tracker | state_tracker[p];
         end
       end
     end
@@ -209,7 +216,7 @@ module acs
     always_ff @(posedge clk) begin
       if (acs_valid) begin
         dec[i]                <= win;
-        ancestor_tracker_n[i] <= ~tracker_of(win);
+        ancestor_tracker_n[i] <= ~win_tracker;
       end
     end
 
@@ -217,15 +224,15 @@ module acs
     // loaded in every cycle. The missing enable also keeps it apart from
     // ancestor_tracker_n.
     always_ff @(posedge clk) begin
-      source_n[i] <= ~tracker_of(win);
+      source_n[i] <= ~win_tracker;
     end
 
     assign source[i] = ~source_n[i];
 
     // State i is a predecessor of the next step, with L = 2 after the first
     // step of a block and L = 3 after every other.
-    assign pred_tracker_next[i] = !acs_valid ? tracker_of(8'(1) << i)
-                                : ((acs_l == 2'd1) ? tracker_of(win) : anc2_tracker);
+    assign pred_tracker_next[i] = !acs_valid ? state_tracker[i]
+                                : ((acs_l == 2'd1) ? win_tracker : anc2_tracker);
   end
 
   // COPIES OF THE LOOP REGISTERS
@@ -235,7 +242,7 @@ module acs
       always_ff @(posedge clk) begin
         if (!rst_sync_n) begin
           pm_copy[i][p]           <= 10'd0;
-          pred_tracker_copy[i][p] <= tracker_of(8'(1) << p);
+          pred_tracker_copy[i][p] <= TRACKERS'(1);
         end else begin
           if (acs_valid) begin
             pm_copy[i][p] <= pm_next[p];
@@ -289,15 +296,101 @@ module acs
     end
   end
 
+  // TRACKER RANKS
+  // The rank of a state is the number of states in the winner search that
+  // beat it. Rank 0 is the winner.
+  if (TRACKERS == 8) begin : g_fixed
+    for (genvar s = 0; s < 8; s++) begin : g_state
+      assign tracker_pick[s]  = 8'(1) << s;
+      assign state_tracker[s] = 8'(1) << s;
+    end
+    assign followed = '0;
+  end else begin : g_ranked
+    logic [7:0][2:0]          rank;
+    logic [7:0][TRACKERS-1:0] ranked_tracker;
+    logic [7:0][TRACKERS-1:0] start_tracker;
+    logic [5:0][2:0]          followed_next;
+
+    always_comb begin
+      for (int s = 0; s < 8; s++) begin
+        rank[s] = 3'd0;
+        for (int q = 0; q < 8; q++) begin
+          if (q != s) begin
+            rank[s] = rank[s] + 3'(winner_allowed[q] & pm_beats[q][s]);
+          end
+        end
+      end
+    end
+
+    assign tracker_pick[0] = winner_now;
+
+    for (genvar k = 1; k < TRACKERS; k++) begin : g_pick
+      for (genvar s = 0; s < 8; s++) begin : g_state
+        assign tracker_pick[k][s] = winner_allowed[s] & (rank[s] == 3'(k));
+      end
+    end
+
+    // States outside the first TRACKERS ranks read tracker 0
+    for (genvar s = 0; s < 8; s++) begin : g_state
+      for (genvar k = 1; k < TRACKERS; k++) begin : g_tracker
+        assign ranked_tracker[s][k] = tracker_pick[k][s];
+      end
+      assign ranked_tracker[s][0] = ~|ranked_tracker[s][TRACKERS-1:1];
+    end
+
+    // The context's map: the last winner reads tracker 0, a state that a
+    // tracker followed reads the lowest such tracker, any other tracker 0
+    always_comb begin
+      for (int s = 0; s < 8; s++) begin
+        start_tracker[s] = TRACKERS'(1);
+        for (int k = TRACKERS - 1; k > 0; k--) begin
+          if (followed[k-1] == 3'(s)) begin
+            start_tracker[s] = TRACKERS'(1) << k;
+          end
+        end
+        if (winner == 3'(s)) begin
+          start_tracker[s] = TRACKERS'(1);
+        end
+      end
+    end
+
+    assign state_tracker = upd_valid ? ranked_tracker : start_tracker;
+
+    always_comb begin
+      followed_next = '0;
+      for (int k = 1; k < TRACKERS; k++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (tracker_pick[k][s]) begin
+            followed_next[k-1] = followed_next[k-1] | 3'(s);
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        followed <= '0;
+      end else if (upd_valid) begin
+        followed <= followed_next;
+      end else if (winner_load) begin
+        followed <= followed_load_data;
+      end
+    end
+  end
+
   // Every step has a winner in every state and in the winner search: the
-  // specification leaves the outcome of a step without one open. The check
-  // serves the testbench only.
+  // specification leaves the outcome of a step without one open. The map of
+  // trackers changes from the context's to the ranked one exactly after the
+  // first step of a block. The checks serve the testbench only.
   always_ff @(posedge clk) begin
     if (rst_sync_n && upd_valid) begin
       for (int s = 0; s < 8; s++) begin
         assert (dec[s] != 8'd0);
       end
       assert (winner_now != 8'd0);
+    end
+    if (rst_sync_n && acs_valid) begin
+      assert (upd_valid == (acs_l != 2'd1));
     end
   end
 

@@ -70,6 +70,8 @@ module channel_context
   output logic [79:0]               pm_load_data,
   output logic                      winner_load,
   output logic [2:0]                winner_load_data,
+  input  logic [5:0][2:0]           followed,
+  output logic [5:0][2:0]           followed_load_data,
   input  logic [TRACKERS-1:0][9:0]  theta,
   input  logic [TRACKERS-1:0][9:0]  omega,
   output logic [159:0]              track_load_mask,
@@ -253,6 +255,7 @@ module channel_context
   logic [4:0]  prefetch_g_last;
   logic [1:0]  prefetch_rate_last;
   logic [11:0] prefetch_tau;
+  logic [17:0] prefetch_followed;  // states of trackers 1 to 6
   logic [32:0] prefetch_parameters;
   logic        prefetch_marker;
   logic [23:0] prefetch_marker_data;  // {freq, timing, offset}
@@ -311,6 +314,7 @@ module channel_context
       prefetch_g_last      <= 5'd0;
       prefetch_rate_last   <= 2'd0;
       prefetch_tau         <= 12'd0;
+      prefetch_followed    <= '0;
       prefetch_parameters  <= RESET_PARAMETERS;
       prefetch_marker      <= 1'b0;
       prefetch_marker_data <= 24'd0;
@@ -333,6 +337,7 @@ module channel_context
         prefetch_prev      <= read_data[3][21] & prefetch_current;
         prefetch_cur       <= read_data[3][22] & prefetch_current;
         prefetch_tau       <= read_data[2][11:0];
+        prefetch_followed  <= read_data[2][29:12];
       end
       if (job_tap[4]) begin
         prefetch_parameters[31:0] <= read_data[3];
@@ -608,6 +613,7 @@ module channel_context
   logic [11:0]             tau_store;
   logic [79:0]             pm_store;
   logic [2:0]              winner_store;
+  logic [17:0]             followed_store;
   logic [159:0]            tracker_store;
   logic [13:0]             cnt_sum;
   logic [12:0]             cnt_store;
@@ -617,6 +623,7 @@ module channel_context
   assign tau_store    = job_marker ? {job_marker_data[11:4], 4'd0} : tau_final;
   assign pm_store     = job_marker ? 80'd0 : pm;
   assign winner_store = job_marker ? 3'd0 : winner;
+  assign followed_store = job_marker ? 18'd0 : followed;
   assign cnt_sum      = 14'($signed(job_cnt)) + 14'sd16;
 
   always_comb begin
@@ -642,7 +649,7 @@ module channel_context
 
   assign store_vector[0] = registers[3:0];
   assign store_vector[1] = {13'd0, winner_store, registers[5:4], pm_store};
-  assign store_vector[2] = {tracker_store, 20'd0, tau_store};
+  assign store_vector[2] = {tracker_store, 2'd0, followed_store, tau_store};
   assign store_vector[3] = {registers[7:6], packet_store, 64'd0};
 
   // Word order of the stores
@@ -789,6 +796,10 @@ module channel_context
   assign winner_load      = job_tap[22];
   assign winner_load_data = read_data[1][18:16];
   assign track_load_data  = load_vector[2][191:32];
+
+  // The states of the trackers share the word of tau, which the prefetch
+  // reads, and are loaded with the winner
+  assign followed_load_data = prefetch_followed;
   assign track_load_mask  = load_mask[2][191:32];
 
 endmodule

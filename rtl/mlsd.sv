@@ -230,7 +230,9 @@ module mlsd
   logic [7:0][7:0][TRACKERS-1:0][4:0] branch;
   logic [7:0][9:0]               pm;
   logic [2:0]                    winner;
-  logic [7:0]                    winner_now;
+  logic [TRACKERS-1:0][7:0]      tracker_pick;
+  logic [5:0][2:0]               followed;
+  logic [5:0][2:0]               followed_load_data;
   logic [7:0][7:0]               dec;
   logic [7:0][TRACKERS-1:0]      source;
   logic [7:0][47:0]              registers;
@@ -279,7 +281,7 @@ module mlsd
     .phi_acs    (phi_acs),
     .dec        (dec),
     .source     (source),
-    .winner_now (winner_now),
+    .pick       (tracker_pick),
     .load_mask  (track_load_mask),
     .load_data  (track_load_data),
     .theta      (theta),
@@ -315,11 +317,13 @@ module mlsd
     .pm_load_data      (pm_load_data),
     .winner_load       (winner_load),
     .winner_load_data  (winner_load_data),
+    .followed_load_data (followed_load_data),
     .pm                (pm),
     .winner            (winner),
+    .followed          (followed),
     .dec               (dec),
     .source            (source),
-    .winner_now        (winner_now)
+    .tracker_pick      (tracker_pick)
   );
 
   survivor u_surv (
@@ -404,6 +408,8 @@ module mlsd
     .pm_load_data     (pm_load_data),
     .winner_load      (winner_load),
     .winner_load_data (winner_load_data),
+    .followed         (followed),
+    .followed_load_data (followed_load_data),
     .theta            (theta),
     .omega            (omega),
     .track_load_mask  (track_load_mask),

@@ -19,7 +19,7 @@ module tracker_bank
   input  logic [9:0]                phi_acs,      // phase of the step in the ACS stage
   input  logic [7:0][7:0]           dec,          // one-hot predecessors of the step in the update stage
   input  logic [7:0][TRACKERS-1:0]  source,       // one-hot trackers of those predecessors
-  input  logic [7:0]                winner_now,   // one-hot winner of the same step
+  input  logic [TRACKERS-1:0][7:0]  pick,         // one-hot state that each tracker takes, same step
 
   // CONTEXT
   input  logic [159:0]              load_mask,
@@ -120,8 +120,12 @@ module tracker_bank
       advance_n_pick = 10'd0;
       for (int p = 0; p < 8; p++) begin
         if (dec[s][p]) begin
-          phase_pick     = phase_pick | phase_by_pred[p];
-          advance_n_pick = advance_n_pick | advance_n[(TRACKERS == 8 || p < TRACKERS - 1) ? p : TRACKERS - 1];
+          phase_pick = phase_pick | phase_by_pred[p];
+        end
+      end
+      for (int j = 0; j < TRACKERS; j++) begin
+        if (source[s][j]) begin
+          advance_n_pick = advance_n_pick | advance_n[j];
         end
       end
     end
@@ -178,28 +182,21 @@ module tracker_bank
   end
 
   // TRACKER REGISTERS
-  // Tracker j follows state j. With fewer than eight trackers the last one
-  // takes the update of the winner.
+  // AND-OR, so that synthesis keeps the state updates apart and the pick,
+  // which is known early, comes only at the end
   logic [TRACKERS-1:0][9:0] theta_next;
   logic [TRACKERS-1:0][9:0] omega_next;
   logic [TRACKERS-1:0][9:0] advance_next;
 
   always_comb begin
     for (int j = 0; j < TRACKERS; j++) begin
-      theta_next[j]   = theta_state[j];
-      omega_next[j]   = omega_state[j];
-      advance_next[j] = advance_state[j];
-    end
-    if (TRACKERS < 8) begin
-      theta_next[TRACKERS-1]   = 10'd0;
-      omega_next[TRACKERS-1]   = 10'd0;
-      advance_next[TRACKERS-1] = 10'd0;
-      // AND-OR, so that synthesis keeps the state updates apart and the
-      // winner, which is known early, picks only at the end
+      theta_next[j]   = 10'd0;
+      omega_next[j]   = 10'd0;
+      advance_next[j] = 10'd0;
       for (int s = 0; s < 8; s++) begin
-        theta_next[TRACKERS-1]   = theta_next[TRACKERS-1] | (theta_state[s] & {10{winner_now[s]}});
-        omega_next[TRACKERS-1]   = omega_next[TRACKERS-1] | (omega_state[s] & {10{winner_now[s]}});
-        advance_next[TRACKERS-1] = advance_next[TRACKERS-1] | (advance_state[s] & {10{winner_now[s]}});
+        theta_next[j]   = theta_next[j] | (theta_state[s] & {10{pick[j][s]}});
+        omega_next[j]   = omega_next[j] | (omega_state[s] & {10{pick[j][s]}});
+        advance_next[j] = advance_next[j] | (advance_state[s] & {10{pick[j][s]}});
       end
     end
   end
