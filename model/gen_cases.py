@@ -512,9 +512,9 @@ def straddle():
     # One walk per channel from block 0, at a phase loop gain of 0, so that
     # each survivor's tracker takes the whole phase error. Each seed gives a
     # step in which state 5 takes predecessor 3 while PM[0] and PM[3] lie
-    # either side of a multiple of 64. In the first two, state 5 is then on
-    # the decided path, and check_straddle requires at least one such step.
-    walks = {5: 2315, 17: 1041353, 29: 1230, 41: 1302, 53: 1437, 65: 1590}
+    # either side of a multiple of 64, with state 5 then on the decided
+    # path. check_straddle requires at least one such step.
+    walks = {5: 103987, 17: 104666, 29: 104872, 41: 111339, 53: 114270, 65: 114366}
     for beat, (slot, seed) in enumerate(walks.items()):
         isi, ki = place_walk(case, slot, seed, 0)
         case.control[(0, beat)] = config_word(slot, 164, isi, 2, 0, ki, 7, 0)
@@ -532,7 +532,7 @@ TIE_SEEDS = (
     101722, 101800, 101887, 101840, 102069, 102166, 102170, 102272, 102234, 102233,
     102336, 102343, 102631, 102676, 102691, 102750, 102860, 102892, 102867, 102968,
     103059, 103151, 103374, 103699, 103779, 103817, 103918, 104065, 104198, 104222,
-    104539, 104597, 104641, 104776, 105297, 105426, 105430, 105525, 105693)
+    104539, 104597, 105883, 102027, 101903, 101572, 105430, 101557, 101382)
 
 
 def ties():
