@@ -501,6 +501,7 @@ class Model:
             dqpsk_step = ~is_gfsk & (p["rate"] == 1)
             other_half = (STATE[None, :] & 1) != (winner[:, None] & 1)
             winner_allowed = np.where(dqpsk_step[:, None], other_half, True)
+            winner_before = winner
             winner = self.select(pm, winner_allowed, "winner at step %d" % step)
             if self.observer:
                 self.observer(channels, block, step, pm_before, cand, allowed, dec, winner)
@@ -518,6 +519,11 @@ class Model:
             source = np.take_along_axis(map_history[step], dec, axis=1)
             theta_j = np.take_along_axis(theta_prev, source, axis=1)
             omega_j = np.take_along_axis(omega_prev, source, axis=1)
+            if T < STATES:
+                # A predecessor that reads the winner's tracker on a GFSK step takes the
+                # winner's phase moved by the phase of the bits in which the two states differ
+                shift = p["hphase"][:, None] * (SIGN_SUM[3][dec] - SIGN_SUM[3][winner_before][:, None])
+                theta_j = (theta_j + np.where(is_gfsk[:, None] & (source == 0), shift, 0)) % 1024
             beta = np.where(is_gfsk[:, None], p["hphase"][:, None] * (2 * (STATE[None, :] & 1) - 1), 0)
             gamma = np.where(is_gfsk[:, None], 0,
                              128 * STATE[None, :] + np.take_along_axis(delta, branch, axis=1))

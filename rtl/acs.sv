@@ -31,7 +31,9 @@ module acs
   // DECISIONS
   output logic [7:0][7:0]               dec,          // one-hot predecessor of every state
   output logic [7:0][TRACKERS-1:0]      source,       // one-hot tracker of the predecessor
-  output logic [TRACKERS-1:0][7:0]      tracker_pick  // one-hot state of every tracker, for the step in the update stage
+  output logic [TRACKERS-1:0][7:0]      tracker_pick, // one-hot state of every tracker, for the step in the update stage
+  output logic [7:0]                    shared,       // states that read the winner's tracker, for the step in the ACS
+  output logic [2:0]                    winner_last   // winner that tracker 0 followed, for the step in the ACS
 );
 
   // TRACKER OF EVERY STATE
@@ -299,12 +301,15 @@ module acs
   // TRACKER RANKS
   // The rank of a state is the number of states in the winner search that
   // beat it. Rank 0 is the winner.
+  assign winner_last = upd_valid ? winner_index : winner;
+
   if (TRACKERS == 8) begin : g_fixed
     for (genvar s = 0; s < 8; s++) begin : g_state
       assign tracker_pick[s]  = 8'(1) << s;
       assign state_tracker[s] = 8'(1) << s;
     end
     assign followed = '0;
+    assign shared   = '0;
   end else begin : g_ranked
     logic [7:0][2:0]          rank;
     logic [7:0][TRACKERS-1:0] ranked_tracker;
@@ -355,6 +360,10 @@ module acs
     end
 
     assign state_tracker = upd_valid ? ranked_tracker : start_tracker;
+
+    for (genvar s = 0; s < 8; s++) begin : g_shared
+      assign shared[s] = state_tracker[s][0];
+    end
 
     always_comb begin
       followed_next = '0;

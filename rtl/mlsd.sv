@@ -232,6 +232,8 @@ module mlsd
   logic [2:0]                    winner;
   logic [TRACKERS-1:0][7:0]      tracker_pick;
   logic [5:0][2:0]               followed;
+  logic [7:0]                    shared;
+  logic [2:0]                    winner_last;
   logic [5:0][2:0]               followed_load_data;
   logic [7:0][7:0]               dec;
   logic [7:0][TRACKERS-1:0]      source;
@@ -282,6 +284,8 @@ module mlsd
     .dec        (dec),
     .source     (source),
     .pick       (tracker_pick),
+    .shared     (shared),
+    .winner_last (winner_last),
     .load_mask  (track_load_mask),
     .load_data  (track_load_data),
     .theta      (theta),
@@ -323,7 +327,9 @@ module mlsd
     .followed          (followed),
     .dec               (dec),
     .source            (source),
-    .tracker_pick      (tracker_pick)
+    .tracker_pick      (tracker_pick),
+    .shared            (shared),
+    .winner_last       (winner_last)
   );
 
   survivor u_surv (

@@ -20,6 +20,8 @@ module tracker_bank
   input  logic [7:0][7:0]           dec,          // one-hot predecessors of the step in the update stage
   input  logic [7:0][TRACKERS-1:0]  source,       // one-hot trackers of those predecessors
   input  logic [TRACKERS-1:0][7:0]  pick,         // one-hot state that each tracker takes, same step
+  input  logic [7:0]                shared,       // predecessors that read the winner's tracker, ACS stage
+  input  logic [2:0]                winner_last,  // winner that tracker 0 followed, ACS stage
 
   // CONTEXT
   input  logic [159:0]              load_mask,
@@ -72,6 +74,47 @@ module tracker_bank
     assign advance_omega[j] = advance[j] + omega[j];
   end
 
+  // WINNER'S PHASE FOR SHARED PREDECESSORS
+  // On GFSK steps a predecessor that reads the winner's tracker takes the
+  // winner's phase moved by 2 hphase for each bit that its state has set
+  // beyond the winner's. Registered with the step for the update stage.
+  function automatic logic [1:0] ones(input logic [2:0] state);
+    return 2'(state[0]) + 2'(state[1]) + 2'(state[2]);
+  endfunction
+
+  logic [9:0]      hphase_double;
+  logic [9:0]      hphase_triple;
+  logic [7:0][9:0] shift_acs;
+  logic [7:0][9:0] shift;
+
+  assign hphase_double = {1'b0, hphase, 1'b0};
+  assign hphase_triple = hphase_double + 10'(hphase);
+
+  for (genvar p = 0; p < 8; p++) begin : g_shift
+    logic signed [2:0] bits_beyond;
+    logic [9:0]        multiple;
+
+    assign bits_beyond = 3'(ones(3'(p))) - 3'(ones(winner_last));
+
+    always_comb begin
+      case (bits_beyond)
+        3'sd1, -3'sd1: multiple = 10'(hphase);
+        3'sd2, -3'sd2: multiple = hphase_double;
+        3'sd3, -3'sd3: multiple = hphase_triple;
+        default:       multiple = 10'd0;
+      endcase
+    end
+
+    assign shift_acs[p] = (acs_dpsk | ~shared[p]) ? 10'd0
+                        : ((bits_beyond < 0) ? 10'd0 - (multiple << 1) : multiple << 1);
+
+    always_ff @(posedge clk) begin
+      if (acs_valid) begin
+        shift[p] <= shift_acs[p];
+      end
+    end
+  end
+
   for (genvar s = 0; s < 8; s++) begin : g_state
     localparam logic [2:0] STATE = 3'(s);
 
@@ -90,7 +133,7 @@ module tracker_bank
       if (acs_valid) begin
         phase <= phase_acs;
         for (int p = 0; p < 8; p++) begin
-          phase_by_pred[p] <= phase_acs - delta_acs[STATE - 3'(p)] + 10'd1;
+          phase_by_pred[p] <= phase_acs - delta_acs[STATE - 3'(p)] - shift_acs[p] + 10'd1;
         end
       end
     end
@@ -139,6 +182,7 @@ module tracker_bank
     logic [9:0]  step_kp;
     logic [9:0]  step_ki;
     logic [9:0]  beta;
+    logic [9:0]  shift_pick;
     logic [9:0]  theta_step;
     logic [9:0]  omega_step;
     logic [10:0] omega_sum;
@@ -150,7 +194,16 @@ module tracker_bank
     assign round_ki   = (ki == 3'd0) ? 1'b0 : epsilon[4'(ki) - 4'd1];
     assign step_kp    = 10'($signed(epsilon) >>> kp);
     assign step_ki    = 10'($signed(epsilon) >>> ki);
-    assign beta       = upd_dpsk ? 10'd0 : (STATE[0] ? 10'(hphase) : 10'd0 - 10'(hphase));
+    always_comb begin
+      shift_pick = 10'd0;
+      for (int p = 0; p < 8; p++) begin
+        if (dec[s][p]) begin
+          shift_pick = shift_pick | shift[p];
+        end
+      end
+    end
+
+    assign beta       = (upd_dpsk ? 10'd0 : (STATE[0] ? 10'(hphase) : 10'd0 - 10'(hphase))) + shift_pick;
     assign theta_step = advance_source + beta + step_kp + 10'(round_kp);
     assign omega_sum  = 11'($signed(omega_source)) + 11'($signed(step_ki)) + 11'(round_ki);
 
