@@ -651,9 +651,109 @@ def timing():
     return case, case.lines()
 
 
+# Picked with the model from seeds 1 to 160, of the 142 that fit two packets
+# on every channel. With TRACKERS 4 a GFSK header stays wrong to symbol 45
+# and an 8DPSK payload slips to its end, and TRACKERS 7 and 8 miss nothing.
+ACQUIRE_SEED = 145
+ACQUIRE_FRAMES = 30
+ACQUIRE_H = 0.32
+ACQUIRE_GAP = 48
+ACQUIRE_PAYLOAD = {0: 64, 1: 96, 2: 96}
+
+# Symbols of a packet that the trackers may still get wrong while they
+# acquire: the first eleven of the header, and the first 18 of a DQPSK and
+# 44 of an 8DPSK payload
+ACQUIRE_HEADER_OPEN = 11
+ACQUIRE_PAYLOAD_OPEN = {1: 18, 2: 44}
+
+
+def stepped_phases(packet):
+    """Symbol phases of a packet without carrier, from its first symbol."""
+    table = DQPSK_BRANCH if packet.rate == 1 else EDPSK_BRANCH
+    steps = [packet.h * (2 * int(bit) - 1) for bit in packet.bits]
+    steps += [table[int(value)] / 4 for value in packet.values]
+    return math.pi * np.cumsum(steps)
+
+
+def acquire():
+    # Packets of stepped phase, two samples a symbol, with the sample between
+    # two symbols at their mean phase. Such a clean signal leaves the trackers
+    # nothing but the carrier phase and frequency to acquire.
+    frames = ACQUIRE_FRAMES
+    case = Case(frames, ACQUIRE_SEED)
+    rng = case.rng
+    end = model.BLOCK_SYMBOLS * (frames - 3)        # a block before the last block sent
+    rates = [channel % 3 for channel in range(model.CHANNELS)]
+    headers = [int(h) for h in rng.integers(10, 71, model.CHANNELS)]
+
+    # The channels with the longest packets are configured first, so that
+    # two packets fit on each channel after its configuration frame.
+    order = sorted(range(model.CHANNELS), key=lambda c: -(headers[c] + ACQUIRE_PAYLOAD[rates[c]]))
+    for number, slot in enumerate(order):
+        frame, beat = divmod(number, model.SLOT_BEATS)
+        rate = rates[slot]
+        case.control[(frame, beat)] = config_word(slot, rate=rate, kt=7, hlen=headers[slot])
+        amplitude = rng.uniform(70, 110)
+        sigma = rng.uniform(1, 2)
+        frequency = rng.uniform(-0.01, 0.01)
+
+        # packets with a gap of random GFSK after each
+        packets = []
+        start = model.BLOCK_SYMBOLS * (frame + 1) + int(rng.integers(0, 16))
+        while True:
+            packet = Packet(rng, start, headers[slot], rate, ACQUIRE_PAYLOAD[rate], ACQUIRE_H, timing=0.0,
+                            frequency=frequency)
+            if start + packet.length > end:
+                break
+            packets.append(packet)
+            start += packet.length + ACQUIRE_GAP + int(rng.integers(0, 16))
+        if len(packets) < 2:
+            raise SystemExit("acquire: channel %d has room for %d packets, not two" % (slot, len(packets)))
+
+        # symbol phases, random GFSK wherever no packet is
+        channel = case.channels[slot]
+        first = channel.first // 2
+        count = len(channel.signal) // 2 + 1
+        steps = math.pi * ACQUIRE_H * (2 * rng.integers(0, 2, count) - 1)
+        for packet in packets:
+            begin = packet.start - first
+            steps[begin:begin + packet.length] = np.diff(stepped_phases(packet), prepend=0.0)
+        phase = np.cumsum(steps)
+        for packet in packets:
+            begin = packet.start - first
+            phase[begin:] += packet.phase + steps[begin] - phase[begin]
+
+        # carrier, then the samples at and between the symbols
+        phase += 2 * math.pi * frequency * np.arange(first, first + count)
+        samples = np.empty(2 * count - 1)
+        samples[0::2] = phase
+        samples[1::2] = (phase[:-1] + phase[1:]) / 2
+        channel.signal = amplitude * np.exp(1j * samples[:len(channel.signal)])
+        channel.quantize(rng, sigma)
+
+        for packet in packets:
+            marker_frame, marker_beat, user = packet.marker(rng)
+            case.markers[(marker_frame, slot, marker_beat)] = user
+            case.packets.append((slot, packet))
+    return case, case.lines()
+
+
+def acquire_truth(case):
+    """(channel, symbol, kind, value, packet) of every packet symbol past the acquisition."""
+    rows = []
+    for slot, packet in sorted(case.packets, key=lambda item: (item[0], item[1].start)):
+        kinds, values = packet.truth()
+        for i, (kind, value) in enumerate(zip(kinds, values)):
+            if i < ACQUIRE_HEADER_OPEN or (kind and i - packet.header < ACQUIRE_PAYLOAD_OPEN[kind]):
+                continue
+            rows.append((slot, packet.start + i, kind, int(value), packet))
+    return rows
+
+
 CASE_BUILDERS = {"workload": workload, "gaps": gaps, "cfg0": cfg0, "steady": steady,
                  "restarts": restarts, "straddle": straddle, "ties": ties,
-                 "relock0": relock0, "relocks": relocks, "timing": timing, "markers": markers}
+                 "relock0": relock0, "relocks": relocks, "timing": timing, "markers": markers,
+                 "acquire": acquire}
 
 
 # TARGET STEPS
@@ -860,11 +960,15 @@ def make(names):
             raise SystemExit("%s: the output depends on the initial sample buffer" % name)
 
         # every tracker count must stay inside the specification
-        for count in range(4, 9):
-            run_model(lines, trackers=count, engine_offset=offset)
+        tracker_blocks = {count: run_model(lines, trackers=count, engine_offset=offset) for count in range(4, 9)}
 
         # a directed case must still reach its target
         target = CASE_TARGETS[name](lines, trackers, offset) if name in CASE_TARGETS else None
+
+        truth = TRUTH_BUILDERS[name](case) if name in TRUTH_BUILDERS else None
+        if truth:
+            misses = [len(truth_misses(truth, tracker_blocks[count])[0]) for count in tracker_blocks]
+            skipped = truth_misses(truth, blocks)[1]
 
         valid = offset_range(lines, offset)
         write_case(name, lines, blocks, trackers, offset, valid)
@@ -873,6 +977,61 @@ def make(names):
               % (name, len(lines), len(blocks), flagged, valid[0], valid[1]))
         if target:
             print("         %s" % target)
+        if truth:
+            write_truth(name, truth)
+            print("         %d packets, %d symbols to check (%d in flagged blocks), model misses for "
+                  "TRACKERS 4 to 8: %s" % (len(case.packets), len(truth), skipped,
+                                          ", ".join(str(m) for m in misses)))
+
+
+# TRUTH
+
+TRUTH_BUILDERS = {"acquire": acquire_truth}
+
+
+def decided_symbols(blocks):
+    """(kind, value, flag) of every decided symbol, by channel and channel symbol."""
+    start = model.package_constant("INDEX_START", model.DEFAULT_INDEX_START)
+    decided = {}
+    for block in blocks:
+        number = ((block.index - start + 0x8000) & 0xFFFF) - 0x8000
+        for m, (kind, value) in enumerate(zip(block.kinds, block.symbols)):
+            decided[(block.channel, model.BLOCK_SYMBOLS * number + m)] = (kind, int(value), block.flag)
+    return decided
+
+
+def truth_misses(rows, blocks):
+    """Symbols of the truth that the blocks decide wrong, and the count in flagged blocks."""
+    decided = decided_symbols(blocks)
+    misses = []
+    skipped = 0
+    for slot, symbol, kind, value, packet in rows:
+        if (slot, symbol) not in decided:
+            raise SystemExit("no block decides symbol %d of channel %d" % (symbol, slot))
+        got_kind, got_value, flag = decided[(slot, symbol)]
+        if flag:
+            skipped += 1
+        elif (got_kind, got_value) != (kind, value):
+            misses.append((slot, symbol, got_kind, got_value))
+    return misses, skipped
+
+
+def write_truth(name, rows):
+    start = model.package_constant("INDEX_START", model.DEFAULT_INDEX_START)
+
+    def block_step(symbol):
+        number, step = divmod(symbol, model.BLOCK_SYMBOLS)
+        return (start + number) & 0xFFFF, step
+
+    with open(CASES / ("%s.truth.hex" % name), "w") as handle:
+        handle.write("// %s\n" % HEADER)
+        for slot, symbol, kind, value, packet in rows:
+            index, step = block_step(symbol)
+            first_index, first_step = block_step(packet.start)
+            line = (slot << 64 | index << 48 | step << 44 | packet.rate << 40 | kind << 36 | value << 32
+                    | first_index << 16 | first_step << 12 | symbol - packet.start)
+            handle.write("%019x\n" % line)
+        handle.write("%019x\n" % (1 << 72))
 
 
 # ERROR RATES
