@@ -8,13 +8,15 @@ module mlsd_tb;
   localparam int FRAME_BEATS    = 640;
   localparam int FRAME_CYCLES   = 1920;
   localparam int CLEAR_CYCLES   = 480;
-  localparam int STIMULUS_LINES = 16384;
+  localparam int STIMULUS_LINES = 24576;
   localparam int EXPECTED_LINES = 4096;
   localparam int LINES          = 32768;  // stimulus lines of the longest run, looped lines included
   localparam int EDGES          = 32768;  // clk_adc edges of the longest run
   localparam int BLOCKS         = 8192;
   localparam int EVENTS         = 256;
   localparam int ERRORS_SHOWN   = 12;
+  localparam int TRUTH_LINES    = 32768;
+  localparam int MISSES_SHOWN   = 20;
   localparam int NONE           = -1;
 
   // EVENT KINDS
@@ -796,6 +798,7 @@ module mlsd_tb;
       fail($sformatf("bits above the valid-bit count are not zero: %s", block_text(channel, block.index, block.count, block.flag, block.drop, bits)));
     if (channel >= CHANNELS) return;
 
+    if (truth_on) check_truth(block);
     if (check_mode == IN_ORDER) compare_in_order(block);
     else check_block(block);
 
@@ -827,6 +830,133 @@ module mlsd_tb;
     if (line != NONE && line < LINES && line_cycle[line] != NONE && (!block.flag || case_name == "workload" || case_name == "cfg0"))
       add_sample(line_cycle[line], block.edge0, block.edge1, block.edge2);
     channel_last_ps[block.channel] = pkt_time(block.edge0);
+  endfunction
+
+  // TRUTH
+  // A case with a truth file lists the packet symbols that must be decided
+  // right, as sent, whatever the model predicts. Each line names its block
+  // by channel and index, and the lines of one block follow each other.
+  logic [75:0] truth [TRUTH_LINES];
+  int          truth_length;
+  bit          truth_on;
+  int          truth_first [int];  // channel * 65536 + index -> first line of the block
+  int          truth_count [int];
+  bit          truth_sent [int];
+  int          truth_checked;
+  int          truth_skipped;
+  int          truth_missed;
+
+  function automatic string symbol_text(int kind, int value);
+    case (kind)
+      0: return $sformatf("GFSK %0d", value);
+      1: return $sformatf("DQPSK %0d", value);
+      2: return $sformatf("8DPSK %0d", value);
+      default: return "a count that fits no split";
+    endcase
+  endfunction
+
+  task automatic load_truth(string name);
+    logic [75:0] word;
+    int key;
+    int rate;
+    int kind;
+
+    for (int line = 0; line < TRUTH_LINES; line++) truth[line] = '0;
+    $readmemh({"tests/cases/", name, ".truth.hex"}, truth);
+    truth_length = NONE;
+    for (int line = 0; line < TRUTH_LINES; line++) begin
+      if (truth[line][72]) begin
+        truth_length = line;
+        break;
+      end
+    end
+    if (truth_length <= 0) begin
+      fail($sformatf("truth of case %s is missing or has no end line", name));
+      finish_run();
+    end
+
+    for (int line = 0; line < truth_length; line++) begin
+      word = truth[line];
+      rate = int'(word[43:40]);
+      kind = int'(word[39:36]);
+      if (word[75:71] != 0 || word[70:64] >= CHANNELS || rate > 2 || (kind != 0 && kind != rate)
+          || int'(word[35:32]) >= (1 << (kind == 0 ? 1 : kind + 1))) begin
+        fail($sformatf("truth line %0d of case %s is not a symbol: %019h", line, name, word));
+        continue;
+      end
+      key = int'(word[70:64]) * 65536 + int'(word[63:48]);
+      if (!truth_first.exists(key)) begin
+        truth_first[key] = line;
+        truth_count[key] = 0;
+        truth_sent[key] = 0;
+      end else if (truth_first[key] + truth_count[key] != line) begin
+        fail($sformatf("truth line %0d of case %s is apart from the other lines of its block", line, name));
+      end
+      truth_count[key] += 1;
+    end
+    truth_on = 1;
+    $display("case %s: %0d symbols to check against the symbols sent, in %0d blocks", name, truth_length, truth_first.num());
+  endtask
+
+  // The valid-bit count and the rate split a block into its GFSK steps, one
+  // bit each, and its DPSK steps, whose first bit is the symbol's top bit.
+  // A count that fits no split gives NONE.
+  function automatic int decided_symbol(block_record block, int rate, int step, output int kind);
+    int gfsk;
+    int width;
+    int offset;
+    int value = 0;
+
+    kind = NONE;
+    if (block.count == 16) gfsk = 16;
+    else if (rate == 0 || block.count < 16 || (block.count - 16) % rate != 0 || block.count > 16 * (rate + 1)) return NONE;
+    else gfsk = 16 - (block.count - 16) / rate;
+    if (step < gfsk) begin
+      kind = 0;
+      return int'(block.bits[step]);
+    end
+    kind = rate;
+    width = rate + 1;
+    offset = gfsk + (step - gfsk) * width;
+    for (int position = 0; position < width; position++) value = value << 1 | int'(block.bits[offset + position]);
+    return value;
+  endfunction
+
+  function automatic void check_truth(block_record block);
+    int key = block.channel * 65536 + block.index;
+    logic [75:0] word;
+    int step;
+    int kind;
+    int value;
+
+    if (!truth_first.exists(key)) return;
+    truth_sent[key] = 1;
+    if (block.flag) begin
+      truth_skipped += truth_count[key];
+      return;
+    end
+    for (int line = truth_first[key]; line < truth_first[key] + truth_count[key]; line++) begin
+      word = truth[line];
+      step = int'(word[47:44]);
+      value = decided_symbol(block, int'(word[43:40]), step, kind);
+      truth_checked += 1;
+      if (kind == int'(word[39:36]) && value == int'(word[35:32])) continue;
+      truth_missed += 1;
+      if (truth_missed <= MISSES_SHOWN)
+        $display("miss: channel %0d, packet from index %04h step %0d, symbol %0d: got %s, sent %s (index %04h, count %0d)",
+                 block.channel, word[31:16], word[15:12], word[11:0], symbol_text(kind, value),
+                 symbol_text(int'(word[39:36]), int'(word[35:32])), block.index, block.count);
+    end
+  endfunction
+
+  function automatic void finish_truth();
+    int unsent = 0;
+    foreach (truth_first[key]) if (!truth_sent[key]) unsent += truth_count[key];
+    $display("truth: %0d symbols checked, %0d missed, %0d not checked in flagged blocks, %0d in blocks never sent",
+             truth_checked, truth_missed, truth_skipped, unsent);
+    if (truth_missed > 0) fail($sformatf("%0d of %0d symbols checked differ from the symbols sent", truth_missed, truth_checked));
+    if (unsent > 0) fail($sformatf("%0d symbols of the truth lie in blocks that were never sent", unsent));
+    if (truth_checked == 0) fail("no symbol checked against the truth");
   endfunction
 
   // Blocks sent before any engine event can be compared with the expected
@@ -1265,6 +1395,13 @@ module mlsd_tb;
     crossing_max = 0.0;
     latency_found = 0;
     expected_position.delete();
+    truth_on = 0;
+    truth_checked = 0;
+    truth_skipped = 0;
+    truth_missed = 0;
+    truth_first.delete();
+    truth_count.delete();
+    truth_sent.delete();
     block_complete.delete();
     last_beat_cycle.delete();
   endfunction
@@ -1331,6 +1468,17 @@ module mlsd_tb;
     case_name = name;
     load_case(name);
     run_in_order();
+  endtask
+
+  // A further case whose packet symbols are also checked against the
+  // symbols sent
+  task automatic run_truth_case(string name);
+    clear_case_state();
+    case_name = name;
+    load_case(name);
+    load_truth(name);
+    run_in_order();
+    finish_truth();
   endtask
 
   task automatic begin_rule_run(real frames);
@@ -1863,6 +2011,7 @@ module mlsd_tb;
       "cfg0": begin
         run_in_order();
         run_next_case("timing");
+        run_truth_case("acquire");
       end
       "gaps": begin
         run_in_order();
