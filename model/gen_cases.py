@@ -1031,7 +1031,7 @@ def write_truth(name, rows):
             line = (slot << 64 | index << 48 | step << 44 | packet.rate << 40 | kind << 36 | value << 32
                     | first_index << 16 | first_step << 12 | symbol - packet.start)
             handle.write("%019x\n" % line)
-        handle.write("%019x\n" % (1 << 72))
+        handle.write("%019x\n" % (1 << 72 | len(rows)))
 
 
 # ERROR RATES

@@ -860,6 +860,8 @@ module mlsd_tb;
     int key;
     int rate;
     int kind;
+    int place;
+    int bad = 0;
 
     for (int line = 0; line < TRUTH_LINES; line++) truth[line] = '0;
     $readmemh({"tests/cases/", name, ".truth.hex"}, truth);
@@ -873,16 +875,26 @@ module mlsd_tb;
     if (truth_length <= 0) begin
       fail($sformatf("truth of case %s is missing or has no end line", name));
       finish_run();
+      return;
+    end
+    if (int'(truth[truth_length][19:0]) != truth_length) begin
+      fail($sformatf("truth of case %s has %0d entries, its end line says %0d", name, truth_length,
+                     truth[truth_length][19:0]));
+      finish_run();
+      return;
     end
 
+    // Each line must be a symbol of its rate, at the place that its packet
+    // start and symbol number give.
     for (int line = 0; line < truth_length; line++) begin
       word = truth[line];
       rate = int'(word[43:40]);
       kind = int'(word[39:36]);
+      place = (int'(word[31:12]) + int'(word[11:0])) & 20'hFFFFF;
       if (word[75:71] != 0 || word[70:64] >= CHANNELS || rate > 2 || (kind != 0 && kind != rate)
-          || int'(word[35:32]) >= (1 << (kind == 0 ? 1 : kind + 1))) begin
-        fail($sformatf("truth line %0d of case %s is not a symbol: %019h", line, name, word));
-        continue;
+          || int'(word[35:32]) >= (1 << (kind == 0 ? 1 : kind + 1)) || place != int'(word[63:44])) begin
+        fail($sformatf("entry %0d of the truth of case %s is not a symbol: %019h", line + 1, name, word));
+        bad += 1;
       end
       key = int'(word[70:64]) * 65536 + int'(word[63:48]);
       if (!truth_first.exists(key)) begin
@@ -890,9 +902,14 @@ module mlsd_tb;
         truth_count[key] = 0;
         truth_sent[key] = 0;
       end else if (truth_first[key] + truth_count[key] != line) begin
-        fail($sformatf("truth line %0d of case %s is apart from the other lines of its block", line, name));
+        fail($sformatf("entry %0d of the truth of case %s is apart from the other entries of its block", line + 1, name));
+        bad += 1;
       end
       truth_count[key] += 1;
+    end
+    if (bad > 0) begin
+      finish_run();
+      return;
     end
     truth_on = 1;
     $display("case %s: %0d symbols to check against the symbols sent, in %0d blocks", name, truth_length, truth_first.num());
