@@ -65,8 +65,9 @@ changes, and B1 to B6 budgets.
      - serious
      - Each candidate selects its tracker by the registered state label one
        or two steps back on its path. The metrics are formed for every
-       tracker and open-bit hypothesis. With ``TRACKERS`` = 4, states 3 to
-       7 share the tracker that follows the winner.
+       tracker and open-bit hypothesis. With ``TRACKERS`` = 4 the trackers
+       follow the four states that lead in path metric, and the other
+       states read the winner's tracker.
      - workload (GFSK packets at h = 0.28, 0.32 and 0.35, bit-exact against
        the model), ACS loop timing at placement
      - fixed, workload passes. Each packet has one random carrier offset

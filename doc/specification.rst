@@ -306,7 +306,7 @@ in most packets while the payload trellis settles. At 35 dB (as under
 T   126-symbol header     header of 18 to 40 symbols
 === ===================== ==================================================
 8   14                    17, and 43 in 2 of 8,716 8DPSK packets
-4   30                    48 (DQPSK) and 60 (8DPSK)
+4   14                    14 (DQPSK) and 31 (8DPSK), and 32 to 43 in 2 of 5,833 8DPSK packets
 === ===================== ==================================================
 
 The figures for ``T`` = 4 leave out the packets with a false frequency.
@@ -328,11 +328,24 @@ Trackers
 
 ``TRACKERS`` (``T``, 4 to 8, a constant of the package) per-survivor trackers
 each hold a phase ``theta`` (10 bits) and a frequency ``omega`` (10-bit signed,
-phase per symbol). With ``T`` = 8 tracker ``j`` follows state ``j``. With fewer,
-states 0 to ``T - 2`` have their own trackers and the other states share tracker
-``T - 1``, which takes the update of the winner (below). The tracker of state
-``s`` is ``trk(s)``, which is ``s`` if ``s < T - 1`` or ``T`` = 8, and ``T - 1``
-otherwise.
+phase per symbol). With ``T`` = 8 tracker ``j`` follows state ``j``.
+
+With fewer, the trackers follow the states that lead in path metric. After a
+step, the rank of a state in the winner search (see *Add-compare-select*) is
+the number of states in the search whose ``PM`` beats its own, so the winner
+has rank 0. Tracker ``k`` takes the update of the state of rank ``k``
+(*Tracker update*). Every state of rank ``T`` or more, and every state outside
+the search, reads tracker 0 and so takes the winner's phase. ``trk_u(s)`` is
+the tracker that state ``s`` reads after step ``u``.
+
+A block starts from the map of the step before it, which the context keeps as
+the last winner and, for each tracker ``k`` from 1, the state whose update it
+took (the OR of the state numbers of rank ``k``, 0 if there is none). The last
+winner reads tracker 0, a state named for a tracker ``k`` reads the lowest
+such ``k``, and every other state reads tracker 0. A marker or a reset clears
+the names. Where the modulo comparison is not transitive, several states can
+share a rank. Tracker ``k`` then takes the OR of their updates, bit by bit, and
+a rank that no state holds gives tracker ``k`` the value 0.
 
 Trackers are labelled by the step that they have taken in. Per-survivor
 estimates reach the branch metrics late. Step ``m`` of a block uses the
@@ -366,7 +379,7 @@ has the lower candidate index. For each state ``i`` and each allowed predecessor
     sel_p = p                 if L = 1
             anc1[p]           if L = 2
             anc2[p]           if L = 3
-    cand_p = (PM[p] + BM[trk(sel_p)][i][(i - p) mod 8]) mod 1024
+    cand_p = (PM[p] + BM[trk_(t-L)(sel_p)][i][(i - p) mod 8]) mod 1024
 
 The allowed candidate that beats all other allowed candidates wins. With 8
 candidates the 28 pairwise comparisons are all made in parallel. Then::
@@ -380,7 +393,7 @@ candidates the 28 pairwise comparisons are all made in parallel. Then::
 survivor into ``i``. The select ``sel_p`` is a registered state label. The
 branch metric unit forms the branch term of each state ``i``, predecessor ``p``
 and tracker ``j`` (5 bits each) and registers it one step ahead of the ACS. The
-loop only picks these terms by the tracker ``trk(sel_p)`` of each predecessor.
+loop only picks these terms by the tracker ``trk_(t-L)(sel_p)`` of each predecessor.
 The two GFSK branches with ``dd = 4`` (from predecessor 4 into state 0 and from
 3 into state 7) read the register of predecessor ``p XOR 4``, because the DPSK
 offset of ``dd = 4`` is 0 as for ``dd = 0`` and their terms are always equal.
@@ -430,17 +443,24 @@ Tracker update
 ~~~~~~~~~~~~~~
 
 After step ``u``, each state ``s`` has an update from its predecessor
-``p = dec[s]`` through the tracker ``j = trk(p)`` of step ``u - 1``::
+``p = dec[s]`` through the tracker ``j = trk_(u-1)(p)`` of step ``u - 1``::
 
-    beta  = GFSK step ? hphase*(2*s[0] - 1) : 0
+    beta  = GFSK step ? hphase*(2*s[0] - 1) + shift : 0
     gamma = GFSK step ? 0 : 128*s + delta[isi][(s - p) mod 8]
     base  = theta_j + omega_j + beta
     eps   = wrap10(phi_u - base - gamma)
     theta'(s) = (base + rnd(eps, kp)) mod 1024
     omega'(s) = clamp(omega_j + rnd(eps, ki), -512, 511)
 
-Tracker ``j < T - 1`` (all trackers when ``T`` = 8) takes the update of state
-``j``. With ``T < 8`` tracker ``T - 1`` takes the update of the winner ``w_u``.
+With ``T`` = 8 tracker ``j`` takes the update of state ``j`` and ``shift`` is
+0. With ``T < 8`` tracker ``k`` takes the update of the state of rank ``k``
+after step ``u``. A predecessor that reads tracker 0 takes the phase of the
+winner ``w_(u-1)`` that the tracker followed, moved by the modulation-index
+phase of the three bits in which the two states differ::
+
+    shift = j = 0 ? hphase*(S(p) - S(w_(u-1))) : 0,    S(x) = sum over n < 3 of (2*x[n] - 1)
+
+The branch metrics read tracker 0 without this shift.
 On GFSK steps ``theta`` therefore carries the modulation-index phase memory of
 its survivor. On DPSK steps it carries the carrier phase alone.
 
@@ -476,19 +496,20 @@ T   headers header symbols that were wrong
 === ======= ==============================================================
 8   29,038  symbols 0 to 10 only (symbol 10 in one header, 5 at most with
             126-symbol headers)
-4   29,038  past symbol 15 in 520 headers (1.8%), past 31 in 102, past 63
-            in 26 of the 11,376 headers of 126 symbols, up to symbol 125
+4   29,038  past symbol 15 in 10 headers (0.03%), past 31 in 4, past 63 in
+            1 of the 11,376 headers of 126 symbols, up to symbol 123
 === ======= ==============================================================
 
 With ``T`` = 4 the trackers can also leave the header at a false frequency,
-mostly 17 to 64 (1/1024 of a circle per symbol) away from the true one. The
+16 to 63 (1/1024 of a circle per symbol) away from the true one. The
 decisions then slip often enough that the mean phase error, and with it the
 frequency update, stays near zero, so the false frequency holds. An 8DPSK
 payload slips by pi/4 and a DQPSK payload by pi/2 every few symbols to the end
-of the packet (10 to 42 of 96 payload symbols wrong). This happened to 3 of 7,488 DPSK packets
-after a 126-symbol header and to 208 of 17,662 (1.2%) after headers of 18 to
-40 symbols. Also 60 of 3,888 basic-rate packets still had wrong bits after
-symbol 126. With ``T`` = 8 none of these packets had a false frequency.
+of the packet. This happened to 1 of 7,488 DPSK packets after a 126-symbol
+header and to 3 of 11,628 after headers of 18 to 40 symbols. Also 2 of 6,034
+basic-rate packets after the short headers had wrong bits past the header.
+With ``T`` = 8 none of these packets had a false frequency or a wrong
+basic-rate payload bit.
 
 The survivor registers are kept, since they still hold the undecided symbols of
 block ``k - 1``. A second marker for the same block replaces the first.
@@ -692,7 +713,8 @@ macro      192-bit vector, most significant part first
 ========== ================================================================
 survivor   ``R[3], R[2], R[1], R[0]``
 metric     13 zero bits, last winner (3), ``R[5], R[4]``, ``PM[7]`` to ``PM[0]``
-tracker    ``T`` trackers (bits ``20T - 1`` to 32, zero above), 20 zero bits, ``tau``
+tracker    ``T`` trackers (bits ``20T + 31`` to 32, zero above), 2 zero bits, the
+           states of trackers 6 to 1 (3 bits each, 0 with ``T`` = 8), ``tau``
 parameter  ``R[7], R[6]``, packet word, 31 zero bits, ``hlen[11]``, the other
            32 parameter bits as in the configuration beat
 ========== ================================================================

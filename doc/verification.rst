@@ -68,7 +68,7 @@ Each run is selected by ``+test=NAME``. ``reset_min`` also starts every
 register at a random value. The sign-off allows twelve runs and all twelve are
 taken, so some runs go on with further cases, each from all three resets:
 ``gaps`` with ``straddle``, ``ties`` and ``relocks``, ``cfg0`` with
-``timing`` and ``restarts`` with ``relock0`` and ``markers``.
+``timing`` and ``acquire``, and ``restarts`` with ``relock0`` and ``markers``.
 
 ============ ========= ==============================================================
 run          case      what it does and checks
@@ -82,7 +82,9 @@ gaps         gaps,     Every block compared in order, across the tvalid gaps, th
              relocks   ``relocks`` (four restarts in a row, below).
 cfg0         cfg0,     Every block compared in order, with configuration of channel 0
              then      in the last beat of slot 79 and of every channel. Then every
-             timing    block of ``timing`` (below).
+             timing    block of ``timing`` (below), and every block of ``acquire``
+             and       with each checked packet symbol against the symbol sent
+             acquire   (below).
 reset_adc    steady    ``rst_adc_n`` alone in mid-traffic, then with a frame start
                        waiting so that the first beat after release locks, then at
                        the minimum length at each core phase of a clk_adc cycle.
@@ -253,6 +255,23 @@ one, the first and last 16 symbols of a packet aside, or when tau leaves the
 marker's estimate by more than 256 units (1/8 sample). It takes about three
 minutes.
 
+Carrier acquisition
+~~~~~~~~~~~~~~~~~~~
+
+``acquire`` puts two packets on every channel (158 in all), each at a random
+carrier phase after random GFSK bits, with a clean stepped-phase waveform and
+the marker's exact frequency (see the case table in ``tests/cases``). Besides
+the comparison with the model, the bench checks each packet symbol that the
+specification expects right once the trackers have acquired against the
+symbol sent: every symbol past header symbol 10, past payload symbol 17 of a
+pi/4-DQPSK packet and past payload symbol 43 of an 8DPSK packet, 14,884 in
+all. The check reads ``acquire.truth.hex``, which the generator forms from the
+symbols sent. With the trackers of rel-4655820 (the last one shared by states 3
+to 7 and following the winner) the run failed with 12 misses: a header still
+wrong at symbol 45 and an 8DPSK payload slipping to its end. With the ranked
+trackers it passes. The check was also seen to fail on a truth file with one
+value flipped and on a damaged file (missing, cut, an entry removed).
+
 Reset release
 ~~~~~~~~~~~~~
 
@@ -361,8 +380,9 @@ Mutants and coverage
 
 The sign-off draws 30 mutants over all modules and 20 in control logic and
 runs the twelve runs on each. The draw follows the RTL. The figures below are
-from ``signoff run signoff/mlsd.toml --only design,bench,mutants,coverage`` on
-the frozen RTL, with the ``markers`` case in the ``restarts`` run. In this RTL
+from ``signoff run signoff/mlsd.toml --only lock,design,bench,mutants,coverage``
+on the RTL with the ranked trackers (commit 16dfa0d), with the ``acquire``
+case in the ``cfg0`` run. In this RTL
 every ACS state keeps its own registered copies of the eight path metrics and
 the eight tracker picks, and forms its own metric differences, compares and
 tie terms from them (the specification, section *Add-compare-select*). The
@@ -380,33 +400,30 @@ mutants over all modules     26 of 30 caught, 2 proved     85%
                              equivalent (86.7%)
 mutants in control logic     18 of 20 caught, 1 proved     70%
                              equivalent (90.0%)
-RTL lines                    1,125 of 1,135 (99.1%)        90%
-RTL branches                 550 of 555 (99.1%)            90%
-simulation of the 12 runs    7.0 to 8.5 s                  40 s
+RTL lines                    1,176 of 1,186 (99.2%)        90%
+RTL branches                 580 of 585 (99.1%)            90%
+simulation of the 12 runs    8.7 to 10.3 s                 40 s
 ============================ ============================= =======
 
 The ``markers`` case adds 102 us of simulated time to the ``restarts`` run,
 which now ends at 715 us.
 
-Mutant 19 inverts the tie term of the state-5 compare for a carry of +1 in
+Mutant 20 inverts the tie term of the state-5 compare for a carry of +1 in
 ``acs``, so candidate 0 beats candidate 3 whenever their low sum carries +1
-and they do not tie. The ``gaps`` run catches it in its ``straddle`` part. In
-all six steps of that case the model shows candidate 0 losing to a third
-candidate as well, so the mutant leaves state 5 with no winner. The RTL then
-gives state 5 a path metric of 0 and an empty decision (the specification,
-section *Add-compare-select*), which clears its survivor register. State 5
-takes over the best path and the cleared register reaches the output. The
-first block to differ is channel 5, index 16'hFFFD, sent with bits
-``00000000002b`` where ``18679a4dbb2b`` is expected. Mutants are simulated
-without assertions, so the run fails on this block compare and not at the ACS
-assertion. With no mutant on, the same build passes the ``gaps`` run.
+and they do not tie. The ``gaps`` run catches it in its ``straddle`` part.
+The first block to differ is channel 5, index 16'hFFFD, sent with bits
+``00000000023a`` where ``1cb579b7623a`` is expected, and channel 17 follows
+in the same way. The upper bits are zero, as a survivor register reads after
+a step without a winner in its state (the specification, section
+*Add-compare-select*). Mutants are simulated without assertions, so the run
+fails on this block compare and not at the ACS assertion. With no mutant on,
+the same build passes the ``gaps`` run.
 
-Mutant 21 sticks the tie term of predecessors 5 and 6 of state 3 for a carry
+Mutant 22 sticks the tie term of predecessors 5 and 6 of state 3 for a carry
 of +1 at 0, so candidate 6 wins where the two tie across a multiple of 64. No
 other case has such a step, and the ``gaps`` run catches it in its ``ties``
-part. The walk on channel 0 has the step on the decided path, and the only
-block to differ is channel 0, index 16'h0008, sent with bits
-``f988b406bfbc`` where ``f988b406bfa8`` is expected.
+part. The only block to differ is channel 72, index 16'h0007, sent with bits
+``fd20d01eb2bf`` where ``f520d01eb2bf`` is expected.
 
 Mutant 95 sticks the restart term in the load of the channel field of entry
 1 of the marker queue in ``context``, so that field keeps its reset value of
@@ -414,12 +431,12 @@ Mutant 95 sticks the restart term in the load of the channel field of entry
 slot 0 (see *Markers in the late frame*), so only the ``markers`` case reaches
 it. The marker of slot ``s + 1`` then waits in entry 1 for a job of channel
 0. The ``restarts`` run catches it there, and the first block to differ is
-channel 3, index 16'hFFFD, sent with bits ``00000000aaaa`` where
-``000000001aaa`` is expected.
+channel 3, index 16'hFFFD, sent with bits ``000000006666`` where
+``000000001999`` is expected.
 
 Four mutants over all modules and two in control logic survive. None of them
 changes the ports under the specification's inputs, for the reasons below.
-Survivor 110 of an earlier draw (``tracker_bank``, the load enable of
+A survivor of an earlier draw (``tracker_bank``, the load enable of
 ``phase``) is in neither, and its reason stays under *Steps without a winner*.
 
 ================================== ==========================================================
@@ -434,11 +451,13 @@ in ``axis_out`` never reset        clk_pkt side has left reset, since ``core_ope
                                    stage is released. ``rst_core_n`` alone leaves these
                                    synchronizers running.
 ``acs``, ``rst_sync_n`` stuck at   Every copy loads ``pred_tracker_next`` in every cycle,
-1 in the reset of                  and that is its reset value ``trk(p)`` in every cycle
-``pred_tracker_copy``              without ``acs_valid``. The reset clears ``acs_valid`` on
-(survivor 15)                      the same edge, so a copy that misses its reset differs
-                                   only in the cycle after that edge, which is not a step,
-                                   and holds ``trk(p)`` again from the next edge. The copies
+1 in the reset of                  and without ``acs_valid`` that is the context's map, which
+``pred_tracker_copy``              gives tracker 0, the reset value, while the last winner
+(survivor 15)                      and the tracker names are at their reset. The reset clears
+                                   them and ``acs_valid`` on the same edge, so a copy that
+                                   misses its reset differs only in the cycle after that
+                                   edge, which is not a step, and holds tracker 0 again from
+                                   the next edge. The copies
                                    reach state only through the state's compare, whose
                                    results are kept in a step (``pm``, ``dec``, the ancestor
                                    trackers and ``pred_tracker_next``) or read in the cycle
@@ -446,7 +465,7 @@ in ``axis_out`` never reset        clk_pkt side has left reset, since ``core_ope
                                    ``upd_valid``).
 ``acs``, ``upper_zero`` of state   The bit enters only the tie term of carry -2,
 6, predecessors 2 and 3, carry -2, ``upper_zero & low_zero`` with ``low_sum[7:6]`` = 2'b10.
-stuck at 0 (survivor 22)           ``low_sum`` is the 7-bit difference of the low six bits
+stuck at 0 (survivor 23)           ``low_sum`` is the 7-bit difference of the low six bits
                                    (-63 to 63) plus one 5-bit branch term and less another
                                    (0 to 31 each), so it lies between -94 and 94 and never
                                    wraps in its 8 bits. A carry of -2 with ``low_sum[5:0]``
@@ -454,7 +473,7 @@ stuck at 0 (survivor 22)           ``low_sum`` is the 7-bit difference of the lo
                                    for the carry -2 term of every state and pair.
 ``axis_in``, ``position_valid``    ``expect_beat`` stays 0 until the first frame start, which
 stuck at 1 in ``slot_end``         also sets ``position_valid``, and the reset clears both.
-(survivor 29)                      ``expect_beat`` = 7 therefore implies ``position_valid``.
+(survivor 31)                      ``expect_beat`` = 7 therefore implies ``position_valid``.
 ``branch_metrics``, ``bm_valid``   The ACS reads a branch term only in the step after the
 stuck at 1 as the load enable of   cycle with ``bm_valid``, where the register holds the
 a branch term register (state 7,   value loaded then whether or not it loads in other cycles.
@@ -464,14 +483,17 @@ predecessor 1, tracker 1)          Values taken in other cycles reach only regis
 ``interpolator``, ``issue_q``      ``v1_q`` is read into ``s2_v1`` in the cycle after each
 stuck at 1 as the load enable of   issue, and holds the value loaded at the issue there
 ``v1_q`` of part 1, offset 1       whether or not it loads in other cycles. Values taken in
-(survivor 109)                     other cycles reach only registers that load on a valid
+(survivor 110)                     other cycles reach only registers that load on a valid
                                    step. The enable only saves power.
 ================================== ==========================================================
 
 Each state holds 28 pairs with four tie terms each, 896 terms in all, and
-the 224 of carry -2 are equivalent as survivor 22 is. By the model, the ties
-on the decided path of all cases reach 124 of the 224 terms of carry 0 and 97
-of the 448 terms of carry +1 or -1, 87 of the latter in ``ties``. Such ties
+the 224 of carry -2 are equivalent as survivor 23 is. By the model, the ties
+on the decided path of all cases of rel-4655820 reached 124 of the 224 terms
+of carry 0 and 97 of the 448 terms of carry +1 or -1, 87 of the latter in
+``ties``. In the present ``ties`` case 127 tie terms decide a step on the
+decided path, 21 of them on a carry of +1 or -1. The other present cases
+were not counted this way. Such ties
 in the walks are nearly all between predecessors that are neighbours in phase
 (``q - p`` = 1 or 7), whose pairs give 80 of the 97 terms. Ties between other
 pairs are rare, so a later draw can still leave a tie term of carry +1 or -1
@@ -485,7 +507,7 @@ interpolant, which no present case reaches.
 Steps without a winner
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Survivor 110 of the earlier draw matters only after a step in which no
+The survivor of the earlier draw matters only after a step in which no
 allowed candidate beats every other, in some state or in the winner search. The specification allows
 such a step once the metrics spread by more than 512 (for example DQPSK steps
 followed by 8DPSK steps with no restart between them), so it cannot be ruled
@@ -511,7 +533,7 @@ The assertion runs in the bench and coverage runs, and in the run of the table
 above no run stopped at it, so every step of the twelve runs had a winner.
 Netlists and mutants keep no assertions. In the gate-level runs and under
 mutants a step without a winner shows only through the blocks, as it does for
-mutant 18.
+mutant 20.
 
 The assertion was seen to fail on two deliberate faults, each planted in a
 copy of the project by ``signoff run signoff/mlsd.toml --only faults``.

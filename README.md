@@ -59,10 +59,9 @@ the repairs. Open items:
 - Output crossing: three clk_pkt cycles hold only in zero-delay simulation.
   On rel-4655820 a beat can take up to 2.54 ns more at the slow corner
   (`signoff/pending`, row output-crossing).
-- With TRACKERS = 4, a packet's header may stay wrong well past symbol 15
-  while the trackers acquire the carrier phase (1.8% of headers), and about
-  1% of DPSK packets with short headers leave the header at a false
-  frequency and slip to their end (specification, *Packet-start markers*).
+- With TRACKERS = 4, the model still leaves 10 of 29,038 headers wrong past
+  symbol 15 and 4 of 19,116 DPSK packets at a false frequency, against none
+  at TRACKERS = 8 (specification, *Packet-start markers*).
 
 ![Routed layout](runs/rel-4655820/layout.png)
 
@@ -145,11 +144,16 @@ The design is one flat level, so its flat timing is the level's own timing.
   does not follow a symbol-clock offset (about 0.1 sample at 20 ppm over a
   2,900-symbol packet, without bit errors in `make drift`) (specification,
   *Timing loop*; design review, row R5).
-- With TRACKERS = 4 the trackers also take the marker block's steps before
-  the packet start, on noise, and several states share one tracker. Headers
-  may then be wrong far past symbol 15, and about 1% of DPSK packets with
-  short headers keep a false frequency to their end (model study,
-  specification, *Packet-start markers*). TRACKERS = 8 showed neither.
+- With TRACKERS = 4 the four trackers follow the four states that lead in
+  path metric, and the other states read the winner's tracker. In the model's
+  acquisition study this leaves 10 of 29,038 headers wrong past symbol 15
+  (one up to symbol 123), 4 of 19,116 DPSK packets at a false frequency to
+  their end and 2 of 9,922 basic-rate packets with a wrong payload bit.
+  TRACKERS = 8 showed none of these. Before the trackers were ranked, the
+  same study gave 520 headers past symbol 15 and 211 DPSK packets at a false
+  frequency (specification, *Packet-start markers*). Every failing header had
+  its marker 1 to 15 symbols ahead of the packet start, so the trackers had
+  taken those steps on noise first.
 - The model's bit-error study still shows a GFSK floor of about 1e-3 at 22 to
   30 dB, and the last 2 to 6 symbols of a packet whose waveform simply stops
   were decided wrongly in the model's drift runs. Neither has been traced.
