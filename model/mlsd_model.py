@@ -530,7 +530,8 @@ class Model:
             base = theta_j + omega_j + beta
             eps = wrap10(phi[:, None] - base - gamma)
             theta_state = (base + rnd(eps, p["kp"][:, None])) % 1024
-            omega_state = np.clip(omega_j + rnd(eps, p["ki"][:, None]), -512, 511)
+            # the frequency takes the error only up to half the 8DPSK symbol spacing
+            omega_state = np.clip(omega_j + rnd(np.clip(eps, -64, 63), p["ki"][:, None]), -512, 511)
             if T == STATES:
                 theta_new = theta_state.copy()
                 omega_new = omega_state.copy()

@@ -191,9 +191,16 @@ module tracker_bank
     logic [9:0]  advance_low;
 
     assign round_kp   = (kp == 3'd0) ? 1'b0 : epsilon[4'(kp) - 4'd1];
-    assign round_ki   = (ki == 3'd0) ? 1'b0 : epsilon[4'(ki) - 4'd1];
+    // The frequency takes the error only up to half the 8DPSK symbol
+    // spacing, so that the large errors of acquisition and of the first
+    // payload steps do not drive it to a false lock
+    logic [9:0] epsilon_frequency;
+
+    assign epsilon_frequency = (epsilon[9:6] == {4{epsilon[9]}}) ? epsilon : (epsilon[9] ? 10'h3C0 : 10'h03F);
+
+    assign round_ki   = (ki == 3'd0) ? 1'b0 : epsilon_frequency[4'(ki) - 4'd1];
     assign step_kp    = 10'($signed(epsilon) >>> kp);
-    assign step_ki    = 10'($signed(epsilon) >>> ki);
+    assign step_ki    = 10'($signed(epsilon_frequency) >>> ki);
     always_comb begin
       shift_pick = 10'd0;
       for (int p = 0; p < 8; p++) begin
