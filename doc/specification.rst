@@ -450,7 +450,13 @@ After step ``u``, each state ``s`` has an update from its predecessor
     base  = theta_j + omega_j + beta
     eps   = wrap10(phi_u - base - gamma)
     theta'(s) = (base + rnd(eps, kp)) mod 1024
-    omega'(s) = clamp(omega_j + rnd(eps, ki), -512, 511)
+    omega'(s) = clamp(omega_j + rnd(clamp(eps, -64, 63), ki), -512, 511)
+
+The frequency takes the phase error only up to half the 8DPSK symbol spacing.
+Larger errors come from acquisition, from the first payload steps (see
+*Trellis states*) and from wrong decisions, and without the limit they can
+pull ``omega`` so far that the decisions slip and hold it at a false
+frequency.
 
 With ``T`` = 8 tracker ``j`` takes the update of state ``j`` and ``shift`` is
 0. With ``T < 8`` tracker ``k`` takes the update of the state of rank ``k``
@@ -461,6 +467,7 @@ phase of the three bits in which the two states differ::
     shift = j = 0 ? hphase*(S(p) - S(w_(u-1))) : 0,    S(x) = sum over n < 3 of (2*x[n] - 1)
 
 The branch metrics read tracker 0 without this shift.
+
 On GFSK steps ``theta`` therefore carries the modulation-index phase memory of
 its survivor. On DPSK steps it carries the carrier phase alone.
 

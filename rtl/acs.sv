@@ -316,13 +316,17 @@ module acs
     logic [7:0][TRACKERS-1:0] start_tracker;
     logic [5:0][2:0]          followed_next;
 
-    always_comb begin
-      for (int s = 0; s < 8; s++) begin
+    for (genvar s = 0; s < 8; s++) begin : g_rank
+      logic [7:0] beaten;  // by state q
+
+      for (genvar q = 0; q < 8; q++) begin : g_other
+        assign beaten[q] = (q != s) & winner_allowed[q] & pm_beats[q][s];
+      end
+
+      always_comb begin
         rank[s] = 3'd0;
         for (int q = 0; q < 8; q++) begin
-          if (q != s) begin
-            rank[s] = rank[s] + 3'(winner_allowed[q] & pm_beats[q][s]);
-          end
+          rank[s] = rank[s] + 3'(beaten[q]);
         end
       end
     end
@@ -345,11 +349,19 @@ module acs
 
     // The context's map: the last winner reads tracker 0, a state that a
     // tracker followed reads the lowest such tracker, any other tracker 0
-    always_comb begin
-      for (int s = 0; s < 8; s++) begin
+    for (genvar s = 0; s < 8; s++) begin : g_start
+      logic [TRACKERS-1:0] named;  // trackers from 1 that name state s
+
+      assign named[0] = 1'b0;
+
+      for (genvar k = 1; k < TRACKERS; k++) begin : g_tracker
+        assign named[k] = (followed[k-1] == 3'(s));
+      end
+
+      always_comb begin
         start_tracker[s] = TRACKERS'(1);
         for (int k = TRACKERS - 1; k > 0; k--) begin
-          if (followed[k-1] == 3'(s)) begin
+          if (named[k]) begin
             start_tracker[s] = TRACKERS'(1) << k;
           end
         end
@@ -365,14 +377,25 @@ module acs
       assign shared[s] = state_tracker[s][0];
     end
 
-    always_comb begin
-      followed_next = '0;
-      for (int k = 1; k < TRACKERS; k++) begin
-        for (int s = 0; s < 8; s++) begin
-          if (tracker_pick[k][s]) begin
-            followed_next[k-1] = followed_next[k-1] | 3'(s);
+    for (genvar k = 0; k < 6; k++) begin : g_followed
+      if (k + 1 < TRACKERS) begin : g_used
+        logic [7:0] states;
+        logic [2:0] index;
+
+        assign states = tracker_pick[k+1];
+
+        always_comb begin
+          index = 3'd0;
+          for (int s = 0; s < 8; s++) begin
+            if (states[s]) begin
+              index = index | 3'(s);
+            end
           end
         end
+
+        assign followed_next[k] = index;
+      end else begin : g_unused
+        assign followed_next[k] = 3'd0;
       end
     end
 

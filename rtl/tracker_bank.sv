@@ -248,15 +248,19 @@ module tracker_bank
   logic [TRACKERS-1:0][9:0] omega_next;
   logic [TRACKERS-1:0][9:0] advance_next;
 
-  always_comb begin
-    for (int j = 0; j < TRACKERS; j++) begin
+  for (genvar j = 0; j < TRACKERS; j++) begin : g_next
+    logic [7:0] states;
+
+    assign states = pick[j];
+
+    always_comb begin
       theta_next[j]   = 10'd0;
       omega_next[j]   = 10'd0;
       advance_next[j] = 10'd0;
       for (int s = 0; s < 8; s++) begin
-        theta_next[j]   = theta_next[j] | (theta_state[s] & {10{pick[j][s]}});
-        omega_next[j]   = omega_next[j] | (omega_state[s] & {10{pick[j][s]}});
-        advance_next[j] = advance_next[j] | (advance_state[s] & {10{pick[j][s]}});
+        theta_next[j]   = theta_next[j] | (theta_state[s] & {10{states[s]}});
+        omega_next[j]   = omega_next[j] | (omega_state[s] & {10{states[s]}});
+        advance_next[j] = advance_next[j] | (advance_state[s] & {10{states[s]}});
       end
     end
   end
