@@ -302,14 +302,12 @@ phase of the GFSK bits in between. Payload symbols 0 to 2 are therefore wrong
 in most packets while the payload trellis settles. At 35 dB (as under
 *Packet-start markers*) the last wrong payload symbol was:
 
-=== ===================== ==================================================
-T   126-symbol header     header of 18 to 40 symbols
-=== ===================== ==================================================
-8   14                    17, and 43 in 2 of 8,716 8DPSK packets
-4   14                    14 (DQPSK) and 31 (8DPSK), and 32 to 43 in 2 of 5,833 8DPSK packets
-=== ===================== ==================================================
-
-The figures for ``T`` = 4 leave out the packets with a false frequency.
+=== ========================= =========================
+T   126-symbol header         header of 18 to 40 symbols
+=== ========================= =========================
+8   10 (DQPSK), 15 (8DPSK)    14 (DQPSK), 16 (8DPSK)
+4   10 (DQPSK), 15 (8DPSK)    14 (DQPSK), 16 (8DPSK)
+=== ========================= =========================
 
 One symbol of ISI enters DPSK branches as the phase offset ``delta[isi][dd]``
 of the received symbol ``s_i (1 + rho e^(-j pi dd/4))``:
@@ -491,7 +489,8 @@ step 0 of block ``k`` as follows.
 The marker carries no carrier phase, so a packet may start at any phase, and
 the trackers acquire it in the header. They also take the ``o`` steps of block
 ``k`` before the packet start, on whatever the channel holds, and each such
-step can move ``omega`` by up to 8. Header decisions are therefore wrong until
+step can move ``omega`` by ``rnd(64, ki)``, 1 at the reset ``ki``. Header
+decisions are therefore wrong until
 the trackers have acquired. The model gave the figures below at 35 dB
 per-sample SNR, with a random carrier phase, noise alone before each packet,
 the marker's timing and frequency of the packet, and the reset loop gains.
@@ -501,22 +500,20 @@ Headers of 126 symbols (seeds 1000 to 1023) and of 18 to 40 symbols (seeds
 === ======= ==============================================================
 T   headers header symbols that were wrong
 === ======= ==============================================================
-8   29,038  symbols 0 to 10 only (symbol 10 in one header, 5 at most with
-            126-symbol headers)
-4   29,038  past symbol 15 in 10 headers (0.03%), past 31 in 4, past 63 in
-            1 of the 11,376 headers of 126 symbols, up to symbol 123
+8   29,038  symbols 0 to 4 only
+4   29,038  symbols 0 to 8 only (7 at most with headers of 18 to 40 symbols)
 === ======= ==============================================================
 
-With ``T`` = 4 the trackers can also leave the header at a false frequency,
-16 to 63 (1/1024 of a circle per symbol) away from the true one. The
-decisions then slip often enough that the mean phase error, and with it the
-frequency update, stays near zero, so the false frequency holds. An 8DPSK
-payload slips by pi/4 and a DQPSK payload by pi/2 every few symbols to the end
-of the packet. This happened to 1 of 7,488 DPSK packets after a 126-symbol
-header and to 3 of 11,628 after headers of 18 to 40 symbols. Also 2 of 6,034
-basic-rate packets after the short headers had wrong bits past the header.
-With ``T`` = 8 none of these packets had a false frequency or a wrong
-basic-rate payload bit.
+A header can also end at a false frequency, about 16 or more (1/1024 of a
+circle per symbol) away from the true one. The decisions then slip often
+enough that the mean phase error stays near zero, so the false frequency
+holds, and the payload slips by pi/4 (8DPSK) or pi/2 (DQPSK) every few
+symbols to the end of the packet. The limit on the frequency update (see
+*Tracker update*) keeps the large errors of acquisition and of the first
+payload steps from pulling ``omega`` that far. In the runs above no DPSK
+packet at either tracker count had a wrong symbol in its last 32, and no
+basic-rate packet had a wrong payload bit (7,488 DPSK and 3,888 basic-rate
+packets after 126-symbol headers, 11,628 and 6,034 after the short ones).
 
 The survivor registers are kept, since they still hold the undecided symbols of
 block ``k - 1``. A second marker for the same block replaces the first.

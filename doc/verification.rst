@@ -263,14 +263,19 @@ carrier phase after random GFSK bits, with a clean stepped-phase waveform and
 the marker's exact frequency (see the case table in ``tests/cases``). Besides
 the comparison with the model, the bench checks each packet symbol that the
 specification expects right once the trackers have acquired against the
-symbol sent: every symbol past header symbol 10, past payload symbol 17 of a
-pi/4-DQPSK packet and past payload symbol 43 of an 8DPSK packet, 14,884 in
-all. The check reads ``acquire.truth.hex``, which the generator forms from the
-symbols sent. With the trackers of rel-4655820 (the last one shared by states 3
-to 7 and following the winner) the run failed with 12 misses: a header still
-wrong at symbol 45 and an 8DPSK payload slipping to its end. With the ranked
-trackers it passes. The check was also seen to fail on a truth file with one
-value flipped and on a damaged file (missing, cut, an entry removed).
+symbol sent: every symbol past header symbol 10 and past payload symbol 17,
+16,236 in all. The check reads ``acquire.truth.hex``, which the generator
+forms from the symbols sent. On the RTL of rel-4655820 (the last tracker
+shared by states 3 to 7 and following the winner, no limit on the frequency
+update) the run failed with 19 misses: a header still wrong at symbol 45 and
+8DPSK payloads slipping to their end. On the present RTL it passes. The check
+was also seen to fail on a truth file with one value flipped and on a damaged
+file (missing, cut, an entry removed). Over the seeds 1 to 160 of the case's
+generator, the 142 that fit two packets on every channel (22,436 packets), the
+present model missed one symbol at both 4 and 8 trackers: payload symbol 18 of
+one DQPSK packet after a 19-symbol header. The model of rel-4655820 missed
+symbols in 69 of those seeds at 4 trackers and 29 at 8, with a window of 44
+payload symbols for 8DPSK, and mostly on 8DPSK payloads at a false frequency.
 
 Reset release
 ~~~~~~~~~~~~~

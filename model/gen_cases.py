@@ -661,10 +661,9 @@ ACQUIRE_GAP = 48
 ACQUIRE_PAYLOAD = {0: 64, 1: 96, 2: 96}
 
 # Symbols of a packet that the trackers may still get wrong while they
-# acquire: the first eleven of the header, and the first 18 of a DQPSK and
-# 44 of an 8DPSK payload
+# acquire: the first eleven of the header and the first 18 of a DPSK payload
 ACQUIRE_HEADER_OPEN = 11
-ACQUIRE_PAYLOAD_OPEN = {1: 18, 2: 44}
+ACQUIRE_PAYLOAD_OPEN = {1: 18, 2: 18}
 
 
 def stepped_phases(packet):
