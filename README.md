@@ -59,9 +59,10 @@ the repairs. Open items:
 - Output crossing: three clk_pkt cycles hold only in zero-delay simulation.
   On rel-4655820 a beat can take up to 2.54 ns more at the slow corner
   (`signoff/pending`, row output-crossing).
-- With TRACKERS = 4, the model still leaves 10 of 29,038 headers wrong past
-  symbol 15 and 4 of 19,116 DPSK packets at a false frequency, against none
-  at TRACKERS = 8 (specification, *Packet-start markers*).
+- Carrier acquisition: with TRACKERS = 4 the model's study now leaves header
+  symbols 0 to 8 wrong at most and no packet at a false frequency, as
+  TRACKERS = 8 does (specification, *Packet-start markers*). The bench's
+  `acquire` check passes on the RTL (16,236 symbols).
 
 ![Routed layout](runs/rel-4655820/layout.png)
 
@@ -144,22 +145,21 @@ The design is one flat level, so its flat timing is the level's own timing.
   does not follow a symbol-clock offset (about 0.1 sample at 20 ppm over a
   2,900-symbol packet, without bit errors in `make drift`) (specification,
   *Timing loop*; design review, row R5).
-- With TRACKERS = 4 the four trackers follow the four states that lead in
-  path metric, and the other states read the winner's tracker. In the model's
-  acquisition study this leaves 10 of 29,038 headers wrong past symbol 15
-  (one up to symbol 123), 4 of 19,116 DPSK packets at a false frequency to
-  their end and 2 of 9,922 basic-rate packets with a wrong payload bit.
-  TRACKERS = 8 showed none of these. Before the trackers were ranked, the
-  same study gave 520 headers past symbol 15 and 211 DPSK packets at a false
-  frequency (specification, *Packet-start markers*). Every failing header had
-  its marker 1 to 15 symbols ahead of the packet start, so the trackers had
-  taken those steps on noise first.
+- The trackers still take the marker block's steps before the packet start
+  on whatever the channel holds. With the frequency limit this no longer
+  shows in the model's acquisition study, but holding the trackers over those
+  steps was not adopted: in the model, before the limit existed, it cut the
+  late headers at TRACKERS = 4 but added a false frequency at TRACKERS = 8. Over 142 seeds of the `acquire` generator (22,436 packets)
+  the model decided payload symbol 18 of one DQPSK packet wrong, at both 4
+  and 8 trackers, one symbol past the specification's window.
 - The model's bit-error study still shows a GFSK floor of about 1e-3 at 22 to
   30 dB, and the last 2 to 6 symbols of a packet whose waveform simply stops
-  were decided wrongly in the model's drift runs. Neither has been traced.
-- In the model's acquisition study, 2 of 8,716 8DPSK packets at TRACKERS = 8
-  had a wrong payload symbol at 32 to 43 symbols after the header; they were
-  not looked into.
+  were decided wrongly in the model's drift runs. Neither has been traced,
+  and the bit-error study was not rerun after the tracker changes.
+- The acquisition figures rest on the model's study at 35 dB with exact
+  marker estimates. Marker frequency errors larger than a few units of
+  omega now take longer to pull in, since the frequency moves by at most
+  `rnd(64, ki)` per symbol (1 at the reset `ki`); no study was run on that.
 
 ## Layout of the repository
 
