@@ -401,8 +401,8 @@ without a winner.
 ============================ ============================= =======
 figure                       result                        bar
 ============================ ============================= =======
-mutants over all modules     26 of 30 caught, 2 proved     85%
-                             equivalent (86.7%)
+mutants over all modules     27 of 30 caught, 2 proved     85%
+                             equivalent (90.0%)
 mutants in control logic     18 of 20 caught, 1 proved     70%
                              equivalent (90.0%)
 RTL lines                    1,176 of 1,186 (99.2%)        90%
@@ -417,9 +417,8 @@ Mutant 20 inverts the tie term of the state-5 compare for a carry of +1 in
 ``acs``, so candidate 0 beats candidate 3 whenever their low sum carries +1
 and they do not tie. The ``gaps`` run catches it in its ``straddle`` part.
 The first block to differ is channel 5, index 16'hFFFD, sent with bits
-``00000000023a`` where ``1cb579b7623a`` is expected, and channel 17 follows
-in the same way. The upper bits are zero, as a survivor register reads after
-a step without a winner in its state (the specification, section
+``00001cf37658`` where ``21a1dcf37658`` is expected. The upper bits are
+zero, as a survivor register reads after a step without a winner in its state (the specification, section
 *Add-compare-select*). Mutants are simulated without assertions, so the run
 fails on this block compare and not at the ACS assertion. With no mutant on,
 the same build passes the ``gaps`` run.
@@ -427,8 +426,8 @@ the same build passes the ``gaps`` run.
 Mutant 22 sticks the tie term of predecessors 5 and 6 of state 3 for a carry
 of +1 at 0, so candidate 6 wins where the two tie across a multiple of 64. No
 other case has such a step, and the ``gaps`` run catches it in its ``ties``
-part. The only block to differ is channel 72, index 16'h0007, sent with bits
-``fd20d01eb2bf`` where ``f520d01eb2bf`` is expected.
+part. The first block to differ is channel 69, index 16'h0006, sent with bits
+``012ddb09f13b`` where ``012dfb09f13b`` is expected.
 
 Mutant 95 sticks the restart term in the load of the channel field of entry
 1 of the marker queue in ``context``, so that field keeps its reset value of
@@ -439,7 +438,7 @@ it. The marker of slot ``s + 1`` then waits in entry 1 for a job of channel
 channel 3, index 16'hFFFD, sent with bits ``000000006666`` where
 ``000000001999`` is expected.
 
-Four mutants over all modules and two in control logic survive. None of them
+Three mutants over all modules and two in control logic survive. None of them
 changes the ports under the specification's inputs, for the reasons below.
 A survivor of an earlier draw (``tracker_bank``, the load enable of
 ``phase``) is in neither, and its reason stays under *Steps without a winner*.
@@ -476,9 +475,6 @@ stuck at 0 (survivor 23)           ``low_sum`` is the 7-bit difference of the lo
                                    wraps in its 8 bits. A carry of -2 with ``low_sum[5:0]``
                                    = 0 would need -128, so the term is always 0. This holds
                                    for the carry -2 term of every state and pair.
-``axis_in``, ``position_valid``    ``expect_beat`` stays 0 until the first frame start, which
-stuck at 1 in ``slot_end``         also sets ``position_valid``, and the reset clears both.
-(survivor 31)                      ``expect_beat`` = 7 therefore implies ``position_valid``.
 ``branch_metrics``, ``bm_valid``   The ACS reads a branch term only in the step after the
 stuck at 1 as the load enable of   cycle with ``bm_valid``, where the register holds the
 a branch term register (state 7,   value loaded then whether or not it loads in other cycles.
