@@ -33,6 +33,16 @@ five defects that the layout of release 1.0 still has:
 Each repair has a test that failed before it and passes after it
 (`doc/verification.rst`).
 
+The RTL on main then mends the carrier acquisition of the default build
+(TRACKERS = 4), which left some headers wrong far past symbol 10 and some
+DPSK payloads at a false frequency: the trackers now follow the states that
+lead in path metric, a predecessor that reads the winner's tracker takes the
+winner's phase moved by the phase of the bits in which the two states differ,
+and the frequency update takes the phase error only up to +-64 (specification,
+*Trackers* and *Tracker update*). The bench's `acquire` check failed on the
+earlier RTL (19 misses of 16,236 symbols) and passes now. A layout of this RTL
+is in progress; the figures below are of rel-4655820, the RTL before the mend.
+
 The layout of main is **rel-4655820** (`runs/rel-4655820.rst`): the stages
 up to placement of a clean run of the frozen RTL from synthesis, then the
 present flow from the clock trees on. Its `make signoff
