@@ -118,6 +118,12 @@ module tracker_bank
   for (genvar s = 0; s < 8; s++) begin : g_state
     localparam logic [2:0] STATE = 3'(s);
 
+    // A GFSK step takes the state only from these two predecessors, so only
+    // they carry the shift
+    function automatic logic gfsk_pred(input int p);
+      return (3'(p) & 3'd3) == STATE[2:1];
+    endfunction
+
     logic [9:0] beta_acs;
     logic [9:0] phase_acs;
     logic [9:0] phase;
@@ -133,7 +139,7 @@ module tracker_bank
       if (acs_valid) begin
         phase <= phase_acs;
         for (int p = 0; p < 8; p++) begin
-          phase_by_pred[p] <= phase_acs - delta_acs[STATE - 3'(p)] - shift_acs[p] + 10'd1;
+          phase_by_pred[p] <= phase_acs - delta_acs[STATE - 3'(p)] - (gfsk_pred(p) ? shift_acs[p] : 10'd0) + 10'd1;
         end
       end
     end
@@ -204,7 +210,7 @@ module tracker_bank
     always_comb begin
       shift_pick = 10'd0;
       for (int p = 0; p < 8; p++) begin
-        if (dec[s][p]) begin
+        if (dec[s][p] && gfsk_pred(p)) begin
           shift_pick = shift_pick | shift[p];
         end
       end
