@@ -33,7 +33,7 @@ module acs
   output logic [7:0][TRACKERS-1:0]      source,       // one-hot tracker of the predecessor
   output logic [TRACKERS-1:0][7:0]      tracker_pick, // one-hot state of every tracker, for the step in the update stage
   output logic [7:0]                    shared,       // states that read the winner's tracker, for the step in the ACS
-  output logic [2:0]                    winner_last   // winner that tracker 0 followed, for the step in the ACS
+  output logic [3:0]                    winner_class  // one-hot count of the set bits of the winner that tracker 0 followed, for the step in the ACS
 );
 
   // TRACKER OF EVERY STATE
@@ -298,10 +298,39 @@ module acs
     end
   end
 
+  // WINNER'S CLASS
+  // The number of set bits of the winner that tracker 0 followed, one-hot,
+  // taken from the one-hot winner so that no encoder and no count lie between
+  // the winner search and the shifted phases of the tracker bank.
+  function automatic logic [1:0] ones(input logic [2:0] state);
+    return 2'(state[0]) + 2'(state[1]) + 2'(state[2]);
+  endfunction
+
+  logic [3:0] class_now;
+  logic [3:0] class_held;
+
+  for (genvar c = 0; c < 4; c++) begin : g_class
+    logic [7:0] members;  // states with c bits set
+
+    for (genvar s = 0; s < 8; s++) begin : g_member
+      assign members[s] = (ones(3'(s)) == 2'(c));
+    end
+
+    // A step without a winner encodes as state 0, as the winner register
+    // takes it, so class 0 also stands for no winner at all
+    if (c == 0) begin : g_none
+      assign class_now[c] = ~|(winner_now & ~members);
+    end else begin : g_some
+      assign class_now[c] = |(winner_now & members);
+    end
+    assign class_held[c] = (ones(winner) == 2'(c));
+  end
+
+  assign winner_class = upd_valid ? class_now : class_held;
+
   // TRACKER RANKS
   // The rank of a state is the number of states in the winner search that
   // beat it. Rank 0 is the winner.
-  assign winner_last = upd_valid ? winner_index : winner;
 
   if (TRACKERS == 8) begin : g_fixed
     for (genvar s = 0; s < 8; s++) begin : g_state

@@ -233,7 +233,7 @@ module mlsd
   logic [TRACKERS-1:0][7:0]      tracker_pick;
   logic [5:0][2:0]               followed;
   logic [7:0]                    shared;
-  logic [2:0]                    winner_last;
+  logic [3:0]                    winner_class;
   logic [5:0][2:0]               followed_load_data;
   logic [7:0][7:0]               dec;
   logic [7:0][TRACKERS-1:0]      source;
@@ -285,7 +285,7 @@ module mlsd
     .source     (source),
     .pick       (tracker_pick),
     .shared     (shared),
-    .winner_last (winner_last),
+    .winner_class (winner_class),
     .load_mask  (track_load_mask),
     .load_data  (track_load_data),
     .theta      (theta),
@@ -329,7 +329,7 @@ module mlsd
     .source            (source),
     .tracker_pick      (tracker_pick),
     .shared            (shared),
-    .winner_last       (winner_last)
+    .winner_class      (winner_class)
   );
 
   survivor u_surv (

@@ -21,7 +21,7 @@ module tracker_bank
   input  logic [7:0][TRACKERS-1:0]  source,       // one-hot trackers of those predecessors
   input  logic [TRACKERS-1:0][7:0]  pick,         // one-hot state that each tracker takes, same step
   input  logic [7:0]                shared,       // predecessors that read the winner's tracker, ACS stage
-  input  logic [2:0]                winner_last,  // winner that tracker 0 followed, ACS stage
+  input  logic [3:0]                winner_class, // one-hot count of the set bits of the winner that tracker 0 followed, ACS stage
 
   // CONTEXT
   input  logic [159:0]              load_mask,
@@ -78,35 +78,52 @@ module tracker_bank
   // On GFSK steps a predecessor that reads the winner's tracker takes the
   // winner's phase moved by 2 hphase for each bit that its state has set
   // beyond the winner's. Registered with the step for the update stage.
-  function automatic logic [1:0] ones(input logic [2:0] state);
-    return 2'(state[0]) + 2'(state[1]) + 2'(state[2]);
-  endfunction
-
+  // The move for d = ones(p) - ones(winner) bits, d from -3 to 3, is formed
+  // ahead for every d, and the winner's class only picks it, so that the
+  // winner search ends in an AND-OR and not in a count and an adder.
   logic [9:0]      hphase_double;
-  logic [9:0]      hphase_triple;
+  logic [9:0]      hphase_quadruple;
+  logic [6:0][9:0] move;       // [d + 3], 2 d hphase
   logic [7:0][9:0] shift_acs;
   logic [7:0][9:0] shift;
 
-  assign hphase_double = {1'b0, hphase, 1'b0};
-  assign hphase_triple = hphase_double + 10'(hphase);
+  assign hphase_double    = {1'b0, hphase, 1'b0};
+  assign hphase_quadruple = {hphase, 2'b00};
+  assign move[3]          = 10'd0;
+  assign move[4]          = hphase_double;
+  assign move[5]          = hphase_quadruple;
+  assign move[6]          = hphase_double + hphase_quadruple;
+  assign move[2]          = 10'd0 - move[4];
+  assign move[1]          = 10'd0 - move[5];
+  assign move[0]          = 10'd0 - move[6];
+
+  // The moved phase of a GFSK step, phi - beta + 1 - 2 d hphase, by the parity
+  // of the state, which alone sets beta on GFSK steps
+  logic [1:0][6:0][9:0] phase_moved;  // [parity][d + 3]
+
+  for (genvar b = 0; b < 2; b++) begin : g_parity
+    logic [9:0] phase_gfsk;
+
+    assign phase_gfsk = phi_acs - ((b == 1) ? 10'(hphase) : 10'd0 - 10'(hphase)) + 10'd1;
+
+    for (genvar d = 0; d < 7; d++) begin : g_move
+      assign phase_moved[b][d] = phase_gfsk - move[d];
+    end
+  end
 
   for (genvar p = 0; p < 8; p++) begin : g_shift
-    logic signed [2:0] bits_beyond;
-    logic [9:0]        multiple;
+    localparam int ONES = (p & 1) + ((p >> 1) & 1) + ((p >> 2) & 1);
 
-    assign bits_beyond = 3'(ones(3'(p))) - 3'(ones(winner_last));
+    logic [3:0][9:0] move_term;  // [winner's class]
+    logic [9:0]      move_pick;
 
-    always_comb begin
-      case (bits_beyond)
-        3'sd1, -3'sd1: multiple = 10'(hphase);
-        3'sd2, -3'sd2: multiple = hphase_double;
-        3'sd3, -3'sd3: multiple = hphase_triple;
-        default:       multiple = 10'd0;
-      endcase
+    for (genvar c = 0; c < 4; c++) begin : g_class
+      assign move_term[c] = move[ONES - c + 3] & {10{winner_class[c]}};
     end
 
-    assign shift_acs[p] = (acs_dpsk | ~shared[p]) ? 10'd0
-                        : ((bits_beyond < 0) ? 10'd0 - (multiple << 1) : multiple << 1);
+    assign move_pick = move_term[0] | move_term[1] | move_term[2] | move_term[3];
+
+    assign shift_acs[p] = (acs_dpsk | ~shared[p]) ? 10'd0 : move_pick;
 
     always_ff @(posedge clk) begin
       if (acs_valid) begin
@@ -114,6 +131,21 @@ module tracker_bank
       end
     end
   end
+
+  // Frequency steps of the clamped errors +63 and -64, and their rounding
+  logic [9:0] step_ki_high;
+  logic [9:0] step_ki_low;
+  logic       round_ki_high;
+  logic       round_ki_low;
+  logic [9:0] epsilon_high;
+  logic [9:0] epsilon_low;
+
+  assign epsilon_high  = 10'h03F;
+  assign epsilon_low   = 10'h3C0;
+  assign step_ki_high  = 10'($signed(epsilon_high) >>> ki);
+  assign step_ki_low   = 10'($signed(epsilon_low) >>> ki);
+  assign round_ki_high = (ki == 3'd0) ? 1'b0 : epsilon_high[4'(ki) - 4'd1];
+  assign round_ki_low  = (ki == 3'd0) ? 1'b0 : epsilon_low[4'(ki) - 4'd1];
 
   for (genvar s = 0; s < 8; s++) begin : g_state
     localparam logic [2:0] STATE = 3'(s);
@@ -135,12 +167,38 @@ module tracker_bank
     // the error is one sum of two picked words
     logic [7:0][9:0] phase_by_pred;
 
+    // A shared GFSK predecessor takes the moved phase that the winner's
+    // class picks; every other predecessor the phase less its offset
+    logic [7:0][9:0] phase_by_pred_acs;
+
+    for (genvar p = 0; p < 8; p++) begin : g_pred
+      localparam int ONES      = (p & 1) + ((p >> 1) & 1) + ((p >> 2) & 1);
+      localparam bit GFSK_PRED = ((p & 3) == (s >> 1));
+
+      logic [9:0] phase_plain;
+
+      assign phase_plain = phase_acs - delta_acs[STATE - 3'(p)] + 10'd1;
+
+      if (GFSK_PRED) begin : g_gfsk
+        logic [3:0][9:0] moved_term;  // [winner's class]
+        logic [9:0]      phase_pick_moved;
+
+        for (genvar c = 0; c < 4; c++) begin : g_class
+          assign moved_term[c] = phase_moved[s & 1][ONES - c + 3] & {10{winner_class[c]}};
+        end
+
+        assign phase_pick_moved = moved_term[0] | moved_term[1] | moved_term[2] | moved_term[3];
+
+        assign phase_by_pred_acs[p] = (acs_dpsk | ~shared[p]) ? phase_plain : phase_pick_moved;
+      end else begin : g_other
+        assign phase_by_pred_acs[p] = phase_plain;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (acs_valid) begin
-        phase <= phase_acs;
-        for (int p = 0; p < 8; p++) begin
-          phase_by_pred[p] <= phase_acs - delta_acs[STATE - 3'(p)] - (gfsk_pred(p) ? shift_acs[p] : 10'd0) + 10'd1;
-        end
+        phase         <= phase_acs;
+        phase_by_pred <= phase_by_pred_acs;
       end
     end
 
@@ -197,16 +255,29 @@ module tracker_bank
     logic [9:0]  advance_low;
 
     assign round_kp   = (kp == 3'd0) ? 1'b0 : epsilon[4'(kp) - 4'd1];
+    assign step_kp    = 10'($signed(epsilon) >>> kp);
+
     // The frequency takes the error only up to half the 8DPSK symbol
     // spacing, so that the large errors of acquisition and of the first
-    // payload steps do not drive it to a false lock
-    logic [9:0] epsilon_frequency;
+    // payload steps do not drive it to a false lock. The step of each limit
+    // depends on ki alone, so the clamp picks among the shifted words and
+    // its test runs beside the shifter.
+    logic epsilon_in_range;
 
-    assign epsilon_frequency = (epsilon[9:6] == {4{epsilon[9]}}) ? epsilon : (epsilon[9] ? 10'h3C0 : 10'h03F);
+    assign epsilon_in_range = (epsilon[9:6] == {4{epsilon[9]}});
 
-    assign round_ki   = (ki == 3'd0) ? 1'b0 : epsilon_frequency[4'(ki) - 4'd1];
-    assign step_kp    = 10'($signed(epsilon) >>> kp);
-    assign step_ki    = 10'($signed(epsilon_frequency) >>> ki);
+    always_comb begin
+      if (epsilon_in_range) begin
+        step_ki  = 10'($signed(epsilon) >>> ki);
+        round_ki = (ki == 3'd0) ? 1'b0 : epsilon[4'(ki) - 4'd1];
+      end else if (epsilon[9]) begin
+        step_ki  = step_ki_low;
+        round_ki = round_ki_low;
+      end else begin
+        step_ki  = step_ki_high;
+        round_ki = round_ki_high;
+      end
+    end
     always_comb begin
       shift_pick = 10'd0;
       for (int p = 0; p < 8; p++) begin
