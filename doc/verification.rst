@@ -386,8 +386,9 @@ Mutants and coverage
 The sign-off draws 30 mutants over all modules and 20 in control logic and
 runs the twelve runs on each. The draw follows the RTL. The figures below are
 from ``signoff run signoff/mlsd.toml --only lock,design,bench,mutants,coverage``
-on the RTL with the ranked trackers (commit 16dfa0d), with the ``acquire``
-case in the ``cfg0`` run. In this RTL
+on the RTL with the ranked trackers and the moved phases picked by the
+winner's class (commit 3b530cc), with the ``acquire`` case in the ``cfg0``
+run. In this RTL
 every ACS state keeps its own registered copies of the eight path metrics and
 the eight tracker picks, and forms its own metric differences, compares and
 tie terms from them (the specification, section *Add-compare-select*). The
@@ -395,8 +396,10 @@ branch metric unit forms the branch term of every state, predecessor and
 tracker and registers it, so the ACS only picks it by tracker. The two GFSK
 branches with ``dd = 4`` read the register of predecessor ``p XOR 4``, whose
 term they always equal. The tracker error is formed from registered
-``phase - delta + 1`` by predecessor, and the ACS holds the assertion on steps
-without a winner.
+``phase - delta + 1`` by predecessor. For a predecessor that reads the
+winner's tracker on a GFSK step, that word is picked among seven moved phases
+by the count of the winner's set bits, which the ACS gives one-hot. The ACS
+holds the assertion on steps without a winner.
 
 ============================ ============================= =======
 figure                       result                        bar
@@ -405,9 +408,9 @@ mutants over all modules     27 of 30 caught, 2 proved     85%
                              equivalent (90.0%)
 mutants in control logic     18 of 20 caught, 1 proved     70%
                              equivalent (90.0%)
-RTL lines                    1,176 of 1,186 (99.2%)        90%
-RTL branches                 580 of 585 (99.1%)            90%
-simulation of the 12 runs    8.7 to 10.3 s                 40 s
+RTL lines                    1,180 of 1,190 (99.2%)        90%
+RTL branches                 581 of 586 (99.1%)            90%
+simulation of the 12 runs    8.4 s in all                  40 s
 ============================ ============================= =======
 
 The ``markers`` case adds 102 us of simulated time to the ``restarts`` run,
