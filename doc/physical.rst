@@ -540,7 +540,9 @@ so the sizing runs inside ``global_route -start_incremental`` and
 ``-end_incremental``. On rel-4655820 it sized 603 cells, the reroute of
 their 1,588 nets left 4 over the antenna ratio, and one round of the routed
 ECO's diode repair cleared them. Setup went from -0.65 ns after the routed
-round to -0.31 ns (``runs/rel-4655820.rst``).
+round to -0.31 ns (``runs/rel-4655820.rst``). On rel-3b530cc, the RTL with
+the tracker mend, it sized 980 cells and took TNS from -411.9 to -180.8 ns,
+but the worst path stayed at -1.05 ns (``runs/rel-3b530cc.rst``).
 
 Last, every cell output whose net reaches its Liberty capacitance limit
 less 2% at the slow corner gets the next stronger cell of its kind. On the

@@ -173,3 +173,15 @@ rel-10c7d21-s2,finish,-0.281,-20.4,0.035,,0,1489332,0.6302,"setup sizing inside 
 rel-4655820,global route,-1.302,-1241.0,-0.014,0,,,,"A_CLK pins on time, B_CLK led 0.3 ns"
 rel-4655820,finish,-0.308,-13.2,0.019,,0,1490112,0.6303,"603 cells sized; one diode round (4 nets to 0)"
 rel-4655820,sign-off,-0.308,-13.2,0.019,,0,1490112,0.6303,"SIGNOFF OPEN, slack only (226 of 13,999); own clock check: clk_adc 0.482, clk_scan shift 0.724 (fails), crossing excess 2.54"
+rel-7d45752,detailed placement,-1.252,-156.5,-0.354,,,1519417,0.6365,"empty build folder at 7d45752 (the tracker mend): 182,109 cells, 81,160 logic cells"
+rel-7d45752,clock trees,-1.275,-186.4,0.030,,,,,
+rel-7d45752,global route,-2.497,-1527.6,-0.026,6,,,,"first route -2.422; worst from u_acs.pm_n through the winner's set-bit count into u_track phase_by_pred"
+rel-7d45752,routed eco,-1.840,-604.0,-0.003,,0,,,
+rel-7d45752,finish,-1.674,-348.7,0.020,,0,1618592,0.6574,"977 cells sized for setup; diode rounds 7 and 1 nets to none"
+rel-7d45752,sign-off,-1.674,-348.7,0.004,,0,1618592,0.6574,"SIGNOFF OPEN, slack only (602 of 14,476); own clock check fails: clk_adc 0.846 slow, 0.618 typ; crossing excess 2.62"
+rel-3b530cc,detailed placement,-0.597,-47.2,-0.355,,,1493170,0.6310,"empty build folder at 3b530cc (moved phases picked by the winner's class, clamp beside the shifter): 182,426 cells, 81,321 logic cells"
+rel-3b530cc,clock trees,-0.646,-64.3,0.031,,,,,"worst dec to the tracker update (omega, advance_n)"
+rel-3b530cc,global route,-1.617,-1531.4,0.000,9,,,,first route -1.629
+rel-3b530cc,routed eco,-1.002,-411.9,0.047,,0,,,"first extraction -1.454; 323 cells, 554 nets routed again; diode rounds 205, 11, 1 nets to none"
+rel-3b530cc,finish,-1.050,-180.8,0.023,,0,1594065,0.6522,"980 cells sized for setup (TNS -411.9 to -180.8, WNS not improved); one diode round"
+rel-3b530cc,sign-off,-1.050,-180.8,0.023,,0,1594065,0.6522,"SIGNOFF OPEN, slack only (540 of 14,475); own clock check fails only on the exchange skew (0.603 func slow); clk_scan shift 0.544 meets; crossing excess 2.58"

@@ -40,43 +40,44 @@ lead in path metric, a predecessor that reads the winner's tracker takes the
 winner's phase moved by the phase of the bits in which the two states differ,
 and the frequency update takes the phase error only up to +-64 (specification,
 *Trackers* and *Tracker update*). The bench's `acquire` check failed on the
-earlier RTL (19 misses of 16,236 symbols) and passes now. A layout of this RTL
-is in progress; the figures below are of rel-4655820, the RTL before the mend.
+earlier RTL (19 misses of 16,236 symbols) and passes now. 3b530cc then forms
+the moved phases ahead and lets the winner pick them, and tests the frequency
+clamp beside its shifter, with the same function (`runs/rel-7d45752.rst`).
 
-The layout of main is **rel-4655820** (`runs/rel-4655820.rst`): the stages
-up to placement of a clean run of the frozen RTL from synthesis, then the
-present flow from the clock trees on. Its `make signoff
-SIGNOFF_ARGS=--record` ended SIGNOFF OPEN with 29 checks passed (DRC, LVS,
-IR, equivalence, crossings, gate-level simulation, RTL comparison among
-them) and only slack open. Setup misses by 0.31 ns at the slow corner (226 of
-13,999 endpoints), and hold passes (+0.019 ns). Against rel-10c7d21 (-0.64
-ns), the last stage now sizes the cells of the failing paths, and the tree
-no longer leads the SRAM write clocks. A run of main's previous flow on
-rel-10c7d21's databases, rel-8f3e18e, gave the same sign-off result at -0.64
-ns.
+The layout of main is **rel-3b530cc** (`runs/rel-3b530cc.rst`): `make views`
+and `make signoff SIGNOFF_ARGS=--record` from an empty build folder at
+3b530cc, with the flow of rel-4655820. Sign-off ended SIGNOFF OPEN with 29
+checks passed (DRC, LVS, IR, equivalence, crossings, gate-level simulation,
+RTL comparison among them) and only slack open. Setup misses by 1.05 ns at
+the slow corner (540 of 14,475 endpoints), and hold passes (+0.023 ns). The
+mend costs setup: rel-4655820, the RTL before it, missed by 0.31 ns. The
+ranked tracker map adds a count of seven compare bits between the winner
+search and the tracker copies of the ACS loop (-0.99 ns), and the tracker
+update, whose worst path now ends at -1.05 ns, carries the frequency clamp
+and the winner's moved phase; the first layout of the mend, rel-7d45752,
+missed by 1.67 ns before 3b530cc.
 
 Release 1.0 is commit 279945c (`runs/rel-f57e671.rst`), of the RTL before
 the repairs. Open items:
 
-- Setup at the slow corner: -0.31 ns, 226 of 13,999 endpoints, worst from
-  `dec[48]` into the tracker advance (`u_track.advance_n[39]`), then the
-  ACS path-metric copies. It is the only item that sign-off leaves open
-  (`signoff/pending`).
-- Clock skew, taken over every clock sink of a domain and over both ends of
-  each clk_adc and clk_core exchange path: clk_adc 0.482 ns, clk_core 0.556
-  ns and exchange 0.497 ns meet 0.6 ns at the slow corner, but clk_scan in
-  shift mode reads 0.724 ns (`signoff/pending`, row clock-skew).
+- Setup at the slow corner: -1.05 ns, 540 of 14,475 endpoints, worst from
+  `dec[13]` into the tracker advance (`u_track.advance_n[39]`), then the
+  tracker copies of the ACS loop from the winner search (-0.99 ns). It is
+  the only item that sign-off leaves open (`signoff/pending`).
+- Clock skew: every domain meets 0.6 ns at every corner, clk_scan in shift
+  mode too (0.544 ns), but the clk_adc/clk_core exchange reads 0.603 ns at
+  the slow corner (`signoff/pending`, row clock-skew).
 - Output crossing: three clk_pkt cycles hold only in zero-delay simulation.
-  On rel-4655820 a beat can take up to 2.54 ns more at the slow corner
+  On rel-3b530cc a beat can take up to 2.58 ns more at the slow corner
   (`signoff/pending`, row output-crossing).
 - Carrier acquisition: with TRACKERS = 4 the model's study now leaves header
   symbols 0 to 8 wrong at most and no packet at a false frequency, as
   TRACKERS = 8 does (specification, *Packet-start markers*). The bench's
   `acquire` check passes on the RTL (16,236 symbols).
 
-![Routed layout](runs/rel-4655820/layout.png)
+![Routed layout](runs/rel-3b530cc/layout.png)
 
-The picture is the routed design of rel-4655820: the sample-buffer column on
+The picture is the routed design of rel-3b530cc: the sample-buffer column on
 the west edge, the four context macros in rows along the north and south
 edges at the east end, and the engine between them, with the ACS square in
 its lower middle, where the eight state copies of the loop stand as blocks.
@@ -84,68 +85,64 @@ its lower middle, where the eight state copies of the loop stand as blocks.
 ## Targets and results
 
 RTL figures (throughput, latency, output crossing in simulation, mutants and
-coverage) are from the bench on the frozen RTL, 42c149d. Layout figures are
-from rel-4655820 (`make signoff SIGNOFF_ARGS=--record` at 4655820; sign-off
+coverage) are from the bench on the RTL of 3b530cc. Layout figures are from
+rel-3b530cc (`make signoff SIGNOFF_ARGS=--record` at 3b530cc; sign-off
 figures in `runs/signoff.csv`, own checks from the same run, reading
-sign-off's extraction), unless another run is named. Figures of release
+sign-off's extraction), unless another run is named. Figures of
+rel-4655820, the layout of the RTL before the tracker mend, and of release
 1.0's layout, rel-279945c, are named as such. Records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -0.31 ns, 226 of 13,999 endpoints, TNS -13.2 ns (not met): the tracker advance and the ACS copies; -1.30 ns on the guide route with no overflow, -0.65 ns after the routed ECO round. rel-8f3e18e (previous flow, same RTL): -0.64 ns, 1,325 endpoints. rel-279945c: -0.70 ns | rel-4655820 sign-off and stage reports; rel-8f3e18e and rel-279945c sign-off |
-| hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.019 ns) | rel-4655820 sign-off |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -1.05 ns, 540 of 14,475 endpoints, TNS -180.8 ns (not met): the tracker update, then the tracker copies of the ACS loop; -1.62 ns on the guide route (overflow 9), -1.00 ns after the routed ECO round. rel-7d45752 (the mend before 3b530cc): -1.67 ns. rel-4655820 (RTL before the mend): -0.31 ns, 226 of 13,999 endpoints. rel-279945c: -0.70 ns | rel-3b530cc sign-off and stage reports; rel-7d45752, rel-4655820 and rel-279945c sign-off |
+| hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.023 ns) | rel-3b530cc sign-off |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
-| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0, on the frozen RTL; gate-level runs of rel-4655820 pass | bench; rel-4655820 sign-off (gatesim 24 of 24) |
-| output crossing | at most 3 clk_pkt cycles | 3 cycles in zero-delay simulation; on the layout a beat can take up to 2.54 ns more at the slow corner, 1.60 ns typical and 1.09 ns fast (not met) | bench, workload run; own clock check on rel-4655820 |
-| scan | 16 chains within 5% | 16 chains of 419 or 420 flops (6,716 in all, spread 0.24%), 2 lockup latches; every chain shifts in the final netlist | rel-4655820, own floorplan check and scan shift run |
-| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 57.04% in the same outline and ends at 63.03% | rel-4655820, own utilization check |
-| instances | about 32,000 (estimate) | 83,280 cells, buffers and ties aside, at TRACKERS = 4 (route-7's RTL: 72,745) | rel-279945c sign-off (size) |
-| insertion delay | at most 3.0 ns | 2.45 ns at most (clk_scan, shift, slow); 2.22 ns for clk_core | rel-4655820, own clock check |
-| skew | 0.6 ns over every clock sink of a domain and over both ends of the clk_adc/clk_core exchange paths | not met in shift mode. Slow corner: clk_adc 0.482 ns, clk_core 0.556 ns, clk_pkt 0.054 ns, exchange 0.497 ns func and 0.448 ns shift, clk_scan 0.724 ns (not met); every figure within 0.6 ns at the typical and fast corners. rel-8f3e18e: clk_adc and clk_scan 0.730 ns | own clock check on rel-4655820 and rel-8f3e18e |
-| clock slew | 150 ps | passes at every clock pin in both modes | rel-4655820 sign-off and own clock slew check |
-| hold-fix cells | under 8% of cell area | 0.63%: 575 cells, 9,389.7 um2 (403 macro, 3 scan shift, 0 cross-domain, 169 other, each class with its reason in the report) | rel-4655820, own hold-fix check |
-| slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-4655820 sign-off |
-| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 2 gates flagged, worst 200.3, none over 220 | rel-4655820 sign-off and own strict antenna run |
-| static IR drop | 3% per rail | passes (rel-279945c: 0.18% VSS, 0.20% VDD) | rel-4655820 sign-off |
-| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-4655820 sign-off |
-| DRC | clean | clean (the kit's deck, macros as black boxes; density not checked by sign-off) | rel-4655820 sign-off |
-| TopMetal2 spacing | TM2.bR | no violation | rel-4655820, own check |
-| RTL comparison | final netlist equal to the RTL | passes against the frozen RTL | rel-4655820 sign-off |
-| mutants, coverage | sign-off bars | 26 of 30 and 18 of 20 caught; lines 99.1%, branches 99.1% | frozen RTL, sign-off's mutants and coverage |
-| power | for information | 114.6 mW on the workload | rel-4655820 sign-off |
+| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0; gate-level runs of rel-3b530cc pass | bench; rel-3b530cc sign-off (gatesim 24 of 24) |
+| output crossing | at most 3 clk_pkt cycles | 3 cycles in zero-delay simulation; on the layout a beat can take up to 2.58 ns more at the slow corner, 1.63 ns typical and 1.11 ns fast (not met) | bench, workload run; own clock check on rel-3b530cc |
+| scan | 16 chains within 5% | 16 chains of 434 or 435 flops (6,954 in all, spread 0.2%), 2 lockup latches; every chain shifts in the final netlist | rel-3b530cc, own floorplan check and scan shift run |
+| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 58.32% in the same outline and ends at 65.22% | rel-3b530cc, own utilization check |
+| instances | about 32,000 (estimate) | 88,296 cells, buffers and ties aside, at TRACKERS = 4 (rel-279945c: 83,280) | rel-3b530cc sign-off (size) |
+| insertion delay | at most 3.0 ns | 2.79 ns at most (clk_scan, shift, slow); 2.28 ns for clk_core | rel-3b530cc, own clock check |
+| skew | 0.6 ns over every clock sink of a domain and over both ends of the clk_adc/clk_core exchange paths | not met at the exchange, by 3 ps. Slow corner: clk_adc 0.534 ns, clk_core 0.344 ns, clk_pkt 0.028 ns, clk_scan 0.544 ns (shift), exchange 0.603 ns func (not met) and 0.438 ns shift; every figure within 0.6 ns at the typical and fast corners. rel-4655820: clk_scan 0.724 ns (not met); rel-7d45752: clk_adc and clk_scan 0.846 ns (not met) | own clock check on rel-3b530cc, rel-7d45752 and rel-4655820 |
+| clock slew | 150 ps | passes at every clock pin in both modes | rel-3b530cc sign-off and own clock slew check |
+| hold-fix cells | under 8% of cell area | 0.63%: 616 cells, 10,090.1 um2 (434 macro, 1 scan shift, 7 cross-domain, 174 other, each class with its reason in the report) | rel-3b530cc, own hold-fix check |
+| slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-3b530cc sign-off |
+| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): STRICT | rel-3b530cc sign-off and own strict antenna run |
+| static IR drop | 3% per rail | 0.15% VSS, 0.16% VDD | rel-3b530cc sign-off |
+| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-3b530cc sign-off |
+| DRC | clean | clean (the kit's deck, macros as black boxes; density not checked by sign-off) | rel-3b530cc sign-off |
+| TopMetal2 spacing | TM2.bR | no violation | rel-3b530cc, own check |
+| RTL comparison | final netlist equal to the RTL | passes | rel-3b530cc sign-off |
+| mutants, coverage | sign-off bars | 27 of 30 and 18 of 20 caught; lines 99.2%, branches 99.1% | RTL of 3b530cc, sign-off's mutants and coverage |
+| power | for information | 125.8 mW on the workload | rel-3b530cc sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
 ### Why it is not signed off
 
-- Setup. The per-state copies of the loop registers took the ACS loop's
-  crossing of its square down to the nets that load the copies, and the
-  guide route's overflow from 49 to 0 (`runs/place-24.rst`). Routed, the
-  loop misses by 0.70 ns against 1.74 ns on route-7. The worst endpoint is
-  a path-metric copy. On the f57e671 run, read by register group after the
-  routed ECO's first extraction, the copies stood at -0.55 ns and the
-  tracker update of the winner's tracker at -0.79 ns (TRACKERS = 4, so the
-  last tracker takes an 8-way pick of all eight state updates).
-  On the f57e671 run the ECO stage's setup repair strung 9 to 16 buf_1 in
-  series on side branches of the tracker paths, which its whole-design
-  reroute made critical (-0.79 ns); with the ECO stage off the layout ends
-  at -0.70 ns, but about 1,200 first-route endpoints never had a setup
-  repair on wires. A setup round by sizing only on the routed wires
-  crashed in the global router's callback on rel-f57e671 (Signal 11 in
-  `grt::GlobalRouter::addDirtyNet` from `SizeUpMove`). Run inside an
-  incremental global route, it now closes most of the routed misses in the
-  last stage: rel-4655820 ends at -0.31 ns from -0.65 ns after the routed
-  round, with the worst paths at the tracker advance, where sizing alone
-  found no more.
-- Clock skew. With the write clocks on time, clk_adc meets 0.6 ns (0.482
-  ns). In shift mode clk_scan spans the clk_adc and clk_core trees, whose
-  shift feeds are not padded to the functional latency, and the read clock
-  pins, led 0.3 ns for their read paths (`CTS_MACRO_LEAD`), sit up to 0.43
-  ns ahead of the mean flop. No stage balances the shift trees yet.
+- Setup. Before the tracker mend the per-state copies of the loop registers
+  and setup sizing in the last stage had brought the layout to -0.31 ns
+  (rel-4655820, worst at the tracker advance, where sizing alone found no
+  more). The mend adds logic to both loops that set the clock. The tracker
+  update forms the error, shifts it by kp and ki, limits the frequency step
+  and sums theta, omega and beta, whose beta now carries the winner's moved
+  phase; its worst path on rel-3b530cc (-1.05 ns) also drives 0.066 pF from
+  a nand3_1 (0.76 ns), which the last stage's sizing left. The ranked
+  tracker map counts, for every state, the seven compare bits of the winner
+  search and feeds the result to the tracker copies of the ACS loop through
+  the winner's pick (-0.99 ns, 250 endpoints). 3b530cc removed the worst
+  path of the first layout of the mend (-1.67 ns, from the winner search
+  through a count, a subtraction and a negation into `phase_by_pred`, now
+  -0.19 ns). The history of the earlier attempts is in `signoff/pending`.
+- Clock skew. On rel-3b530cc every domain meets 0.6 ns, clk_scan in shift
+  mode too (0.544 ns), but the clk_adc/clk_core exchange reads 0.603 ns at
+  the slow corner. The tree is built anew in each run, and its macro
+  latencies spread differently: on rel-7d45752 the write clock of
+  `u_sbuf.u_ram_1_odd` came 0.85 ns after that of `u_sbuf.u_ram_1_even`.
+  No stage balances the macro clock pins against the flops after routing.
 - Output crossing. The write pointer reaches its first clk_pkt synchronizer
   stage later than the clk_core edge that writes it by the clk_core
-  insertion, clock-to-output and wire, less the clk_pkt insertion. The worst
-  bit also carries a 0.68 ns delay cell from shift-mode hold repair.
+  insertion, clock-to-output and wire, less the clk_pkt insertion.
 
 ### Known weaknesses
 
@@ -208,10 +205,9 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   Its flow runs in `build/ci` with synthesis left without the generic ABC
   pass's SAT sweep, which takes 21 of the 24 minutes of the layout flow's
   synthesis and changes the cell area by under 0.1% (`runs/ci-3.rst`).
-  A clean clone of 15dbd9d's tree passed `.ci/run` in 10 minutes 6 seconds
-  with an empty HOME, beside two strict antenna runs (bafbcba took 13
-  minutes 58 seconds beside a sign-off run). Later commits change only
-  documents and run records.
+  A clean clone of 475dcd9, with the RTL and flow of 3b530cc, passed
+  `.ci/run` in 16 minutes 1 second with an empty HOME, beside a sign-off
+  run. Later commits change only documents and run records.
 - `make place`, `make cts`, `make route`, `make eco`, `make eco-routed`,
   `make eco-last` and `make layout` run the flow through placement, the
   clock trees, routing, the three stages of repairs after routing and the
