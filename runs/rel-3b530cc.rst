@@ -81,12 +81,13 @@ insertion delay, most                  2.717         2.789
 hold-fix cells                         584, 0.59%    616, 0.63%
 macro hold-fix cells                   391           434
 final utilization                      65.74%        65.22%
-strict antenna, gates flagged          2, 201.6      STRICT
+strict antenna, gates flagged          2, 201.6      8, 200.3
 ====================================== ============= =============
 
 The clock check fails on rel-3b530cc only on the exchange skew in
 functional mode at the slow corner, by 3 ps. Floorplan, hold-fix, clock
-slew, utilization, TopMetal2 spacing, FOURSTATE and SCANRUN.
+slew, utilization, TopMetal2 spacing, strict antenna (none over 220), the
+four-state run and the scan shift run (16 chains) pass.
 
 Continuous integration: a clean clone of 475dcd9, which has the RTL and
 flow of 3b530cc, passed ``.ci/run`` with an empty HOME in 16 minutes 1

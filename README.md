@@ -107,7 +107,7 @@ rel-4655820, the layout of the RTL before the tracker mend, and of release
 | clock slew | 150 ps | passes at every clock pin in both modes | rel-3b530cc sign-off and own clock slew check |
 | hold-fix cells | under 8% of cell area | 0.63%: 616 cells, 10,090.1 um2 (434 macro, 1 scan shift, 7 cross-domain, 174 other, each class with its reason in the report) | rel-3b530cc, own hold-fix check |
 | slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-3b530cc sign-off |
-| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): STRICT | rel-3b530cc sign-off and own strict antenna run |
+| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 8 gates flagged, worst 200.3, none over 220 | rel-3b530cc sign-off and own strict antenna run |
 | static IR drop | 3% per rail | 0.15% VSS, 0.16% VDD | rel-3b530cc sign-off |
 | routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-3b530cc sign-off |
 | DRC | clean | clean (the kit's deck, macros as black boxes; density not checked by sign-off) | rel-3b530cc sign-off |
