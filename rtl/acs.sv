@@ -43,6 +43,7 @@ module acs
   // block the map comes from the context: the last winner and the states of
   // trackers 1 and up.
   logic [7:0][TRACKERS-1:0] state_tracker;  // for the step in the update stage, or the context's
+  logic [7:0][TRACKERS-1:0] start_tracker;  // the context's
 
   // LOOP REGISTERS
   // pm and pm_n serve the outputs, the context and the winner search. Every
@@ -232,9 +233,23 @@ module acs
     assign source[i] = ~source_n[i];
 
     // State i is a predecessor of the next step, with L = 2 after the first
-    // step of a block and L = 3 after every other.
+    // step of a block and L = 3 after every other. The first step of a block
+    // is the one without a step in the update stage (asserted below), so it
+    // reads the context's map, and the ranked map does not reach the winner's
+    // pick on this path.
+    logic [TRACKERS-1:0] win_start_tracker;
+
+    always_comb begin
+      win_start_tracker = '0;
+      for (int p = 0; p < 8; p++) begin
+        if (win[p]) begin
+          win_start_tracker = win_start_tracker | start_tracker[p];
+        end
+      end
+    end
+
     assign pred_tracker_next[i] = !acs_valid ? state_tracker[i]
-                                : ((acs_l == 2'd1) ? win_tracker : anc2_tracker);
+                                : (!upd_valid ? win_start_tracker : anc2_tracker);
   end
 
   // COPIES OF THE LOOP REGISTERS
@@ -272,7 +287,8 @@ module acs
 
   for (genvar p = 0; p < 8; p++) begin : g_winner_row
     for (genvar q = p + 1; q < 8; q++) begin : g_pair
-      assign pm_beats[p][q] = pm_difference[p][q][9] | (pm_difference[p][q] == 10'd0);
+      // The tie test compares the metrics themselves, beside the subtractor
+      assign pm_beats[p][q] = pm_difference[p][q][9] | (pm_n[p] == pm_n[q]);
       assign pm_beats[q][p] = ~pm_beats[p][q];
     end
     assign pm_beats[p][p] = 1'b1;
@@ -336,26 +352,48 @@ module acs
     for (genvar s = 0; s < 8; s++) begin : g_state
       assign tracker_pick[s]  = 8'(1) << s;
       assign state_tracker[s] = 8'(1) << s;
+      assign start_tracker[s] = 8'(1) << s;
     end
     assign followed = '0;
     assign shared   = '0;
   end else begin : g_ranked
-    logic [7:0][2:0]          rank;
+    logic [7:0][7:0]          rank;  // one-hot
     logic [7:0][TRACKERS-1:0] ranked_tracker;
-    logic [7:0][TRACKERS-1:0] start_tracker;
     logic [5:0][2:0]          followed_next;
 
+    // One-hot count of the set bits of a half of the compare bits
+    function automatic logic [4:0] count_half(input logic [3:0] bits);
+      logic [4:0] count;
+      count = 5'd1;
+      for (int n = 0; n < 4; n++) begin
+        count = bits[n] ? {count[3:0], 1'b0} : count;
+      end
+      return count;
+    endfunction
+
+    // The rank is counted one-hot in two halves of four compare bits, so
+    // that each rank is one AND-OR of the two halves' counts and no adder
+    // lies between the winner search and the tracker map.
     for (genvar s = 0; s < 8; s++) begin : g_rank
       logic [7:0] beaten;  // by state q
+      logic [4:0] count_low;
+      logic [4:0] count_high;
 
       for (genvar q = 0; q < 8; q++) begin : g_other
         assign beaten[q] = (q != s) & winner_allowed[q] & pm_beats[q][s];
       end
 
+      assign count_low  = count_half(beaten[3:0]);
+      assign count_high = count_half(beaten[7:4]);
+
       always_comb begin
-        rank[s] = 3'd0;
-        for (int q = 0; q < 8; q++) begin
-          rank[s] = rank[s] + 3'(beaten[q]);
+        rank[s] = 8'd0;
+        for (int a = 0; a < 5; a++) begin
+          for (int b = 0; b < 5; b++) begin
+            if (a + b < 8) begin
+              rank[s][a+b] = rank[s][a+b] | (count_low[a] & count_high[b]);
+            end
+          end
         end
       end
     end
@@ -364,7 +402,7 @@ module acs
 
     for (genvar k = 1; k < TRACKERS; k++) begin : g_pick
       for (genvar s = 0; s < 8; s++) begin : g_state
-        assign tracker_pick[k][s] = winner_allowed[s] & (rank[s] == 3'(k));
+        assign tracker_pick[k][s] = winner_allowed[s] & rank[s][k];
       end
     end
 

@@ -132,20 +132,45 @@ module tracker_bank
     end
   end
 
-  // Frequency steps of the clamped errors +63 and -64, and their rounding
-  logic [9:0] step_ki_high;
-  logic [9:0] step_ki_low;
-  logic       round_ki_high;
-  logic       round_ki_low;
-  logic [9:0] epsilon_high;
-  logic [9:0] epsilon_low;
+  // LOOP GAINS
+  // kp and ki hold for a whole block, so they are decoded one-hot and each
+  // bit of a shifted error is one AND-OR of the error's bits.
+  logic [7:0] kp_hot;
+  logic [7:0] ki_hot;
 
-  assign epsilon_high  = 10'h03F;
-  assign epsilon_low   = 10'h3C0;
-  assign step_ki_high  = 10'($signed(epsilon_high) >>> ki);
-  assign step_ki_low   = 10'($signed(epsilon_low) >>> ki);
-  assign round_ki_high = (ki == 3'd0) ? 1'b0 : epsilon_high[4'(ki) - 4'd1];
-  assign round_ki_low  = (ki == 3'd0) ? 1'b0 : epsilon_low[4'(ki) - 4'd1];
+  assign kp_hot = 8'(1) << kp;
+  assign ki_hot = 8'(1) << ki;
+
+  // rnd(eps, n) = (eps + 2^(n-1)) >>> n is (eps >>> n) plus bit n - 1 of eps,
+  // so the rounding enters the adders as a carry.
+  function automatic logic [9:0] shift_right(input logic [9:0] value, input logic [7:0] hot);
+    logic [16:0] extended;
+    logic [9:0]  result;
+    extended = {{7{value[9]}}, value};
+    result   = 10'd0;
+    for (int n = 0; n < 8; n++) begin
+      result = result | (extended[n +: 10] & {10{hot[n]}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic round_bit(input logic [9:0] value, input logic [7:0] hot);
+    logic result;
+    result = 1'b0;
+    for (int n = 1; n < 8; n++) begin
+      result = result | (value[n-1] & hot[n]);
+    end
+    return result;
+  endfunction
+
+  // Frequency steps of the clamped errors +63 and -64 with their rounding.
+  // They depend on ki alone, so an error out of range adds a word that is
+  // known before the error.
+  logic [10:0] step_ki_high;
+  logic [10:0] step_ki_low;
+
+  assign step_ki_high = 11'($signed(shift_right(10'h03F, ki_hot))) + 11'(round_bit(10'h03F, ki_hot));
+  assign step_ki_low  = 11'($signed(shift_right(10'h3C0, ki_hot))) + 11'(round_bit(10'h3C0, ki_hot));
 
   for (genvar s = 0; s < 8; s++) begin : g_state
     localparam logic [2:0] STATE = 3'(s);
@@ -239,45 +264,15 @@ module tracker_bank
 
     assign epsilon = phase_pick + advance_n_pick;
 
-    // rnd(eps, n) = (eps + 2^(n-1)) >>> n is (eps >>> n) plus bit n - 1 of eps,
-    // so the rounding enters the adders as a carry.
-    logic        round_kp;
-    logic        round_ki;
-    logic [9:0]  step_kp;
-    logic [9:0]  step_ki;
-    logic [9:0]  beta;
-    logic [9:0]  shift_pick;
-    logic [9:0]  theta_step;
-    logic [9:0]  omega_step;
-    logic [10:0] omega_sum;
-    logic [9:0]  advance_free;
-    logic [9:0]  advance_high;
-    logic [9:0]  advance_low;
+    logic       round_kp;
+    logic [9:0] step_kp;
+    logic [9:0] shift_pick;
+    logic [9:0] beta;
+    logic [9:0] theta_step;
 
-    assign round_kp   = (kp == 3'd0) ? 1'b0 : epsilon[4'(kp) - 4'd1];
-    assign step_kp    = 10'($signed(epsilon) >>> kp);
+    assign step_kp  = shift_right(epsilon, kp_hot);
+    assign round_kp = round_bit(epsilon, kp_hot);
 
-    // The frequency takes the error only up to half the 8DPSK symbol
-    // spacing, so that the large errors of acquisition and of the first
-    // payload steps do not drive it to a false lock. The step of each limit
-    // depends on ki alone, so the clamp picks among the shifted words and
-    // its test runs beside the shifter.
-    logic epsilon_in_range;
-
-    assign epsilon_in_range = (epsilon[9:6] == {4{epsilon[9]}});
-
-    always_comb begin
-      if (epsilon_in_range) begin
-        step_ki  = 10'($signed(epsilon) >>> ki);
-        round_ki = (ki == 3'd0) ? 1'b0 : epsilon[4'(ki) - 4'd1];
-      end else if (epsilon[9]) begin
-        step_ki  = step_ki_low;
-        round_ki = round_ki_low;
-      end else begin
-        step_ki  = step_ki_high;
-        round_ki = round_ki_high;
-      end
-    end
     always_comb begin
       shift_pick = 10'd0;
       for (int p = 0; p < 8; p++) begin
@@ -289,55 +284,103 @@ module tracker_bank
 
     assign beta       = (upd_dpsk ? 10'd0 : (STATE[0] ? 10'(hphase) : 10'd0 - 10'(hphase))) + shift_pick;
     assign theta_step = advance_source + beta + step_kp + 10'(round_kp);
-    assign omega_sum  = 11'($signed(omega_source)) + 11'($signed(step_ki)) + 11'(round_ki);
 
-    // The new theta + omega for the three outcomes of the frequency clamp
-    assign advance_free = advance_omega_source + beta + step_kp + 10'(round_kp) + step_ki + 10'(round_ki);
-    assign advance_high = advance_source + beta + 10'd511 + step_kp + 10'(round_kp);
-    assign advance_low  = advance_source + beta + 10'd512 + step_kp + 10'(round_kp);
+    // FREQUENCY CLAMP
+    // The frequency takes the error only up to half the 8DPSK symbol
+    // spacing, so that the large errors of acquisition and of the first
+    // payload steps do not drive it to a false lock. The sums are formed for
+    // an error in range and for each limit, whose step is known ahead, and
+    // the range test only picks among them, beside the adders.
+    logic       in_range;
+    logic       range_high;
+    logic       range_low;
+    logic [9:0] step_ki_in;
+    logic       round_ki_in;
+
+    assign in_range    = (epsilon[9:6] == {4{epsilon[9]}});
+    assign range_high  = ~in_range & ~epsilon[9];
+    assign range_low   = ~in_range & epsilon[9];
+    assign step_ki_in  = shift_right(epsilon, ki_hot);
+    assign round_ki_in = round_bit(epsilon, ki_hot);
+
+    logic [2:0][10:0] omega_sum;     // [in range, high, low]
+    logic [2:0][9:0]  advance_free;  // theta + omega without the omega clamp
+    logic [9:0]       advance_high;  // theta + 511
+    logic [9:0]       advance_low;   // theta - 512
+
+    assign omega_sum[0]    = 11'($signed(omega_source)) + 11'($signed(step_ki_in)) + 11'(round_ki_in);
+    assign omega_sum[1]    = 11'($signed(omega_source)) + step_ki_high;
+    assign omega_sum[2]    = 11'($signed(omega_source)) + step_ki_low;
+    assign advance_free[0] = advance_omega_source + beta + step_kp + 10'(round_kp) + step_ki_in + 10'(round_ki_in);
+    assign advance_free[1] = advance_omega_source + beta + step_kp + 10'(round_kp) + step_ki_high[9:0];
+    assign advance_free[2] = advance_omega_source + beta + step_kp + 10'(round_kp) + step_ki_low[9:0];
+    assign advance_high    = advance_source + beta + 10'd511 + step_kp + 10'(round_kp);
+    assign advance_low     = advance_source + beta + 10'd512 + step_kp + 10'(round_kp);
+
+    logic [2:0]  range_pick;
+    logic [10:0] omega_picked;
+    logic [9:0]  omega_step;
+
+    assign range_pick   = {range_low, range_high, in_range};
+    assign omega_picked = (omega_sum[0] & {11{range_pick[0]}}) | (omega_sum[1] & {11{range_pick[1]}})
+                        | (omega_sum[2] & {11{range_pick[2]}});
 
     always_comb begin
-      if (omega_sum[10] != omega_sum[9]) begin
-        omega_step = {omega_sum[10], {9{~omega_sum[10]}}};
+      if (omega_picked[10] != omega_picked[9]) begin
+        omega_step = {omega_picked[10], {9{~omega_picked[10]}}};
       end else begin
-        omega_step = omega_sum[9:0];
+        omega_step = omega_picked[9:0];
       end
     end
 
     assign theta_state[s] = theta_step;
     assign omega_state[s] = omega_step;
 
-    // An AND-OR pick keeps the three adders apart in synthesis
-    logic clamp_high;
-    logic clamp_low;
-    logic clamp_none;
+    // An AND-OR pick keeps the five adders apart in synthesis
+    logic [2:0] free;
+    logic       clamp_high;
+    logic       clamp_low;
 
-    assign clamp_high       = ~omega_sum[10] & omega_sum[9];
-    assign clamp_low        = omega_sum[10] & ~omega_sum[9];
-    assign clamp_none       = ~(clamp_high | clamp_low);
-    assign advance_state[s] = (advance_free & {10{clamp_none}}) | (advance_high & {10{clamp_high}}) | (advance_low & {10{clamp_low}});
+    for (genvar r = 0; r < 3; r++) begin : g_range
+      assign free[r] = range_pick[r] & (omega_sum[r][10] == omega_sum[r][9]);
+    end
+
+    assign clamp_high = |(range_pick & {~omega_sum[2][10] & omega_sum[2][9], ~omega_sum[1][10] & omega_sum[1][9],
+                                        ~omega_sum[0][10] & omega_sum[0][9]});
+    assign clamp_low  = |(range_pick & {omega_sum[2][10] & ~omega_sum[2][9], omega_sum[1][10] & ~omega_sum[1][9],
+                                        omega_sum[0][10] & ~omega_sum[0][9]});
+
+    assign advance_state[s] = (advance_free[0] & {10{free[0]}}) | (advance_free[1] & {10{free[1]}})
+                            | (advance_free[2] & {10{free[2]}}) | (advance_high & {10{clamp_high}})
+                            | (advance_low & {10{clamp_low}});
   end
 
   // TRACKER REGISTERS
   // AND-OR, so that synthesis keeps the state updates apart and the pick,
-  // which is known early, comes only at the end
+  // which is known early, comes only at the end. Between blocks the sum
+  // follows the loaded trackers; that choice is folded into the pick of the
+  // sum, so that the update ends in one AND-OR.
   logic [TRACKERS-1:0][9:0] theta_next;
   logic [TRACKERS-1:0][9:0] omega_next;
-  logic [TRACKERS-1:0][9:0] advance_next;
+  logic [TRACKERS-1:0][9:0] advance_load;
 
   for (genvar j = 0; j < TRACKERS; j++) begin : g_next
     logic [7:0] states;
+    logic [7:0] states_valid;
+    logic [9:0] advance_loaded;
 
-    assign states = pick[j];
+    assign states         = pick[j];
+    assign states_valid   = pick[j] & {8{upd_valid}};
+    assign advance_loaded = theta[j] + omega[j];
 
     always_comb begin
       theta_next[j]   = 10'd0;
       omega_next[j]   = 10'd0;
-      advance_next[j] = 10'd0;
+      advance_load[j] = advance_loaded & {10{~upd_valid}};
       for (int s = 0; s < 8; s++) begin
         theta_next[j]   = theta_next[j] | (theta_state[s] & {10{states[s]}});
         omega_next[j]   = omega_next[j] | (omega_state[s] & {10{states[s]}});
-        advance_next[j] = advance_next[j] | (advance_state[s] & {10{states[s]}});
+        advance_load[j] = advance_load[j] | (advance_state[s] & {10{states_valid[s]}});
       end
     end
   end
@@ -356,18 +399,13 @@ module tracker_bank
       end
     end
 
-    // Between blocks the sum follows the loaded trackers
-    logic [9:0] advance_load;
-
-    assign advance_load = upd_valid ? advance_next[j] : theta[j] + omega[j];
-
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         advance[j]   <= 10'd0;
         advance_n[j] <= 10'h3FF;
       end else begin
-        advance[j]   <= advance_load;
-        advance_n[j] <= ~advance_load;
+        advance[j]   <= advance_load[j];
+        advance_n[j] <= ~advance_load[j];
       end
     end
   end
