@@ -638,6 +638,158 @@ if {$pass eq "tree"} {
   puts $clock_report [format "functional means clk_adc %.3f clk_core %.3f ns (slow)" \
     [mean [lmap pin [tree_registers clk_adc] { arrival $pin }]] [mean [lmap pin [tree_registers clk_core] { arrival $pin }]]]
 
+  # EXCHANGE BALANCE
+  # The register means above do not bound the spread of the flops at the two
+  # ends of the clk_adc/clk_core paths, which the skew limit covers as one
+  # group. They are found as the clock check finds them, from the paths
+  # between the two clocks, and each leaf whose earliest exchange flop
+  # arrives more than CTS_EXCHANGE_TARGET before the latest one gets buffers
+  # at its input, as in the leaf balance.
+  proc exchange_flops {} {
+    set found [dict create]
+    foreach {from to} {clk_adc clk_core clk_core clk_adc} {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+      foreach path $paths {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        if {[sta::Pin_is_top_level_port $start] || [sta::Pin_is_top_level_port $end]} continue
+        if {[get_name $end] in {RESET_B SET_B}} continue
+        foreach pin [list $start $end] {
+          set inst [sta::sta_to_db_inst [sta::Pin_instance $pin]]
+          if {$inst eq "NULL" || $inst eq ""} { error "exchange flop [get_full_name $pin] not found" }
+          if {[[$inst getMaster] isBlock]} continue
+          set clock_pin [$inst findITerm CLK]
+          if {$clock_pin eq "NULL"} continue
+          dict set found [$inst getName] $clock_pin
+        }
+      }
+    }
+    if {![dict size $found]} { error "clk_adc and clk_core exchange no data" }
+    return $found
+  }
+  set exchange [exchange_flops]
+  set exchange_added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set arrivals [dict map {name iterm} $exchange { arrival [pin_name $iterm] }]
+    set floor [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $::env(CTS_EXCHANGE_TARGET)}]
+    set leaves [dict create]
+    dict for {name iterm} $exchange {
+      set net [[$iterm getNet] getName]
+      set value [dict get $arrivals $name]
+      if {![dict exists $leaves $net] || $value < [dict get $leaves $net]} { dict set leaves $net $value }
+    }
+    set parents [dict create]
+    foreach name {clk_adc clk_core} {
+      lassign [tree [root $name]] nets sinks parent
+      dict set parents $name $parent
+    }
+    set inserted 0
+    dict for {net earliest} $leaves {
+      set clock ""
+      foreach name {clk_adc clk_core} {
+        set parent [dict get $parents $name]
+        if {[dict exists $parent $net]} { set clock $name; break }
+      }
+      if {$clock eq ""} continue
+      set cells [pad_cells [expr {$floor - $earliest}] $::env(CTS_LEAF_PAD)]
+      incr inserted [insert_pads [pin_name [dict get $parent $net]] $cells clkexchange_$clock]
+    }
+    if {!$inserted} break
+    incr exchange_added $inserted
+    estimate_parasitics -placement
+  }
+  set arrivals [dict values [dict map {name iterm} $exchange { arrival [pin_name $iterm] }]]
+  puts $clock_report [format "exchange flops %d  latency min %.3f  max %.3f ns (slow), %d leaf pads" \
+    [dict size $exchange] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $exchange_added]
+
+  # WRITE POINTER LEAD
+  # A beat's write pointer reaches the first stage of its clk_pkt
+  # synchronizer later than the clk_core edge that writes it by the core
+  # insertion, the clock-to-output delay and the wire. The Gray write
+  # pointer's flops are therefore hung on a branch of their own, from the
+  # ancestor net of their leaf whose arrival comes nearest to
+  # CTS_WRITE_POINTER_LEAD ahead of the clk_core register mean. They launch
+  # only into the synchronizers, and take the pointer from clk_core logic
+  # that has most of the period to spare.
+  set pointer_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match *u_sync_write*stage1* [$inst getName]]} continue
+    set net [[$inst findITerm D] getNet]
+    set driver [$net getFirstOutput]
+    while {[regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[$driver getInst] findITerm A] getNet]
+      set driver [$driver getFirstOutput]
+    }
+    set flop [$driver getInst]
+    set clock_pin [$flop findITerm CLK]
+    if {$clock_pin eq "NULL"} { error "write pointer bit [$flop getName] is no flop" }
+    lappend pointer_pins $clock_pin
+  }
+  if {![llength $pointer_pins]} { error "no write-pointer synchronizer found" }
+  set pointer_old_nets [lsort -unique [lmap iterm $pointer_pins { [$iterm getNet] getName }]]
+  set pointer_target [expr {[dict get $register_latency clk_core] - $::env(CTS_WRITE_POINTER_LEAD)}]
+  lassign [tree [root clk_core]] nets sinks parent
+  set first [lindex $pointer_pins 0]
+  set leaf_input [dict get $parent [[$first getNet] getName]]
+  set leaf_delay [expr {[arrival [pin_name $first]] - [arrival [pin_name $leaf_input]]}]
+  set branch {}
+  set net [$leaf_input getNet]
+  while {[dict exists $parent [$net getName]]} {
+    lappend branch $net
+    set net [[dict get $parent [$net getName]] getNet]
+  }
+  # The pointer flops move to one new leaf buffer. hang builds its chain to
+  # the first flop, and the others join the chain's last net.
+  set pointer_entry [dict create inst [$first getInst] pin CLK clock clk_core branch $branch chain {} \
+    prefix clkpointer]
+  proc hang_pointer {entry level pins} {
+    foreach iterm [lrange $pins 1 end] {
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    dict set entry chain [hang $entry $level]
+    set net [[[dict get $entry inst] findITerm [dict get $entry pin]] getNet]
+    foreach iterm [lrange $pins 1 end] { $iterm connect $net }
+    return $entry
+  }
+  proc pointer_error {pins target} {
+    return [expr {[mean [lmap iterm $pins { arrival [pin_name $iterm] }]] - $target}]
+  }
+  set best_level -1
+  set best_error 1e18
+  set level 0
+  while {$level < [llength $branch] && ![fits $pointer_entry $level]} { incr level }
+  for {set round 0} {$round < 4 && $level < [llength $branch]} {incr round} {
+    set pointer_entry [hang_pointer $pointer_entry $level $pointer_pins]
+    estimate_parasitics -placement
+    set error [pointer_error $pointer_pins $pointer_target]
+    if {abs($error) < abs($best_error)} { set best_error $error; set best_level $level }
+    # Late pins move up the branch, early ones down.
+    set next [expr {$level + ($error > 0 ? 1 : -1)}]
+    while {$next >= 0 && $next < [llength $branch] && ![fits $pointer_entry $next]} {
+      incr next [expr {$error > 0 ? 1 : -1}]
+    }
+    if {$next < 0 || $next >= [llength $branch] || abs($error) <= 0.05} break
+    set level $next
+  }
+  if {$best_level < 0} { error "no free tree net for the write pointer" }
+  if {$best_level != $level} {
+    set pointer_entry [hang_pointer $pointer_entry $best_level $pointer_pins]
+  }
+  # A leaf buffer left without loads goes.
+  foreach name $pointer_old_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [net_loads $net]]} continue
+    set buffer [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  estimate_parasitics -placement
+  puts $clock_report [format "write pointer %d flops  latency %.3f  lead %.3f ns (slow), %d buffers" \
+    [llength $pointer_pins] [mean [lmap iterm $pointer_pins { arrival [pin_name $iterm] }]] \
+    [expr {[dict get $register_latency clk_core] - [mean [lmap iterm $pointer_pins { arrival [pin_name $iterm] }]]}] \
+    [llength [dict get $pointer_entry chain]]]
+
   # SHIFT LATENCY
   # clk_scan reaches the three muxes over feeds of different length and then
   # trees of different depth. Each tree whose registers arrive before the

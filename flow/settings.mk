@@ -121,6 +121,13 @@ export CTS_MACRO_WRITE_LEAD := 0.0
 export CTS_MACRO_BUF        := sg13g2_buf_16
 # Leaf clusters more than this ahead of their domain's latest register are padded (ns)
 export CTS_SKEW_TARGET      := 0.25
+# Leaves of the clk_adc/clk_core exchange flops more than this ahead of the
+# latest exchange flop are padded (ns). The skew limit of 0.6 ns covers the
+# exchange as one group; on rel-3b530cc, without this step, it read 0.603 ns
+export CTS_EXCHANGE_TARGET  := 0.2
+# The Gray write pointer's flops run this far ahead of the clk_core register
+# mean (ns), which shortens the output crossing by as much
+export CTS_WRITE_POINTER_LEAD := 0.3
 # Feed padding cells, each with its slow-corner delay in ns at a mux input
 export CTS_PAD_CELLS        := sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.12
 # Leaf padding cell and its slow-corner delay in ns in front of a leaf buffer
