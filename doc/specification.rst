@@ -299,8 +299,11 @@ The first DPSK step of a packet takes its predecessors from GFSK states, so
 its ``dd`` is formed against a GFSK state number, and the first two DPSK steps
 take their branch metrics from trackers of GFSK steps, without the modulation
 phase of the GFSK bits in between. Payload symbols 0 to 2 are therefore wrong
-in most packets while the payload trellis settles. At 35 dB (as under
-*Packet-start markers*) the last wrong payload symbol was:
+in most packets while the payload trellis settles. Below 35 dB per-sample
+SNR, or with another packet's signal rather than noise before the packet,
+the last wrong payload symbol is not specified. Under the conditions of the
+study in *Packet-start markers* (35 dB, noise alone before each packet) it
+was:
 
 === ========================= =========================
 T   126-symbol header         header of 18 to 40 symbols
@@ -503,6 +506,11 @@ T   headers header symbols that were wrong
 8   29,038  symbols 0 to 4 only
 4   29,038  symbols 0 to 8 only (7 at most with headers of 18 to 40 symbols)
 === ======= ==============================================================
+
+The table gives the study's figures only. At per-sample SNR
+below 35 dB, or with another packet's signal rather than noise before the
+packet, the number of wrong header symbols and the last one that may be
+wrong are not specified.
 
 A header can also end at a false frequency, about 16 or more (1/1024 of a
 circle per symbol) away from the true one. The decisions then slip often

@@ -164,7 +164,9 @@ The design is one flat level, so its flat timing is the level's own timing.
   were decided wrongly in the model's drift runs. Neither has been traced,
   and the bit-error study was not rerun after the tracker changes.
 - The acquisition figures rest on the model's study at 35 dB with exact
-  marker estimates. Marker frequency errors larger than a few units of
+  marker estimates and noise alone before each packet. Below 35 dB, or with
+  another packet's signal before the packet, the specification gives no
+  last wrong header or payload symbol. Marker frequency errors larger than a few units of
   omega now take longer to pull in, since the frequency moves by at most
   `rnd(64, ki)` per symbol (1 at the reset `ki`); no study was run on that.
 
