@@ -8,9 +8,11 @@ SIGNOFF_ARGS   :=
 
 .PHONY: ci ci-flow ci-layout function early fourstate reset-release drift scan-shift signoff
 
-# The landing flow stops after scan stitching, and the layout checks read
-# that database. It runs in its own folder with synthesis left without the
-# SAT sweep, which takes 21 of its 24 minutes.
+# The landing flow runs to detailed placement. The floorplan, constraint and
+# scan checks read the database after scan stitching, and the placement
+# timing check reads the detailed placement's report. It runs in its own
+# folder with synthesis left without the SAT sweep, which takes 21 of its 24
+# minutes.
 CI_BUILD := build/ci
 CI_ODB := $(BUILD)/3_2_scan.odb
 
@@ -21,7 +23,7 @@ ci-flow:
 	@$(MAKE) --no-print-directory ci-layout BUILD=$(CI_BUILD) SYNTH_SAT_SWEEP=0
 
 ci-layout: $(CI_ODB)
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target check-floorplan early scan-shift PLACED_ODB=$(CI_ODB) \
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target check-floorplan early scan-shift check-place-timing PLACED_ODB=$(CI_ODB) \
 	  FLOORPLAN_CHECK_ARGS=--global-placement
 
 # Bench, design rules, lock, mutants and coverage on the RTL

@@ -11,13 +11,22 @@ SPEF_DIR   ?= $(SIGNOFF_OUT)/mlsd/parasitics
 SIGNOFF_ODB ?=
 # TopMetal2 is measured on the GDS once there is one, before that on the grid
 TM2_LAYOUT ?= $(if $(wildcard $(FINAL_GDS)),$(FINAL_GDS),$(BUILD)/2_pdn.odb)
-OWN_CHECKS := check-floorplan check-holdfix check-clocks check-clock-slew check-utilization check-tm2 check-antenna-strict fourstate scan-shift
+OWN_CHECKS := check-floorplan check-place-timing check-holdfix check-clocks check-clock-slew check-utilization check-tm2 check-antenna-strict fourstate scan-shift
 
 .PHONY: own-checks own-checks-faults $(filter check-%,$(OWN_CHECKS))
 
 # Run all, then fail if any failed
 own-checks:
 	@status=0; for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# Setup at detailed placement, slow corner, functional mode. The floor is
+# the slow-corner setup that the specification's clock must not fall behind
+# (-0.31 ns, the figure of the layout before the carrier-acquisition mend).
+PLACE_WNS_FLOOR := -0.31
+
+check-place-timing: $(BUILD)/3_3_place.odb
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/place_timing.py $(REPORTS)/place_timing.txt --floor $(PLACE_WNS_FLOOR) --report $(CHECKS)/place_timing.txt
 
 check-holdfix:
 	$(PYTHON) scripts/hold_fix.py $(FINAL_ODB) --spef-dir $(SPEF_DIR) $(if $(SIGNOFF_ODB),--signoff-odb $(SIGNOFF_ODB)) --work $(CHECKS)/holdfix --report $(CHECKS)/holdfix.txt
@@ -53,6 +62,9 @@ own-checks-faults: $(BUILD)/1_floorplan.odb
 	sed 's/^export OUTLINE_CELL_AREA .*/export OUTLINE_CELL_AREA := 2600000.0/' flow/settings.mk > $(FAULTS)/outline.mk
 	@status=0; \
 	for entry in \
+	  "is below the floor|$(PYTHON) scripts/place_timing.py $(CASE)/place_timing_3e6ccfa.txt --floor $(PLACE_WNS_FLOOR) --report $(FAULTS)/place_timing.txt" \
+	  "cannot read the report|$(PYTHON) scripts/place_timing.py $(CASE)/place_timing_unread.txt --floor $(PLACE_WNS_FLOOR) --report $(FAULTS)/place_unread.txt" \
+	  "cannot read the report|$(PYTHON) scripts/place_timing.py $(FAULTS)/missing_place_timing.txt --floor $(PLACE_WNS_FLOOR) --report $(FAULTS)/place_missing.txt" \
 	  "hold-fix cells take|$(PYTHON) scripts/hold_fix.py $(FAULTS)/skewed.v --top skewed --func $(CASE)/skewed.sdc --shift none --work $(FAULTS)/holdfix --report $(FAULTS)/holdfix.txt" \
 	  "skew at the exchange flops|$(PYTHON) scripts/clock_report.py $(FAULTS)/skewed.v --top skewed --mode func=$(CASE)/skewed.sdc --work $(FAULTS)/clocks --report $(FAULTS)/clocks.txt" \
 	  "clk_core slew|$(PYTHON) scripts/clock_report.py $(FAULTS)/skewed.v --top skewed --slew --mode func=$(CASE)/skewed.sdc --work $(FAULTS)/slew --report $(FAULTS)/slew.txt" \
