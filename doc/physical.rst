@@ -333,8 +333,20 @@ them. ``flow/cts.tcl`` builds the trees in this order:
   skew over every sink to 0.730 ns on rel-10c7d21 (0.482 ns on
   rel-4655820).
 - The earlier of clk_adc and clk_core is padded on its own port feed until
-  their register means agree; each shift tree is padded on its clk_scan
-  feed, which only shift mode uses.
+  their register means agree.
+- The exchange flops (both ends of every flop-to-flop path between clk_adc
+  and clk_core, found as the own clock check finds them) are balanced as a
+  group: each leaf whose earliest exchange flop arrives more than
+  CTS_EXCHANGE_TARGET (0.2 ns) before the latest one gets buffers at its
+  input. The register means alone do not bound that spread.
+- The five flops of the output FIFO's Gray write pointer hang on a branch of
+  their own, from the ancestor net whose arrival comes nearest to
+  CTS_WRITE_POINTER_LEAD (0.3 ns) ahead of the clk_core register mean. They
+  launch only into the first stages of their clk_pkt synchronizers, so the
+  lead comes off the output crossing, and their own inputs come from a short
+  increment with most of the period to spare.
+- Each shift tree is padded on its clk_scan feed, which only shift mode
+  uses.
 - Setup and hold are repaired with the built trees. Shift-mode hold is
   repaired in a session of its own on the shift constraints, with the nets
   into setup-critical endpoints (less than 1.0 ns of functional slack) kept

@@ -360,6 +360,26 @@ The workload run prints these as ``FIGURE`` lines. Every run with latency
 samples fails when the spread is not 0 or a beat crosses in more than three
 clk_pkt cycles, and the workload also fails under 16 symbols a frame.
 
+Restructured RTL
+----------------
+
+Where a change reorders the logic of the tracker bank or the ACS without
+changing their function, ``scripts/equiv_rtl.sh BASE`` proves both modules
+equal to those of an earlier commit by Yosys ``equiv_make``,
+``equiv_simple -seq 2`` and ``equiv_induct -seq 2``, and fails on any
+unproven point, a Yosys error or a missing input. The ACS of ``BASE`` is read
+with ``acs_l == 1`` taken as ``!upd_valid``, the relation that the ACS
+asserts on every step, since the present ACS reads ``upd_valid`` there.
+
+Against 3e6ccfa (the RTL of rel-3b530cc), the present RTL, with the one-hot
+shifts and the limit picks beside the frequency adders in the tracker bank
+and the one-hot rank in the ACS, was proven equal at 5,466 points (tracker
+bank) and 19,247 points (ACS), and the bench passed 18 of 18 items with a
+latency of 3,888 cycles. The script was seen to fail on two bad inputs: a
+base whose ports differ (8c665c7, "Can't match gate port") and a copy of
+the present RTL with the ``state5_no_winner`` fault planted in the ACS (40
+of 18,009 points unproven).
+
 Not checked
 -----------
 
