@@ -406,9 +406,11 @@ Mutants and coverage
 The sign-off draws 30 mutants over all modules and 20 in control logic and
 runs the twelve runs on each. The draw follows the RTL. The figures below are
 from ``signoff run signoff/mlsd.toml --only lock,design,bench,mutants,coverage``
-on the RTL with the ranked trackers and the moved phases picked by the
-winner's class (commit 3b530cc), with the ``acquire`` case in the ``cfg0``
-run. In this RTL
+in the sign-off run of rel-f788a4e, on the RTL with the ranked trackers, the
+moved phases picked by the winner's class, the one-hot shifts and limit picks
+of the tracker update and the one-hot ranks (commit f788a4e), with the
+``acquire`` case in the ``cfg0`` run. The draw of 3b530cc gave the same
+counts, and its survivors were the same five changes under other numbers. In this RTL
 every ACS state keeps its own registered copies of the eight path metrics and
 the eight tracker picks, and forms its own metric differences, compares and
 tie terms from them (the specification, section *Add-compare-select*). The
@@ -436,9 +438,9 @@ simulation of the 12 runs    8.4 s in all                  40 s
 The ``markers`` case adds 102 us of simulated time to the ``restarts`` run,
 which now ends at 715 us.
 
-Mutant 20 inverts the tie term of the state-5 compare for a carry of +1 in
+In the draw of 3b530cc, mutant 20 inverted the tie term of the state-5 compare for a carry of +1 in
 ``acs``, so candidate 0 beats candidate 3 whenever their low sum carries +1
-and they do not tie. The ``gaps`` run catches it in its ``straddle`` part.
+and they do not tie. The ``gaps`` run caught it in its ``straddle`` part.
 The first block to differ is channel 5, index 16'hFFFD, sent with bits
 ``00001cf37658`` where ``21a1dcf37658`` is expected. The upper bits are
 zero, as a survivor register reads after a step without a winner in its state (the specification, section
@@ -446,18 +448,18 @@ zero, as a survivor register reads after a step without a winner in its state (t
 fails on this block compare and not at the ACS assertion. With no mutant on,
 the same build passes the ``gaps`` run.
 
-Mutant 22 sticks the tie term of predecessors 5 and 6 of state 3 for a carry
+Mutant 22 of that draw stuck the tie term of predecessors 5 and 6 of state 3 for a carry
 of +1 at 0, so candidate 6 wins where the two tie across a multiple of 64. No
-other case has such a step, and the ``gaps`` run catches it in its ``ties``
+other case has such a step, and the ``gaps`` run caught it in its ``ties``
 part. The first block to differ is channel 69, index 16'h0006, sent with bits
 ``012ddb09f13b`` where ``012dfb09f13b`` is expected.
 
-Mutant 95 sticks the restart term in the load of the channel field of entry
+Mutant 95 of that draw stuck the restart term in the load of the channel field of entry
 1 of the marker queue in ``context``, so that field keeps its reset value of
 0. Entry 1 is written only in the late engine frame after a relock in engine
 slot 0 (see *Markers in the late frame*), so only the ``markers`` case reaches
 it. The marker of slot ``s + 1`` then waits in entry 1 for a job of channel
-0. The ``restarts`` run catches it there, and the first block to differ is
+0. The ``restarts`` run caught it there, and the first block to differ was
 channel 3, index 16'hFFFD, sent with bits ``000000006666`` where
 ``000000001999`` is expected.
 
@@ -480,7 +482,7 @@ in ``axis_out`` never reset        clk_pkt side has left reset, since ``core_ope
 ``acs``, ``rst_sync_n`` stuck at   Every copy loads ``pred_tracker_next`` in every cycle,
 1 in the reset of                  and without ``acs_valid`` that is the context's map, which
 ``pred_tracker_copy``              gives tracker 0, the reset value, while the last winner
-(survivor 15)                      and the tracker names are at their reset. The reset clears
+(survivor 1)                       and the tracker names are at their reset. The reset clears
                                    them and ``acs_valid`` on the same edge, so a copy that
                                    misses its reset differs only in the cycle after that
                                    edge, which is not a step, and holds tracker 0 again from
@@ -492,7 +494,7 @@ in ``axis_out`` never reset        clk_pkt side has left reset, since ``core_ope
                                    ``upd_valid``).
 ``acs``, ``upper_zero`` of state   The bit enters only the tie term of carry -2,
 6, predecessors 2 and 3, carry -2, ``upper_zero & low_zero`` with ``low_sum[7:6]`` = 2'b10.
-stuck at 0 (survivor 23)           ``low_sum`` is the 7-bit difference of the low six bits
+stuck at 0 (survivor 22)           ``low_sum`` is the 7-bit difference of the low six bits
                                    (-63 to 63) plus one 5-bit branch term and less another
                                    (0 to 31 each), so it lies between -94 and 94 and never
                                    wraps in its 8 bits. A carry of -2 with ``low_sum[5:0]``
@@ -512,7 +514,7 @@ stuck at 1 as the load enable of   issue, and holds the value loaded at the issu
 ================================== ==========================================================
 
 Each state holds 28 pairs with four tie terms each, 896 terms in all, and
-the 224 of carry -2 are equivalent as survivor 23 is. By the model, the ties
+the 224 of carry -2 are equivalent as survivor 22 is. By the model, the ties
 on the decided path of all cases of rel-4655820 reached 124 of the 224 terms
 of carry 0 and 97 of the 448 terms of carry +1 or -1, 87 of the latter in
 ``ties``. In the present ``ties`` case 127 tie terms decide a step on the
@@ -556,8 +558,8 @@ bench may not look inside the design.
 The assertion runs in the bench and coverage runs, and in the run of the table
 above no run stopped at it, so every step of the twelve runs had a winner.
 Netlists and mutants keep no assertions. In the gate-level runs and under
-mutants a step without a winner shows only through the blocks, as it does for
-mutant 20.
+mutants a step without a winner shows only through the blocks, as it did for
+mutant 20 of the draw of 3b530cc.
 
 The assertion was seen to fail on two deliberate faults, each planted in a
 copy of the project by ``signoff run signoff/mlsd.toml --only faults``.

@@ -185,3 +185,10 @@ rel-3b530cc,global route,-1.617,-1531.4,0.000,9,,,,first route -1.629
 rel-3b530cc,routed eco,-1.002,-411.9,0.047,,0,,,"first extraction -1.454; 323 cells, 554 nets routed again; diode rounds 205, 11, 1 nets to none"
 rel-3b530cc,finish,-1.050,-180.8,0.023,,0,1594065,0.6522,"980 cells sized for setup (TNS -411.9 to -180.8, WNS not improved); one diode round"
 rel-3b530cc,sign-off,-1.050,-180.8,0.023,,0,1594065,0.6522,"SIGNOFF OPEN, slack only (540 of 14,475); own clock check fails only on the exchange skew (0.603 func slow); clk_scan shift 0.544 meets; crossing excess 2.58"
+rel-f788a4e,detailed placement,-0.213,-3.147,-0.358,,,1504335,0.6333,"empty build folder at f788a4e (one-hot shifts and limit picks in the tracker bank, one-hot rank in the ACS): 187,355 instances, 83,818 logic cells"
+rel-f788a4e,clock trees,-0.266,-15.234,0.030,,,,,"exchange flops 2.008 to 2.215 ns, no pads; write pointer led 0.341 ns"
+rel-f788a4e,global route,-1.152,-1186.2,-0.067,0,,,,first route -1.159
+rel-f788a4e,routed eco,-0.719,,,,0,,,"first extraction -0.910; 290 cells, 510 nets routed again; diode rounds 177, 8, 1 nets; -0.719 on the last stage's extraction"
+rel-f788a4e,finish,-0.583,-33.9,0.021,,0,1602447,0.6540,"1,006 cells sized for setup (-0.719 to -0.504 estimated); diode rounds 6 and 1 nets to none"
+trial-f788a4e-nosat,detailed placement,-0.269,-7.312,-0.357,,,1545170,0.6419,"make cts BUILD=build/test SYNTH_SAT_SWEEP=0 at f788a4e; clock trees -0.385, guide route -1.515 (a ripple carry of about 16 nand2 stages on the worst path); not routed on"
+base-3e6ccfa-nosat,detailed placement,-0.384,-25.303,-0.356,,,1526491,0.6380,"make place THREADS=4 SYNTH_SAT_SWEEP=0 at 3e6ccfa (the RTL of rel-3b530cc): the bad input of check-place-timing"
