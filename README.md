@@ -40,109 +40,109 @@ lead in path metric, a predecessor that reads the winner's tracker takes the
 winner's phase moved by the phase of the bits in which the two states differ,
 and the frequency update takes the phase error only up to +-64 (specification,
 *Trackers* and *Tracker update*). The bench's `acquire` check failed on the
-earlier RTL (19 misses of 16,236 symbols) and passes now. 3b530cc then forms
-the moved phases ahead and lets the winner pick them, and tests the frequency
-clamp beside its shifter, with the same function (`runs/rel-7d45752.rst`).
+earlier RTL (19 misses of 16,236 symbols) and passes now. The tracker bank
+forms the moved phases ahead and lets the winner pick them, decodes kp and ki
+one-hot, and forms the frequency sums for each side of the limit beside the
+adders; the ACS ranks the states one-hot. These changes of form keep the
+function (`doc/verification.rst`, section *Restructured RTL*).
 
-The layout of main is **rel-3b530cc** (`runs/rel-3b530cc.rst`): `make views`
-and `make signoff SIGNOFF_ARGS=--record` from an empty build folder at
-3b530cc, with the flow of rel-4655820. Sign-off ended SIGNOFF OPEN with 29
-checks passed (DRC, LVS, IR, equivalence, crossings, gate-level simulation,
-RTL comparison among them) and only slack open. Setup misses by 1.05 ns at
-the slow corner (540 of 14,475 endpoints), and hold passes (+0.023 ns). The
-mend costs setup: rel-4655820, the RTL before it, missed by 0.31 ns. The
-ranked tracker map adds a count of seven compare bits between the winner
-search and the tracker copies of the ACS loop (-0.99 ns), and the tracker
-update, whose worst path now ends at -1.05 ns, carries the frequency clamp
-and the winner's moved phase; the first layout of the mend, rel-7d45752,
-missed by 1.67 ns before 3b530cc.
+The layout of main is **rel-f788a4e** (`runs/rel-f788a4e.rst`): `make views`
+from an empty build folder at f788a4e and the sign-off and own checks of
+`make signoff SIGNOFF_ARGS=--record` on it. Sign-off passed every check that had finished when this was written (equivalence, RTL comparison, gate-level simulation, crossings, routing, LVS, IR and electrical among them) but slack, with DRC still running. Setup misses by
+0.58 ns at the slow corner (281 of 14,472 endpoints, TNS -33.9 ns), all in
+the tracker update from `dec` into `u_track.advance` and `advance_n`; hold
+passes in both modes at every corner. The target of no worse than -0.31 ns
+(the layout of the RTL before the acquisition mend, rel-4655820) is not
+reached: the mend's first layouts missed by 1.67 ns (rel-7d45752) and 1.05 ns
+(rel-3b530cc).
 
 Release 1.0 is commit 279945c (`runs/rel-f57e671.rst`), of the RTL before
 the repairs. Open items:
 
-- Setup at the slow corner: -1.05 ns, 540 of 14,475 endpoints, worst from
-  `dec[13]` into the tracker advance (`u_track.advance_n[39]`), then the
-  tracker copies of the ACS loop from the winner search (-0.99 ns). It is
-  the only item that sign-off leaves open (`signoff/pending`).
-- Clock skew: every domain meets 0.6 ns at every corner, clk_scan in shift
-  mode too (0.544 ns), but the clk_adc/clk_core exchange reads 0.603 ns at
-  the slow corner (`signoff/pending`, row clock-skew).
+- Setup at the slow corner: -0.58 ns, 281 of 14,472 endpoints, worst from
+  `dec[41]` into the tracker advance (`u_track.advance[39]`), against a
+  target of no worse than -0.31 ns and of setup met. It is the only item
+  that sign-off leaves open (`signoff/pending`).
+- Clock skew and insertion in shift mode: at the slow corner clk_scan reads
+  0.621 ns of skew and 3.105 ns of insertion, both at the write clock of
+  `u_sbuf.u_ram_1_even` (limits 0.6 and 3.0 ns; `signoff/pending`, row
+  clock-skew). The clk_adc/clk_core exchange meets (0.465 ns functional,
+  0.457 ns shift, slow corner).
 - Output crossing: three clk_pkt cycles hold only in zero-delay simulation.
-  On rel-3b530cc a beat can take up to 2.58 ns more at the slow corner
+  On rel-f788a4e a beat can take up to 2.39 ns more at the slow corner
   (`signoff/pending`, row output-crossing).
 - Carrier acquisition: with TRACKERS = 4 the model's study now leaves header
   symbols 0 to 8 wrong at most and no packet at a false frequency, as
   TRACKERS = 8 does (specification, *Packet-start markers*). The bench's
   `acquire` check passes on the RTL (16,236 symbols).
 
-![Routed layout](runs/rel-3b530cc/layout.png)
+![Routed layout](runs/rel-f788a4e/layout.png)
 
-The picture is the routed design of rel-3b530cc: the sample-buffer column on
+The picture is the routed design of rel-f788a4e: the sample-buffer column on
 the west edge, the four context macros in rows along the north and south
 edges at the east end, and the engine between them, with the ACS square in
 its lower middle, where the eight state copies of the loop stand as blocks.
 
 ## Targets and results
 
-RTL figures (throughput, latency, output crossing in simulation, mutants and
-coverage) are from the bench on the RTL of 3b530cc. Layout figures are from
-rel-3b530cc (`make signoff SIGNOFF_ARGS=--record` at 3b530cc; sign-off
-figures in `runs/signoff.csv`, own checks from the same run, reading
-sign-off's extraction), unless another run is named. Figures of
-rel-4655820, the layout of the RTL before the tracker mend, and of release
-1.0's layout, rel-279945c, are named as such. Records are in `runs/`.
+RTL figures (throughput, latency, output crossing in simulation) are from
+the bench on the RTL of f788a4e. Layout figures are from rel-f788a4e
+(`make views` at f788a4e, then the sign-off run of `make signoff
+SIGNOFF_ARGS=--record`; sign-off figures in `runs/signoff.csv`, own checks
+on the same build, reading sign-off's extraction), unless another run is
+named. rel-3b530cc is the previous layout of the acquisition mend, and
+rel-4655820 the layout of the RTL before it. Records are in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -1.05 ns, 540 of 14,475 endpoints, TNS -180.8 ns (not met): the tracker update, then the tracker copies of the ACS loop; -1.62 ns on the guide route (overflow 9), -1.00 ns after the routed ECO round. rel-7d45752 (the mend before 3b530cc): -1.67 ns. rel-4655820 (RTL before the mend): -0.31 ns, 226 of 13,999 endpoints. rel-279945c: -0.70 ns | rel-3b530cc sign-off and stage reports; rel-7d45752, rel-4655820 and rel-279945c sign-off |
-| hold, every mode and corner | no violation | passes in both modes at every corner (worst +0.023 ns) | rel-3b530cc sign-off |
+| clk_core at the slow corner | 8.333 ns, setup slack >= 0 | -0.58 ns, 281 of 14,472 endpoints, TNS -33.9 ns (not met): the tracker update; -0.21 ns after detailed placement, -1.15 ns on the guide route, -0.72 ns after the routed ECO round. rel-3b530cc: -1.05 ns; rel-4655820 (RTL before the mend): -0.31 ns | rel-f788a4e sign-off and stage reports; rel-3b530cc and rel-4655820 sign-off |
+| hold, every mode and corner | no violation | passes in both modes at every corner (sign-off's slack check; +0.021 ns at the fast corner in the flow's finish report) | rel-f788a4e sign-off |
 | throughput | 16 symbols per channel per frame | 16 | bench, workload run |
-| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0; gate-level runs of rel-3b530cc pass | bench; rel-3b530cc sign-off (gatesim 24 of 24) |
-| output crossing | at most 3 clk_pkt cycles | 3 cycles in zero-delay simulation; on the layout a beat can take up to 2.58 ns more at the slow corner, 1.63 ns typical and 1.11 ns fast (not met) | bench, workload run; own clock check on rel-3b530cc |
-| scan | 16 chains within 5% | 16 chains of 434 or 435 flops (6,954 in all, spread 0.2%), 2 lockup latches; every chain shifts in the final netlist | rel-3b530cc, own floorplan check and scan shift run |
-| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 58.32% in the same outline and ends at 65.22% | rel-3b530cc, own utilization check |
-| instances | about 32,000 (estimate) | 88,296 cells, buffers and ties aside, at TRACKERS = 4 (rel-279945c: 83,280) | rel-3b530cc sign-off (size) |
-| insertion delay | at most 3.0 ns | 2.79 ns at most (clk_scan, shift, slow); 2.28 ns for clk_core | rel-3b530cc, own clock check |
-| skew | 0.6 ns over every clock sink of a domain and over both ends of the clk_adc/clk_core exchange paths | not met at the exchange, by 3 ps. Slow corner: clk_adc 0.534 ns, clk_core 0.344 ns, clk_pkt 0.028 ns, clk_scan 0.544 ns (shift), exchange 0.603 ns func (not met) and 0.438 ns shift; every figure within 0.6 ns at the typical and fast corners. rel-4655820: clk_scan 0.724 ns (not met); rel-7d45752: clk_adc and clk_scan 0.846 ns (not met) | own clock check on rel-3b530cc, rel-7d45752 and rel-4655820 |
-| clock slew | 150 ps | passes at every clock pin in both modes | rel-3b530cc sign-off and own clock slew check |
-| hold-fix cells | under 8% of cell area | 0.63%: 616 cells, 10,090.1 um2 (434 macro, 1 scan shift, 7 cross-domain, 174 other, each class with its reason in the report) | rel-3b530cc, own hold-fix check |
-| slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-3b530cc sign-off |
-| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 8 gates flagged, worst 200.3, none over 220 | rel-3b530cc sign-off and own strict antenna run |
-| static IR drop | 3% per rail | 0.15% VSS, 0.16% VDD | rel-3b530cc sign-off |
-| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-3b530cc sign-off |
-| DRC | clean | clean (the kit's deck, macros as black boxes; density not checked by sign-off) | rel-3b530cc sign-off |
-| TopMetal2 spacing | TM2.bR | no violation | rel-3b530cc, own check |
-| RTL comparison | final netlist equal to the RTL | passes | rel-3b530cc sign-off |
-| mutants, coverage | sign-off bars | 27 of 30 and 18 of 20 caught; lines 99.2%, branches 99.1% | RTL of 3b530cc, sign-off's mutants and coverage |
-| power | for information | 125.8 mW on the workload | rel-3b530cc sign-off |
+| latency, last sample to FIFO write | constant, at most 6,000 core cycles | 3,888, spread 0; gate-level runs of rel-f788a4e pass | bench; rel-f788a4e sign-off (gatesim 24 of 24) |
+| output crossing | at most 3 clk_pkt cycles | 3 cycles in zero-delay simulation; on the layout a beat can take up to 2.39 ns more at the slow corner, 1.49 ns typical and 1.01 ns fast (not met) | bench, workload run; own clock check |
+| scan | 16 chains within 5% | 16 chains of 434 or 435 flops (6,952 in all, spread 0.2%), 2 lockup latches; every chain shifts in the placed netlist | own floorplan check and scan shift run |
+| outline | 1.6:1, 52% starting utilization | 2,793.6 x 1,761.5 um die (4.92 mm2), 51.94% for the netlist of the RTL freeze; the present netlist starts at 58.82% in the same outline and ends at 65.40% | own utilization check |
+| instances | about 32,000 (estimate) | 90,808 cells at synthesis, buffers aside, at TRACKERS = 4; sign-off's size check passes | synthesis report; rel-f788a4e sign-off (size) |
+| insertion delay | at most 3.0 ns | not met in shift mode: 3.105 ns at the write clock of `u_sbuf.u_ram_1_even` (clk_scan, slow); 2.28 ns for clk_core and 2.63 ns for clk_adc in functional mode | own clock check |
+| skew | 0.6 ns over every clock sink of a domain and over both ends of the clk_adc/clk_core exchange paths | not met for clk_scan in shift mode. Slow corner: clk_adc 0.557 ns, clk_core 0.488 ns, clk_pkt 0.018 ns, clk_scan 0.621 ns (shift, not met), exchange 0.465 ns func and 0.457 ns shift (0.603 ns func on rel-3b530cc). Every figure is within 0.6 ns at the typical and fast corners (clk_scan 0.422 and 0.302 ns, exchange 0.303 and 0.232 ns). | own clock check |
+| clock slew | 150 ps | passes at every clock pin in both modes; the SDC sets no clock slew limit of its own | rel-f788a4e sign-off and own clock slew check |
+| hold-fix cells | under 8% of cell area | not measured: the check timed out at 1,800 s while sign-off's DRC ran beside it, and its second run had not finished at this commit (rel-3b530cc: 0.63%) | own hold-fix check |
+| slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-f788a4e sign-off |
+| antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 4 gates flagged, worst 200.4, none over 220 | rel-f788a4e sign-off and own strict antenna run |
+| static IR drop | 3% per rail | 0.16% VSS, 0.18% VDD | rel-f788a4e sign-off |
+| routing, LVS | clean | 0 router violations; LVS clean (the macros as black boxes) | rel-f788a4e sign-off |
+| DRC | clean | still running when this was written; rel-3b530cc, from the same flow, was clean (the kit's deck, macros as black boxes) | rel-f788a4e sign-off |
+| TopMetal2 spacing | TM2.bR | no violation | own check |
+| RTL comparison | final netlist equal to the RTL | passes | rel-f788a4e sign-off |
+| mutants, coverage | sign-off bars | 27 of 30 and 18 of 20 caught; coverage passes its bars (5 branches not reached, listed in `doc/verification.rst`) | RTL of f788a4e, sign-off's mutants and coverage |
+| power | for information | in sign-off's power check, which passes; the figure is not copied here (rel-3b530cc: 125.8 mW on the workload) | rel-f788a4e sign-off |
 
 The design is one flat level, so its flat timing is the level's own timing.
 
 ### Why it is not signed off
 
-- Setup. Before the tracker mend the per-state copies of the loop registers
-  and setup sizing in the last stage had brought the layout to -0.31 ns
-  (rel-4655820, worst at the tracker advance, where sizing alone found no
-  more). The mend adds logic to both loops that set the clock. The tracker
-  update forms the error, shifts it by kp and ki, limits the frequency step
-  and sums theta, omega and beta, whose beta now carries the winner's moved
-  phase; its worst path on rel-3b530cc (-1.05 ns) also drives 0.066 pF from
-  a nand3_1 (0.76 ns), which the last stage's sizing left. The ranked
-  tracker map counts, for every state, the seven compare bits of the winner
-  search and feeds the result to the tracker copies of the ACS loop through
-  the winner's pick (-0.99 ns, 250 endpoints). 3b530cc removed the worst
-  path of the first layout of the mend (-1.67 ns, from the winner search
-  through a count, a subtraction and a negation into `phase_by_pred`, now
-  -0.19 ns). The history of the earlier attempts is in `signoff/pending`.
-- Clock skew. On rel-3b530cc every domain meets 0.6 ns, clk_scan in shift
-  mode too (0.544 ns), but the clk_adc/clk_core exchange reads 0.603 ns at
-  the slow corner. The tree is built anew in each run, and its macro
-  latencies spread differently: on rel-7d45752 the write clock of
-  `u_sbuf.u_ram_1_odd` came 0.85 ns after that of `u_sbuf.u_ram_1_even`.
-  No stage balances the macro clock pins against the flops after routing.
+- Setup. The tracker update sets the clock: from the decision through the
+  picks, the error sum, the shifts by kp and ki and the sums of theta, omega
+  and beta into `advance` and `advance_n`. The one-hot shifts and the limit
+  picks beside the frequency adders took it from -1.05 ns (rel-3b530cc) to
+  -0.58 ns; with the one-hot ranks the tracker copies of the ACS loop are no
+  longer among the ten worst paths of the finish stage. What remains is mostly the carry chains
+  of those sums, which synthesis maps as ripple carries; parallel-prefix
+  adders over the whole design did not finish synthesis
+  (`runs/synth-kogge-stone.rst`), and they were not tried on the tracker
+  bank alone.
+- Clock skew and insertion in shift mode. The write clock chain of
+  `u_sbuf.u_ram_1_even` came out of the clock-tree stage 0.21 ns behind the
+  clk_adc registers at the slew target, and the shift-mode pads of the
+  routed ECO stage, which bring the three trees together on clk_scan, add
+  to it: 0.621 ns of skew and 3.105 ns of insertion at the slow corner. The
+  tree is built anew in each run, and no stage pulls a late macro clock pin
+  back after routing.
 - Output crossing. The write pointer reaches its first clk_pkt synchronizer
   stage later than the clk_core edge that writes it by the clk_core
-  insertion, clock-to-output and wire, less the clk_pkt insertion.
+  insertion, clock-to-output and wire, less the clk_pkt insertion. The
+  clock-tree stage leads the pointer's flops by 0.34 ns, which leaves
+  2.39 ns beyond three clk_pkt cycles at the slow corner.
 
 ### Known weaknesses
 
@@ -199,17 +199,19 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
 
 - `make ci` is the test command, and `.ci/run` calls it. It runs the lock,
   design, bench, mutant and coverage checks of `signoff`, and beside them the
-  flow from synthesis through global placement and scan stitching, with the
-  floorplan check, the early constraint check of both modes and the scan
-  shift run on that database, the four-state run, the reset-release bench
+  flow from synthesis through detailed placement, with the floorplan check,
+  the early constraint check of both modes and the scan shift run on the
+  database after scan stitching, the placement timing check
+  (`check-place-timing`: setup at the slow corner after detailed placement,
+  floor -0.31 ns), the four-state run, the reset-release bench
   (`make reset-release`, both chains of a reset synchronizer forced apart)
   and the model's timing-drift check on 2,900-symbol packets (`make drift`).
   Its flow runs in `build/ci` with synthesis left without the generic ABC
   pass's SAT sweep, which takes 21 of the 24 minutes of the layout flow's
   synthesis and changes the cell area by under 0.1% (`runs/ci-3.rst`).
-  A clean clone of 475dcd9, with the RTL and flow of 3b530cc, passed
-  `.ci/run` in 16 minutes 1 second with an empty HOME, beside a sign-off
-  run. Later commits change only documents and run records.
+  A clean clone of 4a482b8, with the RTL and flow of the present layout,
+  passed `.ci/run` in 72 minutes 45 seconds with an empty HOME, beside a
+  layout run on the same machine; its placement read -0.269 ns.
 - `make place`, `make cts`, `make route`, `make eco`, `make eco-routed`,
   `make eco-last` and `make layout` run the flow through placement, the
   clock trees, routing, the three stages of repairs after routing and the
@@ -238,8 +240,8 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   SDC of both modes and the timing reports of both modes at the three
   corners, with a one-line summary of each.
 - `make signoff` builds every stage, runs `signoff run signoff/mlsd.toml` in
-  full and then the project's own checks (`make own-checks`): hold-fix cells
-  by class, clock insertion and skew in both modes at every corner, clock
+  full and then the project's own checks (`make own-checks`): setup after
+  detailed placement against -0.31 ns, hold-fix cells by class, clock insertion and skew in both modes at every corner, clock
   slew (the SDC sets no clock slew limit, and the check says so), the
   outline's utilization for the netlist of the RTL freeze and the present
   netlist's starting utilization, TopMetal2 spacing, the stricter antenna deck on the final GDS
@@ -248,6 +250,9 @@ flow scripts (`$FLOW_HOME/platforms/ihp-sg13g2`) are read in place.
   that must make it fail.
 - `signoff run signoff/mlsd.toml -D build=FOLDER` judges a layout built in
   another folder.
+- `bash scripts/equiv_rtl.sh BASE` proves the tracker bank and the ACS equal
+  to those of commit BASE (Yosys `equiv_induct`), for changes of form that
+  keep the function (`doc/verification.rst`, section *Restructured RTL*).
 - `python3 model/gen_cases.py` remakes the test cases, and
   `python3 model/acquisition.py` runs the model's study of acquisition at a
   random carrier phase (specification, *Packet-start markers*).
