@@ -102,7 +102,7 @@ TopMetal2 spacing, strict antenna (none over 220), the four-state run and
 the scan shift run (16 chains, placed netlist) pass.
 The hold-fix check did not run to its end: its functional session timed out
 at 1,800 s while sign-off's DRC ran beside it, which counts as a failure,
-and a second run had not finished when this was written.
+and a second run timed out in the same way.
 
 Continuous integration: a clean clone of 4a482b8 passed ``.ci/run`` with an
 empty HOME in 72 minutes 45 seconds, beside this layout run; the landing

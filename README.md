@@ -106,7 +106,7 @@ rel-4655820 the layout of the RTL before it. Records are in `runs/`.
 | insertion delay | at most 3.0 ns | not met in shift mode: 3.105 ns at the write clock of `u_sbuf.u_ram_1_even` (clk_scan, slow); 2.28 ns for clk_core and 2.63 ns for clk_adc in functional mode | own clock check |
 | skew | 0.6 ns over every clock sink of a domain and over both ends of the clk_adc/clk_core exchange paths | not met for clk_scan in shift mode. Slow corner: clk_adc 0.557 ns, clk_core 0.488 ns, clk_pkt 0.018 ns, clk_scan 0.621 ns (shift, not met), exchange 0.465 ns func and 0.457 ns shift (0.603 ns func on rel-3b530cc). Every figure is within 0.6 ns at the typical and fast corners (clk_scan 0.422 and 0.302 ns, exchange 0.303 and 0.232 ns). | own clock check |
 | clock slew | 150 ps | passes at every clock pin in both modes; the SDC sets no clock slew limit of its own | rel-f788a4e sign-off and own clock slew check |
-| hold-fix cells | under 8% of cell area | not measured: the check timed out at 1,800 s while sign-off's DRC ran beside it, and its second run had not finished at this commit (rel-3b530cc: 0.63%) | own hold-fix check |
+| hold-fix cells | under 8% of cell area | not measured: the check's functional session timed out at 1,800 s twice, both times beside sign-off's DRC, which counts as a failure (rel-3b530cc: 0.63%) | own hold-fix check |
 | slew, capacitance, fanout | Liberty limits | no pin over (antenna diodes aside from fanout, as sign-off counts) | rel-f788a4e sign-off |
 | antennas | none | no net over the ratio; stricter deck on the GDS (ratio up to 220): 4 gates flagged, worst 200.4, none over 220 | rel-f788a4e sign-off and own strict antenna run |
 | static IR drop | 3% per rail | 0.16% VSS, 0.18% VDD | rel-f788a4e sign-off |
